@@ -1,0 +1,134 @@
+Tuamotu-LRM plan
+================
+
+Tuamotu-LRM is the lookup-result merge and reorder buffer of one ingress pipeline of a 51.2 Tb/s switch. The parser admits each packet's metadata, the exact-match, LPM and TCAM-replacement engines return up to three results per packet in any order, and the block releases one merged record per packet in admission order to the traffic manager. It runs at 1.0 GHz in ASAP7 and sustains one admission and one release per cycle with up to three returns per cycle. The ports, registers and every outcome that verification needs are given in the Tuamotu-LRM interface. This note gives the structure behind them, the floorplan and the clocking, with the sizes and margins derived.
+
+Structure
+---------
+
+The design has three levels.
+
+============ ========================== ===========================================================================
+Level        Instances                  Contents
+============ ========================== ===========================================================================
+``lrm_bank`` ``u_bank0`` to ``u_bank3`` Scoreboard of 128 entries, merge, four metadata and two result memories, release, ECC
+``lrm_hub``  ``u_hub``                  Return buffers and queues, lanes to the banks, head, timer, record gather, credit links
+``lrm_top``  (the top)                  Admit path and allocator, AHB registers, clock-domain crossings, counters, gate control, west record multiplexer
+============ ========================== ===========================================================================
+
+The bank is hardened once and placed four times. A tag is ``{entry[6:0], bank[1:0]}``, so consecutive tags go to consecutive banks and each bank sees at most one admission and one release in any four cycles.
+
+Pipeline
+--------
+
+Admission
+~~~~~~~~~
+
+The admit port is registered at the pins. The top encodes the 224-bit metadata into four 63-bit SECDED code words and registers the broadcast to the banks, where the bank that the tag selects registers it again and allocates the entry. The allocator issues tags in order. ``adm_ready`` and ``adm_tag`` are registered a cycle ahead from the bank flags ``free0`` and ``free1``. Because an admission takes four cycles to reach a bank's flags and a bank is admitted to at most every four cycles, at most one admission per bank is ever on its way, and the pair of flags with the parity handshake is enough.
+
+The metadata memories are single-port. A release read wins a collision and the admission's write waits one cycle in a one-entry write buffer. Because tags rotate through the banks, the buffer is free again before the next admission to that bank.
+
+Returns and merge
+~~~~~~~~~~~~~~~~~
+
+The hub registers each return port at the pins, ahead of its root clock gate. Each port has a buffer of D entries, and each bank has a queue of (port, slot) references in pin-arrival order. A return for an empty queue goes straight to the lane register toward its bank. The bank registers the lane and merges the return in the next cycle.
+
+The merge is the bank's critical loop. In one cycle it reads the entry (a 128:1 selection of 17 bits), compares each update's priority with the stored one, writes the entry, clears the source port's pending bit and writes the winning fields into the result memory with a per-field write mask. The entry-select decode drives the per-entry register enables, so only the data inputs wait for the compare. The encode of the field data does not depend on the compare and runs beside the 128:1 read.
+
+D follows from the credit loop. A credit leaves the hub's register, reaches the engine (500 ps budget), comes back as a return (550 ps budget) into the input register and leaves the buffer one cycle later at the earliest, so one entry turns round in about five cycles. Three ports that hit one bank wait up to two more cycles. D = 8 covers both with a cycle to spare, so each port sustains one return per cycle.
+
+Release
+~~~~~~~
+
+Each bank keeps its own head pointer and a registered head-complete state. When the head is complete, or has been ordered out by the timer, the bank reads its six memories, corrects the data and loads the record register. The hub follows the global head through the banks in turn and takes the record when it holds a release credit. The record goes through a 2:1 beside each bank pair and a final 2:1, with the default actions put in for unwritten fields, straight into the output register.
+
+Latency budget in cycle edges after the head packet's last return is at the pins:
+
+====================== ==================== ================================
+One return             Three returns        Stage
+====================== ==================== ================================
+1                      1                    Hub return input register
+2                      4                    Lane register toward the bank
+3                      5                    Bank return register
+4                      6                    Merge
+5                      7                    Memory read issued
+6                      8                    ECC correction, record register
+7                      9                    Hub output register
+====================== ==================== ================================
+
+The limit is 10, so one edge is spare even for three same-cycle returns.
+
+Time-out
+~~~~~~~~
+
+The hub's timer counts while the head is incomplete, and at ``TIMEOUT`` sends a release order that names the head's entry. The bank marks the entry timed out only if it is allocated and unread. The record's time-out flag and pending bits are taken when the memory read is issued, so a merge that completes the head in the same cycle as the order simply yields a complete record. The timed-out entry stays in quarantine until its pending returns come, or until the allocator has waited on it for the quarantine interval.
+
+Memories
+--------
+
+============================= ====== ====================== =================================================
+Memory                        Count  Size (um)              Contents
+============================= ====== ====================== =================================================
+``fakeram7_128x64``           4      16.72 x 21.60          Metadata quarter, 56 data and 7 check bits
+``fakeregfile_128x64``        2      8.36 x 33.60           Two result fields, 24 data and 6 check bits each
+============================= ====== ====================== =================================================
+
+All 24 macros are in the banks, each behind ``lrm_sram_sp`` or ``lrm_sram_1r1w``. The project writes their simulation models because the kit ships none that match the LEF pins. They have only a typical Liberty view, so timing through them carries a 10% derate and those figures are estimates.
+
+Clocks and resets
+-----------------
+
+=========== ========== ================================================
+Clock       Period     Domain
+=========== ========== ================================================
+``clk``     1.0 ns     Core, all partitions and the top's core logic
+``hclk``    2.0 ns     AHB registers, asynchronous to ``clk``
+=========== ========== ================================================
+
+In ``shift`` mode both clocks run at 100 MHz with ``test_mode`` high.
+
+Each partition receives the free-running ``clk`` and has a root gate just inside its clock pin, enabled by ``cg_en`` from the top and by its own wake terms. The hub's return, release-credit and link-up registers and the bank's return-lane and order registers sit ahead of their root gates, so an event that reaches an idle partition opens its gate and is never lost. Yosys-inferred gates sit below the root gates. An idle block toggles only the top's tree to the five gates, the top's free-running logic and those input registers.
+
+Both resets are synchronized at the top, bypassed when ``test_mode`` is high, and sent to the partitions as registered signals. Registers use synchronous reset. The root gates are held open during reset and for 16 cycles after.
+
+Configuration lives in the ``hclk`` domain and is copied to the core through a request and acknowledge handshake with held data. The counters live in the core and are read through a second handshake.
+
+Scan
+----
+
+Every flip-flop except the synchronizers' first stages is on a chain, and each chain stays within one clock. The ASAP7 scan flop has only an inverted output, so the chains invert.
+
+======= ======= =====================================
+Chains  Level   Clock
+======= ======= =====================================
+0-15    Banks   ``clk``, four per bank
+16-19   Hub     ``clk``
+20-22   Top     ``clk``
+23      Top     ``hclk``
+======= ======= =====================================
+
+Floorplan
+---------
+
+The top is a 2:1 rectangle. The banks sit at the four corners and face a middle band along their long edges. The hub holds the east end of the band, where the release port leaves, and the top region holds the west end, where the admit port enters. The south banks are mirrored (MX), so one hardened bank with all its pins on one edge serves all four places. Signals cross a partition only vertically on M7, because M8 and M9 carry power.
+
+.. code-block:: text
+
+                 north: returns (M7 over bank0 and bank1 into the hub)
+    +----------------------------+--+----------------------------+
+    |  u_bank0                   |ch|  u_bank1                   |
+    +----------------------------+--+----------------------------+
+    | top region       |                 u_hub                   | -> east: release
+    | (admit, AHB,     |  (return buffers, queues, lanes, head,  |
+    |  west 2:1, gates)|   east 2:1, output register)            |
+    +----------------------------+--+----------------------------+
+    |  u_bank2 (MX)              |ch|  u_bank3 (MX)              |
+    +----------------------------+--+----------------------------+
+      west: admit, clk, rst_n                south: AHB
+
+The west pair's 2:1 sits in the top region between banks 0 and 2, so only one 330-bit record runs east through the band. The partition outlines, the band height and the die size follow the first synthesis and are derived in the floorplan notes of each level.
+
+Power
+-----
+
+One supply pair. The partitions' grid is M1 and M2 rails with M5 and M6 straps, pins on M6. The top adds M7 straps and an M8 and M9 mesh, fed at bump sites 50 um apart on each rail, each spread over the 16 um pad footprint on the M9 straps. The static drop limit of 3% per rail is split as 2.5% for the top's grid and 0.5% inside each partition, at 2.0 mW per active SRAM macro.
