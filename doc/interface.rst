@@ -100,6 +100,8 @@ Port              Dir   Width Meaning
 
 Each reset must stay low for at least 4 cycles of its own clock. ``test_mode`` is 0 in functional operation.
 
+The core leaves reset 3 ``clk`` cycles after ``rst_n`` rises. ``adm_ready`` falls within 5 ``clk`` cycles of ``hresetn`` falling. While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY straight from the pin, and for up to 3 ``hclk`` cycles after it rises ``ahb_hreadyout`` is low, so a transfer in the first cycle after the reset waits and is then taken.
+
 Merging returns
 ---------------
 
@@ -112,7 +114,7 @@ A return is dropped, and the protocol-error counter counts it, when its tag's en
 Release
 -------
 
-Records leave in tag order, one per packet, at most one per cycle. A packet is released when it is complete and the block holds a release credit, or after a time-out. ``rel_data`` carries the metadata and the four fields. A field that no return wrote carries the value of its ``DEFAULT_ACTIONn`` register, as held by the core when the record was read from memory.
+Records leave in tag order, one per packet, at most one per cycle. A packet is released when it is complete and the block holds a release credit, or after a time-out. ``rel_data`` carries the metadata and the four fields. A field that no return wrote carries the value of its ``DEFAULT_ACTIONn`` register, as held by the core when the hub takes the record.
 
 Latency. With no other traffic in the block and a release credit held, a packet whose last return is at the pins in cycle N has ``rel_valid`` high in cycle N + 7. When all three returns of the packet are at the pins in cycle N, ``rel_valid`` is high in cycle N + 9. The limit is 10 cycles.
 
@@ -136,7 +138,7 @@ A single-bit error is corrected and sets the corrected flag. A double-bit error,
 Time-out and late returns
 -------------------------
 
-While the oldest unreleased packet (the head) is incomplete, the head-of-line timer counts cycles. It starts from zero when a packet becomes the head. When it reaches the ``TIMEOUT`` value, the head is released with the lookups still pending flagged in ``rel_status``. A ``TIMEOUT`` of zero disables the timer. The record leaves between ``TIMEOUT`` and ``TIMEOUT`` + 12 cycles after the packet became the head and incomplete, given a release credit.
+While the oldest unreleased packet (the head) is incomplete, the head-of-line timer counts cycles. It starts from zero when a packet becomes the head. When it reaches the ``TIMEOUT`` value or more (so a lower value written during a wait acts at once), the head is released with the lookups still pending flagged in ``rel_status``. A ``TIMEOUT`` of zero disables the timer. The record leaves between ``TIMEOUT`` and ``TIMEOUT`` + 12 cycles after the packet became the head and incomplete, given a release credit.
 
 When the head's last return and the expiry meet within a few cycles, the record is either complete with bit 9 clear, or flagged with bit 9 set. Either way it is consistent: each lookup of the packet is either merged into the fields or listed as pending in bits [12:10], never both and never neither. A return that is not merged is counted as late.
 
@@ -152,7 +154,10 @@ The three return ports and the release port are credit links, each with a regist
 * The receiver grants its free buffer entries, one ``credit`` pulse per cycle, once it has seen the sender's link-up high. While the sender's link-up is low the receiver grants nothing and forgets what it granted earlier. Entries that are still full are granted as they free.
 * The block raises its link-ups four cycles after the core leaves reset.
 * An engine that sees ``ret_*_block_up`` low must discard every lookup that it holds for this block, including requests still on their way to it, before it raises its own link-up again. The block holds ``adm_ready`` low while any return link is down, so that no new packet waits on a lookup that an engine has discarded.
-* A return that arrives while its link is down is dropped and counted as a protocol error, and takes no buffer entry.
+* A credit pulse counts only if the link is up in the cycle in which the pulse is on the wire. A transfer spends a credit counted at an earlier edge.
+* A return that arrives while its link is down, or while the engine holds no credit, is dropped and counted as a protocol error, and takes no buffer entry.
+* The release receiver may grant at most 255 entries.
+* A record that the hub has selected in the cycle in which ``rel_receiver_up`` falls is not sent and is lost, like the records that the receiver held.
 
 So a reset on either side of a link restarts it, and the sender ends with exactly as many credits as the receiver has free entries.
 
@@ -178,29 +183,46 @@ The counters saturate at 0xFFFF and clear only with the core reset. ``STATUS``, 
 
 Configuration transfer. ``TIMEOUT`` and the default actions are copied to the core as one set through a request and acknowledge handshake. A write to either is taken with no wait state, and the core receives the new set within 16 ``hclk`` cycles. The whole set is sent again whenever either domain leaves reset.
 
-Injection. Writing ``ECC_INJECT`` with bit 0 set arms an injection in the core. It flips bit A (and bit B when bit 22 is set) of the 64-bit word of the next write to the chosen memory of the chosen bank, and then disarms. For a result memory only bits that the write's mask covers change. An injection written while the core is in reset is discarded.
+Injection. Writing ``ECC_INJECT`` with bit 0 set arms an injection in the core. It flips bit A (and bit B when bit 22 is set) of the 64-bit word of the next write to the chosen memory of the chosen bank, and then disarms. For a result memory only bits that the write's mask covers change. An injection written while the core is in reset, or less than 8 ``hclk`` cycles before a core reset, may be discarded.
 
 Resets
 ------
 
-===================== ============================================================== ===============================================================
-                      ``rst_n`` alone (core)                                         ``hresetn`` alone (AHB)
-===================== ============================================================== ===============================================================
-Packets in flight     Discarded, records not released                                 Unaffected, keep merging and releasing
-Tags                  Restart at 0                                                   Unaffected
-Credit links          All four link-ups low during the reset, links restart after    Unaffected
-``adm_ready``         Low during the reset and until the configuration is resent     Low from the reset until the configuration is resent
-Counters              Cleared                                                        Kept
-Configuration         AHB values kept and resent, so they hold in the core           Reset values, resent to the core, so they hold in both
-AHB accesses          Core registers get an ERROR response, AHB registers work       ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, nothing is taken
-===================== ============================================================== ===============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - ``rst_n`` alone (core)
+     - ``hresetn`` alone (AHB)
+   * - Packets in flight
+     - Discarded, records not released
+     - Unaffected, keep merging and releasing
+   * - Tags
+     - Restart at 0
+     - Unaffected
+   * - Credit links
+     - All four link-ups low during the reset, links restart after
+     - Unaffected
+   * - ``adm_ready``
+     - Low during the reset and until the configuration is resent
+     - Low from the reset until the configuration is resent
+   * - Counters
+     - Cleared
+     - Kept
+   * - Configuration
+     - AHB values kept and resent, so they hold in the core
+     - Reset values, resent to the core, so they hold in both
+   * - AHB accesses
+     - Core-register reads and writes get an ERROR response after up to 8 wait states, AHB registers work
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, nothing is taken
 
 The core reset ends everything in flight, so a test must not expect any packet admitted before it. In the first cycle after either reset ends, no port may be driven in a way that the link or handshake rules above do not allow, and every port behaves as stated from then on.
 
 Clock gating
 ------------
 
-Each partition has a root clock gate. The gates are held open during any reset and for 16 cycles after it, and whenever the block has work: a packet in flight, an entry in quarantine, a return in any buffer, or a link that is changing state. A return, a release credit or a link-up change that reaches an idle block is never lost. Gating is invisible at the ports, except in power.
+Each partition has a root clock gate. The gates are held open during any reset and for 16 cycles after it, and whenever the block has work: a packet in flight, an entry in quarantine, a return in any buffer, or a link that is changing state. A return, a release credit or a link-up change that reaches an idle block is never lost. Each partition adds its own pending work to its root-gate enable (the hub its input valids, link changes and non-empty buffers, the bank its return lane and order registers), and every pulse output clears within 16 cycles of the activity that raised it. Gating is invisible at the ports, except in power.
 
 Partition boundaries
 --------------------
@@ -210,55 +232,55 @@ The top contains four instances of ``lrm_bank`` (``u_bank0`` to ``u_bank3``) and
 Bank ports
 ~~~~~~~~~~
 
-========================== ===== ===== ==================================================================
-Port                       Dir   Width Meaning
-========================== ===== ===== ==================================================================
-``clk``, ``rst_n``         in    1     Core clock, synchronous reset from a top register
-``cg_en``                  in    1     Root gate enable from the top's gate control
-``test_mode``              in    1     Opens every clock gate
-``scan_en``                in    1     Scan shift enable
-``scan_in``, ``scan_out``  in/out 4    Scan chains (outputs tied low in RTL)
-``bc_valid``               in    1     Admission for this bank
-``bc_entry``               in    7     Entry number
-``bc_mask``                in    3     Lookups pending
-``bc_code``                in    252   Metadata code words, quarter q in bits [63q+62:63q]
-``rl_valid``               in    1     Return for this bank
-``rl_entry``               in    7     Entry number (tag bits [8:2])
-``rl_port``                in    2     Source port: 0 EM, 1 LPM, 2 TCAM
-``rl_prio``                in    2     Priority
-``rl_upd0_valid``          in    1     Update 0 present
-``rl_upd0_field``          in    2     Update 0 field
-``rl_upd0_data``           in    24    Update 0 value
-``rl_upd1_valid``          in    1     Update 1 present
-``rl_upd1_field``          in    2     Update 1 field
-``rl_upd1_data``           in    24    Update 1 value
-``to_valid``               in    1     Time-out order
-``to_entry``               in    7     Entry that the order names
-``rec_ready``              out   1     The record register holds an untaken record in the next cycle
-``rec_take``               in    1     The hub captures the record at the end of this cycle
-``rec_data``               out   320   Record data, as ``rel_data``
-``rec_status``             out   10    [0] time-out, [3:1] pending, [7:4] field valid, [8] corrected, [9] uncorrectable
-``head_wait``              out   1     The head entry is allocated, not timed out and incomplete
-``tail_parity``            out   1     Number of admissions received, modulo 2
-``free0``                  out   1     The next entry to allocate is free
-``free1``                  out   1     The entry after it is free
-``quar0``                  out   1     The next entry to allocate is in quarantine
-``quar_free``              in    1     Free the next entry to allocate if it is in quarantine
-``inj_valid``              in    1     Arm an injection in this bank
-``inj_kind``               in    1     0 metadata, 1 result
-``inj_mem``                in    2     Memory number
-``inj_bit_a``              in    6     First bit to flip
-``inj_bit_b``              in    6     Second bit to flip
-``inj_two``                in    1     Flip the second bit too
-``inj_armed``              out   1     An injection is armed
-``ev_meta_corr``           out   1     Record with a corrected metadata error
-``ev_meta_uncorr``         out   1     Record with an uncorrectable metadata error
-``ev_res_corr``            out   1     Record with a corrected error in a valid field
-``ev_res_uncorr``          out   1     Record with an uncorrectable error in a valid field
-``ev_late``                out   1     Late return dropped
-``ev_proto``               out   1     Return dropped as a protocol error
-``busy``                   out   1     An entry is allocated or in quarantine, or a record is held
-========================== ===== ===== ==================================================================
+========================== ====== ===== ==================================================================
+Port                       Dir    Width Meaning
+========================== ====== ===== ==================================================================
+``clk``, ``rst_n``         in     1     Core clock, synchronous reset from a top register
+``cg_en``                  in     1     Root gate enable from the top's gate control
+``test_mode``              in     1     Opens every clock gate
+``scan_en``                in     1     Scan shift enable
+``scan_in``, ``scan_out``  in/out 4     Scan chains (outputs tied low in RTL)
+``bc_valid``               in     1     Admission for this bank
+``bc_entry``               in     7     Entry number
+``bc_mask``                in     3     Lookups pending
+``bc_code``                in     252   Metadata code words, quarter q in bits [63q+62:63q]
+``rl_valid``               in     1     Return for this bank
+``rl_entry``               in     7     Entry number (tag bits [8:2])
+``rl_port``                in     2     Source port: 0 EM, 1 LPM, 2 TCAM
+``rl_prio``                in     2     Priority
+``rl_upd0_valid``          in     1     Update 0 present
+``rl_upd0_field``          in     2     Update 0 field
+``rl_upd0_data``           in     24    Update 0 value
+``rl_upd1_valid``          in     1     Update 1 present
+``rl_upd1_field``          in     2     Update 1 field
+``rl_upd1_data``           in     24    Update 1 value
+``to_valid``               in     1     Time-out order
+``to_entry``               in     7     Entry that the order names
+``rec_ready``              out    1     The record register holds an untaken record in the next cycle
+``rec_take``               in     1     The hub captures the record at the end of this cycle
+``rec_data``               out    320   Record data, as ``rel_data``
+``rec_status``             out    10    [0] time-out, [3:1] pending, [7:4] field valid, [8] corrected, [9] uncorrectable
+``head_wait``              out    1     The head entry is allocated, not timed out and incomplete
+``tail_parity``            out    1     Number of admissions received, modulo 2
+``free0``                  out    1     The next entry to allocate is free
+``free1``                  out    1     The entry after it is free
+``quar0``                  out    1     The next entry to allocate is in quarantine
+``quar_free``              in     1     Free the next entry to allocate if it is in quarantine
+``inj_valid``              in     1     Arm an injection in this bank
+``inj_kind``               in     1     0 metadata, 1 result
+``inj_mem``                in     2     Memory number
+``inj_bit_a``              in     6     First bit to flip
+``inj_bit_b``              in     6     Second bit to flip
+``inj_two``                in     1     Flip the second bit too
+``inj_armed``              out    1     An injection is armed
+``ev_meta_corr``           out    1     Record with a corrected metadata error
+``ev_meta_uncorr``         out    1     Record with an uncorrectable metadata error
+``ev_res_corr``            out    1     Record with a corrected error in a valid field
+``ev_res_uncorr``          out    1     Record with an uncorrectable error in a valid field
+``ev_late``                out    1     Late return dropped
+``ev_proto``               out    1     Return dropped as a protocol error
+``busy``                   out    1     An entry is allocated or in quarantine, or a record is held
+========================== ====== ===== ==================================================================
 
 Every output is driven from a flip-flop. Events are one-cycle pulses. The bank accepts a return in every cycle. Admissions to one bank are at least four cycles apart, and so are ``rec_take`` pulses.
 
@@ -273,23 +295,75 @@ Hub ports
 
 The hub carries the top-level return and release ports (``ret_*`` and ``rel_*``) under the same names, and the ports below, where ``bankN_`` stands for ``bank0_`` to ``bank3_``.
 
-============================================= ===== ===== ====================================================
-Port                                          Dir   Width Meaning
-============================================= ===== ===== ====================================================
-``clk``, ``rst_n``, ``cg_en``, ``test_mode``  in    1     As for the bank
-``scan_en``, ``scan_in``, ``scan_out``        in/out      Scan, 4 chains
-``bankN_rl_*``                                out         Return lane to bank N, as the bank's ``rl_*``
-``bankN_to_valid``, ``bankN_to_entry``        out   1, 7  Time-out order
-``bankN_rec_ready``                           in    1     From bank N
-``bankN_rec_take``                            out   1     To bank N
-``bankN_head_wait``                           in    1     From bank N
-``bank1_rec_data``, ``bank3_rec_data``        in    320   East pair records
-``bank1_rec_status``, ``bank3_rec_status``    in    10
-``west_rec_data``, ``west_rec_status``        in    330   West pair record after the top's multiplexer
-``west_sel``                                  out   1     Selects bank 2 (1) or bank 0 (0) in the top's multiplexer
-``cfg_timeout``                               in    16    From the core's configuration
-``cfg_default``                               in    96    Default actions, field n in bits [24n+23:24n]
-``timeout_event``                             out   1     Pulse when a time-out order is sent
-``links_up``                                  out   4     Links up: EM, LPM, TCAM, release
-``proto_event``                               out   1     Pulse when a return was dropped because its link was down
-============================================= ===== ===== ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 8 44
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``, ``cg_en``, ``test_mode``
+     - in
+     - 1
+     - As for the bank
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in/out
+     -
+     - Scan, 4 chains
+   * - ``bankN_rl_*``
+     - out
+     -
+     - Return lane to bank N, as the bank's ``rl_*``
+   * - ``bankN_to_valid``, ``bankN_to_entry``
+     - out
+     - 1, 7
+     - Time-out order
+   * - ``bankN_rec_ready``
+     - in
+     - 1
+     - From bank N
+   * - ``bankN_rec_take``
+     - out
+     - 1
+     - To bank N
+   * - ``bankN_head_wait``
+     - in
+     - 1
+     - From bank N
+   * - ``bank1_rec_data``, ``bank3_rec_data``
+     - in
+     - 320
+     - East pair records
+   * - ``bank1_rec_status``, ``bank3_rec_status``
+     - in
+     - 10
+     -
+   * - ``west_rec_data``, ``west_rec_status``
+     - in
+     - 330
+     - West pair record after the top's multiplexer (320 and 10 bits)
+   * - ``west_sel``
+     - out
+     - 1
+     - Selects bank 2 (1) or bank 0 (0) in the top's multiplexer
+   * - ``cfg_timeout``
+     - in
+     - 16
+     - From the core's configuration
+   * - ``cfg_default``
+     - in
+     - 96
+     - Default actions, field n in bits [24n+23:24n]
+   * - ``timeout_event``
+     - out
+     - 1
+     - Pulse when a time-out order is sent
+   * - ``links_up``
+     - out
+     - 4
+     - Links up: EM, LPM, TCAM, release
+   * - ``proto_event``
+     - out
+     - 3
+     - Per port (bit 0 EM), pulse when a return was dropped at the hub

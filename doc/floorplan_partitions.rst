@@ -1,0 +1,220 @@
+Partition floorplans
+====================
+
+The bank (``lrm_bank``) is hardened once and placed four times, with the south
+row mirrored about the x axis, so that one outline and one pin order serve all
+four places. The hub (``lrm_hub``) is the band between the two bank rows. Both
+route on M1 to M6 and carry their supply pins on M6 for the top's M7 straps.
+``flow/floorplan.py`` derives every figure below from the synthesized netlist
+and the settings in ``flow/lrm_bank/floorplan.toml`` and
+``flow/lrm_hub/floorplan.toml``, and ``make partitions`` writes the chosen
+outlines, macro positions and pin spans to ``flow/partitions.json`` for the
+top level.
+
+Outlines
+--------
+
+The outline is sized so that standard cells (after the scan swap), taps and
+macros fill the target utilization of the core. The scan twin of each flop
+(SDFHx1 for DFFHQNx1) is counted at synthesis, because the swap comes after
+the core is fixed. A core margin of 1.08 um (4 rows) on every side carries the
+pins.
+
+=================== ============= ============= ===============================
+Figure              Bank          Hub           Source
+=================== ============= ============= ===============================
+Cells after scan    2,679 um2     2,840 um2     synthesized netlist, SDFH twins
+Macros              2,006 um2     none          4 fakeram7, 2 fakeregfile
+Target              52%           50%           specification
+Core (um)           160.70 x 56.70 200.66 x 28.62 see below
+Die (um)            162.86 x 58.86 202.82 x 30.78 core plus 1.08 um
+=================== ============= ============= ===============================
+
+Bank. The height is fixed at 56.7 um (210 rows): the result memories
+(33.6 um tall) sit against the north edge and leave a 23 um logic band below
+them, which holds the scoreboard and the record register. The width then
+follows from the area, 161 um against the 155 um first estimate.
+
+Hub. The height is set by its horizontal tracks, not by its area. Every wire
+that enters the west edge (the west record, 331 bits, and the lanes of banks 0
+and 2, 154 bits) runs east through the band. With half of the M4 tracks
+(48 nm pitch) and half of the M6 tracks left between the straps (64 nm pitch,
+15% under straps), the band carries 17.1 wires per micron, so 485 wires need
+28.4 um. The core is rounded up to 106 rows (28.62 um), and the length follows
+from the area at 50%.
+
+Macros
+------
+
+The six bank macros stand in one row against the north edge in R0 or MY
+only. Their pins are all on one vertical edge on M4, so they are placed as
+facing pairs: the first of each pair is mirrored (MY), and both pin edges look
+into a 14 um channel between them. West to east, the pairs are metadata
+memories 0 and 1, metadata memories 2 and 3, then result memories 0 and 1, so
+that the metadata sits at the admit end of the bank and the result memories
+next to the return lane.
+
+* A pin-access strip of 2 um along each macro edge has no rows
+  (``MACRO_ROWS_HALO_X``), so the M4 pins escape before any cell is placed.
+* Each channel carries a soft placement blockage. Global placement keeps its
+  logic out, and legalization and repair may still place cells there, which
+  keeps room for the hold buffers that the macro inputs need (about five per
+  input) and for the channel's vertical wiring. A partial blockage at 40%
+  density was tried first and failed detailed placement (DPL-0033, 570 cells
+  not in rows), because the legalizer treats it as hard.
+* The channels are 14 um wide, so their rows take taps, and the back edges of
+  each pair abut, so no narrow row is left between them. The macros are flush
+  with the north edge of the core, so no row strip remains above them.
+* The macros' clock pins are taken off the clock net before clock tree
+  synthesis and joined to the register tree afterwards, so that they are not
+  balanced as a separate macro tree.
+
+Pins
+----
+
+All bank pins are on the south edge on M5, the edge that faces the hub band in
+R0 and that faces it again once the south banks are mirrored. The groups
+follow the data flow, west to east:
+
+============ ================================================ ===============
+Group        Ports                                            Span (um)
+============ ================================================ ===============
+admit        ``bc_valid``, ``bc_entry``, ``bc_mask``,         1.2 to 60.3
+             ``bc_code``
+allocation   ``tail_parity``, ``free0``, ``free1``, ``quar0``, 60.5 to 61.7
+             ``quar_free``, ``busy``
+registers    ``inj_*``, ``ev_*``                              61.9 to 67.1
+control      clock, reset, gate enable, test and scan         67.4 to 70.0
+record       ``rec_ready``, ``rec_take``, ``rec_status``,     70.3 to 145.0
+             ``rec_data``
+return       ``head_wait``, ``to_*``, ``rl_*``                145.3 to 161.9
+============ ================================================ ===============
+
+The hub places its pins by edge:
+
+* north (M5): the return ports at the west end, then the lanes of bank 1,
+* south (M5): the configuration inputs and events at the west end, then the
+  lanes of bank 3,
+* east (M4 and M6): the release port,
+* west (M4 and M6), south to north: bank 2's lanes, the west record and
+  ``west_sel``, clock, reset and scan, then bank 0's lanes.
+
+The record and return groups of banks 1 and 3 take the spans of the bank's
+own groups, counted from the east end of each partition, because bank 1,
+bank 3 and the hub end at the same x on the east side of the top. The lanes
+between them then run straight across the channel.
+
+Port budgets
+------------
+
+Every signal between partitions leaves a register and meets little logic
+before the first register on the other side. A path between partitions at
+1,000 ps, less 30 ps of setup uncertainty, is shared out as follows:
+
+* 150 ps in the launching partition: clock-to-output of SDFHx1 (about 65 ps at
+  SS), the port buffer, and up to 30 ps of register skew against the mean
+  clock arrival,
+* 350 ps of top-level wire and repeaters, for up to about 250 um,
+* 470 ps in the capturing partition for the port buffer, a few gates and
+  setup.
+
+All delays count from the mean clock arrival at the partition's registers
+(``at_mean_arrival clk``). Top-level ports on the hub add the wire from the
+die edge to the outside budget.
+
+=========================== ========== ========== =================================================
+Ports                       Input (ps) Output (ps) Reason
+=========================== ========== ========== =================================================
+bank, every port            500        820        150 ps launch plus 350 ps of wire, and the mirror
+hub, partition ports        500        820        as the bank
+hub ``ret_*``               650        600        550 in and 500 out outside, 100 ps over bank 0 or 1
+hub ``rel_*``               450        500        400 in and 450 out outside, 50 ps to the die edge
+hub ``west_rec_*``          600                   record path, see below
+hub ``bank1_rec_*``,        400                   record path, see below
+``bank3_rec_*``
+every input, hold           20 (min)              fastest clock-to-output and shortest wire
+every output, hold                     0 (min)    the capturing side holds its own hold check
+=========================== ========== ========== =================================================
+
+The record path is the one crossing with logic on the way. The bank keeps its
+ordinary 150 ps from the record register to its pin. For the west pair, the
+top's 2:1 between banks 0 and 2 and the run east through the band get 450 ps,
+and the hub keeps 370 ps for its final 2:1 into the output register. The east
+records have only 250 ps of wire to the hub, which keeps 570 ps for its own
+pair multiplexer and the final 2:1. ``west_sel`` is an ordinary hub output,
+because its 820 ps cover the top's select buffering and the same final 2:1.
+
+The flow's constraints (``flow.sdc``) are the functional ones with
+``test_mode`` and ``scan_en`` left free, so that the shift paths get hold
+repair at the functional clock. In the bank they also hold the merge
+endpoints (the scoreboard's pending, field-valid and field-priority registers
+and the result memories' write mask) 60 ps inside the period, so that the
+equal-priority override of the next stepping fits without moving cells.
+
+Scan and clock gates
+--------------------
+
+Synthesis infers one ICGx1 gate for every group of at least four registers
+that share an enable. A register whose synchronous reset overrides its enable
+takes the reset into the gate's enable, so that the group still shares one
+gate. At the floorplan every flop but a synchronizer's first stage is swapped
+for its SDFH twin under the same name, and each inferred gate's test enable
+is moved from its tie cell to ``test_mode``. After global placement the flops
+are stitched by location into four chains, one for each vertical stripe of
+equal count, each climbing the west half of its stripe and returning down
+the east half. The chains stay within ``clk`` and invert at every stage.
+
+Power grid
+----------
+
+M1 and M2 carry the rails, M5 (0.12 um at 5.4 um) and M6 (0.288 um at 5.4 um)
+the straps, and the supply pins are the M6 straps. The memories' M4 supply
+bars take vias from every M5 strap that crosses them. Cells added by
+buffering join the supply nets after global and detailed placement.
+
+Results
+-------
+
+Synthesis maps at SS with LVT, RVT and SLVT, no adder map and ABC's speed
+script. Placement ends with detailed placement, before any timing repair.
+Timing is read at SS with ideal clocks, placement parasitics, 5% derates on
+cells and nets, 10% on the memories and 30 ps of setup uncertainty.
+
+========================== ============ ============
+Figure                     Bank         Hub
+========================== ============ ============
+Cells after synthesis      19,118       22,488
+Flops                      2,915        2,912
+Inferred clock gates       137          38
+SLVT share, synthesis      24.3%        14.2%
+Cells after placement      19,707       23,455
+SLVT share, placement      18.7%        9.1%
+Utilization, placed        52.5%        52.5%
+Scan chains                729 max      728 each
+WNS, functional mode       -93.9 ps     -123.9 ps
+TNS, functional mode       -38.0 ns     -2.5 ns
+WNS, flow constraints      -153.9 ps    -123.9 ps
+Worst hold at FF (ideal)   2.4 ps       15.3 ps
+========================== ============ ============
+
+Both miss the -50 ps placement target, and the worst paths come from the RTL
+structure rather than from the floorplan.
+
+* Bank. Every violating endpoint is a merge endpoint (the result memories'
+  write mask and the scoreboard's next state). The worst path starts at the
+  return register ``ret_entry`` and spends 310 ps in the buffer tree that
+  carries the entry number to the 128:1 read selects of all 2,176 scoreboard
+  bits, 260 ps in the read multiplexer, 100 ps in the compare and 140 ps
+  fanning one field decision out to the 30 mask bits of its memory field,
+  then meets the memory's 50 ps setup. A one-hot entry select decoded from
+  ``rl_entry`` ahead of the return register (or several copies of
+  ``ret_entry``, each selecting a slice of the scoreboard) removes most of the
+  first 310 ps.
+* Hub. Almost every violating endpoint is a partition output whose register
+  serves several banks. ``u_release.to_entry`` and ``to_valid`` drive the
+  time-out order of all four banks, on the north, south and west edges, from
+  one register, and ``rec_take``, ``rl_valid``, ``west_sel`` and ``links_up``
+  also miss the 150 ps launch budget by 5 to 70 ps. One register for each
+  bank, placed at that bank's pins, meets the budget. The scan outputs miss
+  by up to 84 ps at the functional clock, because each chain ends in its own
+  stripe while the scan pins sit on the west edge.

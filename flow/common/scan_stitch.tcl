@@ -1,0 +1,133 @@
+# Scan chains by location, after global placement.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count $::env(SCAN_CHAINS)
+set band [expr {round(5.4 * $dbu)}]
+
+# SCAN FLOPS BY CLOCK
+set clocks {}
+foreach clock [all_clocks] {
+  foreach register [all_registers -clock $clock -cells] {
+    dict set clocks [[sta::sta_to_db_inst $register] getName] [get_name $clock]
+  }
+}
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![dict exists $clocks $name]} {
+    error "scan flop $name has no clock"
+  }
+  dict lappend flops [dict get $clocks $name] $inst
+}
+if {[dict size $flops] != 1} {
+  error "scan chains must stay within one clock, found [dict keys $flops]"
+}
+set flops [lindex [dict values $flops] 0]
+set length [expr {int(ceil(double([llength $flops]) / $chain_count))}]
+if {$length > $::env(SCAN_MAX_LENGTH)} {
+  error "[llength $flops] scan flops in $chain_count chains exceed $::env(SCAN_MAX_LENGTH) a chain"
+}
+
+# ORDER
+# Vertical stripes of equal count, one a chain. Each chain climbs the west
+# half of its stripe and comes down the east half in 5.4 um bands, so that
+# it starts and ends near the pins.
+proc by_x {a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }
+proc serpentine {insts band rising} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set order [expr {$row % 2 == $rising ? $x : -$x}]
+    lappend keyed [list [expr {$rising ? $row : -$row}] $order $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+}
+set flops [lsort -command by_x $flops]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set stripe [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set half [expr {[llength $stripe] / 2}]
+  lappend chains [concat [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band 1] \
+                         [serpentine [lrange $stripe $half end] $band 0]]
+}
+
+# STITCH
+# SDFH has only QN, so each chain inverts at every stage. The port buffers
+# that global placement added stay: a chain starts behind the scan_in
+# buffer and ends in front of the scan_out buffer, where the RTL's tie was.
+proc output_net {block inst} {
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+    $output connect $net
+  }
+  return $net
+}
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc chain_head {block port} {
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$port getName]_net"]
+    $port connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+proc chain_tail {block port net} {
+  set load NULL
+  set tied [$port getNet]
+  set driver [driver_of $tied]
+  if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    set load [[$driver getInst] findITerm A]
+    set tied [$load getNet]
+    set driver [driver_of $tied]
+  }
+  if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    error "[$port getName] is not tied low in front of its port buffer"
+  }
+  odb::dbInst_destroy [$driver getInst]
+  if {$load eq "NULL"} {
+    $port disconnect
+    $port connect $net
+  } else {
+    $load disconnect
+    $load connect $net
+  }
+  if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+    odb::dbNet_destroy $tied
+  }
+}
+
+set chain 0
+foreach order $chains {
+  set previous [chain_head $block [$block findBTerm "scan_in\[$chain\]"]]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $block $inst]
+  }
+  chain_tail $block [$block findBTerm "scan_out\[$chain\]"] $previous
+  puts "Scan chain $chain: [llength $order] flops"
+  incr chain
+}
+
+# SUPPLIES
+# The port buffers that global placement added join the supply nets.
+global_connect

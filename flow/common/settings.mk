@@ -1,0 +1,39 @@
+# LIBRARIES
+# Synthesis maps at the slow corner. The first Vt named gives the flops and
+# clock buffers.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# No adder map and no ABC inside Yosys's own script: the flow's ABC speed
+# script then maps the whole netlist for delay.
+export SYNTH_SCRIPT = flow/common/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# FLOORPLAN
+export FOOTPRINT_TCL = $(PLAN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PLAN_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+export PDN_TCL = flow/common/pdn.tcl
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+-include $(PLAN_DIR)/outline.mk
+
+# SCAN
+export SCAN_CHAINS = 4
+export SCAN_MAX_LENGTH = 1000
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/supplies.tcl
+export PLACE_DENSITY ?= 0.62
+export SKIP_REPORT_METRICS = 1

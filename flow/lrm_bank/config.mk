@@ -1,0 +1,19 @@
+export PLATFORM = asap7
+export DESIGN_NAME = lrm_bank
+export DESIGN_NICKNAME = lrm_bank
+export PLAN_DIR = $(WORK_HOME)/plan
+
+# SOURCES
+include flow/lrm_bank/sources.mk
+export VERILOG_FILES ?= $(lrm_bank_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = flow/lrm_bank/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram7_128x64.lib \
+                         $(LIB_DIR)/fakeregfile_128x64.lib
+
+include flow/common/settings.mk

@@ -1,0 +1,25 @@
+source /opt/signoff/sdc.tcl
+set period 1000
+
+# CLOCK
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# The flow leaves test_mode and scan_en free so that the shift paths get
+# hold repair at the functional clock. Sign-off holds them here.
+if {![info exists flow_constraints]} {
+  # Functional mode: every clock gate follows its enable
+  set_case_analysis 0 [get_ports test_mode]
+  # Functional mode: no scan shift
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# DRIVERS, LOADS AND DERATES
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+source flow/lrm_hub/ports.sdc

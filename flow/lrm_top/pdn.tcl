@@ -1,0 +1,31 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# TOP GRID
+# Rails and M5/M6 straps as in the partitions for the top's own cells, then
+# M7 straps that also cross every partition, and the M8/M9 mesh under the bumps.
+source flow/lrm_top/straps.tcl
+define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
+add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+foreach layer {M5 M6 M7 M8 M9} {
+  lassign $::straps($layer) width spacing pitch offset
+  add_pdn_stripe -grid {top} -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid {top} -layers {M1 M2}
+add_pdn_connect -grid {top} -layers {M2 M5}
+add_pdn_connect -grid {top} -layers {M5 M6}
+# Default V6 arrays stand closer than the deck's cut spacing, and V8 arrays
+# break the wire rules: both get an explicit cut pitch.
+add_pdn_connect -grid {top} -layers {M6 M7} -cut_pitch {0.078}
+add_pdn_connect -grid {top} -layers {M7 M8}
+add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114}
+
+# PARTITIONS
+# Their own grid ends in M6 straps, which the top's M7 straps cross.
+define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro -cells {lrm_bank lrm_hub} \
+  -grid_over_pg_pins -halo {0 0 0 0}
+add_pdn_connect -grid {partitions} -layers {M6 M7} -cut_pitch {0.078}

@@ -1,0 +1,115 @@
+# Hardened partitions through ORFS, from synthesis to detailed placement.
+# Each stage writes its databases under build/<partition>/ and reruns only
+# when the content of its inputs changes.
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PARTITION_CELLS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_RESULTS = build/$(1)/results/asap7/$(1)/base
+ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(PARTITION_CELLS_DONT_USE)'
+
+# Rewrites the stamp only when the hashes of the inputs change, so that
+# make reruns a stage on content and not on file times.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(1)) | sed 's#  .*/build/#  build/#'; echo '$(PARTITION_CELLS_DONT_USE)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage inputs changed: $@"; fi
+endef
+
+FLOORPLAN_SCRIPTS := flow/floorplan.py flow/common/scan_swap.tcl flow/common/pdn.tcl
+PLACE_SCRIPTS := flow/common/scan_stitch.tcl flow/common/supplies.tcl
+REPORT_SCRIPTS := flow/common/report_place.tcl flow/check_floorplan.py
+OPENROAD_PYTHON := openroad -exit -no_init -no_splash -python
+UNMATCHED := WARNING STA-0(36[0-9]|473)
+
+# Reads one constraint set on a database in a session of its own. A fourth
+# argument skips check_setup and keeps the check for names.
+define check_sdc
+	STAGE_ODB=$(CURDIR)/$(2) CHECK_SDC=$(3) CHECK_SETUP=$(if $(4),0,1) $(call ORFS_RUN,$(1)) run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/check_constraints.tcl RUN_LOG_NAME_STEM=check_$(notdir $(basename $(3)))
+	! grep -E '$(UNMATCHED)' build/$(1)/logs/asap7/$(1)/base/check_$(notdir $(basename $(3))).log
+endef
+
+# Timing of a database against one constraint set.
+define report_timing
+	STAGE_ODB=$(CURDIR)/$(2) REPORT_SDC=$(3) REPORT_FILE=$(CURDIR)/$(4) $(call ORFS_RUN,$(1)) run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=report_$(notdir $(basename $(4))) > /dev/null
+	cat $(4)
+endef
+
+include flow/lrm_bank/sources.mk flow/lrm_hub/sources.mk
+
+define partition_rules
+$(1)_RESULTS := $(call ORFS_RESULTS,$(1))
+$(1)_SETTINGS := flow/$(1)/config.mk flow/$(1)/sources.mk flow/common/settings.mk $(wildcard flow/$(1)/*.sdc)
+
+build/$(1)/stamps/synth: FORCE
+	$$(call content_stamp,$$($(1)_RTL) $$($(1)_SETTINGS) flow/common/synth.tcl)
+
+$$($(1)_RESULTS)/1_synth.odb: build/$(1)/stamps/synth
+	$(call ORFS_RUN,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) flow/common/cell_report.py build/$(1) | tee build/$(1)/synth_cells.txt
+
+build/$(1)/stamps/plan: $$($(1)_RESULTS)/1_synth.odb FORCE
+	$$(call content_stamp,$$< flow/floorplan.py flow/$(1)/floorplan.toml $(if $(filter lrm_hub,$(1)),flow/partitions.json))
+
+build/$(1)/plan/outline.mk: build/$(1)/stamps/plan
+	openroad -exit -no_init -no_splash -threads $(NUM_CORES) -python flow/floorplan.py \
+		plan --partition $(1) --odb $$($(1)_RESULTS)/1_synth.odb --out build/$(1)/plan
+
+build/$(1)/stamps/floorplan: build/$(1)/plan/outline.mk FORCE
+	$$(call content_stamp,$$($(1)_RESULTS)/1_synth.odb $$(wildcard build/$(1)/plan/*) $$($(1)_SETTINGS) $(FLOORPLAN_SCRIPTS))
+
+$$($(1)_RESULTS)/2_floorplan.odb: build/$(1)/stamps/floorplan
+	$(call ORFS_RUN,$(1)) do-floorplan
+
+build/$(1)/stamps/global_place: $$($(1)_RESULTS)/2_floorplan.odb FORCE
+	$$(call content_stamp,$$< $$($(1)_SETTINGS) $(PLACE_SCRIPTS))
+
+$$($(1)_RESULTS)/3_3_place_gp.odb: build/$(1)/stamps/global_place
+	$(call ORFS_RUN,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+build/$(1)/stamps/detail_place: $$($(1)_RESULTS)/3_3_place_gp.odb FORCE
+	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/common/supplies.tcl)
+
+$$($(1)_RESULTS)/3_place.odb: build/$(1)/stamps/detail_place
+	$(call ORFS_RUN,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+build/$(1)/reports/place_flow.rpt: $$($(1)_RESULTS)/3_place.odb $(REPORT_SCRIPTS)
+	@mkdir -p $$(dir $$@)
+	$$(call report_timing,$(1),$$<,$$($(1)_RESULTS)/3_place.sdc,$$@)
+	$$(call report_timing,$(1),$$<,flow/$(1)/func.sdc,build/$(1)/reports/place_func.rpt)
+	$(OPENROAD_PYTHON) flow/check_floorplan.py --partition $(1) --build build/$(1) --stage place
+
+endef
+
+$(foreach partition,lrm_bank lrm_hub,$(eval $(call partition_rules,$(partition))))
+
+# TARGETS
+bank-synth: $(lrm_bank_RESULTS)/1_synth.odb
+bank-floorplan: $(lrm_bank_RESULTS)/2_floorplan.odb
+bank-place: build/lrm_bank/reports/place_flow.rpt
+hub-synth: $(lrm_hub_RESULTS)/1_synth.odb
+hub-floorplan: $(lrm_hub_RESULTS)/2_floorplan.odb
+hub-place: build/lrm_hub/reports/place_flow.rpt
+
+# The bank through global placement, stopping on unconstrained endpoints,
+# constraints that match nothing, illegal macros and open supplies.
+ci-bank-place: $(lrm_bank_RESULTS)/3_3_place_gp.odb
+	$(call check_sdc,lrm_bank,$<,flow/lrm_bank/flow.sdc)
+	$(call check_sdc,lrm_bank,$<,flow/lrm_bank/func.sdc)
+	$(call check_sdc,lrm_bank,$<,flow/lrm_bank/shift.sdc,names)
+	$(OPENROAD_PYTHON) flow/check_floorplan.py --partition lrm_bank --build build/lrm_bank --stage global_place
+
+# The floorplan check on a database that breaks its rules.
+check-floorplan-fails:
+	! $(OPENROAD_PYTHON) flow/check_floorplan.py --partition lrm_bank --case tests/cases/floorplan_bad
+
+partitions:
+	$(PYTHON) flow/floorplan.py partitions
+
+.PHONY: bank-synth bank-floorplan bank-place hub-synth hub-floorplan hub-place ci-bank-place check-floorplan-fails partitions FORCE
+FORCE:

@@ -1,0 +1,134 @@
+// Flip-flop scoreboard of one bank: lookup state and field priorities per entry.
+module lrm_bank_scoreboard
+  import lrm_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // merge
+  input  logic                      ret_valid,
+  input  logic [ENTRY_W-1:0]        ret_entry,
+  input  logic [PORTS-1:0]          merge_pending,
+  input  logic [FIELDS-1:0]         merge_field_valid,
+  input  logic [2*FIELDS-1:0]       merge_field_priority,
+  output logic                      entry_allocated,
+  output logic                      entry_timed_out,
+  output logic [PORTS-1:0]          entry_pending,
+  output logic [FIELDS-1:0]         entry_field_valid,
+  output logic [2*FIELDS-1:0]       entry_field_priority,
+
+  // admission
+  input  logic                      adm_apply,
+  input  logic [ENTRY_W-1:0]        adm_entry,
+  input  logic [PORTS-1:0]          adm_mask,
+
+  // time-out order
+  input  logic                      order_valid,
+  input  logic [ENTRY_W-1:0]        order_entry,
+
+  // release
+  input  logic                      read_issue,
+  input  logic [ENTRY_W-1:0]        head,
+  output logic                      head_allocated,
+  output logic                      head_timed_out,
+  output logic [PORTS-1:0]          head_pending,
+  output logic [FIELDS-1:0]         head_field_valid,
+
+  // allocation
+  input  logic                      quar_free_apply,
+  input  logic [ENTRY_W-1:0]        tail,
+  input  logic [ENTRY_W-1:0]        tail_next,
+  input  logic [ENTRY_W-1:0]        tail_after,
+  output logic [2:0]                tail_allocated,
+  output logic [2:0]                tail_timed_out,
+  output logic                      occupied
+);
+
+  // STATE
+  logic [ENTRIES-1:0]               scoreboard_allocated;
+  logic [ENTRIES-1:0]               scoreboard_timed_out;
+  logic [ENTRIES-1:0][PORTS-1:0]    scoreboard_pending;
+  logic [ENTRIES-1:0][FIELDS-1:0]   scoreboard_field_valid;
+  logic [ENTRIES-1:0][2*FIELDS-1:0] scoreboard_field_priority;
+
+  // PER-ENTRY NEXT STATE
+  // The enables come from the entry decoders alone. Only the data inputs wait for the
+  // merge compare, so each entry keeps one inferred clock gate off the critical path.
+  logic [ENTRIES-1:0]               control_enable;
+  logic [ENTRIES-1:0]               field_enable;
+  logic [ENTRIES-1:0]               admit;
+  logic [ENTRIES-1:0]               allocated_next;
+  logic [ENTRIES-1:0]               timed_out_next;
+  logic [ENTRIES-1:0][PORTS-1:0]    pending_next;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic merge_select;
+    logic order_select;
+    logic read_select;
+    logic quar_select;
+    logic order_acts;
+    logic pending_left;
+
+    assign merge_select = ret_valid && ret_entry == ENTRY_W'(i);
+    assign admit[i] = adm_apply && adm_entry == ENTRY_W'(i);
+    assign order_select = order_valid && order_entry == ENTRY_W'(i);
+    assign read_select = read_issue && head == ENTRY_W'(i);
+    assign quar_select = quar_free_apply && tail == ENTRY_W'(i);
+
+    assign control_enable[i] = merge_select || admit[i] || order_select || read_select || quar_select;
+    assign field_enable[i] = merge_select || admit[i];
+
+    // An order for a free or quarantined entry does nothing
+    assign order_acts = order_select && scoreboard_allocated[i];
+
+    assign pending_next[i] = admit[i] ? adm_mask : (merge_select ? merge_pending : scoreboard_pending[i]);
+    assign pending_left = |pending_next[i];
+
+    // The timed-out bit lasts while lookups are pending, through the read into quarantine.
+    // Once none is left the entry behaves as a complete one, and a read or the last late
+    // return frees it.
+    assign allocated_next[i] = admit[i] || (scoreboard_allocated[i] && !read_select);
+    assign timed_out_next[i] = !quar_select && pending_left && (order_acts || scoreboard_timed_out[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (!rst_n) begin
+        scoreboard_allocated[i] <= 1'b0;
+        scoreboard_timed_out[i] <= 1'b0;
+      end else if (control_enable[i]) begin
+        scoreboard_allocated[i] <= allocated_next[i];
+        scoreboard_timed_out[i] <= timed_out_next[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (control_enable[i])
+        scoreboard_pending[i] <= pending_next[i];
+      if (field_enable[i]) begin
+        scoreboard_field_valid[i] <= admit[i] ? '0 : merge_field_valid;
+        scoreboard_field_priority[i] <= merge_field_priority;
+      end
+    end
+  end
+
+  // READ PORTS
+  assign entry_allocated = scoreboard_allocated[ret_entry];
+  assign entry_timed_out = scoreboard_timed_out[ret_entry];
+  assign entry_pending = scoreboard_pending[ret_entry];
+  assign entry_field_valid = scoreboard_field_valid[ret_entry];
+  assign entry_field_priority = scoreboard_field_priority[ret_entry];
+
+  assign head_allocated = scoreboard_allocated[head];
+  assign head_timed_out = scoreboard_timed_out[head];
+  assign head_pending = scoreboard_pending[head];
+  assign head_field_valid = scoreboard_field_valid[head];
+
+  assign tail_allocated = {scoreboard_allocated[tail_after], scoreboard_allocated[tail_next], scoreboard_allocated[tail]};
+  assign tail_timed_out = {scoreboard_timed_out[tail_after], scoreboard_timed_out[tail_next], scoreboard_timed_out[tail]};
+
+  assign occupied = |{scoreboard_allocated, scoreboard_timed_out};
+
+endmodule

@@ -1,0 +1,61 @@
+// Credit receiver of one return port.
+module lrm_hub_credit
+  import lrm_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    link_up,        // engine link-up as sampled with the return, and block link-up
+  input  logic                    return_valid,   // return in the pin register
+  input  logic [RETURN_DEPTH-1:0] used,           // buffer slots that hold a return
+  output logic                    accept,
+  output logic                    drop,
+  output logic                    credit,
+  output logic                    busy
+);
+
+  localparam int COUNT_W = $clog2(RETURN_DEPTH + 1);
+  localparam int SUM_W = COUNT_W + 1;
+
+  // Credits the engine has counted and not yet spent. A pulse is counted by
+  // the engine only if its link-up was high in the cycle the pulse was on the
+  // wire, so the pulse of the cycle before is resolved against the link-up
+  // sampled in that same cycle.
+  logic [COUNT_W-1:0] held;
+  logic               credit_last;   // pulse of the cycle before, not yet resolved
+
+  // OCCUPANCY
+  logic [SUM_W-1:0] committed;
+  logic             grant;
+
+  always_comb begin
+    committed = SUM_W'(held) + SUM_W'(credit) + SUM_W'(credit_last);
+    for (int s = 0; s < RETURN_DEPTH; s++)
+      committed = committed + SUM_W'(used[s]);
+  end
+
+  assign grant = link_up && (committed < SUM_W'(RETURN_DEPTH));
+
+  // ACCEPTANCE
+  // A return needs the link up in its own cycle and a credit held by the engine.
+  assign accept = return_valid && link_up && (held != '0 || credit_last);
+  assign drop = return_valid && !accept;
+
+  // COUNTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+      credit <= 1'b0;
+      credit_last <= 1'b0;
+    end else begin
+      credit <= grant;
+      credit_last <= credit;
+      if (link_up)
+        held <= held + COUNT_W'(credit_last) - COUNT_W'(accept);
+      else
+        held <= '0;
+    end
+  end
+
+  assign busy = credit || credit_last;
+
+endmodule

@@ -1,0 +1,124 @@
+// Arrival-order queue of buffered returns for one bank and its lane register.
+module lrm_hub_lane
+  import lrm_pkg::*;
+#(
+  parameter int WIDTH = 63,
+  parameter int SLOT_W = $clog2(RETURN_DEPTH)
+) (
+  input  logic                                              clk,
+  input  logic                                              rst_n,
+  input  logic [PORTS-1:0]                                  arrive,        // accepted return for this bank
+  input  logic [PORTS-1:0][SLOT_W-1:0]                      arrive_slot,   // slot it is written to when queued
+  input  logic [PORTS-1:0][WIDTH-1:0]                       arrive_data,
+  input  logic [PORTS-1:0][RETURN_DEPTH-1:0][WIDTH-1:0]     buffer_data,
+  output logic [PORTS-1:0]                                  bypass,        // goes straight to the lane
+  output logic                                              pop,           // queue head leaves its buffer
+  output logic [1:0]                                        pop_port,
+  output logic [SLOT_W-1:0]                                 pop_slot,
+  output logic                                              lane_valid,
+  output logic [1:0]                                        lane_port,
+  output logic [WIDTH-1:0]                                  lane_data
+);
+
+  // Every buffered return may be for this bank, but the head leaves at each
+  // edge at which a return queues behind it, so one reference less is enough.
+  localparam int DEPTH = PORTS * RETURN_DEPTH - 1;
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int REF_W = 2 + SLOT_W;
+
+  logic [DEPTH-1:0][REF_W-1:0] refs;   // {port, slot}, head at 0
+  logic [COUNT_W-1:0]          count;
+
+  // BYPASS AND PUSH
+  // With an empty queue the first arrival in port order goes straight to the
+  // lane, and the rest queue behind it in port order.
+  logic                            empty;
+  logic [PORTS-1:0]                push;
+  logic [COUNT_W-1:0]              base;
+  logic [PORTS-1:0][COUNT_W-1:0]   position;
+  logic [COUNT_W-1:0]              count_next;
+
+  assign empty = count == '0;
+  assign pop = !empty;
+
+  always_comb begin
+    bypass = '0;
+    for (int p = PORTS - 1; p >= 0; p--)
+      if (empty && arrive[p])
+        bypass = PORTS'(1) << p;
+  end
+
+  assign push = arrive & ~bypass;
+  assign base = empty ? '0 : count - COUNT_W'(1);
+
+  always_comb begin
+    count_next = base;
+    for (int p = 0; p < PORTS; p++) begin
+      position[p] = count_next;
+      count_next = count_next + COUNT_W'(push[p]);
+    end
+  end
+
+  // REFERENCE QUEUE
+  logic [DEPTH-1:0][REF_W-1:0] shifted;
+
+  assign shifted = refs >> REF_W;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      count <= '0;
+    else
+      count <= count_next;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < DEPTH; j++) begin
+      if (push[0] && position[0] == COUNT_W'(j))
+        refs[j] <= {2'd0, arrive_slot[0]};
+      else if (push[1] && position[1] == COUNT_W'(j))
+        refs[j] <= {2'd1, arrive_slot[1]};
+      else if (push[2] && position[2] == COUNT_W'(j))
+        refs[j] <= {2'd2, arrive_slot[2]};
+      else if (pop)
+        refs[j] <= shifted[j];
+    end
+  end
+
+  assign pop_port = refs[0][REF_W-1:SLOT_W];
+  assign pop_slot = refs[0][SLOT_W-1:0];
+
+  // LANE SELECT
+  logic [WIDTH-1:0] head_data;
+  logic [WIDTH-1:0] bypass_data;
+  logic [1:0]       bypass_port;
+  logic             lane_load;
+
+  always_comb begin
+    case (pop_port)
+      2'd1:    head_data = buffer_data[1][pop_slot];
+      2'd2:    head_data = buffer_data[2][pop_slot];
+      default: head_data = buffer_data[0][pop_slot];
+    endcase
+  end
+
+  assign bypass_port = bypass[2] ? 2'd2 : (bypass[1] ? 2'd1 : 2'd0);
+  assign bypass_data = bypass[2] ? arrive_data[2] : (bypass[1] ? arrive_data[1] : arrive_data[0]);
+
+  assign lane_load = pop || (|arrive);
+
+  // LANE REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lane_valid <= 1'b0;
+    else
+      lane_valid <= lane_load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_load) begin
+      lane_port <= pop ? pop_port : bypass_port;
+      lane_data <= pop ? head_data : bypass_data;
+    end
+  end
+
+endmodule

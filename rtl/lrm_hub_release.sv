@@ -1,0 +1,219 @@
+// Head tag, head-of-line timer, record gather and release credit sender.
+module lrm_hub_release
+  import lrm_pkg::*;
+#(
+  parameter int CREDIT_W = 8
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          link_up,          // receiver link-up sampled with the credit, and block link-up
+  input  logic                          receiver_up_pin,  // receiver link-up at the pin, this edge
+  input  logic                          credit_in,        // credit pulse sampled at the last edge
+  input  logic [BANKS-1:0]              rec_ready,
+  input  logic [BANKS-1:0]              head_wait,
+  input  logic [REC_DATA_W-1:0]         bank1_rec_data,
+  input  logic [REC_STATUS_W-1:0]       bank1_rec_status,
+  input  logic [REC_DATA_W-1:0]         bank3_rec_data,
+  input  logic [REC_STATUS_W-1:0]       bank3_rec_status,
+  input  logic [REC_DATA_W-1:0]         west_rec_data,
+  input  logic [REC_STATUS_W-1:0]       west_rec_status,
+  input  logic [15:0]                   cfg_timeout,
+  input  logic [FIELDS*FIELD_W-1:0]     cfg_default,
+  output logic [BANKS-1:0]              rec_take,
+  output logic                          west_sel,
+  output logic [BANKS-1:0]              to_valid,
+  output logic [BANKS-1:0][ENTRY_W-1:0] to_entry,
+  output logic                          timeout_event,
+  output logic                          rel_valid,
+  output logic [REC_DATA_W-1:0]         rel_data,
+  output logic [REL_STATUS_W-1:0]       rel_status,
+  output logic                          busy
+);
+
+  // HEAD TAG
+  logic [1:0]          head_bank;
+  logic [ENTRY_W-1:0]  head_entry;
+  logic [CREDIT_W-1:0] credits;
+  logic [BANKS-1:0]    head_is;      // head bank, one-hot
+  logic [BANKS-1:0]    take_bank;
+  logic                can_send;
+  logic                take;
+
+  // The credit is spent when the record is selected, so a credit that
+  // arrived at the last edge can already pay for it.
+  assign can_send = link_up && (credits != '0 || credit_in);
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      head_is[b] = head_bank == 2'(b);
+      take_bank[b] = can_send && head_is[b] && rec_ready[b];
+    end
+  end
+
+  assign take = |take_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_bank <= '0;
+      head_entry <= '0;
+    end else if (take) begin
+      head_bank <= head_bank + 2'd1;
+      if (head_bank == 2'd3)
+        head_entry <= (head_entry == ENTRY_W'(ENTRIES - 1)) ? '0 : head_entry + ENTRY_W'(1);
+    end
+  end
+
+  // RELEASE CREDITS
+  // A credit pulse counts only if the receiver's link-up was high in its cycle.
+  // The take, which depends on the bank's ready pin, only selects between the
+  // two sums at the end.
+  logic [CREDIT_W-1:0] credits_kept;
+  logic [CREDIT_W-1:0] credits_spent;
+
+  assign credits_kept = credits + CREDIT_W'(credit_in);
+  assign credits_spent = credits_kept - CREDIT_W'(1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credits <= '0;
+    else if (!link_up)
+      credits <= '0;
+    else
+      credits <= take ? credits_spent : credits_kept;
+  end
+
+  // HEAD-OF-LINE TIMER
+  // The timer holds the waited cycles plus one, so that the compare with the
+  // configuration input, which arrives late, has no increment in front of it.
+  logic [16:0]      elapsed;
+  logic             fired;
+  logic             due;
+  logic [BANKS-1:0] order;
+  logic             expire;
+
+  assign due = !fired && cfg_timeout != '0 && elapsed >= {1'b0, cfg_timeout};
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      order[b] = due && head_is[b] && head_wait[b] && !take_bank[b];
+  end
+
+  assign expire = |order;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      elapsed <= 17'd1;
+      fired <= 1'b0;
+    end else if (take) begin
+      elapsed <= 17'd1;
+      fired <= 1'b0;
+    end else if (expire) begin
+      fired <= 1'b1;
+    end else if (head_wait[head_bank] && !fired && !elapsed[16]) begin
+      elapsed <= elapsed + 17'd1;
+    end
+  end
+
+  // BANK OUTPUT REGISTERS
+  // Every bank has its own take and time-out order registers, which drive
+  // only that bank's pins so that each can sit at its own edge of the hub.
+  // The hub's own logic uses taken and timeout_event instead.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_take <= '0;
+      to_valid <= '0;
+      timeout_event <= 1'b0;
+    end else begin
+      rec_take <= take_bank;
+      to_valid <= order;
+      timeout_event <= expire;
+    end
+  end
+
+  // A bank's order entry follows the head entry while that bank holds the
+  // head, so its enable does not wait for the timer compare.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++)
+      if (!rst_n)
+        to_entry[b] <= '0;
+      else if (head_is[b])
+        to_entry[b] <= head_entry;
+  end
+
+  // Banks are taken in turn, so the west select is set for the next west
+  // bank as soon as the head passes the last one.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      west_sel <= 1'b0;
+    else
+      west_sel <= head_bank[0] ^ head_bank[1];
+  end
+
+  // TAKE AND RECORD SELECT
+  logic [TAG_W-1:0] take_tag;
+  logic             taken;
+  logic             east_sel;
+  logic             from_east;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+      take_tag <= '0;
+      east_sel <= 1'b0;
+      from_east <= 1'b0;
+    end else begin
+      taken <= take;
+      if (take) begin
+        take_tag <= {head_entry, head_bank};
+        from_east <= head_bank[0];
+      end
+      if (take_bank[1] || take_bank[3])
+        east_sel <= take_bank[3];
+    end
+  end
+
+  // GATHER
+  // Bank record register to output register is the one multi-level path across
+  // the partition boundary. No gather register sits in between, to hold the
+  // release latency.
+  logic [REC_DATA_W-1:0]   east_data;
+  logic [REC_STATUS_W-1:0] east_status;
+  logic [REC_DATA_W-1:0]   record_data;
+  logic [REC_STATUS_W-1:0] record_status;
+  logic [REC_DATA_W-1:0]   release_data;
+
+  assign east_data = east_sel ? bank3_rec_data : bank1_rec_data;
+  assign east_status = east_sel ? bank3_rec_status : bank1_rec_status;
+  assign record_data = from_east ? east_data : west_rec_data;
+  assign record_status = from_east ? east_status : west_rec_status;
+
+  // DEFAULT ACTIONS
+  always_comb begin
+    release_data = record_data;
+    for (int f = 0; f < FIELDS; f++)
+      if (!record_status[4+f])
+        release_data[META_W+FIELD_W*f +: FIELD_W] = cfg_default[FIELD_W*f +: FIELD_W];
+  end
+
+  // OUTPUT REGISTER
+  // A record whose receiver dropped its link-up after the credit was spent is
+  // not sent, because the receiver has forgotten that credit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_valid <= 1'b0;
+      rel_status <= '0;
+    end else begin
+      rel_valid <= taken && link_up && receiver_up_pin;
+      if (taken)
+        rel_status <= {record_status, take_tag};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken)
+      rel_data <= release_data;
+  end
+
+  assign busy = taken || rel_valid || timeout_event;
+
+endmodule

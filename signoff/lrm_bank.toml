@@ -1,0 +1,29 @@
+include = "signoff/lrm_bank.limits.toml"
+design = "designs/lrm_bank.json"
+
+[files]
+synth = "build/lrm_bank/results/asap7/lrm_bank/base/1_2_yosys.v"
+odb = "build/lrm_bank/results/asap7/lrm_bank/base/6_final.odb"
+gds = "build/lrm_bank/results/asap7/lrm_bank/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/lrm_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/lrm_bank/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"

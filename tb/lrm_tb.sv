@@ -1,0 +1,1723 @@
+module lrm_tb;
+  import lrm_pkg::*;
+
+  // SIZES AND REGISTER MAP
+  localparam int D = RETURN_DEPTH;
+  localparam int RING = 1024;
+  localparam int NONE = -1;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_TIMEOUT = 12'h008;
+  localparam logic [11:0] REG_INJECT = 12'h00C;
+  localparam logic [11:0] REG_DEFAULT = 12'h010;
+  localparam logic [11:0] REG_ECC = 12'h020;
+  localparam logic [11:0] REG_LATE = 12'h040;
+  localparam logic [11:0] REG_PROTO = 12'h044;
+
+  // packet states in the scoreboard
+  localparam int P_ALLOC = 1;
+  localparam int P_QUAR = 2;
+  localparam int P_DONE = 3;
+  localparam int P_GONE = 4;
+
+  // return arrival classes
+  localparam int LINK_UP = 0;
+  localparam int LINK_DOWN = 1;
+  localparam int LINK_RESET = 2;
+
+  typedef struct packed {
+    logic [8:0]  tag;
+    logic [1:0]  prio;
+    logic        u0v;
+    logic [1:0]  u0f;
+    logic [23:0] u0d;
+    logic        u1v;
+    logic [1:0]  u1f;
+    logic [23:0] u1d;
+  } ret_t;
+
+  typedef struct packed {
+    ret_t ret;
+    int   ready;                 // first cycle at the pins
+    bit   exact;                 // must be at the pins in exactly that cycle
+    bit   bogus;                 // sent while the link is down, without a credit
+  } lookup_t;
+
+  typedef struct packed {
+    logic [223:0] meta;
+    logic [2:0]   mask;
+    logic [2:0]   auto_mask;     // lookups that the engines answer on their own
+  } offer_t;
+
+  // DUT PORTS
+  logic         clk;
+  logic         hclk;
+  logic         rst_n;
+  logic         hresetn;
+  logic         test_mode;
+  logic         scan_en;
+  logic [23:0]  scan_in;
+  wire  [23:0]  scan_out;
+
+  logic         adm_valid;
+  logic [223:0] adm_meta;
+  logic [2:0]   adm_mask;
+  wire          adm_ready;
+  wire  [8:0]   adm_tag;
+
+  logic [2:0]        ret_valid;
+  logic [2:0][8:0]   ret_tag;
+  logic [2:0][1:0]   ret_prio;
+  logic [2:0]        ret_upd0_valid;
+  logic [2:0][1:0]   ret_upd0_field;
+  logic [2:0][23:0]  ret_upd0_data;
+  logic [2:0]        ret_upd1_valid;
+  logic [2:0][1:0]   ret_upd1_field;
+  logic [2:0][23:0]  ret_upd1_data;
+  logic [2:0]        ret_engine_up;
+  wire  [2:0]        ret_credit;
+  wire  [2:0]        ret_block_up;
+
+  wire          rel_valid;
+  wire  [319:0] rel_data;
+  wire  [18:0]  rel_status;
+  wire          rel_block_up;
+  logic         rel_credit;
+  logic         rel_receiver_up;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  wire          ahb_hready;
+  wire          ahb_hreadyout;
+  wire          ahb_hresp;
+  wire  [31:0]  ahb_hrdata;
+
+  // single slave on the bus, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  lrm_top dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .hclk                (hclk),
+    .hresetn             (hresetn),
+    .test_mode           (test_mode),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .adm_valid           (adm_valid),
+    .adm_meta            (adm_meta),
+    .adm_mask            (adm_mask),
+    .adm_ready           (adm_ready),
+    .adm_tag             (adm_tag),
+    .ret_em_valid        (ret_valid[0]),
+    .ret_em_tag          (ret_tag[0]),
+    .ret_em_prio         (ret_prio[0]),
+    .ret_em_upd0_valid   (ret_upd0_valid[0]),
+    .ret_em_upd0_field   (ret_upd0_field[0]),
+    .ret_em_upd0_data    (ret_upd0_data[0]),
+    .ret_em_upd1_valid   (ret_upd1_valid[0]),
+    .ret_em_upd1_field   (ret_upd1_field[0]),
+    .ret_em_upd1_data    (ret_upd1_data[0]),
+    .ret_em_engine_up    (ret_engine_up[0]),
+    .ret_em_credit       (ret_credit[0]),
+    .ret_em_block_up     (ret_block_up[0]),
+    .ret_lpm_valid       (ret_valid[1]),
+    .ret_lpm_tag         (ret_tag[1]),
+    .ret_lpm_prio        (ret_prio[1]),
+    .ret_lpm_upd0_valid  (ret_upd0_valid[1]),
+    .ret_lpm_upd0_field  (ret_upd0_field[1]),
+    .ret_lpm_upd0_data   (ret_upd0_data[1]),
+    .ret_lpm_upd1_valid  (ret_upd1_valid[1]),
+    .ret_lpm_upd1_field  (ret_upd1_field[1]),
+    .ret_lpm_upd1_data   (ret_upd1_data[1]),
+    .ret_lpm_engine_up   (ret_engine_up[1]),
+    .ret_lpm_credit      (ret_credit[1]),
+    .ret_lpm_block_up    (ret_block_up[1]),
+    .ret_tcam_valid      (ret_valid[2]),
+    .ret_tcam_tag        (ret_tag[2]),
+    .ret_tcam_prio       (ret_prio[2]),
+    .ret_tcam_upd0_valid (ret_upd0_valid[2]),
+    .ret_tcam_upd0_field (ret_upd0_field[2]),
+    .ret_tcam_upd0_data  (ret_upd0_data[2]),
+    .ret_tcam_upd1_valid (ret_upd1_valid[2]),
+    .ret_tcam_upd1_field (ret_upd1_field[2]),
+    .ret_tcam_upd1_data  (ret_upd1_data[2]),
+    .ret_tcam_engine_up  (ret_engine_up[2]),
+    .ret_tcam_credit     (ret_credit[2]),
+    .ret_tcam_block_up   (ret_block_up[2]),
+    .rel_valid           (rel_valid),
+    .rel_data            (rel_data),
+    .rel_status          (rel_status),
+    .rel_block_up        (rel_block_up),
+    .rel_credit          (rel_credit),
+    .rel_receiver_up     (rel_receiver_up),
+    .ahb_hsel            (ahb_hsel),
+    .ahb_haddr           (ahb_haddr),
+    .ahb_htrans          (ahb_htrans),
+    .ahb_hwrite          (ahb_hwrite),
+    .ahb_hsize           (ahb_hsize),
+    .ahb_hwdata          (ahb_hwdata),
+    .ahb_hready          (ahb_hready),
+    .ahb_hreadyout       (ahb_hreadyout),
+    .ahb_hresp           (ahb_hresp),
+    .ahb_hrdata          (ahb_hrdata)
+  );
+
+  // RUN CONTROL
+  string test_name;
+  bit    trace;
+  real   period_ns;
+  real   hperiod_ns;
+  real   drive_ns;
+  real   hdrive_ns;
+  real   hsample_ns;
+  int    cycle;
+  int    hcycle;
+  int    errors;
+  int    watchdog;
+  event  step_done;
+  event  hstep_done;
+
+  function automatic void fail(input string msg);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR cycle %0d: %s", cycle, msg);
+  endfunction
+
+  function automatic void note(input string msg);
+    $display("NOTE cycle %0d: %s", cycle, msg);
+  endfunction
+
+  // RANDOM NUMBERS
+  // A private xorshift generator keeps a run's stimulus a function of +seed alone.
+  longint unsigned rng;
+
+  function automatic int unsigned rand32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng[31:0] ^ rng[63:32];
+  endfunction
+
+  function automatic int urange(input int lo, input int hi);
+    return lo + int'(rand32() % (hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return int'(rand32() % 100) < percent;
+  endfunction
+
+  function automatic logic [223:0] rand_meta();
+    logic [223:0] value;
+    for (int i = 0; i < 7; i++)
+      value[32*i +: 32] = rand32();
+    return value;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    clk = 1'b0;
+    hclk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    // hclk runs 0.3% slow of twice clk, so the phase between the domains drifts
+    hperiod_ns = 2.006 * period_ns;
+    drive_ns = 0.2 * period_ns;
+    hdrive_ns = 0.3 * period_ns;
+    hsample_ns = 0.6 * period_ns;
+  end
+
+  initial begin
+    #(0.001);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(0.37);
+    forever #(hperiod_ns / 2.0) hclk = ~hclk;
+  end
+
+  // TEST KNOBS
+  int lat_min;
+  int lat_max;
+  int pct_upd0;
+  int pct_upd1;
+  int pct_oldest;
+  int rx_depth;
+  int rx_drain_pct;
+  bit slot_mode;
+  int perm [3][16];
+  int perm_block;
+
+  // CORE RESET AND LINK STATE
+  bit core_reset_req;
+  int core_assert_cycle;
+  int core_release_cycle;
+  bit core_discarded;
+  bit engine_down_req [3];
+  int engine_down_cycle [3];
+  bit receiver_down_req;
+  int receiver_down_cycle;
+  int link_down_cycle;          // last cycle in which any return link was seen down
+  event core_released;
+
+  // ADMISSION SOURCE
+  offer_t adm_q [$];
+  offer_t offer;
+  bit     offer_active;
+  int     offer_since;
+  int     adm_count;
+  int     adm_enable_cycle;
+  bit     adm_on_release;
+  int     last_adm_cycle;
+  logic [8:0] next_tag;
+
+  // ENGINES
+  lookup_t eng_pool [3][512];
+  int      eng_n [3];
+  int      eng_credits [3];
+  int      eng_credit_pulses [3];
+  int      down_run;
+
+  // RELEASE RECEIVER
+  int rx_occ;
+  int rx_granted;
+  bit rx_seen_block_up;
+  int rel_count;
+  int no_credit_cycles;
+
+  // SCOREBOARD
+  logic [223:0]     pk_meta [RING];
+  logic [2:0]       pk_mask [RING];
+  logic [8:0]       pk_tag [RING];
+  int               pk_state [RING];
+  logic [2:0]       pk_wait [RING];
+  logic [2:0]       pk_quar [RING];
+  int               pk_adm [RING];
+  int               pk_prev_adm [RING];
+  int               pk_credit_base [RING];
+  int               pk_done [RING];
+  int               pk_rel [RING];
+  bit               pk_timed_out [RING];
+  int               pk_narr [RING];
+  ret_t             pk_arr [RING][3];
+  int               pk_arr_port [RING][3];
+  int               pk_arr_cycle [RING][3];
+  bit               pk_arr_flip_on [RING][3];
+  logic [63:0]      pk_arr_flip [RING][3];
+  int               pk_arr_flip_mem [RING][3];
+  logic [3:0][62:0] pk_meta_flip [RING];
+  logic [319:0]     pk_rel_data [RING];
+  logic [18:0]      pk_rel_status [RING];
+  int               owner [TAGS];
+  int               adm_seq;
+  int               rel_seq;
+  int               last_rel_cycle;
+  int               q_interval;
+
+  // expected counters
+  int late_exact;
+  int proto_exact;
+  int proto_maybe;              // may or may not be counted as a protocol error
+  int late_or_proto;            // counted as one of the two
+  int ecc_meta_corr [4];
+  int ecc_meta_unc [4];
+  int ecc_res_corr [4];
+  int ecc_res_unc [4];
+
+  // armed injections, as the scoreboard sees them
+  bit          inj_meta_on;
+  bit          inj_res_on;
+  int          inj_bank;
+  int          inj_mem;
+  logic [63:0] inj_word;
+
+  // CONFIGURATION EPOCHS
+  // Each AHB change of TIMEOUT or the default actions opens an epoch. The core takes a
+  // new set some cycles after the write, so both sets are accepted around the change.
+  int          ep_count;
+  int          ep_start [64];
+  int          ep_end [64];
+  logic [15:0] ep_timeout [64];
+  logic [95:0] ep_default [64];
+
+  // AHB register copies
+  logic [15:0] sh_timeout;
+  logic [95:0] sh_default;
+  logic [31:0] sh_inject;
+  bit          ahb_busy;
+  bit          ahb_in_reset;
+  int          ahb_reset_release_cycle;
+  int          ahb_reset_assert_cycle;
+
+  // workload figures
+  bit measuring;
+  int measured_cycles;
+  int missed_releases;
+
+  function automatic void epoch_add(input int start, input int previous_until, input logic [15:0] timeout_value,
+                                    input logic [95:0] default_value);
+    int e;
+    if (ep_count > 0)
+      ep_end[(ep_count - 1) % 64] = previous_until;
+    e = ep_count % 64;
+    ep_start[e] = start;
+    ep_end[e] = 32'h7fffffff;
+    ep_timeout[e] = timeout_value;
+    ep_default[e] = default_value;
+    ep_count++;
+    if (trace)
+      $display("TR EPOCH %0d %0d %0d %06h %06h %06h %06h", start, previous_until, timeout_value,
+               default_value[23:0], default_value[47:24], default_value[71:48], default_value[95:72]);
+  endfunction
+
+  function automatic bit epoch_in(input int e, input int from, input int to);
+    return e >= ep_count - 64 && ep_start[e % 64] <= to && ep_end[e % 64] >= from;
+  endfunction
+
+  // MERGE MODEL
+  function automatic logic [3:0] merge_one(input ret_t r, inout logic [3:0] fv, inout logic [7:0] fp,
+                                           inout logic [95:0] fd, inout logic [119:0] ff);
+    logic [3:0] old_valid;
+    logic [7:0] old_prio;
+    logic       second;
+    logic [3:0] written;
+    old_valid = fv;
+    old_prio = fp;
+    written = 4'b0;
+    second = r.u1v && !(r.u0v && r.u1f == r.u0f);
+    if (r.u0v && (!old_valid[r.u0f] || r.prio > old_prio[2*r.u0f +: 2])) begin
+      fv[r.u0f] = 1'b1;
+      fp[2*r.u0f +: 2] = r.prio;
+      fd[24*r.u0f +: 24] = r.u0d;
+      ff[30*r.u0f +: 30] = '0;
+      written[r.u0f] = 1'b1;
+    end
+    if (second && (!old_valid[r.u1f] || r.prio > old_prio[2*r.u1f +: 2])) begin
+      fv[r.u1f] = 1'b1;
+      fp[2*r.u1f +: 2] = r.prio;
+      fd[24*r.u1f +: 24] = r.u1d;
+      ff[30*r.u1f +: 30] = '0;
+      written[r.u1f] = 1'b1;
+    end
+    return written;
+  endfunction
+
+  function automatic void merge_prefix(input int slot, input int count, output logic [3:0] fv,
+                                       output logic [95:0] fd, output logic [119:0] ff);
+    logic [7:0] fp;
+    logic [3:0] written;
+    fv = '0;
+    fp = '0;
+    fd = '0;
+    ff = '0;
+    for (int k = 0; k < count; k++) begin
+      written = merge_one(pk_arr[slot][k], fv, fp, fd, ff);
+      if (pk_arr_flip_on[slot][k])
+        for (int f = 0; f < 4; f++)
+          if (written[f] && f / 2 == pk_arr_flip_mem[slot][k])
+            ff[30*f +: 30] = pk_arr_flip[slot][k][30*(f%2) +: 30];
+    end
+  endfunction
+
+  // SCOREBOARD: ADMISSION
+  function automatic void model_admit(input logic [8:0] tag, input offer_t o);
+    int slot;
+    int previous;
+    int wait_lo;
+    int wait_hi;
+    slot = adm_seq % RING;
+    if (tag !== next_tag)
+      fail($sformatf("admitted with tag %0d, expected %0d", tag, next_tag));
+    next_tag = tag + 9'd1;
+
+    previous = owner[tag];
+    if (previous != NONE) begin
+      if (pk_state[previous % RING] == P_ALLOC && pk_wait[previous % RING] != 0)
+        fail($sformatf("tag %0d issued again while its packet waits for lookups %b", tag, pk_wait[previous % RING]));
+      if (pk_state[previous % RING] == P_QUAR) begin
+        // allocator waited on a quarantined entry
+        wait_lo = pk_rel[previous % RING] - 12;
+        if (last_adm_cycle > wait_lo)
+          wait_lo = last_adm_cycle;
+        wait_hi = pk_rel[previous % RING];
+        if (last_adm_cycle + 2 > wait_hi)
+          wait_hi = last_adm_cycle + 2;
+        if (cycle < wait_lo + q_interval - 2)
+          fail($sformatf("tag %0d reissued %0d cycles into its quarantine wait, interval %0d",
+                         tag, cycle - wait_lo, q_interval));
+        if (offer_since <= wait_hi && cycle > wait_hi + q_interval + 24)
+          fail($sformatf("tag %0d reissued %0d cycles after its quarantine wait began, interval %0d",
+                         tag, cycle - wait_hi, q_interval));
+        pk_state[previous % RING] = P_DONE;
+      end
+    end
+
+    pk_meta[slot] = o.meta;
+    pk_mask[slot] = o.mask;
+    pk_tag[slot] = tag;
+    pk_state[slot] = P_ALLOC;
+    pk_wait[slot] = o.mask;
+    pk_quar[slot] = '0;
+    pk_adm[slot] = cycle;
+    pk_prev_adm[slot] = last_adm_cycle;
+    pk_credit_base[slot] = no_credit_cycles;
+    pk_done[slot] = o.mask == 0 ? cycle : NONE;
+    pk_rel[slot] = NONE;
+    pk_timed_out[slot] = 1'b0;
+    pk_narr[slot] = 0;
+    pk_meta_flip[slot] = '0;
+    if (inj_meta_on && int'(tag[1:0]) == inj_bank) begin
+      pk_meta_flip[slot][inj_mem] = inj_word[62:0];
+      inj_meta_on = 1'b0;
+    end
+    owner[tag] = adm_seq;
+    if (trace)
+      $display("TR ADM %0d %0d %0d %0d %056h", cycle, adm_seq, tag, o.mask, o.meta);
+    adm_seq++;
+    adm_count++;
+    last_adm_cycle = cycle;
+
+    // In slot mode each engine answers the packets of a 16-cycle block in its own random
+    // order, one per cycle, so the order is random but no engine ever falls behind.
+    if (slot_mode && cycle / 16 != perm_block) begin
+      perm_block = cycle / 16;
+      for (int p = 0; p < 3; p++) begin
+        for (int i = 0; i < 16; i++)
+          perm[p][i] = i;
+        for (int i = 15; i > 0; i--) begin
+          int j;
+          int swap;
+          j = urange(0, i);
+          swap = perm[p][i];
+          perm[p][i] = perm[p][j];
+          perm[p][j] = swap;
+        end
+      end
+    end
+    for (int p = 0; p < 3; p++)
+      if (o.mask[p] && o.auto_mask[p] && ret_engine_up[p] && !engine_down_req[p])
+        eng_push(p, make_lookup(tag, slot_mode ? 16 * (cycle / 16) + lat_min + perm[p][cycle % 16]
+                                               : cycle + urange(lat_min, lat_max)));
+  endfunction
+
+  function automatic lookup_t make_lookup(input logic [8:0] tag, input int ready);
+    lookup_t l;
+    l.ret.tag = tag;
+    l.ret.prio = 2'(rand32());
+    l.ret.u0v = chance(pct_upd0);
+    l.ret.u0f = 2'(rand32());
+    l.ret.u0d = 24'(rand32());
+    l.ret.u1v = chance(pct_upd1);
+    l.ret.u1f = 2'(rand32());
+    l.ret.u1d = 24'(rand32());
+    l.ready = ready;
+    l.exact = 1'b0;
+    l.bogus = 1'b0;
+    return l;
+  endfunction
+
+  function automatic void eng_push(input int port, input lookup_t l);
+    if (eng_n[port] == 512)
+      fail($sformatf("bench: engine %0d holds 512 lookups", port));
+    else begin
+      eng_pool[port][eng_n[port]] = l;
+      eng_n[port]++;
+    end
+  endfunction
+
+  function automatic void eng_delete(input int port, input int index);
+    for (int i = index; i < eng_n[port] - 1; i++)
+      eng_pool[port][i] = eng_pool[port][i + 1];
+    eng_n[port]--;
+  endfunction
+
+  // SCOREBOARD: RETURNS
+  function automatic void model_return(input int port, input ret_t r, input int link);
+    int seq;
+    int slot;
+    int k;
+    logic [3:0] fv;
+    logic [95:0] fd;
+    logic [119:0] ff;
+    logic [7:0] fp;
+    logic [3:0] written;
+    if (trace)
+      $display("TR RET %0d %0d %0d %0d %0d %0d %06h %0d %0d %06h %0d", cycle, port, r.tag, r.prio,
+               r.u0v, r.u0f, r.u0d, r.u1v, r.u1f, r.u1d, link);
+    if (link == LINK_RESET) begin
+      proto_maybe++;
+      return;
+    end
+    if (link == LINK_DOWN) begin
+      proto_exact++;
+      return;
+    end
+    seq = owner[r.tag];
+    if (seq == NONE) begin
+      proto_exact++;
+      return;
+    end
+    slot = seq % RING;
+    case (pk_state[slot])
+      P_ALLOC: begin
+        if (!pk_wait[slot][port]) begin
+          proto_exact++;
+          return;
+        end
+        k = pk_narr[slot];
+        pk_arr[slot][k] = r;
+        pk_arr_port[slot][k] = port;
+        pk_arr_cycle[slot][k] = cycle;
+        pk_arr_flip_on[slot][k] = 1'b0;
+        if (inj_res_on && int'(r.tag[1:0]) == inj_bank) begin
+          merge_prefix(slot, k, fv, fd, ff);
+          fp = '0;
+          // priorities of the fields so far decide what this return writes
+          begin
+            logic [3:0] v2;
+            logic [95:0] d2;
+            logic [119:0] f2;
+            v2 = '0;
+            d2 = '0;
+            f2 = '0;
+            for (int j = 0; j < k; j++)
+              void'(merge_one(pk_arr[slot][j], v2, fp, d2, f2));
+            written = merge_one(r, v2, fp, d2, f2);
+          end
+          if (written[2*inj_mem] || written[2*inj_mem + 1]) begin
+            pk_arr_flip_on[slot][k] = 1'b1;
+            pk_arr_flip[slot][k] = inj_word;
+            pk_arr_flip_mem[slot][k] = inj_mem;
+            inj_res_on = 1'b0;
+          end
+        end
+        pk_narr[slot] = k + 1;
+        pk_wait[slot][port] = 1'b0;
+        if (pk_wait[slot] == 0)
+          pk_done[slot] = cycle;
+      end
+      P_QUAR: begin
+        if (pk_quar[slot][port]) begin
+          late_exact++;
+          pk_quar[slot][port] = 1'b0;
+          if (pk_quar[slot] == 0)
+            pk_state[slot] = P_DONE;
+        end else
+          late_or_proto++;
+      end
+      default: proto_exact++;
+    endcase
+  endfunction
+
+  // SCOREBOARD: RECORDS
+  function automatic void check_record(input logic [319:0] data, input logic [18:0] status);
+    int slot;
+    int seq;
+    int merged_count;
+    int bank;
+    int hlo;
+    int hhi;
+    int complete_at;
+    int first_unmerged;
+    bit timing_known;
+    int timeout_value;
+    bit found;
+    logic [2:0] pending;
+    logic [2:0] merged;
+    logic [2:0] seen;
+    logic [3:0] fv;
+    logic [95:0] fd;
+    logic [119:0] ff;
+    logic [57:0] meta_dec;
+    logic [25:0] field_dec;
+    logic [223:0] exp_meta;
+    logic [95:0] exp_fields;
+    bit corr;
+    bit unc;
+    bit meta_corr;
+    bit meta_unc;
+    bit res_corr;
+    bit res_unc;
+    bit default_ok;
+
+    if (trace)
+      $display("TR REL %0d %05h %080h", cycle, status, data);
+    if (rel_seq == adm_seq) begin
+      fail($sformatf("record for tag %0d with no packet outstanding", status[8:0]));
+      return;
+    end
+    seq = rel_seq;
+    slot = seq % RING;
+    rel_seq++;
+    rel_count++;
+    bank = int'(pk_tag[slot][1:0]);
+    pk_rel[slot] = cycle;
+    pk_rel_data[slot] = data;
+    pk_rel_status[slot] = status;
+    pk_timed_out[slot] = status[9];
+
+    if (status[8:0] !== pk_tag[slot]) begin
+      fail($sformatf("record for tag %0d, expected tag %0d (order)", status[8:0], pk_tag[slot]));
+      return;
+    end
+
+    // lookups merged or pending, never both and never neither
+    pending = status[12:10];
+    merged = pk_mask[slot] & ~pending;
+    if ((pending & ~pk_mask[slot]) != 0)
+      fail($sformatf("tag %0d pending %b outside its mask %b", pk_tag[slot], pending, pk_mask[slot]));
+    if (!status[9] && pending != 0)
+      fail($sformatf("tag %0d released without time-out with lookups %b pending", pk_tag[slot], pending));
+    found = 1'b0;
+    merged_count = 0;
+    seen = '0;
+    for (int j = 0; j <= pk_narr[slot]; j++) begin
+      if (!found && seen == merged) begin
+        found = 1'b1;
+        merged_count = j;
+      end
+      if (j < pk_narr[slot])
+        seen[pk_arr_port[slot][j]] = 1'b1;
+    end
+    if (!found) begin
+      fail($sformatf("tag %0d merged set %b is not the first returns in arrival order (arrived %b)",
+                     pk_tag[slot], merged, seen));
+      merged_count = 0;
+    end
+    if (!status[9] && pk_wait[slot] != 0)
+      fail($sformatf("tag %0d released complete before lookups %b reached the pins", pk_tag[slot], pk_wait[slot]));
+
+    // expected fields and metadata
+    merge_prefix(slot, merged_count, fv, fd, ff);
+    if (status[16:13] !== fv)
+      fail($sformatf("tag %0d field valid %b, expected %b", pk_tag[slot], status[16:13], fv));
+
+    meta_corr = 1'b0;
+    meta_unc = 1'b0;
+    for (int q = 0; q < 4; q++) begin
+      meta_dec = secded56_decode(secded56_encode(pk_meta[slot][56*q +: 56]) ^ pk_meta_flip[slot][q]);
+      exp_meta[56*q +: 56] = meta_dec[55:0];
+      meta_corr = meta_corr | meta_dec[56];
+      meta_unc = meta_unc | meta_dec[57];
+    end
+    if (data[223:0] !== exp_meta)
+      fail($sformatf("tag %0d metadata %056h, expected %056h", pk_tag[slot], data[223:0], exp_meta));
+
+    res_corr = 1'b0;
+    res_unc = 1'b0;
+    for (int f = 0; f < 4; f++) begin
+      if (fv[f]) begin
+        field_dec = secded24_decode(secded24_encode(fd[24*f +: 24]) ^ ff[30*f +: 30]);
+        res_corr = res_corr | field_dec[24];
+        res_unc = res_unc | field_dec[25];
+        if (data[224 + 24*f +: 24] !== field_dec[23:0])
+          fail($sformatf("tag %0d field %0d = %06h, expected %06h", pk_tag[slot], f,
+                         data[224 + 24*f +: 24], field_dec[23:0]));
+      end else begin
+        default_ok = 1'b0;
+        for (int e = 0; e < ep_count; e++)
+          if (epoch_in(e, cycle - 64, cycle) && data[224 + 24*f +: 24] === ep_default[e % 64][24*f +: 24])
+            default_ok = 1'b1;
+        if (!default_ok)
+          fail($sformatf("tag %0d unwritten field %0d = %06h, not a default action in force", pk_tag[slot], f,
+                         data[224 + 24*f +: 24]));
+      end
+    end
+    corr = meta_corr | res_corr;
+    unc = meta_unc | res_unc;
+    if (status[17] !== corr || status[18] !== unc)
+      fail($sformatf("tag %0d ECC flags corrected %b uncorrectable %b, expected %b %b", pk_tag[slot],
+                     status[17], status[18], corr, unc));
+    if (meta_corr)
+      ecc_meta_corr[bank]++;
+    if (meta_unc)
+      ecc_meta_unc[bank]++;
+    if (res_corr)
+      ecc_res_corr[bank]++;
+    if (res_unc)
+      ecc_res_unc[bank]++;
+
+    // time-out window
+    hlo = pk_adm[slot];
+    hhi = pk_adm[slot] + 6;
+    if (seq > 0 && pk_rel[(seq - 1) % RING] != NONE && pk_state[(seq - 1) % RING] != P_GONE) begin
+      if (pk_rel[(seq - 1) % RING] - 2 > hlo)
+        hlo = pk_rel[(seq - 1) % RING] - 2;
+      if (pk_rel[(seq - 1) % RING] > hhi)
+        hhi = pk_rel[(seq - 1) % RING];
+    end
+    timing_known = 1'b1;
+    timeout_value = -1;
+    for (int e = 0; e < ep_count; e++)
+      if (epoch_in(e, hlo - 48, cycle)) begin
+        if (timeout_value >= 0 && timeout_value != int'(ep_timeout[e % 64]))
+          timing_known = 1'b0;
+        timeout_value = int'(ep_timeout[e % 64]);
+      end
+    if (timeout_value < 0)
+      timing_known = 1'b0;
+    complete_at = pk_done[slot] == NONE ? 32'h7fffffff : pk_done[slot];
+    first_unmerged = merged_count < pk_narr[slot] ? pk_arr_cycle[slot][merged_count] : 32'h7fffffff;
+    if (timing_known && timeout_value == 0 && status[9])
+      fail($sformatf("tag %0d timed out with TIMEOUT at 0", pk_tag[slot]));
+    if (timing_known && timeout_value > 0) begin
+      if (status[9]) begin
+        if (cycle < hlo + timeout_value)
+          fail($sformatf("tag %0d timed out %0d cycles after it became the head, TIMEOUT %0d",
+                         pk_tag[slot], cycle - hlo, timeout_value));
+        if (cycle > hhi + timeout_value + 12 + no_credit_cycles - pk_credit_base[slot])
+          fail($sformatf("tag %0d timed-out record left %0d cycles after it became the head, TIMEOUT %0d",
+                         pk_tag[slot], cycle - hhi, timeout_value));
+        if (complete_at < hlo + timeout_value - 8)
+          fail($sformatf("tag %0d timed out although complete at the pins %0d cycles before expiry",
+                         pk_tag[slot], hlo + timeout_value - complete_at));
+        if (first_unmerged < hlo + timeout_value - 8)
+          fail($sformatf("tag %0d dropped a return that reached the pins %0d cycles before expiry",
+                         pk_tag[slot], hlo + timeout_value - first_unmerged));
+      end else if (complete_at > hhi + timeout_value + 4)
+        fail($sformatf("tag %0d not timed out although incomplete until %0d cycles after expiry",
+                       pk_tag[slot], complete_at - hhi - timeout_value));
+    end
+
+    // returns at the pins that were not merged are late
+    if (status[9]) begin
+      if (timeout_value > q_interval)
+        q_interval = timeout_value;
+      late_exact += pk_narr[slot] - merged_count;
+      pk_quar[slot] = pending & pk_wait[slot];
+      pk_state[slot] = pk_quar[slot] != 0 ? P_QUAR : P_DONE;
+    end else
+      pk_state[slot] = P_DONE;
+    last_rel_cycle = cycle;
+  endfunction
+
+  // CORE RESET DISCARD
+  function automatic void core_discard();
+    for (int s = rel_seq; s < adm_seq; s++)
+      pk_state[s % RING] = P_GONE;
+    for (int s = (adm_seq > RING ? adm_seq - RING : 0); s < adm_seq; s++)
+      if (pk_state[s % RING] == P_QUAR)
+        pk_state[s % RING] = P_GONE;
+    rel_seq = adm_seq;
+    for (int t = 0; t < TAGS; t++)
+      owner[t] = NONE;
+    next_tag = '0;
+    late_exact = 0;
+    proto_exact = 0;
+    proto_maybe = 0;
+    late_or_proto = 0;
+    for (int b = 0; b < 4; b++) begin
+      ecc_meta_corr[b] = 0;
+      ecc_meta_unc[b] = 0;
+      ecc_res_corr[b] = 0;
+      ecc_res_unc[b] = 0;
+    end
+    q_interval = 0;
+    inj_meta_on = 1'b0;
+    inj_res_on = 1'b0;
+    core_discarded = 1'b1;
+    if (trace)
+      $display("TR RESET %0d", cycle);
+  endfunction
+
+  // CLOCK STEP
+  // Every core cycle the bench samples the outputs and drives the inputs a fifth of a
+  // period after the rising edge, so values seen here are those of the current cycle.
+  task automatic clk_step();
+    bit s_ready;
+    logic [8:0] s_tag;
+    bit s_rel_valid;
+    logic [319:0] s_rel_data;
+    logic [18:0] s_rel_status;
+    bit s_rel_up;
+    logic [2:0] s_credit;
+    logic [2:0] s_block_up;
+    bit in_reset;
+    bit settled;
+    int pick;
+    int best;
+    lookup_t l;
+    bit send;
+    int link;
+
+    cycle++;
+    if (errors >= 20) begin
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+      $finish;
+      return;
+    end
+    if (cycle > watchdog) begin
+      fail($sformatf("watchdog at cycle %0d", cycle));
+      $display("BENCH FAIL watchdog");
+      $finish;
+      return;
+    end
+
+    // core reset pin
+    if (core_reset_req && rst_n) begin
+      rst_n = 1'b0;
+      core_assert_cycle = cycle;
+      core_discarded = 1'b0;
+    end else if (!core_reset_req && !rst_n) begin
+      rst_n = 1'b1;
+      core_release_cycle = cycle;
+      if (adm_on_release) begin
+        adm_enable_cycle = cycle;
+        adm_on_release = 1'b0;
+      end
+      -> core_released;
+    end
+    in_reset = !rst_n;
+    if (in_reset && !core_discarded && cycle >= core_assert_cycle + 4)
+      core_discard();
+    settled = cycle > core_release_cycle + 16 && rst_n;
+
+    // outputs are judged once the first reset has acted, since a netlist starts random
+    if (cycle < 5)
+      return;
+
+    s_ready = adm_ready;
+    s_tag = adm_tag;
+    s_rel_valid = rel_valid;
+    s_rel_data = rel_data;
+    s_rel_status = rel_status;
+    s_rel_up = rel_block_up;
+    s_credit = ret_credit;
+    s_block_up = ret_block_up;
+
+    if (settled && $isunknown({s_ready, s_rel_valid, s_rel_up, s_credit, s_block_up}))
+      fail("unknown value on a control output");
+
+    // ports closed during the core reset
+    if (in_reset && cycle >= core_assert_cycle + 4) begin
+      if (s_ready)
+        fail("adm_ready high during the core reset");
+      if (s_rel_up || s_block_up != 0)
+        fail("link-up high during the core reset");
+      if (s_rel_valid)
+        fail("rel_valid high during the core reset");
+    end
+    if (rst_n && s_block_up != 0 && cycle < core_release_cycle + 4)
+      fail($sformatf("return link-up high %0d cycles after the core reset", cycle - core_release_cycle));
+    if (settled && (s_block_up != 3'b111 || !s_rel_up))
+      fail("block link-up low although the core is out of reset");
+
+    // return links down keep admission closed
+    if (ret_engine_up != 3'b111 || s_block_up != 3'b111)
+      down_run++;
+    else
+      down_run = 0;
+    if (s_ready && down_run >= 4)
+      fail($sformatf("adm_ready high while a return link is down (engine %b block %b, %0d cycles)", ret_engine_up, s_block_up, down_run));
+    if (ahb_in_reset && rst_n && s_ready && cycle >= ahb_reset_assert_cycle + 8)
+      fail("adm_ready high during the AHB reset");
+
+    // release slots lost while the head was due: complete at the pins for the latency
+    // limit of 10 cycles, and a credit granted to the block
+    if (measuring && rel_seq != adm_seq) begin
+      measured_cycles++;
+      if (!s_rel_valid && pk_state[rel_seq % RING] == P_ALLOC && pk_wait[rel_seq % RING] == 0 &&
+          cycle >= pk_done[rel_seq % RING] + 10 && cycle >= pk_adm[rel_seq % RING] + 10 && rx_granted > 0)
+        missed_releases++;
+    end
+
+    // RELEASE RECEIVER
+    if (s_rel_valid) begin
+      if (!rel_receiver_up) begin
+        if (cycle > receiver_down_cycle + 2)
+          fail("record sent while the receiver link-up is low");
+      end else if (rx_granted <= 0)
+        fail("record sent without a release credit");
+      else begin
+        rx_granted--;
+        rx_occ++;
+      end
+      if (!s_rel_up)
+        fail("record sent with the block's own link-up low");
+      if (!in_reset || cycle < core_assert_cycle + 4)
+        check_record(s_rel_data, s_rel_status);
+    end
+    if (!rel_receiver_up || !s_rel_up) begin
+      rx_granted = 0;
+      if (!rel_receiver_up)
+        rx_occ = 0;
+    end
+    if (rx_occ > 0 && chance(rx_drain_pct))
+      rx_occ--;
+    if (rel_seq != adm_seq && rx_granted == 0)
+      no_credit_cycles++;
+    rel_credit = 1'b0;
+    if (receiver_down_req && rel_receiver_up) begin
+      rel_receiver_up = 1'b0;
+      receiver_down_cycle = cycle;
+      note("release receiver link-up low");
+      rx_granted = 0;
+      rx_occ = 0;
+    end else if (!receiver_down_req && !rel_receiver_up) begin
+      rel_receiver_up = 1'b1;
+      note("release receiver link-up high");
+    end
+    else if (rel_receiver_up && rx_seen_block_up && s_rel_up && rx_depth - rx_occ - rx_granted > 0) begin
+      rel_credit = 1'b1;
+      rx_granted++;
+    end
+    rx_seen_block_up = s_rel_up && rel_receiver_up;
+
+    // ADMISSION
+    if (!offer_active && adm_q.size() > 0 && cycle >= adm_enable_cycle) begin
+      offer = adm_q.pop_front();
+      offer_active = 1'b1;
+      offer_since = cycle;
+    end
+    if (offer_active) begin
+      adm_valid = 1'b1;
+      adm_meta = offer.meta;
+      adm_mask = offer.mask;
+      if (s_ready) begin
+        if (in_reset && cycle >= core_assert_cycle + 4)
+          fail("packet admitted during the core reset");
+        model_admit(s_tag, offer);
+        offer_active = 1'b0;
+      end
+    end else begin
+      adm_valid = 1'b0;
+      adm_meta = '0;
+      adm_mask = '0;
+    end
+
+    // ENGINES
+    for (int p = 0; p < 3; p++) begin
+      // engine reset pin
+      if (engine_down_req[p] && ret_engine_up[p]) begin
+        ret_engine_up[p] = 1'b0;
+        engine_down_cycle[p] = cycle;
+        note($sformatf("engine %0d link-up low", p));
+      end else if (!engine_down_req[p] && !ret_engine_up[p]) begin
+        ret_engine_up[p] = 1'b1;
+        note($sformatf("engine %0d link-up high", p));
+      end
+
+      // a link seen down empties the engine
+      if (!s_block_up[p] || !ret_engine_up[p]) begin
+        eng_credits[p] = 0;
+        for (int i = eng_n[p] - 1; i >= 0; i--)
+          if (!eng_pool[p][i].bogus)
+            eng_delete(p, i);
+      end
+
+      send = 1'b0;
+      pick = NONE;
+      for (int i = 0; i < eng_n[p]; i++)
+        if (eng_pool[p][i].exact && eng_pool[p][i].ready <= cycle && pick == NONE)
+          pick = i;
+      if (pick != NONE) begin
+        l = eng_pool[p][pick];
+        if (l.ready < cycle)
+          fail($sformatf("bench: directed return on port %0d missed cycle %0d", p, l.ready));
+        if (l.bogus) begin
+          if (ret_engine_up[p] && s_block_up[p])
+            fail("bench: bogus return planned while the link is up");
+          send = 1'b1;
+        end else if (eng_credits[p] > 0 && s_block_up[p] && ret_engine_up[p])
+          send = 1'b1;
+        else
+          fail($sformatf("bench: directed return on port %0d has no credit", p));
+        eng_delete(p, pick);
+      end else if (eng_credits[p] > 0 && s_block_up[p] && ret_engine_up[p]) begin
+        best = NONE;
+        for (int i = 0; i < eng_n[p]; i++)
+          if (!eng_pool[p][i].exact && eng_pool[p][i].ready <= cycle) begin
+            if (best == NONE || eng_pool[p][i].ready < eng_pool[p][best].ready)
+              best = i;
+          end
+        if (best != NONE) begin
+          pick = best;
+          if (!chance(pct_oldest)) begin
+            int candidates;
+            int choice;
+            candidates = 0;
+            for (int i = 0; i < eng_n[p]; i++)
+              if (!eng_pool[p][i].exact && eng_pool[p][i].ready <= cycle)
+                candidates++;
+            choice = urange(0, candidates - 1);
+            for (int i = 0; i < eng_n[p]; i++)
+              if (!eng_pool[p][i].exact && eng_pool[p][i].ready <= cycle) begin
+                if (choice == 0)
+                  pick = i;
+                choice--;
+              end
+          end
+          l = eng_pool[p][pick];
+          eng_delete(p, pick);
+          send = 1'b1;
+        end
+      end
+
+      if (send) begin
+        ret_valid[p] = 1'b1;
+        ret_tag[p] = l.ret.tag;
+        ret_prio[p] = l.ret.prio;
+        ret_upd0_valid[p] = l.ret.u0v;
+        ret_upd0_field[p] = l.ret.u0f;
+        ret_upd0_data[p] = l.ret.u0d;
+        ret_upd1_valid[p] = l.ret.u1v;
+        ret_upd1_field[p] = l.ret.u1f;
+        ret_upd1_data[p] = l.ret.u1d;
+        if (!l.bogus)
+          eng_credits[p]--;
+        if (in_reset)
+          link = LINK_RESET;
+        else if (l.bogus)
+          link = LINK_DOWN;
+        else
+          link = LINK_UP;
+        model_return(p, l.ret, link);
+      end else begin
+        ret_valid[p] = 1'b0;
+        ret_tag[p] = '0;
+        ret_prio[p] = '0;
+        ret_upd0_valid[p] = 1'b0;
+        ret_upd0_field[p] = '0;
+        ret_upd0_data[p] = '0;
+        ret_upd1_valid[p] = 1'b0;
+        ret_upd1_field[p] = '0;
+        ret_upd1_data[p] = '0;
+      end
+
+      // credits of this cycle serve from the next one
+      if (s_credit[p]) begin
+        eng_credit_pulses[p]++;
+        if (!ret_engine_up[p]) begin
+          if (cycle > engine_down_cycle[p] + 2)
+            fail($sformatf("credit on port %0d while the engine link-up is low", p));
+        end else if (!s_block_up[p])
+          fail($sformatf("credit on port %0d with the block link-up low", p));
+        else begin
+          eng_credits[p]++;
+          if (eng_credits[p] > D)
+            fail($sformatf("port %0d holds %0d credits, more than the %0d buffer entries", p, eng_credits[p], D));
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(drive_ns);
+      clk_step();
+      -> step_done;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge hclk);
+      hcycle++;
+      -> hstep_done;
+    end
+  end
+
+  // SEQUENCER HELPERS
+  task automatic wait_cycles(input int n);
+    repeat (n) @(step_done);
+  endtask
+
+  task automatic wait_until_cycle(input int c);
+    while (cycle < c)
+      @(step_done);
+  endtask
+
+  function automatic bit engines_idle();
+    for (int p = 0; p < 3; p++)
+      if (eng_n[p] != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_quiet(input int limit);
+    int start;
+    start = cycle;
+    while (!(rel_seq == adm_seq && engines_idle() && adm_q.size() == 0 && !offer_active)) begin
+      @(step_done);
+      if (cycle > start + limit) begin
+        fail($sformatf("no quiet after %0d cycles: %0d packets outstanding, engine queues %0d %0d %0d",
+                       limit, adm_seq - rel_seq, eng_n[0], eng_n[1], eng_n[2]));
+        return;
+      end
+    end
+    wait_cycles(24);
+  endtask
+
+  task automatic wait_released(input int seq, input int limit);
+    int start;
+    start = cycle;
+    while (rel_seq <= seq) begin
+      @(step_done);
+      if (cycle > start + limit) begin
+        fail($sformatf("packet %0d (tag %0d) not released within %0d cycles", seq, pk_tag[seq % RING], limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_credits_full(input string where);
+    for (int p = 0; p < 3; p++)
+      if (eng_credits[p] != D)
+        fail($sformatf("%s: port %0d holds %0d credits, expected %0d", where, p, eng_credits[p], D));
+    if (rx_granted + rx_occ != rx_depth)
+      fail($sformatf("%s: receiver granted %0d of %0d entries", where, rx_granted, rx_depth - rx_occ));
+  endtask
+
+  task automatic push_packet(input logic [223:0] meta, input logic [2:0] mask, input logic [2:0] auto_mask);
+    offer_t o;
+    o.meta = meta;
+    o.mask = mask;
+    o.auto_mask = auto_mask;
+    adm_q.push_back(o);
+  endtask
+
+  // Admit one packet and return its sequence number once it is in.
+  task automatic admit(input logic [223:0] meta, input logic [2:0] mask, input logic [2:0] auto_mask,
+                       output int seq);
+    int target;
+    int start;
+    target = adm_seq + adm_q.size() + (offer_active ? 1 : 0);
+    push_packet(meta, mask, auto_mask);
+    start = cycle;
+    while (adm_seq <= target) begin
+      @(step_done);
+      if (cycle > start + 3000) begin
+        fail("admission stalled");
+        break;
+      end
+    end
+    seq = target;
+  endtask
+
+  function automatic ret_t rand_ret(input logic [8:0] tag);
+    lookup_t l;
+    l = make_lookup(tag, 0);
+    return l.ret;
+  endfunction
+
+  function automatic ret_t make_ret(input logic [8:0] tag, input logic [1:0] prio, input bit u0v,
+                                    input logic [1:0] u0f, input logic [23:0] u0d, input bit u1v,
+                                    input logic [1:0] u1f, input logic [23:0] u1d);
+    ret_t r;
+    r.tag = tag;
+    r.prio = prio;
+    r.u0v = u0v;
+    r.u0f = u0f;
+    r.u0d = u0d;
+    r.u1v = u1v;
+    r.u1f = u1f;
+    r.u1d = u1d;
+    return r;
+  endfunction
+
+  // Schedule a return to be at the pins in exactly cycle `at`.
+  function automatic void send_at(input int port, input ret_t r, input int at);
+    lookup_t l;
+    l.ret = r;
+    l.ready = at;
+    l.exact = 1'b1;
+    l.bogus = 1'b0;
+    eng_push(port, l);
+  endfunction
+
+  function automatic void send_bogus_at(input int port, input ret_t r, input int at);
+    lookup_t l;
+    l.ret = r;
+    l.ready = at;
+    l.exact = 1'b1;
+    l.bogus = 1'b1;
+    eng_push(port, l);
+  endfunction
+
+  // Hand one lookup to an engine, answered at the first credit from cycle `at`.
+  function automatic void send_after(input int port, input ret_t r, input int at);
+    lookup_t l;
+    l.ret = r;
+    l.ready = at;
+    l.exact = 1'b0;
+    l.bogus = 1'b0;
+    eng_push(port, l);
+  endfunction
+
+  function automatic int seq_tag(input int seq);
+    return int'(pk_tag[seq % RING]);
+  endfunction
+
+  // AHB MASTER
+  task automatic ahb_next();
+    @(posedge hclk);
+    #(hdrive_ns);
+  endtask
+
+  // One transfer; with `now` set the address phase starts in the current hclk cycle.
+  // Transfers run in one service process, so the bench carries a single copy of the bus
+  // sequence however many places call it.
+  bit          req_pending;
+  bit          req_write;
+  logic [11:0] req_addr;
+  logic [31:0] req_wdata;
+  logic [2:0]  req_size;
+  bit          req_now;
+  logic [31:0] rsp_rdata;
+  bit          rsp_err;
+  int          rsp_waits;
+
+  task automatic ahb_xfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                          input logic [2:0] size, input bit now, output logic [31:0] rdata,
+                          output bit err, output int waits);
+    while (ahb_busy)
+      @(hstep_done);
+    ahb_busy = 1'b1;
+    req_write = write;
+    req_addr = addr;
+    req_wdata = wdata;
+    req_size = size;
+    req_now = now;
+    req_pending = 1'b1;
+    wait (!req_pending);
+    rdata = rsp_rdata;
+    err = rsp_err;
+    waits = rsp_waits;
+    ahb_busy = 1'b0;
+  endtask
+
+  initial begin
+    bit error_first;
+    int guard;
+    req_pending = 1'b0;
+    forever begin
+      wait (req_pending);
+      if (!req_now)
+        ahb_next();
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = req_addr;
+      ahb_hwrite = req_write;
+      ahb_hsize = req_size;
+      #(hsample_ns);
+      guard = 0;
+      while (!ahb_hready) begin
+        guard++;
+        if (guard > 64) begin
+          fail("AHB address phase never taken");
+          break;
+        end
+        ahb_next();
+        #(hsample_ns);
+      end
+      ahb_next();
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_haddr = 12'(rand32());
+      ahb_hwrite = 1'b0;
+      ahb_hwdata = req_wdata;
+      #(hsample_ns);
+      rsp_waits = 0;
+      error_first = 1'b0;
+      while (!ahb_hreadyout) begin
+        if (ahb_hresp)
+          error_first = 1'b1;
+        rsp_waits++;
+        if (rsp_waits > 64) begin
+          fail($sformatf("AHB transfer to %03h never completed", req_addr));
+          break;
+        end
+        ahb_next();
+        #(hsample_ns);
+      end
+      rsp_rdata = ahb_hrdata;
+      rsp_err = ahb_hresp;
+      if (rsp_err && !error_first)
+        fail($sformatf("AHB ERROR response to %03h without its first cycle", req_addr));
+      if (req_write && req_size == 3'd2 && !rsp_err)
+        shadow_write(req_addr, req_wdata);
+      req_pending = 1'b0;
+    end
+  end
+
+  function automatic bit core_register(input logic [11:0] addr);
+    return addr == REG_STATUS || (addr >= REG_ECC && addr <= REG_PROTO);
+  endfunction
+
+  function automatic void shadow_write(input logic [11:0] addr, input logic [31:0] data);
+    case (addr)
+      REG_TIMEOUT: begin
+        sh_timeout = data[15:0];
+        epoch_add(cycle, cycle + 48, sh_timeout, sh_default);
+      end
+      REG_INJECT: begin
+        sh_inject = data & 32'h007f_3f3e;
+        if (data[0] && rst_n && cycle > core_release_cycle + 4) begin
+          inj_bank = int'(data[2:1]);
+          inj_mem = int'(data[5:4]);
+          inj_word = 64'b1 << data[13:8];
+          if (data[22])
+            inj_word = inj_word | (64'b1 << data[21:16]);
+          inj_meta_on = !data[3];
+          inj_res_on = data[3];
+          if (trace)
+            $display("TR INJ %0d %0d %0d %0d %0d %0d %0d", cycle, inj_bank, data[3], inj_mem, data[13:8],
+                     data[21:16], data[22]);
+        end
+      end
+      REG_DEFAULT, REG_DEFAULT + 4, REG_DEFAULT + 8, REG_DEFAULT + 12: begin
+        sh_default[24*((addr - REG_DEFAULT) / 4) +: 24] = data[23:0];
+        epoch_add(cycle, cycle + 48, sh_timeout, sh_default);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit err;
+    int waits;
+    ahb_xfer(1'b1, addr, data, 3'd2, 1'b0, rdata, err, waits);
+    if (err)
+      fail($sformatf("AHB write to %03h got ERROR", addr));
+    if (!core_register(addr) && waits != 0)
+      fail($sformatf("AHB write to %03h took %0d wait states", addr, waits));
+    if (waits > 16)
+      fail($sformatf("AHB write to %03h took %0d wait states", addr, waits));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data);
+    bit err;
+    int waits;
+    ahb_xfer(1'b0, addr, 32'h0, 3'd2, 1'b0, data, err, waits);
+    if (err)
+      fail($sformatf("AHB read of %03h got ERROR", addr));
+    if (!core_register(addr) && waits != 0)
+      fail($sformatf("AHB read of %03h took %0d wait states", addr, waits));
+    if (waits > 16)
+      fail($sformatf("AHB read of %03h took %0d wait states", addr, waits));
+  endtask
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", addr, data, value, mask));
+  endtask
+
+  function automatic logic [31:0] expected_register(input logic [11:0] addr);
+    case (addr)
+      REG_ID: return ID_VALUE;
+      REG_TIMEOUT: return {16'h0, sh_timeout};
+      REG_INJECT: return sh_inject;
+      REG_DEFAULT: return {8'h0, sh_default[23:0]};
+      REG_DEFAULT + 4: return {8'h0, sh_default[47:24]};
+      REG_DEFAULT + 8: return {8'h0, sh_default[71:48]};
+      REG_DEFAULT + 12: return {8'h0, sh_default[95:72]};
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_mask(input logic [11:0] addr);
+    case (addr)
+      REG_TIMEOUT: return 32'h0000_ffff;
+      REG_INJECT: return 32'h007f_3f3f;
+      REG_DEFAULT, REG_DEFAULT + 4, REG_DEFAULT + 8, REG_DEFAULT + 12: return 32'h00ff_ffff;
+      default: return 32'hffff_ffff;
+    endcase
+  endfunction
+
+  task automatic do_check_config_registers();
+    expect_read(REG_ID, 32'hffff_ffff, ID_VALUE);
+    for (int a = 8; a <= 28; a += 4)
+      expect_read(12'(a), register_mask(12'(a)), expected_register(12'(a)));
+  endtask
+
+  function automatic int sat(input int value);
+    return value > 16'hffff ? 16'hffff : value;
+  endfunction
+
+  // Counters are read once the block is quiet.
+  task automatic do_check_counters(input string where);
+    logic [31:0] late;
+    logic [31:0] proto;
+    logic [31:0] ecc;
+    int b;
+    int kind;
+    ahb_read(REG_LATE, late);
+    ahb_read(REG_PROTO, proto);
+    if (trace) begin
+      $display("TR COUNT LATE %0d", late[15:0]);
+      $display("TR COUNT PROTO %0d", proto[15:0]);
+    end
+    if (int'(late[15:0]) < late_exact || int'(late[15:0]) > late_exact + late_or_proto)
+      fail($sformatf("%s: LATE_COUNT %0d, expected %0d to %0d", where, late[15:0], late_exact,
+                     late_exact + late_or_proto));
+    if (int'(proto[15:0]) < proto_exact || int'(proto[15:0]) > proto_exact + proto_maybe + late_or_proto)
+      fail($sformatf("%s: PROTO_COUNT %0d, expected %0d to %0d", where, proto[15:0], proto_exact,
+                     proto_exact + proto_maybe + late_or_proto));
+    if (int'(late[15:0]) + int'(proto[15:0]) < late_exact + proto_exact + late_or_proto)
+      fail($sformatf("%s: LATE_COUNT %0d and PROTO_COUNT %0d miss returns", where, late[15:0], proto[15:0]));
+    for (int i = 0; i < 8; i++) begin
+      b = i / 2;
+      kind = i % 2;
+      ahb_read(REG_ECC + 12'(4 * i), ecc);
+      if (trace)
+        $display("TR COUNT ECC%0d%0d %0d %0d", b, kind, ecc[15:0], ecc[31:16]);
+      if (kind == 0 && (int'(ecc[15:0]) != sat(ecc_meta_corr[b]) || int'(ecc[31:16]) != sat(ecc_meta_unc[b])))
+        fail($sformatf("%s: bank %0d metadata ECC counts %0d/%0d, expected %0d/%0d", where, b, ecc[15:0],
+                       ecc[31:16], ecc_meta_corr[b], ecc_meta_unc[b]));
+      if (kind == 1 && (int'(ecc[15:0]) != sat(ecc_res_corr[b]) || int'(ecc[31:16]) != sat(ecc_res_unc[b])))
+        fail($sformatf("%s: bank %0d result ECC counts %0d/%0d, expected %0d/%0d", where, b, ecc[15:0],
+                       ecc[31:16], ecc_res_corr[b], ecc_res_unc[b]));
+    end
+  endtask
+
+  function automatic int outstanding();
+    return adm_seq - rel_seq;
+  endfunction
+
+  task automatic do_check_status(input string where);
+    logic [31:0] status;
+    int in_flight;
+    in_flight = outstanding();
+    ahb_read(REG_STATUS, status);
+    if (status[5:0] !== 6'b011111 || int'(status[25:16]) != in_flight)
+      fail($sformatf("%s: STATUS %08h, expected links up, configuration held, %0d in flight", where, status,
+                     in_flight));
+  endtask
+
+  // Register checks also run in one service process.
+  bit    check_pending;
+  int    check_kind;
+  string check_where;
+
+  task automatic run_check(input int kind, input string where);
+    while (check_pending)
+      @(step_done);
+    check_kind = kind;
+    check_where = where;
+    check_pending = 1'b1;
+    wait (!check_pending);
+  endtask
+
+  task automatic check_counters(input string where);
+    run_check(0, where);
+  endtask
+
+  task automatic check_status(input string where);
+    run_check(1, where);
+  endtask
+
+  task automatic check_config_registers();
+    run_check(2, "");
+  endtask
+
+  initial begin
+    check_pending = 1'b0;
+    forever begin
+      wait (check_pending);
+      case (check_kind)
+        0: do_check_counters(check_where);
+        1: do_check_status(check_where);
+        default: do_check_config_registers();
+      endcase
+      check_pending = 1'b0;
+    end
+  end
+
+  task automatic set_config(input int timeout_value, input logic [95:0] defaults);
+    ahb_write(REG_TIMEOUT, timeout_value);
+    for (int f = 0; f < 4; f++)
+      ahb_write(REG_DEFAULT + 12'(4 * f), {8'h0, defaults[24*f +: 24]});
+    wait_cycles(48);
+  endtask
+
+  function automatic logic [95:0] rand_defaults();
+    return {24'(rand32()), 24'(rand32()), 24'(rand32()), 24'(rand32())};
+  endfunction
+
+  // BRING-UP
+  task automatic bring_up();
+    int start;
+    wait_cycles(3);
+    engine_down_req = '{1'b0, 1'b0, 1'b0};
+    receiver_down_req = 1'b0;
+    wait_cycles(6);
+    fork
+      begin
+        @(hstep_done);
+        #(hdrive_ns);
+        hresetn = 1'b1;
+        ahb_in_reset = 1'b0;
+      end
+      begin
+        core_reset_req = 1'b0;
+      end
+    join
+    start = cycle;
+    while (!(adm_ready && eng_credits[0] == D && eng_credits[1] == D && eng_credits[2] == D &&
+             rx_granted == rx_depth)) begin
+      @(step_done);
+      if (cycle > start + 300) begin
+        fail("block did not come up after reset");
+        break;
+      end
+    end
+  endtask
+
+  // TESTS
+  `include "lrm_tb_tests.sv"
+
+  // MAIN
+  initial begin
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    adm_valid = 1'b0;
+    adm_meta = '0;
+    adm_mask = '0;
+    ret_valid = '0;
+    ret_tag = '0;
+    ret_prio = '0;
+    ret_upd0_valid = '0;
+    ret_upd0_field = '0;
+    ret_upd0_data = '0;
+    ret_upd1_valid = '0;
+    ret_upd1_field = '0;
+    ret_upd1_data = '0;
+    ret_engine_up = '0;
+    rel_credit = 1'b0;
+    rel_receiver_up = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = '0;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+
+    cycle = 0;
+    hcycle = 0;
+    errors = 0;
+    watchdog = 20000;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", rng))
+      rng = 64'h9e37_79b9_7f4a_7c15;
+    for (int i = 0; i < test_name.len(); i++)
+      rng = rng * 31 + longint'(test_name[i]);
+    if (rng == 0)
+      rng = 1;
+
+    lat_min = 6;
+    lat_max = 60;
+    pct_upd0 = 85;
+    pct_upd1 = 60;
+    pct_oldest = 50;
+    rx_depth = 8;
+    rx_drain_pct = 100;
+    slot_mode = 1'b0;
+    perm_block = -1;
+
+    core_reset_req = 1'b1;
+    core_assert_cycle = 0;
+    core_release_cycle = 1 << 30;
+    core_discarded = 1'b1;
+    engine_down_req = '{1'b1, 1'b1, 1'b1};
+    engine_down_cycle = '{0, 0, 0};
+    receiver_down_req = 1'b1;
+    receiver_down_cycle = 0;
+    link_down_cycle = 0;
+    offer_active = 1'b0;
+    offer_since = 0;
+    adm_count = 0;
+    adm_enable_cycle = 0;
+    adm_on_release = 1'b0;
+    last_adm_cycle = 0;
+    next_tag = '0;
+    eng_credits = '{0, 0, 0};
+    eng_n = '{0, 0, 0};
+    eng_credit_pulses = '{0, 0, 0};
+    down_run = 0;
+    rx_occ = 0;
+    rx_granted = 0;
+    rx_seen_block_up = 1'b0;
+    rel_count = 0;
+    no_credit_cycles = 0;
+    for (int s = 0; s < RING; s++)
+      pk_state[s] = P_GONE;
+    for (int t = 0; t < TAGS; t++)
+      owner[t] = NONE;
+    adm_seq = 0;
+    rel_seq = 0;
+    last_rel_cycle = 0;
+    q_interval = 0;
+    late_exact = 0;
+    proto_exact = 0;
+    proto_maybe = 0;
+    late_or_proto = 0;
+    ecc_meta_corr = '{0, 0, 0, 0};
+    ecc_meta_unc = '{0, 0, 0, 0};
+    ecc_res_corr = '{0, 0, 0, 0};
+    ecc_res_unc = '{0, 0, 0, 0};
+    inj_meta_on = 1'b0;
+    inj_res_on = 1'b0;
+    inj_bank = 0;
+    inj_mem = 0;
+    inj_word = '0;
+    ep_count = 0;
+    sh_timeout = '0;
+    sh_default = '0;
+    sh_inject = '0;
+    ahb_busy = 1'b0;
+    ahb_in_reset = 1'b1;
+    ahb_reset_release_cycle = 0;
+    ahb_reset_assert_cycle = 0;
+    measuring = 1'b0;
+    measured_cycles = 0;
+    missed_releases = 0;
+    epoch_add(0, 0, '0, '0);
+
+    $display("test %s, clk %0.3f ns, hclk %0.3f ns", test_name, period_ns, hperiod_ns);
+    bring_up();
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "latency": test_latency();
+      "reset_core": test_reset_core();
+      "reset_ahb": test_reset_ahb();
+      "timeout": test_timeout();
+      "ecc": test_ecc();
+      "ties": test_ties();
+      "links": test_links();
+      "protocol": test_protocol();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+  task automatic finish_test();
+    wait_quiet(5000);
+    if (trace)
+      $display("TR END %0d", cycle);
+    $display("test %s: %0d cycles, %0d packets admitted, %0d records released", test_name, cycle, adm_count,
+             rel_count);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    $finish;
+  endtask
+
+endmodule

@@ -1,0 +1,47 @@
+SIM_DIR := $(BUILD)/sim
+SIM_RTL := rtl/lrm_pkg.sv $(filter-out rtl/lrm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx2_ASAP7_75t_R.sv
+SIM_BENCH := tb/lrm_tb.sv
+SIM_TESTS := workload idle latency reset_core reset_ahb timeout ecc ties links protocol
+SIM_BIN := $(SIM_DIR)/Vlrm_tb
+TEST ?= workload
+SEED ?=
+TRACE_TEST ?= timeout
+VERILATOR_FLAGS := --binary --timing --build-jobs 4 -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Itb --top-module lrm_tb
+
+# A run passes when its last line, after the simulator's own trailer, is BENCH PASS.
+SIM_JUDGE = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
+
+$(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tb/lrm_tb_tests.sv
+	@mkdir -p $(SIM_DIR)
+	verilator $(VERILATOR_FLAGS) --Mdir $(SIM_DIR)/obj -o ../Vlrm_tb $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+
+sim: $(SIM_BIN)
+	@start=$$(date +%s%N); \
+	$(SIM_BIN) +test=$(TEST) $(if $(SEED),+seed=$(SEED)) +period_ns=1 > $(SIM_DIR)/$(TEST).log 2>&1; \
+	end=$$(date +%s%N); \
+	grep -E 'ERROR|FIGURE|BENCH' $(SIM_DIR)/$(TEST).log | head -n 40; \
+	echo "$(TEST): $$(( (end - start) / 1000000 )) ms"; \
+	$(call SIM_JUDGE,$(SIM_DIR)/$(TEST).log)
+
+sim-all: $(SIM_BIN)
+	@status=0; \
+	for test in $(SIM_TESTS); do \
+	  $(MAKE) --no-print-directory sim TEST=$$test || { echo "$$test FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# The bench prints its stimulus and records with +trace, and the reference model
+# must agree with every record. The stored wrong trace must be rejected.
+model-check: $(SIM_BIN)
+	$(SIM_BIN) +test=$(TRACE_TEST) +trace +period_ns=1 > $(SIM_DIR)/trace_$(TRACE_TEST).log 2>&1
+	$(call SIM_JUDGE,$(SIM_DIR)/trace_$(TRACE_TEST).log)
+	$(PYTHON) model/lrm_ref.py $(SIM_DIR)/trace_$(TRACE_TEST).log
+	@if $(PYTHON) model/lrm_ref.py tests/cases/model_wrong_trace.txt > $(SIM_DIR)/model_wrong.log 2>&1; then \
+	  echo "reference model accepted tests/cases/model_wrong_trace.txt"; exit 1; \
+	else \
+	  grep -m 3 MISMATCH $(SIM_DIR)/model_wrong.log; echo "reference model rejects the wrong trace, as it must"; \
+	fi
+
+.PHONY: sim sim-all model-check
