@@ -3,10 +3,38 @@
 
 PYTHON ?= python3
 BUILD := build
+SIGNOFF_JOBS ?= 4
+LEVELS := lrm_bank lrm_hub lrm_top
 
 include $(wildcard tb/sim.mk model/model.mk flow/partition.mk flow/top.mk)
 
 help:
-	@echo "make sim TEST=workload | make model | make bank-place | make hub-place | make top-place | make ci"
+	@echo "make ci                  landing checks (bench, mutants, flow to global placement, early sign-off)"
+	@echo "make sim TEST=workload   one bench run; make sim-all, make model-check"
+	@echo "make model               protocol models (needs rumur)"
+	@echo "make bank-place | hub-place | top-place | bank-final | hub-final"
 
-.PHONY: help
+# LANDING CHECKS
+CI_CHECKS ?= lock,design,bench
+
+ci:
+	$(MAKE) -j 2 ci-function ci-flow
+
+ci-function:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_$$level || exit 1; \
+	done
+
+BANK_PLACED := $(BUILD)/lrm_bank/results/asap7/lrm_bank/base/3_3_place_gp.odb
+HUB_SYNTH := $(BUILD)/lrm_hub/results/asap7/lrm_hub/base/1_2_yosys.v
+TOP_SYNTH := $(BUILD)/lrm_top/results/asap7/lrm_top/base/1_2_yosys.v
+
+ci-flow:
+	$(MAKE) ci-bank-place
+	$(MAKE) check-floorplan-fails
+	signoff run signoff/lrm_bank.toml --early $(BANK_PLACED) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_lrm_bank
+	$(MAKE) hub-synth ci-top-synth
+	signoff run signoff/lrm_hub.toml --early $(HUB_SYNTH) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_lrm_hub
+	signoff run signoff/lrm_top.toml --early $(TOP_SYNTH) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_lrm_top
+
+.PHONY: help ci ci-function ci-flow

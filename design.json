@@ -55,9 +55,7 @@
     "files": [
       "tb/lrm_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -70,7 +68,8 @@
       "+test=ecc",
       "+test=ties",
       "+test=links",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=mixed"
     ],
     "timescale": "1ns/1ps"
   },

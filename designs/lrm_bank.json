@@ -43,9 +43,7 @@
       "rtl/lrm_top.sv",
       "tb/lrm_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -58,7 +56,8 @@
       "+test=ecc",
       "+test=ties",
       "+test=links",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=mixed"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0"

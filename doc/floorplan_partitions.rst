@@ -160,9 +160,17 @@ takes the reset into the gate's enable, so that the group still shares one
 gate. At the floorplan every flop but a synchronizer's first stage is swapped
 for its SDFH twin under the same name, and each inferred gate's test enable
 is moved from its tie cell to ``test_mode``. After global placement the flops
-are stitched by location into four chains, one for each vertical stripe of
-equal count, each climbing the west half of its stripe and returning down
-the east half. The chains stay within ``clk`` and invert at every stage.
+are stitched by location into four chains. The flops are sorted by their
+angle around the scan pins and cut into four wedges of equal count, one a
+chain. Each chain runs out along one half of its wedge and back along the
+other in 5.4 um steps of distance, so that its first flop sits next to
+``scan_in`` and its last next to ``scan_out``. The last flop drives
+``scan_out`` in the functional mode as well, within the 150 ps launch budget,
+so a chain that ended at the far end of the hub (190 um from the west edge)
+missed that budget by 88 ps. The floorplan check holds both ends of every
+chain within 40 um of their pins. The chains stay within ``clk``, hold at
+most 1,000 flops and invert at every stage. A synchronizer's first stage is
+never swapped, so no chain contains or ends on one.
 
 Power grid
 ----------

@@ -100,7 +100,7 @@ Port              Dir   Width Meaning
 
 Each reset must stay low for at least 4 cycles of its own clock. ``test_mode`` is 0 in functional operation.
 
-The core leaves reset 3 ``clk`` cycles after ``rst_n`` rises. ``adm_ready`` falls within 5 ``clk`` cycles of ``hresetn`` falling. While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY straight from the pin, and for up to 3 ``hclk`` cycles after it rises ``ahb_hreadyout`` is low, so a transfer in the first cycle after the reset waits and is then taken.
+The core leaves reset 3 ``clk`` cycles after ``rst_n`` rises. ``adm_ready`` and the block's link-ups are low from the 4th cycle after ``rst_n`` falls. A core-register access in the first ``hclk`` cycles after ``rst_n`` rises, or one that a core reset overtakes, ends with either ERROR or a correct OKAY, and never hangs. ``adm_ready`` falls within 5 ``clk`` cycles of ``hresetn`` falling. While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY straight from the pin, and for up to 3 ``hclk`` cycles after it rises ``ahb_hreadyout`` is low, so a transfer in the first cycle after the reset waits and is then taken.
 
 Merging returns
 ---------------
@@ -109,7 +109,7 @@ Each packet has, per field, a valid bit and a 2-bit priority, all clear at admis
 
 Returns may arrive in any order and on all three ports in one cycle. Returns for one bank (tag bits [1:0]) are merged in the order in which they were at the pins, and returns that were at the pins in one cycle in port order EM, LPM, TCAM. So on equal priority the return that reached the pins first wins, whatever the queue in front of it.
 
-A return is dropped, and the protocol-error counter counts it, when its tag's entry is free, when its engine is not pending for that packet, or when its entry number is ``ENTRIES`` or more. A return for a packet that was released by time-out is dropped and counted as late (next section).
+A return is dropped, and the protocol-error counter counts it, when its tag's entry is free, when its engine is not pending for that packet, or when its entry number is ``ENTRIES`` or more. A return for a pending lookup of a packet that was released by time-out is dropped and counted as late (next section), and a return for such a packet from an engine that is not pending is a protocol error.
 
 Release
 -------
@@ -140,9 +140,11 @@ Time-out and late returns
 
 While the oldest unreleased packet (the head) is incomplete, the head-of-line timer counts cycles. It starts from zero when a packet becomes the head. When it reaches the ``TIMEOUT`` value or more (so a lower value written during a wait acts at once), the head is released with the lookups still pending flagged in ``rel_status``. A ``TIMEOUT`` of zero disables the timer. The record leaves between ``TIMEOUT`` and ``TIMEOUT`` + 12 cycles after the packet became the head and incomplete, given a release credit.
 
-When the head's last return and the expiry meet within a few cycles, the record is either complete with bit 9 clear, or flagged with bit 9 set. Either way it is consistent: each lookup of the packet is either merged into the fields or listed as pending in bits [12:10], never both and never neither. A return that is not merged is counted as late.
+When the head's last return and the expiry meet within a few cycles, the record is either complete with bit 9 clear, or flagged with bit 9 set. Either way it is consistent: each lookup of the packet is either merged into the fields or listed as pending in bits [12:10], never both and never neither. A return that is not merged is counted as late. The pending bits in the record are those that the entry had when the order took effect. A merge that completes the entry in the same cycle as the order is applied first, so the record then has bit 9 set and no pending bit, or bit 9 clear if the entry was read as complete. An order that meets the read of its entry is ignored. The hub sends at most one order per head, and no order while the head's record has been read and waits for a release credit.
 
-After a time-out the packet's entry stays in quarantine while any of its lookups is pending. Each return that still arrives for it clears its pending bit, writes nothing and is counted as late. The entry becomes free when no lookup is pending. If the allocator reaches the entry while it is in quarantine, it waits, and after the quarantine interval it frees the entry. The quarantine interval is the largest ``TIMEOUT`` value that has caused a time-out since the core reset, so a later write to ``TIMEOUT`` can neither shorten nor disable it. A return that arrives after its entry was freed this way is handled like any other return for that tag, so it merges into a new packet that holds the tag and waits for that engine. Engines must therefore return every lookup within twice the ``TIMEOUT`` interval.
+After a time-out the packet's entry stays in quarantine while any of its lookups is pending. Each return that still arrives for it clears its pending bit, writes nothing and is counted as late. The entry becomes free when no lookup is pending. If the allocator reaches the entry while it is in quarantine, it waits, and after the quarantine interval plus 32 cycles it frees the entry. The 32 cycles cover a return that reached the pins in time but still waits in the hub's queue. The quarantine interval is the largest ``TIMEOUT`` value that has caused a time-out since the core reset, so a later write to ``TIMEOUT`` can neither shorten nor disable it. Engines must return every lookup at the pins within twice the ``TIMEOUT`` interval after the admission. A return that comes later than that, after its entry was freed, is handled like any other return for that tag, so it merges into a new packet that holds the tag and waits for that engine. That packet then loses its own pending bit, and its own return can in turn land in the next packet with the tag, so one overdue return can spoil a chain of packets while the engine keeps missing the bound.
+
+An engine reset loses the lookups that the engine holds. The packets that wait on them, including those admitted up to 4 cycles after the engine's link-up falls at the pins, complete only by time-out, so ``TIMEOUT`` must be nonzero wherever an engine can be reset while the block runs.
 
 Credit links
 ------------
@@ -152,19 +154,21 @@ The three return ports and the release port are credit links, each with a regist
 * A link is up while both link-ups are high. A side drives its link-up low during its reset.
 * The sender's credit count is zero while the receiver's link-up is low. The sender sends only while the link is up and it holds a credit, and each transfer spends one credit.
 * The receiver grants its free buffer entries, one ``credit`` pulse per cycle, once it has seen the sender's link-up high. While the sender's link-up is low the receiver grants nothing and forgets what it granted earlier. Entries that are still full are granted as they free.
-* The block raises its link-ups four cycles after the core leaves reset.
-* An engine that sees ``ret_*_block_up`` low must discard every lookup that it holds for this block, including requests still on their way to it, before it raises its own link-up again. The block holds ``adm_ready`` low while any return link is down, so that no new packet waits on a lookup that an engine has discarded.
+* Every side keeps its link-up low for at least 8 cycles once it has dropped it. The block raises its link-ups eight cycles after the core leaves reset.
+* Within 2 cycles of the other side's link-up going low at its pins, a sender stops sending and clears its count, and a receiver stops granting.
+* An engine that sees ``ret_*_block_up`` low must discard every lookup that it holds for this block, including requests still on their way to it, before it raises its own link-up again. The block holds ``adm_ready`` low while any return link is down, so that no packet admitted while the link is down waits on a lookup that an engine has discarded.
 * A credit pulse counts only if the link is up in the cycle in which the pulse is on the wire. A transfer spends a credit counted at an earlier edge.
 * A return that arrives while its link is down, or while the engine holds no credit, is dropped and counted as a protocol error, and takes no buffer entry.
-* The release receiver may grant at most 255 entries.
-* A record that the hub has selected in the cycle in which ``rel_receiver_up`` falls is not sent and is lost, like the records that the receiver held.
+* The release receiver may grant at most 255 entries. One that grants 8 or more and returns each credit within 2 cycles of the record sustains one release per cycle.
+* The hub takes a record only in a cycle in which ``rel_receiver_up`` is high, the link is up and a credit is held. ``rel_valid`` is high in cycle N + 1 only if ``rel_receiver_up`` was high in cycle N, and the receiver accepts a record in the first cycle in which its link-up is low.
+* If ``rel_receiver_up`` is low in the cycle after a take, the record is held in the output register and sent once the link is up again and a new credit is held. No other record is taken meanwhile, so no record is lost on the block's side.
 
 So a reset on either side of a link restarts it, and the sender ends with exactly as many credits as the receiver has free entries.
 
 Registers
 ---------
 
-All registers are 32 bits wide at word addresses. Only 32-bit transfers (``ahb_hsize`` = 2) are supported, and any other size gets an ERROR response. Addresses not in the table read as zero and ignore writes, with an OKAY response. Writes to read-only registers are ignored.
+All registers are 32 bits wide at word addresses. Only 32-bit transfers (``ahb_hsize`` = 2) are supported, and any other size gets an ERROR response. Addresses not in the table, and bits not named in it, read as zero and ignore writes, with an OKAY response. Writes to read-only registers are ignored.
 
 ============ ====================== ===== ============= ==============================================================
 Address      Name                   Type  Reset         Fields
@@ -183,7 +187,7 @@ The counters saturate at 0xFFFF and clear only with the core reset. ``STATUS``, 
 
 Configuration transfer. ``TIMEOUT`` and the default actions are copied to the core as one set through a request and acknowledge handshake. A write to either is taken with no wait state, and the core receives the new set within 16 ``hclk`` cycles. The whole set is sent again whenever either domain leaves reset.
 
-Injection. Writing ``ECC_INJECT`` with bit 0 set arms an injection in the core. It flips bit A (and bit B when bit 22 is set) of the 64-bit word of the next write to the chosen memory of the chosen bank, and then disarms. For a result memory only bits that the write's mask covers change. An injection written while the core is in reset, or less than 8 ``hclk`` cycles before a core reset, may be discarded.
+Injection. Writing ``ECC_INJECT`` with bit 0 set arms an injection in the core. It flips bit A (and bit B when bit 22 is set) of the 64-bit word of the next write to the chosen memory of the chosen bank, and then disarms. For a result memory only bits that the write's mask covers change, and a result write always covers at least one field. An injection written while the core is in reset, or less than 8 ``hclk`` cycles before a core reset, may be discarded.
 
 Resets
 ------
@@ -287,6 +291,8 @@ Every output is driven from a flip-flop. Events are one-cycle pulses. The bank a
 Allocation handshake. The top keeps, for each bank, the count of admissions it has sent, modulo 2. When that count equals ``tail_parity``, the bank has seen every admission and ``free0`` tells whether the next tag for this bank may be issued. When they differ, one admission is still on its way and ``free1`` tells. The top pulses ``quar_free`` once the quarantine interval has passed while it waited on an entry with ``quar0`` high.
 
 Record handshake. ``rec_ready`` high in cycle N means that the record register holds an untaken record in cycle N + 1. The hub answers with ``rec_take`` in cycle N + 1 at the earliest, and captures ``rec_data`` and ``rec_status`` at the end of that cycle. The bank may load its next record at the same edge.
+
+Held values. ``bankN_to_entry`` is meaningful only while ``bankN_to_valid`` is high, and ``west_sel`` only in a cycle with ``bank0_rec_take`` or ``bank2_rec_take``.
 
 Time-out order. The hub sends ``to_valid`` with the head's entry number once the timer expires. The bank acts only if that entry is allocated, not yet read and not timed out. From then on returns for the entry are late, and the head is read and released with the pending bits it then has.
 

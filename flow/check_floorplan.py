@@ -21,6 +21,9 @@ PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 # Utilization may exceed the floorplan's by this much once the port buffers
 # (global placement) and the repair buffers and resizing (placement) are in.
 UTILIZATION_TOLERANCE = {"floorplan": 0.015, "global_place": 0.03, "place": 0.08}
+# The last flop of a chain drives scan_out in the functional mode too, inside
+# the 150 ps launch budget. 40 um of wire cost about 15 ps at SS.
+SCAN_END_DISTANCE = 40.0
 
 
 class Report:
@@ -222,6 +225,14 @@ def clock_root(iterm):
     return None
 
 
+def pin_distance(block, port, inst):
+    scale = block.getDbUnitsPerMicron()
+    pin = block.findBTerm(port).getBPins()[0].getBBox()
+    box = inst.getBBox()
+    return (abs((pin.xMin() + pin.xMax()) - (box.xMin() + box.xMax())) / 2
+            + abs((pin.yMin() + pin.yMax()) - (box.yMin() + box.yMax())) / 2) / scale
+
+
 def check_chains(report, block, count, max_length):
     scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
     chains = []
@@ -255,6 +266,12 @@ def check_chains(report, block, count, max_length):
         chains.append(len(chain))
         report.rule(f"scan chain {index}", problem is None and len(chain) <= max_length and len(roots) == 1,
                     f"{len(chain)} flops, clocks {sorted(str(r) for r in roots)}{', ' + problem if problem else ''}")
+        if chain:
+            first = pin_distance(block, f"scan_in[{index}]", chain[-1])
+            last = pin_distance(block, f"scan_out[{index}]", chain[0])
+            report.rule(f"scan chain {index} ends", max(first, last) <= SCAN_END_DISTANCE,
+                        f"first flop {first:.1f} um from scan_in, last {last:.1f} um from scan_out "
+                        f"(at most {SCAN_END_DISTANCE:.0f})")
     missing = scan_flops - seen
     report.rule("every scan flop on a chain", not missing, f"{len(missing)} off the chains {sorted(missing)[:3]}")
     report.rule("chain count", len(chains) == count and all(chains), f"{chains} against {count} chains")

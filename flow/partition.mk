@@ -1,4 +1,4 @@
-# Hardened partitions through ORFS, from synthesis to detailed placement.
+# Hardened partitions through ORFS, from synthesis to the hand-off views.
 # Each stage writes its databases under build/<partition>/ and reruns only
 # when the content of its inputs changes.
 
@@ -6,10 +6,16 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 PARTITION_CELLS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# From the clock tree on, hold repair may use the HB delay cells, which the
+# platform's *xp* pattern bars. One HB cell does the work of several BUFx2.
+TREE_CELLS_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# A second argument selects the cells of the stages after placement.
 ORFS_RESULTS = build/$(1)/results/asap7/$(1)/base
 ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(PARTITION_CELLS_DONT_USE)'
+	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(if $(2),$(TREE_CELLS_DONT_USE),$(PARTITION_CELLS_DONT_USE))'
 
 # Rewrites the stamp only when the hashes of the inputs change, so that
 # make reruns a stage on content and not on file times.
@@ -20,8 +26,9 @@ define content_stamp
 endef
 
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/common/scan_swap.tcl flow/common/pdn.tcl
-PLACE_SCRIPTS := flow/common/scan_stitch.tcl flow/common/supplies.tcl
-REPORT_SCRIPTS := flow/common/report_place.tcl flow/check_floorplan.py
+PLACE_SCRIPTS := flow/common/scan_stitch.tcl flow/common/place_repair.tcl flow/common/parasitics.tcl
+CTS_SCRIPTS := flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/parasitics.tcl
+REPORT_SCRIPTS := flow/common/report_timing.tcl flow/check_floorplan.py
 OPENROAD_PYTHON := openroad -exit -no_init -no_splash -python
 UNMATCHED := WARNING STA-0(36[0-9]|473)
 
@@ -33,11 +40,26 @@ define check_sdc
 	! grep -E '$(UNMATCHED)' build/$(1)/logs/asap7/$(1)/base/check_$(notdir $(basename $(3))).log
 endef
 
-# Timing of a database against one constraint set.
+# Timing of a database against one constraint set. The fifth argument
+# names the parasitics (placement, global_routing or a SPEF), a sixth one
+# reads the constraints against a built clock tree.
 define report_timing
-	STAGE_ODB=$(CURDIR)/$(2) REPORT_SDC=$(3) REPORT_FILE=$(CURDIR)/$(4) $(call ORFS_RUN,$(1)) run \
-		RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=report_$(notdir $(basename $(4))) > /dev/null
+	STAGE_ODB=$(CURDIR)/$(2) REPORT_SDC=$(3) REPORT_FILE=$(CURDIR)/$(4) REPORT_PARASITICS=$(5) CLOCK_TREE=$(if $(6),1,0) \
+		$(call ORFS_RUN,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \
+		RUN_LOG_NAME_STEM=report_$(notdir $(basename $(4))) > /dev/null
 	cat $(4)
+endef
+
+# Hand-off views, each corner in a session of its own.
+define write_views
+	@mkdir -p build/$(1)/views
+	VIEWS_DIR=$(CURDIR)/build/$(1)/views VIEWS_SDC=flow/$(1)/views.sdc $(call ORFS_RUN,$(1)) CORNERS=slow run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow > /dev/null
+	VIEWS_DIR=$(CURDIR)/build/$(1)/views VIEWS_SDC=flow/$(1)/views.sdc $(call ORFS_RUN,$(1)) CORNERS=fast run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast > /dev/null
+	VIEWS_DIR=$(CURDIR)/build/$(1)/views FUNC_SDC=flow/$(1)/func.sdc $(call ORFS_RUN,$(1)) CORNERS=slow run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc > /dev/null
+	cd build/$(1)/views && ls -l $(1).lef $(1)_slow.lib $(1)_fast.lib $(1).v $(1).sdc $(1)_slow.spef $(1)_fast.spef
 endef
 
 include flow/lrm_bank/sources.mk flow/lrm_hub/sources.mk
@@ -73,16 +95,45 @@ $$($(1)_RESULTS)/3_3_place_gp.odb: build/$(1)/stamps/global_place
 	$(call ORFS_RUN,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 build/$(1)/stamps/detail_place: $$($(1)_RESULTS)/3_3_place_gp.odb FORCE
-	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/common/supplies.tcl)
+	$$(call content_stamp,$$< $$($(1)_SETTINGS) $(PLACE_SCRIPTS))
 
 $$($(1)_RESULTS)/3_place.odb: build/$(1)/stamps/detail_place
 	$(call ORFS_RUN,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 build/$(1)/reports/place_flow.rpt: $$($(1)_RESULTS)/3_place.odb $(REPORT_SCRIPTS)
 	@mkdir -p $$(dir $$@)
-	$$(call report_timing,$(1),$$<,$$($(1)_RESULTS)/3_place.sdc,$$@)
-	$$(call report_timing,$(1),$$<,flow/$(1)/func.sdc,build/$(1)/reports/place_func.rpt)
+	$$(call report_timing,$(1),$$<,flow/$(1)/flow.sdc,$$@,placement)
+	$$(call report_timing,$(1),$$<,flow/$(1)/func.sdc,build/$(1)/reports/place_func.rpt,placement)
 	$(OPENROAD_PYTHON) flow/check_floorplan.py --partition $(1) --build build/$(1) --stage place
+
+build/$(1)/stamps/cts: $$($(1)_RESULTS)/3_place.odb FORCE
+	$$(call content_stamp,$$< $$($(1)_SETTINGS) $(CTS_SCRIPTS))
+
+$$($(1)_RESULTS)/4_cts.odb: build/$(1)/stamps/cts
+	$(call ORFS_RUN,$(1),tree) do-cts
+
+build/$(1)/reports/cts_flow.rpt: $$($(1)_RESULTS)/4_cts.odb $(REPORT_SCRIPTS)
+	$$(call report_timing,$(1),$$<,flow/$(1)/flow.sdc,$$@,placement,tree)
+	$$(call report_timing,$(1),$$<,flow/$(1)/func.sdc,build/$(1)/reports/cts_func.rpt,placement,tree)
+
+build/$(1)/stamps/route: $$($(1)_RESULTS)/4_cts.odb FORCE
+	$$(call content_stamp,$$< $$($(1)_SETTINGS))
+
+$$($(1)_RESULTS)/5_route.odb: build/$(1)/stamps/route
+	$(call ORFS_RUN,$(1),tree) do-5_1_grt
+	$$(call report_timing,$(1),$$($(1)_RESULTS)/5_1_grt.odb,flow/$(1)/flow.sdc,build/$(1)/reports/grt_flow.rpt,global_routing,tree)
+	$$(call report_timing,$(1),$$($(1)_RESULTS)/5_1_grt.odb,flow/$(1)/func.sdc,build/$(1)/reports/grt_func.rpt,global_routing,tree)
+	$(call ORFS_RUN,$(1),tree) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb
+	$(call ORFS_RUN,$(1),tree) do-finish do-gds
+
+build/$(1)/reports/final_flow.rpt: $$($(1)_RESULTS)/6_final.gds $(REPORT_SCRIPTS)
+	$$(call report_timing,$(1),$$($(1)_RESULTS)/6_final.odb,flow/$(1)/flow.sdc,$$@,$$($(1)_RESULTS)/6_final.spef,tree)
+	$$(call report_timing,$(1),$$($(1)_RESULTS)/6_final.odb,flow/$(1)/func.sdc,build/$(1)/reports/final_func.rpt,$$($(1)_RESULTS)/6_final.spef,tree)
+
+build/$(1)/views/$(1)_slow.lib: $$($(1)_RESULTS)/6_final.gds flow/common/views.tcl flow/common/views_sdc.tcl flow/$(1)/views.sdc
+	$$(call write_views,$(1))
 
 endef
 
@@ -92,9 +143,17 @@ $(foreach partition,lrm_bank lrm_hub,$(eval $(call partition_rules,$(partition))
 bank-synth: $(lrm_bank_RESULTS)/1_synth.odb
 bank-floorplan: $(lrm_bank_RESULTS)/2_floorplan.odb
 bank-place: build/lrm_bank/reports/place_flow.rpt
+bank-cts: build/lrm_bank/reports/cts_flow.rpt
+bank-route: build/lrm_bank/reports/place_flow.rpt build/lrm_bank/reports/cts_flow.rpt $(lrm_bank_RESULTS)/5_route.odb
+bank-final: bank-route build/lrm_bank/reports/final_flow.rpt
+bank-views: build/lrm_bank/views/lrm_bank_slow.lib
 hub-synth: $(lrm_hub_RESULTS)/1_synth.odb
 hub-floorplan: $(lrm_hub_RESULTS)/2_floorplan.odb
 hub-place: build/lrm_hub/reports/place_flow.rpt
+hub-cts: build/lrm_hub/reports/cts_flow.rpt
+hub-route: build/lrm_hub/reports/place_flow.rpt build/lrm_hub/reports/cts_flow.rpt $(lrm_hub_RESULTS)/5_route.odb
+hub-final: hub-route build/lrm_hub/reports/final_flow.rpt
+hub-views: build/lrm_hub/views/lrm_hub_slow.lib
 
 # The bank through global placement, stopping on unconstrained endpoints,
 # constraints that match nothing, illegal macros and open supplies.
@@ -111,5 +170,6 @@ check-floorplan-fails:
 partitions:
 	$(PYTHON) flow/floorplan.py partitions
 
-.PHONY: bank-synth bank-floorplan bank-place hub-synth hub-floorplan hub-place ci-bank-place check-floorplan-fails partitions FORCE
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views \
+	hub-synth hub-floorplan hub-place hub-cts hub-route hub-final hub-views ci-bank-place check-floorplan-fails partitions FORCE
 FORCE:

@@ -1,5 +1,6 @@
-# Top level through ORFS with the partitions as placeholder macros, from
-# synthesis to detailed placement. Everything is written under build/lrm_top/.
+# Top level through ORFS, from synthesis to GDS, with the partitions as hard
+# macros (their own views once hardened, placeholders before). Everything is
+# written under build/lrm_top/.
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
@@ -16,6 +17,7 @@ TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 TOP_RTL = $(filter-out rtl/lrm_bank% rtl/lrm_hub% rtl/lrm_sram%,$(sort $(wildcard rtl/*.sv)))
 TOP_PLAN_INPUTS := flow/lrm_top/plan_top.py flow/lrm_top/interface_ports.py doc/interface.rst $(wildcard flow/partitions.json)
 TOP_SETTINGS := flow/lrm_top/config.mk flow/common/settings.mk flow/common/synth.tcl flow/lrm_top/func.sdc
+TOP_VIEW_FILES := $(wildcard build/lrm_bank/views/lrm_bank* build/lrm_hub/views/lrm_hub*)
 
 # PLAN AND PLACEHOLDER VIEWS
 $(TOP_BUILD)/plan/floorplan.json: $(TOP_PLAN_INPUTS)
@@ -23,9 +25,10 @@ $(TOP_BUILD)/plan/floorplan.json: $(TOP_PLAN_INPUTS)
 
 $(TOP_BUILD)/abstracts/lrm_hub.lef: $(TOP_BUILD)/plan/floorplan.json flow/lrm_top/abstracts.py
 	$(PYTHON) flow/lrm_top/abstracts.py --plan $< --out $(TOP_BUILD)/abstracts
+	@touch $@
 
 # SYNTHESIS
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/abstracts/lrm_hub.lef $(TOP_RTL) $(TOP_SETTINGS)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/abstracts/lrm_hub.lef $(TOP_VIEW_FILES) $(TOP_RTL) $(TOP_SETTINGS)
 	$(TOP_RUN) do-yosys-canonicalize do-yosys
 	$(PYTHON) flow/lrm_top/cell_count.py $(TOP_BUILD) | tee $(TOP_BUILD)/synth_cells.txt
 
@@ -33,27 +36,75 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_RUN) do-1_synth
 
 # FLOORPLAN AND POWER GRID
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/lrm_top/floorplan.tcl flow/lrm_top/pdn.tcl
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/lrm_top/floorplan.tcl flow/lrm_top/pdn.tcl flow/lrm_top/straps.tcl \
+		flow/lrm_top/fastroute.tcl flow/common/scan_swap.tcl
 	$(TOP_RUN) do-floorplan
 
 $(TOP_BUILD)/power_sources.toml: $(TOP_RESULTS)/2_floorplan.odb flow/lrm_top/feed_points.tcl
 	ODB=$< OUT=$@ $(TOP_OPENROAD) flow/lrm_top/feed_points.tcl
 
 # PLACEMENT
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/lrm_top/scan_stitch.tcl
 	$(TOP_RUN) do-place
 
 $(TOP_REPORTS)/place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/lrm_top/report_place.tcl
 	@mkdir -p $(dir $@)
 	STAGE_ODB=$< REPORT=$@ $(TOP_RUN) run RUN_SCRIPT=$(CURDIR)/flow/lrm_top/report_place.tcl
 
+# Global route of the placement and the congestion map, in the GUI offscreen.
+$(TOP_REPORTS)/congestion.png: $(TOP_RESULTS)/3_place.odb flow/lrm_top/congestion.tcl flow/lrm_top/congestion_figures.py
+	@mkdir -p $(dir $@)
+	STAGE_ODB=$< CONGESTION=$(TOP_REPORTS)/congestion $(TOP_RUN) run OR_ARGS=-gui \
+		RUN_SCRIPT=$(CURDIR)/flow/lrm_top/congestion.tcl RUN_LOG_NAME_STEM=congestion
+	$(PYTHON) flow/lrm_top/congestion_figures.py $(TOP_REPORTS)/congestion.csv --plan $(TOP_BUILD)/plan/floorplan.json \
+		| tee $(TOP_REPORTS)/congestion.txt
+
+# CLOCK TREE
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/lrm_top/cts_post.tcl
+	$(TOP_RUN) do-cts
+
+# GLOBAL ROUTE
+# The map of the routed tree's placement is the one committed.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_RUN) do-5_1_grt
+
+$(TOP_REPORTS)/grt_congestion.png: $(TOP_RESULTS)/4_cts.odb flow/lrm_top/congestion.tcl flow/lrm_top/congestion_figures.py
+	@mkdir -p $(dir $@)
+	STAGE_ODB=$< CONGESTION=$(TOP_REPORTS)/grt_congestion $(TOP_RUN) run OR_ARGS=-gui \
+		RUN_SCRIPT=$(CURDIR)/flow/lrm_top/congestion.tcl RUN_LOG_NAME_STEM=grt_congestion
+	$(PYTHON) flow/lrm_top/congestion_figures.py $(TOP_REPORTS)/grt_congestion.csv --plan $(TOP_BUILD)/plan/floorplan.json \
+		| tee $(TOP_REPORTS)/grt_congestion.txt
+
+# DETAILED ROUTE AND GDS
+# The GDS merges the partitions' own GDS, so it waits for their views.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/lrm_top/final_pre.tcl
+	$(TOP_RUN) do-finish do-gds
+
+# PICTURES
+# Small layout and congestion pictures for the repository.
+runs/img/lrm_top.png: $(TOP_RESULTS)/6_final.gds flow/lrm_top/layout_image.tcl
+	@mkdir -p $(dir $@)
+	STAGE_ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb IMAGE=$(CURDIR)/$@ $(TOP_RUN) run OR_ARGS=-gui \
+		RUN_SCRIPT=$(CURDIR)/flow/lrm_top/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
+
+runs/img/lrm_top_congestion.png: $(TOP_REPORTS)/grt_congestion.png
+	@mkdir -p $(dir $@)
+	cp $< $@
+
 # TARGETS
 top-plan: $(TOP_BUILD)/abstracts/lrm_hub.lef
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_BUILD)/power_sources.toml
-top-place: $(TOP_REPORTS)/place_timing.rpt
+top-place: $(TOP_REPORTS)/place_timing.rpt $(TOP_REPORTS)/congestion.png
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/grt_congestion.png
+top-gds: $(TOP_RESULTS)/6_final.gds
+top-images: runs/img/lrm_top.png runs/img/lrm_top_congestion.png
 
 # Netlist for 'signoff run signoff/lrm_top.toml --early', partitions black-boxed.
 ci-top-synth: $(TOP_RESULTS)/1_2_yosys.v
 
-.PHONY: top-plan top-synth top-floorplan top-place ci-top-synth
+.PHONY: top-plan top-synth top-floorplan top-place top-cts top-grt top-gds top-images ci-top-synth

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Reference model of the Tuamotu-LRM merge and reorder buffer.
-
-Reads the stimulus and the records that the testbench prints with +trace (lines
-starting with "TR") and computes every released record from the stimulus alone,
-following the Tuamotu-LRM interface. Time-outs are not modelled cycle by cycle: a
-timed-out record must be consistent, so the lookups that it lists as pending must be
-exactly those not among the first returns of the packet in arrival order.
-Exits with 1 on the first lines that disagree.
-"""
+"""Computes the released records of a testbench trace and compares them with the bench's."""
 
 import sys
 
@@ -293,7 +285,7 @@ class Model:
             self.error(cycle, "tag %d metadata %056x, expected %056x" % (tag, data & ((1 << 224) - 1), meta))
 
         result_corrected = result_uncorrectable = False
-        candidates = self.epochs_in(cycle - 64, cycle)
+        candidates = self.epochs_in(cycle - 16, cycle)
         for field in range(FIELDS):
             seen_value = data >> (224 + 24 * field) & 0xFFFFFF
             if valid[field]:

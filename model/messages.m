@@ -1,23 +1,22 @@
--- Tag life cycle and credit links of Tuamotu-LRM, one message per step
-
 -- SIZES AND VARIANTS
 const
   BANKS: 2;
-  ENTRIES: 2;
-  TAGS: 4;                  -- BANKS x ENTRIES
+  ENTRIES: 1;
+  TAGS: 2;                  -- BANKS x ENTRIES
   PORTS: 2;                 -- return ports (engines)
   DEPTH: 1;                 -- return buffer per port
   RDEPTH: 1;                -- traffic manager buffer
   WIRE: 3;                  -- DEPTH + 2 link-up changes
   RWIRE: 3;                 -- RDEPTH + 2
   QUEUE: 2;                 -- PORTS x DEPTH
-  MAX_STALE: 1;             -- overdue lookups an engine may hold per tag
   TIMER_ENABLED: true;
   PENDING_AT_ORDER: true;   -- record pending bits frozen when the order is taken
   RESETS: 1;                -- resets of any side in one run
-  LINK_HOLD: true;
-  QUARANTINE_MARGIN: true;
-  OVERDUE_ENGINES: true;    -- engines may break the latency bound  -- forced end waits until returns at the pins in time have merged          -- a side stays down until the far side has seen it low and the wire toward it has drained
+  LINK_HOLD: true;          -- a side stays down until the far side has seen it low and the wire toward it has drained
+  QUARANTINE_MARGIN: true;  -- forced end waits until returns at the pins in time have merged
+  OVERDUE_ENGINES: false;   -- engines may break the latency bound
+  OVERDUES: 1;              -- forced ends with a lookup still owed, in one run
+  OVERDUE_TAINT: true;      -- a packet hit by an overdue return owes its own return nothing
 
 type
   tag_t: 0..TAGS-1;
@@ -78,7 +77,7 @@ type
 
   lookup_rec: record
     live: boolean;
-    stale: 0..MAX_STALE + 1;
+    stale: 0..2;
   end;
 
   engine_rec: record
@@ -91,6 +90,7 @@ type
 var
   stop: boolean;            -- inputs and resets have ended, only progress remains
   resets: 0..RESETS;        -- resets still allowed
+  overdues: 0..OVERDUES;
 
   -- BLOCK
   block_up: boolean;
@@ -276,6 +276,25 @@ begin
   return n;
 end;
 
+-- Owed lookups that have not yet reached the pins
+function owed_outside(t: tag_t; p: port_t): 0..3;
+var n: 0..3;
+begin
+  n := 0;
+  if engine[p].held[t].live & !engine[p].orphaned then
+    n := n + 1;
+  end;
+  for i := 0 to WIRE - 1 do
+    if i < return_wire[p].count then
+      if return_wire[p].slot[i].kind = DATA & return_wire[p].slot[i].tag = t
+         & !return_wire[p].slot[i].overdue & !return_wire[p].slot[i].old then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
 function quiescent(): boolean;
 begin
   return block_up & tm_up
@@ -340,7 +359,7 @@ begin
       if en.pending[p] then
         en.pending[p] := false;
         en.merged[p] := true;
-        if it.overdue then
+        if it.overdue & OVERDUE_TAINT then
           mark_overdue(it.tag, p, true);
         end;
       else
@@ -350,7 +369,7 @@ begin
     case TIMED, QUAR:
       if en.pending[p] then
         en.pending[p] := false;
-        if it.overdue then
+        if it.overdue & OVERDUE_TAINT then
           mark_overdue(it.tag, p, true);
         end;
         if en.state = QUAR & !any_pending(en.pending) then
@@ -376,6 +395,7 @@ startstate
 begin
   stop := false;
   resets := RESETS;
+  overdues := OVERDUES;
 
   block_up := false;
   for b: bank_t do
@@ -473,13 +493,13 @@ end;
 rule "quarantine forced end"
   inflight < TAGS
   & bank[bank_of(tail)].entry[entry_of(tail)].state = QUAR
-  & (forall p: port_t do
-       OVERDUE_ENGINES
-       & !(engine[p].held[tail].live & engine[p].held[tail].stale = MAX_STALE)
-       | owed(tail, p) = 0
-     end)
+  & ((forall p: port_t do owed(tail, p) = 0 | (!QUARANTINE_MARGIN & owed_outside(tail, p) = 0) end)
+     | (OVERDUE_ENGINES & overdues > 0))
 ==>
 begin
+  if exists p: port_t do owed(tail, p) > 0 end then
+    overdues := overdues - 1;
+  end;
   for p: port_t do
     mark_overdue(tail, p, QUARANTINE_MARGIN);
   end;

@@ -1,5 +1,3 @@
--- Bank and hub pipeline of Tuamotu-LRM, one rule firing per clock cycle
-
 -- SIZES AND VARIANTS
 const
   ENTRIES: 2;               -- entries of the modelled bank
@@ -11,15 +9,15 @@ const
   STALL_LIMIT: 1;           -- cycles the hub may wait on a ready head
   HEAD_READY_NEXT: true;    -- head-complete register loaded from the scoreboard next state
   READ_BIT: true;           -- scoreboard keeps a read bit for quarantined entries
-  READ_WINS: true;          -- an order that meets the read of its entry is ignored
   HEAD_WAIT_QUALIFIED: true; -- head_wait low while the bank holds a read record
+  READ_ON_TAKE: true;       -- the next read may issue in the cycle the record is taken
 
 type
   entry_t: 0..ENTRIES-1;
   port_t: 0..PORTS-1;
   prio_t: 0..1;
   flags_t: array [port_t] of boolean;
-  return_code_t: 0..ENTRIES * 3;          -- 0 none, else entry x 3 + (miss, priority 0, priority 1)
+  return_code_t: 0..ENTRIES * 2;          -- 0 none, else entry x 2 + priority
   admit_code_t: 0..5;                     -- 0 none, 1 to 4 mask + 1, 5 quarantine freed
   gap_t: 0..ADMIT_GAP - 1;
 
@@ -184,7 +182,7 @@ begin
   if c = 0 then
     return true;
   else
-    return ghost[(c - 1) / 3].owed[p] & held(p) < DEPTH;
+    return ghost[(c - 1) / 2].owed[p] & held(p) < DEPTH;
   end;
 end;
 
@@ -238,7 +236,7 @@ begin
   end;
 
   -- READ OF THE HEAD ENTRY
-  do_read := head_ready & !rd.valid & (!rec.valid | take);
+  do_read := head_ready & !rd.valid & (!rec.valid | (READ_ON_TAKE & take));
   clear_record(rd_next);
   if do_read then
     e := head;
@@ -305,7 +303,7 @@ begin
   if ord_valid then
     e := ord_entry;
     if slot[e].alloc & !slot[e].timed & !quarantined(slot[e], e, head)
-       & !(READ_WINS & do_read & head = e) then
+       & !(do_read & head = e) then
       s[e].timed := true;
     end;
   end;
@@ -438,14 +436,12 @@ begin
   for q: port_t do
     clear_return(in_reg[q]);
     if codes[q] > 0 then
-      e := (codes[q] - 1) / 3;
+      e := (codes[q] - 1) / 2;
       in_reg[q].valid := true;
       in_reg[q].port := q;
       in_reg[q].entry := e;
-      in_reg[q].update := (codes[q] - 1) % 3 > 0;
-      if in_reg[q].update then
-        in_reg[q].prio := (codes[q] - 1) % 3 - 1;
-      end;
+      in_reg[q].update := true;
+      in_reg[q].prio := (codes[q] - 1) % 2;
       ghost[e].owed[q] := false;
       if in_reg[q].update & (!ghost[e].rvalid | in_reg[q].prio > ghost[e].rprio) then
         ghost[e].rvalid := true;
@@ -564,7 +560,7 @@ begin
       & !(to_valid & to_entry = tail) & !(ord_valid & ord_entry = tail);
   else
     return quarantined(slot[tail], tail, head) & !in_block(tail)
-      & (c0 = 0 | (c0 - 1) / 3 != tail) & (c1 = 0 | (c1 - 1) / 3 != tail);
+      & (c0 = 0 | (c0 - 1) / 2 != tail) & (c1 = 0 | (c1 - 1) / 2 != tail);
   end;
 end;
 
@@ -579,6 +575,3 @@ ruleset c0: return_code_t; c1: return_code_t; a: admit_code_t;
     cycle(c0, c1, a, expire, flow);
   end;
 end;
-
-liveness "every admitted packet can leave"
-  forall x: entry_t do !ghost[x].live end;

@@ -78,6 +78,8 @@ module lrm_bank
   logic                  order_valid;
   logic [ENTRY_W-1:0]    order_entry;
 
+  // The gate is held open through a reset, so that the synchronous reset reaches the
+  // gated registers even while the top's enable is low
   always_ff @(posedge clk)
     reset_wake <= !rst_n;
 
@@ -144,7 +146,7 @@ module lrm_bank
   end
 
   // ADMISSION
-  // The input register doubles as the write buffer: a release read takes the metadata
+  // The input register doubles as the write buffer. A release read takes the metadata
   // memories first and the write follows in the next cycle.
   logic [ENTRY_W-1:0]     adm_entry;
   logic [PORTS-1:0]       adm_mask;
@@ -328,8 +330,8 @@ module lrm_bank
   end
 
   for (genvar m = 0; m < 2; m++) begin : g_result
-    assign result_wdata[64*m +: 64] = {4'd0, field_code[2*FIELD_CODE_W*m +: 2*FIELD_CODE_W]}
-                                      ^ (inj_result_hit[m] ? inj_pattern : 64'd0);
+    assign result_wdata[64*m +: 64] = {4'd0, field_code[2*FIELD_CODE_W*m +: 2*FIELD_CODE_W]
+                                             ^ (inj_result_hit[m] ? inj_pattern[59:0] : 60'd0)};
     assign result_wmask[64*m +: 64] = {4'd0, {FIELD_CODE_W{field_write[2*m+1]}}, {FIELD_CODE_W{field_write[2*m]}}};
     assign result_wen[m] = field_write[2*m] || field_write[2*m+1];
   end

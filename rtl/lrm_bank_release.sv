@@ -1,4 +1,4 @@
-// In-order release of one bank: head pointer, memory read, ECC correction and the record register.
+// In-order release of one bank with its memory read, ECC correction and record register.
 module lrm_bank_release
   import lrm_pkg::*;
 (
@@ -70,8 +70,9 @@ module lrm_bank_release
   end
 
   // READ STAGE
-  // The status takes the pending bits from before the read edge, so a return classified
-  // late at that edge is still listed as pending.
+  // The status takes the state from before the read edge, so a return classified late
+  // at that edge is still listed as pending.
+  logic read_timed_out;
   logic [FIELDS-1:0] read_field_valid;
   logic [PORTS-1:0] read_lookups;
 
@@ -84,6 +85,7 @@ module lrm_bank_release
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
+      read_timed_out <= head_timed_out;
       read_field_valid <= head_field_valid;
       read_lookups <= head_pending;
     end
@@ -116,7 +118,7 @@ module lrm_bank_release
   end
 
   // RECORD REGISTER
-  // Unwritten fields are not checked; their data is replaced by the default action downstream.
+  // Unwritten fields are not checked, and their data is replaced by the default action downstream.
   logic meta_corr;
   logic meta_uncorr;
   logic res_corr;
@@ -130,7 +132,7 @@ module lrm_bank_release
   always_ff @(posedge clk) begin
     if (read_pending) begin
       rec_data <= {field_data, meta_data};
-      rec_status <= {meta_uncorr || res_uncorr, meta_corr || res_corr, read_field_valid, read_lookups, |read_lookups};
+      rec_status <= {meta_uncorr || res_uncorr, meta_corr || res_corr, read_field_valid, read_lookups, read_timed_out};
     end
   end
 

@@ -1,4 +1,4 @@
-// Flip-flop scoreboard of one bank: lookup state and field priorities per entry.
+// Flip-flop scoreboard of one bank with the lookup state and field priorities of each entry.
 module lrm_bank_scoreboard
   import lrm_pkg::*;
 (
@@ -78,17 +78,19 @@ module lrm_bank_scoreboard
     assign control_enable[i] = merge_select || admit[i] || order_select || read_select || quar_select;
     assign field_enable[i] = merge_select || admit[i];
 
-    // An order for a free or quarantined entry does nothing
-    assign order_acts = order_select && scoreboard_allocated[i];
+    // An order for a free or quarantined entry, or for the entry read at this edge, does nothing
+    assign order_acts = order_select && scoreboard_allocated[i] && !read_select;
 
     assign pending_next[i] = admit[i] ? adm_mask : (merge_select ? merge_pending : scoreboard_pending[i]);
     assign pending_left = |pending_next[i];
 
-    // The timed-out bit lasts while lookups are pending, through the read into quarantine.
-    // Once none is left the entry behaves as a complete one, and a read or the last late
-    // return frees it.
+    // A timed-out entry keeps the bit until it is read, then stays in quarantine while
+    // lookups are pending. The last late return or the top's release frees it.
     assign allocated_next[i] = admit[i] || (scoreboard_allocated[i] && !read_select);
-    assign timed_out_next[i] = !quar_select && pending_left && (order_acts || scoreboard_timed_out[i]);
+    assign timed_out_next[i] = !quar_select
+                               && (order_acts
+                                   || (scoreboard_timed_out[i] && scoreboard_allocated[i] && !read_select)
+                                   || (scoreboard_timed_out[i] && pending_left));
   end
 
   always_ff @(posedge clk) begin

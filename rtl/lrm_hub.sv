@@ -208,7 +208,7 @@ module lrm_hub
   );
 
   // BLOCK LINK-UP
-  logic [1:0] up_count;
+  logic [2:0] up_count;
   logic       block_up;
 
   always_ff @(posedge gated_clk) begin
@@ -216,8 +216,8 @@ module lrm_hub
       up_count <= '0;
       block_up <= 1'b0;
     end else if (!block_up) begin
-      up_count <= up_count + 2'd1;
-      block_up <= up_count == 2'd3;
+      up_count <= up_count + 3'd1;
+      block_up <= up_count == 3'd7;
     end
   end
 

@@ -36,40 +36,52 @@ module lrm_hub_release
   logic [CREDIT_W-1:0] credits;
   logic [BANKS-1:0]    head_is;      // head bank, one-hot
   logic [BANKS-1:0]    take_bank;
+  logic                link_now;
   logic                can_send;
+  logic                held;         // output register holds a record not yet sent
+  logic                send;         // held record goes out
+  logic                ready_at_head;
   logic                take;
 
   // The credit is spent when the record is selected, so a credit that
-  // arrived at the last edge can already pay for it.
-  assign can_send = link_up && (credits != '0 || credit_in);
+  // arrived at the last edge can already pay for it. The take also needs the
+  // receiver's link-up at the pin, because a record taken in the cycle in
+  // which it falls would meet the held one in the output register.
+  assign link_now = link_up && receiver_up_pin;
+  assign can_send = link_now && (credits != '0 || credit_in);
+  assign send = held && can_send;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       head_is[b] = head_bank == 2'(b);
-      take_bank[b] = can_send && head_is[b] && rec_ready[b];
+      take_bank[b] = can_send && !held && head_is[b] && rec_ready[b];
     end
   end
 
-  assign take = |take_bank;
+  assign ready_at_head = |(head_is & rec_ready);
+  assign take = can_send && !held && ready_at_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_bank <= '0;
       head_entry <= '0;
-    end else if (take) begin
-      head_bank <= head_bank + 2'd1;
-      if (head_bank == 2'd3)
+    end else begin
+      if (take)
+        head_bank <= head_bank + 2'd1;
+      if (take_bank[3])
         head_entry <= (head_entry == ENTRY_W'(ENTRIES - 1)) ? '0 : head_entry + ENTRY_W'(1);
     end
   end
 
   // RELEASE CREDITS
   // A credit pulse counts only if the receiver's link-up was high in its cycle.
-  // The take, which depends on the bank's ready pin, only selects between the
-  // two sums at the end.
+  // The spend, which depends on the bank's ready pin, only selects between
+  // the two sums at the end.
+  logic                spend;
   logic [CREDIT_W-1:0] credits_kept;
   logic [CREDIT_W-1:0] credits_spent;
 
+  assign spend = can_send && (held || ready_at_head);
   assign credits_kept = credits + CREDIT_W'(credit_in);
   assign credits_spent = credits_kept - CREDIT_W'(1);
 
@@ -79,19 +91,26 @@ module lrm_hub_release
     else if (!link_up)
       credits <= '0;
     else
-      credits <= take ? credits_spent : credits_kept;
+      credits <= spend ? credits_spent : credits_kept;
   end
 
   // HEAD-OF-LINE TIMER
   // The timer holds the waited cycles plus one, so that the compare with the
   // configuration input, which arrives late, has no increment in front of it.
+  // The take carries two late pins (the bank's ready and the receiver's
+  // link-up), so it only restarts the timer at the end and the count is
+  // decided without it.
   logic [16:0]      elapsed;
   logic             fired;
   logic             due;
+  logic             timed_out;
+  logic             counting;
   logic [BANKS-1:0] order;
   logic             expire;
 
   assign due = !fired && cfg_timeout != '0 && elapsed >= {1'b0, cfg_timeout};
+  assign timed_out = due && head_wait[head_bank];
+  assign counting = head_wait[head_bank] && !fired && !due && !elapsed[16];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++)
@@ -107,10 +126,11 @@ module lrm_hub_release
     end else if (take) begin
       elapsed <= 17'd1;
       fired <= 1'b0;
-    end else if (expire) begin
-      fired <= 1'b1;
-    end else if (head_wait[head_bank] && !fired && !elapsed[16]) begin
-      elapsed <= elapsed + 17'd1;
+    end else begin
+      if (counting)
+        elapsed <= elapsed + 17'd1;
+      if (timed_out)
+        fired <= 1'b1;
     end
   end
 
@@ -196,14 +216,18 @@ module lrm_hub_release
   end
 
   // OUTPUT REGISTER
-  // A record whose receiver dropped its link-up after the credit was spent is
-  // not sent, because the receiver has forgotten that credit.
+  // A record whose receiver dropped its link-up after the credit was spent
+  // stays here with rel_valid low, because the receiver has forgotten that
+  // credit. It goes out on a fresh credit once the link is up again, and no
+  // take is made meanwhile, so the register simply keeps its value.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_valid <= 1'b0;
+      held <= 1'b0;
       rel_status <= '0;
     end else begin
-      rel_valid <= taken && link_up && receiver_up_pin;
+      rel_valid <= (taken && link_now) || send;
+      held <= (taken && !link_now) || (held && !send);
       if (taken)
         rel_status <= {record_status, take_tag};
     end
@@ -214,6 +238,6 @@ module lrm_hub_release
       rel_data <= release_data;
   end
 
-  assign busy = taken || rel_valid || timeout_event;
+  assign busy = taken || held || rel_valid || timeout_event;
 
 endmodule

@@ -81,21 +81,21 @@ module lrm_top_ahb
   logic        write_inject;
 
   // SYNCHRONIZERS
-  lrm_sync u_core_up_sync (
+  lrm_sync u_sync_core_up (
     .clk      (hclk),
     .rst_n    (1'b1),
     .data_in  (core_rst_n),
     .data_out (core_up)
   );
 
-  lrm_sync u_cfg_ack_sync (
+  lrm_sync u_sync_cfg_ack (
     .clk      (hclk),
     .rst_n    (1'b1),
     .data_in  (cfg_ack),
     .data_out (cfg_ack_synced)
   );
 
-  lrm_sync u_read_ack_sync (
+  lrm_sync u_sync_read_ack (
     .clk      (hclk),
     .rst_n    (1'b1),
     .data_in  (read_ack),

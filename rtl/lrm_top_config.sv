@@ -37,7 +37,7 @@ module lrm_top_config
   logic [1:0] inject_bank_q;
 
   // SYNCHRONIZERS
-  lrm_sync u_cfg_req_sync (
+  lrm_sync u_sync_cfg_req (
     .clk      (clk),
     .rst_n    (1'b1),
     .data_in  (cfg_req),
@@ -48,14 +48,14 @@ module lrm_top_config
   // are seen high. The pin closes admission a few cycles after hresetn falls,
   // and the register holds it closed until the AHB logic has left reset, so
   // that no request raised before the reset can mark the core configured.
-  lrm_sync #(.RESET_VALUE(1'b0)) u_ahb_register_sync (
+  lrm_sync #(.RESET_VALUE(1'b0)) u_sync_ahb_register (
     .clk      (clk),
     .rst_n    (core_rst_n),
     .data_in  (ahb_rst_n),
     .data_out (ahb_register_up)
   );
 
-  lrm_sync #(.RESET_VALUE(1'b0)) u_ahb_pin_sync (
+  lrm_sync #(.RESET_VALUE(1'b0)) u_sync_ahb_pin (
     .clk      (clk),
     .rst_n    (core_rst_n),
     .data_in  (hresetn),

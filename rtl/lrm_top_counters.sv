@@ -128,7 +128,7 @@ module lrm_top_counters
   assign in_flight_any = in_flight_q != 10'd0;
 
   // READ HANDSHAKE
-  lrm_sync u_read_req_sync (
+  lrm_sync u_sync_read_req (
     .clk      (clk),
     .rst_n    (1'b1),
     .data_in  (read_req),

@@ -2,19 +2,19 @@
 module lrm_top_encoder
   import lrm_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   core_rst_n,
+  input  logic                         clk,
+  input  logic                         core_rst_n,
 
-  input  logic                   admit,
-  input  logic [TAG_W-1:0]       adm_tag,
-  input  logic [META_W-1:0]      adm_meta,
-  input  logic [PORTS-1:0]       adm_mask,
+  input  logic                         admit,
+  input  logic [TAG_W-1:0]             adm_tag,
+  input  logic [META_W-1:0]            adm_meta,
+  input  logic [PORTS-1:0]             adm_mask,
 
-  output logic                   admitted,    // admission register holds a packet
-  output logic [BANKS-1:0]       bc_valid,
-  output logic [ENTRY_W-1:0]     bc_entry,
-  output logic [PORTS-1:0]       bc_mask,
-  output logic [META_CODE_W-1:0] bc_code
+  output logic                         admitted,  // admission register holds a packet
+  output logic [BANKS-1:0]             bc_valid,
+  output logic [1:0][ENTRY_W-1:0]      bc_entry,  // per bank row: 0 banks 0 and 1, 1 banks 2 and 3
+  output logic [1:0][PORTS-1:0]        bc_mask,
+  output logic [1:0][META_CODE_W-1:0]  bc_code
 );
 
   logic [TAG_W-1:0]       tag_q;
@@ -52,11 +52,16 @@ module lrm_top_encoder
         bc_valid[b] <= admitted && tag_q[1:0] == 2'(b);
   end
 
-  always_ff @(posedge clk) begin
-    if (admitted) begin
-      bc_entry <= tag_q[TAG_W-1:2];
-      bc_mask <= mask_q;
-      bc_code <= code;
+  // One copy for each bank row, loaded at the same edge, so that each can sit
+  // at the mouth of its own channel. They are kept apart in synthesis.
+  for (genvar row = 0; row < 2; row++) begin : g_row
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (admitted) begin
+        bc_entry[row] <= tag_q[TAG_W-1:2];
+        bc_mask[row] <= mask_q;
+        bc_code[row] <= code;
+      end
     end
   end
 

@@ -19,14 +19,14 @@ module lrm_top_reset (
   // SYNCHRONIZERS
   // The pin feeds the data input, so both edges of the reset are taken on the
   // clock. There is no asynchronous clear, because no scan flop of the kit has one.
-  lrm_sync u_core_sync (
+  lrm_sync u_sync_core (
     .clk      (clk),
     .rst_n    (1'b1),
     .data_in  (rst_n),
     .data_out (core_synced)
   );
 
-  lrm_sync u_ahb_sync (
+  lrm_sync u_sync_ahb (
     .clk      (hclk),
     .rst_n    (1'b1),
     .data_in  (hresetn),
@@ -39,9 +39,17 @@ module lrm_top_reset (
   assign core_rst_next_n = core_source;
 
   // RESET REGISTERS
-  always_ff @(posedge clk) begin
+  // One register for the top's own logic and one for each partition, kept
+  // apart so that synthesis doesn't fold them into one flop. Each can then be
+  // placed beside the pin of the partition that it drives.
+  (* keep *)
+  always_ff @(posedge clk)
     core_rst_n <= core_source;
-    partition_rst_n <= {5{core_source}};
+
+  for (genvar p = 0; p < 5; p++) begin : g_partition
+    (* keep *)
+    always_ff @(posedge clk)
+      partition_rst_n[p] <= core_source;
   end
 
   always_ff @(posedge hclk)

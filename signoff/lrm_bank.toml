@@ -27,3 +27,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Partition ports: 150 ps in the launching partition, 350 ps of top wire, 470 ps in the capturing one
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.5]
+output_ns = [0.0, 0.82]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -27,3 +27,57 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Top-level return and release ports, after the top's port buffers
+[[timing.port]]
+name = "ret_*"
+input_ns = [0.02, 0.65]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rel_*"
+input_ns = [0.02, 0.45]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Record path: bank 150 ps, top multiplexer and wires 450 ps for the west pair, 250 ps of wire for the east pair
+[[timing.port]]
+name = "west_rec_*"
+input_ns = [0.02, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "bank1_rec_data*"
+input_ns = [0.02, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "bank1_rec_status*"
+input_ns = [0.02, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "bank3_rec_data*"
+input_ns = [0.02, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "bank3_rec_status*"
+input_ns = [0.02, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Other partition ports
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.5]
+output_ns = [0.0, 0.82]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

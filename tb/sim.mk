@@ -2,18 +2,18 @@ SIM_DIR := $(BUILD)/sim
 SIM_RTL := rtl/lrm_pkg.sv $(filter-out rtl/lrm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx2_ASAP7_75t_R.sv
 SIM_BENCH := tb/lrm_tb.sv
-SIM_TESTS := workload idle latency reset_core reset_ahb timeout ecc ties links protocol
+SIM_TESTS := workload idle latency reset_core reset_ahb timeout ecc ties links protocol mixed
 SIM_BIN := $(SIM_DIR)/Vlrm_tb
 TEST ?= workload
 SEED ?=
-TRACE_TEST ?= timeout
+TRACE_TESTS ?= mixed timeout ecc
 VERILATOR_FLAGS := --binary --timing --build-jobs 4 -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	-Itb --top-module lrm_tb
+	--top-module lrm_tb
 
 # A run passes when its last line, after the simulator's own trailer, is BENCH PASS.
 SIM_JUDGE = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
 
-$(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tb/lrm_tb_tests.sv
+$(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	@mkdir -p $(SIM_DIR)
 	verilator $(VERILATOR_FLAGS) --Mdir $(SIM_DIR)/obj -o ../Vlrm_tb $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 
@@ -35,9 +35,12 @@ sim-all: $(SIM_BIN)
 # The bench prints its stimulus and records with +trace, and the reference model
 # must agree with every record. The stored wrong trace must be rejected.
 model-check: $(SIM_BIN)
-	$(SIM_BIN) +test=$(TRACE_TEST) +trace +period_ns=1 > $(SIM_DIR)/trace_$(TRACE_TEST).log 2>&1
-	$(call SIM_JUDGE,$(SIM_DIR)/trace_$(TRACE_TEST).log)
-	$(PYTHON) model/lrm_ref.py $(SIM_DIR)/trace_$(TRACE_TEST).log
+	@for test in $(TRACE_TESTS); do \
+	  $(SIM_BIN) +test=$$test +trace +period_ns=1 > $(SIM_DIR)/trace_$$test.log 2>&1; \
+	  $(call SIM_JUDGE,$(SIM_DIR)/trace_$$test.log) || { echo "$$test: bench run failed"; exit 1; }; \
+	  echo "$$test: $$($(PYTHON) model/lrm_ref.py $(SIM_DIR)/trace_$$test.log | tail -n 1)"; \
+	  $(PYTHON) model/lrm_ref.py $(SIM_DIR)/trace_$$test.log > /dev/null || exit 1; \
+	done
 	@if $(PYTHON) model/lrm_ref.py tests/cases/model_wrong_trace.txt > $(SIM_DIR)/model_wrong.log 2>&1; then \
 	  echo "reference model accepted tests/cases/model_wrong_trace.txt"; exit 1; \
 	else \

@@ -32,27 +32,52 @@ if {$length > $::env(SCAN_MAX_LENGTH)} {
 }
 
 # ORDER
-# Vertical stripes of equal count, one a chain. Each chain climbs the west
-# half of its stripe and comes down the east half in 5.4 um bands, so that
-# it starts and ends near the pins.
-proc by_x {a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }
-proc serpentine {insts band rising} {
-  set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set order [expr {$row % 2 == $rising ? $x : -$x}]
-    lappend keyed [list [expr {$rising ? $row : -$row}] $order $inst]
-  }
-  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+# The flops are cut into wedges of equal count around the scan pins, one a
+# chain. Each chain runs out along one half of its wedge and back along the
+# other, in 5.4 um steps of distance, so that its first and last flops sit
+# next to the pins. The last flop launches scan_out in the functional mode
+# too, so a chain that ended far from the pins would miss the port budget.
+proc pin_centre {block name} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
-set flops [lsort -command by_x $flops]
+proc serpentine {keyed band outward} {
+  set rows {}
+  foreach item $keyed {
+    lassign $item angle radius inst
+    dict lappend rows [expr {int($radius / $band)}] [list $angle $inst]
+  }
+  set order {}
+  foreach row [lsort -integer [dict keys $rows]] {
+    set sweep [lsort -real -index 0 [dict get $rows $row]]
+    if {$row % 2} {
+      set sweep [lreverse $sweep]
+    }
+    lappend order {*}[lmap item $sweep { lindex $item 1 }]
+  }
+  return [expr {$outward ? $order : [lreverse $order]}]
+}
+
+set pins {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend pins [pin_centre $block "scan_in\[$chain\]"] [pin_centre $block "scan_out\[$chain\]"]
+}
+set centre_x [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 0 }]] / [llength $pins]}]
+set centre_y [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 1 }]] / [llength $pins]}]
+set keyed {}
+foreach inst $flops {
+  set box [$inst getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2.0 - $centre_x}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2.0 - $centre_y}]
+  lappend keyed [list [expr {atan2($dy, $dx)}] [expr {hypot($dx, $dy)}] $inst]
+}
+set keyed [lsort -real -index 0 $keyed]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set stripe [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  set half [expr {[llength $stripe] / 2}]
-  lappend chains [concat [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band 1] \
-                         [serpentine [lrange $stripe $half end] $band 0]]
+  set wedge [lrange $keyed [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set half [expr {[llength $wedge] / 2}]
+  lappend chains [concat [serpentine [lrange $wedge 0 [expr {$half - 1}]] $band 1] \
+                         [serpentine [lrange $wedge $half end] $band 0]]
 }
 
 # STITCH

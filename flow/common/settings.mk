@@ -33,7 +33,23 @@ export SCAN_CHAINS = 4
 export SCAN_MAX_LENGTH = 1000
 
 # PLACEMENT
+# Setup repair follows detailed placement. Hold waits for the tree.
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = flow/common/supplies.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/place_repair.tcl
 export PLACE_DENSITY ?= 0.62
 export SKIP_REPORT_METRICS = 1
+export LAYER_PARASITICS_FILE = flow/common/parasitics.tcl
+
+# CLOCK TREE
+# Timing repair after the tree runs in the hook, once the constraints are
+# read again against the built tree. The hold margin covers the flat top,
+# which reads hold inside a block a few ps worse than the block alone.
+export PRE_CTS_TCL = flow/common/cts_pre.tcl
+export POST_CTS_TCL = flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PARTITION_SDC := $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING AND FINISHING
+# The register files ship no layout.
+export GDS_ALLOW_EMPTY = fake.*

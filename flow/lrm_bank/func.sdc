@@ -18,7 +18,11 @@ if {![info exists flow_constraints]} {
 
 # DRIVERS AND LOADS
 set inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+# The hand-off timing model is written without drivers, because
+# write_timing_model would add the driver's delay to every arc.
+if {![info exists timing_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # DERATES

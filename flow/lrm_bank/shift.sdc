@@ -13,7 +13,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # DERATES

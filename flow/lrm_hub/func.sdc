@@ -17,7 +17,11 @@ if {![info exists flow_constraints]} {
 }
 
 # DRIVERS, LOADS AND DERATES
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The hand-off timing model is written without drivers, because
+# write_timing_model would add the driver's delay to every arc.
+if {![info exists timing_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay

@@ -34,6 +34,12 @@ STUB = {
     "slow": {"clock_to_output": 150.0, "setup": 470.0, "scale": 1.0, "hold": 20.0, "slew": 30.0},
     "fast": {"clock_to_output": 60.0, "setup": 190.0, "scale": 0.4, "hold": 20.0, "slew": 15.0},
 }
+
+# Estimated insertion delay from the partition's clock pin to its registers,
+# root gate included, written as clock tree path arcs as a timing model of the
+# routed block carries them, so that the top's tree balances against it. The
+# pin figures above then move by it: outputs later, inputs needed earlier.
+INSERTION = {"slow": (235.0, 250.0), "fast": (130.0, 140.0)}
 PIN_CAP = 1.0
 CLOCK_CAP = 4.0
 UNTIMED_INPUTS = {"test_mode"}
@@ -271,9 +277,16 @@ def write_lib(path, master, macro, ports, corner):
 
     stub = STUB[corner]
 
+    early, late = INSERTION[corner]
+
     def timing(port):
         if port.name == "clk":
-            return [f"      capacitance : {CLOCK_CAP} ;", "      clock : true ;"]
+            tree = []
+            for kind, value in (("min", early), ("max", late)):
+                tree += [f'      timing () {{ related_pin : "clk" ; timing_type : {kind}_clock_tree_path ;',
+                         f"        cell_rise (scalar) {{ values (\"{value}\") ; }}",
+                         f"        cell_fall (scalar) {{ values (\"{value}\") ; }} }}"]
+            return [f"      capacitance : {CLOCK_CAP} ;", "      clock : true ;"] + tree
         if port.direction == "in":
             if port.name in UNTIMED_INPUTS:
                 return [f"      capacitance : {PIN_CAP} ;"]
@@ -281,17 +294,19 @@ def write_lib(path, master, macro, ports, corner):
             for prefix, value in SETUP.items():
                 if port.name.startswith(prefix):
                     setup = round(value * stub["scale"], 1)
+            setup = round(setup - late, 1)
+            hold = round(stub["hold"] + late, 1)
             return [f"      capacitance : {PIN_CAP} ;",
                     '      timing () { related_pin : "clk" ; timing_type : setup_rising ;',
                     f"        rise_constraint (scalar) {{ values (\"{setup}\") ; }}",
                     f"        fall_constraint (scalar) {{ values (\"{setup}\") ; }} }}",
                     '      timing () { related_pin : "clk" ; timing_type : hold_rising ;',
-                    f"        rise_constraint (scalar) {{ values (\"{stub['hold']}\") ; }}",
-                    f"        fall_constraint (scalar) {{ values (\"{stub['hold']}\") ; }} }}"]
+                    f"        rise_constraint (scalar) {{ values (\"{hold}\") ; }}",
+                    f"        fall_constraint (scalar) {{ values (\"{hold}\") ; }} }}"]
         return ["      max_capacitance : 60 ;",
                 '      timing () { related_pin : "clk" ; timing_type : rising_edge ;',
-                f"        cell_rise (scalar) {{ values (\"{stub['clock_to_output']}\") ; }}",
-                f"        cell_fall (scalar) {{ values (\"{stub['clock_to_output']}\") ; }}",
+                f"        cell_rise (scalar) {{ values (\"{stub['clock_to_output'] + early}\") ; }}",
+                f"        cell_fall (scalar) {{ values (\"{stub['clock_to_output'] + early}\") ; }}",
                 f"        rise_transition (scalar) {{ values (\"{stub['slew']}\") ; }}",
                 f"        fall_transition (scalar) {{ values (\"{stub['slew']}\") ; }} }}"]
 

@@ -13,16 +13,25 @@ export SDC_FILE = flow/lrm_top/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # PARTITIONS
-# Placeholder views of the planned outline until the partitions are hardened.
+# The hardened partitions' views once both exist, else placeholder views of
+# the planned outline. TOP_VIEWS=placeholder keeps the placeholders.
+TOP_VIEWS ?= $(if $(word 2,$(wildcard build/lrm_bank/views/lrm_bank.lef build/lrm_hub/views/lrm_hub.lef)),hardened,placeholder)
+ifeq ($(TOP_VIEWS),hardened)
+export ADDITIONAL_LEFS = build/lrm_bank/views/lrm_bank.lef build/lrm_hub/views/lrm_hub.lef
+export ADDITIONAL_GDS = build/lrm_bank/results/asap7/lrm_bank/base/6_final.gds build/lrm_hub/results/asap7/lrm_hub/base/6_final.gds
+PARTITION_LIBS = build/lrm_bank/views/lrm_bank_$(1).lib build/lrm_hub/views/lrm_hub_$(1).lib
+else
 export ADDITIONAL_LEFS = $(ABSTRACT_DIR)/lrm_bank.lef $(ABSTRACT_DIR)/lrm_hub.lef
-export ADDITIONAL_LIBS = $(ABSTRACT_DIR)/lrm_bank_slow.lib $(ABSTRACT_DIR)/lrm_hub_slow.lib
+PARTITION_LIBS = $(ABSTRACT_DIR)/lrm_bank_$(1).lib $(ABSTRACT_DIR)/lrm_hub_$(1).lib
+endif
+export ADDITIONAL_LIBS = $(call PARTITION_LIBS,slow)
 
 include flow/common/settings.mk
 
 # CORNERS
 # Each corner takes its own partition view.
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ABSTRACT_DIR)/lrm_bank_slow.lib $(ABSTRACT_DIR)/lrm_hub_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ABSTRACT_DIR)/lrm_bank_fast.lib $(ABSTRACT_DIR)/lrm_hub_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call PARTITION_LIBS,slow)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call PARTITION_LIBS,fast)
 
 # FLOORPLAN
 # Die and core from the plan, partitions and pins placed by query in the
@@ -30,14 +39,39 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ABSTRACT_DIR)/lrm_bank_fast.lib $
 -include $(PLAN_DIR)/outline.mk
 export FOOTPRINT_TCL = flow/lrm_top/floorplan.tcl
 export MACRO_PLACEMENT_TCL =
-export POST_FLOORPLAN_TCL =
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export PDN_TCL = flow/lrm_top/pdn.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = flow/lrm_top/fastroute.tcl
+
+# SCAN
+# The top's own chains, as clock and scan ports: 20 to 22 on clk, 23 on
+# hclk. Chains 0 to 19 are the partitions' own.
+export SCAN_TOP_CHAINS = clk {20 21 22} hclk {23}
 
 # PLACEMENT
 # The top's own cells fill a few percent of the free area: spread at 0.6
 # they stay beside the partition pins they serve.
-export POST_GLOBAL_PLACE_TCL =
+export POST_GLOBAL_PLACE_TCL = flow/lrm_top/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
+
+# The global route demand that routability-driven placement sees is mostly
+# the partitions' crossings, which inflating the top's few cells can't move.
+# With it on, the placer inflated them by 118% and diverged (GPL-0305).
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# CLOCK TREE
+# The tree builder serves the top's registers alone. The five partition
+# clock pins hang on buffers off the root, early by about each partition's
+# own insertion delay (see the hooks). Timing repair runs in the hook, after the constraints are
+# read again against the built tree, with hold repaired at the fast corner.
+export PRE_CTS_TCL = flow/lrm_top/cts_pre.tcl
+export POST_CTS_TCL = flow/lrm_top/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC := $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = flow/lrm_top/final_pre.tcl

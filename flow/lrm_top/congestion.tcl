@@ -4,7 +4,7 @@ read_db $::env(STAGE_ODB)
 source $::env(FASTROUTE_TCL)
 set base $::env(CONGESTION)
 file delete -force $base.rpt
-global_route -congestion_report_file $base.rpt -allow_congestion -verbose
+global_route -congestion_report_file $base.rpt -allow_congestion -congestion_iterations 30 -verbose
 
 set die [ord::get_db_block]
 set box [$die getDieArea]
@@ -15,5 +15,5 @@ gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
-save_image -area $area -width 1600 $base.png
+save_image -area $area -width 900 $base.png
 gui::dump_heatmap Routing $base.csv

@@ -39,7 +39,8 @@ proc on_track {layer value} {
 }
 
 # A wire over a partition has only M7 and can't step aside, so an M7 pin
-# keeps a global-route cell clear of the M7 straps on either side.
+# keeps a global-route cell clear of the M7 straps on either side. The
+# grid's offset is the strap's centre.
 source flow/lrm_top/straps.tcl
 set ::strap_clearance 0.6
 proc under_strap {layer value} {
@@ -53,7 +54,8 @@ proc under_strap {layer value} {
   if {$phase < 0} {
     set phase [expr {$phase + $half}]
   }
-  return [expr {$phase > $half - $::strap_clearance || $phase < $width + $::strap_clearance}]
+  set reach [expr {$width / 2 + $::strap_clearance}]
+  return [expr {$phase < $reach || $phase > $half - $reach}]
 }
 
 # The nearest free track at or after value, searching away from straps.

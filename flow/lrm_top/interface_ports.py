@@ -44,8 +44,25 @@ def sections(text):
     return found
 
 
+def list_table_rows(body):
+    """Rows of a list-table, header row left out."""
+    rows = []
+    for line in body.splitlines():
+        stripped = line.strip()
+        if stripped.startswith("* - "):
+            rows.append([stripped[4:].strip()])
+        elif stripped.startswith("- ") and rows:
+            rows[-1].append(stripped[2:].strip())
+        elif stripped == "-" and rows:
+            rows[-1].append("")
+    rows = [row + [""] * (4 - len(row)) for row in rows]
+    return rows[1:]
+
+
 def table_rows(body):
-    """Rows of the first simple table whose header starts with Port."""
+    """Rows of the first simple table or list-table whose header starts with Port."""
+    if ".. list-table::" in body:
+        return list_table_rows(body)
     rows = []
     lines = body.splitlines()
     inside = False

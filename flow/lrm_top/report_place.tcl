@@ -18,7 +18,7 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set tns [sta::total_negative_slack_cmd max]
 set summary [format "setup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ps %.1f\nsetup_violators %d\nhold_violators %d" \
-  $setup $tns $hold [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+  [expr {$setup * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}] [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 
 set out [open $base.summary w]
 puts $out $summary

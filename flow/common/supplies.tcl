@@ -1,2 +1,0 @@
-# Cells added by buffering and repair join the supply nets.
-global_connect

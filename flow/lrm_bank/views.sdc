@@ -1,0 +1,2 @@
+set timing_model 1
+source flow/lrm_bank/func.sdc

@@ -1,0 +1,1 @@
+level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,notes
