@@ -50,7 +50,7 @@ Port                       Dir   Width Meaning
 ``ret_em_block_up``        out   1     The block's link-up for this port
 ========================== ===== ===== ==========================================================
 
-A return with no valid update only clears the engine's pending bit (a lookup miss).
+A return with no valid update only clears the engine's pending bit (a lookup miss). A return for a packet must not be at the pins earlier than 8 cycles after the cycle in which the packet was admitted, since the entry is allocated only then.
 
 Release (east)
 ~~~~~~~~~~~~~~
@@ -176,7 +176,7 @@ Address      Name                   Type  Reset         Fields
 0x000        ``ID``                 RO    0x4C524D10    Block identifier
 0x004        ``STATUS``             RO    0             [0] core holds the configuration, [3:1] return links up (EM, LPM, TCAM), [4] release link up, [5] injection armed, [25:16] packets in flight
 0x008        ``TIMEOUT``            RW    0             [15:0] head-of-line time-out in core cycles, 0 disables
-0x00C        ``ECC_INJECT``         RW    0             [0] arm (write 1, reads 0), [2:1] bank, [3] memory kind (0 metadata, 1 result), [5:4] memory number, [13:8] bit A, [21:16] bit B, [22] flip bit B too
+0x00C        ``ECC_INJECT``         RW    0             [0] arm (write 1, reads 0), [2:1] bank, [3] memory kind (0 metadata, 1 result), [5:4] memory number (0 to 3 for metadata, 0 or 1 for results), [13:8] bit A, [21:16] bit B, [22] flip bit B too
 0x010-0x01C  ``DEFAULT_ACTION0-3``  RW    0             [23:0] value released for an unwritten field n
 0x020-0x03C  ``ECC_COUNT``          RO    0             Address 0x020 + 8 x bank + 4 x kind (0 metadata, 1 result): [15:0] corrected, [31:16] uncorrectable
 0x040        ``LATE_COUNT``         RO    0             [15:0] late returns
@@ -286,7 +286,7 @@ Port                       Dir    Width Meaning
 ``busy``                   out    1     An entry is allocated or in quarantine, or a record is held
 ========================== ====== ===== ==================================================================
 
-Every output is driven from a flip-flop. Events are one-cycle pulses. The bank accepts a return in every cycle. Admissions to one bank are at least four cycles apart, and so are ``rec_take`` pulses.
+Every output is driven from a flip-flop, and ``rec_data`` and ``rec_status`` are not reset (they are qualified by ``rec_ready``). Events are one-cycle pulses. ``head_wait`` is low while the record register holds an untaken record. The top keeps ``cg_en`` high in every cycle in which it drives ``bc_valid``, ``quar_free`` or ``inj_valid`` to the bank. The bank accepts a return in every cycle. Admissions to one bank are at least four cycles apart, and so are ``rec_take`` pulses.
 
 Allocation handshake. The top keeps, for each bank, the count of admissions it has sent, modulo 2. When that count equals ``tail_parity``, the bank has seen every admission and ``free0`` tells whether the next tag for this bank may be issued. When they differ, one admission is still on its way and ``free1`` tells. The top pulses ``quar_free`` once the quarantine interval has passed while it waited on an entry with ``quar0`` high.
 
