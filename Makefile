@@ -17,8 +17,15 @@ help:
 # LANDING CHECKS
 CI_CHECKS ?= lock,design,bench
 
+# The function checks and the flow run side by side. The flow's own make must
+# not share a job server, or ORFS starts dependent stages together.
 ci:
-	$(MAKE) -j 2 ci-function ci-flow
+	@mkdir -p $(BUILD)
+	@( $(MAKE) --no-print-directory ci-function > $(BUILD)/ci_function.log 2>&1; echo $$? > $(BUILD)/ci_function.rc ) & \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	wait; cat $(BUILD)/ci_function.log; \
+	echo "function checks exit $$(cat $(BUILD)/ci_function.rc), flow exit $$flow"; \
+	[ "$$(cat $(BUILD)/ci_function.rc)" = 0 ] && [ $$flow = 0 ]
 
 ci-function:
 	@for level in $(LEVELS); do \
