@@ -180,6 +180,90 @@ the straps, and the supply pins are the M6 straps. The memories' M4 supply
 bars take vias from every M5 strap that crosses them. Cells added by
 buffering join the supply nets after global and detailed placement.
 
+Placement
+---------
+
+Global placement is timing- and routability-driven. The scan chains are
+stitched right after it, so that the port buffers and the chain order are
+in place before repair. ``repair_design`` then fixes slew, capacitance and
+fanout, detailed placement legalizes, and ``repair_timing -setup`` runs with
+both corners loaded, followed by a second detailed placement. The placed
+database is therefore the repaired one, and its report is what the clock
+tree starts from. Hold is left alone until the tree exists, because with
+ideal clocks every scan hop looks clean.
+
+Clock tree
+----------
+
+Each partition's tree hangs below its root gate, the ICGx2 of
+``lrm_clock_gate`` (``u_root_gate.u_icg``). Before the tree is built the root
+gate is moved to the row next to the ``clk`` pin, so that the top sees one
+short net from its pin to the gate and balances its own tree to it. The
+hub's return-valid, release-credit and link registers sit ahead of the gate
+on the free-running clock, as the architecture asks, and the tree builder
+balances them with the gated branches.
+
+* The memories' clock pins (``clk`` of the fakeram, ``wclk`` and ``rclk`` of
+  the register files) are taken off the clock net before the tree is built
+  and each is joined afterwards to the nearest leaf buffer of the register
+  tree on the same gated branch. Left on the net, the tree builder gives
+  them a macro tree of their own, clocked well ahead of the registers.
+* Clock wires are estimated with M5's resistance and capacitance
+  (``set_wire_rc -clock -layer M5``, in ``flow/common/parasitics.tcl``). The
+  platform's default of 51 ohm/um is far above M4 to M6, on which the tree
+  is routed.
+* Timing repair after the tree runs in the ``POST_CTS_TCL`` hook with
+  ``SKIP_CTS_REPAIR_TIMING = 1``. The hook sets ``::clock_tree_built``,
+  sources the flow constraints again from ``PARTITION_SDC`` (the stage has
+  no ``SDC_FILE`` left by then), so that every port budget counts from the
+  mean arrival of the built tree, and then repairs setup and hold at both
+  corners and legalizes.
+* The hold margin is 15 ps (``HOLD_SLACK_MARGIN``), because flat timing of
+  the top reads hold inside a block a few ps worse than the block alone.
+
+Every scan hop and every input needs hold buffers at the fast corner. The
+inputs are held to a 20 ps minimum delay from the mean clock arrival, and the
+5% derates alone open about 25 ps between the early reference and the late
+capture. About one buffer (BUFx2) per flop is inserted, which passes the
+resizer's default cap of 20% of the instances, so the hook raises it to 35%.
+The HB delay cells were tried for this and were dropped: they are slow and
+weak at SS (an HB4xp67 took 130 to 180 ps there for 40 to 50 ps at FF), and
+hold fixes on nets that also carry setup-critical paths cost the bank up to
+150 ps of setup once the wires were routed.
+
+Routing and finishing
+---------------------
+
+Global routing uses M2 to M6 for signals and M4 to M6 for the clock. The hub
+band's horizontal layers keep more of their tracks (a reduction of 15%
+instead of the platform's 25% on M4 and M6, in ``flow/common/global_route.tcl``,
+passed to the global-route stage only): at 25% about 50 tiles in the middle
+of the band overflowed by one track each, where the west record and the lanes
+of banks 0 and 2 cross the release logic. Global routing repairs design and
+timing once more with both corners, then detailed routing, fill and the GDS
+follow. The register files have no layout, so ``GDS_ALLOW_EMPTY`` covers
+``fake.*``. The final report reads the extracted SPEF once for each corner.
+
+Hand-off views
+--------------
+
+The views are written from the final database, each corner in an OpenROAD
+session of its own. With both corners loaded, the fast timing model gets the
+slow clock-to-output and hides hold at the top. The timing models are
+written from ``views.sdc``, the functional constraints without input drivers,
+because ``write_timing_model`` adds the driver's delay to every arc.
+
+=========================== ===============================================
+View                        Path (``build/lrm_bank/views/``, same for the hub)
+=========================== ===============================================
+Abstract                    ``lrm_bank.lef``
+Timing model, SS            ``lrm_bank_slow.lib``
+Timing model, FF            ``lrm_bank_fast.lib``
+Netlist                     ``lrm_bank.v``
+Parasitics                  ``lrm_bank_slow.spef``, ``lrm_bank_fast.spef``
+Constraints                 ``lrm_bank.sdc`` (functional mode, after the tree)
+=========================== ===============================================
+
 Results
 -------
 

@@ -1,7 +1,7 @@
 Top-level floorplan
 ===================
 
-The top ``lrm_top`` holds the four copies of ``lrm_bank``, the hub ``lrm_hub`` and about 6,000 cells of its own (admit path, allocator, AHB registers, clock-domain crossings, counters, gate control and the west pair record multiplexer). The banks sit at the corners and face a middle band along their long edges. The hub holds the east end of the band and the top's own logic the west end, so the data flows from the admit pins on the west edge through the banks and the hub to the release pins on the east edge. The partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry only power. A top-level wire crosses a partition only vertically on M7.
+The top ``lrm_top`` holds the four copies of ``lrm_bank``, the hub ``lrm_hub`` and about 6,500 cells of its own (admit path, allocator, AHB registers, clock-domain crossings, counters, gate control and the west pair record multiplexer). The banks sit at the corners and face a middle band along their long edges. The hub holds the east end of the band and the top's own logic the west end, so the data flows from the admit pins on the west edge through the banks and the hub to the release pins on the east edge. The partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry only power. A top-level wire crosses a partition only vertically on M7.
 
 The scripts are ``flow/top.mk`` and ``flow/lrm_top/``. ``plan_top.py`` derives the outline below from the partition outlines in ``flow/partitions.json`` and writes it to ``build/lrm_top/plan``. ``floorplan.tcl`` places the partitions and the pins by query, ``pdn.tcl`` builds the grid and ``feed_points.tcl`` lists the bump feeds for the IR check. Until the partitions are hardened, ``abstracts.py`` writes placeholder LEF and Liberty views at the planned outline, with the pins where the partition plan puts them. All figures below are from those views and are estimates.
 
@@ -59,6 +59,40 @@ South   ``ahb_*``, ``hclk``, ``hresetn``                         M7     Over ban
 
 A wire over a partition has only M7 and can't step aside, so every M7 pin keeps 0.6 um from the M7 straps on either side. The script reads the hub's pin positions from the placed database rather than from the plan, so a changed hub view moves the port pins with it.
 
+Registers at the partitions
+---------------------------
+
+Two groups of top registers are duplicated so that each copy can be placed beside the pins that it drives. Synthesis keeps the copies apart (``keep`` on their processes).
+
+* Reset. ``core_rst_n`` and the five ``partition_rst_n`` bits are six registers, all loaded from the synchronized reset at the same edge, one for the top's own logic and one at each partition's reset pin.
+* Admission broadcast. ``bc_entry``, ``bc_mask`` and ``bc_code`` (262 bits) are registered once for the north row (banks 0 and 1) and once for the south row (banks 2 and 3), at the same edge as before, so each copy sits at the mouth of its own channel. ``bc_valid`` stays one bit per bank.
+
+Global routing layers
+---------------------
+
+The global router counts its top routing layer as blocked above a block whose next layer down is obstructed. With M7 as the top layer, every partition's M6 obstruction therefore left M7 no capacity above it, and the nets that cross a partition went onto the obstructed M3 and M5 or around the partitions. The top's router settings (``flow/lrm_top/fastroute.tcl``) make M8 the top signal layer with an adjustment of 1.0, so that M8 has no capacity and no guide uses it, while the detailed router keeps M7 as its top layer. M7 above a partition then keeps half its tracks (the router's transition-layer rule above an M6 obstruction) less the 25% adjustment, about 5 tracks per um. The partitions' abstracts stay as the flow writes them, obstructed on M1 to M6 with the M6 straps as supply pins, and the placeholder views draw them the same way. The run record ``lrm_top_grt_m7`` gives the trials.
+
+Scan
+----
+
+The top's own flops are on four chains, stitched by location after global placement (``flow/lrm_top/scan_stitch.tcl``), each within one clock. The synchronizers' first stages stay plain flops. Chains 0 to 19 belong to the partitions, whose scan pins connect straight to the top's ports.
+
+======= ======= ======= ============================
+Chain   Clock   Flops   Ports
+======= ======= ======= ============================
+20      clk     456     ``scan_in[20]``, ``scan_out[20]``
+21      clk     456     ``scan_in[21]``, ``scan_out[21]``
+22      clk     454     ``scan_in[22]``, ``scan_out[22]``
+23      hclk    324     ``scan_in[23]``, ``scan_out[23]``
+======= ======= ======= ============================
+
+Clock tree
+----------
+
+The tree builder serves the top's own registers only. Before it runs, the five partition clock pins leave the clock net (``flow/lrm_top/cts_pre.tcl``). Afterwards (``flow/lrm_top/cts_post.tcl``) a trunk buffer at the ``clk`` port drives one buffer beside each partition's clock pin, and the trunk's long net gets repeaters. A partition's registers see the edge at its pin arrival plus its own insertion delay, which the script reads from the clock tree path arcs of the partition's slow view. Each such time is compared with the mean arrival at the top's own ``clk`` registers, and the earlier side gets a chain of buffers of about 26 ps each at its root: the register tree one chain, each partition a chain of its own. The constraints are then read again against the built tree, and setup and hold are repaired at both corners, hold with a 10 ps margin.
+
+Until the partitions are hardened, their insertion delay is an estimate of 250 ps at the slow corner and 140 ps at the fast corner, written into the placeholder views. The placeholders move their pin timing by the same amount: outputs later and inputs needed earlier.
+
 Power grid
 ----------
 
@@ -98,27 +132,25 @@ Ports       Clock     In (ps)  Out (ps)  Met by
 Results
 -------
 
-The flow runs from a clean build with ``make top-place``, four threads. The partitions are the placeholder views.
+The flow runs from a clean build with ``make top-grt``, four threads. The partitions are the placeholder views, so every timing figure below is an estimate.
 
 =================================== =================================================
 Step                                Result
 =================================== =================================================
-Synthesis, partitions black boxes   5,940 cells (5,708 without buffers and ties), 1,432 flops, 38 clock gates, SLVT 12.4%, 50 s
-Floorplan, grid and feed points     Partitions FIRM, every port placed, VDD and VSS connected, 60 s
-Global and detailed placement       About 950 um2 of cells, 3 min
-Placed timing, SS, ideal clocks     Setup met, worst +15.8 ps (``rel_credit`` into the hub); hold -1.6 ps at one port before any repair
-Global route, five rip-up rounds    Overflow 25,361 (M3 20,643, M5 4,402, M6 197, M4 109), 90 s
+Synthesis, partitions black boxes   6,494 cells (6,266 without buffers and ties), 1,699 flops, 38 clock gates, SLVT 9.7%
+Floorplan, grid and feed points     Partitions FIRM, every port placed, VDD and VSS connected, 1,690 scan flops
+Global and detailed placement       About 1,100 um2 of cells, routability-driven placement off, 1 min
+Clock tree and repair               Partition registers within 18 ps of the top's mean arrival (513 ps at SS); setup +1.3 ps; hold -85.7 ps at SS and -46.6 ps at FF on 203 port-to-hub pins; 3,691 hold buffers; 1,692 um2 of cells
+Global route                        See below
 =================================== =================================================
 
-=============== ============ ============= ===========================
-Region          Mean usage   Peak usage    Cells above 100%
-=============== ============ ============= ===========================
-Top region      45.5%        102.7%        1
-North channel   55.5%        109.1%        105
-South channel   59.6%        111.1%        185
-Hub             102.1%       111.1%        9,542
-=============== ============ ============= ===========================
+Routability-driven placement is off at the top (``GPL_ROUTABILITY_DRIVEN`` = 0). Its congestion estimate is mostly the partitions' crossings, which inflating the top's own cells can't relieve, and with it on the placer inflated them by 118% and diverged (GPL-0305).
 
-The overflow is over the partitions, not in the band. The global router leaves M7 no capacity above the partitions' M6 obstructions (its transition-layer rule halves M7 there, and the 25% layer adjustment takes the rest of a 0.57 um cell), so the nets that must cross a partition are pushed onto M3 and M5 above it: the returns, the AHB ports and the Steiner branch of each ``bc_code`` bit between banks 1 and 3, which crosses the hub instead of taking the south channel. With views whose obstructions stop at M5 the same placement routes with an overflow of 403, mostly M6 at the channel mouths beside the hub's west end. The congestion map is ``build/lrm_top/reports/congestion.png``.
+On the placed design with the router settings above, the global route ends with an overflow of 348 (M6 298, M5 29, M4 15, M7 6) and M7 carries the crossing nets (38,700 of demand). After the clock tree the same route is far worse, with about 9,000 congested cells after the first 30 rounds. Two causes stand out in the congestion report:
 
-Not yet run: the clock tree, detailed routing, the static drop analysis and ``signoff run --early`` on the placed top.
+* The SECDED code bits (``u_encoder.code``) feed both broadcast copies. The placer pulls each copy east towards bank 1 or bank 3 and leaves the encoder between them, so 252 nets cross the hub's west part on M7, which has about 3 tracks a cell there.
+* The 3,691 hold buffers sit in the channels next to the partition pins, and their nets add horizontal wire inside the pin rows of the banks.
+
+A placement region for the copies at the channel mouths stopped the global placer (GPL-0304), so the next step is to place the copies there before global placement and keep them fixed.
+
+Not yet run: detailed routing and the GDS (they wait for the hardened partitions), the static drop analysis and ``signoff run --early`` on the placed top.

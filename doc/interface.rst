@@ -286,7 +286,7 @@ Port                       Dir    Width Meaning
 ``busy``                   out    1     An entry is allocated or in quarantine, or a record is held
 ========================== ====== ===== ==================================================================
 
-Every output is driven from a flip-flop, and ``rec_data`` and ``rec_status`` are not reset (they are qualified by ``rec_ready``). Events are one-cycle pulses. ``head_wait`` is low while the record register holds an untaken record. The top keeps ``cg_en`` high in every cycle in which it drives ``bc_valid``, ``quar_free`` or ``inj_valid`` to the bank. The bank accepts a return in every cycle. Admissions to one bank are at least four cycles apart, and so are ``rec_take`` pulses.
+Every output is driven from a flip-flop, and ``rec_data`` and ``rec_status`` are not reset (they are qualified by ``rec_ready``). Events are one-cycle pulses. ``head_wait`` in cycle N reflects merges, orders and reads applied at edge N-1 and admissions applied at edge N-2. It is low in the cycle after the head is read and while the record register holds an untaken record. The top keeps ``cg_en`` high in every cycle in which it drives ``bc_valid``, ``quar_free`` or ``inj_valid`` to the bank. The bank accepts a return in every cycle. Admissions to one bank are at least four cycles apart, and so are ``rec_take`` pulses.
 
 Allocation handshake. The top keeps, for each bank, the count of admissions it has sent, modulo 2. When that count equals ``tail_parity``, the bank has seen every admission and ``free0`` tells whether the next tag for this bank may be issued. When they differ, one admission is still on its way and ``free1`` tells. The top pulses ``quar_free`` once the quarantine interval has passed while it waited on an entry with ``quar0`` high.
 

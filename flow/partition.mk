@@ -6,16 +6,10 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 PARTITION_CELLS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# From the clock tree on, hold repair may use the HB delay cells, which the
-# platform's *xp* pattern bars. One HB cell does the work of several BUFx2.
-TREE_CELLS_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
-	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
-
-# A second argument selects the cells of the stages after placement.
 ORFS_RESULTS = build/$(1)/results/asap7/$(1)/base
 ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(if $(2),$(TREE_CELLS_DONT_USE),$(PARTITION_CELLS_DONT_USE))'
+	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(PARTITION_CELLS_DONT_USE)'
 
 # Rewrites the stamp only when the hashes of the inputs change, so that
 # make reruns a stage on content and not on file times.
@@ -110,23 +104,23 @@ build/$(1)/stamps/cts: $$($(1)_RESULTS)/3_place.odb FORCE
 	$$(call content_stamp,$$< $$($(1)_SETTINGS) $(CTS_SCRIPTS))
 
 $$($(1)_RESULTS)/4_cts.odb: build/$(1)/stamps/cts
-	$(call ORFS_RUN,$(1),tree) do-cts
+	$(call ORFS_RUN,$(1)) do-cts
 
 build/$(1)/reports/cts_flow.rpt: $$($(1)_RESULTS)/4_cts.odb $(REPORT_SCRIPTS)
 	$$(call report_timing,$(1),$$<,flow/$(1)/flow.sdc,$$@,placement,tree)
 	$$(call report_timing,$(1),$$<,flow/$(1)/func.sdc,build/$(1)/reports/cts_func.rpt,placement,tree)
 
 build/$(1)/stamps/route: $$($(1)_RESULTS)/4_cts.odb FORCE
-	$$(call content_stamp,$$< $$($(1)_SETTINGS))
+	$$(call content_stamp,$$< $$($(1)_SETTINGS) flow/common/global_route.tcl)
 
 $$($(1)_RESULTS)/5_route.odb: build/$(1)/stamps/route
-	$(call ORFS_RUN,$(1),tree) do-5_1_grt
+	$(call ORFS_RUN,$(1)) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/common/global_route.tcl do-5_1_grt
 	$$(call report_timing,$(1),$$($(1)_RESULTS)/5_1_grt.odb,flow/$(1)/flow.sdc,build/$(1)/reports/grt_flow.rpt,global_routing,tree)
 	$$(call report_timing,$(1),$$($(1)_RESULTS)/5_1_grt.odb,flow/$(1)/func.sdc,build/$(1)/reports/grt_func.rpt,global_routing,tree)
-	$(call ORFS_RUN,$(1),tree) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call ORFS_RUN,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb
-	$(call ORFS_RUN,$(1),tree) do-finish do-gds
+	$(call ORFS_RUN,$(1)) do-finish do-gds
 
 build/$(1)/reports/final_flow.rpt: $$($(1)_RESULTS)/6_final.gds $(REPORT_SCRIPTS)
 	$$(call report_timing,$(1),$$($(1)_RESULTS)/6_final.odb,flow/$(1)/flow.sdc,$$@,$$($(1)_RESULTS)/6_final.spef,tree)
@@ -164,8 +158,16 @@ ci-bank-place: $(lrm_bank_RESULTS)/3_3_place_gp.odb
 	$(OPENROAD_PYTHON) flow/check_floorplan.py --partition lrm_bank --build build/lrm_bank --stage global_place
 
 # The floorplan check on a database that breaks its rules.
+# The bad case must fail on its broken rules, not on a crash of the check.
 check-floorplan-fails:
-	! $(OPENROAD_PYTHON) flow/check_floorplan.py --partition lrm_bank --case tests/cases/floorplan_bad
+	@mkdir -p build/lrm_bank
+	@if $(OPENROAD_PYTHON) flow/check_floorplan.py --partition lrm_bank --case tests/cases/floorplan_bad > build/lrm_bank/floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan.py passed the bad case"; exit 1; \
+	fi
+	@cat build/lrm_bank/floorplan_bad.log
+	@grep -q '^FAIL macro orientation' build/lrm_bank/floorplan_bad.log
+	@grep -q '^FAIL pin sides' build/lrm_bank/floorplan_bad.log
+	@grep -q '^13 rules failed' build/lrm_bank/floorplan_bad.log
 
 partitions:
 	$(PYTHON) flow/floorplan.py partitions

@@ -64,19 +64,21 @@ module lrm_bank
   // FREE-RUNNING INPUT REGISTERS
   // Returns and time-out orders are captured ahead of the root gate and open it
   // themselves, because the top's enable cannot react within the cycle of arrival.
-  logic                  reset_wake;
-  logic                  ret_valid;
-  logic [ENTRY_W-1:0]    ret_entry;
-  logic [1:0]            ret_port;
-  logic [1:0]            ret_prio;
-  logic                  ret_upd0_valid;
-  logic [1:0]            ret_upd0_field;
-  logic [FIELD_W-1:0]    ret_upd0_data;
-  logic                  ret_upd1_valid;
-  logic [1:0]            ret_upd1_field;
-  logic [FIELD_W-1:0]    ret_upd1_data;
-  logic                  order_valid;
-  logic [ENTRY_W-1:0]    order_entry;
+  logic                      reset_wake;
+  logic                      ret_valid;
+  logic [ENTRIES-1:0]        ret_select;     // one-hot entry, zero without a return
+  logic [ENTRIES-1:0]        ret_field_select;   // the same for a return that names a field
+  logic [ENTRY_W-1:0]        ret_entry;
+  logic [PORTS-1:0]          ret_port_bit;   // one-hot source port, none for code 3
+  logic [1:0]                ret_prio;
+  logic [2:0]                ret_above;      // priority above 0, 1 and 2
+  logic [FIELDS-1:0]         ret_named;      // fields named by a valid update
+  logic [FIELDS-1:0][2:0]    ret_outranks;   // field named with a priority above 0, 1 and 2
+  logic [FIELDS-1:0]         ret_first;      // fields that take update 0's data
+  logic [FIELD_W-1:0]        ret_upd0_data;
+  logic [FIELD_W-1:0]        ret_upd1_data;
+  logic                      order_valid;
+  logic [ENTRY_W-1:0]        order_entry;
 
   // The gate is held open through a reset, so that the synchronous reset reaches the
   // gated registers even while the top's enable is low
@@ -93,16 +95,48 @@ module lrm_bank
     end
   end
 
+  // The return is decoded here, where its input comes straight from a hub flop, so
+  // that the merge cycle starts from one-hot selects and precomputed compare bits.
+  logic [2:0]             rl_above;
+  logic [FIELDS-1:0]      rl_named;
+  logic [FIELDS-1:0]      rl_first;
+  logic [FIELDS-1:0][2:0] rl_outranks;
+
+  for (genvar s = 0; s < 3; s++) begin : g_lane_above
+    assign rl_above[s] = rl_prio > 2'(s);
+  end
+
+  for (genvar k = 0; k < FIELDS; k++) begin : g_lane_field
+    assign rl_first[k] = rl_upd0_valid && rl_upd0_field == 2'(k);
+    assign rl_named[k] = rl_first[k] || (rl_upd1_valid && rl_upd1_field == 2'(k));
+    assign rl_outranks[k] = rl_named[k] ? rl_above : 3'b000;
+  end
+
+  // Each entry has two select flops, one for its lookup state and one for its fields,
+  // so that each drives only its own half of the entry. The field copy stays low for a
+  // return without updates, which leaves the fields unclocked.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_select <= '0;
+      ret_field_select <= '0;
+    end else if (rl_valid || ret_valid) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        ret_select[i] <= rl_valid && rl_entry == ENTRY_W'(i);
+        ret_field_select[i] <= rl_valid && |rl_named && rl_entry == ENTRY_W'(i);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rl_valid) begin
       ret_entry <= rl_entry;
-      ret_port <= rl_port;
+      ret_port_bit <= PORTS'(1) << rl_port;
       ret_prio <= rl_prio;
-      ret_upd0_valid <= rl_upd0_valid;
-      ret_upd0_field <= rl_upd0_field;
+      ret_above <= rl_above;
+      ret_named <= rl_named;
+      ret_outranks <= rl_outranks;
+      ret_first <= rl_first;
       ret_upd0_data <= rl_upd0_data;
-      ret_upd1_valid <= rl_upd1_valid;
-      ret_upd1_field <= rl_upd1_field;
       ret_upd1_data <= rl_upd1_data;
     end
   end
@@ -176,7 +210,6 @@ module lrm_bank
   end
 
   // SCOREBOARD
-  logic                  ret_in_range;
   logic                  entry_allocated;
   logic                  entry_timed_out;
   logic [PORTS-1:0]      entry_pending;
@@ -185,7 +218,8 @@ module lrm_bank
   logic                  merge_proto;
   logic                  merge_late;
   logic [PORTS-1:0]      merge_pending;
-  logic [FIELDS-1:0]     field_write;
+  logic                  merge_accept;
+  logic [FIELDS-1:0]     field_wins;
   logic [FIELDS-1:0]     merge_field_valid;
   logic [2*FIELDS-1:0]   merge_field_priority;
   logic [ENTRY_W-1:0]    head;
@@ -203,8 +237,8 @@ module lrm_bank
   lrm_bank_scoreboard u_scoreboard (
     .clk                  (clk_gated),
     .rst_n                (rst_n),
-    .ret_valid            (ret_valid),
-    .ret_entry            (ret_entry),
+    .merge_select         (ret_select),
+    .field_select         (ret_field_select),
     .merge_pending        (merge_pending),
     .merge_field_valid    (merge_field_valid),
     .merge_field_priority (merge_field_priority),
@@ -234,17 +268,13 @@ module lrm_bank
   );
 
   // MERGE
-  assign ret_in_range = 32'(ret_entry) < ENTRIES;
-
   lrm_bank_merge u_merge (
     .ret_valid            (ret_valid),
-    .ret_in_range         (ret_in_range),
-    .ret_port             (ret_port),
+    .ret_port_bit         (ret_port_bit),
     .ret_prio             (ret_prio),
-    .ret_upd0_valid       (ret_upd0_valid),
-    .ret_upd0_field       (ret_upd0_field),
-    .ret_upd1_valid       (ret_upd1_valid),
-    .ret_upd1_field       (ret_upd1_field),
+    .ret_above            (ret_above),
+    .ret_named            (ret_named),
+    .ret_outranks         (ret_outranks),
     .entry_allocated      (entry_allocated),
     .entry_timed_out      (entry_timed_out),
     .entry_pending        (entry_pending),
@@ -253,7 +283,8 @@ module lrm_bank
     .merge_proto          (merge_proto),
     .merge_late           (merge_late),
     .merge_pending        (merge_pending),
-    .field_write          (field_write),
+    .merge_accept         (merge_accept),
+    .field_wins           (field_wins),
     .merge_field_valid    (merge_field_valid),
     .merge_field_priority (merge_field_priority)
   );
@@ -313,7 +344,9 @@ module lrm_bank
 
   // RESULT MEMORIES
   // Write data depends only on the return register. The mask carries the compare result
-  // and is one of the merge endpoints held to extra setup margin.
+  // and is one of the merge endpoints held to extra setup margin. A field's mask bits
+  // say only that its update wins, and the write enable adds whether the return is
+  // accepted at all.
   logic [FIELD_CODE_W-1:0]        upd0_code;
   logic [FIELD_CODE_W-1:0]        upd1_code;
   logic [FIELDS*FIELD_CODE_W-1:0] field_code;
@@ -325,15 +358,14 @@ module lrm_bank
   assign upd1_code = secded24_encode(ret_upd1_data);
 
   for (genvar k = 0; k < FIELDS; k++) begin : g_field_code
-    assign field_code[FIELD_CODE_W*k +: FIELD_CODE_W] =
-      (ret_upd0_valid && ret_upd0_field == 2'(k)) ? upd0_code : upd1_code;
+    assign field_code[FIELD_CODE_W*k +: FIELD_CODE_W] = ret_first[k] ? upd0_code : upd1_code;
   end
 
   for (genvar m = 0; m < 2; m++) begin : g_result
     assign result_wdata[64*m +: 64] = {4'd0, field_code[2*FIELD_CODE_W*m +: 2*FIELD_CODE_W]
                                              ^ (inj_result_hit[m] ? inj_pattern[59:0] : 60'd0)};
-    assign result_wmask[64*m +: 64] = {4'd0, {FIELD_CODE_W{field_write[2*m+1]}}, {FIELD_CODE_W{field_write[2*m]}}};
-    assign result_wen[m] = field_write[2*m] || field_write[2*m+1];
+    assign result_wmask[64*m +: 64] = {4'd0, {FIELD_CODE_W{field_wins[2*m+1]}}, {FIELD_CODE_W{field_wins[2*m]}}};
+    assign result_wen[m] = merge_accept && (field_wins[2*m] || field_wins[2*m+1]);
   end
 
   lrm_sram_1r1w u_result0 (

@@ -54,7 +54,13 @@ module lrm_bank_release
   assign timed_out_next = head_timed_out || order_hits_head;
   assign pending_next = ret_hits_head ? merge_pending : head_pending;
 
+  // While the record register holds a record, the hub's head is that record's packet
+  // and not the head entry here, so head_wait stays low to keep the hub's timer from
+  // counting for a packet that waits only for a release credit.
+  logic record_next;
+
   assign read_issue = head_ready && !rec_valid;
+  assign record_next = read_pending || (rec_valid && !rec_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,7 +71,7 @@ module lrm_bank_release
       if (read_issue)
         head <= (head == ENTRY_W'(ENTRIES - 1)) ? '0 : head + 1'b1;
       head_ready <= !read_issue && head_allocated && (timed_out_next || pending_next == '0);
-      head_wait <= head_allocated && !timed_out_next && pending_next != '0;
+      head_wait <= !record_next && head_allocated && !timed_out_next && pending_next != '0;
     end
   end
 
@@ -146,8 +152,8 @@ module lrm_bank_release
       ev_res_corr <= 1'b0;
       ev_res_uncorr <= 1'b0;
     end else begin
-      rec_valid <= read_pending || (rec_valid && !rec_take);
-      rec_ready <= read_issue || read_pending || (rec_valid && !rec_take);
+      rec_valid <= record_next;
+      rec_ready <= read_issue || record_next;
       ev_meta_corr <= read_pending && meta_corr;
       ev_meta_uncorr <= read_pending && meta_uncorr;
       ev_res_corr <= read_pending && res_corr;

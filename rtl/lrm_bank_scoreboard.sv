@@ -6,8 +6,8 @@ module lrm_bank_scoreboard
   input  logic                      rst_n,
 
   // merge
-  input  logic                      ret_valid,
-  input  logic [ENTRY_W-1:0]        ret_entry,
+  input  logic [ENTRIES-1:0]        merge_select,          // one-hot return entry, zero without a return
+  input  logic [ENTRIES-1:0]        field_select,          // the same, zero for a return without updates
   input  logic [PORTS-1:0]          merge_pending,
   input  logic [FIELDS-1:0]         merge_field_valid,
   input  logic [2*FIELDS-1:0]       merge_field_priority,
@@ -44,6 +44,10 @@ module lrm_bank_scoreboard
   output logic                      occupied
 );
 
+  localparam int CONTROL_W = 2 + PORTS;
+  localparam int FIELD_STATE_W = 3 * FIELDS;
+  localparam int STATE_W = CONTROL_W + FIELD_STATE_W;
+
   // STATE
   logic [ENTRIES-1:0]               scoreboard_allocated;
   logic [ENTRIES-1:0]               scoreboard_timed_out;
@@ -52,45 +56,46 @@ module lrm_bank_scoreboard
   logic [ENTRIES-1:0][2*FIELDS-1:0] scoreboard_field_priority;
 
   // PER-ENTRY NEXT STATE
-  // The enables come from the entry decoders alone. Only the data inputs wait for the
-  // merge compare, so each entry keeps one inferred clock gate off the critical path.
+  // The enables come from the registered selects and the entry decoders. Only the data
+  // inputs wait for the merge compare, so each entry keeps its inferred clock gates off
+  // the critical path.
   logic [ENTRIES-1:0]               control_enable;
   logic [ENTRIES-1:0]               field_enable;
   logic [ENTRIES-1:0]               admit;
   logic [ENTRIES-1:0]               allocated_next;
   logic [ENTRIES-1:0]               timed_out_next;
   logic [ENTRIES-1:0][PORTS-1:0]    pending_next;
+  logic                             merge_left;
+
+  assign merge_left = |merge_pending;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic merge_select;
     logic order_select;
     logic read_select;
     logic quar_select;
     logic order_acts;
     logic pending_left;
 
-    assign merge_select = ret_valid && ret_entry == ENTRY_W'(i);
     assign admit[i] = adm_apply && adm_entry == ENTRY_W'(i);
     assign order_select = order_valid && order_entry == ENTRY_W'(i);
     assign read_select = read_issue && head == ENTRY_W'(i);
     assign quar_select = quar_free_apply && tail == ENTRY_W'(i);
 
-    assign control_enable[i] = merge_select || admit[i] || order_select || read_select || quar_select;
-    assign field_enable[i] = merge_select || admit[i];
+    assign control_enable[i] = merge_select[i] || admit[i] || order_select || read_select || quar_select;
+    assign field_enable[i] = field_select[i] || admit[i];
 
     // An order for a free or quarantined entry, or for the entry read at this edge, does nothing
     assign order_acts = order_select && scoreboard_allocated[i] && !read_select;
 
-    assign pending_next[i] = admit[i] ? adm_mask : (merge_select ? merge_pending : scoreboard_pending[i]);
-    assign pending_left = |pending_next[i];
+    assign pending_next[i] = admit[i] ? adm_mask : (merge_select[i] ? merge_pending : scoreboard_pending[i]);
+    assign pending_left = admit[i] ? |adm_mask : (merge_select[i] ? merge_left : |scoreboard_pending[i]);
 
-    // A timed-out entry keeps the bit until it is read, then stays in quarantine while
-    // lookups are pending. The last late return or the top's release frees it.
+    // A timed-out entry stays in quarantine after its read while lookups are pending, and
+    // the last late return or the top's release frees it. An order that finds no lookup
+    // pending leaves the bit set only up to the read, which follows at the next edge
+    // because the hub orders only a head whose record register is empty.
     assign allocated_next[i] = admit[i] || (scoreboard_allocated[i] && !read_select);
-    assign timed_out_next[i] = !quar_select
-                               && (order_acts
-                                   || (scoreboard_timed_out[i] && scoreboard_allocated[i] && !read_select)
-                                   || (scoreboard_timed_out[i] && pending_left));
+    assign timed_out_next[i] = !quar_select && (order_acts || (scoreboard_timed_out[i] && pending_left));
   end
 
   always_ff @(posedge clk) begin
@@ -116,13 +121,31 @@ module lrm_bank_scoreboard
     end
   end
 
-  // READ PORTS
-  assign entry_allocated = scoreboard_allocated[ret_entry];
-  assign entry_timed_out = scoreboard_timed_out[ret_entry];
-  assign entry_pending = scoreboard_pending[ret_entry];
-  assign entry_field_valid = scoreboard_field_valid[ret_entry];
-  assign entry_field_priority = scoreboard_field_priority[ret_entry];
+  // RETURN READ PORT
+  // AND-OR read under the one-hot select, one reduction per state bit, so that no
+  // select line fans out beyond its own entry.
+  logic [ENTRIES-1:0][STATE_W-1:0] selected_word;
+  logic [STATE_W-1:0]              entry_state;
 
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_word
+    assign selected_word[i] = {{CONTROL_W{merge_select[i]}}, {FIELD_STATE_W{field_select[i]}}}
+                              & {scoreboard_allocated[i], scoreboard_timed_out[i], scoreboard_pending[i],
+                                 scoreboard_field_valid[i], scoreboard_field_priority[i]};
+  end
+
+  for (genvar b = 0; b < STATE_W; b++) begin : g_read
+    logic [ENTRIES-1:0] column;
+
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_column
+      assign column[i] = selected_word[i][b];
+    end
+
+    assign entry_state[b] = |column;
+  end
+
+  assign {entry_allocated, entry_timed_out, entry_pending, entry_field_valid, entry_field_priority} = entry_state;
+
+  // HEAD AND TAIL READ PORTS
   assign head_allocated = scoreboard_allocated[head];
   assign head_timed_out = scoreboard_timed_out[head];
   assign head_pending = scoreboard_pending[head];
