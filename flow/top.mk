@@ -37,7 +37,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v
 
 # FLOORPLAN AND POWER GRID
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/lrm_top/floorplan.tcl flow/lrm_top/pdn.tcl flow/lrm_top/straps.tcl \
-		flow/lrm_top/fastroute.tcl flow/common/scan_swap.tcl
+		flow/lrm_top/fastroute.tcl flow/lrm_top/floorplan_post.tcl flow/common/scan_swap.tcl
 	$(TOP_RUN) do-floorplan
 
 $(TOP_BUILD)/power_sources.toml: $(TOP_RESULTS)/2_floorplan.odb flow/lrm_top/feed_points.tcl
@@ -64,11 +64,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/lrm_top/cts_post.tcl
 	$(TOP_RUN) do-cts
 
 # GLOBAL ROUTE
-# The map of the routed tree's placement is the one committed.
+# The congestion map of the flow's own global route is the one committed.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_RUN) do-5_1_grt
 
-$(TOP_REPORTS)/grt_congestion.png: $(TOP_RESULTS)/4_cts.odb flow/lrm_top/congestion.tcl flow/lrm_top/congestion_figures.py
+$(TOP_REPORTS)/grt_congestion.png: $(TOP_RESULTS)/5_1_grt.odb flow/lrm_top/congestion.tcl flow/lrm_top/congestion_figures.py
 	@mkdir -p $(dir $@)
 	STAGE_ODB=$< CONGESTION=$(TOP_REPORTS)/grt_congestion $(TOP_RUN) run OR_ARGS=-gui \
 		RUN_SCRIPT=$(CURDIR)/flow/lrm_top/congestion.tcl RUN_LOG_NAME_STEM=grt_congestion

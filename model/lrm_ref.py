@@ -138,7 +138,6 @@ class Model:
         self.late = 0
         self.proto = 0
         self.proto_maybe = 0
-        self.late_or_proto = 0
         self.ecc = {(bank, kind): [0, 0] for bank in range(4) for kind in range(2)}
         self.records = 0
         self.returns = 0
@@ -208,7 +207,7 @@ class Model:
                 if not packet.quarantine:
                     packet.state = DONE
             else:
-                self.late_or_proto += 1
+                self.proto += 1
         else:
             self.proto += 1
 
@@ -228,7 +227,7 @@ class Model:
         self.owner = {}
         self.next_tag = 0
         self.injection = None
-        self.late = self.proto = self.proto_maybe = self.late_or_proto = 0
+        self.late = self.proto = self.proto_maybe = 0
         for key in self.ecc:
             self.ecc[key] = [0, 0]
         self.previous_release = None
@@ -332,11 +331,10 @@ class Model:
 
     def count(self, cycle, name, values):
         if name == "LATE":
-            if not self.late <= values[0] <= self.late + self.late_or_proto:
-                self.error(cycle, "LATE_COUNT %d, expected %d to %d" % (values[0], self.late,
-                                                                         self.late + self.late_or_proto))
+            if values[0] != min(self.late, 0xFFFF):
+                self.error(cycle, "LATE_COUNT %d, expected %d" % (values[0], self.late))
         elif name == "PROTO":
-            high = self.proto + self.proto_maybe + self.late_or_proto
+            high = self.proto + self.proto_maybe
             if not self.proto <= values[0] <= high:
                 self.error(cycle, "PROTO_COUNT %d, expected %d to %d" % (values[0], self.proto, high))
         elif name.startswith("ECC"):

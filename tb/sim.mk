@@ -2,11 +2,11 @@ SIM_DIR := $(BUILD)/sim
 SIM_RTL := rtl/lrm_pkg.sv $(filter-out rtl/lrm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx2_ASAP7_75t_R.sv
 SIM_BENCH := tb/lrm_tb.sv
-SIM_TESTS := workload idle latency reset_core reset_ahb timeout ecc ties links protocol mixed
+SIM_TESTS := workload idle latency reset_core reset_ahb timeout ecc ties links protocol mixed quarantine
 SIM_BIN := $(SIM_DIR)/Vlrm_tb
 TEST ?= workload
 SEED ?=
-TRACE_TESTS ?= mixed timeout ecc
+TRACE_TESTS ?= mixed timeout ecc links quarantine
 VERILATOR_FLAGS := --binary --timing --build-jobs 4 -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	--top-module lrm_tb
 
@@ -33,18 +33,21 @@ sim-all: $(SIM_BIN)
 	exit $$status
 
 # The bench prints its stimulus and records with +trace, and the reference model
-# must agree with every record. The stored wrong trace must be rejected.
+# must agree with every record. The model also reads the trace of a failing run, so
+# that a design miss shows from both sides. The stored wrong trace must be rejected.
 model-check: $(SIM_BIN)
-	@for test in $(TRACE_TESTS); do \
-	  $(SIM_BIN) +test=$$test +trace +period_ns=1 > $(SIM_DIR)/trace_$$test.log 2>&1; \
-	  $(call SIM_JUDGE,$(SIM_DIR)/trace_$$test.log) || { echo "$$test: bench run failed"; exit 1; }; \
-	  echo "$$test: $$($(PYTHON) model/lrm_ref.py $(SIM_DIR)/trace_$$test.log | tail -n 1)"; \
-	  $(PYTHON) model/lrm_ref.py $(SIM_DIR)/trace_$$test.log > /dev/null || exit 1; \
-	done
 	@if $(PYTHON) model/lrm_ref.py tests/cases/model_wrong_trace.txt > $(SIM_DIR)/model_wrong.log 2>&1; then \
 	  echo "reference model accepted tests/cases/model_wrong_trace.txt"; exit 1; \
 	else \
 	  grep -m 3 MISMATCH $(SIM_DIR)/model_wrong.log; echo "reference model rejects the wrong trace, as it must"; \
 	fi
+	@status=0; \
+	for test in $(TRACE_TESTS); do \
+	  $(SIM_BIN) +test=$$test +trace +period_ns=1 > $(SIM_DIR)/trace_$$test.log 2>&1; \
+	  $(call SIM_JUDGE,$(SIM_DIR)/trace_$$test.log) || { echo "$$test: bench run failed"; status=1; }; \
+	  $(PYTHON) model/lrm_ref.py $(SIM_DIR)/trace_$$test.log > $(SIM_DIR)/model_$$test.log 2>&1 || status=1; \
+	  echo "$$test: $$(tail -n 1 $(SIM_DIR)/model_$$test.log)"; \
+	done; \
+	exit $$status
 
 .PHONY: sim sim-all model-check

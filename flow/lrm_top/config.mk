@@ -39,7 +39,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call PARTITION_LIBS,fast)
 -include $(PLAN_DIR)/outline.mk
 export FOOTPRINT_TCL = flow/lrm_top/floorplan.tcl
 export MACRO_PLACEMENT_TCL =
-export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = flow/lrm_top/floorplan_post.tcl
 export PDN_TCL = flow/lrm_top/pdn.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

@@ -1,10 +1,13 @@
-# Global route of the placed top and its congestion map. Runs in the GUI,
-# offscreen, because the congestion heat map lives there.
+# Congestion map of the top, in the GUI offscreen, because the heat map lives
+# there. A database from the flow's global route keeps the router's usage in
+# its cell grid; a placed one is routed here first.
 read_db $::env(STAGE_ODB)
-source $::env(FASTROUTE_TCL)
 set base $::env(CONGESTION)
-file delete -force $base.rpt
-global_route -congestion_report_file $base.rpt -allow_congestion -congestion_iterations 30 -verbose
+if {[[ord::get_db_block] getGCellGrid] eq "NULL"} {
+  source $::env(FASTROUTE_TCL)
+  file delete -force $base.rpt
+  global_route -congestion_report_file $base.rpt -allow_congestion -congestion_iterations 30 -verbose
+}
 
 set die [ord::get_db_block]
 set box [$die getDieArea]

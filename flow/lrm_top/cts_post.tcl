@@ -1,18 +1,27 @@
 # PARTITION CLOCK BUFFERS
-# Each partition clock pin is driven by a buffer beside it, fed from the
-# root net ahead of the register tree. The pin then leads the top's registers
-# by about the tree below the root, which stands for the partition's own
-# insertion delay.
+# Each partition clock pin is driven by a buffer beside it. A trunk buffer
+# at the clock port feeds them, apart from the register tree, and its long
+# net gets repeaters. The pins then lead the top's registers by about the
+# register tree, which stands for the partitions' own insertion delay.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set site [[lindex [$block getRows] 0] getSite]
+set core [$block getCoreArea]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk [odb::dbInst_create $block $buffer_master clkbuf_partition_trunk]
+set trunk_net [odb::dbNet_create $block clk_partition_trunk]
+$trunk_net setSigType CLOCK
+[$trunk findITerm A] connect [lindex $::partition_clock_pins 1]
+[$trunk findITerm Y] connect $trunk_net
+$trunk setLocation [expr {max([$port_box xMin], [$core xMin])}] [$port_box yMin]
+$trunk setPlacementStatus PLACED
 foreach {iterm root} $::partition_clock_pins {
   set inst [$iterm getInst]
   set name [$inst getName]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_partition_$name]
   set net [odb::dbNet_create $block clk_partition_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $root
+  [$buffer findITerm A] connect $trunk_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   lassign [$iterm getAvgXY] found x y
@@ -22,11 +31,94 @@ foreach {iterm root} $::partition_clock_pins {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+estimate_parasitics -placement
+repair_clock_nets
+
+# BALANCE
+# Each partition's registers should see the edge when the top's registers
+# do: pin arrival plus the partition's insertion delay against the mean
+# arrival at the top's own clk registers. The later side gets a chain of
+# buffers at its root, the register tree one chain, each partition its own.
+proc view_insertion {master} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {![string match *${master}_slow.lib $lib]} {
+      continue
+    }
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set scale [expr {[regexp {time_unit\s*:\s*"1ns"} $text] ? 1000.0 : 1.0}]
+    if {[regexp {max_clock_tree_path[^\}]*?values\s*\(\s*"\s*([-0-9.eE+]+)\s*[",]} $text -> value]} {
+      return [expr {$value * $scale}]
+    }
+  }
+  error "no max_clock_tree_path in the slow view of $master"
+}
+proc register_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > -1e9 && $arrival < 1e9} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+proc delay_chain {loads count name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set net [[lindex $loads 0] getNet]
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $master ${name}_$stage]
+    set output [odb::dbNet_create $block ${name}_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+}
+set ::stage_delay 26.0
+estimate_parasitics -placement
+set registers [register_arrival]
+set late {}
+foreach {iterm root} $::partition_clock_pins {
+  set name [[$iterm getInst] getName]
+  set insertion [view_insertion [[[$iterm getInst] getMaster] getName]]
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  dict set late $name [expr {$arrival + $insertion - $registers}]
+}
+set ahead [expr {max(0.0, [tcl::mathfunc::max {*}[dict values $late]])}]
+set register_stages [expr {int(round($ahead / $::stage_delay))}]
+if {$register_stages > 0} {
+  set root_buffer [[ord::get_db_block] findInst clkbuf_0_clk]
+  delay_chain [list [$root_buffer findITerm A]] $register_stages clkdelay_registers
+}
+foreach {iterm root} $::partition_clock_pins {
+  set name [[$iterm getInst] getName]
+  set stages [expr {int(round(($register_stages * $::stage_delay - [dict get $late $name]) / $::stage_delay))}]
+  if {$stages > 0} {
+    set buffer [[ord::get_db_block] findInst clkbuf_partition_$name]
+    delay_chain [list [$buffer findITerm A]] $stages clkdelay_$name
+  }
+  puts [format "Partition %s: %+.1f ps against the registers before, %d delay stages" $name [dict get $late $name] $stages]
+}
+puts "Register tree: $register_stages delay stages"
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 global_connect
+save_progress 4_1_balanced
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival, which exists only once
@@ -42,14 +134,21 @@ puts [format "Before repair: setup %.1f ps at slow, hold %.1f ps at fast, %.1f p
 # latency report gives. Each partition's insertion delay comes from the
 # clock tree path arcs of its view.
 report_clock_latency -include_internal_latency -digits 1
+set registers [register_arrival]
 foreach {iterm root} $::partition_clock_pins {
-  set pin [get_pins [[$iterm getInst] getName]/clk]
-  puts [format "Clock pin %s: %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  set name [[$iterm getInst] getName]
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  set insertion [view_insertion [[[$iterm getInst] getMaster] getName]]
+  puts [format "Clock pin %s/clk at %.1f ps, its registers %+.1f ps from the top's (mean %.1f ps)" \
+    $name $arrival [expr {$arrival + $insertion - $registers}] $registers]
 }
 
 # TIMING REPAIR
+# Every input port meets its first register with no delay of its own against
+# the mean clock arrival, so hold repair buffers most of the 500 inputs. The
+# resizer's default cap of a fifth of the instances stops short of that.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 60
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
