@@ -34,8 +34,8 @@ module lrm_top_allocator
   logic               ready_next;
 
   logic               timeout_seen_q;
-  logic [15:0]        interval_q;
-  logic [15:0]        wait_count_q;
+  logic [16:0]        interval_q;            // largest time-out interval plus 32
+  logic [16:0]        wait_count_q;
   logic               waiting;
   logic               expired;
 
@@ -80,14 +80,20 @@ module lrm_top_allocator
   assign adm_tag = {entry_q, bank_q};
 
   // QUARANTINE INTERVAL
+  // The 32 extra cycles cover a return that reached the pins within the
+  // engines' bound but still waits in the hub's queue.
+  logic [16:0] interval_next;
+
+  assign interval_next = {1'b0, cfg_timeout} + 17'd32;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       timeout_seen_q <= 1'b0;
-      interval_q <= 16'd0;
+      interval_q <= 17'd0;
     end else begin
       timeout_seen_q <= timeout_event;
-      if (timeout_seen_q && cfg_timeout > interval_q)
-        interval_q <= cfg_timeout;
+      if (timeout_seen_q && interval_next > interval_q)
+        interval_q <= interval_next;
     end
   end
 
@@ -95,17 +101,17 @@ module lrm_top_allocator
   // The count restarts after each release pulse and must reach at least 4, so
   // that the bank's quar0 has dropped before a second pulse could follow.
   assign waiting = sent_parity_q[bank_q] == tail_parity[bank_q] && quar0[bank_q];
-  assign expired = waiting && wait_count_q >= interval_q && wait_count_q[15:2] != 14'd0;
+  assign expired = waiting && wait_count_q >= interval_q && wait_count_q[16:2] != 15'd0;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      wait_count_q <= 16'd0;
+      wait_count_q <= 17'd0;
       quar_free <= '0;
     end else begin
       if (!waiting || expired)
-        wait_count_q <= 16'd0;
-      else if (wait_count_q != 16'hFFFF)
-        wait_count_q <= wait_count_q + 16'd1;
+        wait_count_q <= 17'd0;
+      else if (wait_count_q != 17'h1FFFF)
+        wait_count_q <= wait_count_q + 17'd1;
       for (int b = 0; b < BANKS; b++)
         quar_free[b] <= expired && bank_q == 2'(b);
     end
