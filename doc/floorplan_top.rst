@@ -65,7 +65,7 @@ Registers at the partitions
 Two groups of top registers are duplicated so that each copy can be placed beside the pins that it drives. Synthesis keeps the copies apart (``keep`` on their processes).
 
 * Reset. ``core_rst_n`` and the five ``partition_rst_n`` bits are six registers, all loaded from the synchronized reset at the same edge, one for the top's own logic and one at each partition's reset pin.
-* Admission broadcast. ``bc_entry``, ``bc_mask`` and ``bc_code`` (262 bits) are registered once for the north row (banks 0 and 1) and once for the south row (banks 2 and 3), at the same edge as before, so each copy sits at the mouth of its own channel. ``bc_valid`` stays one bit per bank.
+* Admission broadcast. ``bc_entry``, ``bc_mask`` and ``bc_code`` (262 bits) are registered once for the north row (banks 0 and 1) and once for the south row (banks 2 and 3), at the same edge as before, so each copy sits at the mouth of its own channel, where a placement region holds it. ``bc_valid`` stays one bit per bank.
 
 Global routing layers
 ---------------------
@@ -77,14 +77,14 @@ Scan
 
 The top's own flops are on four chains, stitched by location after global placement (``flow/lrm_top/scan_stitch.tcl``), each within one clock. The synchronizers' first stages stay plain flops. Chains 0 to 19 belong to the partitions, whose scan pins connect straight to the top's ports.
 
-======= ======= ======= ============================
+======= ======= ======= ==================================
 Chain   Clock   Flops   Ports
-======= ======= ======= ============================
+======= ======= ======= ==================================
 20      clk     456     ``scan_in[20]``, ``scan_out[20]``
 21      clk     456     ``scan_in[21]``, ``scan_out[21]``
 22      clk     454     ``scan_in[22]``, ``scan_out[22]``
 23      hclk    324     ``scan_in[23]``, ``scan_out[23]``
-======= ======= ======= ============================
+======= ======= ======= ==================================
 
 Clock tree
 ----------
@@ -139,18 +139,18 @@ Step                                Result
 =================================== =================================================
 Synthesis, partitions black boxes   6,494 cells (6,266 without buffers and ties), 1,699 flops, 38 clock gates, SLVT 9.7%
 Floorplan, grid and feed points     Partitions FIRM, every port placed, VDD and VSS connected, 1,690 scan flops
-Global and detailed placement       About 1,100 um2 of cells, routability-driven placement off, 1 min
-Clock tree and repair               Partition registers within 18 ps of the top's mean arrival (513 ps at SS); setup +1.3 ps; hold -85.7 ps at SS and -46.6 ps at FF on 203 port-to-hub pins; 3,691 hold buffers; 1,692 um2 of cells
+Global and detailed placement       Broadcast copies in their region, routability-driven placement off, 2 min
+Clock tree and repair               Partition registers within 10 ps of the top's mean arrival (503 ps at SS); setup -3.9 ps; hold -82.5 ps at SS and -43.6 ps at FF on 203 port-to-hub pins; 1,856 hold buffers; 1,569 um2 of cells
 Global route                        See below
 =================================== =================================================
 
 Routability-driven placement is off at the top (``GPL_ROUTABILITY_DRIVEN`` = 0). Its congestion estimate is mostly the partitions' crossings, which inflating the top's own cells can't relieve, and with it on the placer inflated them by 118% and diverged (GPL-0305).
 
-On the placed design with the router settings above, the global route ends with an overflow of 348 (M6 298, M5 29, M4 15, M7 6) and M7 carries the crossing nets (38,700 of demand). After the clock tree the same route is far worse, with about 9,000 congested cells after the first 30 rounds. Two causes stand out in the congestion report:
+On the placed design with the router settings above, the global route ends with an overflow of 348 (M6 298, M5 29, M4 15, M7 6) and M7 carries the crossing nets (38,700 of demand). After scan, the clock tree and hold repair the route is far worse, and the broadcast is the cause:
 
-* The SECDED code bits (``u_encoder.code``) feed both broadcast copies. The placer pulls each copy east towards bank 1 or bank 3 and leaves the encoder between them, so 252 nets cross the hub's west part on M7, which has about 3 tracks a cell there.
-* The 3,691 hold buffers sit in the channels next to the partition pins, and their nets add horizontal wire inside the pin rows of the banks.
+* Left free, the placer pulls both broadcast copies east towards banks 1 and 3, and the 252 SECDED code bits (``u_encoder.code``), which feed both copies, cross the hub's west part on M7. The floorplan hook ``floorplan_post.tcl`` therefore holds the copies in a region at the two channel mouths and the band between them.
+* With the copies there, each ``bc_code`` net runs the length of its channel to two banks. The channel was sized for about 380 horizontal wires against 406 free M4 and M6 tracks, which the router's 25% adjustment cuts to about 300, and the Steiner trees run along the banks' pin rows, inside their obstructions. After 25 rounds the route still had 13,675 congested cells.
 
-A placement region for the copies at the channel mouths stopped the global placer (GPL-0304), so the next step is to place the copies there before global placement and keep them fixed.
+The channel budget has to be derived again against the router's adjustment (or the adjustment lowered in the channels) before the top can route.
 
 Not yet run: detailed routing and the GDS (they wait for the hardened partitions), the static drop analysis and ``signoff run --early`` on the placed top.

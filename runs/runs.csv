@@ -3,3 +3,5 @@ lrm_top,grt_m7_top_layer,place,15.8,,-1.6,25361,,950,,placeholder views; M7 as r
 lrm_top,grt_m8_zero_capacity,place,,,,348,,950,,placeholder views; M8 router top layer at zero capacity; 30 rounds; M7 demand 38700 (lrm_top_grt_m7)
 lrm_top,cts_stock_tree,cts,-72.0,,-330.1,,,,,placeholder views; partitions on the stock tree a whole insertion delay late; hold repair stopped RSZ-0060 (lrm_top_cts)
 lrm_top,cts_partition_branch,cts,1.3,,-85.7,,,1692,,placeholder views 250 ps insertion; 3691 hold buffers; 203 port-to-hub pins miss hold (lrm_top_cts)
+lrm_top,cts_broadcast_region,cts,-3.9,,-82.5,,,1569,,placeholder views; broadcast copies held at the channel mouths; 1856 hold buffers; 203 port-to-hub pins miss hold (lrm_top_cts)
+lrm_top,grt_after_cts,global_route,,,,58863,,1569,,placeholder views; stopped after 25 of 30 rounds; bc_code and code nets along the channels and bank pin rows (lrm_top_grt_m7)
