@@ -95,7 +95,7 @@ Port              Dir   Width Meaning
 ``test_mode``     in    1     Bypasses the reset synchronizers and opens every clock gate
 ``scan_en``       in    1     Scan shift enable
 ``scan_in``       in    24    Scan chain inputs
-``scan_out``      out   24    Scan chain outputs (chains invert)
+``scan_out``      out   24    Scan chain outputs (chains invert): bits 4b+3 to 4b bank b, 19 to 16 the hub, 22 to 20 the top on ``clk``, 23 the top on ``hclk``
 ================= ===== ===== ==============================================================
 
 Each reset must stay low for at least 4 cycles of its own clock. ``test_mode`` is 0 in functional operation.
@@ -183,7 +183,7 @@ Address      Name                   Type  Reset         Fields
 0x044        ``PROTO_COUNT``        RO    0             [15:0] returns dropped as protocol errors
 ============ ====================== ===== ============= ==============================================================
 
-The counters saturate at 0xFFFF and clear only with the core reset. ``STATUS``, the ECC counters, ``LATE_COUNT`` and ``PROTO_COUNT`` live in the core. A read of one of them takes wait states while the value is fetched from the core, at most 16 ``hclk`` cycles. The other registers live in the AHB domain and answer with no wait state.
+The counters saturate at 0xFFFF and clear only with the core reset. Every return dropped in one cycle counts once, so ``PROTO_COUNT`` can step by up to seven in a cycle. ``STATUS``, the ECC counters, ``LATE_COUNT`` and ``PROTO_COUNT`` live in the core. A read of one of them takes wait states while the value is fetched from the core, at most 16 ``hclk`` cycles. The other registers live in the AHB domain and answer with no wait state.
 
 Configuration transfer. ``TIMEOUT`` and the default actions are copied to the core as one set through a request and acknowledge handshake. A write to either is taken with no wait state, and the core receives the new set within 16 ``hclk`` cycles. The whole set is sent again whenever either domain leaves reset.
 

@@ -5,3 +5,8 @@ lrm_top,cts_stock_tree,cts,-72.0,,-330.1,,,,,placeholder views; partitions on th
 lrm_top,cts_partition_branch,cts,1.3,,-85.7,,,1692,,placeholder views 250 ps insertion; 3691 hold buffers; 203 port-to-hub pins miss hold (lrm_top_cts)
 lrm_top,cts_broadcast_region,cts,-3.9,,-82.5,,,1569,,placeholder views; broadcast copies held at the channel mouths; 1856 hold buffers; 203 port-to-hub pins miss hold (lrm_top_cts)
 lrm_top,grt_after_cts,global_route,,,,58863,,1569,,placeholder views; stopped after 25 of 30 rounds; bc_code and code nets along the channels and bank pin rows (lrm_top_grt_m7)
+lrm_bank,merge_select_before,place,-94,-38000,,,,,6319bf0,first placement; merge loop binary 128:1 select (lrm_bank_merge_select)
+lrm_bank,merge_select_after,place,5.3,0,1.4,,,,ddb19b9,one-hot selects in the lane stage; merge endpoints +110/+20 ps against the 60 ps margin (lrm_bank_merge_select)
+lrm_hub,first_place,place,-123.9,-2480,,,,,6319bf0,one register per output across four banks' edges (lrm_hub_output_registers)
+lrm_hub,per_bank_registers,place,-87.8,-330,15.3,,,,a4921b0,per-bank order and take registers; scan_out ends remain (lrm_hub_output_registers)
+lrm_hub,scan_ends_repair,place,-2.1,-2.6,10.2,,,,a32858e,chains stitched in wedges around the scan pins; repair after placement (lrm_hub_output_registers)
