@@ -425,11 +425,25 @@ module lrm_hub
   assign {bank3_to_valid, bank2_to_valid, bank1_to_valid, bank0_to_valid} = to_valid;
   assign {bank3_to_entry, bank2_to_entry, bank1_to_entry, bank0_to_entry} = to_entry;
 
+  // WAKE REGISTERS
+  // The reset and the banks' record and head flags come from other
+  // partitions' registers, and the root gate's clock pin sits near the root
+  // of the tree, so they are registered on the free-running clock before they
+  // reach its enable.
+  logic reset_wake;
+  logic bank_wake;
+
+  always_ff @(posedge clk) begin
+    reset_wake <= !rst_n;
+    bank_wake <= (|rec_ready) || (|head_wait);
+  end
+
   // GATE WAKE TERMS
   // Every term is a flip-flop or a short function of flip-flops, to keep the
   // enable path to the root gate short. Pulse outputs are terms of their own,
   // so that each returns to idle before the gate closes.
-  assign wake = !rst_n
+  assign wake = reset_wake
+             || bank_wake
              || !block_up
              || (|ret_valid_q)
              || rel_credit_q
@@ -438,8 +452,6 @@ module lrm_hub
              || (|pop)
              || lanes_valid
              || (|proto_event)
-             || release_busy
-             || (|rec_ready)
-             || (|head_wait);
+             || release_busy;
 
 endmodule
