@@ -20,20 +20,20 @@ macros fill the target utilization of the core. The scan twin of each flop
 the core is fixed. A core margin of 1.08 um (4 rows) on every side carries the
 pins.
 
-=================== ============= ============= ===============================
-Figure              Bank          Hub           Source
-=================== ============= ============= ===============================
-Cells after scan    2,679 um2     2,840 um2     synthesized netlist, SDFH twins
-Macros              2,006 um2     none          4 fakeram7, 2 fakeregfile
-Target              52%           50%           specification
-Core (um)           160.70 x 56.70 200.66 x 28.62 see below
-Die (um)            162.86 x 58.86 202.82 x 30.78 core plus 1.08 um
-=================== ============= ============= ===============================
+=================== =============== =============== ===============================
+Figure              Bank            Hub             Source
+=================== =============== =============== ===============================
+Cells after scan    2,704 um2       2,857 um2       synthesized netlist, SDFH twins
+Macros              2,006 um2       none            4 fakeram7, 2 fakeregfile
+Target              52%             50%             specification
+Core (um)           161.57 x 56.70  201.85 x 28.62  see below
+Die (um)            163.73 x 58.86  204.01 x 30.78  core plus 1.08 um
+=================== =============== =============== ===============================
 
 Bank. The height is fixed at 56.7 um (210 rows): the result memories
 (33.6 um tall) sit against the north edge and leave a 23 um logic band below
 them, which holds the scoreboard and the record register. The width then
-follows from the area, 161 um against the 155 um first estimate.
+follows from the area, 162 um against the 155 um first estimate.
 
 Hub. The height is set by its horizontal tracks, not by its area. Every wire
 that enters the west edge (the west record, 331 bits, and the lanes of banks 0
@@ -76,19 +76,19 @@ All bank pins are on the south edge on M5, the edge that faces the hub band in
 R0 and that faces it again once the south banks are mirrored. The groups
 follow the data flow, west to east:
 
-============ ================================================ ===============
-Group        Ports                                            Span (um)
-============ ================================================ ===============
-admit        ``bc_valid``, ``bc_entry``, ``bc_mask``,         1.2 to 60.3
+============ ================================================== ===============
+Group        Ports                                              Span (um)
+============ ================================================== ===============
+admit        ``bc_valid``, ``bc_entry``, ``bc_mask``,           1.2 to 60.3
              ``bc_code``
-allocation   ``tail_parity``, ``free0``, ``free1``, ``quar0``, 60.5 to 61.7
+allocation   ``tail_parity``, ``free0``, ``free1``, ``quar0``,  60.5 to 61.7
              ``quar_free``, ``busy``
-registers    ``inj_*``, ``ev_*``                              61.9 to 67.1
-control      clock, reset, gate enable, test and scan         67.4 to 70.0
-record       ``rec_ready``, ``rec_take``, ``rec_status``,     70.3 to 145.0
+registers    ``inj_*``, ``ev_*``                                61.9 to 67.1
+control      clock, reset, gate enable, test and scan           67.4 to 70.0
+record       ``rec_ready``, ``rec_take``, ``rec_status``,       70.3 to 145.0
              ``rec_data``
-return       ``head_wait``, ``to_*``, ``rl_*``                145.3 to 161.9
-============ ================================================ ===============
+return       ``head_wait``, ``to_*``, ``rl_*``                  145.3 to 161.9
+============ ================================================== ===============
 
 The hub places its pins by edge:
 
@@ -122,19 +122,19 @@ All delays count from the mean clock arrival at the partition's registers
 (``at_mean_arrival clk``). Top-level ports on the hub add the wire from the
 die edge to the outside budget.
 
-=========================== ========== ========== =================================================
+=========================== ========== =========== =================================================
 Ports                       Input (ps) Output (ps) Reason
-=========================== ========== ========== =================================================
-bank, every port            500        820        150 ps launch plus 350 ps of wire, and the mirror
-hub, partition ports        500        820        as the bank
-hub ``ret_*``               650        600        550 in and 500 out outside, 100 ps over bank 0 or 1
-hub ``rel_*``               450        500        400 in and 450 out outside, 50 ps to the die edge
-hub ``west_rec_*``          600                   record path, see below
-hub ``bank1_rec_*``,        400                   record path, see below
+=========================== ========== =========== =================================================
+bank, every port            500        820         150 ps launch plus 350 ps of wire, and the mirror
+hub, partition ports        500        820         as the bank
+hub ``ret_*``               650        600         550 in and 500 out outside, 100 ps over bank 0 or 1
+hub ``rel_*``               450        500         400 in and 450 out outside, 50 ps to the die edge
+hub ``west_rec_*``          600                    record path, see below
+hub ``bank1_rec_*``,        400                    record path, see below
 ``bank3_rec_*``
-every input, hold           20 (min)              fastest clock-to-output and shortest wire
-every output, hold                     0 (min)    the capturing side holds its own hold check
-=========================== ========== ========== =================================================
+every input, hold           20 (min)               fastest clock-to-output and shortest wire
+every output, hold                     0 (min)     the capturing side holds its own hold check
+=========================== ========== =========== =================================================
 
 The record path is the one crossing with logic on the way. The bank keeps its
 ordinary 150 ps from the record register to its pin. For the west pair, the
@@ -268,45 +268,57 @@ Results
 -------
 
 Synthesis maps at SS with LVT, RVT and SLVT, no adder map and ABC's speed
-script. Placement ends with detailed placement, before any timing repair.
-Timing is read at SS with ideal clocks, placement parasitics, 5% derates on
-cells and nets, 10% on the memories and 30 ps of setup uncertainty.
+script. Setup is read at SS and hold at FF, with 5% derates on cells and
+nets, 10% on the memories, 30 ps of setup and 8 ps of hold uncertainty.
+Placement is timed with ideal clocks, every later stage with the built tree
+and the port budgets counted from its mean arrival. The flow constraints
+(``flow.sdc``) add the bank's 60 ps merge margin and leave the test inputs
+free; the functional ones (``func.sdc``) are those of sign-off.
 
 ========================== ============ ============
 Figure                     Bank         Hub
 ========================== ============ ============
-Cells after synthesis      19,118       22,488
-Flops                      2,915        2,912
-Inferred clock gates       137          38
-SLVT share, synthesis      24.3%        14.2%
-Cells after placement      19,707       23,455
-SLVT share, placement      18.7%        9.1%
-Utilization, placed        52.5%        52.5%
-Scan chains                729 max      728 each
-WNS, functional mode       -93.9 ps     -123.9 ps
-TNS, functional mode       -38.0 ns     -2.5 ns
-WNS, flow constraints      -153.9 ps    -123.9 ps
-Worst hold at FF (ideal)   2.4 ps       15.3 ps
+Cells after synthesis      18,584       22,747
+Flops                      2,915        2,942
+Inferred clock gates       137          41
+SLVT share, synthesis      24.6%        19.9%
+Core (um)                  161.57 x     201.85 x
+                           56.70        28.62
+Utilization, placed        52.2%        52.4%
+Utilization, clock tree    open         61.6%
+Scan chains                766 max      736 max
 ========================== ============ ============
 
-Both miss the -50 ps placement target, and the worst paths come from the RTL
-structure rather than from the floorplan.
+Worst setup slack at SS, functional constraints, with the flow constraints
+in parentheses where they differ:
 
-* Bank. Every violating endpoint is a merge endpoint (the result memories'
-  write mask and the scoreboard's next state). The worst path starts at the
-  return register ``ret_entry`` and spends 310 ps in the buffer tree that
-  carries the entry number to the 128:1 read selects of all 2,176 scoreboard
-  bits, 260 ps in the read multiplexer, 100 ps in the compare and 140 ps
-  fanning one field decision out to the 30 mask bits of its memory field,
-  then meets the memory's 50 ps setup. A one-hot entry select decoded from
-  ``rl_entry`` ahead of the return register (or several copies of
-  ``ret_entry``, each selecting a slice of the scoreboard) removes most of the
-  first 310 ps.
-* Hub. Almost every violating endpoint is a partition output whose register
-  serves several banks. ``u_release.to_entry`` and ``to_valid`` drive the
-  time-out order of all four banks, on the north, south and west edges, from
-  one register, and ``rec_take``, ``rl_valid``, ``west_sel`` and ``links_up``
-  also miss the 150 ps launch budget by 5 to 70 ps. One register for each
-  bank, placed at that bank's pins, meets the budget. The scan outputs miss
-  by up to 84 ps at the functional clock, because each chain ends in its own
-  stripe while the scan pins sit on the west edge.
+============== ================ ================
+Stage          Bank             Hub
+============== ================ ================
+Placement      +5.3 ps          -2.1 ps
+Clock tree     open             -385.3 ps
+Global route   open             -412.7 ps
+============== ================ ================
+
+The clock tree of the hub has 446 ps of insertion at SS (263 ps at FF) and
+58 ps of skew between registers (48 ps at FF). Hold repair after the tree
+inserted about 3,900 buffers in the hub, which raised its utilization from
+52% to 62%. Global routing of the hub then runs at 70 to 76% of the tracks on
+M2, M4 and M6, with no overflow.
+
+Every remaining miss of more than a few ps is a path from a port into a clock
+gate that sits at the top of the tree:
+
+* The root gate is clocked about 360 ps (SS) before the registers, because
+  it stands at the clock pin. A port that reaches its enable has its budget
+  counted from the registers' mean arrival, so it has almost no time left
+  even with no logic. In the bank, ``cg_en`` and ``test_mode`` reach the gate
+  through one or two gates. In the hub, ``bankN_rec_ready``,
+  ``bankN_head_wait``, ``rst_n`` and ``cg_en`` reach it through an OR tree of
+  five levels, which misses by about 400 ps.
+* The hub's inferred gates on the free-running clock (ahead of the root gate)
+  take ``rst_n`` and the return valids the same way and miss by 30 to 70 ps.
+
+Registering these enables (as the architecture asks for the hub's return
+valids and release credit) or a tighter budget for ``cg_en`` at the top
+removes the misses. Neither can be done in the layout.

@@ -10,3 +10,10 @@ lrm_bank,merge_select_after,place,5.3,0,1.4,,,,ddb19b9,one-hot selects in the la
 lrm_hub,first_place,place,-123.9,-2480,,,,,6319bf0,one register per output across four banks' edges (lrm_hub_output_registers)
 lrm_hub,per_bank_registers,place,-87.8,-330,15.3,,,,a4921b0,per-bank order and take registers; scan_out ends remain (lrm_hub_output_registers)
 lrm_hub,scan_ends_repair,place,-2.1,-2.6,10.2,,,,a32858e,chains stitched in wedges around the scan pins; repair after placement (lrm_hub_output_registers)
+lrm_hub,partition_scan_ends,place,-2.1,-2.6,10.2,,,3025.2,d42e659,"func.sdc, ideal clocks; chain ends within 9.2 um of their pins (old stitch 221 um, scan_out -88 ps)"
+lrm_bank,partition_layout,place,5.3,0.0,1.4,,,4780.1,d42e659,"func.sdc and flow.sdc (60 ps merge margin) both +5.3 ps; setup repair after detailed placement"
+lrm_hub,partition_layout,place,-2.1,-2.6,10.2,,,3025.2,d42e659,"func.sdc; setup repair after detailed placement"
+lrm_hub,partition_layout,cts,-385.3,-488.2,14.8,,,3556.1,d42e659,"func.sdc; root-gate enable from ports; insertion 446/263 ps, skew 58/48 ps (SS/FF); ~3900 hold buffers"
+lrm_hub,partition_layout,grt,-412.7,-963.4,5.9,0,,3590.9,d42e659,"func.sdc; M4/M6 track reduction 15%; 25% overflowed by 1 track in ~50 tiles"
+lrm_bank,partition_layout_hb_cells,grt,-157.9,-161906.3,-8.3,0,,5332.3,d42e659,"flow.sdc; HB delay cells for hold, dropped: HB4xp67 130-180 ps at SS on merge nets"
+lrm_bank,partition_layout_leaf_clocks,cts,,,,,,,d42e659,"failed RSZ-0060 after 7103 hold buffers, -86 ps at result memory wmask; memories 140 ps late on a shared leaf"

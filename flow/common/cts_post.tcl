@@ -2,8 +2,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # MACRO CLOCK PINS
-# Each memory clock pin joins the nearest buffer of its own branch that
-# drives registers, so that it is clocked with the registers around it.
+# Each memory gets a leaf buffer of its own beside its clock pins, driven by
+# the net that drives the nearest register leaf of its gated branch, so that
+# it is clocked with the registers around it. The pins load 25 fF each, and
+# on a register leaf 50 um away they arrived 140 ps after the registers,
+# which no hold buffer at the memory inputs could cover without breaking setup.
 proc clock_leaves {net} {
   set leaves {}
   if {$net eq "NULL"} {
@@ -27,32 +30,52 @@ proc clock_leaves {net} {
   }
   return $leaves
 }
-proc driver_distance {net x y} {
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found driver_x driver_y
-      return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      return $iterm
     }
   }
-  return 1e12
+  return NULL
 }
+
+set pins_by_macro {}
 foreach {iterm net} $::macro_clock_pins {
-  set box [[$iterm getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best $net
+  dict lappend pins_by_macro [[$iterm getInst] getName] [list $iterm $net]
+}
+dict for {macro pins} $pins_by_macro {
+  lassign [lindex $pins 0] first_pin net
+  lassign [$first_pin getAvgXY] found x y
+  set parent $net
+  set master [[[driver_of $net] getInst] getMaster]
   set nearest 1e12
   foreach leaf [clock_leaves $net] {
-    set distance [driver_distance $leaf $x $y]
-    if {$distance < $nearest} {
+    set driver [driver_of $leaf]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $nearest && [[$driver getInst] findITerm A] ne "NULL"} {
       set nearest $distance
-      set best $leaf
+      set parent [[[$driver getInst] findITerm A] getNet]
+      set master [[$driver getInst] getMaster]
     }
   }
-  $iterm connect $best
-  puts [format "Macro clock %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$nearest / double($dbu)}]]
+  set buffer [odb::dbInst_create $block $master "clkbuf_macro_[string map {. _} $macro]"]
+  set leaf [odb::dbNet_create $block "clknet_macro_[string map {. _} $macro]"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  foreach item $pins {
+    [lindex $item 0] connect $leaf
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "Macro clock %s on %s beside its pins, fed from %s" $macro [$buffer getName] [$parent getName]]
 }
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+global_connect
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival, which exists only now.
