@@ -6,7 +6,7 @@ BUILD := build
 SIGNOFF_JOBS ?= 4
 LEVELS := lrm_bank lrm_hub lrm_top
 
-include $(wildcard tb/sim.mk model/model.mk flow/partition.mk flow/top.mk)
+include $(wildcard tb/sim.mk model/model.mk flow/partition.mk flow/top.mk scripts/checks.mk)
 
 help:
 	@echo "make ci                  landing checks (bench, mutants, flow to global placement, early sign-off)"

@@ -100,7 +100,7 @@ Port              Dir   Width Meaning
 
 Each reset must stay low for at least 4 cycles of its own clock. ``test_mode`` is 0 in functional operation.
 
-The core leaves reset 3 ``clk`` cycles after ``rst_n`` rises. ``adm_ready`` and the block's link-ups are low from the 4th cycle after ``rst_n`` falls. A core-register access in the first ``hclk`` cycles after ``rst_n`` rises, or one that a core reset overtakes, ends with either ERROR or a correct OKAY, and never hangs. ``adm_ready`` falls within 5 ``clk`` cycles of ``hresetn`` falling. While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY straight from the pin, and for up to 3 ``hclk`` cycles after it rises ``ahb_hreadyout`` is low, so a transfer in the first cycle after the reset waits and is then taken.
+All control outputs are known from the 4th ``clk`` cycle after ``rst_n`` falls, power-on included, and ``ahb_hreadyout`` and ``ahb_hresp`` are known while ``hresetn`` is low. The core leaves reset 3 ``clk`` cycles after ``rst_n`` rises. ``adm_ready`` and the block's link-ups are low from the 4th cycle after ``rst_n`` falls. A core-register access in the first ``hclk`` cycles after ``rst_n`` rises, or one that a core reset overtakes, ends with either ERROR or a correct OKAY, and never hangs. ``adm_ready`` falls within 5 ``clk`` cycles of ``hresetn`` falling. While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY straight from the pin, and for up to 3 ``hclk`` cycles after it rises ``ahb_hreadyout`` is low, so a transfer in the first cycle after the reset waits and is then taken.
 
 Merging returns
 ---------------

@@ -1,0 +1,53 @@
+CHECKS_DIR := build/checks
+CHECKS_TIMEOUT ?= 1800
+CHECKS_PYTHON ?= python3
+PLACED = build/$(1)/results/asap7/$(1)/base/3_place.odb
+
+# A bad case passes only when its check exits with the failure code given,
+# so that a crash or a missing file is not taken as the expected failure.
+# $(1) expected exit code, $(2) log name, $(3) command
+define expect_exit
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; timeout $(CHECKS_TIMEOUT) $(3) > $(CHECKS_DIR)/$(2).log 2>&1 || status=$$?; \
+	cat $(CHECKS_DIR)/$(2).log; \
+	if [ $$status -ne $(1) ]; then echo "$(2): exit $$status, expected $(1)"; exit 1; fi; \
+	echo "$(2): fails as it must (exit $$status)"
+endef
+
+# RESET X
+check-reset-x:
+	timeout $(CHECKS_TIMEOUT) scripts/reset_xcheck.sh
+
+check-reset-x-placed:
+	timeout $(CHECKS_TIMEOUT) scripts/reset_xcheck.sh --placed
+
+check-reset-x-fails:
+	$(call expect_exit,1,reset_head_bank_unreset,scripts/reset_xcheck.sh tests/cases/reset_head_bank_unreset.patch)
+	$(call expect_exit,1,reset_gates_shut,scripts/reset_xcheck.sh tests/cases/reset_gates_shut.patch)
+
+# SCAN SHIFT
+# The top runs with the placed partitions inside it, so that every chain is
+# shifted from the top's pins.
+check-scan-shift:
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/scan_shift.py $(call PLACED,lrm_bank) --name lrm_bank
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/scan_shift.py $(call PLACED,lrm_hub) --name lrm_hub
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/scan_shift.py $(call PLACED,lrm_top) --name lrm_top \
+	  --sub lrm_bank=$(call PLACED,lrm_bank) --sub lrm_hub=$(call PLACED,lrm_hub)
+
+check-scan-shift-fails:
+	$(call expect_exit,1,scan_hop_cut,$(CHECKS_PYTHON) scripts/scan_shift.py $(call PLACED,lrm_bank) --name lrm_bank_cut --cut tests/cases/scan_hop_cut.txt)
+
+# SLVT SHARE
+check-vt-share:
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/vt_share.py $(call PLACED,lrm_bank)
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/vt_share.py $(call PLACED,lrm_hub)
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/vt_share.py $(call PLACED,lrm_top)
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/vt_share.py $(call PLACED,lrm_top) \
+	  --block lrm_bank=$(call PLACED,lrm_bank) --block lrm_hub=$(call PLACED,lrm_hub)
+
+check-vt-share-fails:
+	$(call expect_exit,1,vt_share_slvt_heavy,$(CHECKS_PYTHON) scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v)
+	$(call expect_exit,2,vt_share_unparsed,$(CHECKS_PYTHON) scripts/vt_share.py tests/cases/vt_share_unparsed.v)
+
+.PHONY: check-reset-x check-reset-x-placed check-reset-x-fails check-scan-shift check-scan-shift-fails \
+	check-vt-share check-vt-share-fails
