@@ -13,6 +13,7 @@ help:
 	@echo "make sim TEST=workload   one bench run; make sim-all, make model-check"
 	@echo "make model               protocol models (needs rumur)"
 	@echo "make bank-place | hub-place | top-place | bank-final | hub-final"
+	@echo "make signoff             every level, the sign-off command and the own checks (hours)"
 
 # LANDING CHECKS
 CI_CHECKS ?= lock,design,bench
@@ -44,4 +45,14 @@ ci-flow:
 	signoff run signoff/lrm_hub.toml --early $(HUB_SYNTH) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_lrm_hub
 	signoff run signoff/lrm_top.toml --early $(TOP_SYNTH) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_lrm_top
 
-.PHONY: help ci ci-function ci-flow
+# FULL SIGN-OFF
+# Every level from a clean checkout, then the sign-off command and the
+# project's own checks. The top stops at placement until its routing is
+# scripted, so its sign-off run fails on the missing routed database.
+signoff: bank-views hub-views top-place
+	signoff run signoff/lrm_bank.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lrm_bank
+	signoff run signoff/lrm_hub.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lrm_hub
+	signoff run signoff/lrm_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lrm_top
+	$(MAKE) check-reset-x check-reset-x-placed check-scan-shift check-vt-share
+
+.PHONY: help ci ci-function ci-flow signoff
