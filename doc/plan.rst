@@ -18,6 +18,22 @@ Level        Instances                  Contents
 
 The bank is hardened once and placed four times. A tag is ``{entry[6:0], bank[1:0]}``, so consecutive tags go to consecutive banks and each bank sees at most one admission and one release in any four cycles.
 
+Sizes
+-----
+
+The first synthesis of each level (ASAP7 slow corner, LVT, RVT and SLVT cells, Yosys-inferred clock gates) gave the counts below against the plan's estimates. The bank comes out below its estimate at the largest allowed size, so ``ENTRIES`` stays at 128, which is the value nearest to the estimate, and we take the synthesized counts as the corrected planned sizes. The bank's flip-flops are about 2,200 for the scoreboard (17 bits a entry), 330 for the record, 260 for the one-hot return selects and the rest for the lane, admission and control registers. The hub is mostly its three return buffers (1,512 flip-flops) and the per-bank reference queues (460).
+
+=========== ========== ============ ============ ===================================
+Level       Estimate   Cells        Flip-flops   Notes
+=========== ========== ============ ============ ===================================
+Bank        23,000     17,780       3,190        138 inferred clock gates, 6 macros
+Hub         21,000     22,747       2,942        41 inferred clock gates
+Top (own)   9,000      7,581        2,225        38 inferred clock gates
+Chip        122,000    about 101,000             four banks, hub and top
+=========== ========== ============ ============ ===================================
+
+The figures are from ``make bank-synth``, ``make hub-synth`` and ``make top-synth`` at the commit that introduced the one-hot return selects in the bank. After placement, repair and scan the chip holds 104,744 standard cells (placed databases, SLVT share check).
+
 Pipeline
 --------
 
