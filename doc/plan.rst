@@ -29,7 +29,7 @@ Level       Estimate   Cells        Flip-flops   Notes
 Bank        23,000     17,780       3,190        138 inferred clock gates, 6 macros
 Hub         21,000     22,747       2,942        41 inferred clock gates
 Top (own)   9,000      7,581        2,225        38 inferred clock gates
-Chip        122,000    about 101,000             four banks, hub and top
+Chip        122,000    101,448      17,927       sum of four banks, hub and top
 =========== ========== ============ ============ ===================================
 
 The figures are from ``make bank-synth``, ``make hub-synth`` and ``make top-synth`` at the commit that introduced the one-hot return selects in the bank. After placement, repair and scan the chip holds 104,744 standard cells (placed databases, SLVT share check).
