@@ -1,7 +1,7 @@
 Top-level floorplan
 ===================
 
-The top ``lrm_top`` holds the four copies of ``lrm_bank``, the hub ``lrm_hub`` and about 6,500 cells of its own (admit path, allocator, AHB registers, clock-domain crossings, counters, gate control and the west pair record multiplexer). The banks sit at the corners and face a middle band along their long edges. The hub holds the east end of the band and the top's own logic the west end, so the data flows from the admit pins on the west edge through the banks and the hub to the release pins on the east edge. The partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry only power. A top-level wire crosses a partition only vertically on M7.
+The top ``lrm_top`` holds the four copies of ``lrm_bank``, the hub ``lrm_hub`` and about 7,600 cells of its own (admit path, allocator, AHB registers, clock-domain crossings, counters, gate control and the west pair record multiplexer). The banks sit at the corners and face a middle band along their long edges. The hub holds the east end of the band and the top's own logic the west end, so the data flows from the admit pins on the west edge through the banks and the hub to the release pins on the east edge. The partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry only power. A top-level wire crosses a partition only vertically on M7.
 
 The scripts are ``flow/top.mk`` and ``flow/lrm_top/``. ``plan_top.py`` derives the outline below from the partition outlines in ``flow/partitions.json`` and writes it to ``build/lrm_top/plan``. ``floorplan.tcl`` places the partitions and the pins by query, ``pdn.tcl`` builds the grid and ``feed_points.tcl`` lists the bump feeds for the IR check. Until the partitions are hardened, ``abstracts.py`` writes placeholder LEF and Liberty views at the planned outline, with the pins where the partition plan puts them. All figures below are from those views and are estimates.
 
@@ -43,7 +43,7 @@ The band's height is set by the wires that run along it, not by the hub's area. 
 Channels
 --------
 
-The channels are plain: rows for repeaters and port logic, no macro and no fence. The north channel carries the broadcast to bank 1 (``bc_*``, 263 wires), bank 1's allocation and injection wires, and bank 0's return lane on its way to the hub's west edge, about 380 horizontal wires against 406 free M4 and M6 tracks in 11.88 um. This is the tightest place on the top, and the reason the channels take the full 12 um. The south channel carries the same for banks 3 and 2. The gap between the banks of a row carries only the returns on M7 and needs no rows of its own.
+The channels hold rows for repeaters and port logic and no macro. The only placement regions in them are those of the broadcast copies (see below), each in the half of a channel next to its bank. The north channel carries the broadcast to bank 1 (263 wires into bank 1's copy), bank 1's allocation and injection wires, and bank 0's return lane on its way to the hub's west edge, about 380 horizontal wires against 406 free M4 and M6 tracks in 11.88 um. This is the tightest place on the top, and the reason the channels take the full 12 um. The channel rows hold few cells, so the router also uses their M2 (304 tracks), which brings the free horizontal tracks to about 710, or 640 at the router's adjustment of 0.10. The south channel carries the same for banks 3 and 2. The gap between the banks of a row carries only the returns on M7 and needs no rows of its own.
 
 Pins
 ----
@@ -65,12 +65,14 @@ Registers at the partitions
 Two groups of top registers are duplicated so that each copy can be placed beside the pins that it drives. Synthesis keeps the copies apart (``keep`` on their processes).
 
 * Reset. ``core_rst_n`` and the five ``partition_rst_n`` bits are six registers, all loaded from the synchronized reset at the same edge, one for the top's own logic and one at each partition's reset pin.
-* Admission broadcast. ``bc_entry``, ``bc_mask`` and ``bc_code`` (262 bits) are registered once for the north row (banks 0 and 1) and once for the south row (banks 2 and 3), at the same edge as before, so each copy sits at the mouth of its own channel, where a placement region holds it. ``bc_valid`` stays one bit per bank.
+* Admission broadcast. ``bc_entry``, ``bc_mask`` and ``bc_code`` (262 bits) are registered once for each bank, at the same edge as before. A placement region holds each copy, with its ``bc_valid`` bit and the inverters behind its flops, in the half of the channel next to its bank and straight across from the bank's broadcast pins (``floorplan_post.tcl``). The long run along the channel is then the encoder's output, whose pins lie in the copies' rows.
 
 Global routing layers
 ---------------------
 
 The global router counts its top routing layer as blocked above a block whose next layer down is obstructed. With M7 as the top layer, every partition's M6 obstruction therefore left M7 no capacity above it, and the nets that cross a partition went onto the obstructed M3 and M5 or around the partitions. The top's router settings (``flow/lrm_top/fastroute.tcl``) make M8 the top signal layer with an adjustment of 1.0, so that M8 has no capacity and no guide uses it, while the detailed router keeps M7 as its top layer. M7 above a partition then keeps half its tracks (the router's transition-layer rule above an M6 obstruction) less the 25% adjustment, about 5 tracks per um. The partitions' abstracts stay as the flow writes them, obstructed on M1 to M6 with the M6 straps as supply pins, and the placeholder views draw them the same way. The run record ``lrm_top_grt_m7`` gives the trials.
+
+M2 to M6 have an adjustment of 0.10 at the top. The top's own cells fill about a tenth of its rows, so pin access takes little of those layers, and over the partitions they are obstructed whatever the setting. At 0.25 the route after the clock tree did not finish in the channels (run record ``lrm_top_broadcast_copies``).
 
 Scan
 ----
@@ -80,9 +82,9 @@ The top's own flops are on four chains, stitched by location after global placem
 ======= ======= ======= ==================================
 Chain   Clock   Flops   Ports
 ======= ======= ======= ==================================
-20      clk     456     ``scan_in[20]``, ``scan_out[20]``
-21      clk     456     ``scan_in[21]``, ``scan_out[21]``
-22      clk     454     ``scan_in[22]``, ``scan_out[22]``
+20      clk     631     ``scan_in[20]``, ``scan_out[20]``
+21      clk     631     ``scan_in[21]``, ``scan_out[21]``
+22      clk     630     ``scan_in[22]``, ``scan_out[22]``
 23      hclk    324     ``scan_in[23]``, ``scan_out[23]``
 ======= ======= ======= ==================================
 
@@ -137,20 +139,22 @@ The flow runs from a clean build with ``make top-grt``, four threads. The partit
 =================================== =================================================
 Step                                Result
 =================================== =================================================
-Synthesis, partitions black boxes   6,494 cells (6,266 without buffers and ties), 1,699 flops, 38 clock gates, SLVT 9.7%
-Floorplan, grid and feed points     Partitions FIRM, every port placed, VDD and VSS connected, 1,690 scan flops
-Global and detailed placement       Broadcast copies in their region, routability-driven placement off, 2 min
-Clock tree and repair               Partition registers within 10 ps of the top's mean arrival (503 ps at SS); setup -3.9 ps; hold -82.5 ps at SS and -43.6 ps at FF on 203 port-to-hub pins; 1,856 hold buffers; 1,569 um2 of cells
-Global route                        See below
+Synthesis, partitions black boxes   7,581 cells (7,343 without buffers and ties), 2,225 flops, 38 clock gates, SLVT 6.7%
+Floorplan, grid and feed points     Partitions FIRM, every port placed, VDD and VSS connected, 2,216 scan flops
+Global and detailed placement       Broadcast copies in their four regions, routability-driven placement off
+Clock tree and repair               Partition registers within 15 ps of the top's mean arrival (503 ps at SS); setup -10.8 ps; hold -71.2 ps at SS and -41.8 ps at FF on the port-to-hub pins; 5,219 hold buffers; 14,651 cells without taps; 2,040 um2 of cells
+Global route                        No overflow, 287,758 um of wire; setup -33.6 ps, hold -90.7 ps at SS on the port-to-hub pins
 =================================== =================================================
 
 Routability-driven placement is off at the top (``GPL_ROUTABILITY_DRIVEN`` = 0). Its congestion estimate is mostly the partitions' crossings, which inflating the top's own cells can't relieve, and with it on the placer inflated them by 118% and diverged (GPL-0305).
 
-On the placed design with the router settings above, the global route ends with an overflow of 348 (M6 298, M5 29, M4 15, M7 6) and M7 carries the crossing nets (38,700 of demand). After scan, the clock tree and hold repair the route is far worse, and the broadcast is the cause:
+On the placed design with the router settings above, the global route ends with an overflow of 348 (M6 298, M5 29, M4 15, M7 6) and M7 carries the crossing nets (38,700 of demand). After scan, the clock tree and hold repair, the broadcast decides the route:
 
-* Left free, the placer pulls both broadcast copies east towards banks 1 and 3, and the 252 SECDED code bits (``u_encoder.code``), which feed both copies, cross the hub's west part on M7. The floorplan hook ``floorplan_post.tcl`` therefore holds the copies in a region at the two channel mouths and the band between them.
-* With the copies there, each ``bc_code`` net runs the length of its channel to two banks. The channel was sized for about 380 horizontal wires against 406 free M4 and M6 tracks, which the router's 25% adjustment cuts to about 300, and the Steiner trees run along the banks' pin rows, inside their obstructions. After 25 rounds the route still had 13,675 congested cells.
+* Left free, the placer pulls row copies of the broadcast east towards banks 1 and 3, and the 252 SECDED code bits (``u_encoder.code``), which feed both copies, cross the hub's west part on M7.
+* Held at the channel mouths, a row copy gives each ``bc_code`` bit a three-pin net whose Steiner trunk lies in the row next to the banks' pins. All 263 trunks of a channel start in that one row of global-route cells, and the router could not spread them (58,863 overflow after 25 rounds).
+* With a copy under each bank (the current design), the long run is the encoder's output into the copies, spread over the regions' rows. At the 25% adjustment the flow's route then had an overflow of 190 after 15 rounds, against 58,690 with the row copies, but it still needed the M2 tracks in the channels to finish.
+* With M2 to M6 at 0.10 (``fastroute.tcl``) the flow's route ends with no overflow and 287,758 um of wire, and M7 carries 44,185 of demand. After the flow's repair the only timing misses are on the hub's port pins: setup -33.6 ps at SS, hold -90.7 ps at SS and -53.6 ps at FF (run record ``lrm_top_hub_port_window``).
 
-The channel budget has to be derived again against the router's adjustment (or the adjustment lowered in the channels) before the top can route.
+The run record ``lrm_top_broadcast_copies`` gives the figures.
 
 Not yet run: detailed routing and the GDS (they wait for the hardened partitions), the static drop analysis and ``signoff run --early`` on the placed top.

@@ -92,7 +92,7 @@ runs/img/lrm_top.png: $(TOP_RESULTS)/6_final.gds flow/lrm_top/layout_image.tcl
 
 runs/img/lrm_top_congestion.png: $(TOP_REPORTS)/grt_congestion.png
 	@mkdir -p $(dir $@)
-	cp $< $@
+	convert $< -resize 700x -colors 64 $@
 
 # TARGETS
 top-plan: $(TOP_BUILD)/abstracts/lrm_hub.lef

@@ -110,9 +110,9 @@ module lrm_top
   logic                          admit;
   logic                          admitted;
   logic [BANKS-1:0]              bc_valid;
-  logic [1:0][ENTRY_W-1:0]       bc_entry;     // per bank row
-  logic [1:0][PORTS-1:0]         bc_mask;
-  logic [1:0][META_CODE_W-1:0]   bc_code;
+  logic [BANKS-1:0][ENTRY_W-1:0]     bc_entry;     // one copy per bank
+  logic [BANKS-1:0][PORTS-1:0]       bc_mask;
+  logic [BANKS-1:0][META_CODE_W-1:0] bc_code;
 
   // BANK SIGNALS
   logic [BANKS-1:0]              bank_cg_en;
@@ -382,9 +382,9 @@ module lrm_top
     .scan_in        (scan_in[BANK_CHAINS*1 +: BANK_CHAINS]),
     .scan_out       (scan_out[BANK_CHAINS*1 +: BANK_CHAINS]),
     .bc_valid       (bc_valid[1]),
-    .bc_entry       (bc_entry[0]),
-    .bc_mask        (bc_mask[0]),
-    .bc_code        (bc_code[0]),
+    .bc_entry       (bc_entry[1]),
+    .bc_mask        (bc_mask[1]),
+    .bc_code        (bc_code[1]),
     .rl_valid       (rl_valid[1]),
     .rl_entry       (rl_entry[1]),
     .rl_port        (rl_port[1]),
@@ -432,9 +432,9 @@ module lrm_top
     .scan_in        (scan_in[BANK_CHAINS*2 +: BANK_CHAINS]),
     .scan_out       (scan_out[BANK_CHAINS*2 +: BANK_CHAINS]),
     .bc_valid       (bc_valid[2]),
-    .bc_entry       (bc_entry[1]),
-    .bc_mask        (bc_mask[1]),
-    .bc_code        (bc_code[1]),
+    .bc_entry       (bc_entry[2]),
+    .bc_mask        (bc_mask[2]),
+    .bc_code        (bc_code[2]),
     .rl_valid       (rl_valid[2]),
     .rl_entry       (rl_entry[2]),
     .rl_port        (rl_port[2]),
@@ -482,9 +482,9 @@ module lrm_top
     .scan_in        (scan_in[BANK_CHAINS*3 +: BANK_CHAINS]),
     .scan_out       (scan_out[BANK_CHAINS*3 +: BANK_CHAINS]),
     .bc_valid       (bc_valid[3]),
-    .bc_entry       (bc_entry[1]),
-    .bc_mask        (bc_mask[1]),
-    .bc_code        (bc_code[1]),
+    .bc_entry       (bc_entry[3]),
+    .bc_mask        (bc_mask[3]),
+    .bc_code        (bc_code[3]),
     .rl_valid       (rl_valid[3]),
     .rl_entry       (rl_entry[3]),
     .rl_port        (rl_port[3]),

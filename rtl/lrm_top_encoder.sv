@@ -12,9 +12,9 @@ module lrm_top_encoder
 
   output logic                         admitted,  // admission register holds a packet
   output logic [BANKS-1:0]             bc_valid,
-  output logic [1:0][ENTRY_W-1:0]      bc_entry,  // per bank row: 0 banks 0 and 1, 1 banks 2 and 3
-  output logic [1:0][PORTS-1:0]        bc_mask,
-  output logic [1:0][META_CODE_W-1:0]  bc_code
+  output logic [BANKS-1:0][ENTRY_W-1:0]      bc_entry,  // one copy per bank
+  output logic [BANKS-1:0][PORTS-1:0]        bc_mask,
+  output logic [BANKS-1:0][META_CODE_W-1:0]  bc_code
 );
 
   logic [TAG_W-1:0]       tag_q;
@@ -52,15 +52,15 @@ module lrm_top_encoder
         bc_valid[b] <= admitted && tag_q[1:0] == 2'(b);
   end
 
-  // One copy for each bank row, loaded at the same edge, so that each can sit
-  // at the mouth of its own channel. They are kept apart in synthesis.
-  for (genvar row = 0; row < 2; row++) begin : g_row
+  // One copy for each bank, loaded at the same edge, so that each can sit
+  // under its own bank's pins. They are kept apart in synthesis.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
     (* keep *)
     always_ff @(posedge clk) begin
       if (admitted) begin
-        bc_entry[row] <= tag_q[TAG_W-1:2];
-        bc_mask[row] <= mask_q;
-        bc_code[row] <= code;
+        bc_entry[b] <= tag_q[TAG_W-1:2];
+        bc_mask[b] <= mask_q;
+        bc_code[b] <= code;
       end
     end
   end

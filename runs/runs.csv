@@ -17,3 +17,9 @@ lrm_hub,partition_layout,cts,-385.3,-488.2,14.8,,,3556.1,d42e659,"func.sdc; root
 lrm_hub,partition_layout,grt,-412.7,-963.4,5.9,0,,3590.9,d42e659,"func.sdc; M4/M6 track reduction 15%; 25% overflowed by 1 track in ~50 tiles"
 lrm_bank,partition_layout_hb_cells,grt,-157.9,-161906.3,-8.3,0,,5332.3,d42e659,"flow.sdc; HB delay cells for hold, dropped: HB4xp67 130-180 ps at SS on merge nets"
 lrm_bank,partition_layout_leaf_clocks,cts,,,,,,,d42e659,"failed RSZ-0060 after 7103 hold buffers, -86 ps at result memory wmask; memories 140 ps late on a shared leaf"
+lrm_top,grt_region_adjustment,global_route,,,,,,1570,,placeholder views; set_global_routing_region_adjustment over the channels adds to the layer derate and wrapped M3-M6 capacity (GRT-0053); not used (lrm_top_broadcast_copies)
+lrm_top,grt_row_copies_m2_m6_010,global_route,,,,59802,,1570,,placeholder views; row copies at the channel mouths; M2-M6 at 0.10; no rip-up rounds; trunks still piled in the bank pin row (lrm_top_broadcast_copies)
+lrm_top,cts_bank_copies,cts,-10.8,,-71.2,,,2040,,placeholder views; one broadcast copy per bank under its pins; 5219 hold buffers; hub port window -29 ps on the returns (lrm_top_broadcast_copies; lrm_top_hub_port_window)
+lrm_top,grt_bank_copies_025,global_route,,,,346,,2040,,placeholder views; flow's route at round 25 of 30 with M2-M7 at 0.25; second pass stopped at 142 (lrm_top_broadcast_copies)
+lrm_top,grt_bank_copies_010,global_route,,,,6,,2040,,placeholder views; router alone; 30 rounds with M2-M6 at 0.10; wire length 343348 um; M7 demand 31806 (lrm_top_broadcast_copies)
+lrm_top,grt_bank_copies_flow,global_route,-33.6,,-90.7,0,,2040,,placeholder views; make top-grt with M2-M6 at 0.10; wire length 287758 um; M7 demand 44185; setup and hold misses on the hub's port pins only (lrm_top_broadcast_copies; lrm_top_hub_port_window)

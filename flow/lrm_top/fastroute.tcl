@@ -5,7 +5,14 @@
 # nets that cross a partition fell onto M3 and M5. M8 is therefore the
 # router's top layer but has no capacity, so that no guide uses it, and the
 # detailed router keeps M7 as its top layer.
-set_global_routing_layer_adjustment M2-M7 0.25
+#
+# The top's own cells fill about a tenth of its rows, so pin access takes
+# little of M2 to M6 there, and the partitions' obstructions block those
+# layers whatever the adjustment. The channels need the tracks: after the
+# clock tree the route reached an overflow of 6 in 30 rounds at 0.10, and
+# still had a few hundred at 0.25, or with M2 alone left at 0.25.
+set_global_routing_layer_adjustment M2-M6 0.10
+set_global_routing_layer_adjustment M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 set_routing_layers -signal M2-M8
 set_routing_layers -clock M4-M7
