@@ -57,7 +57,8 @@
       "+test=ties",
       "+test=links",
       "+test=protocol",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=quarantine"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_hub"
