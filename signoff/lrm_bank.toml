@@ -28,6 +28,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# The root gate's enable: the top's gate-control register sits beside the partition's clock pin
+[[timing.port]]
+name = "cg_en"
+input_ns = [0.02, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # Partition ports: 150 ps in the launching partition, 350 ps of top wire, 470 ps in the capturing one
 [[timing.port]]
 name = "*"

@@ -28,6 +28,13 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# The root gate's enable: the top's gate-control register sits beside the partition's clock pin
+[[timing.port]]
+name = "cg_en"
+input_ns = [0.02, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # Top-level return and release ports, after the top's port buffers
 [[timing.port]]
 name = "ret_*"

@@ -41,3 +41,9 @@ set_input_delay {*}$outside -max 500 $inputs
 set_input_delay {*}$outside -min 20 $inputs
 set_output_delay {*}$outside -max 820 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# ROOT GATE ENABLE
+# The root gate sits at the clock pin, about 360 ps ahead of the registers at
+# SS, so cg_en gets a tight budget: the top's gate-control register for this
+# partition sits beside its clock pin.
+set_input_delay {*}$outside -max 150 [get_ports cg_en]

@@ -44,6 +44,12 @@ foreach port [all_outputs] {
   }
 }
 set_input_delay {*}$outside -max 500 $partition_inputs
+
+# ROOT GATE ENABLE
+# The root gate sits at the clock pin, about 360 ps ahead of the registers at
+# SS, so cg_en gets a tight budget: the top's gate-control register for this
+# partition sits beside its clock pin.
+set_input_delay {*}$outside -max 150 [get_ports cg_en]
 set_output_delay {*}$outside -max 820 $partition_outputs
 
 # HOLD
