@@ -23,3 +23,5 @@ lrm_top,cts_bank_copies,cts,-10.8,,-71.2,,,2040,,placeholder views; one broadcas
 lrm_top,grt_bank_copies_025,global_route,,,,346,,2040,,placeholder views; flow's route at round 25 of 30 with M2-M7 at 0.25; second pass stopped at 142 (lrm_top_broadcast_copies)
 lrm_top,grt_bank_copies_010,global_route,,,,6,,2040,,placeholder views; router alone; 30 rounds with M2-M6 at 0.10; wire length 343348 um; M7 demand 31806 (lrm_top_broadcast_copies)
 lrm_top,grt_bank_copies_flow,global_route,-33.6,,-90.7,0,,2040,,placeholder views; make top-grt with M2-M6 at 0.10; wire length 287758 um; M7 demand 44185; setup and hold misses on the hub's port pins only (lrm_top_broadcast_copies; lrm_top_hub_port_window)
+lrm_hub,root_gate_enable_before,cts,-385.3,-592,14.8,,,,9aa1102,enable of the root gate fed by ports and reset (lrm_hub_root_gate_enable)
+lrm_hub,root_gate_enable_after,cts,-46.6,-98,14.8,,,,302d602,wake terms registered; cg_en budget 150 ps (lrm_hub_root_gate_enable)
