@@ -25,3 +25,4 @@ lrm_top,grt_bank_copies_010,global_route,,,,6,,2040,,placeholder views; router a
 lrm_top,grt_bank_copies_flow,global_route,-33.6,,-90.7,0,,2040,,placeholder views; make top-grt with M2-M6 at 0.10; wire length 287758 um; M7 demand 44185; setup and hold misses on the hub's port pins only (lrm_top_broadcast_copies; lrm_top_hub_port_window)
 lrm_hub,root_gate_enable_before,cts,-385.3,-592,14.8,,,,9aa1102,enable of the root gate fed by ports and reset (lrm_hub_root_gate_enable)
 lrm_hub,root_gate_enable_after,cts,-46.6,-98,14.8,,,,302d602,wake terms registered; cg_en budget 150 ps (lrm_hub_root_gate_enable)
+lrm_bank,first_route,global_route,-74.8,-2363,-23.6,0,,5547,a72967d,detailed route stopped on DRT-0255 in the macro channels; 9047 buffers (lrm_bank_first_route)
