@@ -8,28 +8,37 @@ The design is **not signed off**. The status below says what has run and what is
 
 ## Targets and measured results
 
+Figures come from the runs named beside them. None is a sign-off figure yet, and those on the partitions' placeholder views at the top are estimates.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | see Status | runs/runs.csv |
-| Admissions per cycle (sustained run) | 1.0 | 1.0 | `signoff --only bench`, run `test=workload` |
-| Releases per cycle (sustained run) | 1.0 | 1.0 | `signoff --only bench`, run `test=workload` |
-| Release latency, three same-cycle returns | at most 10 cycles | 9 | `signoff --only bench`, run `test=latency` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank +5.3 ps placed, -74.8 ps after global route; hub -2.1 ps placed, -46.6 ps after the tree | runs/runs.csv: merge_select_after, first_route, scan_ends_repair, root_gate_enable_after |
+| Merge endpoints with the 60 ps margin for the B0 change | >= 0 against the margin | +110 ps scoreboard, +20 ps write mask, placed | lrm_bank_merge_select |
+| Admissions per cycle, sustained | >= 1.0 | 1.0 | bench run `test=workload` (`signoff --only bench`) |
+| Releases per cycle, sustained | >= 1.0 | 1.0 | bench run `test=workload` |
+| Release latency, three same-cycle returns | <= 10 cycles | 9 | bench run `test=latency` |
 | Bank utilization | 52% | 52.3% after global placement | `make ci-bank-place` |
-| Hub utilization | 50% | 50.0% core sizing | `make hub-floorplan` |
-| SLVT share | at most 35% | see Status | flow cell reports |
-| Static IR drop per rail | at most 3% (2.5% top, 0.5% partition) | not run | |
-| Idle standard-cell power | at most 15% of full load | not run | |
+| Hub utilization | 50% | 50.0% core sizing, 52.4% placed | `make hub-place` |
+| SLVT share | <= 35% | bank 20.2%, hub 14.0%, chip 17.4% (placed) | `make check-vt-share` |
+| Plain channels | <= 12 um | 11.88 and 11.664 um | doc/floorplan_top.rst |
+| Static IR drop per rail | <= 3% (2.5% top, 0.5% partition) | not run | |
+| Idle standard-cell power | <= 15% of full load | not run | |
 
 ## Status
 
 Closed:
-- The RTL of every level is written at full size (`ENTRIES` = 128, 24 macros), and the top-level testbench passes all its runs on it.
-- Each level is synthesized and placed on its derived floorplan. The landing checks (`make ci`) run the bench at every level, the bank's flow through global placement, the early sign-off of every level and the floorplan check.
+- The RTL of every level is written at full size (`ENTRIES` = 128, 24 macros), and all twelve runs of the top-level testbench pass on it, with the reference model in agreement on the traced runs.
+- Each level is synthesized (bank 17,780 cells, hub 22,747, top 7,581) and placed on its derived floorplan. The bank and the hub are within 5% of the period at SS after placement.
+- The four-state reset simulation, the scan shift simulation through every chain and the SLVT share check pass on the placed databases.
+- The landing checks (`make ci`) run the bench at every level, the bank's flow through global placement, the early sign-off of every level and the floorplan check, each of the project's checks being seen to fail on a stored bad input.
 
 Open:
-- Placed and routed timing at the partitions, the top's detailed route, and the full `signoff run` at every level.
-- Mutant bars at every level, the sign-off items and the project's own scripts (flat timing, scan shift simulation, four-state reset simulation, SLVT share, idle power, latency) that the first full pass runs.
+- Routing: the bank's detailed route stops in its macro channels (DRT-0255), the hub has not been routed on its current RTL, and the top is routed globally only, on placeholder partition views.
+- Timing after the tree: the bank misses by 75 ps and the hub by 47 ps at SS; hold repair adds about one buffer per flop.
+- The full `signoff run` of every level, the mutant bars (see signoff/pending), flat timing, idle power, IR drop and the hand-off views.
 - The B0 functional change.
+
+RTL freeze has not been declared.
 
 ## Layout of the repository
 
