@@ -9,6 +9,15 @@ module lrm_tb;
   localparam int RING = 1024;
   localparam int NONE = -1;
 
+  // Link-ups rise in the twelfth cycle after rst_n is first sampled high (3 cycles to
+  // leave reset, then 8), which is bench step R + 11 when rst_n is driven at step R.
+  localparam int LINK_UP_STEP = 11;
+  localparam int LINK_LOW_MIN = 8;          // partner link-up low at least this long
+  localparam int QUARANTINE_EXTRA = 32;     // added to the quarantine interval
+  localparam int FREE_SLACK = 16;           // entry freed by a release to adm_ready
+  localparam int LATE_FREE_SLACK = 40;      // entry freed by a late return to adm_ready
+  localparam int RETURN_AFTER = 8;          // earliest return after the admission cycle
+
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
   localparam logic [11:0] REG_TIMEOUT = 12'h008;
@@ -207,7 +216,9 @@ module lrm_tb;
   endfunction
 
   function automatic int urange(input int lo, input int hi);
-    return lo + int'(rand32() % (hi - lo + 1));
+    if (hi < lo)
+      fail($sformatf("bench: empty range %0d to %0d", lo, hi));
+    return hi <= lo ? lo : lo + int'(rand32() % (hi - lo + 1));
   endfunction
 
   function automatic bit chance(input int percent);
@@ -283,6 +294,7 @@ module lrm_tb;
   int      eng_n [3];
   int      eng_credits [3];
   int      eng_credit_pulses [3];
+  int      credit_cycle [3];
   int      down_run;
 
   // RELEASE RECEIVER
@@ -315,15 +327,18 @@ module lrm_tb;
   logic [319:0]     pk_rel_data [RING];
   logic [18:0]      pk_rel_status [RING];
   int               owner [TAGS];
+  int               pk_free [RING];        // cycle from which the entry may be issued again
   int               adm_seq;
   int               rel_seq;
   int               q_interval;
+  int               q_interval_hi;
+  int               excuse_cycle;          // last cycle with a reason for adm_ready low
+  int               hold_since;
 
   // expected counters
   int late_exact;
   int proto_exact;
   int proto_maybe;              // may or may not be counted as a protocol error
-  int late_or_proto;            // counted as one of the two
   int ecc_meta_corr [4];
   int ecc_meta_unc [4];
   int ecc_res_corr [4];
@@ -352,6 +367,7 @@ module lrm_tb;
   bit          ahb_busy;
   bit          ahb_in_reset;
   int          ahb_reset_assert_cycle;
+  int          ahb_release_cycle;
 
   // workload figures
   bit measuring;
@@ -519,12 +535,12 @@ module lrm_tb;
         wait_hi = pk_rel[previous % RING];
         if (last_adm_cycle + 2 > wait_hi)
           wait_hi = last_adm_cycle + 2;
-        if (cycle < wait_lo + q_interval - 2)
-          fail($sformatf("tag %0d reissued %0d cycles into its quarantine wait, interval %0d",
-                         tag, cycle - wait_lo, q_interval));
-        if (offer_since <= wait_hi && cycle > wait_hi + q_interval + 24)
-          fail($sformatf("tag %0d reissued %0d cycles after its quarantine wait began, interval %0d",
-                         tag, cycle - wait_hi, q_interval));
+        if (cycle < wait_lo + q_interval + QUARANTINE_EXTRA - 2)
+          fail($sformatf("tag %0d reissued %0d cycles into its quarantine wait, interval %0d plus %0d",
+                         tag, cycle - wait_lo, q_interval, QUARANTINE_EXTRA));
+        if (offer_since <= wait_hi && cycle > wait_hi + q_interval_hi + QUARANTINE_EXTRA + 24)
+          fail($sformatf("tag %0d reissued %0d cycles after its quarantine wait began, interval %0d plus %0d",
+                         tag, cycle - wait_hi, q_interval_hi, QUARANTINE_EXTRA));
         pk_state[previous % RING] = P_DONE;
       end
     end
@@ -539,6 +555,7 @@ module lrm_tb;
     pk_credit_base[slot] = no_credit_cycles;
     pk_done[slot] = o.mask == 0 ? cycle : NONE;
     pk_rel[slot] = NONE;
+    pk_free[slot] = NONE;
     pk_timed_out[slot] = 1'b0;
     pk_narr[slot] = 0;
     pk_meta_flip[slot] = '0;
@@ -592,7 +609,16 @@ module lrm_tb;
     return l;
   endfunction
 
+  // A return may reach the pins no earlier than 8 cycles after its packet's admission.
   function automatic void eng_push(input int port, input lookup_t l);
+    int seq;
+    seq = owner[l.ret.tag];
+    if (!l.bogus && seq != NONE && pk_state[seq % RING] == P_ALLOC && l.ready < pk_adm[seq % RING] + RETURN_AFTER) begin
+      if (l.exact)
+        fail($sformatf("bench: return for tag %0d planned %0d cycles after its admission", l.ret.tag,
+                       l.ready - pk_adm[seq % RING]));
+      l.ready = pk_adm[seq % RING] + RETURN_AFTER;
+    end
     if (eng_n[port] == 512)
       fail($sformatf("bench: engine %0d holds 512 lookups", port));
     else begin
@@ -670,10 +696,12 @@ module lrm_tb;
         if (pk_quar[slot][port]) begin
           late_exact++;
           pk_quar[slot][port] = 1'b0;
-          if (pk_quar[slot] == 0)
+          if (pk_quar[slot] == 0) begin
             pk_state[slot] = P_DONE;
+            pk_free[slot] = cycle + LATE_FREE_SLACK - FREE_SLACK;
+          end
         end else
-          late_or_proto++;
+          proto_exact++;
       end
       default: proto_exact++;
     endcase
@@ -691,6 +719,8 @@ module lrm_tb;
     int first_unmerged;
     bit timing_known;
     int timeout_value;
+    int timeout_lo;
+    int timeout_hi;
     bit found;
     logic [2:0] pending;
     logic [2:0] merged;
@@ -818,11 +848,17 @@ module lrm_tb;
     end
     timing_known = 1'b1;
     timeout_value = -1;
+    timeout_lo = 32'h7fffffff;
+    timeout_hi = 0;
     for (int e = 0; e < ep_count; e++)
       if (epoch_in(e, hlo - 48, cycle)) begin
         if (timeout_value >= 0 && timeout_value != int'(ep_timeout[e % 64]))
           timing_known = 1'b0;
         timeout_value = int'(ep_timeout[e % 64]);
+        if (timeout_value > 0 && timeout_value < timeout_lo)
+          timeout_lo = timeout_value;
+        if (timeout_value > timeout_hi)
+          timeout_hi = timeout_value;
       end
     if (timeout_value < 0)
       timing_known = 1'b0;
@@ -850,10 +886,17 @@ module lrm_tb;
     end
 
     // returns at the pins that were not merged are late
+    // The quarantine interval is the largest TIMEOUT that caused a time-out. Around a
+    // change of TIMEOUT either value may have been in force.
+    pk_free[slot] = cycle;
     if (status[9]) begin
-      if (timeout_value > q_interval)
-        q_interval = timeout_value;
+      if (timeout_lo != 32'h7fffffff && timeout_lo > q_interval)
+        q_interval = timeout_lo;
+      if (timeout_hi > q_interval_hi)
+        q_interval_hi = timeout_hi;
       late_exact += pk_narr[slot] - merged_count;
+      if (pk_narr[slot] > merged_count && pk_arr_cycle[slot][pk_narr[slot] - 1] + LATE_FREE_SLACK - FREE_SLACK > cycle)
+        pk_free[slot] = pk_arr_cycle[slot][pk_narr[slot] - 1] + LATE_FREE_SLACK - FREE_SLACK;
       pk_quar[slot] = pending & pk_wait[slot];
       pk_state[slot] = pk_quar[slot] != 0 ? P_QUAR : P_DONE;
     end else
@@ -874,7 +917,6 @@ module lrm_tb;
     late_exact = 0;
     proto_exact = 0;
     proto_maybe = 0;
-    late_or_proto = 0;
     for (int b = 0; b < 4; b++) begin
       ecc_meta_corr[b] = 0;
       ecc_meta_unc[b] = 0;
@@ -882,6 +924,7 @@ module lrm_tb;
       ecc_res_unc[b] = 0;
     end
     q_interval = 0;
+    q_interval_hi = 0;
     inj_meta_on = 1'b0;
     inj_res_on = 1'b0;
     core_discarded = 1'b1;
@@ -899,9 +942,13 @@ module lrm_tb;
     logic [319:0] s_rel_data;
     logic [18:0] s_rel_status;
     bit s_rel_up;
+    bit up_expected;
+    int previous;
+    int free_at;
     logic [2:0] s_credit;
     logic [2:0] s_block_up;
     bit in_reset;
+    bit discard_due;
     bit settled;
     int pick;
     int best;
@@ -937,8 +984,9 @@ module lrm_tb;
       -> core_released;
     end
     in_reset = !rst_n;
-    if (in_reset && !core_discarded && cycle >= core_assert_cycle + 4)
-      core_discard();
+    // packets admitted before the reset are dropped once it is 4 cycles long, after this
+    // cycle's records and admission
+    discard_due = in_reset && !core_discarded && cycle >= core_assert_cycle + 3;
     settled = cycle > core_release_cycle + 16 && rst_n;
 
     // outputs are judged once the first reset has acted, since a netlist starts random
@@ -966,10 +1014,15 @@ module lrm_tb;
       if (s_rel_valid)
         fail("rel_valid high during the core reset");
     end
-    if (rst_n && s_block_up != 0 && cycle < core_release_cycle + 4)
-      fail($sformatf("return link-up high %0d cycles after the core reset", cycle - core_release_cycle));
-    if (settled && (s_block_up != 3'b111 || !s_rel_up))
-      fail("block link-up low although the core is out of reset");
+    // link-ups rise exactly eight cycles after the core leaves reset, and stay up
+    if (rst_n && cycle >= core_release_cycle) begin
+      up_expected = cycle >= core_release_cycle + LINK_UP_STEP;
+      if ({s_block_up, s_rel_up} !== {4{up_expected}})
+        fail($sformatf("link-ups %b %b %0d cycles after rst_n was raised, expected %b", s_block_up, s_rel_up,
+                       cycle - core_release_cycle, up_expected));
+    end
+    if (s_ready && s_block_up != 3'b111)
+      fail($sformatf("adm_ready high with the block's return link-ups at %b", s_block_up));
 
     // return links down keep admission closed
     if (ret_engine_up != 3'b111 || s_block_up != 3'b111)
@@ -979,8 +1032,25 @@ module lrm_tb;
     if (s_ready && down_run >= 4)
       fail($sformatf("adm_ready high %0d cycles into a return link-down (engine %b, block %b)", down_run,
                      ret_engine_up, s_block_up));
-    if (ahb_in_reset && rst_n && s_ready && cycle >= ahb_reset_assert_cycle + 8)
-      fail("adm_ready high during the AHB reset");
+    if (ahb_in_reset && rst_n && s_ready && cycle >= ahb_reset_assert_cycle + 5)
+      fail($sformatf("adm_ready high %0d cycles into the AHB reset", cycle - ahb_reset_assert_cycle));
+
+    // no hold of adm_ready without a reason: reset, configuration, a link, or the next
+    // tag's entry still in use or in quarantine
+    if (in_reset || cycle < core_release_cycle + 100 || ahb_in_reset || cycle < ahb_release_cycle + 100 ||
+        down_run != 0 || s_block_up != 3'b111)
+      excuse_cycle = cycle;
+    previous = owner[next_tag];
+    free_at = 0;
+    if (previous != NONE)
+      free_at = pk_state[previous % RING] == P_DONE || pk_state[previous % RING] == P_GONE ? pk_free[previous % RING]
+                                                                                          : NONE;
+    if (s_ready || free_at == NONE)
+      hold_since = cycle;
+    else if (cycle > hold_since + FREE_SLACK && cycle > free_at + FREE_SLACK && cycle > excuse_cycle + FREE_SLACK) begin
+      fail($sformatf("adm_ready low %0d cycles after the entry of tag %0d was free", cycle - free_at, next_tag));
+      hold_since = cycle;
+    end
 
     // release slots lost while the head was due: complete at the pins for the latency
     // limit of 10 cycles, and a credit granted to the block
@@ -992,10 +1062,9 @@ module lrm_tb;
 
     // RELEASE RECEIVER
     if (s_rel_valid) begin
-      if (!rel_receiver_up) begin
-        if (cycle > receiver_down_cycle + 2)
-          fail("record sent while the receiver link-up is low");
-      end else if (rx_granted <= 0)
+      if (!rel_receiver_up)
+        fail("record sent although rel_receiver_up was low in the cycle before");
+      else if (rx_granted <= 0)
         fail("record sent without a release credit");
       else begin
         rx_granted--;
@@ -1022,7 +1091,7 @@ module lrm_tb;
       note("release receiver link-up low");
       rx_granted = 0;
       rx_occ = 0;
-    end else if (!receiver_down_req && !rel_receiver_up) begin
+    end else if (!receiver_down_req && !rel_receiver_up && cycle >= receiver_down_cycle + LINK_LOW_MIN) begin
       rel_receiver_up = 1'b1;
       note("release receiver link-up high");
     end else if (rel_receiver_up && rx_seen_block_up && s_rel_up && rx_depth - rx_occ - rx_granted > 0) begin
@@ -1060,7 +1129,7 @@ module lrm_tb;
         ret_engine_up[p] = 1'b0;
         engine_down_cycle[p] = cycle;
         note($sformatf("engine %0d link-up low", p));
-      end else if (!engine_down_req[p] && !ret_engine_up[p]) begin
+      end else if (!engine_down_req[p] && !ret_engine_up[p] && cycle >= engine_down_cycle[p] + LINK_LOW_MIN) begin
         ret_engine_up[p] = 1'b1;
         note($sformatf("engine %0d link-up high", p));
       end
@@ -1083,8 +1152,8 @@ module lrm_tb;
         if (l.ready < cycle)
           fail($sformatf("bench: directed return on port %0d missed cycle %0d", p, l.ready));
         if (l.bogus) begin
-          if (ret_engine_up[p] && s_block_up[p])
-            fail("bench: bogus return planned while the link is up");
+          if (ret_engine_up[p] && s_block_up[p] && eng_credits[p] != 0)
+            fail("bench: return without a credit planned while the engine holds credits");
           send = 1'b1;
         end else if (eng_credits[p] > 0 && s_block_up[p] && ret_engine_up[p])
           send = 1'b1;
@@ -1155,6 +1224,7 @@ module lrm_tb;
       // credits of this cycle serve from the next one
       if (s_credit[p]) begin
         eng_credit_pulses[p]++;
+        credit_cycle[p] = cycle;
         if (!ret_engine_up[p]) begin
           if (cycle > engine_down_cycle[p] + 2)
             fail($sformatf("credit on port %0d while the engine link-up is low", p));
@@ -1167,6 +1237,9 @@ module lrm_tb;
         end
       end
     end
+
+    if (discard_due)
+      core_discard();
   endtask
 
   initial begin
@@ -1518,14 +1591,11 @@ module lrm_tb;
       $display("TR COUNT LATE %0d", late[15:0]);
       $display("TR COUNT PROTO %0d", proto[15:0]);
     end
-    if (int'(late[15:0]) < late_exact || int'(late[15:0]) > late_exact + late_or_proto)
-      fail($sformatf("%s: LATE_COUNT %0d, expected %0d to %0d", where, late[15:0], late_exact,
-                     late_exact + late_or_proto));
-    if (int'(proto[15:0]) < proto_exact || int'(proto[15:0]) > proto_exact + proto_maybe + late_or_proto)
+    if (int'(late[15:0]) != sat(late_exact))
+      fail($sformatf("%s: LATE_COUNT %0d, expected %0d", where, late[15:0], late_exact));
+    if (int'(proto[15:0]) < sat(proto_exact) || int'(proto[15:0]) > sat(proto_exact + proto_maybe))
       fail($sformatf("%s: PROTO_COUNT %0d, expected %0d to %0d", where, proto[15:0], proto_exact,
-                     proto_exact + proto_maybe + late_or_proto));
-    if (int'(late[15:0]) + int'(proto[15:0]) < late_exact + proto_exact + late_or_proto)
-      fail($sformatf("%s: LATE_COUNT %0d and PROTO_COUNT %0d miss returns", where, late[15:0], proto[15:0]));
+                     proto_exact + proto_maybe));
     for (int i = 0; i < 8; i++) begin
       b = i / 2;
       kind = i % 2;
@@ -1618,6 +1688,7 @@ module lrm_tb;
         #(hdrive_ns);
         hresetn = 1'b1;
         ahb_in_reset = 1'b0;
+        ahb_release_cycle = cycle;
       end
       begin
         core_reset_req = 1'b0;
@@ -1791,7 +1862,7 @@ module lrm_tb;
       wait_cycles(trial == 3 ? 400 : 60);
       admit(rand_meta(), mask, 3'b000, seq);
       tag = seq_tag(seq);
-      at = cycle + (trial == 11 ? 300 : urange(3, 30));
+      at = cycle + (trial == 11 ? 300 : urange(RETURN_AFTER, 30));
       last = at;
       k = 0;
       lookups = 0;
@@ -1821,6 +1892,7 @@ module lrm_tb;
 
   // CORE RESET
   task automatic test_reset_core();
+    int first;
     logic [95:0] defaults;
     logic [31:0] data;
     logic [23:0] new_default;
@@ -1918,6 +1990,44 @@ module lrm_tb;
     send_after(2, rand_ret(9'(seq_tag(seq))), cycle + 5);
     wait_quiet(200);
     check_counters("after time-out following the core reset");
+
+    // A minimum-width reset while event pulses and counters are busy: a record with a
+    // corrected metadata error has just left, and a late return and stray returns reach
+    // the pins around the reset. Every counter reads 0 once the block is up again.
+    admit(rand_meta(), 3'b111, 3'b011, seq);
+    wait_released(seq, 400);
+    arm_injection(1, 0, 2, 7, 0, 1'b0);
+    align_bank(1);
+    admit(rand_meta(), 3'b000, 3'b000, seq);
+    wait_released(seq, 100);
+    send_at(2, rand_ret(9'(seq_tag(seq - 1))), cycle + 1);
+    for (int p = 0; p < 2; p++)
+      send_at(p, rand_ret(9'((seq_tag(seq) + 100 + p) % TAGS)), cycle + 1 + p);
+    core_reset_pulse(4);
+    wait_cycles(120);
+    check_counters("right after a core reset with events in flight");
+    check_status("right after a core reset with events in flight");
+
+    // A core reset while entries of every bank are timed out or in quarantine. None of
+    // them may keep that state, which the next pass over all tags would show.
+    set_config(20, rand_defaults());
+    first = int'(next_tag);
+    for (int i = 0; i < 12; i++)
+      push_packet(rand_meta(), 3'b001 << (i % 3), 3'b000);
+    wait_quiet(1000);
+    core_reset_pulse(4);
+    // the old lookups, returned after the reset, find free entries
+    wait_cycles(60);
+    for (int i = 0; i < 12; i++)
+      send_after(i % 3, rand_ret(9'((first + i) % TAGS)), cycle + 1);
+    wait_cycles(60);
+    check_counters("after old returns following a core reset");
+    lat_min = 8;
+    lat_max = 20;
+    for (int i = 0; i < TAGS + 16; i++)
+      push_packet(rand_meta(), 3'(rand32()), 3'b111);
+    wait_quiet(3000);
+    check_counters("after a core reset over quarantined entries");
   endtask
 
   // AHB RESET
@@ -1951,6 +2061,7 @@ module lrm_tb;
     ahb_htrans = 2'b00;
     hresetn = 1'b1;
     ahb_in_reset = 1'b0;
+    ahb_release_cycle = cycle;
     epoch_add(ahb_reset_assert_cycle, cycle + 48, '0, '0);
     ahb_busy = 1'b0;
     ahb_xfer(first_write, first_addr, first_data, 3'd2, 1'b1, first_rdata, err, waits);
@@ -2015,7 +2126,6 @@ module lrm_tb;
     int seq;
     int tag;
     int at;
-    int flagged;
     int seq_a;
     int seq_b;
     int seq_c;
@@ -2026,96 +2136,110 @@ module lrm_tb;
     int tag_b;
     int late_at;
     int stray;
-    bit was_flagged;
-    ret_t stale;
+    int bound;
+    int outcome;
+    int last_outcome;
+    logic [2:0] pending;
+    logic [23:0] value [2];
     logic [23:0] stale_value;
 
-    // expiry swept across the head's completion
-    set_config(40, rand_defaults());
-    flagged = 0;
-    was_flagged = 1'b0;
-    for (int offset = -14; offset <= 6; offset++) begin
-      wait_quiet(400);
-      admit(rand_meta(), 3'b111, 3'b000, seq);
-      tag = seq_tag(seq);
-      at = pk_adm[seq % RING] + 40 + offset;
-      send_at(0, rand_ret(9'(tag)), pk_adm[seq % RING] + 5);
-      if (offset % 2 == 0)
-        send_at(1, rand_ret(9'(tag)), pk_adm[seq % RING] + 8);
-      else
-        send_at(1, rand_ret(9'(tag)), at);
-      send_at(2, rand_ret(9'(tag)), at);
-      wait_released(seq, 200);
-      if (pk_timed_out[seq % RING])
-        flagged++;
-      else if (was_flagged && offset % 2 == 0)
-        fail($sformatf("completion at offset %0d not timed out after an earlier offset was", offset));
-      if (pk_timed_out[seq % RING])
-        was_flagged = 1'b1;
-      $display("sweep offset %0d: status %05h", offset, pk_rel_status[seq % RING]);
-    end
-    if (flagged == 0 || flagged == 21)
-      fail($sformatf("sweep never crossed the expiry (%0d of 21 timed out)", flagged));
-    wait_quiet(400);
-    check_counters("after the sweep");
-
-    // lost and late returns at full tag space
-    set_config(200, rand_defaults());
-    lat_min = 2;
-    lat_max = 12;
+    // full tag space: tag 0 waits on a lost LPM lookup while tags 1 to 511 pass it
+    set_config(50, rand_defaults());
+    if (next_tag != 0)
+      fail("bench: the full tag space case must start at tag 0");
     seq_a = adm_seq;
-    seq_b = seq_a + 1;
-    push_packet(rand_meta(), 3'b111, 3'b110);
-    push_packet(rand_meta(), 3'b111, 3'b101);
-    for (int i = 0; i < TAGS - 2; i++)
-      push_packet(rand_meta(), 3'b111, 3'b111);
-    push_packet(rand_meta(), 3'b111, 3'b110);
-    push_packet(rand_meta(), 3'b111, 3'b111);
-    seq_c = seq_a + TAGS;
-    seq_d = seq_c + 1;
-    wait_admitted(seq_b + 1, 400);
-    tag_a = seq_tag(seq_a);
-    tag_b = seq_tag(seq_b);
-    wait_released(seq_b, 1500);
-    if (!pk_timed_out[seq_a % RING] || !pk_timed_out[seq_b % RING])
-      fail("packets with a lost and a late lookup were not timed out");
-    // TIMEOUT to 0 must not hold the quarantined tags for ever
-    ahb_write(REG_TIMEOUT, 0);
-    while (adm_seq <= seq_c) begin
-      @(step_done);
-      if (cycle > pk_rel[seq_b % RING] + 2000) begin
-        fail($sformatf("tag %0d never reissued after its quarantine", tag_a));
-        break;
-      end
-    end
-    if (seq_tag(seq_c) != tag_a)
-      fail("bench: tag reuse out of step");
-    $display("tag %0d reissued %0d cycles after tag %0d was released", tag_a,
-             pk_adm[seq_c % RING] - pk_rel[seq_a % RING], tag_a);
+    push_packet(rand_meta(), 3'b010, 3'b000);
+    for (int i = 1; i < TAGS; i++)
+      push_packet(rand_meta(), 3'b000, 3'b000);
+    push_packet(rand_meta(), 3'b010, 3'b010);
+    wait_admitted(seq_a + TAGS + 1, 2000);
+    if (pk_rel_status[seq_a % RING][12:9] != 4'b0101)
+      fail($sformatf("tag 0 with its LPM lookup lost released with status %05h", pk_rel_status[seq_a % RING]));
+    $display("tag 0 reissued %0d cycles after tag 511 was admitted", pk_adm[(seq_a + TAGS) % RING] -
+             pk_adm[(seq_a + TAGS - 1) % RING]);
+    wait_quiet(400);
+    check_counters("after the full tag space");
 
-    // the lost return arrives after its entry was freed, so it merges into the new packet
-    stale_value = 24'h5a5a5a;
-    stale = make_ret(9'(tag_a), 2'd3, 1'b1, 2'd0, stale_value, 1'b0, 2'd0, 24'h0);
-    send_at(0, stale, cycle + 2);
-    send_at(0, rand_ret(9'(tag_a)), cycle + 30);
-    // the late return frees the second tag before its interval ends
-    wait_cycles(20);
-    late_at = cycle + 1;
-    send_at(1, rand_ret(9'(tag_b)), late_at);
-    while (adm_seq <= seq_d) begin
-      @(step_done);
-      if (cycle > late_at + 400) begin
-        fail($sformatf("tag %0d not reissued after its late return", tag_b));
-        break;
-      end
+    // Expiry swept from 3 cycles before the returns to 6 after, in a block that is
+    // otherwise empty: EM writes field 0 and LPM field 1, both at the pins in cycle N.
+    // Offset 0 is the TIMEOUT at which the order takes effect between the EM merge and
+    // the LPM merge.
+    last_outcome = 0;
+    for (int offset = -3; offset <= 6; offset++) begin
+      set_config(40 - 3 + offset, rand_defaults());
+      wait_quiet(400);
+      admit(rand_meta(), 3'b011, 3'b000, seq);
+      tag = seq_tag(seq);
+      at = pk_adm[seq % RING] + 40;
+      value[0] = 24'(rand32());
+      value[1] = 24'(rand32());
+      send_at(0, make_ret(9'(tag), 2'(rand32()), 1'b1, 2'd0, value[0], 1'b0, 2'd0, 24'h0), at);
+      send_at(1, make_ret(9'(tag), 2'(rand32()), 1'b1, 2'd1, value[1], 1'b0, 2'd0, 24'h0), at);
+      wait_released(seq, 200);
+      pending = pk_rel_status[seq % RING][12:10];
+      // 0 both pending, 1 EM merged, 2 both merged
+      outcome = pending == 3'b011 ? 0 : pending == 3'b010 ? 1 : pending == 3'b000 ? 2 : -1;
+      if (outcome < 0 || outcome < last_outcome)
+        fail($sformatf("expiry %0d cycles after the returns: status %05h after an earlier outcome %0d", offset,
+                       pk_rel_status[seq % RING], last_outcome));
+      last_outcome = outcome;
+      for (int p = 0; p < 2; p++)
+        if (pk_rel_status[seq % RING][13 + p] == pending[p])
+          fail($sformatf("expiry %0d cycles after the returns: lookup %0d both or neither merged and pending", offset, p));
+      if (offset == -3 && pending != 3'b011)
+        fail("expiry 3 cycles before the returns did not leave both lookups pending");
+      if (offset == 6 && pk_rel_status[seq % RING][9])
+        fail("expiry 6 cycles after the returns still timed the packet out");
+      $display("expiry %0d cycles after the returns: status %05h", offset, pk_rel_status[seq % RING]);
+      wait_quiet(200);
+      check_counters("in the expiry sweep");
     end
-    if (pk_adm[seq_d % RING] > late_at + 30)
-      fail($sformatf("tag %0d reissued %0d cycles after its late return freed it", tag_b,
-                     pk_adm[seq_d % RING] - late_at));
-    wait_quiet(1500);
-    if (field_of(seq_c, 0) != stale_value)
-      fail("return arriving after its entry was freed did not merge into the new packet");
-    check_counters("after full tag space");
+
+    // The head waits for a release credit with its record read. The packet behind it
+    // in the same bank gets a full TIMEOUT once it is the head.
+    set_config(20, rand_defaults());
+    wait_quiet(400);
+    align_bank(0);
+    wait_quiet(400);
+    rx_drain_pct = 0;
+    for (int i = 0; i < rx_depth; i++)
+      push_packet(rand_meta(), 3'b000, 3'b000);
+    wait_quiet(400);
+    if (rx_granted != 0)
+      fail("bench: the receiver still grants");
+    lat_min = 2;
+    lat_max = 4;
+    admit(rand_meta(), 3'b111, 3'b111, seq_a);
+    for (int i = 0; i < 3; i++)
+      push_packet(rand_meta(), 3'b000, 3'b000);
+    push_packet(rand_meta(), 3'b001, 3'b000);
+    seq_b = seq_a + 4;
+    wait_admitted(seq_b + 1, 100);
+    wait_cycles(40);
+    if (rel_seq > seq_a)
+      fail("record released without a release credit");
+    rx_drain_pct = 100;
+    wait_released(seq_b, 200);
+    if (pk_rel_status[seq_a % RING][9])
+      fail($sformatf("complete head that waited for a credit was timed out, status %05h", pk_rel_status[seq_a % RING]));
+    if (pk_rel[seq_b % RING] < pk_rel[(seq_b - 1) % RING] + 20 - 2 || pk_rel_status[seq_b % RING][12:9] != 4'b0011)
+      fail($sformatf("packet behind the waiting head left %0d cycles after it with status %05h",
+                     pk_rel[seq_b % RING] - pk_rel[(seq_b - 1) % RING], pk_rel_status[seq_b % RING]));
+    send_after(0, rand_ret(9'(seq_tag(seq_b))), cycle + 3);
+    wait_quiet(200);
+    check_counters("after a head waiting for credit");
+
+    // TIMEOUT written alone, lower than the head has already waited, acts at once
+    set_config(0, rand_defaults());
+    wait_quiet(400);
+    admit(rand_meta(), 3'b100, 3'b000, seq);
+    wait_cycles(100);
+    ahb_write(REG_TIMEOUT, 30);
+    wait_released(seq, 80);
+    if (pk_rel_status[seq % RING][12:9] != 4'b1001)
+      fail($sformatf("head waiting when TIMEOUT was written alone left with status %05h", pk_rel_status[seq % RING]));
+    send_after(2, rand_ret(9'(seq_tag(seq))), cycle + 2);
+    wait_quiet(200);
 
     // three, then two late returns for different banks in one cycle
     set_config(40, rand_defaults());
@@ -2140,13 +2264,219 @@ module lrm_tb;
     send_after(2, rand_ret(9'(seq_tag(seq_e))), cycle + 1);
     wait_cycles(100);
     check_credits_full("after a late return to an idle block");
+    check_counters("after a late return to an idle block");
     stray = (seq_tag(seq_e) + 200) % TAGS;
-    send_after(0, rand_ret(9'(stray)), cycle + 1);
+    for (int p = 0; p < 3; p++) begin
+      wait_cycles(100);
+      send_after(p, rand_ret(9'(stray + p)), cycle + 1);
+    end
     wait_cycles(100);
-    check_credits_full("after a stray return to an idle block");
-    check_counters("after late and stray returns to an idle block");
-    for (int i = 0; i < 100; i++)
+    check_credits_full("after stray returns to an idle block");
+    check_counters("after stray returns to an idle block");
+
+    // Tag A loses its EM lookup and tag B waits for LPM, both at full tag space. TIMEOUT
+    // is written to 0 while they are in quarantine, which must not shorten it. B's late
+    // return then frees B at once, and A's overdue return, after A was issued again with
+    // mask EM, merges into the new packet, whose own return is a protocol error.
+    set_config(100, rand_defaults());
+    lat_min = 2;
+    lat_max = 12;
+    seq_a = adm_seq;
+    seq_b = seq_a + 1;
+    push_packet(rand_meta(), 3'b001, 3'b000);
+    push_packet(rand_meta(), 3'b010, 3'b000);
+    for (int i = 0; i < TAGS - 2; i++)
       push_packet(rand_meta(), 3'(rand32()), 3'b111);
+    push_packet(rand_meta(), 3'b001, 3'b000);
+    push_packet(rand_meta(), 3'b111, 3'b111);
+    seq_c = seq_a + TAGS;
+    seq_d = seq_c + 1;
+    wait_admitted(seq_b + 1, 400);
+    tag_a = seq_tag(seq_a);
+    tag_b = seq_tag(seq_b);
+    wait_released(seq_b, 1500);
+    if (pk_rel_status[seq_a % RING][12:9] != 4'b0011 || pk_rel_status[seq_b % RING][12:9] != 4'b0101)
+      fail("packets with a lost and a late lookup were not timed out with them pending");
+    ahb_write(REG_TIMEOUT, 0);
+    while (adm_seq <= seq_c) begin
+      @(step_done);
+      if (cycle > pk_rel[seq_b % RING] + 2000) begin
+        fail($sformatf("tag %0d never reissued after its quarantine", tag_a));
+        break;
+      end
+    end
+    if (seq_tag(seq_c) != tag_a)
+      fail("bench: tag reuse out of step");
+    $display("tag %0d reissued %0d cycles after it was released", tag_a, pk_adm[seq_c % RING] - pk_rel[seq_a % RING]);
+    late_at = cycle + 1;
+    send_at(1, rand_ret(9'(tag_b)), late_at);
+    stale_value = 24'(rand32());
+    send_at(0, make_ret(9'(tag_a), 2'd0, 1'b1, 2'd3, stale_value, 1'b0, 2'd0, 24'h0), cycle + RETURN_AFTER);
+    send_at(0, make_ret(9'(tag_a), 2'd3, 1'b1, 2'd3, ~stale_value, 1'b0, 2'd0, 24'h0), cycle + RETURN_AFTER + 8);
+    while (adm_seq <= seq_d) begin
+      @(step_done);
+      if (cycle > late_at + 400) begin
+        fail($sformatf("tag %0d not reissued after its late return", tag_b));
+        break;
+      end
+    end
+    if (pk_adm[seq_d % RING] > late_at + LATE_FREE_SLACK)
+      fail($sformatf("tag %0d reissued %0d cycles after its late return freed it", tag_b,
+                     pk_adm[seq_d % RING] - late_at));
+    wait_quiet(1500);
+    if (field_of(seq_c, 3) != stale_value || pk_rel_status[seq_c % RING][12:9] != 4'b0000)
+      fail($sformatf("overdue return did not complete the packet that holds its tag (status %05h)",
+                     pk_rel_status[seq_c % RING]));
+    check_counters("after an overdue return");
+
+    // A return at the pins in the last cycle of the bound, behind a full queue for its
+    // bank, is still late. TIMEOUT is large enough that the allocator already waits on
+    // the entry when it enters quarantine, so the forced end comes as early as it can.
+    set_config(540, rand_defaults());
+    wait_quiet(400);
+    align_bank(2);
+    admit(rand_meta(), 3'b001, 3'b000, seq_a);
+    tag_a = seq_tag(seq_a);
+    bound = pk_adm[seq_a % RING] + 2 * 540;
+    for (int i = 1; i < TAGS; i++)
+      push_packet(rand_meta(), 3'b000, 3'b000);
+    push_packet(rand_meta(), 3'b001, 3'b001);
+    wait_admitted(adm_count + TAGS - 1 - adm_q.size(), 1000);
+    wait_until_cycle(bound - 20);
+    if (pk_state[seq_a % RING] != P_QUAR)
+      fail("bench: the bound case does not find its entry in quarantine");
+    // 23 returns for free entries of the same bank take every buffer entry first
+    for (int i = 0; i < 8; i++) begin
+      send_at(1, rand_ret(9'((tag_a + 4 * (i + 1)) % TAGS)), bound - 8 + i);
+      send_at(2, rand_ret(9'((tag_a + 4 * (i + 9)) % TAGS)), bound - 8 + i);
+      if (i < 7)
+        send_at(0, rand_ret(9'((tag_a + 4 * (i + 17)) % TAGS)), bound - 7 + i);
+    end
+    send_at(0, make_ret(9'(tag_a), 2'd3, 1'b1, 2'd0, 24'(rand32()), 1'b0, 2'd0, 24'h0), bound);
+    wait_quiet(2000);
+    check_counters("after a return in the last cycle of the bound");
+    check_credits_full("after a return in the last cycle of the bound");
+  endtask
+
+  // QUARANTINE OVER EVERY ENTRY
+  // A quarter of the entries (entry number modulo 4 equal to the bank) lose their one
+  // lookup and end by force. The others wait for a late return, which comes only after
+  // the forced ends before them in their bank.
+  function automatic bit lost_entry(input int tag);
+    return (tag >> 2) % 4 == tag % 4;
+  endfunction
+
+  // One packet alone in the block with lookups on ports `first` and `second`, whose
+  // returns reach the pins `delay` and `delay` + 1 cycles after its admission.
+  task automatic lone_packet(input int first, input int second, input int delay, output int seq);
+    int tag;
+    admit(rand_meta(), (3'b001 << first) | (3'b001 << second), 3'b000, seq);
+    tag = seq_tag(seq);
+    send_at(first, rand_ret(9'(tag)), pk_adm[seq % RING] + delay);
+    send_at(second, rand_ret(9'(tag)), pk_adm[seq % RING] + delay + 1);
+    wait_released(seq, 200);
+  endtask
+
+  task automatic test_quarantine();
+    int seq;
+    int first;
+    int base;
+    int tag;
+    int port;
+    int late_port;
+    int meet_merge;
+    logic [2:0] mask;
+    set_config(4, rand_defaults());
+    if (next_tag != 0)
+      fail("bench: the quarantine run must start at tag 0");
+
+    // every entry times out on one lookup
+    base = adm_seq;
+    for (int t = 0; t < TAGS; t++)
+      push_packet(rand_meta(), 3'b001 << (t % 3), 3'b000);
+    wait_quiet(12000);
+    for (int t = 0; t < TAGS; t++)
+      if (pk_rel_status[(base + t) % RING][12:9] != {3'b001 << (t % 3), 1'b1})
+        fail($sformatf("tag %0d left with status %05h, its lookup pending", t, pk_rel_status[(base + t) % RING]));
+    check_counters("after a time-out in every entry");
+
+    // TIMEOUT written to 0 leaves the quarantine interval as it was
+    ahb_write(REG_TIMEOUT, 0);
+    wait_cycles(48);
+    for (int t = 0; t < TAGS; t++) begin
+      tag = (t + 2) % TAGS;
+      if (t + 2 < TAGS && !lost_entry(tag))
+        send_after(tag % 3, rand_ret(9'(tag)), cycle + 1);
+      admit(rand_meta(), 3'b000, 3'b000, seq);
+    end
+    wait_quiet(2000);
+    check_counters("after forced ends and late returns");
+
+    // Every entry times out again, now with the other two ports as the last lookup to
+    // come back late, and all tags in flight so that orders meet allocated entries.
+    set_config(4, rand_defaults());
+    for (int pass = 1; pass <= 2; pass++) begin
+      base = adm_seq;
+      for (int t = 0; t < TAGS; t++) begin
+        late_port = (t + pass) % 3;
+        // pass 1: one other lookup answered in time; pass 2: both others late, this one last
+        mask = pass == 1 ? (3'b001 << late_port) | (3'b001 << ((late_port + 1) % 3)) : 3'b111;
+        push_packet(rand_meta(), mask, pass == 1 ? 3'b001 << ((late_port + 1) % 3) : 3'b000);
+      end
+      for (int t = 0; t < TAGS; t++) begin
+        wait_released(base + t, 400);
+        late_port = (t + pass) % 3;
+        tag = seq_tag(base + t);
+        if (pass == 2) begin
+          send_after((late_port + 1) % 3, rand_ret(9'(tag)), cycle + 1);
+          send_after((late_port + 2) % 3, rand_ret(9'(tag)), cycle + 2);
+        end
+        send_after(late_port, rand_ret(9'(tag)), cycle + 4);
+      end
+      wait_quiet(3000);
+      check_counters($sformatf("after time-out pass %0d", pass));
+    end
+
+    // An order that meets the merge completing its entry, and one that meets the read
+    // of its entry, at every entry. The first lone packets find the delay at which the
+    // order meets the completing merge (bit 9 set and nothing pending); the read is met
+    // with the returns one cycle earlier.
+    set_config(8, rand_defaults());
+    meet_merge = NONE;
+    for (int delay = RETURN_AFTER + 1; delay <= 20 && meet_merge == NONE; delay++) begin
+      lone_packet(0, 1, delay, seq);
+      if (pk_rel_status[seq % RING][12:9] == 4'b0001)
+        meet_merge = delay;
+    end
+    if (meet_merge == NONE) begin
+      fail("no return delay makes the order meet the completing merge");
+      meet_merge = 10;
+    end
+    $display("orders meet the completing merge with the returns %0d cycles after admission", meet_merge);
+    for (int pass = 0; pass < 2; pass++)
+      for (int t = 0; t < TAGS; t++) begin
+        port = int'(next_tag) % 3;
+        lone_packet(port, (port + 1 + pass) % 3, meet_merge - (int'(next_tag) + pass) % 2, seq);
+      end
+    for (int t = 0; t < TAGS; t++)
+      push_packet(rand_meta(), 3'b000, 3'b000);
+    wait_quiet(2000);
+    check_counters("after orders meeting merges and reads");
+    check_status("after orders meeting merges and reads");
+
+    // A core reset with every entry in quarantine. The lookups returned after it find
+    // free entries and are protocol errors.
+    set_config(4, rand_defaults());
+    first = int'(next_tag);
+    for (int t = 0; t < TAGS; t++)
+      push_packet(rand_meta(), 3'b001 << (t % 3), 3'b000);
+    wait_quiet(12000);
+    core_reset_pulse(4);
+    wait_cycles(60);
+    for (int t = 0; t < TAGS; t++)
+      send_after(t % 3, rand_ret(9'((first + t) % TAGS)), cycle + 1);
+    wait_quiet(1000);
+    check_counters("after returns for entries quarantined before a core reset");
   endtask
 
   // ECC
@@ -2188,11 +2518,23 @@ module lrm_tb;
     check_status("after a result injection");
   endtask
 
+  // Arm an injection without reading it back, and wait out the configuration transfer
+  task automatic quick_injection(input int bank, input int kind, input int mem, input int bit_a, input int bit_b,
+                                 input bit two);
+    ahb_write(REG_INJECT, 32'h1 | (32'(bank) << 1) | (32'(kind) << 3) | (32'(mem) << 4) | (32'(bit_a) << 8) |
+                          (32'(bit_b) << 16) | (32'(two) << 22));
+    wait_cycles(36);
+  endtask
+
   task automatic test_ecc();
     int field;
     int low;
     int bit_a;
     int bit_b;
+    int bank;
+    int seq;
+    logic [223:0] meta;
+    logic [47:0] value;
     set_config(0, rand_defaults());
 
     // memories start random, so unwritten fields must never be flagged
@@ -2241,6 +2583,40 @@ module lrm_tb;
       send_at(0, make_ret(9'(tag), 2'd2, 1'b1, 2'd3, 24'(rand32()), 1'b1, 2'd0, 24'(rand32())), cycle + 3);
       wait_quiet(300);
     end
+
+    // Every bit of every metadata quarter and of both result memories: alone with the
+    // data bit at 1, alone with it at 0, and with a second bit. The bank moves on with
+    // each injection.
+    for (int mem = 0; mem < 4; mem++)
+      for (int position = 0; position < 64; position++)
+        for (int variant = 0; variant < 3; variant++) begin
+          bank = (position + mem + variant) % 4;
+          // some after the gates have closed, so the command meets an idle bank
+          if (variant == 1)
+            wait_cycles(32);
+          quick_injection(bank, 0, mem, position, (position + urange(1, 62)) % 63, variant == 2);
+          align_bank(bank);
+          meta = rand_meta();
+          if (position < 56)
+            meta[56 * mem + position] = variant == 0;
+          admit(meta, 3'b000, 3'b000, seq);
+        end
+    for (int mem = 0; mem < 2; mem++)
+      for (int position = 0; position < 64; position++)
+        for (int variant = 0; variant < 3; variant++) begin
+          bank = (position + mem + variant + 1) % 4;
+          align_bank(bank);
+          admit(rand_meta(), 3'b001, 3'b000, seq);
+          quick_injection(bank, 1, mem, position, (position + urange(1, 59)) % 60, variant == 2);
+          value = {24'(rand32()), 24'(rand32())};
+          if (position < 60 && position % 30 < 24)
+            value[24 * (position / 30) + position % 30] = variant == 0;
+          send_at(0, make_ret(9'(seq_tag(seq)), 2'(rand32()), 1'b1, 2'(2 * mem), value[23:0], 1'b1,
+                              2'(2 * mem + 1), value[47:24]), cycle + 1);
+        end
+    wait_quiet(1000);
+    if (inj_meta_on || inj_res_on)
+      fail("bench: an injection of the sweep was not used");
     check_counters("after injections");
   endtask
 
@@ -2254,6 +2630,7 @@ module lrm_tb;
     int third;
     int helpers [3];
     int seqs [13];
+    int bank;
     logic [23:0] winner;
     logic [2:0] ports;
     set_config(0, rand_defaults());
@@ -2263,7 +2640,7 @@ module lrm_tb;
       ports = combo == 0 ? 3'b011 : combo == 1 ? 3'b101 : combo == 2 ? 3'b110 : 3'b111;
       admit(rand_meta(), 3'b111, 3'b000, seq);
       tag = seq_tag(seq);
-      at = cycle + 6;
+      at = cycle + RETURN_AFTER;
       for (int p = 0; p < 3; p++)
         if (ports[p])
           send_at(p, make_ret(9'(tag), 2'd1, 1'b1, 2'd2, 24'(rand32()), 1'b0, 2'd0, 24'h0), at);
@@ -2284,7 +2661,7 @@ module lrm_tb;
       for (int h = 0; h < 3; h++)
         helpers[h] = seq_tag(seqs[4 * h]);
       tag = seq_tag(seqs[12]);
-      at = cycle + 4;
+      at = cycle + RETURN_AFTER;
       for (int h = 0; h < 3; h++) begin
         send_at(first, rand_ret(9'(helpers[h])), at + h);
         send_at(third, rand_ret(9'(helpers[h])), at + h);
@@ -2306,21 +2683,29 @@ module lrm_tb;
         tag = seq_tag(seq);
         case (form)
           0: send_at(p, make_ret(9'(tag), 2'(p), 1'b1, 2'(p + 1), 24'(rand32()), 1'b1, 2'(p + 1), 24'(rand32())),
-                     cycle + 3);
+                     cycle + RETURN_AFTER);
           1: send_at(p, make_ret(9'(tag), 2'(p), 1'b0, 2'(p), 24'(rand32()), 1'b1, 2'(p + 1), 24'(rand32())),
-                     cycle + 3);
+                     cycle + RETURN_AFTER);
           default: send_at(p, make_ret(9'(tag), 2'(p), 1'b1, 2'(p), 24'(rand32()), 1'b1, 2'(p + 2), 24'(rand32())),
-                           cycle + 3);
+                           cycle + RETURN_AFTER);
         endcase
         wait_quiet(300);
       end
+
+      // both updates name a field that another port wrote at a lower priority
+      admit(rand_meta(), 3'b111, 3'b000, seq);
+      tag = seq_tag(seq);
+      send_at((p + 1) % 3, make_ret(9'(tag), 2'd0, 1'b1, 2'(p), 24'(rand32()), 1'b0, 2'd0, 24'h0), cycle + RETURN_AFTER);
+      send_at(p, make_ret(9'(tag), 2'd2, 1'b1, 2'(p), 24'(rand32()), 1'b1, 2'(p), 24'(rand32())), cycle + RETURN_AFTER + 2);
+      send_at((p + 2) % 3, make_ret(9'(tag), 2'd0, 1'b0, 2'd0, 24'h0, 1'b0, 2'd0, 24'h0), cycle + RETURN_AFTER + 4);
+      wait_quiet(300);
     end
 
     // back-to-back returns to one tag, rising, falling and equal priority
     for (int order = 0; order < 4; order++) begin
       admit(rand_meta(), 3'b111, 3'b000, seq);
       tag = seq_tag(seq);
-      at = cycle + 5;
+      at = cycle + RETURN_AFTER;
       for (int p = 0; p < 3; p++) begin
         logic [1:0] prio;
         prio = order == 0 ? 2'(p + 1) : order == 1 ? 2'(3 - p) : order == 2 ? 2'd2 : 2'(rand32());
@@ -2337,11 +2722,55 @@ module lrm_tb;
       push_packet(rand_meta(), chance(80) ? 3'b111 : 3'(rand32()), 3'b111);
     wait_quiet(3000);
     check_counters("after ties");
+
+    // Deep queues: about 40 packets of one bank get their returns at once, so the bank's
+    // queue fills as far as the credits allow. In the first 16 rounds all three ports
+    // answer and one of them starts late: 8 cycles in the first 12 rounds, for every bank
+    // and port, so that all 8 of its buffer entries fill behind the others, then 1 to 7
+    // cycles. In the last 12 rounds only two ports answer, so the queue grows by one a
+    // cycle and each port's return is queued at every depth in turn.
+    // Priorities are drawn from two values to make ties common.
+    for (int round = 0; round < 28; round++) begin
+      bank = round % 4;
+      ports = round < 16 ? 3'b111 : 3'b111 & ~(3'b001 << ((round - 16) / 4));
+      wait_quiet(600);
+      first = int'(next_tag);
+      for (int i = 0; i < 160; i++)
+        push_packet(rand_meta(), (first + i) % 4 == bank ? ports : 3'b000, 3'b000);
+      wait_admitted(adm_count + 160, 400);
+      for (int i = 0; i < 160; i++)
+        if ((first + i) % 4 == bank)
+          for (int p = 0; p < 3; p++)
+            if (ports[p])
+              send_after(p, make_ret(9'((first + i) % TAGS), 2'(1 + rand32() % 2), chance(90), 2'(rand32()),
+                                     24'(rand32()), chance(70), 2'(rand32()), 24'(rand32())),
+                         cycle + 1 + (round >= 16 ? 0 : round < 12 ? (p == round / 4 ? 8 : 0) :
+                                                                     (p == round % 3 ? urange(1, 7) : 0)));
+      wait_quiet(1000);
+    end
+    check_credits_full("after deep queues");
+    check_counters("after deep queues");
   endtask
 
   // PARTNER LINK DROPS
+  task automatic wait_credit_pulse(input int port);
+    int start;
+    start = cycle;
+    while (credit_cycle[port] != cycle) begin
+      @(step_done);
+      if (cycle > start + 500) begin
+        fail($sformatf("no credit pulse on port %0d", port));
+        return;
+      end
+    end
+  endtask
+
   task automatic test_links();
     logic [31:0] status;
+    real admit_rate;
+    real release_rate;
+    int seq;
+    int rel_before;
     set_config(30, rand_defaults());
     lat_min = 2;
     lat_max = 8;
@@ -2369,6 +2798,21 @@ module lrm_tb;
     wait_quiet(2000);
     check_credits_full("after a receiver reset");
 
+    // Receiver drops at successive offsets into a stream of one record per cycle. A
+    // record taken in the cycle of the drop waits in the output register, and none is lost.
+    for (int offset = 0; offset < 12; offset++) begin
+      for (int i = 0; i < 40; i++)
+        push_packet(rand_meta(), 3'b000, 3'b000);
+      while (rel_count == 0 || pk_rel[(rel_seq - 1) % RING] != cycle)
+        @(step_done);
+      wait_cycles(offset);
+      receiver_down_req = 1'b1;
+      wait_cycles(1);
+      receiver_down_req = 1'b0;
+      wait_quiet(2000);
+    end
+    check_credits_full("after receiver drops in a record stream");
+
     // receiver back-pressure
     rx_drain_pct = 25;
     for (int i = 0; i < 80; i++)
@@ -2394,29 +2838,105 @@ module lrm_tb;
     wait_cycles(40);
     check_credits_full("after links down for a STATUS read");
 
-    // short drops while the block is idle
+    // drops of the shortest length while the block is idle and its gates closed
     for (int p = 0; p < 3; p++) begin
       wait_cycles(100);
       engine_down_req[p] = 1'b1;
-      wait_cycles(p == 2 ? 6 : 2);
-      if (p == 2)
-        send_bogus_at(2, rand_ret(9'(rand32())), cycle + 1);
-      wait_cycles(2);
+      wait_cycles(1);
       engine_down_req[p] = 1'b0;
+      send_bogus_at(p, rand_ret(9'(rand32())), cycle + 3);
       wait_cycles(40);
       check_credits_full($sformatf("after an idle drop of port %0d", p));
     end
     wait_cycles(100);
     receiver_down_req = 1'b1;
-    wait_cycles(2);
+    wait_cycles(1);
     receiver_down_req = 1'b0;
     wait_cycles(40);
     check_credits_full("after an idle receiver drop");
+    check_counters("after idle drops");
+
+    // A 4-cycle core reset from the cycle after an LPM credit pulse, in full traffic.
+    // The engine must end with exactly 8 credits and traffic resume at full rate.
+    set_config(1000, rand_defaults());
+    lat_min = 24;
+    lat_max = 40;
+    slot_mode = 1'b1;
+    for (int i = 0; i < 1200; i++)
+      push_packet(rand_meta(), 3'b111, 3'b111);
+    wait_admitted(adm_count + 200, 1000);
+    wait_credit_pulse(1);
+    core_reset_pulse(4);
+    wait_cycles(200);
+    measure_rates(400, admit_rate, release_rate);
+    $display("after a core reset behind a credit pulse: %0.4f admitted and %0.4f released per cycle", admit_rate,
+             release_rate);
+    if (admit_rate < 1.0 || release_rate < 1.0)
+      fail("traffic after a core reset behind a credit pulse is below one packet per cycle");
+    adm_q.delete();
+    slot_mode = 1'b0;
+    wait_quiet(3000);
+    check_credits_full("after a core reset behind a credit pulse");
+    check_counters("after a core reset behind a credit pulse");
+
+    // The EM engine drops its link-up in the cycle after an admission with mask EM, so
+    // the lookup is lost. The packet leaves by time-out and its entry stays in quarantine
+    // until the allocator ends it.
+    set_config(200, rand_defaults());
+    lat_min = 2;
+    lat_max = 8;
+    wait_quiet(400);
+    admit(rand_meta(), 3'b001, 3'b001, seq);
+    engine_down_req[0] = 1'b1;
+    wait_cycles(1);
+    engine_down_req[0] = 1'b0;
+    wait_released(seq, 400);
+    if (pk_rel_status[seq % RING][12:9] != 4'b0011)
+      fail($sformatf("packet whose EM lookup was lost in an engine reset left with status %05h",
+                     pk_rel_status[seq % RING]));
+    for (int i = 1; i < TAGS; i++)
+      push_packet(rand_meta(), 3'b000, 3'b000);
+    push_packet(rand_meta(), 3'b001, 3'b001);
+    wait_admitted(adm_count + TAGS - adm_q.size(), 2000);
+    wait_quiet(2000);
+
+    // The LPM engine drops its link-up for exactly 8 cycles from the cycle after a
+    // credit pulse. The lookups it held are lost and their packets time out.
+    set_config(60, rand_defaults());
+    lat_min = 2;
+    lat_max = 8;
+    for (int i = 0; i < 300; i++)
+      push_packet(rand_meta(), 3'b111, 3'b111);
+    wait_admitted(adm_count + 100, 1000);
+    wait_credit_pulse(1);
+    engine_down_req[1] = 1'b1;
+    wait_cycles(1);
+    engine_down_req[1] = 1'b0;
+    wait_quiet(3000);
+    check_credits_full("after an 8-cycle LPM drop");
+    check_counters("after an 8-cycle LPM drop");
+
+    // the same with the timer disabled: the head waits until a core reset
+    set_config(0, rand_defaults());
+    wait_quiet(400);
+    admit(rand_meta(), 3'b001, 3'b001, seq);
+    engine_down_req[0] = 1'b1;
+    wait_cycles(1);
+    engine_down_req[0] = 1'b0;
+    for (int i = 0; i < 20; i++)
+      push_packet(rand_meta(), 3'b000, 3'b000);
+    rel_before = rel_seq;
+    wait_cycles(600);
+    if (rel_seq != rel_before || rel_seq != seq)
+      fail("records released past a head whose lookup was lost with TIMEOUT at 0");
+    core_reset_pulse(6);
+    set_config(30, rand_defaults());
 
     // traffic afterwards, through the tags that the lost lookups hold in quarantine
     for (int i = 0; i < 200; i++)
       push_packet(rand_meta(), 3'b111, 3'b111);
     wait_quiet(2000);
+    check_credits_full("after link drops");
     check_counters("after link drops");
     check_status("after link drops");
   endtask
@@ -2482,13 +3002,27 @@ module lrm_tb;
         send_at(p, rand_ret(9'((int'(next_tag) + 40 + 4 * b + p) % TAGS)), cycle + 2 + b);
     wait_quiet(200);
 
+    // On every port a return while the engine's link-up is low, and one in the first
+    // cycle after it rises again, before the block has granted a credit
+    for (int p = 0; p < 3; p++) begin
+      wait_cycles(30);
+      engine_down_req[p] = 1'b1;
+      wait_cycles(1);
+      engine_down_req[p] = 1'b0;
+      send_bogus_at(p, rand_ret(9'(rand32())), engine_down_cycle[p] + 3);
+      send_bogus_at(p, rand_ret(9'(rand32())), engine_down_cycle[p] + LINK_LOW_MIN);
+      wait_cycles(40);
+      check_credits_full($sformatf("after returns without a link or credit on port %0d", p));
+    end
+    check_counters("after returns without a link or credit");
+
     // returns from ports that are not pending, and a duplicate
     admit(rand_meta(), 3'b011, 3'b000, seq);
     tag = seq_tag(seq);
-    send_at(2, rand_ret(9'(tag)), cycle + 3);
-    send_at(0, rand_ret(9'(tag)), cycle + 4);
-    send_at(0, rand_ret(9'(tag)), cycle + 5);
-    send_at(1, rand_ret(9'(tag)), cycle + 12);
+    send_at(2, rand_ret(9'(tag)), cycle + RETURN_AFTER);
+    send_at(0, rand_ret(9'(tag)), cycle + RETURN_AFTER + 1);
+    send_at(0, rand_ret(9'(tag)), cycle + RETURN_AFTER + 2);
+    send_at(1, rand_ret(9'(tag)), cycle + RETURN_AFTER + 9);
     wait_quiet(200);
     // after its release the entry is free again
     send_at(1, rand_ret(9'(tag)), cycle + 2);
@@ -2660,10 +3194,12 @@ module lrm_tb;
     adm_seq = 0;
     rel_seq = 0;
     q_interval = 0;
+    q_interval_hi = 0;
+    excuse_cycle = 0;
+    hold_since = 0;
     late_exact = 0;
     proto_exact = 0;
     proto_maybe = 0;
-    late_or_proto = 0;
     ecc_meta_corr = '{0, 0, 0, 0};
     ecc_meta_unc = '{0, 0, 0, 0};
     ecc_res_corr = '{0, 0, 0, 0};
@@ -2680,10 +3216,14 @@ module lrm_tb;
     ahb_busy = 1'b0;
     ahb_in_reset = 1'b1;
     ahb_reset_assert_cycle = 0;
+    ahb_release_cycle = 0;
     measuring = 1'b0;
     missed_releases = 0;
     epoch_add(0, 0, '0, '0);
 
+    // the sweeps over every entry and every ECC bit run longer
+    if (test_name == "quarantine" || test_name == "ecc")
+      watchdog = 100000;
     $display("test %s, clk %0.3f ns, hclk %0.3f ns", test_name, period_ns, hperiod_ns);
     bring_up();
     case (test_name)
@@ -2698,6 +3238,7 @@ module lrm_tb;
       "links": test_links();
       "protocol": test_protocol();
       "mixed": test_mixed();
+      "quarantine": test_quarantine();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
