@@ -16,7 +16,7 @@ help:
 	@echo "make signoff             every level, the sign-off command and the own checks (hours)"
 
 # LANDING CHECKS
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 # The function checks and the flow run side by side. The flow's own make must
 # not share a job server, or ORFS starts dependent stages together.
