@@ -132,7 +132,7 @@ Pending bits taken at the read
 Forced end with a return inside the hub
   The interface asks engines to return every lookup within twice ``TIMEOUT``, but gives no reference point and no margin. A return that reaches the pins inside that bound can still be in the hub's buffer when the quarantine interval ends. It then merges into the reissued packet, or is counted as a protocol error. A return waits at most 3 x 8 - 1 cycles in a bank's queue and 4 cycles in the registers, so the allocator should free a quarantined entry no sooner than the quarantine interval plus 32 cycles after the entry entered quarantine, and the bound should read "at the pins within twice ``TIMEOUT`` of the packet's admission".
 
-  Bench case ``timeout``: ``TIMEOUT`` = 100 at full tag space, tag T admitted with mask EM, its return held until the last cycle of the bound and then sent behind 23 returns for the same bank from all three ports. Expected: the return is counted in ``LATE_COUNT`` and the packet that reuses tag T keeps its own EM result.
+  Bench case ``timeout``: ``TIMEOUT`` = 100 at full tag space, tag T admitted with mask EM, its return held until the last cycle of the bound and then sent behind 23 returns for the same bank from all three ports. Expected: the return is counted in ``LATE_COUNT`` and the packet that reuses tag T keeps its own EM result. The allocator needs 511 admissions to come back to tag T, which take longer than twice 100 cycles, so the bench runs this case with ``TIMEOUT`` = 540 to bring the forced end near the bound.
 
 One overdue return spoils a chain of packets
   As the interface states, a return that arrives after a forced end merges into the packet that now holds the tag. That packet's own lookup from the same engine is then left without a pending bit. If that return comes while the packet still waits, it is dropped as a protocol error. If it comes after the packet has left and the tag has been issued again, which the bound allows once ``TIMEOUT`` exceeds 256 cycles, it merges into the next packet, and so on. The interface should state that one overdue return can misplace one return of that engine in each later packet with that tag, until the engine's latency falls below one pass of the tag space.
