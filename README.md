@@ -20,7 +20,7 @@ Figures come from the runs named beside them. None is a sign-off figure yet, and
 | Bank utilization | 52% | 52.3% after global placement | `make ci-bank-place` |
 | Hub utilization | 50% | 50.0% core sizing, 52.4% placed | `make hub-place` |
 | SLVT share | <= 35% | bank 20.2%, hub 14.0%, chip 17.4% (placed) | `make check-vt-share` |
-| Plain channels | <= 12 um | 11.88 and 11.664 um | doc/floorplan_top.rst |
+| Plain channels | <= 12 um | 11.88 and 11.664 um | Top-level floorplan note, Outline |
 | Static IR drop per rail | <= 3% (2.5% top, 0.5% partition) | not run | |
 | Idle standard-cell power | <= 15% of full load | not run | |
 
