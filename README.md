@@ -30,12 +30,13 @@ Closed:
 - The RTL of every level is written at full size (`ENTRIES` = 128, 24 macros), and all twelve runs of the top-level testbench pass on it, with the reference model in agreement on the traced runs.
 - Each level is synthesized (bank 17,780 cells, hub 22,747, top 7,581) and placed on its derived floorplan. The bank and the hub are within 5% of the period at SS after placement.
 - The four-state reset simulation, the scan shift simulation through every chain and the SLVT share check pass on the placed databases.
-- The landing checks (`make ci`) run the bench at every level, the bank's flow through global placement, the early sign-off of every level and the floorplan check, each of the project's checks being seen to fail on a stored bad input.
+- The mutant bars pass at every level: 28 of 30 at the top, 26 of 30 in the bank and the hub, 15 of 20 in control logic at each (`make ci`, `signoff --only mutants`).
+- The landing checks (`make ci`, about 9 minutes) run the bench and the mutants at every level, the bank's flow through global placement, the early sign-off of every level and the floorplan check, each of the project's checks being seen to fail on a stored bad input.
 
 Open:
 - Routing: the bank's detailed route stops in its macro channels (DRT-0255), the hub has not been routed on its current RTL, and the top is routed globally only, on placeholder partition views.
 - Timing after the tree: the bank misses by 75 ps and the hub by 47 ps at SS; hold repair adds about one buffer per flop.
-- The full `signoff run` of every level, the mutant bars (see signoff/pending), flat timing, idle power, IR drop and the hand-off views.
+- The full `signoff run` of every level, coverage in the landing checks, flat timing, idle power, IR drop and the hand-off views.
 - The B0 functional change.
 
 RTL freeze has not been declared.
@@ -59,7 +60,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 
 ## Commands
 
-The landing test is `make ci` (called by `.ci/run`). It runs `signoff run --only lock,design,bench` at every level, the bank's flow through global placement with its constraint and floorplan checks, the floorplan check on a bad input, and `signoff run --early` at every level.
+The landing test is `make ci` (called by `.ci/run`). It runs `signoff run --only lock,design,bench,mutants` at every level, the bank's flow through global placement with its constraint and floorplan checks, the floorplan check on a bad input, and `signoff run --early` at every level.
 
 | Command | What it does |
 |---|---|
