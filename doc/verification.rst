@@ -55,3 +55,16 @@ Floorplan and scan targets          ``flow/check_floorplan.py``, run by the land
 =================================== ======================================================================
 
 Each has a ``-fails`` target that runs it on a stored bad input under ``tests/cases/`` and passes only if the check fails for the expected reason. Not written yet: flat timing across the levels, the idle-power comparison and the utilization and skew reports of the routed levels.
+
+Known weaknesses
+----------------
+
+These mutants survive the landing draw and are not shown at the pins. They are listed rather than hidden, and each needs a better test or a rule in the interface that makes it visible.
+
+* Top, configuration capture inverted: the core takes a new ``TIMEOUT`` or default set about two cycles early. The interface states no earliest cycle.
+* Top, the gate-control hold counter inverted, and bank, the root gate's test enable stuck at 1: the gates stay open or close earlier, which shows only in power.
+* Bank, a lost reset on ``ev_meta_corr`` and ``reset_wake`` stuck at 0: masked by the minimum reset width and by the top holding the gates open through reset.
+* Bank, an entry update enable stuck at 1, and hub, two bits of the lane reference queue: equivalent by reasoning (the held state is rewritten, or the bits are read only while the queue is empty), not proved by the tool.
+* Hub, the timer's order-sent flag never set: the hub repeats orders for one head, which the bank ignores.
+* Hub, a slot of the TCAM buffer freed early: one credit is granted too early for a short time. The interface gives no grant latency, so the pins cannot show it.
+* Top (control draw), stale injection settings in bank 3 when its gate is closed for one cycle between the command and ``inj_valid``: not reached by the bench's idle gaps.
