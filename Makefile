@@ -6,17 +6,17 @@ BUILD := build
 SIGNOFF_JOBS ?= 4
 LEVELS := lrm_bank lrm_hub lrm_top
 
-include $(wildcard tb/sim.mk model/model.mk flow/partition.mk flow/top.mk scripts/checks.mk)
+include $(wildcard tb/sim.mk model/model.mk flow/partition.mk flow/top.mk scripts/checks.mk scripts/levels.mk)
 
 help:
-	@echo "make ci                  landing checks (bench, mutants, flow to global placement, early sign-off)"
+	@echo "make ci                  landing checks (bench, coverage, mutants, flow to global placement, early sign-off)"
 	@echo "make sim TEST=workload   one bench run; make sim-all, make model-check"
 	@echo "make model               protocol models (needs rumur)"
 	@echo "make bank-place | hub-place | top-place | bank-final | hub-final"
 	@echo "make signoff             every level, the sign-off command and the own checks (hours)"
 
 # LANDING CHECKS
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The function checks and the flow run side by side. The flow's own make must
 # not share a job server, or ORFS starts dependent stages together.
@@ -46,13 +46,17 @@ ci-flow:
 	signoff run signoff/lrm_top.toml --early $(TOP_SYNTH) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_lrm_top
 
 # FULL SIGN-OFF
-# Every level from a clean checkout, then the sign-off command and the
-# project's own checks. The top stops at placement until its routing is
-# scripted, so its sign-off run fails on the missing routed database.
-signoff: bank-views hub-views top-place
-	signoff run signoff/lrm_bank.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lrm_bank
-	signoff run signoff/lrm_hub.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lrm_hub
-	signoff run signoff/lrm_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lrm_top
-	$(MAKE) check-reset-x check-reset-x-placed check-scan-shift check-vt-share
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own checks. A level's run goes on when another level fails, and
+# the target fails at the end if any of them did.
+OWN_CHECKS ?= check-reset-x check-reset-x-placed check-scan-shift check-vt-share
+
+signoff: bank-final bank-views hub-final hub-views top-gds
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 .PHONY: help ci ci-function ci-flow signoff

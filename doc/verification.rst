@@ -6,7 +6,7 @@ The block is verified at the top level by one self-checking testbench, ``tb/lrm_
 Bench runs
 ----------
 
-Each run is selected by ``+test=NAME``. All twelve take well under a second together in Verilator.
+Each run is selected by ``+test=NAME``. All twelve take about two seconds together in Verilator, most of it in ``ecc``, ``quarantine`` and ``protocol``.
 
 =============== ==========================================================================================
 Run             What it checks
@@ -17,10 +17,10 @@ Run             What it checks
 ``reset_core``  ``rst_n`` alone in mid-traffic and while idle, with an access in the first cycle after it
 ``reset_ahb``   ``hresetn`` alone, the same way, and the register values that hold after it
 ``timeout``     Expiry swept around the head's completion, lost and late returns at full tag space
-``ecc``         Single and double errors injected into every memory, memories started from random contents
-``ties``        Equal priorities from two ports with a backlog in front of the earlier one, both updates on one field
+``ecc``         Single and double errors injected into every memory, memories started from random contents, admissions swept across an injection command's arrival
+``ties``        Equal priorities from two ports with a backlog in front of the earlier one, both updates on one field, deep bank queues
 ``links``       Engine and receiver resets and short link drops, idle and under traffic, credits restored
-``protocol``    Returns for free entries and for engines that are not pending, counted
+``protocol``    Returns for free entries and for engines that are not pending, counted, ``PROTO_COUNT`` driven to 0xFFFF
 ``mixed``       Random soak: masks, latencies, slow receiver, answers after a time-out, defaults changed under traffic
 ``quarantine``  Forced quarantine ends, ``TIMEOUT`` written to zero in quarantine, late and overdue returns
 =============== ==========================================================================================
@@ -56,15 +56,35 @@ Floorplan and scan targets          ``flow/check_floorplan.py``, run by the land
 
 Each has a ``-fails`` target that runs it on a stored bad input under ``tests/cases/`` and passes only if the check fails for the expected reason. Not written yet: flat timing across the levels, the idle-power comparison and the utilization and skew reports of the routed levels.
 
+Coverage
+--------
+
+Line and branch coverage is measured on the same twelve runs by ``signoff run signoff/lrm_X.toml --only coverage -j 2``, and each level counts only its own modules. The bar is 90% of lines and of branches at every level.
+
+============ ================= ================= ======================
+Level        Lines             Branches          Run directory
+============ ================= ================= ======================
+``lrm_bank`` 100% (159 of 159) 100% (80 of 80)   ``build/so_cov_bank``
+``lrm_hub``  100% (209 of 209) 100% (109 of 109) ``build/so_cov_hub``
+``lrm_top``  100% (670 of 670) 100% (324 of 324) ``build/so_cov_top``
+============ ================= ================= ======================
+
+The top's configuration excludes three places, each with its reason in ``signoff/lrm_top.toml``:
+
+* the reset synchronizer bypass in ``lrm_top_reset``, which ``test_mode`` selects only in scan,
+* the saturation of the quarantine wait count in ``lrm_top_allocator``, which the count cannot reach because it restarts at the quarantine interval (at most 65,567 cycles),
+* the saturation of ``LATE_COUNT``, which needs about 150,000 cycles of time-outs. The same saturating add is tested on ``PROTO_COUNT``, which the ``protocol`` run drives to 0xFFFF with returns on all three ports while the engines' link-ups are low.
+
 Known weaknesses
 ----------------
 
-These mutants survive the landing draw and are not shown at the pins. They are listed rather than hidden, and each needs a better test or a rule in the interface that makes it visible.
+These mutants survive the landing draw and are not shown at the pins. They are listed rather than hidden, and each would need a rule in the interface that makes it visible.
 
-* Top, configuration capture inverted: the core takes a new ``TIMEOUT`` or default set about two cycles early. The interface states no earliest cycle.
-* Top, the gate-control hold counter inverted, and bank, the root gate's test enable stuck at 1: the gates stay open or close earlier, which shows only in power.
-* Bank, a lost reset on ``ev_meta_corr`` and ``reset_wake`` stuck at 0: masked by the minimum reset width and by the top holding the gates open through reset.
-* Bank, an entry update enable stuck at 1, and hub, two bits of the lane reference queue: equivalent by reasoning (the held state is rewritten, or the bits are read only while the queue is empty), not proved by the tool.
-* Hub, the timer's order-sent flag never set: the hub repeats orders for one head, which the bank ignores.
-* Hub, a slot of the TCAM buffer freed early: one credit is granted too early for a short time. The interface gives no grant latency, so the pins cannot show it.
-* Top (control draw), stale injection settings in bank 3 when its gate is closed for one cycle between the command and ``inj_valid``: not reached by the bench's idle gaps.
+* Top, configuration capture inverted: the core takes a new ``TIMEOUT`` or default set about two cycles early, straight from the AHB side's held copy. The interface gives only a latest cycle for the transfer, so no pin shows it. Taking held data before the handshake is a clock-domain hazard, which simulation does not model.
+* Top, the gate-control hold counter inverted, and bank, the root gate's test enable stuck at 1: the gates open while the block is idle and close earlier after activity, which each partition's own enable terms cover. Only the idle-power figure shows it.
+* Bank, a lost reset on ``ev_meta_corr``: the event register and the top's counters leave reset at the same edge, so a pulse held through the reset is never counted.
+* Bank, ``reset_wake`` stuck at 0: the top holds every ``cg_en`` high through a core reset, so the bank's own reset term never decides the gate inside this top.
+* Hub, the timer's order-sent flag never set: the hub repeats the order for one head in the few cycles until ``head_wait`` falls, and the bank ignores an order for an entry already timed out. The rule that the hub sends at most one order per head is stated at the hub's ports only.
+* Hub, slot 7 of the TCAM buffer freed when bank 0's queue takes slot 5: one credit is granted early until slot 7's return leaves. A lost return needs that buffer full, slot 7's return still queued, and two more TCAM returns written before it leaves. The deep-queue rounds of the ``ties`` run reach the early release many times and the overwrite on one seed in forty (``+seed=18``), so the landing runs do not catch it. The interface gives no grant latency.
+
+The ``ecc`` run's sweep of admissions across an injection command answers the former top survivor in which bank 3 kept stale injection settings when its gate was closed in the cycle between the command and ``inj_valid``. The mutant was applied by hand to a copy of the RTL and fails that run.

@@ -17,6 +17,7 @@ module lrm_tb;
   localparam int FREE_SLACK = 16;           // entry freed by a release to adm_ready
   localparam int LATE_FREE_SLACK = 40;      // entry freed by a late return to adm_ready
   localparam int RETURN_AFTER = 8;          // earliest return after the admission cycle
+  localparam int ALT_OFFSETS = 16;          // admission offsets swept around an injection command
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
@@ -266,6 +267,7 @@ module lrm_tb;
   bit slot_mode;
   int perm [3][16];
   int perm_block;
+  bit flood [3];                 // a return in every cycle while the engine's link-up is low
 
   // CORE RESET AND LINK STATE
   bit core_reset_req;
@@ -350,6 +352,14 @@ module lrm_tb;
   int          inj_bank;
   int          inj_mem;
   logic [63:0] inj_word;
+
+  // a metadata injection that may land on either of two admissions to its bank
+  bit          alt_mode;
+  int          alt_bank;
+  int          alt_mem;
+  logic [63:0] alt_word;
+  int          alt_hits;
+  bit          pk_alt [RING];
 
   // CONFIGURATION EPOCHS
   // Each AHB change of TIMEOUT or the default actions opens an epoch. The core takes a
@@ -559,6 +569,7 @@ module lrm_tb;
     pk_timed_out[slot] = 1'b0;
     pk_narr[slot] = 0;
     pk_meta_flip[slot] = '0;
+    pk_alt[slot] = alt_mode && int'(tag[1:0]) == alt_bank;
     if (inj_meta_on && int'(tag[1:0]) == inj_bank) begin
       pk_meta_flip[slot][inj_mem] = inj_word[62:0];
       inj_meta_on = 1'b0;
@@ -792,6 +803,10 @@ module lrm_tb;
     if (status[16:13] !== fv)
       fail($sformatf("tag %0d field valid %b, expected %b", pk_tag[slot], status[16:13], fv));
 
+    if (pk_alt[slot] && status[18:17] != 2'b00) begin
+      pk_meta_flip[slot][alt_mem] = alt_word[62:0];
+      alt_hits++;
+    end
     meta_corr = 1'b0;
     meta_unc = 1'b0;
     for (int q = 0; q < 4; q++) begin
@@ -1188,6 +1203,10 @@ module lrm_tb;
           eng_delete(p, pick);
           send = 1'b1;
         end
+      end else if (flood[p] && !ret_engine_up[p]) begin
+        l.ret = rand_ret(9'(rand32()));
+        l.bogus = 1'b1;
+        send = 1'b1;
       end
 
       if (send) begin
@@ -1493,7 +1512,11 @@ module lrm_tb;
       end
       REG_INJECT: begin
         sh_inject = data & 32'h007f_3f3e;
-        if (data[0] && rst_n && cycle > core_release_cycle + 4) begin
+        if (data[0] && alt_mode) begin
+          alt_bank = int'(data[2:1]);
+          alt_mem = int'(data[5:4]);
+          alt_word = (64'b1 << data[13:8]) | (data[22] ? 64'b1 << data[21:16] : 64'b0);
+        end else if (data[0] && rst_n && cycle > core_release_cycle + 4) begin
           inj_bank = int'(data[2:1]);
           inj_mem = int'(data[5:4]);
           inj_word = 64'b1 << data[13:8];
@@ -2591,8 +2614,10 @@ module lrm_tb;
       for (int position = 0; position < 64; position++)
         for (int variant = 0; variant < 3; variant++) begin
           bank = (position + mem + variant) % 4;
-          // some after the gates have closed, so the command meets an idle bank
-          if (variant == 1)
+          // The first of each bit waits until the gates have closed, so that the command
+          // meets an idle bank with settings unlike the last ones: another bit and two
+          // bits flipped, not one.
+          if (variant == 0)
             wait_cycles(32);
           quick_injection(bank, 0, mem, position, (position + urange(1, 62)) % 63, variant == 2);
           align_bank(bank);
@@ -2617,10 +2642,48 @@ module lrm_tb;
     wait_quiet(1000);
     if (inj_meta_on || inj_res_on)
       fail("bench: an injection of the sweep was not used");
+
+    // Admissions swept across the arrival of an injection command at the core. The block
+    // is idle before, so the bank's gate opens only for the admission, and each command
+    // flips one bit where the one before flipped two, or the reverse. The flip lands on
+    // the admission that meets the command or on the next one to that bank. The reference
+    // model takes one admission for each injection, so a traced run leaves the sweep out.
+    for (int trial = 0; trial < (trace ? 0 : 4 * ALT_OFFSETS); trial++) begin
+      int seq_a;
+      int seq_b;
+      int written;
+      bank = trial % 4;
+      wait_quiet(300);
+      align_bank(bank);
+      wait_cycles(24);
+      alt_mode = 1'b1;
+      alt_hits = 0;
+      bit_a = urange(0, 55);
+      bit_b = (bit_a + urange(1, 55)) % 56;
+      ahb_write(REG_INJECT, 32'h1 | (32'(bank) << 1) | (32'(urange(0, 3)) << 4) | (32'(bit_a) << 8) |
+                            (32'(bit_b) << 16) | (32'(trial % 2) << 22));
+      written = cycle;
+      wait_cycles(trial / 4);
+      admit(rand_meta(), 3'b000, 3'b000, seq_a);
+      wait_until_cycle(written + 40);
+      align_bank(bank);
+      admit(rand_meta(), 3'b000, 3'b000, seq_b);
+      wait_quiet(300);
+      alt_mode = 1'b0;
+      if (alt_hits != 1)
+        fail($sformatf("injection met by an admission %0d cycles after its write flipped %0d records", trial / 4,
+                       alt_hits));
+    end
     check_counters("after injections");
   endtask
 
   // TIES AND BACK-TO-BACK RETURNS
+  function automatic bit deep_bank(input int round, input int tag);
+    if (round < 28)
+      return tag % 4 == round % 4;
+    return tag % 4 == round % 4 || tag % 4 == (round + 1) % 4;
+  endfunction
+
   task automatic test_ties();
     int seq;
     int tag;
@@ -2727,19 +2790,23 @@ module lrm_tb;
     // queue fills as far as the credits allow. In the first 16 rounds all three ports
     // answer and one of them starts late: 8 cycles in the first 12 rounds, for every bank
     // and port, so that all 8 of its buffer entries fill behind the others, then 1 to 7
-    // cycles. In the last 12 rounds only two ports answer, so the queue grows by one a
-    // cycle and each port's return is queued at every depth in turn.
+    // cycles. In the next 12 rounds only two ports answer, so the queue grows by one a
+    // cycle and each port's return is queued at every depth in turn. In the last 4 rounds
+    // two neighbouring banks share the returns, which every engine answers in random
+    // order. Both queues then stay deep, and each buffer holds returns for both banks,
+    // so a slot that one bank's queue frees is refilled while the other bank's returns
+    // in the same buffer still wait.
     // Priorities are drawn from two values to make ties common.
-    for (int round = 0; round < 28; round++) begin
+    for (int round = 0; round < 32; round++) begin
       bank = round % 4;
-      ports = round < 16 ? 3'b111 : 3'b111 & ~(3'b001 << ((round - 16) / 4));
+      ports = round < 16 || round >= 28 ? 3'b111 : 3'b111 & ~(3'b001 << ((round - 16) / 4));
       wait_quiet(600);
       first = int'(next_tag);
       for (int i = 0; i < 160; i++)
-        push_packet(rand_meta(), (first + i) % 4 == bank ? ports : 3'b000, 3'b000);
+        push_packet(rand_meta(), deep_bank(round, first + i) ? ports : 3'b000, 3'b000);
       wait_admitted(adm_count + 160, 400);
       for (int i = 0; i < 160; i++)
-        if ((first + i) % 4 == bank)
+        if (deep_bank(round, first + i))
           for (int p = 0; p < 3; p++)
             if (ports[p])
               send_after(p, make_ret(9'((first + i) % TAGS), 2'(1 + rand32() % 2), chance(90), 2'(rand32()),
@@ -3104,6 +3171,18 @@ module lrm_tb;
     ahb_busy = 1'b0;
     check_config_registers();
 
+    // PROTO_COUNT saturates. Every engine drops its link-up and sends a return in every
+    // cycle, three drops a cycle, so 21,845 cycles reach 0xFFFF.
+    engine_down_req = '{1'b1, 1'b1, 1'b1};
+    wait_cycles(3);
+    flood = '{1'b1, 1'b1, 1'b1};
+    wait_cycles(21900);
+    flood = '{1'b0, 1'b0, 1'b0};
+    engine_down_req = '{1'b0, 1'b0, 1'b0};
+    wait_cycles(40);
+    check_credits_full("after the PROTO_COUNT flood");
+    check_counters("after PROTO_COUNT saturated");
+
     // traffic still fine
     for (int i = 0; i < 100; i++)
       push_packet(rand_meta(), 3'(rand32()), 3'b111);
@@ -3162,6 +3241,7 @@ module lrm_tb;
     rx_drain_pct = 100;
     slot_mode = 1'b0;
     perm_block = -1;
+    flood = '{1'b0, 1'b0, 1'b0};
 
     core_reset_req = 1'b1;
     core_assert_cycle = 0;
@@ -3209,6 +3289,8 @@ module lrm_tb;
     inj_bank = 0;
     inj_mem = 0;
     inj_word = '0;
+    alt_mode = 1'b0;
+    alt_hits = 0;
     ep_count = 0;
     sh_timeout = '0;
     sh_default = '0;
@@ -3221,9 +3303,11 @@ module lrm_tb;
     missed_releases = 0;
     epoch_add(0, 0, '0, '0);
 
-    // the sweeps over every entry and every ECC bit run longer
+    // the sweeps over every entry and every ECC bit, and the counter flood, run longer
     if (test_name == "quarantine" || test_name == "ecc")
       watchdog = 100000;
+    if (test_name == "protocol")
+      watchdog = 40000;
     $display("test %s, clk %0.3f ns, hclk %0.3f ns", test_name, period_ns, hperiod_ns);
     bring_up();
     case (test_name)
