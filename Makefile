@@ -49,14 +49,17 @@ ci-flow:
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks. A level's run goes on when another level fails, and
 # the target fails at the end if any of them did.
-OWN_CHECKS ?= check-reset-x check-reset-x-placed check-scan-shift check-vt-share
+OWN_CHECKS ?= check-reset-x check-reset-x-placed check-scan-shift check-vt-share check-utilization \
+	check-clock-tree check-flat-timing check-idle-power
+OWN_BAD_INPUTS ?= check-reset-x-fails check-scan-shift-fails check-vt-share-fails check-utilization-fails \
+	check-clock-tree-fails check-flat-timing-fails check-idle-power-fails
 
 signoff: bank-final bank-views hub-final hub-views top-gds
 	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(OWN_BAD_INPUTS) || status=1; \
 	exit $$status
 
 .PHONY: help ci ci-function ci-flow signoff
