@@ -24,6 +24,8 @@ UTILIZATION_TOLERANCE = {"floorplan": 0.015, "global_place": 0.03, "place": 0.08
 # The last flop of a chain drives scan_out in the functional mode too, inside
 # the 150 ps launch budget. 40 um of wire cost about 15 ps at SS.
 SCAN_END_DISTANCE = 40.0
+# Macros move by up to one M4 track from the edge to put their pins on tracks.
+FLUSH_TOLERANCE = 0.048
 
 
 class Report:
@@ -95,7 +97,8 @@ def check_macros(report, block, far_edge):
         inside = core[0] - 1e-6 <= box[0] and box[2] <= core[2] + 1e-6 and core[1] - 1e-6 <= box[1] and box[3] <= core[3] + 1e-6
         report.rule(f"macro inside core {inst.getName()}", inside and inst.isPlaced(), f"{box}")
         flush = {"north": abs(box[3] - core[3]), "south": abs(box[1] - core[1])}[far_edge]
-        report.rule(f"macro on the {far_edge} edge {inst.getName()}", flush < 0.01, f"{flush:.3f} um off the edge")
+        report.rule(f"macro on the {far_edge} edge {inst.getName()}", flush <= FLUSH_TOLERANCE + 1e-6,
+                    f"{flush:.3f} um off the edge")
         boxes.append((inst.getName(), box))
     overlaps = [(a, b) for i, (a, box_a) in enumerate(boxes) for b, box_b in boxes[i + 1:]
                 if box_a[0] < box_b[2] - 1e-6 and box_b[0] < box_a[2] - 1e-6

@@ -21,6 +21,8 @@ TAP_PITCH = 25.0
 # Routing tracks as the platform's make_tracks sets them (offset, pitch)
 TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064)}
 LAYER_WIDTH = {"M4": 0.024, "M5": 0.024, "M6": 0.032}
+# Both track grids of a macro pin layer (offset, pitch)
+PIN_TRACKS = {"M4": {"x": (0.009, 0.036), "y": (0.012, 0.048)}}
 PIN_LENGTH = 0.5
 
 # Straps of flow/common/pdn.tcl, from the core origin (offset, pitch, width, spacing)
@@ -78,26 +80,46 @@ def band_height(demand, layers, share):
 
 # MACROS
 
-def macro_row(macros, core, edge, channel, gap):
+def snap_to_tracks(position, pin_centre, tracks, down=False):
+    """Nearest macro origin above `position` (below it if `down`) that puts
+    a pin centre on a track."""
+    offset, pitch = tracks
+    steps = (position + pin_centre - offset) / pitch
+    steps = math.floor(steps + 1e-9) if down else math.ceil(steps - 1e-9)
+    return round(offset + steps * pitch - pin_centre, 4)
+
+
+def macro_row(macros, core, edge, channels, gap):
     """Facing pairs along one edge of the core.
 
-    `macros` is a list of (name, width, height) in data-flow order. The first
+    `macros` is a list of (name, width, height, pin) in data-flow order, where
+    pin is the (x, y, layer) centre of a signal pin in the master. The first
     macro of each pair is mirrored (MY) so that its pins, which the fakeram
     views have on their west edge, face the second one (R0) across a channel
-    kept for pin access and hold buffers.
+    kept for pin access and hold buffers. Each macro is moved by less than a
+    track so that its pin centres lie on the pin layer's tracks, because the
+    detailed router finds no path to an off-track macro pin.
     """
     x0, y0, x1, y1 = core
     placed = []
     x = x0
-    for index, (name, width, height) in enumerate(macros):
+    for index, (name, width, height, pin) in enumerate(macros):
         first_of_pair = index % 2 == 0
         orient = "MY" if first_of_pair else "R0"
         y = y1 - height if edge == "north" else y0
-        placed.append({"name": name, "x": snap(x, SITE), "y": snap(y, ROW) if edge != "north" else y,
+        pin_x, pin_y, layer = pin
+        if orient == "MY":
+            pin_x = width - pin_x
+        tracks = PIN_TRACKS[layer]
+        snapped_x = snap_to_tracks(x, pin_x, tracks["x"])
+        snapped_y = snap_to_tracks(y, pin_y, tracks["y"], down=edge == "north")
+        placed.append({"name": name, "x": snapped_x, "y": snapped_y,
                        "width": width, "height": height, "orient": orient})
-        x += width + (channel if first_of_pair else gap)
-    if x - gap > x1 + 1e-6:
-        raise ValueError(f"macro row needs {x - gap - x0:.2f} um, core is {x1 - x0:.2f} um wide")
+        channel = channels[index // 2] if isinstance(channels, list) else channels
+        after_pair = gap[index // 2] if isinstance(gap, list) else gap
+        x = snapped_x + width + (channel if first_of_pair else after_pair)
+    if x - after_pair > x1 + 1e-6:
+        raise ValueError(f"macro row needs {x - after_pair - x0:.2f} um, core is {x1 - x0:.2f} um wide")
     return placed
 
 
@@ -215,6 +237,18 @@ def place_edge_pins(ports, groups, die, core, edge, layers):
 
 # DATABASE
 
+def signal_pin(master, scale):
+    """Centre and layer of the master's first signal pin."""
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                return ((box.xMin() + box.xMax()) / 2 / scale, (box.yMin() + box.yMax()) / 2 / scale,
+                        box.getTechLayer().getName())
+    raise SystemExit(f"{master.getName()}: no signal pin")
+
+
 def read_design(odb_path):
     import odb
     database = odb.dbDatabase.create()
@@ -230,7 +264,7 @@ def read_design(odb_path):
         width = master.getWidth() / scale
         height = master.getHeight() / scale
         if master.isBlock():
-            macros.append((inst.getName(), master.getName(), width, height))
+            macros.append((inst.getName(), master.getName(), width, height, signal_pin(master, scale)))
             continue
         cell_area += width * height
         base, _, vt = master.getName().partition("_ASAP7_75t_")
@@ -248,7 +282,7 @@ def read_design(odb_path):
 def plan(partition, odb_path, out_dir, settings_path):
     settings = tomllib.loads(pathlib.Path(settings_path).read_text())
     design = read_design(odb_path)
-    macro_area = sum(width * height for _, _, width, height in design["macros"])
+    macro_area = sum(width * height for _, _, width, height, _ in design["macros"])
     margin = settings["margin"]
 
     height = settings.get("height")
@@ -256,26 +290,38 @@ def plan(partition, odb_path, out_dir, settings_path):
     if band:
         demand = len(match_group(design["ports"], [p for g in band["demand_groups"] for p in g], set()))
         height = max(band_height(demand, band["layers"], band["share"]), band.get("min_height", 0.0))
-    core_width, core_height = core_for_area(design["cell_area"], macro_area, settings["utilization"],
-                                            height=height, aspect=settings.get("aspect"))
-    core = (margin, margin, round(margin + core_width, 4), round(margin + core_height, 4))
-    die = (0.0, 0.0, round(core[2] + margin, 4), round(core[3] + margin, 4))
+    committed = None
+    if "outline" in settings:
+        committed = json.loads(pathlib.Path(settings["outline"]).read_text()).get(partition)
+    if committed:
+        # The top is planned from the committed outline and pins, so a new
+        # synthesis changes neither.
+        core = tuple(committed["core_um"])
+        die = (0.0, 0.0, *committed["die_um"])
+        core_width, core_height = core[2] - core[0], core[3] - core[1]
+    else:
+        core_width, core_height = core_for_area(design["cell_area"], macro_area, settings["utilization"],
+                                                height=height, aspect=settings.get("aspect"))
+        core = (margin, margin, round(margin + core_width, 4), round(margin + core_height, 4))
+        die = (0.0, 0.0, round(core[2] + margin, 4), round(core[3] + margin, 4))
 
     placed_macros = []
     channels = []
     if design["macros"]:
         rules = settings["macros"]
         ordered = sorted(design["macros"], key=lambda m: (rules["order"].index(m[1]), m[0]))
-        placed_macros = macro_row([(name, width, height) for name, _, width, height in ordered],
+        placed_macros = macro_row([(name, width, height, pin) for name, _, width, height, pin in ordered],
                                   core, rules["edge"], rules["channel"], rules["gap"])
-        for placed, (_, master, _, _) in zip(placed_macros, ordered):
+        for placed, (_, master, _, _, _) in zip(placed_macros, ordered):
             placed["master"] = master
         channels = pin_channels(placed_macros)
 
     anchors = json.loads(pathlib.Path(settings["anchors"]).read_text()) if "anchors" in settings else {}
     pins = []
     taken = set()
-    for edge_rules in settings["pins"]:
+    if committed:
+        pins, taken = committed_pins(design["ports"], settings["pins"], committed["pins"])
+    for edge_rules in settings["pins"] if not committed else []:
         groups = edge_rules["groups"]
         for group in groups:
             if group.get("anchor"):
@@ -314,6 +360,18 @@ def plan(partition, odb_path, out_dir, settings_path):
           f"cells {design['cell_area']:.0f} um2 with scan, macros {macro_area:.0f} um2, "
           f"utilization {100 * utilization:.1f}%, {len(pins)} pins")
     return result
+
+
+def committed_pins(ports, pin_rules, committed):
+    """The committed pin of each port, with its group from the pin rules."""
+    pins, taken = [], set()
+    for edge_rules in pin_rules:
+        for group in edge_rules["groups"]:
+            for name in match_group([p for p in ports if p in committed], group["ports"], taken):
+                edge, layer, x, y = committed[name]
+                pins.append({"name": name, "edge": edge, "layer": layer, "x": x, "y": y, "group": group["name"]})
+                taken.add(name)
+    return pins, taken
 
 
 def anchor_span(anchors, anchor, die):

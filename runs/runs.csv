@@ -26,3 +26,15 @@ lrm_top,grt_bank_copies_flow,global_route,-33.6,,-90.7,0,,2040,,placeholder view
 lrm_hub,root_gate_enable_before,cts,-385.3,-592,14.8,,,,9aa1102,enable of the root gate fed by ports and reset (lrm_hub_root_gate_enable)
 lrm_hub,root_gate_enable_after,cts,-46.6,-98,14.8,,,,302d602,wake terms registered; cg_en budget 150 ps (lrm_hub_root_gate_enable)
 lrm_bank,first_route,global_route,-74.8,-2363,-23.6,0,,5547,a72967d,detailed route stopped on DRT-0255 in the macro channels; 9047 buffers (lrm_bank_first_route)
+lrm_top,enable_regions_pins_replaced,global_route,,,,272,,,,placeholder views; cg_en registers held beside the partition clock pins; ports re-placed by the io step (PPL-0002 928 I/O); GRT-0116 below bank 3 (lrm_top_fixed_pins)
+lrm_top,fixed_pins,global_route,-33.5,-79.3,-87.0,0,,,,placeholder views; ports FIXED where the floorplan puts them; wire length 270008 um; misses on the hub port pins only (lrm_top_fixed_pins)
+lrm_top,fixed_pins,route,,,,0,0,2146,,placeholder views; detailed route 0 violations after 10 iterations (5254 after the first); about 40 min on 4 threads; 12 GB (lrm_top_fixed_pins)
+lrm_bank,macro_pin_grid,cts,0.7,0.0,9.9,,,5256.8,,"flow.sdc; committed outline, macros on the M4 track grid, result channel 24 um, logic column before the result pair; scan by clock gate, hold margin 10 ps; 5221 buffers (lrm_bank_macro_pin_grid)"
+lrm_bank,macro_pin_grid,global_route,2.6,0.0,5.7,0,,5270.4,,"flow.sdc; no clock NDR, M4/M6 at 10%; 4 extra iterations; skew 104 ps at SS (lrm_bank_macro_pin_grid)"
+lrm_bank,macro_pin_grid,final,-47.1,-5905.0,7.3,,0,5270.4,,"flow.sdc before the routed-database repair; func.sdc -40.6 ps (adm_apply into a gate enable); detailed route 0 violations in 23 min; test_mode net 968 ps slew (lrm_bank_macro_pin_grid)"
+lrm_hub,committed_outline_ndr,global_route,,,,,,,,"committed outline; clock NDR; stopped after 373 extra iterations in 35 min without converging (lrm_hub_committed_outline)"
+lrm_hub,committed_outline_m4m6_015,global_route,,,,104,,,,"no clock NDR, M4/M6 at 15%; GRT-0116 after 30 iterations, west_rec_data and cfg_default in the band middle (lrm_hub_committed_outline)"
+lrm_hub,committed_outline,global_route,-361.6,-1519.9,10.0,0,,3395.7,,"func.sdc, M4/M6 at 10%; router's own repair read -44.8 ps (gates fed by bank0_rec_ready); detailed route stopped for the gate change (lrm_hub_committed_outline)"
+lrm_hub,gate_exclusion,global_route,-89.0,-735.1,4.2,0,,3381.4,,"func.sdc; head, take-tag, timer and status registers off inferred gates; head_entry gate -89 ps and credits -77 ps from bank0_rec_ready (lrm_hub_committed_outline)"
+lrm_hub,gate_exclusion,final,-119.8,-10115.7,-6.0,0,0,3381.4,,"func.sdc, extracted; 507 setup misses (lane data select, cg_en into the root gate, bank0_rec_ready into head_entry gate and credits); hold +0.9 ps at SS; insertion 546/327 ps (lrm_hub_committed_outline)"
+lrm_bank,route_repair_attempt,final,,,,,,5270.4,,"repair on the routed database, not kept: a second detailed route restarted with 446306 violations; flavour swaps under an incremental global route lost detailed wires (setup read -13.7 ps, hold -7.1 ps at SS with every swap undone) (lrm_bank_macro_pin_grid)"

@@ -23,10 +23,10 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement"
+reason = "scan chains are stitched after global placement, and the inferred clock gates' test enables move from a tie-low cell to test_mode there"
 
 # The root gate's enable: the top's gate-control register sits beside the partition's clock pin
 [[timing.port]]

@@ -15,10 +15,10 @@ name = "shift"
 sdc = ["flow/lrm_hub/shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement"
+reason = "scan chains are stitched after global placement, and the inferred clock gates' test enables move from a tie-low cell to test_mode there"
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -91,6 +91,13 @@ puts [format "Before repair: setup %.1f ps at slow, hold %.1f ps at fast, %.1f p
 # one for each flop, which can pass the default cap of 20% of the instances.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper -max_buffer_percent 35
+
+# The joint repair can stop at its iteration limit with hold still failing
+# (RSZ-0064, the bank's memory data inputs at -36 ps), where a hold pass of
+# its own meets the margin with a few dozen buffers.
+if {[worst_slack -corner fast -min] < 0} {
+  repair_timing_helper -hold -max_buffer_percent 35
+}
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

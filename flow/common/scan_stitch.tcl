@@ -72,12 +72,42 @@ foreach inst $flops {
   lappend keyed [list [expr {atan2($dy, $dx)}] [expr {hypot($dx, $dy)}] $inst]
 }
 set keyed [lsort -real -index 0 $keyed]
+# A hop between flops of two clock gates crosses branches of the tree, and
+# each such hop took a hold buffer or two at the fast corner. So a chain
+# takes the flops of one gate in a row, the gates in the order of their
+# median place on the serpentine, and only its two end flops keep their
+# places beside the pins.
+proc gate_groups {order} {
+  set groups {}
+  set index 0
+  foreach inst [lrange $order 1 end-1] {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+      error "scan flop [$inst getName] has no clock net"
+    }
+    dict lappend groups [$clock getName] [list $index $inst]
+    incr index
+  }
+  set keyed {}
+  dict for {clock members} $groups {
+    lappend keyed [list [lindex $members [expr {[llength $members] / 2}] 0] $members]
+  }
+  set grouped [list [lindex $order 0]]
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend grouped {*}[lmap member [lindex $item 1] { lindex $member 1 }]
+  }
+  if {[llength $order] > 1} {
+    lappend grouped [lindex $order end]
+  }
+  return $grouped
+}
+
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set wedge [lrange $keyed [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
   set half [expr {[llength $wedge] / 2}]
-  lappend chains [concat [serpentine [lrange $wedge 0 [expr {$half - 1}]] $band 1] \
-                         [serpentine [lrange $wedge $half end] $band 0]]
+  lappend chains [gate_groups [concat [serpentine [lrange $wedge 0 [expr {$half - 1}]] $band 1] \
+                                      [serpentine [lrange $wedge $half end] $band 0]]]
 }
 
 # STITCH
@@ -149,7 +179,8 @@ foreach order $chains {
     set previous [output_net $block $inst]
   }
   chain_tail $block [$block findBTerm "scan_out\[$chain\]"] $previous
-  puts "Scan chain $chain: [llength $order] flops"
+  set gates [llength [lsort -unique [lmap inst $order { [[$inst findITerm CLK] getNet] getName }]]]
+  puts "Scan chain $chain: [llength $order] flops under $gates clock nets"
   incr chain
 }
 

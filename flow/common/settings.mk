@@ -41,14 +41,17 @@ export SKIP_REPORT_METRICS = 1
 export LAYER_PARASITICS_FILE = flow/common/parasitics.tcl
 
 # CLOCK TREE
-# Timing repair after the tree runs in the hook, once the constraints are
-# read again against the built tree. The hold margin covers the flat top,
-# which reads hold inside a block a few ps worse than the block alone.
 export PRE_CTS_TCL = flow/common/cts_pre.tcl
 export POST_CTS_TCL = flow/common/cts_post.tcl
+
+# Timing repair after the tree runs in the hook, once the constraints are
+# read again against the built tree. The hold margin covers the flat top,
+# which reads hold inside a block a few ps worse than the block alone. At
+# 10 ps a scan hop between flops of one clock leaf needs no buffer, at 15 ps
+# every hop took one.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PARTITION_SDC := $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING AND FINISHING
 # The register files ship no layout.

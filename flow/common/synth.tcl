@@ -19,6 +19,13 @@ opt -purge
 dfflegalize -cell \$_DFF_P_ 01 -cell \$_DFFE_PP_ 01 -cell \$_SDFF_P??_ 01 -cell \$_SDFFCE_P???_ 01
 opt_merge
 opt_clean
+# Registers named in CLOCK_GATE_EXCLUDE keep their enable as a multiplexer,
+# because an inferred gate is clocked well ahead of its registers and leaves
+# a late enable less time than a D pin has.
+set ungated [lmap pattern [env_var_or_empty CLOCK_GATE_EXCLUDE] { string cat $top/ $pattern }]
+if {[llength $ungated] > 0} {
+  dffunmap -ce-only {*}$ungated
+}
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # MAPPING

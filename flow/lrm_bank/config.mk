@@ -17,3 +17,9 @@ export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram7_128x64.lib \
                          $(LIB_DIR)/fakeregfile_128x64.lib
 
 include flow/common/settings.mk
+
+# CLOCK TREE
+# The tree's nets get no non-default rule. With the double spacing, dozens of
+# gated-branch roots crossing one gcell overflowed it tenfold, and global
+# routing went through 300 rounds without converging.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none

@@ -10,4 +10,16 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = flow/lrm_hub/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
+# The head, take-tag, timer and release-status registers take their enable
+# from the banks' record-ready pins through the take decision. On inferred
+# gates, clocked 170 ps ahead of the registers, those enables missed their
+# gating checks by 40 ps after global routing.
+export CLOCK_GATE_EXCLUDE = u_release.head_bank* u_release.take_tag* u_release.elapsed* u_release.rel_status*
+
 include flow/common/settings.mk
+
+# CLOCK TREE
+# The tree's nets get no non-default rule. With the double spacing, dozens of
+# gated-branch roots crossing one gcell overflowed it tenfold, and global
+# routing went through 300 rounds without converging.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none

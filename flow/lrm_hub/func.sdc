@@ -7,11 +7,11 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# The flow leaves test_mode and scan_en free so that the shift paths get
-# hold repair at the functional clock. Sign-off holds them here.
+# Functional mode: every clock gate follows its enable
+set_case_analysis 0 [get_ports test_mode]
+# The flow leaves scan_en free so that the shift paths get hold repair at
+# the functional clock. Sign-off holds it here.
 if {![info exists flow_constraints]} {
-  # Functional mode: every clock gate follows its enable
-  set_case_analysis 0 [get_ports test_mode]
   # Functional mode: no scan shift
   set_case_analysis 0 [get_ports scan_en]
 }
