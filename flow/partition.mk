@@ -51,9 +51,12 @@ define write_views
 		RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow > /dev/null
 	VIEWS_DIR=$(CURDIR)/build/$(1)/views VIEWS_SDC=flow/$(1)/views.sdc $(call ORFS_RUN,$(1)) CORNERS=fast run \
 		RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast > /dev/null
+	VIEWS_DIR=$(CURDIR)/build/$(1)/views VIEWS_SDC=flow/$(1)/views.sdc $(call ORFS_RUN,$(1)) CORNERS=typical \
+		'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typical > /dev/null
 	VIEWS_DIR=$(CURDIR)/build/$(1)/views FUNC_SDC=flow/$(1)/func.sdc $(call ORFS_RUN,$(1)) CORNERS=slow run \
 		RUN_SCRIPT=$(CURDIR)/flow/common/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc > /dev/null
-	cd build/$(1)/views && ls -l $(1).lef $(1)_slow.lib $(1)_fast.lib $(1).v $(1).sdc $(1)_slow.spef $(1)_fast.spef
+	cd build/$(1)/views && ls -l $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).v $(1).sdc $(1)_slow.spef $(1)_fast.spef
 endef
 
 include flow/lrm_bank/sources.mk flow/lrm_hub/sources.mk

@@ -83,6 +83,17 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/lrm_top/final_pre.tcl
 	$(TOP_RUN) do-finish do-gds
 
+# VIEWS FOR FLAT TIMING
+# Netlist and one SPEF a corner, each corner in a session of its own.
+TOP_VIEWS_DIR := $(TOP_BUILD)/views
+$(TOP_VIEWS_DIR)/lrm_top_slow.spef: $(TOP_RESULTS)/6_final.gds flow/lrm_top/views.tcl
+	@mkdir -p $(TOP_VIEWS_DIR)
+	for corner in slow fast; do \
+	  VIEWS_DIR=$(CURDIR)/$(TOP_VIEWS_DIR) $(TOP_RUN) CORNERS=$$corner run \
+	    RUN_SCRIPT=$(CURDIR)/flow/lrm_top/views.tcl RUN_LOG_NAME_STEM=views_$$corner > /dev/null || exit 1; \
+	done
+	cd $(TOP_VIEWS_DIR) && ls -l lrm_top.v lrm_top_slow.spef lrm_top_fast.spef
+
 # PICTURES
 # Small layout and congestion pictures for the repository.
 runs/img/lrm_top.png: $(TOP_RESULTS)/6_final.gds flow/lrm_top/layout_image.tcl
@@ -102,9 +113,10 @@ top-place: $(TOP_REPORTS)/place_timing.rpt $(TOP_REPORTS)/congestion.png
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/grt_congestion.png
 top-gds: $(TOP_RESULTS)/6_final.gds
+top-views: $(TOP_VIEWS_DIR)/lrm_top_slow.spef
 top-images: runs/img/lrm_top.png runs/img/lrm_top_congestion.png
 
 # Netlist for 'signoff run signoff/lrm_top.toml --early', partitions black-boxed.
 ci-top-synth: $(TOP_RESULTS)/1_2_yosys.v
 
-.PHONY: top-plan top-synth top-floorplan top-place top-cts top-grt top-gds top-images ci-top-synth
+.PHONY: top-plan top-synth top-floorplan top-place top-cts top-grt top-gds top-views top-images ci-top-synth

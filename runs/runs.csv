@@ -38,3 +38,7 @@ lrm_hub,committed_outline,global_route,-361.6,-1519.9,10.0,0,,3395.7,,"func.sdc,
 lrm_hub,gate_exclusion,global_route,-89.0,-735.1,4.2,0,,3381.4,,"func.sdc; head, take-tag, timer and status registers off inferred gates; head_entry gate -89 ps and credits -77 ps from bank0_rec_ready (lrm_hub_committed_outline)"
 lrm_hub,gate_exclusion,final,-119.8,-10115.7,-6.0,0,0,3381.4,,"func.sdc, extracted; 507 setup misses (lane data select, cg_en into the root gate, bank0_rec_ready into head_entry gate and credits); hold +0.9 ps at SS; insertion 546/327 ps (lrm_hub_committed_outline)"
 lrm_bank,route_repair_attempt,final,,,,,,5270.4,,"repair on the routed database, not kept: a second detailed route restarted with 446306 violations; flavour swaps under an incremental global route lost detailed wires (setup read -13.7 ps, hold -7.1 ps at SS with every swap undone) (lrm_bank_macro_pin_grid)"
+lrm_top,hub_view_placeholder_banks,cts,-163.9,,10.0,,,,,hub's own views with placeholder banks; hold repaired (7278 buffers); register chain ahead of one of two register subtrees (lrm_top_hardened_views)
+lrm_top,hardened_first_tree,cts,-324.9,,9.7,,,,,both hardened views; enable registers on a subtree 300 ps ahead of the top mean; partitions +30 to +59 ps late (lrm_top_hardened_views)
+lrm_top,hardened_tree_fixed,cts,-54.0,,9.7,,,,,both hardened views; chain at the clk port ahead of every register subtree; midway balance; partitions +2 to +14 ps against the top mean of 727 ps; 1885 hold buffers (lrm_top_hardened_views)
+lrm_top,hardened_tree_fixed,global_route,-91.8,-143.8,10.0,0,,,,both hardened views; wire length 252561 um; misses at u_clock_control.hub_cg_en D and u_hub/cg_en only (lrm_top_hardened_views)

@@ -6,13 +6,13 @@ LEVELS_TOP := build/lrm_top/results/asap7/lrm_top/base
 # INPUTS
 BANK_NETLIST ?= build/lrm_bank/views/lrm_bank.v
 HUB_NETLIST ?= build/lrm_hub/views/lrm_hub.v
-TOP_NETLIST ?= $(LEVELS_TOP)/6_final.v
+TOP_NETLIST ?= build/lrm_top/views/lrm_top.v
 BANK_SPEF_slow ?= build/lrm_bank/views/lrm_bank_slow.spef
 BANK_SPEF_fast ?= build/lrm_bank/views/lrm_bank_fast.spef
 HUB_SPEF_slow ?= build/lrm_hub/views/lrm_hub_slow.spef
 HUB_SPEF_fast ?= build/lrm_hub/views/lrm_hub_fast.spef
-TOP_SPEF_slow ?= $(LEVELS_TOP)/6_final.spef
-TOP_SPEF_fast ?= $(TOP_SPEF_slow)
+TOP_SPEF_slow ?= build/lrm_top/views/lrm_top_slow.spef
+TOP_SPEF_fast ?= build/lrm_top/views/lrm_top_fast.spef
 BANK_DATABASE ?= $(LEVELS_BANK)/6_final.odb
 HUB_DATABASE ?= $(LEVELS_HUB)/6_final.odb
 TOP_DATABASE ?= $(LEVELS_TOP)/6_final.odb

@@ -73,5 +73,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# DETAILED ROUTING
+# The global router's top layer is M8 at no capacity (fastroute.tcl), and a
+# few of its guides still use M8 at the hub's west pins. The detailed router
+# stops on such guides (DRT-0155) when its range ends at M7, so it keeps M8,
+# and the signal wire left there stands as a routing miss. It stops after 20
+# iterations: on the hardened views the count stayed near 90 from the tenth.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 20 -verbose 1 -drc_report_iter_step 5
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL = flow/lrm_top/final_pre.tcl

@@ -36,9 +36,13 @@ repair_clock_nets
 
 # BALANCE
 # Each partition's registers should see the edge when the top's registers
-# do: pin arrival plus the partition's insertion delay against the mean
-# arrival at the top's own clk registers. The later side gets a chain of
-# buffers at its root, the register tree one chain, each partition its own.
+# do, both taken midway between early and late at the slow corner, as the
+# port budgets take them. A partition's registers lie between the earliest
+# and the latest clock tree path of its view, and the top's come from the
+# mean that the constraints use. The later side gets a chain of buffers at
+# its root, the register tree one chain, each partition its own.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
 proc view_insertion {master} {
   foreach lib $::env(SLOW_LIB_FILES) {
     if {![string match *${master}_slow.lib $lib]} {
@@ -48,23 +52,28 @@ proc view_insertion {master} {
     set text [read $file]
     close $file
     set scale [expr {[regexp {time_unit\s*:\s*"1ns"} $text] ? 1000.0 : 1.0}]
-    if {[regexp {max_clock_tree_path[^\}]*?values\s*\(\s*"\s*([-0-9.eE+]+)\s*[",]} $text -> value]} {
-      return [expr {$value * $scale}]
+    set found {}
+    foreach side {min max} {
+      if {[regexp "${side}_clock_tree_path\[^\}\]*?values\\s*\\(\\s*\"\\s*(\[-0-9.eE+\]+)\\s*\[\",\]" $text -> value]} {
+        lappend found [expr {$value * $scale}]
+      }
+    }
+    if {[llength $found] == 2} {
+      return [expr {([lindex $found 0] + [lindex $found 1]) / 2}]
     }
   }
-  error "no max_clock_tree_path in the slow view of $master"
+  error "no min and max clock tree path in the slow view of $master"
+}
+
+# The branch to a partition pin is a chain of buffers, so its early arrival
+# is the late one at the ratio of the OCV derates.
+set ::derate_ratio [expr {0.95 / 1.05}]
+proc pin_arrival {name} {
+  set late [get_property [get_pins $name] arrival_max_rise]
+  return [expr {$late * (1 + $::derate_ratio) / 2}]
 }
 proc register_arrival {} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && $arrival > -1e9 && $arrival < 1e9} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  return [expr {$sum / $count}]
+  return [mean_clock_arrival clk slow]
 }
 proc delay_chain {loads count name} {
   set block [ord::get_db_block]
@@ -73,7 +82,7 @@ proc delay_chain {loads count name} {
   lassign [[lindex $loads 0] getAvgXY] found x y
   for {set stage 0} {$stage < $count} {incr stage} {
     set buffer [odb::dbInst_create $block $master ${name}_$stage]
-    set output [odb::dbNet_create $block ${name}_$stage]
+    set output [odb::dbNet_create $block ${name}_${stage}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
@@ -86,32 +95,51 @@ proc delay_chain {loads count name} {
     $load connect $net
   }
 }
+
+# The register tree's chain goes between the clk port and every register
+# subtree that the tree builder made, so that none of them is left early.
+# A second pass trims what the first one's stage estimate missed.
 set ::stage_delay 26.0
-estimate_parasitics -placement
-set registers [register_arrival]
-set late {}
-foreach {iterm root} $::partition_clock_pins {
-  set name [[$iterm getInst] getName]
-  set insertion [view_insertion [[[$iterm getInst] getMaster] getName]]
-  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-  dict set late $name [expr {$arrival + $insertion - $registers}]
-}
-set ahead [expr {max(0.0, [tcl::mathfunc::max {*}[dict values $late]])}]
-set register_stages [expr {int(round($ahead / $::stage_delay))}]
-if {$register_stages > 0} {
-  set root_buffer [[ord::get_db_block] findInst clkbuf_0_clk]
-  delay_chain [list [$root_buffer findITerm A]] $register_stages clkdelay_registers
-}
-foreach {iterm root} $::partition_clock_pins {
-  set name [[$iterm getInst] getName]
-  set stages [expr {int(round(($register_stages * $::stage_delay - [dict get $late $name]) / $::stage_delay))}]
-  if {$stages > 0} {
-    set buffer [[ord::get_db_block] findInst clkbuf_partition_$name]
-    delay_chain [list [$buffer findITerm A]] $stages clkdelay_$name
+proc register_loads {} {
+  set loads {}
+  foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkbuf_partition_trunk"} {
+      lappend loads $iterm
+    }
   }
-  puts [format "Partition %s: %+.1f ps against the registers before, %d delay stages" $name [dict get $late $name] $stages]
+  return $loads
 }
-puts "Register tree: $register_stages delay stages"
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  set registers [register_arrival]
+  set late {}
+  foreach {iterm root} $::partition_clock_pins {
+    set name [[$iterm getInst] getName]
+    set insertion [view_insertion [[[$iterm getInst] getMaster] getName]]
+    set arrival [pin_arrival $name/clk]
+    dict set late $name [expr {$arrival + $insertion - $registers}]
+  }
+  set ahead [expr {max(0.0, [tcl::mathfunc::max {*}[dict values $late]])}]
+  set register_stages [expr {int(round($ahead / $::stage_delay))}]
+  if {$register_stages > 0} {
+    delay_chain [register_loads] $register_stages clkdelay_registers_$pass
+  }
+  set added $register_stages
+  foreach {iterm root} $::partition_clock_pins {
+    set name [[$iterm getInst] getName]
+    set stages [expr {int(round(($register_stages * $::stage_delay - [dict get $late $name]) / $::stage_delay))}]
+    if {$stages > 0} {
+      set buffer [[ord::get_db_block] findInst clkbuf_partition_$name]
+      delay_chain [list [$buffer findITerm A]] $stages clkdelay_${name}_$pass
+      incr added $stages
+    }
+    puts [format "Pass %d, partition %s: %+.1f ps against the registers, %d delay stages" $pass $name [dict get $late $name] $stages]
+  }
+  puts "Pass $pass, register tree: $register_stages delay stages"
+  if {!$added} {
+    break
+  }
+}
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -137,7 +165,7 @@ report_clock_latency -include_internal_latency -digits 1
 set registers [register_arrival]
 foreach {iterm root} $::partition_clock_pins {
   set name [[$iterm getInst] getName]
-  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  set arrival [pin_arrival $name/clk]
   set insertion [view_insertion [[[$iterm getInst] getMaster] getName]]
   puts [format "Clock pin %s/clk at %.1f ps, its registers %+.1f ps from the top's (mean %.1f ps)" \
     $name $arrival [expr {$arrival + $insertion - $registers}] $registers]

@@ -91,6 +91,9 @@ proc bits_of {patterns} {
   return $bits
 }
 
+# Pins are FIXED: the io placement step runs place_pins on every pin that
+# is only PLACED, because ORFS drops FOOTPRINT_TCL from the environment of
+# the placement stages.
 proc put_pin {name layer side position} {
   lassign $::plan_die x0 y0 x1 y1
   set width $::pin_width($layer)
@@ -101,7 +104,7 @@ proc put_pin {name layer side position} {
     south { set location [list $position [expr {$y0 + $depth / 2}]]; set size [list $width $depth] }
     north { set location [list $position [expr {$y1 - $depth / 2}]]; set size [list $width $depth] }
   }
-  place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size
 }
 
 # Even spread over a span of an edge, on whole tracks.

@@ -29,6 +29,28 @@ if {![dict size $members]} {
   error "no broadcast registers found for the broadcast regions"
 }
 
+# A held cell starts on the row at its region's middle, in that row's
+# orientation, so that its supply pins already meet the rails and the grid
+# check of the floorplan sees them connected.
+set ::row_orient [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  dict set ::row_orient $row_y [$row getOrient]
+}
+proc start_in_region {cell x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set height [$site getHeight]
+  set width [$site getWidth]
+  set y [expr {$y0 + (($y1 - $y0) / 2 / $height) * $height}]
+  if {![dict exists $::row_orient $y]} {
+    error "no row at [expr {$y / 1000.0}] um for [$cell getName]"
+  }
+  $cell setOrient [dict get $::row_orient $y]
+  $cell setLocation [expr {(($x0 + $x1) / 2 / $width) * $width}] $y
+  $cell setPlacementStatus PLACED
+}
+
 # The scan flops have only QN, so an inverter follows each copy. It joins
 # its flop's group, or it is left stranded inside a region at legalization.
 proc output_inverters {inst} {
@@ -84,12 +106,96 @@ for {set bank 0} {$bank < 4} {incr bank} {
       if {$index / $width == $bank} {
         foreach cell [concat [list $inst] [output_inverters $inst]] {
           $group addInst $cell
-          $cell setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-          $cell setPlacementStatus PLACED
+          start_in_region $cell $x0 $y0 $x1 $y1
         }
         incr count
       }
     }
   }
   puts "Broadcast region $bank: $count registers in ([expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]) ([expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}])"
+}
+
+# ROOT GATE ENABLES
+# Each partition's cg_en input has a 150 ps budget, because its root gate
+# sits at the clock pin and sees the edge a whole insertion delay ahead of
+# its registers. The top's enable register for each partition, with the
+# inverter behind its QN, is held in a small region beside that clock pin.
+set half_width [expr {round(3.0 * $dbu)}]
+set taken_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend taken_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc enable_cells {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    if {[[$inst getMaster] isSequential]} {
+      return $cells
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "no register drives [[$iterm getInst] getName]/cg_en"
+}
+
+set core [$block getCoreArea]
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_hub} {
+  set partition [$block findInst $name]
+  set box [$partition getBBox]
+  lassign [[$partition findITerm clk] getAvgXY] found pin_x pin_y
+  if {$name eq "u_hub"} {
+    set x0 [expr {(([$box xMin] - 2 * $half_width) / $site_width) * $site_width}]
+    set x1 [$box xMin]
+    set y0 [expr {[$core yMin] + (($pin_y - $half_width - [$core yMin]) / $row_height) * $row_height}]
+    set y1 [expr {$y0 + 2 * ($half_width / $row_height + 1) * $row_height}]
+  } else {
+    set x0 [expr {(($pin_x - $half_width) / $site_width) * $site_width}]
+    set x1 [expr {(($pin_x + $half_width) / $site_width + 1) * $site_width}]
+    if {[$box yMin] >= [$hub yMax]} {
+      set y1 [$box yMin]
+      set y0 [expr {$y1 - $depth}]
+    } else {
+      set y0 [$box yMax]
+      set y1 [expr {$y0 + $depth}]
+    }
+  }
+
+  # Clear of the broadcast regions in the same channel
+  foreach taken $taken_boxes {
+    lassign $taken tx0 ty0 tx1 ty1
+    if {$ty0 < $y1 && $ty1 > $y0 && $tx0 < $x1 && $tx1 > $x0} {
+      if {$tx1 - $x0 < $x1 - $tx0} {
+        set x0 [expr {($tx1 / $site_width + 1) * $site_width}]
+      } else {
+        set x1 [expr {($tx0 / $site_width) * $site_width}]
+      }
+    }
+  }
+  if {$x1 - $x0 < 4 * $site_width} {
+    error "no room for the enable region of $name"
+  }
+
+  set region [odb::dbRegion_create $block enable_$name]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region enable_$name]
+  set cells [enable_cells [$partition findITerm cg_en]]
+  foreach cell $cells {
+    $group addInst $cell
+    start_in_region $cell $x0 $y0 $x1 $y1
+  }
+  puts "Enable region $name: [join [lmap cell $cells {$cell getName}] {, }] in ([expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]) ([expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}])"
 }

@@ -9,8 +9,10 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # MODE
-# Scan shift is off in functional operation; the shift mode holds it on.
+# Scan shift and the test clock and reset bypasses are off in functional
+# operation, as each partition's functional mode holds them.
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -62,11 +64,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # ASYNCHRONOUS INPUTS
-# rst_n asserts asynchronously and meets a two-stage synchronizer, test_mode is
-# static in operation. The zero input delay only keeps them clocked; each path
-# is bounded to one core cycle instead, and hold is not checked.
-set async_in [get_ports {rst_n test_mode}]
-set_input_delay {*}$outside 0 $async_in
+# rst_n asserts asynchronously and meets a two-stage synchronizer. The zero
+# input delay only keeps it clocked; each path is bounded to one core cycle
+# from the pin instead, and hold is not checked.
+# The delay is set against the ideal edge, because a reference pin would add
+# the register tree's latency to the path that the bound ignores.
+set async_in [get_ports rst_n]
+set_input_delay -clock clk 0 $async_in
 set_max_delay 1000 -ignore_clock_latency -from $async_in
 set_false_path -hold -from $async_in
 
@@ -81,11 +85,12 @@ set_max_delay 1000 -ignore_clock_latency -from $ahb_reset -to [all_registers -da
 set_false_path -hold -from $ahb_reset -to [all_registers -data_pins -clock hclk]
 
 # SCAN PORTS
-# The chains carry no function while scan_en is low: clocked with zero delay,
-# bounded to one core cycle so that no endpoint is left open, without hold.
+# The chains carry no function while scan_en is low: clocked with zero delay
+# against the ideal edge, bounded to one core cycle so that no endpoint is
+# left open, without hold.
 set scan_in [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
-set_input_delay {*}$outside 0 $scan_in
+set_input_delay -clock clk 0 $scan_in
 set_output_delay {*}$outside 0 $scan_out
 set_max_delay 1000 -ignore_clock_latency -from $scan_in
 set_false_path -hold -from $scan_in
