@@ -42,3 +42,5 @@ lrm_top,hub_view_placeholder_banks,cts,-163.9,,10.0,,,,,hub's own views with pla
 lrm_top,hardened_first_tree,cts,-324.9,,9.7,,,,,both hardened views; enable registers on a subtree 300 ps ahead of the top mean; partitions +30 to +59 ps late (lrm_top_hardened_views)
 lrm_top,hardened_tree_fixed,cts,-54.0,,9.7,,,,,both hardened views; chain at the clk port ahead of every register subtree; midway balance; partitions +2 to +14 ps against the top mean of 727 ps; 1885 hold buffers (lrm_top_hardened_views)
 lrm_top,hardened_tree_fixed,global_route,-91.8,-143.8,10.0,0,,,,both hardened views; wire length 252561 um; misses at u_clock_control.hub_cg_en D and u_hub/cg_en only (lrm_top_hardened_views)
+lrm_bank,signoff_first_pass,signoff,-40.6,,7.3,,0,5270.4,927b56f,"signoff run, both modes: fails slack, clocks (65.6 ps TT clock slew), electrical (test_mode 968 ps, scan_out unbuffered), ir 1.00% VDD, record (signoff_first_pass)"
+lrm_hub,signoff_first_pass,signoff,-119.8,,-6.0,,0,3381.4,927b56f,"signoff run, both modes: fails slack (setup -119.8, output -17.9, hold FF -6.0 ps), electrical (test_mode 824 ps), ir 0.60% VDD, record (signoff_first_pass)"

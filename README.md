@@ -8,35 +8,36 @@ The design is **not signed off**. The status below says what has run and what is
 
 ## Targets and measured results
 
-Figures come from the runs named beside them. None is a sign-off figure yet, and those on the partitions' placeholder views at the top are estimates.
+Figures come from the runs named beside them (rows of `runs/runs.csv`, records in `runs/`). The partitions' figures are from their first routed databases and full sign-off runs; none is signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank +5.3 ps placed, -74.8 ps after global route; hub -2.1 ps placed, -46.6 ps after the tree | runs/runs.csv: merge_select_after, first_route, scan_ends_repair, root_gate_enable_after |
-| Merge endpoints with the 60 ps margin for the B0 change | >= 0 against the margin | +110 ps scoreboard, +20 ps write mask, placed | lrm_bank_merge_select |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank -40.6 ps, hub -119.8 ps (routed, sign-off); top -91.8 ps after global route on the hardened views | signoff_first_pass, lrm_top hardened_tree_fixed |
+| Hold at FF, 8 ps uncertainty | >= 0 | bank +7.3 ps, hub -6.0 ps (sign-off); top +10.0 ps after global route | signoff_first_pass, hardened_tree_fixed |
+| Merge endpoints with the 60 ps margin for the B0 change | >= 0 against the margin | -47.1 ps against the margin (routed, flow constraints) | lrm_bank macro_pin_grid, final |
 | Admissions per cycle, sustained | >= 1.0 | 1.0 | bench run `test=workload` (`signoff --only bench`) |
 | Releases per cycle, sustained | >= 1.0 | 1.0 | bench run `test=workload` |
-| Release latency, three same-cycle returns | <= 10 cycles | 9 | bench run `test=latency` |
-| Bank utilization | 52% | 52.3% after global placement | `make ci-bank-place` |
-| Hub utilization | 50% | 50.0% core sizing, 52.4% placed | `make hub-place` |
-| SLVT share | <= 35% | bank 20.2%, hub 14.0%, chip 17.4% (placed) | `make check-vt-share` |
-| Plain channels | <= 12 um | 11.88 and 11.664 um | Top-level floorplan note, Outline |
-| Static IR drop per rail | <= 3% (2.5% top, 0.5% partition) | not run | |
-| Idle standard-cell power | <= 15% of full load | not run | |
+| Release latency, three same-cycle returns | <= 10 cycles | 9 (judged by sign-off's goals check from the bench figure) | bench run `test=latency` |
+| Bank utilization | 52% | 57.8% routed | `make check-utilization` on the routed bank |
+| Hub utilization | 50% | 58.9% routed (miss) | `make check-utilization` on the routed hub |
+| SLVT share | <= 35% | bank 16.9% routed; hub 14.0%, chip 17.4% placed | final report of the bank; `make check-vt-share` |
+| Plain channels | <= 12 um | 11.88 and 11.664 um | `make check-utilization` (channels) |
+| Static IR drop per rail | <= 0.5% partition, 2.5% top | bank 1.00%, hub 0.60% (misses); top not run | signoff_first_pass |
+| Idle standard-cell power | <= 15% of full load | 8.9% (estimate: typical corner, the top on placeholder partition views, a hub database before routing) | `make check-idle-power` during its development |
+| Coverage, lines and branches | >= 90% | 100% at every level, three written exclusions at the top | `signoff --only coverage` |
 
 ## Status
 
 Closed:
 - The RTL of every level is written at full size (`ENTRIES` = 128, 24 macros), and all twelve runs of the top-level testbench pass on it, with the reference model in agreement on the traced runs.
-- Each level is synthesized (bank 17,780 cells, hub 22,747, top 7,581) and placed on its derived floorplan. The bank and the hub are within 5% of the period at SS after placement.
-- The four-state reset simulation, the scan shift simulation through every chain and the SLVT share check pass on the placed databases.
-- The mutant bars pass at every level: 28 of 30 at the top, 26 of 30 in the bank and the hub, 15 of 20 in control logic at each (`make ci`, `signoff --only mutants`).
-- The landing checks (`make ci`, about 9 minutes) run the bench and the mutants at every level, the bank's flow through global placement, the early sign-off of every level and the floorplan check, each of the project's checks being seen to fail on a stored bad input.
+- The bank and the hub are routed to GDS with no detailed-route violation, with their hand-off views (LEF, Liberty at slow, typical and fast, each written in a session of its own, netlist, SPEF, SDC). Their full sign-off runs pass the bench on the synthesized and final netlists, coverage, mutants, equivalence, RTL match, structure, crossings, placement, grid, routing, power, DRC, LVS, corners, parasitics, port budgets, constraints and exceptions.
+- The landing checks (`make ci`, about 13 minutes) run the bench, coverage and mutants at every level, the bank's flow through global placement, the early sign-off of every level and the floorplan check on a bad input.
+- The project's own checks are written, and each is seen to fail on a stored bad input (`make check-*-fails`): four-state reset simulation, scan shift through every chain, SLVT share, utilization and channels, clock-tree report, flat timing, and idle power against the sustained run. The first three pass on the placed databases; the others have run only on partial data so far (flat timing failed there, -2,007 ps at SS, on the unbuffered `test_mode` nets).
 
-Open:
-- Routing: the bank's detailed route stops in its macro channels (DRT-0255), the hub has not been routed on its current RTL, and the top is routed globally only, on placeholder partition views.
-- Timing after the tree: the bank misses by 75 ps and the hub by 47 ps at SS; hold repair adds about one buffer per flop.
-- The full `signoff run` of every level, coverage in the landing checks, flat timing, idle power, IR drop and the hand-off views.
+Open (each miss stands in `signoff/pending` with its figure):
+- Partition timing: bank setup -40.6 ps, hub setup -119.8 ps and hold -6.0 ps; the `test_mode` net's slew and the unbuffered `scan_out` ports; partition grids over their 0.5% drop; the bank's clock slew at TT.
+- The top: routed on the hardened views, its sign-off run, flat timing and idle power on the final databases of every level have not completed.
+- RTL changes that the hub's timing calls for (late `rec_ready` terms into the credit counter) and the top's (the hub's output terms into the hub's own gate enable register), then RTL freeze.
 - The B0 functional change.
 
 RTL freeze has not been declared.
@@ -60,7 +61,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 
 ## Commands
 
-The landing test is `make ci` (called by `.ci/run`). It runs `signoff run --only lock,design,bench,mutants` at every level, the bank's flow through global placement with its constraint and floorplan checks, the floorplan check on a bad input, and `signoff run --early` at every level.
+The landing test is `make ci` (called by `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants` at every level, the bank's flow through global placement with its constraint and floorplan checks, the floorplan check on a bad input, and `signoff run --early` at every level.
 
 | Command | What it does |
 |---|---|
@@ -69,3 +70,11 @@ The landing test is `make ci` (called by `.ci/run`). It runs `signoff run --only
 | `make model` | Protocol models (outside CI) |
 | `make bank-place`, `make hub-place`, `make top-place` | Flow of each level to placement |
 | `make bank-final`, `make hub-final` | Partition flow to GDS |
+| `make bank-views`, `make hub-views` | Hand-off views of a routed partition, one corner a session |
+| `make top-gds`, `make top-views` | Top to GDS on the partitions' views; its netlist and per-corner SPEF |
+| `make signoff` | Every level from a clean checkout to GDS, `signoff run` of each, and the own checks with their bad inputs (hours) |
+| `make check-flat-timing`, `check-clock-tree`, `check-utilization`, `check-idle-power` | Own checks on the final databases; each has a `-fails` target on its bad input |
+
+## Sign-off status
+
+Only SIGNOFF PASS from `signoff run` is sign-off. Every check that fails stands in `signoff/pending` with its figure and cause, and the rows of the project's own checks have keys without a colon. No row is a 'tool:' row: no fault of the command has been found.
