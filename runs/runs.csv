@@ -44,3 +44,10 @@ lrm_top,hardened_tree_fixed,cts,-54.0,,9.7,,,,,both hardened views; chain at the
 lrm_top,hardened_tree_fixed,global_route,-91.8,-143.8,10.0,0,,,,both hardened views; wire length 252561 um; misses at u_clock_control.hub_cg_en D and u_hub/cg_en only (lrm_top_hardened_views)
 lrm_bank,signoff_first_pass,signoff,-40.6,,7.3,,0,5270.4,927b56f,"signoff run, both modes: fails slack, clocks (65.6 ps TT clock slew), electrical (test_mode 968 ps, scan_out unbuffered), ir 1.00% VDD, record (signoff_first_pass)"
 lrm_hub,signoff_first_pass,signoff,-119.8,,-6.0,,0,3381.4,927b56f,"signoff run, both modes: fails slack (setup -119.8, output -17.9, hold FF -6.0 ps), electrical (test_mode 824 ps), ir 0.60% VDD, record (signoff_first_pass)"
+lrm_bank,sizing_and_grid,cts,5.1,0.0,10.0,,,5283.4,,"func.sdc; flow.sdc +1.7 ps; scan flops sizeable, tail registers off inferred gates, M5 straps at 2.7 um; skew 56 ps at SS (lrm_bank_sizing_and_grid)"
+lrm_bank,sizing_and_grid,global_route,0.3,0.0,-1.1,0,,5299.3,,func.sdc; flow.sdc -22.8 ps on the merge endpoints; skew 101 ps at SS (lrm_bank_sizing_and_grid)
+lrm_bank,sizing_and_grid,final,-26.3,-1316.5,4.7,0,0,5299.3,,"func.sdc, extracted; 169 misses, all merge paths; flow.sdc -86.3 ps; sign-off IR 0.47/0.44%, clock pin slew 51.3 ps, 54 slew pins over (lrm_bank_sizing_and_grid)"
+lrm_hub,sizing_and_grid,cts,-8.1,-16.1,10.0,,,3373.6,,"func.sdc; cg_en timed at the pin, scan flops sizeable, to_entry and head_entry off inferred gates, M5 straps at 2.7 um (lrm_hub_sizing_and_grid)"
+lrm_hub,sizing_and_grid,global_route,-344.7,-502.9,10.0,0,,3385.9,,func.sdc; west_rec_data[153] sees 62 fF of wire to its input buffer (lrm_hub_sizing_and_grid)
+lrm_hub,sizing_and_grid,final,-282.0,-12333.8,-1.1,0,0,3385.9,,"func.sdc, extracted; 474 misses (west record inputs, lane select, rst_n); sign-off IR 0.24%, 236 slew pins over, port skew 50.3 ps (lrm_hub_sizing_and_grid)"
+lrm_hub,input_buffers_at_pins,global_route,-79.6,-526.6,4.1,0,,3380.8,,"func.sdc; experiment, not in the flow: input port buffers moved back to their pins after global placement, 71 long wires rebuffered; worst paths from engine_up_q and lane counts (lrm_hub_sizing_and_grid)"

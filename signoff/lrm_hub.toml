@@ -28,10 +28,13 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# The root gate's enable: the top's gate-control register sits beside the partition's clock pin
+# The root gate's enable, timed at the pin. The top's gate-control register sits beside the
+# partition's clock pin and is clocked by the top leaf that drives that pin, while the root gate
+# stands at the pin, so the budget counts from the clock at the port, not from the mean arrival.
 [[timing.port]]
 name = "cg_en"
 input_ns = [0.02, 0.15]
+against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

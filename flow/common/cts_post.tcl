@@ -90,6 +90,7 @@ puts [format "Before repair: setup %.1f ps at slow, hold %.1f ps at fast, %.1f p
 # Every scan hop and every input needs hold buffers at the fast corner, about
 # one for each flop, which can pass the default cap of 20% of the instances.
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */SDFH*]
 repair_timing_helper -max_buffer_percent 35
 
 # The joint repair can stop at its iteration limit with hold still failing

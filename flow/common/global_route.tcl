@@ -6,3 +6,8 @@
 # tracks.
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
+
+# SCAN FLOP SIZES
+# The stage bars the dont-use list only after this hook. Repair after global
+# routing may size scan flops, as it may at placement and after the tree.
+set ::env(DONT_USE_CELLS) [string map {SDF* SDFL*} $::env(DONT_USE_CELLS)]

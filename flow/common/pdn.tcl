@@ -6,10 +6,13 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # STANDARD CELL GRID
 # Rails on M1 and M2, straps on M5 and M6, pins on M6 for the top's M7.
+# The M5 straps stand at half the M6 pitch. At 5.4 um the single-cut stacks
+# from the rails and the rails between them dropped up to 1% beside the
+# memories and under clock buffers.
 define_pdn_grid -name {partition} -voltage_domains {CORE} -pins {M6}
 add_pdn_stripe -grid {partition} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {partition} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {partition} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {partition} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.300}
 add_pdn_stripe -grid {partition} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_connect -grid {partition} -layers {M1 M2}
 add_pdn_connect -grid {partition} -layers {M2 M5}

@@ -160,8 +160,19 @@ proc chain_tail {block port net} {
   }
   odb::dbInst_destroy [$driver getInst]
   if {$load eq "NULL"} {
-    $port disconnect
-    $port connect $net
+    # Port buffering skipped the tied pin, so the chain's output buffer is
+    # added here, beside the pin, as the other outputs have one.
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master "[string map {[ _ ] {}} [$port getName]]_buffer"]
+    lassign [pin_centre $block [$port getName]] x y
+    set core [$block getCoreArea]
+    set x [expr {min(max(int($x), [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(int($y), [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $tied
+    return
   } else {
     $load disconnect
     $load connect $net

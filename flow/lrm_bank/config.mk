@@ -10,6 +10,11 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = flow/lrm_bank/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
+# The tail registers take the reset into their enable. On an inferred gate,
+# clocked 160 ps ahead of the registers, rst_n missed the gating check by
+# 13 ps once routed.
+export CLOCK_GATE_EXCLUDE = tail*
+
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

@@ -7,8 +7,15 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Functional mode: every clock gate follows its enable
-set_case_analysis 0 [get_ports test_mode]
+if {![info exists flow_constraints]} {
+  # Functional mode: every clock gate follows its enable
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  # test_mode is static in the functional mode. The flow leaves it free and
+  # cuts its paths instead, because design repair never buffers a net under
+  # case analysis, and the net reaches every gate's test enable.
+  set_false_path -from [get_ports test_mode]
+}
 # The flow leaves scan_en free so that the shift paths get hold repair at
 # the functional clock. Sign-off holds it here.
 if {![info exists flow_constraints]} {
@@ -17,7 +24,12 @@ if {![info exists flow_constraints]} {
 }
 
 # DRIVERS AND LOADS
-set inputs [all_inputs -no_clocks]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ne "cg_en"} {
+    lappend inputs $port
+  }
+}
 # The hand-off timing model is written without drivers, because
 # write_timing_model would add the driver's delay to every arc.
 if {![info exists timing_model]} {
@@ -43,7 +55,9 @@ set_output_delay {*}$outside -max 820 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # ROOT GATE ENABLE
-# The root gate sits at the clock pin, about 360 ps ahead of the registers at
-# SS, so cg_en gets a tight budget: the top's gate-control register for this
-# partition sits beside its clock pin.
-set_input_delay {*}$outside -max 150 [get_ports cg_en]
+# The root gate sits at the clock pin and the top's gate-control register
+# for this partition beside it, on the top leaf that drives the pin. The
+# budget therefore counts from the clock at the port, not from the mean
+# arrival at the registers, which is about 360 ps later at SS.
+set_input_delay -clock clk -max 150 [get_ports cg_en]
+set_input_delay -clock clk -min 20 [get_ports cg_en]

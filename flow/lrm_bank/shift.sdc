@@ -12,7 +12,12 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set inputs [all_inputs -no_clocks]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ne "cg_en"} {
+    lappend inputs $port
+  }
+}
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
@@ -33,7 +38,7 @@ set_output_delay {*}$outside -max 820 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # ROOT GATE ENABLE
-# The root gate sits at the clock pin, about 360 ps ahead of the registers at
-# SS, so cg_en gets a tight budget: the top's gate-control register for this
-# partition sits beside its clock pin.
-set_input_delay {*}$outside -max 150 [get_ports cg_en]
+# Timed at the pin as in the functional mode: the top's gate-control
+# register sits beside the clock pin, on the top leaf that drives it.
+set_input_delay -clock clk -max 150 [get_ports cg_en]
+set_input_delay -clock clk -min 20 [get_ports cg_en]

@@ -14,7 +14,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # from the banks' record-ready pins through the take decision. On inferred
 # gates, clocked 170 ps ahead of the registers, those enables missed their
 # gating checks by 40 ps after global routing.
-export CLOCK_GATE_EXCLUDE = u_release.head_bank* u_release.take_tag* u_release.elapsed* u_release.rel_status*
+# The head entries' gate then missed by 110 ps on the routed database, and
+# the four timeout-entry gates were taken off with it.
+export CLOCK_GATE_EXCLUDE = u_release.head_bank* u_release.take_tag* u_release.elapsed* u_release.rel_status* \
+                            u_release.head_entry* u_release.to_entry*
 
 include flow/common/settings.mk
 

@@ -7,8 +7,15 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Functional mode: every clock gate follows its enable
-set_case_analysis 0 [get_ports test_mode]
+if {![info exists flow_constraints]} {
+  # Functional mode: every clock gate follows its enable
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  # test_mode is static in the functional mode. The flow leaves it free and
+  # cuts its paths instead, because design repair never buffers a net under
+  # case analysis, and the net reaches every gate's test enable.
+  set_false_path -from [get_ports test_mode]
+}
 # The flow leaves scan_en free so that the shift paths get hold repair at
 # the functional clock. Sign-off holds it here.
 if {![info exists flow_constraints]} {

@@ -29,7 +29,8 @@ set_input_delay {*}$outside -max 600 $west_record
 set_input_delay {*}$outside -max 400 $east_record
 
 # PARTITION PORTS
-set special [concat $return_inputs $release_inputs $west_record $east_record]
+set root_enable [get_ports cg_en]
+set special [concat $return_inputs $release_inputs $west_record $east_record $root_enable]
 set partition_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {$port ni $special} {
@@ -45,14 +46,17 @@ foreach port [all_outputs] {
 }
 set_input_delay {*}$outside -max 500 $partition_inputs
 
-# ROOT GATE ENABLE
-# The root gate sits at the clock pin, about 360 ps ahead of the registers at
-# SS, so cg_en gets a tight budget: the top's gate-control register for this
-# partition sits beside its clock pin.
-set_input_delay {*}$outside -max 150 [get_ports cg_en]
 set_output_delay {*}$outside -max 820 $partition_outputs
+
+# ROOT GATE ENABLE
+# The root gate sits at the clock pin and the top's gate-control register
+# for this partition beside it, on the top leaf that drives the pin. The
+# budget therefore counts from the clock at the port, not from the mean
+# arrival at the registers, which comes several hundred ps later.
+set_input_delay -clock clk -max 150 $root_enable
+set_input_delay -clock clk -min 20 $root_enable
 
 # HOLD
 # The launching register's fastest clock-to-output and the shortest wire.
-set_input_delay {*}$outside -min 20 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 20 [concat $return_inputs $release_inputs $west_record $east_record $partition_inputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

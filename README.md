@@ -8,21 +8,21 @@ The design is **not signed off**. The status below says what has run and what is
 
 ## Targets and measured results
 
-Figures come from the runs named beside them (rows of `runs/runs.csv`, records in `runs/`). The partitions' figures are from their first routed databases and full sign-off runs; none is signed off.
+Figures come from the runs named beside them (rows of `runs/runs.csv`, records in `runs/`). The partitions' figures are from their second routed databases and full sign-off runs (runs sizing_and_grid); none is signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank -40.6 ps, hub -119.8 ps (routed, sign-off); top -91.8 ps after global route on the hardened views | signoff_first_pass, lrm_top hardened_tree_fixed |
-| Hold at FF, 8 ps uncertainty | >= 0 | bank +7.3 ps, hub -6.0 ps (sign-off); top +10.0 ps after global route | signoff_first_pass, hardened_tree_fixed |
-| Merge endpoints with the 60 ps margin for the B0 change | >= 0 against the margin | -47.1 ps against the margin (routed, flow constraints) | lrm_bank macro_pin_grid, final |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank -26.3 ps, hub -279.1 ps (routed, sign-off; the hub was -119.8 ps in the first pass); top -91.8 ps after global route on the first hardened views | lrm_bank_sizing_and_grid, lrm_hub_sizing_and_grid, signoff_first_pass, lrm_top hardened_tree_fixed |
+| Hold at FF, 8 ps uncertainty | >= 0 | bank +4.7 ps, hub -1.1 ps (sign-off); top +10.0 ps after global route | sizing_and_grid, hardened_tree_fixed |
+| Merge endpoints with the 60 ps margin for the B0 change | >= 0 against the margin | -86.3 ps against the margin routed, -22.8 ps at global route (flow constraints) | lrm_bank sizing_and_grid |
 | Admissions per cycle, sustained | >= 1.0 | 1.0 | bench run `test=workload` (`signoff --only bench`) |
 | Releases per cycle, sustained | >= 1.0 | 1.0 | bench run `test=workload` |
 | Release latency, three same-cycle returns | <= 10 cycles | 9 (judged by sign-off's goals check from the bench figure) | bench run `test=latency` |
-| Bank utilization | 52% | 57.8% routed | `make check-utilization` on the routed bank |
-| Hub utilization | 50% | 58.9% routed (miss) | `make check-utilization` on the routed hub |
+| Bank utilization | 52% | 58.2% routed | `make check-utilization` on the routed bank |
+| Hub utilization | 50% | 59.0% routed (miss) | `make check-utilization` on the routed hub |
 | SLVT share | <= 35% | bank 16.9% routed; hub 14.0%, chip 17.4% placed | final report of the bank; `make check-vt-share` |
 | Plain channels | <= 12 um | 11.88 and 11.664 um | `make check-utilization` (channels) |
-| Static IR drop per rail | <= 0.5% partition, 2.5% top | bank 1.00%, hub 0.60% (misses); top not run | signoff_first_pass |
+| Static IR drop per rail | <= 0.5% partition, 2.5% top | bank 0.47% VDD, 0.44% VSS, hub 0.24% (M5 straps at 2.7 um; 1.00% and 0.60% before); top not run | sizing_and_grid |
 | Idle standard-cell power | <= 15% of full load | 8.9% (estimate: typical corner, the top on placeholder partition views, a hub database before routing) | `make check-idle-power` during its development |
 | Coverage, lines and branches | >= 90% | 100% at every level, three written exclusions at the top | `signoff --only coverage` |
 
@@ -35,7 +35,7 @@ Closed:
 - The project's own checks are written, and each is seen to fail on a stored bad input (`make check-*-fails`): four-state reset simulation, scan shift through every chain, SLVT share, utilization and channels, clock-tree report, flat timing, and idle power against the sustained run. The first three pass on the placed databases; the others have run only on partial data so far (flat timing failed there, -2,007 ps at SS, on the unbuffered `test_mode` nets).
 
 Open (each miss stands in `signoff/pending` with its figure):
-- Partition timing: bank setup -40.6 ps, hub setup -119.8 ps and hold -6.0 ps; the `test_mode` net's slew and the unbuffered `scan_out` ports; partition grids over their 0.5% drop; the bank's clock slew at TT.
+- Partition timing: bank setup -26.3 ps (merge paths, clock skew grows in routing), hub setup -279.1 ps (west record input buffers away from their pins, lane select, reset fan-out) and hold -1.1 ps; long nets over the slew limit at both levels; the hub's port-register skew 50.3 ps against 50.
 - The top: routed on the hardened views, its sign-off run, flat timing and idle power on the final databases of every level have not completed.
 - RTL changes that the hub's timing calls for (late `rec_ready` terms into the credit counter) and the top's (the hub's output terms into the hub's own gate enable register), then RTL freeze.
 - The B0 functional change.
