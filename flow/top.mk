@@ -80,8 +80,9 @@ $(TOP_REPORTS)/grt_congestion.png: $(TOP_RESULTS)/5_1_grt.odb flow/lrm_top/conge
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/lrm_top/final_pre.tcl
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/lrm_top/final_pre.tcl flow/lrm_top/net_names.tcl
 	$(TOP_RUN) do-finish do-gds
+	$(TOP_RUN) run RUN_SCRIPT=$(CURDIR)/flow/lrm_top/net_names.tcl RUN_LOG_NAME_STEM=net_names
 
 # VIEWS FOR FLAT TIMING
 # Netlist and one SPEF a corner, each corner in a session of its own.

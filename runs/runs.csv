@@ -51,3 +51,4 @@ lrm_hub,sizing_and_grid,cts,-8.1,-16.1,10.0,,,3373.6,,"func.sdc; cg_en timed at 
 lrm_hub,sizing_and_grid,global_route,-344.7,-502.9,10.0,0,,3385.9,,func.sdc; west_rec_data[153] sees 62 fF of wire to its input buffer (lrm_hub_sizing_and_grid)
 lrm_hub,sizing_and_grid,final,-282.0,-12333.8,-1.1,0,0,3385.9,,"func.sdc, extracted; 474 misses (west record inputs, lane select, rst_n); sign-off IR 0.24%, 236 slew pins over, port skew 50.3 ps (lrm_hub_sizing_and_grid)"
 lrm_hub,input_buffers_at_pins,global_route,-79.6,-526.6,4.1,0,,3380.8,,"func.sdc; experiment, not in the flow: input port buffers moved back to their pins after global placement, 71 long wires rebuffered; worst paths from engine_up_q and lane counts (lrm_hub_sizing_and_grid)"
+lrm_top,first_route,route,,,,0,9,,57650e1,"first hardened views; 20 detailed-route iterations, 9 violations at the hub west edge (7 M7 shorts, 2 M8 spacing), 273 um signal wire on M8; 68 min on 4 threads (lrm_top_first_route)"

@@ -66,7 +66,7 @@ if {[llength $messages]} {
 
 # SLACK
 proc worst {delay args} {
-  set ends [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args]
   if {![llength $ends]} {
     return none
   }

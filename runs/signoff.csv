@@ -1,0 +1,41 @@
+name,figure,value
+lrm_bank,bench_admit_per_cycle,1
+lrm_bank,bench_cycles,3402
+lrm_bank,bench_idle_end_ns,3069
+lrm_bank,bench_idle_start_ns,69
+lrm_bank,bench_release_latency,9
+lrm_bank,bench_release_per_cycle,1
+lrm_bank,bench_window_end_ns,2596
+lrm_bank,bench_window_start_ns,596
+lrm_bank,cell_area_um2,3253.75
+lrm_bank,core_area_um2,9111.92
+lrm_bank,die_area_um2,9586.18
+lrm_bank,excepted_endpoints,0
+lrm_bank,exceptions,4
+lrm_bank,hold_slack_ns,0.004711
+lrm_bank,period_ns,1
+lrm_bank,power_mw,40.4932
+lrm_bank,setup_slack_ns,-0.026343
+lrm_bank,synth_cells,17858
+lrm_bank,timed_endpoints,14858
+lrm_bank,wire_length_um,239606
+lrm_hub,bench_admit_per_cycle,1
+lrm_hub,bench_cycles,3402
+lrm_hub,bench_idle_end_ns,3069
+lrm_hub,bench_idle_start_ns,69
+lrm_hub,bench_release_latency,9
+lrm_hub,bench_release_per_cycle,1
+lrm_hub,bench_window_end_ns,2596
+lrm_hub,bench_window_start_ns,596
+lrm_hub,cell_area_um2,3367.12
+lrm_hub,core_area_um2,5743
+lrm_hub,die_area_um2,6242.92
+lrm_hub,excepted_endpoints,0
+lrm_hub,exceptions,4
+lrm_hub,hold_slack_ns,-0.001055
+lrm_hub,period_ns,1
+lrm_hub,power_mw,11.997
+lrm_hub,setup_slack_ns,-0.27905
+lrm_hub,synth_cells,22845
+lrm_hub,timed_endpoints,13162
+lrm_hub,wire_length_um,283087

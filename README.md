@@ -12,8 +12,8 @@ Figures come from the runs named beside them (rows of `runs/runs.csv`, records i
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank -26.3 ps, hub -279.1 ps (routed, sign-off; the hub was -119.8 ps in the first pass); top -91.8 ps after global route on the first hardened views | lrm_bank_sizing_and_grid, lrm_hub_sizing_and_grid, signoff_first_pass, lrm_top hardened_tree_fixed |
-| Hold at FF, 8 ps uncertainty | >= 0 | bank +4.7 ps, hub -1.1 ps (sign-off); top +10.0 ps after global route | sizing_and_grid, hardened_tree_fixed |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank -26.3 ps, hub -279.1 ps (routed, sign-off; the hub was -119.8 ps in the first pass); top -223.5 ps routed (sign-off; the hub's enable register); flat -262.8 ps | lrm_bank_sizing_and_grid, lrm_hub_sizing_and_grid, lrm_top_first_route, `make check-flat-timing` |
+| Hold at FF, 8 ps uncertainty | >= 0 | bank +4.7 ps, hub -1.1 ps (sign-off); top -303 ps at SS on scan-in hops behind the unbuffered scan_en; flat -24.8 ps at FF | sizing_and_grid, lrm_top_first_route, `make check-flat-timing` |
 | Merge endpoints with the 60 ps margin for the B0 change | >= 0 against the margin | -86.3 ps against the margin routed, -22.8 ps at global route (flow constraints) | lrm_bank sizing_and_grid |
 | Admissions per cycle, sustained | >= 1.0 | 1.0 | bench run `test=workload` (`signoff --only bench`) |
 | Releases per cycle, sustained | >= 1.0 | 1.0 | bench run `test=workload` |
@@ -22,7 +22,7 @@ Figures come from the runs named beside them (rows of `runs/runs.csv`, records i
 | Hub utilization | 50% | 59.0% routed (miss) | `make check-utilization` on the routed hub |
 | SLVT share | <= 35% | bank 16.9% routed; hub 14.0%, chip 17.4% placed | final report of the bank; `make check-vt-share` |
 | Plain channels | <= 12 um | 11.88 and 11.664 um | `make check-utilization` (channels) |
-| Static IR drop per rail | <= 0.5% partition, 2.5% top | bank 0.47% VDD, 0.44% VSS, hub 0.24% (M5 straps at 2.7 um; 1.00% and 0.60% before); top not run | sizing_and_grid |
+| Static IR drop per rail | <= 0.5% partition, 2.5% top | bank 0.47% VDD, 0.44% VSS, hub 0.24% (M5 straps at 2.7 um; 1.00% and 0.60% before); top 4.90% VDD, 5.19% VSS against 2.5% | sizing_and_grid, lrm_top_first_route |
 | Idle standard-cell power | <= 15% of full load | 8.9% (estimate: typical corner, the top on placeholder partition views, a hub database before routing) | `make check-idle-power` during its development |
 | Coverage, lines and branches | >= 90% | 100% at every level, three written exclusions at the top | `signoff --only coverage` |
 
@@ -36,7 +36,7 @@ Closed:
 
 Open (each miss stands in `signoff/pending` with its figure):
 - Partition timing: bank setup -26.3 ps (merge paths, clock skew grows in routing), hub setup -279.1 ps (west record input buffers away from their pins, lane select, reset fan-out) and hold -1.1 ps; long nets over the slew limit at both levels; the hub's port-register skew 50.3 ps against 50.
-- The top: routed on the hardened views, its sign-off run, flat timing and idle power on the final databases of every level have not completed.
+- The top: routed in detail with 9 violations left at the hub's west edge and 331 nets on M8 (run lrm_top_first_route); its sign-off run fails slack, electrical (unbuffered scan_en), clocks, macros, routing, LVS (the same shorts) and IR. Idle power has not run on the final databases of every level.
 - RTL changes that the hub's timing calls for (late `rec_ready` terms into the credit counter) and the top's (the hub's output terms into the hub's own gate enable register), then RTL freeze.
 - The B0 functional change.
 
