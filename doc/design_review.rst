@@ -51,7 +51,7 @@ First review
      - Medium
      - Field checks and counters gated by the field valid bit.
      - Bench run ``ecc`` with memories started from random contents, gate-level runs
-     - Open: ``ecc`` passes on the RTL, gate-level runs not yet made
+     - Closed: ``ecc`` passes on the RTL and in the gate-level runs of the synthesized and final netlists at every level (``signoff`` gatesim)
    * - R7
      - The release path had no spare cycle for three same-cycle returns.
      - Medium
@@ -75,19 +75,19 @@ First review
      - High
      - Feeds 50 um apart per rail over the pad footprint on M9, drop split 2.5% top and 0.5% per partition.
      - ``signoff`` ir at the top and at each partition
-     - Open: IR drop not run
+     - Open: the partitions pass (bank 0.47%, hub 0.24%), the top drops 4.90% VDD and 5.19% VSS against 2.5%
    * - R11
      - A late return at an idle hub arrives before the hub's gate opens and is lost with its credit.
      - High
      - Return input and release-credit registers on a free-running branch ahead of the hub's gate, their valid bits open it.
      - Bench run ``timeout`` (late return to an idle block), gate-level runs
-     - Open: ``timeout`` passes on the RTL, gate-level runs not yet made
+     - Closed: ``timeout`` passes on the RTL and in the gate-level runs at every level (``signoff`` gatesim)
    * - R12
      - The B0 change lands on a merge path with no slack.
      - Medium
      - The base closes the merge endpoints with 60 ps of extra margin through a flow-only constraint and keeps them out of Vt recovery.
      - Placed and routed timing of the merge endpoints, the B0 sign-off
-     - Open: +110 ps and +20 ps against the margin after placement, -75 ps after global route
+     - Open: -22.8 ps against the margin after global route and -86.3 ps routed, as the clock skew grows in routing
    * - R13
      - The hub outline was sized by an average cell although the hub is mostly flip-flops.
      - Medium
@@ -99,7 +99,7 @@ First review
      - Medium
      - 2:1 beside each pair, one record run east, band height from its track count.
      - Top global route and congestion map, hub global route
-     - Open: the hub routes globally without overflow, the top only on placeholder views
+     - Open: the top routes globally without overflow on the hardened views; detailed route leaves 9 violations at the hub's west edge
    * - R15
      - A stray return at an idle block waits unprocessed in the hub.
      - Low
@@ -149,7 +149,7 @@ Second review
      - Medium
      - The west pair's 2:1 is top-level logic between banks 0 and 2, with its select from a hub flip-flop.
      - Top floorplan and global route
-     - Open: top floorplan holds the west 2:1, top detailed route not yet made
+     - Open: top floorplan holds the west 2:1; the top's detailed route leaves 9 violations where the west record enters the hub
    * - S6
      - Both updates of one return may name the same field, with no stated outcome.
      - Low
