@@ -12,9 +12,11 @@ if {![info exists flow_constraints]} {
   set_case_analysis 0 [get_ports test_mode]
 } else {
   # test_mode is static in the functional mode. The flow leaves it free and
-  # cuts its paths instead, because design repair never buffers a net under
-  # case analysis, and the net reaches every gate's test enable.
-  set_false_path -from [get_ports test_mode]
+  # bounds its paths to one cycle instead, because design repair never
+  # buffers a net under case analysis, and the net reaches every gate's test
+  # enable. A false path would leave those enables unconstrained.
+  set_max_delay 1000 -from [get_ports test_mode]
+  set_false_path -hold -from [get_ports test_mode]
 }
 # The flow leaves scan_en free so that the shift paths get hold repair at
 # the functional clock. Sign-off holds it here.
