@@ -35,6 +35,8 @@ First sign-off run (``build/so_land_top``)::
     FAIL  electrical  slew/func/SS: 2372 pins over; worst partition_rst_n[3]/SE 61.22 ns
     FAIL  clocks      slew/func/TT: 137.09 ps (at most 60), u_encoder.bc_entry[21]/CLK
     FAIL  macros      lef/lrm_bank: 12 differences from the LEF that the layout was made with (Vt layer obstructions)
+    FAIL  drc         29 M8 spacing markers (M8.S.1, S.4, S.5) at x = 143.8 to 144.0 um
+    FAIL  levels      the bank's and hub's whole runs say FAIL
     ERROR rtl, structure, crossings, equiv, power, ir, gatesim (final):
           Cannot add cell `\clkdelay_registers_0_0' because a signal with the same name was already created
 
