@@ -23,7 +23,7 @@ Figures come from the runs named beside them (rows of `runs/runs.csv`, records i
 | SLVT share | <= 35% | bank 16.9% routed; hub 14.0%, chip 17.4% placed | final report of the bank; `make check-vt-share` |
 | Plain channels | <= 12 um | 11.88 and 11.664 um | `make check-utilization` (channels) |
 | Static IR drop per rail | <= 0.5% partition, 2.5% top | bank 0.47% VDD, 0.44% VSS, hub 0.24% (M5 straps at 2.7 um; 1.00% and 0.60% before); top 4.90% VDD, 5.19% VSS against 2.5% | sizing_and_grid, lrm_top_first_route |
-| Idle standard-cell power | <= 15% of full load | 8.9% (estimate: typical corner, the top on placeholder partition views, a hub database before routing) | `make check-idle-power` during its development |
+| Idle standard-cell power | <= 15% of full load | 9.6% (estimate: typical corner, zero-delay simulation of the final netlists of every level, typical-only memory models) | `make check-idle-power` on the routed top and second partitions |
 | Coverage, lines and branches | >= 90% | 100% at every level, three written exclusions at the top | `signoff --only coverage` |
 
 ## Status
@@ -32,11 +32,11 @@ Closed:
 - The RTL of every level is written at full size (`ENTRIES` = 128, 24 macros), and all twelve runs of the top-level testbench pass on it, with the reference model in agreement on the traced runs.
 - The bank and the hub are routed to GDS with no detailed-route violation, with their hand-off views (LEF, Liberty at slow, typical and fast, each written in a session of its own, netlist, SPEF, SDC). Their full sign-off runs pass the bench on the synthesized and final netlists, coverage, mutants, equivalence, RTL match, structure, crossings, placement, grid, routing, power, DRC, LVS, corners, parasitics, port budgets, constraints and exceptions.
 - The landing checks (`make ci`, about 13 minutes) run the bench, coverage and mutants at every level, the bank's flow through global placement, the early sign-off of every level and the floorplan check on a bad input.
-- The project's own checks are written, and each is seen to fail on a stored bad input (`make check-*-fails`): four-state reset simulation, scan shift through every chain, SLVT share, utilization and channels, clock-tree report, flat timing, and idle power against the sustained run. The first three pass on the placed databases; the others have run only on partial data so far (flat timing failed there, -2,007 ps at SS, on the unbuffered `test_mode` nets).
+- The project's own checks are written, and each is seen to fail on a stored bad input (`make check-*-fails`): four-state reset simulation, scan shift through every chain, SLVT share, utilization and channels, clock-tree report, flat timing, and idle power against the sustained run. On the final databases, utilization fails at the hub (59.0%), flat timing fails (-262.8 ps setup at SS, -24.8 ps hold at FF) and idle power passes (9.6%); the reset, scan shift and SLVT checks have run on the placed databases only.
 
 Open (each miss stands in `signoff/pending` with its figure):
 - Partition timing: bank setup -26.3 ps (merge paths, clock skew grows in routing), hub setup -279.1 ps (west record input buffers away from their pins, lane select, reset fan-out) and hold -1.1 ps; long nets over the slew limit at both levels; the hub's port-register skew 50.3 ps against 50.
-- The top: routed in detail with 9 violations left at the hub's west edge and 331 nets on M8 (run lrm_top_first_route); its sign-off run fails slack, electrical (unbuffered scan_en), clocks, macros, routing, LVS (the same shorts) and IR. Idle power has not run on the final databases of every level.
+- The top: routed in detail with 9 violations left at the hub's west edge and 331 nets on M8 (run lrm_top_first_route); its sign-off run fails slack, electrical (unbuffered scan_en), clocks, macros, routing, LVS (the same shorts) and IR.
 - RTL changes that the hub's timing calls for (late `rec_ready` terms into the credit counter) and the top's (the hub's output terms into the hub's own gate enable register), then RTL freeze.
 - The B0 functional change.
 
