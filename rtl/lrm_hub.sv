@@ -198,7 +198,11 @@ module lrm_hub
 
   // ROOT CLOCK GATE
   logic gated_clk;
-  logic wake;
+
+  // The wake terms are kept as a net of their own, so that cg_en meets them
+  // in the last gate before the root gate. The root gate sits at the clock
+  // pin, and the wake logic up to 150 um away.
+  (* keep *) logic wake;
 
   lrm_clock_gate u_root_gate (
     .clk         (clk),

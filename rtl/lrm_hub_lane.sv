@@ -28,6 +28,7 @@ module lrm_hub_lane
 
   logic [DEPTH-1:0][REF_W-1:0] refs;   // {port, slot}, head at 0
   logic [COUNT_W-1:0]          count;
+  logic                        occupied;   // count is not zero
 
   // BYPASS AND PUSH
   // With an empty queue the first arrival in port order goes straight to the
@@ -38,8 +39,8 @@ module lrm_hub_lane
   logic [PORTS-1:0][COUNT_W-1:0]   position;
   logic [COUNT_W-1:0]              count_next;
 
-  assign empty = count == '0;
-  assign pop = !empty;
+  assign empty = !occupied;
+  assign pop = occupied;
 
   always_comb begin
     bypass = '0;
@@ -64,11 +65,16 @@ module lrm_hub_lane
 
   assign shifted = refs >> REF_W;
 
+  // The lane's select and load read the flag, not a compare of the count,
+  // because they fan out across every data bit of the lane.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       count <= '0;
-    else
+      occupied <= 1'b0;
+    end else begin
       count <= count_next;
+      occupied <= count_next != '0;
+    end
   end
 
   always_ff @(posedge clk) begin
