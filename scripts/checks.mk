@@ -2,6 +2,7 @@ CHECKS_DIR := build/checks
 CHECKS_TIMEOUT ?= 1800
 CHECKS_PYTHON ?= python3
 PLACED = build/$(1)/results/asap7/$(1)/base/3_place.odb
+FINAL = build/$(1)/results/asap7/$(1)/base/6_final.odb
 
 # A bad case passes only when its check exits with the failure code given,
 # so that a crash or a missing file is not taken as the expected failure.
@@ -26,24 +27,24 @@ check-reset-x-fails:
 	$(call expect_exit,1,reset_gates_shut,scripts/reset_xcheck.sh tests/cases/reset_gates_shut.patch)
 
 # SCAN SHIFT
-# The top runs with the placed partitions inside it, so that every chain is
-# shifted from the top's pins.
+# The top runs with the routed partitions inside it, so that every chain is
+# shifted from the top's pins through the hold buffers that routing kept.
 check-scan-shift:
-	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/scan_shift.py $(call PLACED,lrm_bank) --name lrm_bank
-	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/scan_shift.py $(call PLACED,lrm_hub) --name lrm_hub
-	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/scan_shift.py $(call PLACED,lrm_top) --name lrm_top \
-	  --sub lrm_bank=$(call PLACED,lrm_bank) --sub lrm_hub=$(call PLACED,lrm_hub)
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/scan_shift.py $(call FINAL,lrm_bank) --name lrm_bank
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/scan_shift.py $(call FINAL,lrm_hub) --name lrm_hub
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/scan_shift.py $(call FINAL,lrm_top) --name lrm_top \
+	  --sub lrm_bank=$(call FINAL,lrm_bank) --sub lrm_hub=$(call FINAL,lrm_hub)
 
 check-scan-shift-fails:
 	$(call expect_exit,1,scan_hop_cut,$(CHECKS_PYTHON) scripts/scan_shift.py $(call PLACED,lrm_bank) --name lrm_bank_cut --cut tests/cases/scan_hop_cut.txt)
 
 # SLVT SHARE
 check-vt-share:
-	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/vt_share.py $(call PLACED,lrm_bank)
-	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/vt_share.py $(call PLACED,lrm_hub)
-	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/vt_share.py $(call PLACED,lrm_top)
-	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/vt_share.py $(call PLACED,lrm_top) \
-	  --block lrm_bank=$(call PLACED,lrm_bank) --block lrm_hub=$(call PLACED,lrm_hub)
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/vt_share.py $(call FINAL,lrm_bank)
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/vt_share.py $(call FINAL,lrm_hub)
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/vt_share.py $(call FINAL,lrm_top)
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/vt_share.py $(call FINAL,lrm_top) \
+	  --block lrm_bank=$(call FINAL,lrm_bank) --block lrm_hub=$(call FINAL,lrm_hub)
 
 check-vt-share-fails:
 	$(call expect_exit,1,vt_share_slvt_heavy,$(CHECKS_PYTHON) scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v)

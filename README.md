@@ -20,7 +20,7 @@ Figures come from the runs named beside them (rows of `runs/runs.csv`, records i
 | Release latency, three same-cycle returns | <= 10 cycles | 9 (judged by sign-off's goals check from the bench figure) | bench run `test=latency` |
 | Bank utilization | 52% | 58.2% routed | `make check-utilization` on the routed bank |
 | Hub utilization | 50% | 59.0% routed (miss) | `make check-utilization` on the routed hub |
-| SLVT share | <= 35% | bank 16.9% routed; hub 14.0%, chip 17.4% placed | final report of the bank; `make check-vt-share` |
+| SLVT share | <= 35% | bank 16.5%, hub 12.5%, top cells 3.6%, chip 14.5% (routed databases) | `make check-vt-share` on the second partitions and the first routed top |
 | Plain channels | <= 12 um | 11.88 and 11.664 um | `make check-utilization` (channels) |
 | Static IR drop per rail | <= 0.5% partition, 2.5% top | bank 0.47% VDD, 0.44% VSS, hub 0.24% (M5 straps at 2.7 um; 1.00% and 0.60% before); top 4.90% VDD, 5.19% VSS against 2.5% | sizing_and_grid, lrm_top_first_route |
 | Idle standard-cell power | <= 15% of full load | 9.6% (estimate: typical corner, zero-delay simulation of the final netlists of every level, typical-only memory models) | `make check-idle-power` on the routed top and second partitions |
@@ -32,15 +32,14 @@ Closed:
 - The RTL of every level is written at full size (`ENTRIES` = 128, 24 macros), and all twelve runs of the top-level testbench pass on it, with the reference model in agreement on the traced runs.
 - The bank and the hub are routed to GDS with no detailed-route violation, with their hand-off views (LEF, Liberty at slow, typical and fast, each written in a session of its own, netlist, SPEF, SDC). Their full sign-off runs pass the bench on the synthesized and final netlists, coverage, mutants, equivalence, RTL match, structure, crossings, placement, grid, routing, power, DRC, LVS, corners, parasitics, port budgets, constraints and exceptions.
 - The landing checks (`make ci`, about 13 minutes) run the bench, coverage and mutants at every level, the bank's flow through global placement, the early sign-off of every level and the floorplan check on a bad input.
-- The project's own checks are written, and each is seen to fail on a stored bad input (`make check-*-fails`): four-state reset simulation, scan shift through every chain, SLVT share, utilization and channels, clock-tree report, flat timing, and idle power against the sustained run. On the final databases, utilization fails at the hub (59.0%), flat timing fails (-262.8 ps setup at SS, -24.8 ps hold at FF) and idle power passes (9.6%); the reset, scan shift and SLVT checks have run on the placed databases only.
+- The project's own checks are written, and each is seen to fail on a stored bad input (`make check-*-fails`): four-state reset simulation, scan shift through every chain, SLVT share, utilization and channels, clock-tree report, flat timing, and idle power against the sustained run. On the final databases, utilization fails at the hub (59.0%), flat timing fails (-262.8 ps setup at SS, -24.8 ps hold at FF), and idle power (9.6%), scan shift (17,920 flops on 24 chains from the top's pins) and SLVT share (14.5% of the chip's cells) pass. The four-state reset check runs on the RTL and on the placed netlists.
 
 Open (each miss stands in `signoff/pending` with its figure):
 - Partition timing: bank setup -26.3 ps (merge paths, clock skew grows in routing), hub setup -279.1 ps (west record input buffers away from their pins, lane select, reset fan-out) and hold -1.1 ps; long nets over the slew limit at both levels; the hub's port-register skew 50.3 ps against 50.
 - The top: routed in detail with 9 violations left at the hub's west edge and 331 nets on M8 (run lrm_top_first_route); its sign-off run fails slack, electrical (unbuffered scan_en), clocks, macros, routing, LVS (the same shorts) and IR.
-- RTL changes that the hub's timing calls for (late `rec_ready` terms into the credit counter) and the top's (the hub's output terms into the hub's own gate enable register), then RTL freeze.
 - The B0 functional change.
 
-RTL freeze has not been declared.
+RTL freeze is declared at commit 21be8a5. Its last two changes came from timing reports: the hub keeps its `wake` net so that `cg_en` meets the wake terms in the last gate before the root gate (the top missed that enable by 223.5 ps, flat timing by 262.8 ps), and each hub lane keeps an occupied flag for its select instead of a compare of its count (-63 ps at global route). Every later RTL change needs a reason from a report, a review or a failing test, and the B0 change is a patch in `eco/`, applied to a copy.
 
 ## Layout of the repository
 
