@@ -16,7 +16,7 @@ TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
 TOP_RTL = $(filter-out rtl/lrm_bank% rtl/lrm_hub% rtl/lrm_sram%,$(sort $(wildcard rtl/*.sv)))
 TOP_PLAN_INPUTS := flow/lrm_top/plan_top.py flow/lrm_top/interface_ports.py doc/interface.rst $(wildcard flow/partitions.json)
-TOP_SETTINGS := flow/lrm_top/config.mk flow/common/settings.mk flow/common/synth.tcl flow/lrm_top/func.sdc
+TOP_SETTINGS := flow/lrm_top/config.mk flow/common/settings.mk flow/common/synth.tcl flow/lrm_top/flow.sdc flow/lrm_top/func.sdc
 TOP_VIEW_FILES := $(wildcard build/lrm_bank/views/lrm_bank* build/lrm_hub/views/lrm_hub*)
 
 # PLAN AND PLACEHOLDER VIEWS
@@ -65,7 +65,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/lrm_top/cts_post.tcl
 
 # GLOBAL ROUTE
 # The congestion map of the flow's own global route is the one committed.
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/lrm_top/grt_post.tcl
 	$(TOP_RUN) do-5_1_grt
 
 $(TOP_REPORTS)/grt_congestion.png: $(TOP_RESULTS)/5_1_grt.odb flow/lrm_top/congestion.tcl flow/lrm_top/congestion_figures.py
@@ -77,7 +77,7 @@ $(TOP_REPORTS)/grt_congestion.png: $(TOP_RESULTS)/5_1_grt.odb flow/lrm_top/conge
 
 # DETAILED ROUTE AND GDS
 # The GDS merges the partitions' own GDS, so it waits for their views.
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/lrm_top/drt_pre.tcl
 	$(TOP_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/lrm_top/final_pre.tcl flow/lrm_top/net_names.tcl

@@ -52,3 +52,6 @@ lrm_hub,sizing_and_grid,global_route,-344.7,-502.9,10.0,0,,3385.9,,func.sdc; wes
 lrm_hub,sizing_and_grid,final,-282.0,-12333.8,-1.1,0,0,3385.9,,"func.sdc, extracted; 474 misses (west record inputs, lane select, rst_n); sign-off IR 0.24%, 236 slew pins over, port skew 50.3 ps (lrm_hub_sizing_and_grid)"
 lrm_hub,input_buffers_at_pins,global_route,-79.6,-526.6,4.1,0,,3380.8,,"func.sdc; experiment, not in the flow: input port buffers moved back to their pins after global placement, 71 long wires rebuffered; worst paths from engine_up_q and lane counts (lrm_hub_sizing_and_grid)"
 lrm_top,first_route,route,,,,0,9,,57650e1,"first hardened views; 20 detailed-route iterations, 9 violations at the hub west edge (7 M7 shorts, 2 M8 spacing), 273 um signal wire on M8; 68 min on 4 threads (lrm_top_first_route)"
+lrm_top,second_views_grt,global_route,-240.8,-249.2,9.5,0,,1750,468f7dc,"scan_en and test_mode free in the flow with one-cycle bounds; hub moved 0.096 um onto the M4/M6 tracks; 92 M8 guides moved to M7; misses at u_hub/cg_en (hub-internal) and ret_em_valid -8.5 ps; hub enable D +3.2 ps; no slew pin over (lrm_top_second_route)"
+lrm_top,bump_grid_on_first_route,route,,,,,,,468f7dc,"new top grid (partition feed straps on M7, M8/M9 at 5.4 um a net) put on the first route's database; sign-off ir 1.90% VSS and 1.83% VDD at 184.7 mW, from 5.19% and 4.90% (lrm_top_bump_grid)"
+lrm_top,second_route,route,-218.6,,-326.7,0,17,1750,468f7dc,"current views; detailed route ended after iteration 17, 63 min on 4 threads, 17 violations at the hub edges (16 east), no M8 wire; sign-off: 1 setup miss (u_hub/cg_en), hold misses behind a gate with its enable tied high, hub enable D +15.9 ps, 1 slew pin, clock slew 68.6 ps on 2 pins, ir 1.90%/1.83% estimated (lrm_top_second_route)"

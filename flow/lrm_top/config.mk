@@ -9,8 +9,14 @@ export ABSTRACT_DIR = $(WORK_HOME)/abstracts
 # resolves u_bank0 to u_hub against the Liberty cells of their views.
 export VERILOG_FILES ?= $(filter-out rtl/lrm_bank% rtl/lrm_hub% rtl/lrm_sram%,$(sort $(wildcard rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = flow/lrm_top/func.sdc
+export SDC_FILE = flow/lrm_top/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# The wait counter's inferred gate came out with its enable tied high.
+# OpenSTA passes no edge through such a gate, so the flow left its 17
+# registers untimed and their scan inputs missed hold by 330 ps at
+# sign-off. The counter keeps its enable as a multiplexer instead.
+export CLOCK_GATE_EXCLUDE = u_allocator.wait_count_q*
 
 # PARTITIONS
 # The hardened partitions' views once both exist, else placeholder views of
@@ -73,12 +79,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# GLOBAL ROUTING
+# The router's top layer is M8 at no capacity, and the guides it still puts
+# on M8 at north ports move down to M7 (grt_post.tcl).
+export POST_GLOBAL_ROUTE_TCL = flow/lrm_top/grt_post.tcl
+
 # DETAILED ROUTING
-# The global router's top layer is M8 at no capacity (fastroute.tcl), and a
-# few of its guides still use M8 at the hub's west pins. The detailed router
-# stops on such guides (DRT-0155) when its range ends at M7, so it keeps M8,
-# and the signal wire left there stands as a routing miss. It stops after 20
-# iterations: on the hardened views the count stayed near 90 from the tenth.
+# Signal wire ends at M7, since M8 and M9 carry the supply (drt_pre.tcl).
+# It stops after 20 iterations: on the first hardened views the count
+# stayed near 90 from the tenth.
+export PRE_DETAIL_ROUTE_TCL = flow/lrm_top/drt_pre.tcl
 export DETAILED_ROUTE_ARGS = -droute_end_iter 20 -verbose 1 -drc_report_iter_step 5
 
 # FINISHING

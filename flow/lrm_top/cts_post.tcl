@@ -1,3 +1,78 @@
+# STRAY SINKS
+# The tree builder's clustering leaves a few registers tens of microns from
+# the leaf buffer that drives them (one 120 um away, with 137 ps of clock
+# slew at TT). Each register over 40 um from its driver moves to the nearest
+# leaf buffer of the same tree, that is behind the same clock gate or port.
+set block [ord::get_db_block]
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc is_tree_buffer {inst} {
+  return [expr {[string match BUF* [[$inst getMaster] getName]] && [string match clk* [$inst getName]]}]
+}
+proc tree_root {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [$net getName]
+}
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [clock_driver $net]
+  if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      dict lappend leaves [tree_root $net] [$driver getInst]
+      break
+    }
+  }
+}
+set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set moved 0
+dict for {root buffers} $leaves {
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      set register [$iterm getInst]
+      if {![$iterm isInputSignal] || ![[$register getMaster] isSequential] || [distance $register $buffer] <= $reach} {
+        continue
+      }
+      set nearest $buffer
+      foreach other $buffers {
+        if {[distance $register $other] < [distance $register $nearest]} {
+          set nearest $other
+        }
+      }
+      if {$nearest ne $buffer} {
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        incr moved
+        puts "Clock sink [$register getName] from [$buffer getName] to [$nearest getName]"
+      }
+    }
+  }
+}
+puts "Clock sinks moved to a nearer leaf: $moved"
+
 # PARTITION CLOCK BUFFERS
 # Each partition clock pin is driven by a buffer beside it. A trunk buffer
 # at the clock port feeds them, apart from the register tree, and its long
@@ -138,6 +213,20 @@ for {set pass 0} {$pass < 2} {incr pass} {
   puts "Pass $pass, register tree: $register_stages delay stages"
   if {!$added} {
     break
+  }
+}
+
+# HUB ENABLE REGISTER
+# The hub's enable register takes the hub's release outputs through eight
+# levels of top logic, and its D path came out within a few picoseconds of
+# the period even with its own gates beside it. Its clock comes two buffers
+# after its leaf, so that the D path gains about 50 ps from the path into
+# the hub's cg_en pin, which waits only on the hub's own enable logic at
+# the root gate.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {u_clock_control.hub_cg_en*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    delay_chain [list [$inst findITerm CLK]] 2 clkdelay_hub_enable
+    puts "Hub enable register [$inst getName] clocked two buffers late"
   }
 }
 

@@ -3,8 +3,9 @@
 # as blocked over a block whose next layer down is obstructed, so with M7 on
 # top every partition's M6 obstruction left M7 no capacity above it and the
 # nets that cross a partition fell onto M3 and M5. M8 is therefore the
-# router's top layer but has no capacity, so that no guide uses it, and the
-# detailed router keeps M7 as its top layer.
+# router's top layer but has no capacity, so that no route uses it. The
+# guides it still adds on M8 at the north M7 ports move to M7 after the
+# route (grt_post.tcl), and the detailed router ends at M7.
 #
 # The top's own cells fill about a tenth of its rows, so pin access takes
 # little of M2 to M6 there, and the partitions' obstructions block those

@@ -24,6 +24,65 @@ if {$placed != 5} {
   error "found $placed partitions, expected u_bank0 to u_bank3 and u_hub"
 }
 
+# PARTITION PINS ON THE TOP'S TRACKS
+# A partition's pins lie on its own tracks, which meet the top's only where
+# its origin is a whole pitch of each pin layer from the top's. The hub at
+# the plan's place sat half an M6 pitch off, and the detailed router found
+# its 309 west M6 pins off the grid. Each partition moves up and right by
+# the least step that puts every signal pin on a track.
+proc pin_residues {inst axis} {
+  set block [ord::get_db_block]
+  set residues {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+      set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+      if {($axis eq "x") != $vertical} {
+        continue
+      }
+      set grid [$block findTrackGrid $layer]
+      lassign [expr {$vertical ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
+      set box [$iterm getBBox]
+      set centre [expr {$vertical ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+      dict set residues [$layer getName] $step [expr {($centre - $origin) % $step}]
+    }
+  }
+  return $residues
+}
+proc track_shift {residues} {
+  for {set shift 0} {$shift < 1000} {incr shift} {
+    set aligned 1
+    dict for {layer pitches} $residues {
+      dict for {step residue} $pitches {
+        if {($residue + $shift) % $step != 0} {
+          set aligned 0
+        }
+      }
+    }
+    if {$aligned} {
+      return $shift
+    }
+  }
+  error "no shift under 1 um puts the pins on their tracks: $residues"
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {lrm_bank lrm_hub}} {
+    continue
+  }
+  set dx [track_shift [pin_residues $inst x]]
+  set dy [track_shift [pin_residues $inst y]]
+  if {$dx || $dy} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    $inst setPlacementStatus FIRM
+    puts "Partition [$inst getName] moved by ([ord::dbu_to_microns $dx], [ord::dbu_to_microns $dy]) um onto the pin tracks"
+  }
+}
+
 # TRACKS OF THE PIN LAYERS
 # Offsets and pitches as the platform's make_tracks gives them. Hooks run
 # inside a procedure, so the tables the procedures read are global.
@@ -43,6 +102,7 @@ proc on_track {layer value} {
 # grid's offset is the strap's centre.
 source flow/lrm_top/straps.tcl
 set ::strap_clearance 0.6
+set ::feed_straps [partition_straps]
 proc under_strap {layer value} {
   if {$layer ne "M7"} {
     return 0
@@ -55,7 +115,15 @@ proc under_strap {layer value} {
     set phase [expr {$phase + $half}]
   }
   set reach [expr {$width / 2 + $::strap_clearance}]
-  return [expr {$phase < $reach || $phase > $half - $reach}]
+  if {$phase < $reach || $phase > $half - $reach} {
+    return 1
+  }
+  foreach strap $::feed_straps {
+    if {abs([lindex $strap 1] - $value) < $reach} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # The nearest free track at or after value, searching away from straps.

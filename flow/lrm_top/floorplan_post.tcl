@@ -151,6 +151,54 @@ proc enable_cells {iterm} {
   error "no register drives [[$iterm getInst] getName]/cg_en"
 }
 
+# The hub's enable register takes the hub's release outputs through eight
+# levels of top logic. Left to the placer those gates spread along the band
+# and the D path ran about 250 um back and forth, so the gates that feed
+# only this register join its region.
+proc exclusive_cone {register} {
+  set cone [list $register]
+  set frontier [list $register]
+  for {set level 0} {$level < 12 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        if {$inst eq $register && [[$iterm getMTerm] getName] ne "D"} {
+          continue
+        }
+        set net [$iterm getNet]
+        set driver NULL
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver $candidate
+          }
+        }
+        if {$driver eq "NULL" || [llength [$net getBTerms]]} {
+          continue
+        }
+        set cell [$driver getInst]
+        if {[[$cell getMaster] isSequential] || [[$cell getMaster] isBlock] || [lsearch -exact $cone $cell] >= 0} {
+          continue
+        }
+        set exclusive 1
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [lsearch -exact $cone [$load getInst]] < 0} {
+            set exclusive 0
+          }
+        }
+        if {$exclusive} {
+          lappend cone $cell
+          lappend next $cell
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [lrange $cone 1 end]
+}
+
 set core [$block getCoreArea]
 foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_hub} {
   set partition [$block findInst $name]
@@ -193,6 +241,9 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_hub} {
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region enable_$name]
   set cells [enable_cells [$partition findITerm cg_en]]
+  if {$name eq "u_hub"} {
+    lappend cells {*}[exclusive_cone [lindex $cells end]]
+  }
   foreach cell $cells {
     $group addInst $cell
     start_in_region $cell $x0 $y0 $x1 $y1

@@ -10,9 +10,12 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # MODE
 # Scan shift and the test clock and reset bypasses are off in functional
-# operation, as each partition's functional mode holds them.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# operation, as each partition's functional mode holds them. The flow leaves
+# both free (see TEST PORTS).
+if {![info exists flow_constraints]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -96,3 +99,17 @@ set_max_delay 1000 -ignore_clock_latency -from $scan_in
 set_false_path -hold -from $scan_in
 set_max_delay 1000 -ignore_clock_latency -to $scan_out
 set_false_path -hold -to $scan_out
+
+# TEST PORTS
+# scan_en and test_mode are static in functional operation, but the flow
+# leaves them free, because design repair never buffers a net under case
+# analysis and each reaches every scan flop or clock gate. Each is bounded to
+# one core cycle from the pin instead, since a false path would leave those
+# pins unconstrained, and hold is not checked. A free scan_en also times the
+# shift paths at the functional clock, so they get hold repair.
+if {[info exists flow_constraints]} {
+  set test_ports [get_ports {scan_en test_mode}]
+  set_input_delay -clock clk 0 $test_ports
+  set_max_delay 1000 -ignore_clock_latency -from $test_ports
+  set_false_path -hold -from $test_ports
+}

@@ -7,6 +7,8 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 # TOP GRID
 # Rails and M5/M6 straps as in the partitions for the top's own cells, then
 # M7 straps that also cross every partition, and the M8/M9 mesh under the bumps.
+# M8 and M9 carry no signal, so their straps are as dense as the deck's
+# spacing of 1 um between wide straps allows.
 source flow/lrm_top/straps.tcl
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
@@ -14,6 +16,15 @@ add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} 
 foreach layer {M5 M6 M7 M8 M9} {
   lassign $::straps($layer) width spacing pitch offset
   add_pdn_stripe -grid {top} -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+
+# Partition feed straps on M7, one strap each
+lassign $::straps(M7) width spacing pitch offset
+set core_x0 [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+foreach strap [partition_straps] {
+  lassign $strap net x
+  add_pdn_stripe -grid {top} -layer M7 -width $width -pitch $pitch -offset [expr {$x - $core_x0}] \
+    -number_of_straps 1 -nets $net
 }
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}

@@ -87,17 +87,46 @@ proc driver_of {net} {
   }
   return NULL
 }
+# The port buffering step found no load on a scan port that the RTL leaves
+# open, so such a port gets its buffer here, at the pin.
+proc port_buffer {block port input} {
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_port_$name]
+  set inner [odb::dbNet_create $block "scan_port_${name}_net"]
+  set outer [$port getNet]
+  if {$outer eq "NULL"} {
+    set outer [odb::dbNet_create $block "[$port getName]_net"]
+    $port connect $outer
+  }
+  if {$input} {
+    foreach load [$outer getITerms] {
+      $load disconnect
+      $load connect $inner
+    }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $port disconnect
+    $port connect $inner
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  }
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $inner]
+}
+
 proc chain_head {block port} {
   set net [$port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[$port getName]_net"]
-    $port connect $net
-  }
-  set loads [$net getITerms]
+  set loads [expr {$net eq "NULL" ? {} : [$net getITerms]}]
   if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
-  return $net
+  return [lindex [port_buffer $block $port 1] 1]
 }
 proc chain_tail {block port net} {
   set load NULL
@@ -114,8 +143,9 @@ proc chain_tail {block port net} {
   set tie [$driver getInst]
   set tie_loads [expr {[llength [$tied getITerms]] + [llength [$tied getBTerms]] - 1}]
   if {$load eq "NULL"} {
-    $port disconnect
-    $port connect $net
+    lassign [port_buffer $block $port 0] buffer
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
   } else {
     $load disconnect
     $load connect $net
