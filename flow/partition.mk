@@ -136,6 +136,26 @@ endef
 
 $(foreach partition,lrm_bank lrm_hub,$(eval $(call partition_rules,$(partition))))
 
+# REPAIR ON THE ROUTED BANK
+# The routed bank is repaired against its extracted parasitics in a flow
+# variant of its own, which then runs the stock finishing steps.
+BANK_REPAIR := build/lrm_bank/results/asap7/lrm_bank/repair
+
+build/lrm_bank/stamps/repair: $(lrm_bank_RESULTS)/6_final.gds FORCE
+	$(call content_stamp,$(lrm_bank_RESULTS)/6_final.odb $(lrm_bank_RESULTS)/6_final.spef $(lrm_bank_SETTINGS) flow/lrm_bank/repair.tcl)
+
+$(BANK_REPAIR)/5_route.odb: build/lrm_bank/stamps/repair
+	REPAIR_ODB=$(CURDIR)/$(lrm_bank_RESULTS)/6_final.odb REPAIR_SPEF=$(CURDIR)/$(lrm_bank_RESULTS)/6_final.spef \
+		REPAIR_SDC=$(CURDIR)/$(lrm_bank_RESULTS)/6_final.sdc $(call ORFS_RUN,lrm_bank) FLOW_VARIANT=repair run \
+		RUN_SCRIPT=$(CURDIR)/flow/lrm_bank/repair.tcl RUN_LOG_NAME_STEM=5_4_repair > /dev/null
+
+$(BANK_REPAIR)/6_final.gds: $(BANK_REPAIR)/5_route.odb
+	$(call ORFS_RUN,lrm_bank) FLOW_VARIANT=repair do-finish do-gds
+
+build/lrm_bank/reports/repair_flow.rpt: $(BANK_REPAIR)/6_final.gds $(REPORT_SCRIPTS)
+	$(call report_timing,lrm_bank,$(BANK_REPAIR)/6_final.odb,flow/lrm_bank/flow.sdc,$@,$(BANK_REPAIR)/6_final.spef,tree)
+	$(call report_timing,lrm_bank,$(BANK_REPAIR)/6_final.odb,flow/lrm_bank/func.sdc,build/lrm_bank/reports/repair_func.rpt,$(BANK_REPAIR)/6_final.spef,tree)
+
 # TARGETS
 bank-synth: $(lrm_bank_RESULTS)/1_synth.odb
 bank-floorplan: $(lrm_bank_RESULTS)/2_floorplan.odb
@@ -144,6 +164,7 @@ bank-cts: build/lrm_bank/reports/cts_flow.rpt
 bank-route: build/lrm_bank/reports/place_flow.rpt build/lrm_bank/reports/cts_flow.rpt $(lrm_bank_RESULTS)/5_route.odb
 bank-final: bank-route build/lrm_bank/reports/final_flow.rpt
 bank-views: build/lrm_bank/views/lrm_bank_slow.lib
+bank-repair: build/lrm_bank/reports/repair_flow.rpt
 hub-synth: $(lrm_hub_RESULTS)/1_synth.odb
 hub-floorplan: $(lrm_hub_RESULTS)/2_floorplan.odb
 hub-place: build/lrm_hub/reports/place_flow.rpt
@@ -175,6 +196,6 @@ check-floorplan-fails:
 partitions:
 	$(PYTHON) flow/floorplan.py partitions
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views \
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-repair \
 	hub-synth hub-floorplan hub-place hub-cts hub-route hub-final hub-views ci-bank-place check-floorplan-fails partitions FORCE
 FORCE:

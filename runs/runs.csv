@@ -55,3 +55,8 @@ lrm_top,first_route,route,,,,0,9,,57650e1,"first hardened views; 20 detailed-rou
 lrm_top,second_views_grt,global_route,-240.8,-249.2,9.5,0,,1750,468f7dc,"scan_en and test_mode free in the flow with one-cycle bounds; hub moved 0.096 um onto the M4/M6 tracks; 92 M8 guides moved to M7; misses at u_hub/cg_en (hub-internal) and ret_em_valid -8.5 ps; hub enable D +3.2 ps; no slew pin over (lrm_top_second_route)"
 lrm_top,bump_grid_on_first_route,route,,,,,,,468f7dc,"new top grid (partition feed straps on M7, M8/M9 at 5.4 um a net) put on the first route's database; sign-off ir 1.90% VSS and 1.83% VDD at 184.7 mW, from 5.19% and 4.90% (lrm_top_bump_grid)"
 lrm_top,second_route,route,-218.6,,-326.7,0,17,1750,468f7dc,"current views; detailed route ended after iteration 17, 63 min on 4 threads, 17 violations at the hub edges (16 east), no M8 wire; sign-off: 1 setup miss (u_hub/cg_en), hold misses behind a gate with its enable tied high, hub enable D +15.9 ps, 1 slew pin, clock slew 68.6 ps on 2 pins, ir 1.90%/1.83% estimated (lrm_top_second_route)"
+lrm_bank,routed_repair,cts,1.4,0.0,9.7,,,5271.0,,"func.sdc; flow.sdc +1.3 ps on the merge endpoints, -21.2 ps on the test_mode bound at the root gate's test enable; slew and capacitance margin 20%; skew 51.8 ps at SS (lrm_bank_routed_repair)"
+lrm_bank,routed_repair,global_route,1.2,0.0,2.1,0,,5280.9,,"func.sdc; flow.sdc +0.9 ps on the merge endpoints, only miss the test_mode bound at the root gate (-15.2 ps); skew 74.1 ps at SS, four gated branches 25 to 43 ps later than after the tree (lrm_bank_routed_repair)"
+lrm_bank,routed_repair,final,-50.0,-905.7,4.1,0,0,5280.9,,"func.sdc, extracted, before the repair stage; 72 misses (merge paths and inj_armed); flow.sdc -53.0 ps; skew 82.9 ps at SS; no slew or capacitance violator in the flow's report (lrm_bank_routed_repair)"
+lrm_bank,routed_repair_stage,final,,,10.0,,5941,,,"repair stage on the routed database, not kept: flow.sdc setup -53.0 to 0.0 ps by its own estimate (218 cells sized, 19 slew and 86 hold buffers, 716 nets rerouted); the detailed router reran every pass over the block and stood at 5941 violations after five passes (32 min), so it was stopped (lrm_bank_routed_repair)"
+lrm_bank,signoff_bank3,signoff,-50.0,,3.2,,0,5280.9,,"signoff run, both modes, on the flow's database without the repair stage: fails slack (setup -50.0 ps at SS, 68 endpoints; output setup -0.14 ps on rec_data[317]), clocks (70.9 ps TT clock pin slew on 4 scoreboard registers), record (setup figure changed), electrical only by its stale pending row; IR 0.46% (lrm_bank_routed_repair)"

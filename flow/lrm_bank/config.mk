@@ -28,3 +28,10 @@ include flow/common/settings.mk
 # gated-branch roots crossing one gcell overflowed it tenfold, and global
 # routing went through 300 rounds without converging.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# DESIGN REPAIR
+# Long nets such as test_mode to the gates' test enables were repaired right
+# at the 320 ps limit with placement parasitics and read up to 15% over once
+# routed, so repair works 20% inside the slew and capacitance limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
