@@ -60,3 +60,5 @@ lrm_bank,routed_repair,global_route,1.2,0.0,2.1,0,,5280.9,,"func.sdc; flow.sdc +
 lrm_bank,routed_repair,final,-50.0,-905.7,4.1,0,0,5280.9,,"func.sdc, extracted, before the repair stage; 72 misses (merge paths and inj_armed); flow.sdc -53.0 ps; skew 82.9 ps at SS; no slew or capacitance violator in the flow's report (lrm_bank_routed_repair)"
 lrm_bank,routed_repair_stage,final,,,10.0,,5941,,,"repair stage on the routed database, not kept: flow.sdc setup -53.0 to 0.0 ps by its own estimate (218 cells sized, 19 slew and 86 hold buffers, 716 nets rerouted); the detailed router reran every pass over the block and stood at 5941 violations after five passes (32 min), so it was stopped (lrm_bank_routed_repair)"
 lrm_bank,signoff_bank3,signoff,-50.0,,3.2,,0,5280.9,,"signoff run, both modes, on the flow's database without the repair stage: fails slack (setup -50.0 ps at SS, 68 endpoints; output setup -0.14 ps on rec_data[317]), clocks (70.9 ps TT clock pin slew on 4 scoreboard registers), record (setup figure changed), electrical only by its stale pending row; IR 0.46% (lrm_bank_routed_repair)"
+lrm_bank,eco_b0_netlist,netlist,,,,,,,,"B0 patch by structure and simulated function: 123 changed endpoints, 4 nets driven anew by OR(old, tie term), 39 cells added (3 flops), 0 removed; 565 and 62 cells in the two tries before (lrm_bank_eco_netlist)"
+lrm_bank,eco_b0_route,final,-432.9,-148900,-36.3,,293,3258.3,,"sign-off build/so_bank_eco on a database left with 293 router markers below the result memories; frozen, routing, DRC, LVS, bench, gatesim pass; equiv and rtl fail on 61/31 u_result0 inputs (old nets reused by value); hold on the new flops' port inputs (lrm_bank_eco_route)"
