@@ -62,3 +62,4 @@ lrm_bank,routed_repair_stage,final,,,10.0,,5941,,,"repair stage on the routed da
 lrm_bank,signoff_bank3,signoff,-50.0,,3.2,,0,5280.9,,"signoff run, both modes, on the flow's database without the repair stage: fails slack (setup -50.0 ps at SS, 68 endpoints; output setup -0.14 ps on rec_data[317]), clocks (70.9 ps TT clock pin slew on 4 scoreboard registers), record (setup figure changed), electrical only by its stale pending row; IR 0.46% (lrm_bank_routed_repair)"
 lrm_bank,eco_b0_netlist,netlist,,,,,,,,"B0 patch by structure and simulated function: 123 changed endpoints, 4 nets driven anew by OR(old, tie term), 39 cells added (3 flops), 0 removed; 565 and 62 cells in the two tries before (lrm_bank_eco_netlist)"
 lrm_bank,eco_b0_route,final,-432.9,-148900,-36.3,,293,3258.3,,"sign-off build/so_bank_eco on a database left with 293 router markers below the result memories; frozen, routing, DRC, LVS, bench, gatesim pass; equiv and rtl fail on 61/31 u_result0 inputs (old nets reused by value); hold on the new flops' port inputs (lrm_bank_eco_route)"
+lrm_top,third_route,signoff,-251.3,,2.7,0,13,1763.7,1fba15d,"third bank view, second hub view; 6 threads, detailed route 48 min; sign-off so_topA: shift setup -251.9 ps, shift hold -42.4 ps, clock slew 150 ps TT, IR 1.89%, 2 DRC markers at the hub east edge; flat timing -281.0 / -13.3 ps (lrm_top_third_route)"
