@@ -55,9 +55,16 @@ OWN_CHECKS ?= check-reset-x check-reset-x-placed check-scan-shift check-vt-share
 OWN_BAD_INPUTS ?= check-reset-x-fails check-scan-shift-fails check-vt-share-fails check-utilization-fails \
 	check-clock-tree-fails check-flat-timing-fails check-idle-power-fails
 
-signoff: bank-final bank-views hub-final hub-views top-gds
+# The B0 revision follows on the same databases, built as its own variant.
+ECO_LEVELS := lrm_bank_eco lrm_top_eco
+
+signoff: bank-final bank-views hub-final hub-views top-gds top-views
 	@status=0; \
 	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory bank-eco bank-eco-views top-eco-gds || status=1; \
+	for level in $(ECO_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(OWN_BAD_INPUTS) || status=1; \

@@ -75,7 +75,7 @@ First review
      - High
      - Feeds 50 um apart per rail over the pad footprint on M9, drop split 2.5% top and 0.5% per partition.
      - ``signoff`` ir at the top and at each partition
-     - Open: the partitions pass (bank 0.47%, hub 0.24%), the top drops 4.90% VDD and 5.19% VSS against 2.5%
+     - Closed: the partitions pass (bank 0.46%, hub 0.24%), and the top drops 1.89% with the bumps as sources once M7 feed straps run beside each partition's centre line (run lrm_top_third_route)
    * - R11
      - A late return at an idle hub arrives before the hub's gate opens and is lost with its credit.
      - High
@@ -87,7 +87,7 @@ First review
      - Medium
      - The base closes the merge endpoints with 60 ps of extra margin through a flow-only constraint and keeps them out of Vt recovery.
      - Placed and routed timing of the merge endpoints, the B0 sign-off
-     - Open: -22.8 ps against the margin after global route and -86.3 ps routed, as the clock skew grows in routing
+     - Open: +0.9 ps against the margin after global route and -53.0 ps routed, as the clock skew grows from 52 to 83 ps under four gated branches (run lrm_bank_routed_repair)
    * - R13
      - The hub outline was sized by an average cell although the hub is mostly flip-flops.
      - Medium
@@ -99,7 +99,7 @@ First review
      - Medium
      - 2:1 beside each pair, one record run east, band height from its track count.
      - Top global route and congestion map, hub global route
-     - Open: the top routes globally without overflow on the hardened views; detailed route leaves 9 violations at the hub's west edge
+     - Open: the top routes globally without overflow; detailed route leaves 13 violations at the hub's east edge, where the release pins stand every 0.128 um, and the west edge is clean (run lrm_top_third_route)
    * - R15
      - A stray return at an idle block waits unprocessed in the hub.
      - Low
@@ -149,7 +149,7 @@ Second review
      - Medium
      - The west pair's 2:1 is top-level logic between banks 0 and 2, with its select from a hub flip-flop.
      - Top floorplan and global route
-     - Open: top floorplan holds the west 2:1; the top's detailed route leaves 9 violations where the west record enters the hub
+     - Closed for routing: the west record enters the hub without a violation once the hub stands on the top's tracks (run lrm_top_third_route); the hub's own west record inputs still miss setup (run lrm_hub_sizing_and_grid)
    * - S6
      - Both updates of one return may name the same field, with no stated outcome.
      - Low

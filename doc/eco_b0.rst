@@ -58,15 +58,30 @@ only read.
    of the new cone, only that net's cone is copied, and a gate joins it to the
    old driver. Nets of the new cone that the database already has are reused
    by name, provided the old net reads no register that the new one does not
-   read. New registers become scan flops on the clock leaf of a register of
-   the same clock gate and are stitched into that register's chain after it.
-   Logic left without loads is removed.
-#. ``eco/eco_route.tcl`` locks every placed cell, legalizes the new cells
-   with two free sites on each side, removes the wires of every net whose
-   pins changed, routes those nets globally (nets that keep their wires are
-   left alone), routes in detail and fills. A pin that loses its access point
-   (DRT-1231), and the nets of markers that outlast a round, send their nets
-   through the global and detailed router again, for three rounds at most.
+   read. Where the database has such a net only in the other polarity (the
+   base reads some stored bits as an AND of inverted terms), it is reused
+   through one inverter. A reused net that a gate of the base drives gets a
+   buffer of its own for the new loads, and an input port is read behind its
+   input buffer. New registers become scan flops on the clock leaf of
+   a register of the same clock gate and are stitched into that register's
+   chain after it. Logic left without loads is removed. A joining gate starts
+   on the old driver that it takes over, a new flop on its partner, and any
+   other new gate at the mean of the cells that drive it.
+#. ``eco/eco_route.tcl`` puts hold buffers ahead of each new flop until its
+   hold slack, estimated from the placement, is 10 ps above the flow's
+   margin. It then locks every placed cell, legalizes the new cells with two
+   free sites on each side, removes the wires of every signal net whose pins
+   changed and routes globally. Where a gcell overflows, the signal nets of
+   twelve pins at most whose pins span it lose their wires too and the
+   global router runs again. Overflow left after three rounds goes to the
+   detailed router with a line in the log. Clock nets keep their wires: the
+   new flops' clock pins are taken off their leaves before the global route
+   and connected again inside an incremental global route, so that the
+   router only adds a branch to each leaf. The detailed router and fill
+   follow, and the log lists every clock net whose wires changed. A pin that
+   loses its access point (DRT-1231), and the nets of markers that outlast a
+   round, send their signal nets through the global and detailed router
+   again.
 #. The flow's final report and GDS steps run on the variant, and
    ``make bank-eco-views`` writes the hand-off views to
    ``build/lrm_bank/views_eco``.
@@ -93,9 +108,13 @@ Changed endpoints                123: 120 write-mask pins, 2 write enables and t
                                  write too
 Nets driven anew                 4 (``field_wins[0..3]``), each by an OR gate of the old
                                  driver and the tie term
-Cells added                      39 (36 gates, 3 scan flops) in the database that was routed,
-                                 211 with the corrected reuse rule below
-Cells removed, old cells moved   0, 0
+Tie term                         40 gates and 3 scan flops: 3 lane gates and an inverter,
+                                 24 gates on the base's twelve priority and valid reads,
+                                 4 inverters on reads that the base has in the other
+                                 polarity, 4 inverters on return bits, 4 joining OR gates
+Buffers                          20 on reused nets of base gates, 12 for hold on the new
+                                 flops
+Cells added                      75, removed 0, old cells moved 0
 ================================ ===========================================================
 
 The scoreboard next state, the write enables and the injection register
@@ -105,60 +124,78 @@ gives the new function.
 Results
 -------
 
-The first full sign-off run of the change (``build/so_bank_eco``, 4 threads)
-was made on a database that did not route clean, so its layout figures
-describe that database and not a finished change. Run records:
-``runs/lrm_bank_eco_netlist.rst`` and ``runs/lrm_bank_eco_route.rst``.
+Full sign-off runs of the change on the third base bank (4 threads). The
+base column is that bank's own sign-off. ``build/so_bank_eco3`` judged the
+database that the variant now holds. Equivalence, the RTL match and routing
+are shown as failed in both runs only because their pending rows now match
+nothing. Run records:
+``runs/lrm_bank_eco_netlist.rst``, ``runs/lrm_bank_eco_route.rst`` (first
+round, on the previous base) and ``runs/lrm_bank_eco_read_reuse.rst``.
 
-================================== ================ ===========================
-Check                              Base bank        B0 database
-================================== ================ ===========================
-Bench, coverage                    pass             pass (15 of 15, 3 of 3)
-Frozen floorplan, macros, tree     not applicable   pass (7 of 7)
-Placement, grid, LVS               pass             pass
-Router's own violations            0                293 (``eco_route_drc.rpt``)
-Routing, DRC deck, LVS             pass             pass
-Gate-level bench                   pass             pass (24 of 24)
-Equivalence with its synthesis     pass             fail: 61 macro inputs of
-                                                    ``u_result0`` and ``inj_armed``
-RTL match                          pass             fail: 31 macro inputs of
-                                                    ``u_result0`` (field 1 mask, write enable)
-Setup at SS, func                  -26.3 ps (168)   -432.9 ps (1,476)
-Hold at SS / FF                    +10.4 / +4.7 ps  -36.3 / -31.2 ps
-Clock pin slew at TT               51.3 ps          116.2 ps (23 pins)
-================================== ================ ===========================
+================================== ================ ================= =================
+Check                              Base bank        ``so_bank_eco2``  ``so_bank_eco3``
+================================== ================ ================= =================
+Cells added                        not applicable   58                75
+Bench, coverage, gate-level bench  pass             pass              pass
+Equivalence, RTL match             pass             pass              pass
+Frozen floorplan, macros, tree     not applicable   pass              pass
+Router's own violations            0                0                 0
+Routing, DRC deck, LVS             pass             pass              pass
+Setup at SS, func                  -50.0 ps (68)    -243.2 ps (1,551) -265.8 ps (1,628)
+Hold at SS / FF                    +12.1 / +3.2 ps  +11.3 / +3.6 ps   +11.8 / -1.7 ps
+Clock pin slew at TT               70.9 ps (4)      73.0 ps (4)       80.2 ps (6)
+Pins over the slew limit at SS     0                205               100
+Ports without an input buffer      0                2                 0
+================================== ================ ================= =================
 
 What these runs show
 --------------------
 
-* Equivalence and the RTL match fail because the script reused old nets whose simulated
-  value equals the new one but whose function differs when a return is
-  accepted (the merge's next priority and valid bits in place of the stored
-  ones). For fields 0, 2 and 3 the difference is masked, because the old
-  decision is already 1 when the field is written, and for field 1 it is
-  not. The bench, on the final netlist too, does not reach that case. The
-  script now reuses an old net only when it reads no register that the new
-  net does not read. That patch has 211 cells, because it copies the valid
-  and priority reads, and its global routing stopped on congestion below the
-  result memories (302 overflows on M2).
-* The router's markers (shorts and end-of-line keep-outs below the result
-  memories) are its own rules. Sign-off's routing check and the kit's deck
-  found nothing there, but a database that the router leaves with markers is
-  not taken as routed.
-* The setup miss is the longer path from the scoreboard read through the
-  tie gates, placed about 35 um from the read, to the write mask and on to
-  the injection register.
-* The hold misses are the new flops' data inputs from ``rl_port`` and
-  ``rl_prio``, which have no hold buffers, and the clock slew comes from
-  clock leaves that the router took again around the pin without access.
+* The corrected patch is right: equivalence with the patched synthesis and
+  the RTL match pass. It needs no copy of the scoreboard reads, because the
+  base already has all twelve, four of them in the other polarity.
+* Extra loads on the reads cost more than the extra gate level. In
+  ``so_bank_eco2`` the tie gates hung
+  directly on the reads' last OR4x1 gates, which slowed the scoreboard's
+  own next-state paths as well as the masks and ``inj_armed``. A buffer
+  beside each reused driver keeps the base's loads as they were.
+* The change still misses setup by about 215 ps beyond the base's own
+  -50 ps on the ``inj_armed`` and mask paths. The tie cone as synthesized
+  puts three gates and a buffer between a read and the joining OR, where the
+  base decision has two, and the reads' last gates are OR4x1 with 0.2 ns of
+  slew in the base already.
+* The congested gcells beside the new gates were cleared by routing again
+  the signal nets of twelve pins at most whose pins span them (367 nets).
+  That left pins over the slew limit on some of those nets and one hold
+  miss of 1.7 ps at FF. Taking up only short nets did not converge.
+* The detailed router changes the wires of clock nets in every window where
+  it repairs a marker (69 clock nets besides the two grown leaves in
+  ``so_bank_eco2``, 43 in ``so_bank_eco3``, each by at most 1.3 um of
+  length). The clock pin slew rose from 70.9 ps on four pins to 73.0 ps on
+  four and 80.2 ps on six. We found no router setting that holds a net's
+  wires.
+
+Known weakness of the bench
+---------------------------
+
+The gate-level bench passed on the first round's netlist, which equivalence
+rejected for the write mask of field 1 (it read the merge's next priority
+and valid in place of the stored ones). We have not found the input
+sequence that separates the two netlists, and no bench run reaches it. A
+netlist change is therefore proved by the equivalence checks alone, and the
+gate-level bench only shows that the patched netlist runs the workload.
 
 Open
 ----
 
-* Routing the corrected patch: place the tie gates and their copied reads
-  beside the scoreboard, so that only the four tie nets cross to the
-  memories, and clear the band under the memories before the first round.
-* Hold buffers on the new flops' inputs from ``rl_port`` and ``rl_prio``.
+* Setup: map the tie term so that the reads enter at its last two levels (a
+  select of the early ``named`` and TCAM threshold bits by the stored
+  priority, ANDed with the valid read), and size up the reads' last gates.
+* Slew and the hold miss on nets that the congestion round routed again:
+  clear the congested gcells by placement instead.
+* Clock leaves: hold the clock nets as special wires while the detailed
+  router runs (from the DEF, as done elsewhere for held nets), so that the
+  router cannot take them up.
 * The ECO bank's views and the top's GDS with them (``make bank-eco-views
   top-eco-gds``) have not been built, so ``signoff/lrm_top_eco.toml`` has
   passed only its lock, design and bench checks.

@@ -494,10 +494,33 @@ def main():
             return None
         if not any(t.isOutputSignal() for t in net.getITerms()) and not net.getBTerms():
             return None
+        # An input port is read behind its input buffer, so that the port
+        # still meets one buffer and nothing else.
+        if net.getBTerms():
+            for iterm in net.getITerms():
+                if iterm.isInputSignal() and is_buffer(iterm.getInst().getMaster().getName()):
+                    outputs = [t.getNet() for t in iterm.getInst().getITerms() if t.isOutputSignal()]
+                    if outputs and outputs[0] is not None:
+                        return outputs[0]
         return net
+
+    def isolated(net):
+        """A reused net that a gate of the base drives gets a buffer beside that
+        gate for the new loads, since the base sized the gate for its own loads
+        (a read's last OR4x1 slowed every base path behind it)."""
+        drivers = [t for t in net.getITerms() if t.isOutputSignal()]
+        if not drivers or is_register(drivers[0].getInst().getMaster().getName()):
+            return net
+        buffer = odb.dbInst_create(block, database.findMaster("BUFx2_ASAP7_75t_SL"), new_name("cell"))
+        created.append(buffer.getName())
+        buffer.findITerm("A").connect(net)
+        output = make_net()
+        buffer.findITerm("Y").connect(output)
+        return output
 
     created = []
     created_nets = []
+    inverted = []
     realized = {}
     counter = [0]
 
@@ -525,8 +548,30 @@ def main():
                 continue
             found = database_net(candidate)
             if found is not None:
+                found = isolated(found)
                 realized[signature] = found
                 return found
+
+        # The base often has a read only in the other polarity (an AND of
+        # inverted terms where the new netlist has an OR). One inverter on the
+        # base's own read is cheaper than a second read tree, and it keeps the
+        # patch beside the logic that it joins.
+        if signature[0] == "value":
+            for candidate in base_by_sig.get(("value", signature[1] ^ ALL), []):
+                if signatures.support(base, candidate, base_support) & ~support:
+                    continue
+                found = database_net(candidate)
+                if found is None:
+                    continue
+                inverter = odb.dbInst_create(block, database.findMaster("INVx2_ASAP7_75t_SL"), new_name("cell"))
+                created.append(inverter.getName())
+                inverter.findITerm("A").connect(found)
+                output = make_net()
+                inverter.findITerm("Y").connect(output)
+                inverted.append(f"{net} = ~{candidate}")
+                realized[signature] = output
+                return output
+
         cell, pin = new.driver.get(net, (None, None))
         if cell is None or cell == "PORT":
             raise SystemExit(f"new net {net} has no driver that the database holds")
@@ -605,6 +650,7 @@ def main():
     # the last gate of the copied cone, or a buffer where the cone ends on a
     # net that the database already has.
     orphans = []
+    joins = {}
 
     def driver_of(net):
         drivers = [t for t in net.getITerms() if t.isOutputSignal()]
@@ -630,6 +676,7 @@ def main():
             gate.findITerm("A").connect(kept)
             gate.findITerm("B").connect(term)
             gate.findITerm("Y").connect(target)
+            joins[gate.getName()] = old_driver.getInst()
             realized[new_sig(new_net)] = target
             continue
         orphans.append(old_driver.getInst().getName())
@@ -740,16 +787,19 @@ def main():
                 orphans.append(source.getInst().getName())
 
     # FIRST PLACES
-    # A new flop starts on its partner, and a new gate at the mean of the
-    # cells that drive its inputs, so that the copied cone sits beside the
-    # logic it reads and not in the channel of the pins it feeds. Detailed
-    # placement then legalizes them with every old cell locked.
+    # A new flop starts on its partner, a joining gate on the old driver that
+    # it takes over, and any other new gate at the mean of the cells that
+    # drive its inputs, so that the copied cone sits beside the logic it reads
+    # and not in the channel of the pins it feeds. Detailed placement then
+    # legalizes them with every old cell locked.
     location = {}
     for name in partners:
         location[name] = block.findInst(partners[name]).getLocation()
+    for name, old_driver in joins.items():
+        location[name] = old_driver.getLocation()
     for _ in range(8):
         for name in created:
-            if name in partners:
+            if name in partners or name in joins:
                 continue
             instance = block.findInst(name)
             points = []
@@ -799,6 +849,7 @@ def main():
         "pins_moved": moved,
         "cells_added": created,
         "cells_removed": removed,
+        "reads_inverted": inverted,
         "scan": stitched,
         "new_nets": [n for n in created_nets if block.findNet(n) is not None],
         "touched_nets": touched,

@@ -63,3 +63,13 @@ lrm_bank,signoff_bank3,signoff,-50.0,,3.2,,0,5280.9,,"signoff run, both modes, o
 lrm_bank,eco_b0_netlist,netlist,,,,,,,,"B0 patch by structure and simulated function: 123 changed endpoints, 4 nets driven anew by OR(old, tie term), 39 cells added (3 flops), 0 removed; 565 and 62 cells in the two tries before (lrm_bank_eco_netlist)"
 lrm_bank,eco_b0_route,final,-432.9,-148900,-36.3,,293,3258.3,,"sign-off build/so_bank_eco on a database left with 293 router markers below the result memories; frozen, routing, DRC, LVS, bench, gatesim pass; equiv and rtl fail on 61/31 u_result0 inputs (old nets reused by value); hold on the new flops' port inputs (lrm_bank_eco_route)"
 lrm_top,third_route,signoff,-251.3,,2.7,0,13,1763.7,1fba15d,"third bank view, second hub view; 6 threads, detailed route 48 min; sign-off so_topA: shift setup -251.9 ps, shift hold -42.4 ps, clock slew 150 ps TT, IR 1.89%, 2 DRC markers at the hub east edge; flat timing -281.0 / -13.3 ps (lrm_top_third_route)"
+lrm_bank,eco_b0_reads_loaded,signoff,-243.2,-113300,3.6,0,0,3241.3,,"B0 patch on the third base: base reads reused in either polarity, 58 cells (15 hold buffers); sign-off build/so_bank_eco2: equiv, rtl, routing, DRC, LVS, frozen, gatesim pass; setup misses behind reads whose OR4x1 took the tie gates as loads, 205 slew pins on wide nets routed again, 2 ports read ahead of their input buffers (lrm_bank_eco_read_reuse)"
+lrm_bank,eco_b0_local_ripup,global_route,,,,16,,,,"75 cells with buffers on reused nets; ripping only nets of 8 pins and 20 um around congested gcells diverged over four rounds (3, 8, 77, 16 overflows), not detail-routed (lrm_bank_eco_read_reuse)"
+lrm_bank,eco_b0_reads_buffered,signoff,-265.8,-113500,-1.7,0,0,3242.5,,"75 cells (20 buffers on reused nets, 12 hold buffers); congestion round took up 367 nets of 12 pins at most, overflow 0; sign-off build/so_bank_eco3: equiv, rtl, routing, DRC, LVS, frozen, bench, gatesim pass; setup through the tie cone (three gates and a buffer after the OR4x1 read) into masks and inj_armed, 100 slew pins and hold -1.7 ps at FF on nets routed again, clock pin slew 80.2 ps on 6 pins (lrm_bank_eco_read_reuse)"
+lrm_hub,input_buffers,place,0.0,0.0,7.0,,,3072.7,,"func.sdc; input port buffers moved to their pins after global placement (1317), slew and cap margin 20%; utilization 53.5% (lrm_hub_input_buffers)"
+lrm_hub,input_buffers,cts,-2.0,-20.0,9.9,,,3411.8,,"func.sdc; flow.sdc -31.1 ps; root enable gate (OR2 of cg_en and wake) 2.4 um from the root gate; 1337 hold buffers; utilization 59.4% (lrm_hub_input_buffers)"
+lrm_hub,input_buffers_stock_repair,global_route,-125.5,,,,,,,"repair's own figure; the stock stage stopped with GRT-0116 on the incremental route after setup repair (lrm_hub_input_buffers)"
+lrm_hub,input_buffers_overflow_allowed,global_route,-505.3,-4088.7,-5.4,,,3432.6,,"func.sdc; setup repair removed repeaters and left a pin buffer driving 177 um of west record wire; stopped before detailed routing (lrm_hub_input_buffers)"
+lrm_hub,input_buffers,global_route,-178.2,-1971.2,-5.4,,,3456.8,,"func.sdc, 93 endpoints; flow.sdc -178.2 ps; repeaters kept, overflow left to the detailed router; release registers clocked 85 ps ahead of the mean; utilization 60.2% (lrm_hub_input_buffers)"
+lrm_hub,input_buffers,route,,,,,125,,,"stopped after 14 detailed-route iterations and 75 min (32344 down to 125 violations) on the overflow left by global routing; previous routed database kept in place (lrm_hub_input_buffers)"
+lrm_hub,hooks_stock_repair,global_route,-301.6,-9405.6,-89.4,0,,,21be8a5,"frozen RTL; input buffers at the pins and the root gate's enable gate beside it, stock repair; one BUFx12f at a west record pin drives 70 fF into the release mux; detailed route at 1 violation after 44 iterations when recorded, not finished (lrm_hub_input_buffers)"

@@ -7,18 +7,18 @@ lrm_bank,bench_release_latency,9
 lrm_bank,bench_release_per_cycle,1
 lrm_bank,bench_window_end_ns,2596
 lrm_bank,bench_window_start_ns,596
-lrm_bank,cell_area_um2,3253.75
+lrm_bank,cell_area_um2,3235.36
 lrm_bank,core_area_um2,9111.92
 lrm_bank,die_area_um2,9586.18
 lrm_bank,excepted_endpoints,0
 lrm_bank,exceptions,4
-lrm_bank,hold_slack_ns,0.004711
+lrm_bank,hold_slack_ns,0.00318
 lrm_bank,period_ns,1
-lrm_bank,power_mw,40.4932
-lrm_bank,setup_slack_ns,-0.026343
+lrm_bank,power_mw,40.3567
+lrm_bank,setup_slack_ns,-0.050028
 lrm_bank,synth_cells,17858
 lrm_bank,timed_endpoints,14858
-lrm_bank,wire_length_um,239606
+lrm_bank,wire_length_um,241890
 lrm_hub,bench_admit_per_cycle,1
 lrm_hub,bench_cycles,3402
 lrm_hub,bench_idle_end_ns,3069
@@ -39,3 +39,24 @@ lrm_hub,setup_slack_ns,-0.27905
 lrm_hub,synth_cells,22845
 lrm_hub,timed_endpoints,13162
 lrm_hub,wire_length_um,283087
+lrm_top,bench_admit_per_cycle,1
+lrm_top,bench_cycles,3402
+lrm_top,bench_idle_end_ns,3069
+lrm_top,bench_idle_start_ns,69
+lrm_top,bench_release_latency,9
+lrm_top,bench_release_per_cycle,1
+lrm_top,bench_window_end_ns,2596
+lrm_top,bench_window_start_ns,596
+lrm_top,cell_area_um2,1763.66
+lrm_top,core_area_um2,62551.7
+lrm_top,die_area_um2,63126.2
+lrm_top,excepted_endpoints,948
+lrm_top,exceptions,24
+lrm_top,hold_slack_ns,-0.042437
+lrm_top,max_delays_ns,1
+lrm_top,period_ns,1
+lrm_top,power_mw,183.766
+lrm_top,setup_slack_ns,-0.251885
+lrm_top,synth_cells,7633
+lrm_top,timed_endpoints,15321
+lrm_top,wire_length_um,229852

@@ -21,6 +21,11 @@ export CLOCK_GATE_EXCLUDE = u_release.head_bank* u_release.take_tag* u_release.e
 
 include flow/common/settings.mk
 
+# PLACEMENT
+# The hub's hooks run the common steps first.
+export POST_GLOBAL_PLACE_TCL = flow/lrm_hub/global_place.tcl
+export PRE_CTS_TCL = flow/lrm_hub/cts_pre.tcl
+
 # CLOCK TREE
 # The tree's nets get no non-default rule. With the double spacing, dozens of
 # gated-branch roots crossing one gcell overflowed it tenfold, and global
