@@ -91,8 +91,12 @@ $(ECO_RESULTS)/5_1_grt.odb: $(ECO_RESULTS)/6_0_netlist.odb eco/eco_route.tcl flo
 	ECO_CELLS=$(CURDIR)/$(ECO_REPORTS)/netlist_cells.txt ECO_NETS=$(CURDIR)/$(ECO_REPORTS)/netlist_nets.txt \
 		$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_1_grt.odb eco/eco_detail_route.py
+$(ECO_RESULTS)/5_2_route.odb: $(ECO_RESULTS)/5_1_grt.odb eco/eco_detail_route.py
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco_detail_route.py RUN_LOG_NAME_STEM=eco_detail_route
+
+# Vt swaps on the change's failing paths, from the routed extraction, and fill
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_2_route.odb eco/eco_timing.tcl flow/lrm_bank/func.sdc
+	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(ECO_RUN) do-finish do-gds
@@ -149,7 +153,7 @@ eco-scan-shift: eco-scan-shift-bank eco-scan-shift-top
 
 # SIGN-OFF
 # The top's run reads the bank's report from the bank's own run folder.
-ECO_BANK_SIGNOFF ?= $(BUILD)/so_bank_eco4
+ECO_BANK_SIGNOFF ?= $(BUILD)/so_bank_eco5
 ECO_TOP_SIGNOFF ?= $(BUILD)/so_top_eco4
 
 eco-signoff: bank-eco bank-eco-views

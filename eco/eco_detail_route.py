@@ -124,7 +124,3 @@ tcl(f"check_antennas -report_file {REPORTS}/eco_antenna.log")
 if tcl("design_is_routed") != "1":
     raise SystemExit("ECO leaves unrouted nets")
 design.writeDb(f"{RESULTS}/5_2_route.odb")
-tcl(f"filler_placement {{{os.environ['FILL_CELLS']}}}")
-tcl("global_connect")
-tcl("check_placement")
-design.writeDb(f"{RESULTS}/5_route.odb")

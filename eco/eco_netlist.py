@@ -665,17 +665,15 @@ def main():
 
     # TIE TERM
     # The B0 tie term is mapped by hand, because ABC put three gates and a
-    # buffer between a stored-priority read and the joining gate. Here every
-    # read meets at most two gates before the join, as in the base's own
-    # compare. The stored priority selects one of four thresholds of the
-    # return, T[s] = named and (TCAM, or TCAM above s - 1), formed early from
-    # the return registers. The priority bit that the database reads in both
-    # polarities selects first, and the other bit, through an inverter where
-    # one polarity is missing, selects second:
+    # buffer between a stored-priority read and the joining gate. The stored
+    # priority selects one of four thresholds of the return, T[s] = named and
+    # (TCAM, or TCAM above s - 1), formed early from the return registers.
+    # The priority bit that the database reads in both polarities selects
+    # first, and the other bit, through an inverter where one polarity is
+    # missing, selects second:
     #   T[s]  = NOR2(~named, ~threshold[s])
     #   ~M[b] = AOI22(~f, T[f=0, g=b], f, T[f=1, g=b])   for b = 0, 1
     #   X     = AOI22(~g, ~M[0], g, ~M[1])               = T[p]
-    #   wins  = AO21(valid, X, old)
     # The select is exact for any register values, so the equivalence check
     # needs no invariant between the thresholds.
     def flop_output(prefix):
@@ -704,11 +702,25 @@ def main():
             raise SystemExit(f"tie term: the database has no read of {name}")
         return reads
 
+    # The reads are the base's 128:1 selects, on the merge path. Each read
+    # that the tie term takes gets a buffer beside its driver, so that the
+    # base's read carries one small pin more and no wire to the new gates.
+    taps = {}
+
+    def tap(read):
+        net, value = read
+        if net.getName() not in taps:
+            taps[net.getName()] = (isolated(net), value)
+            if taps[net.getName()][0] != net:
+                beside_read.add(driver_of(taps[net.getName()][0]).getInst().getName())
+        return taps[net.getName()]
+
     def both_polarities(reads):
+        tapped = {polarity: tap(read) for polarity, read in reads.items()}
         for polarity in (True, False):
-            if polarity not in reads:
-                reads[polarity] = gate("INVx1_ASAP7_75t_SL", {"A": reads[not polarity]})
-        return reads
+            if polarity not in tapped:
+                tapped[polarity] = gate("INVx1_ASAP7_75t_SL", {"A": tapped[not polarity]})
+        return tapped
 
     def gate(master, inputs):
         instance = odb.dbInst_create(block, database.findMaster(master), new_name("cell"))
@@ -721,7 +733,47 @@ def main():
         instance.findITerm("Y").connect(output)
         return output, eval(signatures.functions[master]["Y"], {}, values) & ALL
 
-    def tie_term(field, old_driver, kept, old_value, target, target_value):
+    def database_value(net):
+        """Value of a database net, through the buffers and inverters that
+        placement and repair put behind a net of the base netlist."""
+        inverted = False
+        name = net.getName()
+        for _ in range(64):
+            if net.getName() in base.driver:
+                value = signatures.of(base, net.getName(), base_memo)
+                return value ^ ALL if inverted else value
+            source = driver_of(net)
+            if source is None:
+                break
+            kind = function_class(source.getInst().getMaster().getName())
+            if kind != "INV" and not is_buffer(source.getInst().getMaster().getName()):
+                break
+            inverted ^= kind == "INV"
+            net = [t for t in source.getInst().getITerms() if t.isInputSignal()][0].getNet()
+        raise SystemExit(f"tie term: no value of the base netlist for {name}")
+
+    def cell_value(instance, replaced):
+        """Output value of a database gate, with some input nets replaced."""
+        master = instance.getMaster().getName()
+        output = next(t.getMTerm().getName() for t in instance.getITerms() if t.isOutputSignal())
+        values = {}
+        for iterm in instance.getITerms():
+            if iterm.isInputSignal() and iterm.getNet() is not None:
+                pin = iterm.getMTerm().getName()
+                values[pin] = replaced[pin] if pin in replaced else database_value(iterm.getNet())
+        return eval(signatures.functions[master][output], {}, values) & ALL
+
+    # The join goes behind the old decision's late input. The old driver of
+    # field_wins keeps driving it, and the tie term enters one of its inputs
+    # that the compare does not drive last: an inverter takes the tie term
+    # through an OA21 ahead of it, an AO21 or AO211 on its OR input, so that
+    # the compare's own late input meets no new gate. Any other driver gets
+    # the join after it.
+    OR_INPUTS = {"AO21": "B", "AO211": "C", "OR2": "B", "OR3": "C"}
+
+    def tie_term(field, old_output, old_value, target, target_value):
+        driver = old_output.getInst()
+        kind = function_class(driver.getMaster().getName())
         named = flop_output(f"ret_named\\[{field}\\]$")
         registers = [flop_output("ret_port_bit\\[2\\]$")] + [flop_output(f"ret_tcam_above\\[{s}\\]$")
                                                                   for s in range(3)]
@@ -738,38 +790,76 @@ def main():
             index = {value: (value << f) | (b << g) for value in range(2)}
             selected.append(gate("AOI22x1_ASAP7_75t_SL", {"A1": low[False], "A2": thresholds[index[0]],
                                                           "B1": low[True], "B2": thresholds[index[1]]}))
-        select = gate("AOI22x1_ASAP7_75t_SL", {"A1": high[False], "A2": selected[0],
-                                               "B1": high[True], "B2": selected[1]})
-        if True not in valid:
-            valid[True] = gate("INVx1_ASAP7_75t_SL", {"A": valid[False]})
-        join = odb.dbInst_create(block, database.findMaster("AO21x2_ASAP7_75t_SL"), new_name("cell"))
-        created.append(join.getName())
-        for pin, net in (("A1", valid[True][0]), ("A2", select[0]), ("B", kept)):
-            join.findITerm(pin).connect(net)
-        join.findITerm("Y").connect(target)
-        value = eval(signatures.functions["AO21x2_ASAP7_75t_SL"]["Y"], {},
-                     {"A1": valid[True][1], "A2": select[1], "B": old_value}) & ALL
+        inverse = kind == "INV"
+        select = gate("AO22x1_ASAP7_75t_SL" if inverse else "AOI22x1_ASAP7_75t_SL",
+                      {"A1": high[False], "A2": selected[0], "B1": high[True], "B2": selected[1]})
+        polarity = not inverse
+        if polarity in valid:
+            enable = tap(valid[polarity])
+        else:
+            enable = gate("INVx1_ASAP7_75t_SL", {"A": tap(valid[not polarity])})
+
+        if kind in OR_INPUTS or inverse:
+            if cell_value(driver, {}) != old_value:
+                raise SystemExit(f"tie term of field {field}: the old driver's inputs do not give the old value")
+        if inverse:
+            # wins = ~(m & (~valid | ~X)) = old | (valid & X)
+            late = driver.findITerm("A")
+            late_net = late.getNet()
+            join, join_value = gate("OA21x2_ASAP7_75t_SL", {"A1": enable, "A2": select,
+                                                            "B": (late_net, database_value(late_net))})
+            late.disconnect()
+            late.connect(join)
+            value = cell_value(driver, {"A": join_value})
+            place = "ahead of the inverter"
+        elif kind in OR_INPUTS:
+            pin = OR_INPUTS[kind]
+            late = driver.findITerm(pin)
+            late_net = late.getNet()
+            join, join_value = gate("AO21x2_ASAP7_75t_SL", {"A1": enable, "A2": select,
+                                                            "B": (late_net, database_value(late_net))})
+            late.disconnect()
+            late.connect(join)
+            value = cell_value(driver, {pin: join_value})
+            place = f"on the old {kind}'s {pin} input"
+        else:
+            kept = make_net()
+            old_output.disconnect()
+            old_output.connect(kept)
+            join_cell = odb.dbInst_create(block, database.findMaster("AO21x2_ASAP7_75t_SL"), new_name("cell"))
+            created.append(join_cell.getName())
+            for pin, net in (("A1", enable[0]), ("A2", select[0]), ("B", kept)):
+                join_cell.findITerm(pin).connect(net)
+            join_cell.findITerm("Y").connect(target)
+            value = eval(signatures.functions["AO21x2_ASAP7_75t_SL"]["Y"], {},
+                         {"A1": enable[1], "A2": select[1], "B": old_value}) & ALL
+            place = "after the old driver"
         if value != target_value:
             raise SystemExit(f"tie term of field {field} does not give the new {target.getName()}")
-        # The read side starts on the old driver, beside the base's compare
+        # The select and the join start on the old driver, beside the base's
+        # compare, and each read's buffer beside the read
         for name in created[first:]:
-            joins[name] = old_driver
-        print(f"tie term field {field}: {len(created) - first + len(thresholds)} gates, bit {f} selects first")
+            if name not in beside_read:
+                joins[name] = driver
+        print(f"tie term field {field}: {len(created) - first + len(thresholds)} gates, bit {f} selects first, "
+              f"joined {place}")
 
+    beside_read = set()
     for old_root, new_net in sorted(redrive.items()):
         target = block.findNet(old_root)
         old_driver = driver_of(target)
-        old_driver.disconnect()
         if old_root in forms:
             operation, divisor, invert, _ = forms[old_root]
-            kept = make_net()
-            old_driver.connect(kept)
             field = TIE_TERM.match(divisor)
             if field and operation == "OR2" and not invert:
-                tie_term(int(field.group(1)), old_driver.getInst(), kept, old_values[old_root], target,
+                tie_term(int(field.group(1)), old_driver, old_values[old_root], target,
                          signatures.of(new, new_net, new_memo))
                 realized[new_sig(new_net)] = target
                 continue
+        old_driver.disconnect()
+        if old_root in forms:
+            kept = make_net()
+            old_driver.connect(kept)
             term = realize(divisor)
             if invert:
                 inverter = odb.dbInst_create(block, database.findMaster("INVx1_ASAP7_75t_SL"), new_name("cell"))

@@ -32,36 +32,73 @@ foreach name [read_list $::env(ECO_CELLS)] {
 remove_fillers
 
 # HOLD BUFFERS
-# The new flops' data comes from the return lane, a few gates behind the
-# input buffers, and the flow's hold repair never saw them. Buffers go in
-# ahead of each D pin until its hold slack, estimated from the placement,
-# clears the flow's margin with 10 ps to spare.
+# The change's short paths need hold delay: the new flops' port-side inputs
+# (the lane's port decode is two gates behind the input buffers), and the
+# tie thresholds into the result masks, whose macro pins want 50 ps of hold.
+# Each hold path under the target that runs through a new cell gets a
+# buffer at the first new-cell input on it with setup slack to spare, so
+# that the late input of the same gate keeps its setup slack and one
+# buffer serves every new load of that net. The target is the flow's hold
+# margin with 10 ps to spare, estimated from the placement at both corners.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 10}]
+set setup_floor 100
 set hold_count 0
-foreach name [dict keys $new_cells] {
-  set inst [$block findInst $name]
-  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-    continue
+
+proc new_input {pin cells} {
+  if {[$pin is_top_level_port]} {
+    return 0
   }
-  set data [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == D"]
-  for {set added 0} {$added < 8} {incr added} {
-    set slack [get_property [find_timing_paths -path_delay min -to $data] slack]
-    puts "ECO: hold slack [format %.1f $slack] ps at [get_full_name $data]"
-    if {$slack >= $hold_target} {
+  set iterm [sta::sta_to_db_pin $pin]
+  expr {$iterm ne "NULL" && [dict exists $cells [[$iterm getInst] getName]] && [$iterm isInputSignal]
+        && [[$iterm getMTerm] getSigType] ne "CLOCK"}
+}
+
+for {set round 1} {$round <= 6} {incr round} {
+  # The pins of every path are read before any other timing query, which
+  # would free the paths (SIGSEGV in PathExpanded).
+  set paths {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max $hold_target] {
+    lappend paths [lmap point [lrange [get_property $path points] 1 end] { get_property $point pin }]
+  }
+  set fixes [dict create]
+  foreach pins $paths {
+    foreach pin $pins {
+      if {![new_input $pin $new_cells] || [get_property $pin slack_max] < $setup_floor} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set loads {}
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[new_input $load $new_cells] && [get_property $load slack_max] >= $setup_floor} {
+          lappend loads $load
+        }
+      }
+      dict set fixes [get_full_name $net] $loads
       break
     }
-    incr hold_count
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $data -buffer_name eco_b0_hold -net_name eco_b0_hold_net
-    set buffer [[lindex [lmap iterm [[[$inst findITerm D] getNet] getITerms] {
-      expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
-    $buffer setLocation {*}[$inst getLocation]
+  }
+  if {[dict size $fixes] == 0} {
+    break
+  }
+  dict for {net loads} $fixes {
+    set anchor [sta::sta_to_db_inst [[lindex $loads 0] instance]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -buffer_name eco_b0_hold -net_name eco_b0_hold_net
+    foreach iterm [[$block findNet [get_full_name [get_nets -of_objects [lindex $loads 0]]]] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    $buffer setLocation {*}[$anchor getLocation]
     $buffer setPlacementStatus PLACED
     dict set new_cells [$buffer getName] 1
-    estimate_parasitics -placement
+    incr hold_count
+    puts "ECO: hold round $round, buffer [$buffer getName] ahead of [llength $loads] new pins on $net"
   }
+  estimate_parasitics -placement
 }
+puts "ECO: $hold_count hold buffers, worst hold [format %.1f [get_property [lindex [find_timing_paths -path_delay min] 0] slack]] ps"
 
 # PLACEMENT
 # Only the new cells may move. Every other placed cell is locked around the
