@@ -95,7 +95,8 @@ $(ECO_RESULTS)/5_2_route.odb: $(ECO_RESULTS)/5_1_grt.odb eco/eco_detail_route.py
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco_detail_route.py RUN_LOG_NAME_STEM=eco_detail_route
 
 # Vt swaps on the change's failing paths, from the routed extraction, and fill
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_2_route.odb eco/eco_timing.tcl flow/lrm_bank/func.sdc
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_2_route.odb eco/eco_extract.tcl eco/eco_timing.tcl flow/lrm_bank/func.sdc
+	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/eco/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb

@@ -705,14 +705,20 @@ def main():
     # The reads are the base's 128:1 selects, on the merge path. Each read
     # that the tie term takes gets a buffer beside its driver, so that the
     # base's read carries one small pin more and no wire to the new gates.
+    # The buffer is a BUFx4, since it drives that wire on the tie term's
+    # late path (a BUFx2 there took 68 ps behind the read's 180 ps slew).
     taps = {}
 
     def tap(read):
         net, value = read
         if net.getName() not in taps:
-            taps[net.getName()] = (isolated(net), value)
-            if taps[net.getName()][0] != net:
-                beside_read.add(driver_of(taps[net.getName()][0]).getInst().getName())
+            buffer = odb.dbInst_create(block, database.findMaster("BUFx4_ASAP7_75t_SL"), new_name("cell"))
+            created.append(buffer.getName())
+            buffer.findITerm("A").connect(net)
+            output = make_net()
+            buffer.findITerm("Y").connect(output)
+            beside_read.add(buffer.getName())
+            taps[net.getName()] = (output, value)
         return taps[net.getName()]
 
     def both_polarities(reads):

@@ -4,12 +4,9 @@ read_db $::env(RESULTS_DIR)/5_2_route.odb
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
-# The flow's own extraction of the routed change, read for each corner,
-# against the sign-off constraints. The flow-only merge margin was kept in
-# the base for this change, so it is not applied here.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route.spef
+# The flow's own extraction of the routed change (eco_extract.tcl), read
+# for each corner, against the sign-off constraints. The flow-only merge
+# margin was kept in the base for this change, so it is not applied here.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
 }
@@ -17,7 +14,7 @@ set ::clock_tree_built 1
 read_sdc flow/lrm_bank/func.sdc
 
 set setup_margin 5.0
-set hold_floor 10.0
+set hold_floor 5.0
 
 proc path_slack {delay} {
   set path [find_timing_paths -path_delay $delay -group_path_count 1]
@@ -42,14 +39,15 @@ proc output_hold {inst} {
 report_slack "Routed"
 
 # Cells on the paths under the margin that run through a cell of the
-# change, with the clock tree, the registers and the macros left out.
-# Several paths are read for each endpoint, because a 128:1 read reaches
-# the join from many registers.
+# change, and on any failing path, with the clock tree, the registers and
+# the macros left out. A base path can fail without a new cell on it, where
+# the change loaded or rerouted one of its nets. Several paths are read for
+# each endpoint, because a 128:1 read reaches the join from many registers.
 proc failing_cells {margin} {
   set cells [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 20 -slack_max $margin] {
     set on_path {}
-    set changed 0
+    set changed [expr {[get_property $path slack] < 0}]
     foreach point [get_property $path points] {
       set pin [sta::sta_to_db_pin [get_property $point pin]]
       if {$pin eq "NULL"} {
@@ -78,7 +76,7 @@ proc failing_cells {margin} {
 # Cells of the change's failing paths go to SLVT, as in the base's repair
 # stage. A Vt swap keeps the footprint, the pins and every wire, so the
 # extraction stays exact and nothing is routed again. A cell whose output
-# has less than 10 ps of hold slack at the fast corner keeps its Vt. The
+# has less than 5 ps of hold slack at the fast corner keeps its Vt. The
 # swaps run inside an incremental global route, because a swap outside one
 # crashes in the router's callback, and the incremental route is never
 # closed, since closing it takes the wires off every net that it saw change.
