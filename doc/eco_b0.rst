@@ -34,24 +34,33 @@ Reference model                  the same rule
 The tie term in the netlist
 ---------------------------
 
-The tie term is built beside the base's compare and from the same reads, so
-that it adds one gate level to the merge path, the gate that joins it to
-the base decision. The base kept a flow-only margin of 60 ps on the merge
-endpoints for that level. For field k the netlist has:
+The tie term is built beside the base's compare and from the same reads.
+The base kept a flow-only margin of 60 ps on the merge endpoints for the
+one gate level that joins it to the base decision. For field k the netlist
+has:
 
 * four thresholds T[s] = named and (TCAM, or TCAM above s - 1), one NOR2
   each on the return registers, ready long before the read
-* two AOI22 that select among them by one stored priority bit, and one
-  AOI22 that selects by the other bit, so that a priority read meets two
-  gates
-* one AO21 that joins the selected threshold, gated by the valid read, to
-  the old driver of ``field_wins[k]``
+* a BUFx4 beside the driver of each read that the term takes, so that the
+  base's read carries one small pin more and no new wire
+* two AOI22 that select among the thresholds by one stored priority bit,
+  and one AOI22 (an AO22 where the join needs the inverse) that selects by
+  the other bit
+* one join, placed where the compare does not arrive last: for fields 2
+  and 3, whose old driver is an inverter, an OA21 ahead of it
+  (``~(m & (~valid | ~X))``), and for fields 0 and 1, whose old driver is
+  an AO21, an AO21 on its OR input
 
 The bit that the database reads in both polarities selects first. Where a
-polarity is missing, an inverter on the read serves the second select or
-the valid input, which has a gate level to spare. The script checks the
-mapped term against the patched synthesis over 32,768 patterns and stops
-if they differ, and the sign-off equivalence checks prove it.
+polarity is missing, an inverter on the tapped read serves. The script
+checks each joined driver against the patched synthesis over 32,768
+patterns and stops if they differ, and the sign-off equivalence checks
+prove it.
+
+For fields 0 and 1 the join on the OR input leaves the tie term's own path
+five stages behind a stored-priority read that arrives as late as the
+compare's, and that path sets the ``inj_armed`` miss (see Open). There the
+join belongs after the old driver, as the ``so_bank_eco4`` database had it.
 
 How the change is made
 ----------------------
@@ -75,17 +84,28 @@ flow variant ``repair``) and writes the variant
    reads no register that the new one does not. New registers become scan
    flops on the clock leaf of a register of the same clock gate and are
    stitched into that register's chain after it.
-#. ``eco/eco_route.tcl`` puts hold buffers ahead of each new flop until its
-   hold slack, estimated from the placement, is 10 ps above the flow's
-   margin, legalizes the new cells with every other cell locked and two
-   free sites on each side, removes the wires of every net whose pins
-   changed, and routes globally. No other net loses its wires, and
-   overflow goes to the detailed router.
+#. ``eco/eco_route.tcl`` puts hold buffers on the change's short paths.
+   Each hold path under the flow's margin plus 10 ps (placement estimate,
+   both corners) that runs through a new cell gets a BUFx2 at the first
+   new-cell input on it with at least 100 ps of setup slack, so that one
+   buffer serves every new load of that net and the late branch of the
+   same gate keeps its setup. It then legalizes the new cells with every
+   other cell locked and two free sites on each side, removes the wires of
+   every net whose pins changed, and routes globally. No other net loses
+   its wires, and overflow goes to the detailed router.
 #. ``eco/eco_detail_route.py`` runs the detailed router. A pin without an
    access point (DRT-1231), or a marker that outlasts a round, sends the
    signal nets around it through the global and detailed router again,
    and clock nets are never taken up. It lists every net whose wires the
-   router changed, and places fill.
+   router changed.
+#. ``eco/eco_extract.tcl`` extracts the routed change in a session of its
+   own, because the extraction rewrites the wires in its database.
+   ``eco/eco_timing.tcl`` reads that extraction at both corners under
+   ``func.sdc`` and swaps to SLVT the cells of every path under 5 ps of
+   setup slack that runs through a cell of the change, and of every
+   failing path, while a cell keeps its Vt where its output has less than
+   5 ps of hold slack at FF. A Vt swap keeps the footprint and the wires.
+   The step then places fill.
 #. The flow's final report and GDS steps run on the variant, and
    ``make bank-eco-views`` writes the hand-off views to
    ``build/lrm_bank/views_eco``. ``make top-eco-gds`` merges the frozen top
@@ -106,41 +126,44 @@ two levels of the B0 revision with the base's locked limits.
 Cells
 -----
 
-Per bank, from the sign-off run ``so_bank_eco4`` (frozen-design check) and
-the netlist script's report. The requirements allow at most 300 cells added
-or moved.
+Per bank, from the sign-off run ``so_bank_eco5`` (frozen-design check) and
+the scripts' reports. The requirements allow at most 300 cells added or
+moved, and we count the Vt swaps against the same limit.
 
 ================================ ================ ===========================================
 Figure                           Per bank         Cells or nets
 ================================ ================ ===========================================
-Cells added                      61 of 300        3 scan flops, 38 tie-term gates (16 NOR2,
-                                                  12 AOI22, 4 AO21, 6 INV), 8 lane gates and
-                                                  buffers, 12 hold buffers
-Cells moved                      0                every old cell is locked while the new ones
+Cells added                      78               3 scan flops, 52 tie-term cells (16 NOR2,
+                                                  10 AOI22, 2 AO22, 2 AO21, 2 OA21, 4 INV,
+                                                  16 read taps), 8 lane gates and buffers,
+                                                  15 hold buffers
+Cells resized                    49               Vt swaps to SLVT on the change's paths
+Cells moved or removed           0 / 0            every old cell is locked while the new ones
                                                   are legalized
-Cells removed or resized         0 / 0
-Nets whose pins changed          36               the twelve reads, five return-register
-                                                  outputs, four ``field_wins`` nets, two
-                                                  clock leaves, scan hops and enables
-Nets routed                      261              the 36 above, the change's own new nets, and
-                                                  162 other nets whose wires the detailed
-                                                  router changed, 13 of them clock nets
+Added, resized or moved          127 of 300
+Nets whose pins changed          36               16 reads, the return-register outputs, the
+                                                  four old drivers' joined inputs, two clock
+                                                  leaves, the lane's inputs and scan hops
+Nets routed                      400              the 36 above, the change's 78 new nets, and
+                                                  286 other nets whose wires the detailed
+                                                  router changed, 22 of them clock nets
 ================================ ================ ===========================================
 
 Changed endpoints are 123: 120 write-mask pins, 2 write enables and the
 injection register, because an armed result injection fires on a tie write
 too. The scoreboard next state, the write enables and the injection register
-need no cell of their own: with the four ``field_wins`` nets driven anew,
-their old logic gives the new function.
+need no cell of their own: with the tie term joined into the four old
+``field_wins`` drivers, their old logic gives the new function.
 
 Results
 -------
 
-The B0 bank on the bank's final database, sign-off run ``so_bank_eco4``
-(commit ab4805f), against that base's own run ``so_bank4b``. The record is
-``runs/lrm_bank_eco_tie_select.rst``, with the earlier rounds in
-``runs/lrm_bank_eco_netlist.rst``, ``runs/lrm_bank_eco_route.rst`` and
-``runs/lrm_bank_eco_read_reuse.rst``.
+The B0 bank on the bank's final database, sign-off run ``so_bank_eco5``
+(commit 1127740), against that base's own run ``so_bank4b``. The record is
+``runs/lrm_bank_eco_late_join.rst``, with the earlier rounds in
+``runs/lrm_bank_eco_netlist.rst``, ``runs/lrm_bank_eco_route.rst``,
+``runs/lrm_bank_eco_read_reuse.rst`` and
+``runs/lrm_bank_eco_tie_select.rst``.
 
 ================================== ================ =================
 Check                              Base bank        B0 bank
@@ -150,12 +173,13 @@ Equivalence, RTL match             pass             pass
 Frozen design                      --               pass
 Routing, LVS, electrical           pass             pass
 DRC                                pass             pass
-Setup at SS, func                  +2.7 ps          -48.7 ps (3)
-Hold at FF                         +3.2 ps          -1.0 ps (1)
-Write masks, worst at SS           +104.4 ps        +77.5 ps
-``inj_armed`` at SS                +4.8 ps          -48.7 ps
-Clock-pin slew at TT               70.9 ps          70.87 ps (4)
-Clock nets whose wires changed     --               13
+Setup at SS, func                  +2.7 ps          -38.8 ps (1)
+Hold at FF                         +3.2 ps          +3.2 ps
+Write masks, worst at SS           +104.4 ps        +80.9 ps
+``inj_armed`` at SS                +4.8 ps          -38.8 ps
+Clock-pin slew at TT               70.9 ps          70.886 ps (4)
+Clock nets whose wires changed     --               22
+Scan shift, bank alone             3,190 flops      3,193 flops
 ================================== ================ =================
 
 Known weakness of the bench
@@ -171,24 +195,17 @@ that the patched netlist runs the workload.
 Open
 ----
 
-* Setup: ``inj_armed`` misses by 48.7 ps. The base's flow-only margin
-  covers the scoreboard next state and the write masks, and left this
-  register +4.8 ps, so the one gate level of the change does not fit. The
-  bank's margin should include it, or the join on its path should take the
-  place of the base's driver (an AO211 for fields 0 and 1).
-* Setup at the new flops' D pins (-27.5 and -22.8 ps from ``rl_prio[0]``)
-  and hold at ``u_result1`` ``wmask_in[0]`` (-1.0 ps at FF): the hold
-  buffers ahead of the new flops are sized too generously, and the short
-  path from a new flop through the tie term into the mask pins has none.
-* The scoreboard fields lost 50 ps of their base margin, which we take to
-  come from the reads' new wires. Not traced.
-* 13 clock nets besides the two grown leaves changed their wires in the
-  detailed router's repair windows. Holding every other net as special
-  wires kept them all, but the router then left 30 nets open and 3 shorts
-  that it did not report, so that route is not used.
-* The top of the B0 revision (``signoff/lrm_top_eco.toml``) has no
-  finished sign-off run yet (``so_top_eco4`` was started). Its frozen
-  check alone passes (``so_top_eco4_frozen``). ``make top-eco-gds`` has
-  merged the frozen top with the B0 bank's GDS, and
-  ``make eco-scan-shift-top`` shifted 17,932 flops on the top's 24 chains
-  through it.
+* Setup: ``inj_armed`` misses by 38.8 ps. The base closes it at +4.8 ps,
+  outside the flow-only merge margin. Fields 2 and 3 now fit (the OA21
+  ahead of the inverter), but for fields 0 and 1 the join on the old AO21's
+  OR input puts five stages behind the stored-priority read, which
+  arrives as late as the compare's. Joining those two fields after the old
+  driver again is estimated near -6 ps with the Vt step, so the read of
+  field 1 (an OR4x1 with 21 fF) is the next cause to take on.
+* 22 clock nets besides the two grown leaves changed their wires in the
+  detailed router's repair windows. Holding the clock nets as special
+  wires during the route did not converge (43 markers against the read
+  nets that the change routes again), so that route is not used.
+* The top of the B0 revision (``signoff/lrm_top_eco.toml``) has not been
+  signed off on this bank. Its frozen check passed on the previous B0 bank
+  (``so_top_eco4_frozen``). The new B0 bank's LEF equals the base's again.

@@ -127,3 +127,7 @@ lrm_top,p1_route,route,-218.4,,2.4,0,11,,01ac290,"present views routed (20 itera
 lrm_top,grt_clock_m4_detour,global_route,-23.8,,-233.0,0,,,4dd52fd,"repaired bank and frozen hub; clock nets on M4-M7 only: a 76 um broadcast clock branch detoured 430 um round bank 0, hold -233 ps on 343 endpoints at the global route, wire 323146 um; stopped during hold repair (lrm_top_fourth_route)"
 lrm_top,fourth_route,signoff,-85.2,-698.2,-4.1,0,28,,cd00f5d,"repaired bank (repair variant) and frozen hub; clock nets on M2-M7, 30 ps hold margin at partition clock pins; 2953 hold buffers after the tree, 87 at global route; detailed route 20 iterations, 1 h 55 min on 4 threads, 28 violations (25 at the hub east edge under the margin M6 straps); sign-off so_top4 (slack, clocks, routing, electrical, constrained, sdc): setup -85.2 ps at SS (west record mux), hold -4.1 ps FF, shift passes setup, clocks pass (38.5 ps TT), 3 slew pins (lrm_top_fourth_route)"
 lrm_top,own_checks_4,final,,,,,,,172943f,"own checks on the repaired bank, hub_density_d and the fourth route: utilization, SLVT, scan shift, reset, release latency and idle power (9.6%) pass; flat timing fails (own_checks_fourth_route)"
+lrm_bank,eco_b0_held_clocks,route,,,,,43,,425965f*,"B0 route with the 734 clock nets that keep their wires held as special wires: 790, 211, 168, 58, 43 markers, first stubborn iteration at 20% after 10 min, stopped; with the clock nets that a marker names freed after a short round: 43 markers on 29 nets (4 clock leaves), then a pin without access point freed 203 nets (clknet_0_clk among them) and round 3 began at 3436 violations, stopped; not kept (lrm_bank_eco_late_join)"
+lrm_bank,eco_b0_late_join_bufx2,final,-39.6,,3.7,,0,,425965f,"tie term joined where the compare does not arrive last (OA21 ahead of the inverter for fields 2 and 3, AO21 on the OR input for fields 0 and 1), BUFx2 read taps, 15 hold buffers by path, Vt step 45 cells; routed extraction: inj_armed -64.8 ps before and -39.6 ps after the Vt step through the tie read path of field 1, new flops D +105.0 ps, mask hold +4.9 ps at FF; the extraction session rewrote the database wires, not signed off (lrm_bank_eco_late_join)"
+lrm_bank,eco_b0_late_join,signoff,-38.8,-38.8,3.2,,0,3243.5,1127740,"BUFx4 read taps and the extraction in a session of its own; sign-off so_bank_eco5: 78 cells added, 49 Vt swaps, 0 moved; equiv, rtl, frozen, routing, DRC, LVS, electrical, gatesim, bench, record pass; setup -38.8 ps at SS on inj_armed only (tie read path of field 1), hold +3.2 ps at FF on a base path, mask hold +4.9 ps, new flops D +104.8 ps setup and +18.4 ps hold; clocks open as the base (70.886 ps), 22 clock nets changed; eco-scan-shift-bank 3193 flops pass (lrm_bank_eco_late_join)"
+lrm_bank,eco_b0_late_join_rec,signoff,-38.8,,3.2,,,,1127740,"signoff run so_bank_eco5_rec --only slack --record: the setup and hold figures of so_bank_eco5 written to runs/signoff.csv (lrm_bank_eco_late_join)"

@@ -40,10 +40,10 @@ lrm_bank_eco,core_area_um2,9111.92
 lrm_bank_eco,die_area_um2,9586.18
 lrm_bank_eco,excepted_endpoints,0
 lrm_bank_eco,exceptions,4
-lrm_bank_eco,hold_slack_ns,-0.001008
+lrm_bank_eco,hold_slack_ns,0.003176
 lrm_bank_eco,period_ns,1
 lrm_bank_eco,power_mw,39.8033
-lrm_bank_eco,setup_slack_ns,-0.048711
+lrm_bank_eco,setup_slack_ns,-0.038836
 lrm_bank_eco,synth_cells,17428
 lrm_bank_eco,timed_endpoints,14870
 lrm_bank_eco,wire_length_um,242549
