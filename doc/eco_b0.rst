@@ -46,10 +46,10 @@ has:
 * two AOI22 that select among the thresholds by one stored priority bit,
   and one AOI22 (an AO22 where the join needs the inverse) that selects by
   the other bit
-* one join, placed where the compare does not arrive last: for fields 2
-  and 3, whose old driver is an inverter, an OA21 ahead of it
-  (``~(m & (~valid | ~X))``), and for fields 0 and 1, whose old driver is
-  an AO21, an AO21 on its OR input
+* one join: for fields 2 and 3, whose old driver is an inverter, an OA21
+  ahead of it (``~(m & (~valid | ~X))``), so that the compare meets one
+  OA21 in place of a gate and its slow edge, and for fields 0 and 1, whose
+  old driver is an AO21, an AO21 after it
 
 The bit that the database reads in both polarities selects first. Where a
 polarity is missing, an inverter on the tapped read serves. The script
@@ -57,10 +57,11 @@ checks each joined driver against the patched synthesis over 32,768
 patterns and stops if they differ, and the sign-off equivalence checks
 prove it.
 
-For fields 0 and 1 the join on the OR input leaves the tie term's own path
-five stages behind a stored-priority read that arrives as late as the
-compare's, and that path sets the ``inj_armed`` miss (see Open). There the
-join belongs after the old driver, as the ``so_bank_eco4`` database had it.
+For fields 0 and 1 the join was also tried on the old AO21's OR input. The
+tie term's own path then had five stages behind a stored-priority read that
+arrives as late as the compare's, and it missed by 38.8 ps
+(``so_bank_eco5``). After the old driver, the read meets its tap and three
+gates, and the compare one gate more.
 
 How the change is made
 ----------------------

@@ -769,13 +769,11 @@ def main():
                 values[pin] = replaced[pin] if pin in replaced else database_value(iterm.getNet())
         return eval(signatures.functions[master][output], {}, values) & ALL
 
-    # The join goes behind the old decision's late input. The old driver of
-    # field_wins keeps driving it, and the tie term enters one of its inputs
-    # that the compare does not drive last: an inverter takes the tie term
-    # through an OA21 ahead of it, an AO21 or AO211 on its OR input, so that
-    # the compare's own late input meets no new gate. Any other driver gets
-    # the join after it.
-    OR_INPUTS = {"AO21": "B", "AO211": "C", "OR2": "B", "OR3": "C"}
+    # The old driver of field_wins keeps driving it. An inverter takes the
+    # tie term through an OA21 ahead of it, so that the compare meets one
+    # OA21 in place of a gate and its slow edge. Any other driver gets the
+    # join after it: on an AO21's OR input the tie term's own path had five
+    # stages behind a read as late as the compare's, and missed by 38.8 ps.
 
     def tie_term(field, old_output, old_value, target, target_value):
         driver = old_output.getInst()
@@ -805,7 +803,7 @@ def main():
         else:
             enable = gate("INVx1_ASAP7_75t_SL", {"A": tap(valid[not polarity])})
 
-        if kind in OR_INPUTS or inverse:
+        if inverse:
             if cell_value(driver, {}) != old_value:
                 raise SystemExit(f"tie term of field {field}: the old driver's inputs do not give the old value")
         if inverse:
@@ -818,16 +816,6 @@ def main():
             late.connect(join)
             value = cell_value(driver, {"A": join_value})
             place = "ahead of the inverter"
-        elif kind in OR_INPUTS:
-            pin = OR_INPUTS[kind]
-            late = driver.findITerm(pin)
-            late_net = late.getNet()
-            join, join_value = gate("AO21x2_ASAP7_75t_SL", {"A1": enable, "A2": select,
-                                                            "B": (late_net, database_value(late_net))})
-            late.disconnect()
-            late.connect(join)
-            value = cell_value(driver, {pin: join_value})
-            place = f"on the old {kind}'s {pin} input"
         else:
             kept = make_net()
             old_output.disconnect()
