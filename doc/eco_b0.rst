@@ -127,28 +127,33 @@ two levels of the B0 revision with the base's locked limits.
 Cells
 -----
 
-Per bank, from the sign-off run ``so_bank_eco5`` (frozen-design check) and
-the scripts' reports. The requirements allow at most 300 cells added or
-moved, and we count the Vt swaps against the same limit.
+Per bank, against the requirements' limit of 300 cells added or moved. We
+count the Vt swaps against the same limit. The first column is the sign-off
+run ``so_bank_eco5`` (frozen-design check) with the scripts' reports. The
+second is the build of the present scripts on the same base
+(``eco_b0_join_after``), which joins fields 0 and 1 after the old driver
+and has not been signed off.
 
-================================ ================ ===========================================
-Figure                           Per bank         Cells or nets
-================================ ================ ===========================================
-Cells added                      78               3 scan flops, 52 tie-term cells (16 NOR2,
-                                                  10 AOI22, 2 AO22, 2 AO21, 2 OA21, 4 INV,
-                                                  16 read taps), 8 lane gates and buffers,
-                                                  15 hold buffers
-Cells resized                    49               Vt swaps to SLVT on the change's paths
-Cells moved or removed           0 / 0            every old cell is locked while the new ones
-                                                  are legalized
-Added, resized or moved          127 of 300
-Nets whose pins changed          36               16 reads, the return-register outputs, the
-                                                  four old drivers' joined inputs, two clock
-                                                  leaves, the lane's inputs and scan hops
-Nets routed                      400              the 36 above, the change's 78 new nets, and
-                                                  286 other nets whose wires the detailed
-                                                  router changed, 22 of them clock nets
-================================ ================ ===========================================
+================================ ============ ============ =======================================
+Figure                           so_bank_eco5 Present      Cells or nets
+                                              scripts
+================================ ============ ============ =======================================
+Cells added                      78           78           3 scan flops, 52 tie-term cells (16
+                                                           NOR2, 10 AOI22, 2 AO22, 2 AO21, 2 OA21,
+                                                           4 INV, 16 read taps), 8 lane gates and
+                                                           buffers, 15 hold buffers
+Cells resized                    49           68           Vt swaps to SLVT on the change's paths
+Cells moved or removed           0 / 0        0 / 0        every old cell is locked while the new
+                                                           ones are legalized
+Added, resized or moved          127 of 300   146 of 300
+Nets whose pins changed          36           36           16 reads, the return-register outputs,
+                                                           the four old drivers' nets, two clock
+                                                           leaves, the lane's inputs and scan hops
+Nets routed                      400          415          those above, the change's 78 new nets,
+                                                           and the other nets whose wires the
+                                                           detailed router changed (286 and 301)
+Clock nets among them            22           27           besides the two grown leaves
+================================ ============ ============ =======================================
 
 Changed endpoints are 123: 120 write-mask pins, 2 write enables and the
 injection register, because an armed result injection fires on a tie write
@@ -164,7 +169,8 @@ The B0 bank on the bank's final database, sign-off run ``so_bank_eco5``
 ``runs/lrm_bank_eco_late_join.rst``, with the earlier rounds in
 ``runs/lrm_bank_eco_netlist.rst``, ``runs/lrm_bank_eco_route.rst``,
 ``runs/lrm_bank_eco_read_reuse.rst`` and
-``runs/lrm_bank_eco_tie_select.rst``.
+``runs/lrm_bank_eco_tie_select.rst``, and the later trials of the present
+scripts on the old base in ``runs/lrm_bank_eco_join_after.rst``.
 
 ================================== ================ =================
 Check                              Base bank        B0 bank
@@ -196,17 +202,18 @@ that the patched netlist runs the workload.
 Open
 ----
 
-* Setup: ``inj_armed`` misses by 38.8 ps. The base closes it at +4.8 ps,
-  outside the flow-only merge margin. Fields 2 and 3 now fit (the OA21
-  ahead of the inverter), but for fields 0 and 1 the join on the old AO21's
-  OR input puts five stages behind the stored-priority read, which
-  arrives as late as the compare's. Joining those two fields after the old
-  driver again is estimated near -6 ps with the Vt step, so the read of
-  field 1 (an OR4x1 with 21 fF) is the next cause to take on.
-* 22 clock nets besides the two grown leaves changed their wires in the
-  detailed router's repair windows. Holding the clock nets as special
-  wires during the route did not converge (43 markers against the read
-  nets that the change routes again), so that route is not used.
+* Setup: ``so_bank_eco5`` misses at ``inj_armed`` by 38.8 ps. The base
+  closes that register at +4.8 ps, outside the flow-only merge margin.
+  With fields 0 and 1 joined after the old driver, the same base gives
+  -7.9 ps at the flow's extraction after the Vt step. The new base bank
+  puts ``inj_armed`` in the 60 ps margin, and the change has not yet been
+  built or signed off on it (run ``so_bank_eco6``).
+* The detailed router changes the wires of 22 to 27 clock nets besides the
+  two grown leaves, in its repair windows where the rerouted reads cross
+  the scoreboard's clock gates. Holding the clock nets as special wires
+  during the route did not converge in three forms (runs
+  ``eco_b0_held_clocks``, ``eco_b0_held_clocks_rect`` and
+  ``eco_b0_held_clocks_cut``), so that route is not used.
 * The top of the B0 revision (``signoff/lrm_top_eco.toml``) has not been
   signed off on this bank. Its frozen check passed on the previous B0 bank
   (``so_top_eco4_frozen``). The new B0 bank's LEF equals the base's again.

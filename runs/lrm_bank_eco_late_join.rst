@@ -3,7 +3,7 @@ Bank B0 change: the join behind the late input, hold by path, Vt step
 
 The scripts of this round (commits 425965f and 1127740) are not in release
 1.0, whose B0 bank comes from the scripts of ``lrm_bank_eco_tie_select``.
-The next round, ``lrm_bank_eco_new_base``, builds on them.
+The next round, ``lrm_bank_eco_join_after``, builds on them.
 
 The B0 bank of ``so_bank_eco4`` missed setup by 48.7 ps at SS on three
 endpoints and hold by 1.0 ps at FF on one. This round takes each miss to its

@@ -151,7 +151,7 @@ lrm_top,release_1_0,signoff,-71.6,-519.2,-2.9,0,1,1854.7,a9f0c8b,"make signoff S
 lrm_top,lrm_top_crossings,signoff,,,,,,,20f29e9,"signoff run --only crossings on the release_1_0 build with the scan-chain-end entry taking any AHB register: pass for lrm_top and lrm_top_eco (release_1_0)"
 lrm_top,idle_power_b0,final,,,,,,,50dcc20,"check-idle-power-eco with the patched tree's bench on the release_1_0 netlists: 9.6% of the sustained run, pass (release_1_0)"
 lrm_top,handoff_1_0,final,,,,,,,a9f0c8b,"make handoff on the release_1_0 build: 66 files for both revisions and all three levels in build/handoff with MANIFEST.txt; verdicts listed: base and B0 banks and hub OPEN, both tops FAIL (release_1_0)"
-lrm_bank,eco_b0_read_copy,final,-80.0,,2.1,5,0,,f2c2b59*,"old base; tie term from a copy of each read's last gate on its inputs, fields 0 and 1 joined on the old AO21's OR input: 85 cells (22 hold buffers on the copies' inputs), 82 nets routed again; routed extraction -125.5 ps, -80.0 ps after 33 Vt swaps, the select hops between read levels routed again at up to 27.8 fF, scoreboard fields -62.3 ps; 47 clock nets changed; dropped (lrm_bank_eco_new_base)"
-lrm_bank,eco_b0_join_after,final,-7.9,,3.7,1,0,,d93cc03,"old base; fields 0 and 1 joined after the old AO21, OA21 ahead of the inverter for fields 2 and 3, BUFx4 taps: 78 cells, 36 nets routed again; routed extraction -62.6 ps, -7.9 ps after 68 Vt swaps on inj_armed through the field 1 read, scoreboard fields +32.4 ps; 27 clock nets changed; not signed off (lrm_bank_eco_new_base)"
-lrm_bank,eco_b0_held_clocks_rect,route,,,,,255,,d93cc03*,"old base, eco_b0_join_after's global route; 734 clock nets held as special rectangles, pin access found again: 1282 violations after the first iteration, 255 after eight, stopped (lrm_bank_eco_new_base)"
-lrm_bank,eco_b0_held_clocks_cut,route,,,,,130,,d93cc03*,"as eco_b0_held_clocks_rect with the held segments cut back by half their width: 147 markers on 84 nets after 6 iterations, then DRT-1231 on scoreboard_field_valid[13] SI; released round 3850 to 130 violations, then DRT-1231 on scoreboard_field_priority[383] SE; no database (lrm_bank_eco_new_base)"
+lrm_bank,eco_b0_read_copy,final,-80.0,,2.1,5,0,,f2c2b59*,"old base; tie term from a copy of each read's last gate on its inputs, fields 0 and 1 joined on the old AO21's OR input: 85 cells (22 hold buffers on the copies' inputs), 82 nets routed again; routed extraction -125.5 ps, -80.0 ps after 33 Vt swaps, the select hops between read levels routed again at up to 27.8 fF, scoreboard fields -62.3 ps; 47 clock nets changed; dropped (lrm_bank_eco_join_after)"
+lrm_bank,eco_b0_join_after,final,-7.9,,3.7,1,0,,d93cc03,"old base; fields 0 and 1 joined after the old AO21, OA21 ahead of the inverter for fields 2 and 3, BUFx4 taps: 78 cells, 36 nets routed again; routed extraction -62.6 ps, -7.9 ps after 68 Vt swaps on inj_armed through the field 1 read, scoreboard fields +32.4 ps; 27 clock nets changed; not signed off (lrm_bank_eco_join_after)"
+lrm_bank,eco_b0_held_clocks_rect,route,,,,,255,,d93cc03*,"old base, eco_b0_join_after's global route; 734 clock nets held as special rectangles, pin access found again: 1282 violations after the first iteration, 255 after eight, stopped (lrm_bank_eco_join_after)"
+lrm_bank,eco_b0_held_clocks_cut,route,,,,,130,,d93cc03*,"as eco_b0_held_clocks_rect with the held segments cut back by half their width: 147 markers on 84 nets after 6 iterations, then DRT-1231 on scoreboard_field_valid[13] SI; released round 3850 to 130 violations, then DRT-1231 on scoreboard_field_priority[383] SE; no database (lrm_bank_eco_join_after)"
