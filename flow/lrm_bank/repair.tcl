@@ -20,11 +20,13 @@ read_sdc $::env(PARTITION_SDC)
 # get 1400 ps, so that the repair leaves them alone.
 set_max_delay 1400 -from [get_ports test_mode] -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == SE"]
 
-# Vt swaps work to 2 ps of setup slack. Sign-off extracts afresh and counts
+# Vt swaps work to 5 ps of setup slack. Sign-off extracts afresh and counts
 # the port budgets from its own mean clock arrival, and it read the record
-# output rec_data[317] at -0.14 ps where the flow read +0.6 ps. Sizing, which
-# needs new wires, takes only what still fails.
-set setup_margin 2.0
+# output rec_data[317] at -0.14 ps where the flow read +0.6 ps. The routing
+# of this stage also moves neighbouring wires, and a gate enable read 4.6 ps
+# worse after the clock leaves were routed again. Sizing, which needs new
+# wires, takes only what still fails.
+set setup_margin 5.0
 
 # Worst slack from the worst path itself. After a cell swap, worst_slack
 # read -1360 ps where no path was below -33 ps.
@@ -43,6 +45,56 @@ proc report_slack {label} {
     $label [path_slack max] [failing_count] [path_slack min] [sta::max_slew_violation_count]]
 }
 report_slack "Routed"
+
+# CLOCK LEAVES
+# Leaf nets take the signal layers, and a gated entry's leaf can run 100 um
+# on M2 and M3 round a memory to its farthest registers, whose clock slew
+# then reads over 60 ps at the typical corner. Registers over 57 ps at the
+# slow corner, where the flow's extraction reads 2 to 3 ps above sign-off's,
+# get a buffer of their own beside them, fed from the leaf. The leaf and the
+# buffer's net are routed again. Each such register is clocked about 15 ps
+# later, so a port register at 56 ps stays on its leaf: split, it took the
+# port skew from 27 to 47 ps.
+set split_buffers {}
+set split_nets {}
+set far_pins [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > 57.0} {
+    set db_pin [sta::sta_to_db_pin $pin]
+    dict lappend far_pins [[$db_pin getNet] getName] $pin
+  }
+}
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+dict for {name pins} $far_pins {
+  set leaf [$block findNet $name]
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins -buffer_name clock_split -net_name clock_split_net
+  foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+      dict set existing [$inst getName] 1
+      $inst setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+      $inst setPlacementStatus PLACED
+      lappend split_buffers [$inst getName]
+      set output [[$inst findITerm Y] getNet]
+      $output setSigType CLOCK
+      lappend split_nets [$output getName]
+    }
+  }
+  if {[$leaf getWire] ne "NULL"} {
+    odb::dbWire_destroy [$leaf getWire]
+  }
+  lappend split_nets $name
+}
+puts "ECO: [llength $split_buffers] clock buffers for [dict size $far_pins] leaves"
 
 # Cells on the data paths of the endpoints under the margin, worst first,
 # with the clock tree and the registers left out
@@ -203,6 +255,9 @@ foreach inst [$block getInsts] {
     dict set moving [$inst getName] 1
   }
 }
+foreach name $split_buffers {
+  dict set moving $name 1
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
@@ -234,7 +289,10 @@ foreach name [dict keys $moving] {
     puts $nets [$net getName]
   }
 }
+foreach name $split_nets {
+  puts $nets $name
+}
 close $nets
-puts "ECO: [dict size $moving] cells moved or new, $rerouted nets to route again"
+puts "ECO: [dict size $moving] cells moved or new, $rerouted nets and [llength $split_nets] clock nets to route again"
 
 write_db $::env(RESULTS_DIR)/5_4_repair.odb
