@@ -96,6 +96,24 @@ dict for {name pins} $far_pins {
 }
 puts "ECO: [llength $split_buffers] clock buffers for [dict size $far_pins] leaves"
 
+# SLEW
+# Design repair on the extracted block takes the pins over the slew limit.
+# Its new and resized cells move, and their nets are routed again.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 5 -cap_margin 5
+set slew_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend slew_cells $name
+  }
+}
+report_slack "Slew repair, [llength $slew_cells] cells"
+
 # Cells on the data paths of the endpoints under the margin, worst first,
 # with the clock tree and the registers left out
 proc failing_cells {} {
@@ -255,7 +273,7 @@ foreach inst [$block getInsts] {
     dict set moving [$inst getName] 1
   }
 }
-foreach name $split_buffers {
+foreach name [concat $split_buffers $slew_cells] {
   dict set moving $name 1
 }
 set locked {}
