@@ -148,15 +148,39 @@ endef
 $(foreach partition,lrm_bank lrm_hub,$(eval $(call partition_rules,$(partition))))
 
 # REPAIR ON THE ROUTED BANK
-# The last setup and hold misses of the routed bank are mended against its
-# extraction by an ECO in a flow variant of its own. Cells of failing paths
-# change Vt or drive, hold buffers go in where the fast corner misses, and a
-# session of its own routes only the nets of resized and new cells. The
-# stock finishing steps then run on the variant.
+# The last misses of the routed bank are mended against its extraction by
+# two ECO stages, each in a flow variant of its own. The first gives the
+# registers at the far end of long clock leaves a buffer of their own and
+# routes those nets again. The second works on the first one's extraction:
+# cells of failing paths change Vt or drive, hold buffers go in where the
+# fast corner misses, and a session of its own routes only the nets of
+# resized and new cells. The stock finishing steps run on each variant.
+BANK_LEAVES := build/lrm_bank/results/asap7/lrm_bank/leaves
+LEAVES_NETS := build/lrm_bank/reports/leaves_nets.txt
 REPAIR_NETS := build/lrm_bank/reports/repair_nets.txt
 
-build/lrm_bank/stamps/repair: $(lrm_bank_RESULTS)/6_final.gds FORCE
+build/lrm_bank/stamps/leaves: $(lrm_bank_RESULTS)/6_final.gds FORCE
 	$(call content_stamp,$(lrm_bank_RESULTS)/6_final.odb $(lrm_bank_RESULTS)/6_final.spef $(lrm_bank_SETTINGS) \
+		flow/lrm_bank/clock_leaves.tcl flow/lrm_bank/repair_route.tcl flow/common/global_route.tcl)
+
+$(BANK_LEAVES)/5_4_repair.odb: build/lrm_bank/stamps/leaves
+	@mkdir -p $(BANK_LEAVES)
+	cp $(lrm_bank_RESULTS)/1_2_yosys.v $(BANK_LEAVES)/1_2_yosys.v
+	REPAIR_ODB=$(CURDIR)/$(lrm_bank_RESULTS)/6_final.odb REPAIR_SPEF=$(CURDIR)/$(lrm_bank_RESULTS)/6_final.spef \
+		REPAIR_NETS=$(CURDIR)/$(LEAVES_NETS) $(call ORFS_RUN,lrm_bank) FLOW_VARIANT=leaves run \
+		RUN_SCRIPT=$(CURDIR)/flow/lrm_bank/clock_leaves.tcl RUN_LOG_NAME_STEM=5_4_leaves > /dev/null
+	grep '^ECO:' build/lrm_bank/logs/asap7/lrm_bank/leaves/5_4_leaves.log
+
+$(BANK_LEAVES)/5_route.odb: $(BANK_LEAVES)/5_4_repair.odb
+	REPAIR_NETS=$(CURDIR)/$(LEAVES_NETS) REPAIR_SDC=$(CURDIR)/$(lrm_bank_RESULTS)/6_final.sdc \
+		$(call ORFS_RUN,lrm_bank) FLOW_VARIANT=leaves run \
+		RUN_SCRIPT=$(CURDIR)/flow/lrm_bank/repair_route.tcl RUN_LOG_NAME_STEM=5_5_leaves_route > /dev/null
+
+$(BANK_LEAVES)/6_final.odb: $(BANK_LEAVES)/5_route.odb
+	$(call ORFS_RUN,lrm_bank) FLOW_VARIANT=leaves do-finish
+
+build/lrm_bank/stamps/repair: $(BANK_LEAVES)/6_final.odb FORCE
+	$(call content_stamp,$(BANK_LEAVES)/6_final.odb $(BANK_LEAVES)/6_final.spef $(lrm_bank_SETTINGS) \
 		flow/lrm_bank/repair.tcl flow/lrm_bank/repair_route.tcl flow/common/global_route.tcl)
 
 # The variant keeps the synthesis netlist beside its database, so that the
@@ -164,7 +188,7 @@ build/lrm_bank/stamps/repair: $(lrm_bank_RESULTS)/6_final.gds FORCE
 $(BANK_REPAIR)/5_4_repair.odb: build/lrm_bank/stamps/repair
 	@mkdir -p $(BANK_REPAIR)
 	cp $(lrm_bank_RESULTS)/1_2_yosys.v $(BANK_REPAIR)/1_2_yosys.v
-	REPAIR_ODB=$(CURDIR)/$(lrm_bank_RESULTS)/6_final.odb REPAIR_SPEF=$(CURDIR)/$(lrm_bank_RESULTS)/6_final.spef \
+	REPAIR_ODB=$(CURDIR)/$(BANK_LEAVES)/6_final.odb REPAIR_SPEF=$(CURDIR)/$(BANK_LEAVES)/6_final.spef \
 		REPAIR_NETS=$(CURDIR)/$(REPAIR_NETS) $(call ORFS_RUN,lrm_bank) FLOW_VARIANT=repair run \
 		RUN_SCRIPT=$(CURDIR)/flow/lrm_bank/repair.tcl RUN_LOG_NAME_STEM=5_4_repair > /dev/null
 	grep '^ECO:\|^Routed:\|^Repaired:' build/lrm_bank/logs/asap7/lrm_bank/repair/5_4_repair.log

@@ -13,6 +13,11 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 
+# The B0 tie term also reaches the injection's armed flag through the
+# result write, which the flow's merge margin leaves out. The stage holds
+# that endpoint to the same margin on the routed base.
+set_max_delay [expr {[get_property [get_clocks clk] period] - 60}] -to [get_pins inj_armed*/D]
+
 # The flow bounds test_mode to one cycle from the mean clock arrival so that
 # design repair buffers its net. Every gate's test enable is clocked 80 to
 # 370 ps ahead of that arrival, and in the routed bank 95 of those bounds
@@ -46,65 +51,49 @@ proc report_slack {label} {
 }
 report_slack "Routed"
 
-# CLOCK LEAVES
-# Leaf nets take the signal layers, and a gated entry's leaf can run 100 um
-# on M2 and M3 round a memory to its farthest registers, whose clock slew
-# then reads over 60 ps at the typical corner. Registers over 57 ps at the
-# slow corner, where the flow's extraction reads 2 to 3 ps above sign-off's,
-# get a buffer of their own beside them, fed from the leaf. The leaf and the
-# buffer's net are routed again. Each such register is clocked about 15 ps
-# later, so a port register at 56 ps stays on its leaf: split, it took the
-# port skew from 27 to 47 ps.
-set split_buffers {}
-set split_nets {}
-set far_pins [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > 57.0} {
-    set db_pin [sta::sta_to_db_pin $pin]
-    dict lappend far_pins [[$db_pin getNet] getName] $pin
-  }
+# The timer's cell of a database instance. Brackets in the name are
+# escaped, since get_cells reads a pattern.
+proc timer_cell {inst} {
+  get_cells [string map {[ \\[ ] \\]} [$inst getName]]
 }
-set existing [dict create]
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
-}
-dict for {name pins} $far_pins {
-  set leaf [$block findNet $name]
-  set x 0
-  set y 0
-  foreach pin $pins {
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins -buffer_name clock_split -net_name clock_split_net
-  foreach inst [$block getInsts] {
-    if {![dict exists $existing [$inst getName]]} {
-      dict set existing [$inst getName] 1
-      $inst setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
-      $inst setPlacementStatus PLACED
-      lappend split_buffers [$inst getName]
-      set output [[$inst findITerm Y] getNet]
-      $output setSigType CLOCK
-      lappend split_nets [$output getName]
-    }
-  }
-  if {[$leaf getWire] ne "NULL"} {
-    odb::dbWire_destroy [$leaf getWire]
-  }
-  lappend split_nets $name
-}
-puts "ECO: [llength $split_buffers] clock buffers for [dict size $far_pins] leaves"
 
 # SLEW
-# Design repair on the extracted block takes the pins over the slew limit.
-# Its new and resized cells move, and their nets are routed again.
+# The drivers of pins over the slew limit change to SLVT first, which keeps
+# every wire. Design repair on the extracted block takes what is left, and
+# its new and resized cells move and have their nets routed again.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_drivers [dict create]
+foreach {- name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] == 0} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    dict set slew_drivers [$inst getName] $inst
+  }
+}
+set slew_swaps 0
+foreach inst [dict values $slew_drivers] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|ICG)} $master] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster] && [llength [get_lib_cells -quiet */$faster]] > 0} {
+    replace_cell [timer_cell $inst] [lindex [get_lib_cells */$faster] 0]
+    incr slew_swaps
+  }
+}
+report_slack "Slew drivers to SLVT, $slew_swaps cells"
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 0 -cap_margin 0
 set slew_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -135,11 +124,6 @@ proc failing_cells {} {
   return [dict values $cells]
 }
 
-# The timer's cell of a database instance. Brackets in the name are
-# escaped, since get_cells reads a pattern.
-proc timer_cell {inst} {
-  get_cells [string map {[ \\[ ] \\]} [$inst getName]]
-}
 
 # Hold slack at the fast corner through a cell's output
 proc output_hold {inst} {
@@ -161,7 +145,7 @@ proc output_hold {inst} {
 remove_fillers
 global_route -start_incremental
 set swapped {}
-for {set round 1} {$round <= 20} {incr round} {
+for {set round 1} {$round <= 40} {incr round} {
   set count 0
   foreach inst [failing_cells] {
     set master [[$inst getMaster] getName]
@@ -273,7 +257,7 @@ foreach inst [$block getInsts] {
     dict set moving [$inst getName] 1
   }
 }
-foreach name [concat $split_buffers $slew_cells] {
+foreach name $slew_cells {
   dict set moving $name 1
 }
 set locked {}
@@ -283,7 +267,17 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# A new or moved cell that abuts a scan flop can take the access to its SE
+# or SI pin, and the router then stops on that pin (DRT-1231) in whatever
+# region it rips up. Moving cells keep a site free on each side.
+set padded {}
+foreach name [dict keys $moving] {
+  lappend padded [timer_cell [$block findInst $name]]
+}
+set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -307,10 +301,7 @@ foreach name [dict keys $moving] {
     puts $nets [$net getName]
   }
 }
-foreach name $split_nets {
-  puts $nets $name
-}
 close $nets
-puts "ECO: [dict size $moving] cells moved or new, $rerouted nets and [llength $split_nets] clock nets to route again"
+puts "ECO: [dict size $moving] cells moved or new, $rerouted nets to route again"
 
 write_db $::env(RESULTS_DIR)/5_4_repair.odb

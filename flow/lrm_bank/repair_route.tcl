@@ -33,10 +33,10 @@ if {[llength $nets] > 0} {
   # A pin that loses its access point stops the router (DRT-1231), also on a
   # net that the change did not touch, and the nets of violations that
   # outlast a round are held up by old wires. Either way those signal nets
-  # lose their wires and the router takes them again, for two more rounds.
+  # lose their wires and the router takes them again.
   # Clock nets keep their wires. A pass takes about 3 minutes however few
   # nets change, and in the first run 43 violations stood from the fourth
-  # pass on, so a round ends after ten passes.
+  # pass on, so a round ends after ten passes. Up to five rounds are run.
   set_thread_count $::env(NUM_CORES)
   proc violation_nets {report} {
     set found [dict create]
@@ -60,7 +60,7 @@ if {[llength $nets] > 0} {
     set output [utl::teeStringEnd]
     set stuck {}
     if {$failed} {
-      if {$round > 2 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> pin_inst pin_name]} {
+      if {$round > 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> pin_inst pin_name]} {
         error $message
       }
       set box [[$block findInst $pin_inst] getBBox]
@@ -86,7 +86,7 @@ if {[llength $nets] > 0} {
         }
       }
     }
-    if {[llength $stuck] == 0 || $round > 2} {
+    if {[llength $stuck] == 0 || $round > 4} {
       break
     }
     puts "ECO: round $round leaves [llength $stuck] nets in violations, routing them again"
