@@ -119,8 +119,36 @@ $(TOP_REPORTS)/grt_congestion.png: $(TOP_RESULTS)/5_1_grt.odb flow/lrm_top/conge
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/lrm_top/drt_pre.tcl
 	$(TOP_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/lrm_top/final_pre.tcl flow/lrm_top/net_names.tcl
-	$(TOP_RUN) do-finish do-gds
+# REPAIR ON THE ROUTED DATABASE
+# Setup, hold and slew misses left by the route are mended against its own
+# extraction: cells of failing paths change Vt, then drive, delay cells go
+# in ahead of hold endpoints, and only the nets of resized and new cells and
+# of the route's violations are routed again, in a session of their own.
+# The result takes the place of the fill step's database, since ASAP7 has no
+# metal fill, and the stock finishing steps follow. The stage keeps its own
+# pinned thread count.
+TOP_REPAIR_NUM_CORES := 4
+TOP_REPAIR_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/lrm_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
+	NUM_CORES=$(TOP_REPAIR_NUM_CORES) DONT_USE_CELLS='$(TOP_CELLS_DONT_USE)'
+TOP_REPAIR_NETS := $(TOP_REPORTS)/repair_nets.txt
+TOP_REPAIR_LOGS := $(TOP_BUILD)/logs/asap7/lrm_top/base
+
+$(TOP_RESULTS)/5_4_repair.odb: $(TOP_RESULTS)/5_route.odb flow/lrm_top/repair.tcl
+	@mkdir -p $(TOP_REPORTS)
+	REPAIR_NETS=$(CURDIR)/$(TOP_REPAIR_NETS) $(TOP_REPAIR_RUN) run \
+		RUN_SCRIPT=$(CURDIR)/flow/lrm_top/repair.tcl RUN_LOG_NAME_STEM=5_4_repair > /dev/null
+	grep '^ECO:\|^Routed:\|^Repaired:' $(TOP_REPAIR_LOGS)/5_4_repair.log
+
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_4_repair.odb flow/lrm_top/repair_route.tcl flow/lrm_top/drt_pre.tcl
+	REPAIR_NETS=$(CURDIR)/$(TOP_REPAIR_NETS) $(TOP_REPAIR_RUN) run \
+		RUN_SCRIPT=$(CURDIR)/flow/lrm_top/repair_route.tcl RUN_LOG_NAME_STEM=5_5_repair_route > /dev/null
+	grep '^ECO:' $(TOP_REPAIR_LOGS)/5_5_repair_route.log
+	cp $(TOP_RESULTS)/5_5_repair.odb $@
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb flow/lrm_top/final_pre.tcl flow/lrm_top/net_names.tcl
+	$(TOP_RUN) do-6_final.sdc do-6_report elapsed do-gds
 	$(TOP_RUN) run RUN_SCRIPT=$(CURDIR)/flow/lrm_top/net_names.tcl RUN_LOG_NAME_STEM=net_names
 
 # VIEWS FOR FLAT TIMING

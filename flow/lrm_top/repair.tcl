@@ -1,0 +1,393 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+set block [ord::get_db_block]
+
+# EXTRACTED TIMING
+# The routed database is extracted with the flow's own rules, as the final
+# report does, and the SPEF is read once for each corner. Read once for all
+# corners, the fast corner's hold came out a few ps off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_repair.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_repair.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+
+# Setup works to 10 ps of slack, hold to 2 ps and slew to 300 ps against
+# the cells' 320 ps. Sign-off extracts afresh, and the nets of resized cells
+# are routed again after the repair has timed them, so the setup margin is
+# the wider one.
+set setup_margin 10.0
+set hold_margin 2.0
+set slew_target 300.0
+
+# SLACK AND CANDIDATES
+proc db_inst {pin} {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL"} {
+    return NULL
+  }
+  return [$db_pin getInst]
+}
+
+# Worst slack from the worst path of each group, since worst_slack can read
+# a stale figure right after a cell swap.
+proc path_slack {delay} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc failing_count {delay margin} {
+  llength [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
+}
+
+# Pins over the slew target, from the timer's own limit check. The
+# partitions' Liberty views set no slew limit on their pins, so those pins
+# are left out here, as sign-off leaves them out.
+proc slew_pins {} {
+  set_max_transition $::slew_target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+      continue
+    }
+    set object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {[llength $object] > 0} {
+      set inst [db_inst [lindex $object 0]]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        continue
+      }
+    }
+    dict set pins $pin $slew
+  }
+  return $pins
+}
+proc report_slack {label} {
+  puts [format "%s: setup %.1f ps (%d ends under the margin), hold %.1f ps (%d ends under the margin), %d pins over %.0f ps" \
+    $label [path_slack max] [failing_count max $::setup_margin] [path_slack min] [failing_count min $::hold_margin] \
+    [dict size [slew_pins]] $::slew_target]
+}
+
+# A cell that the repair may change: no register, clock gate, partition or
+# clock tree cell
+proc is_clock_net {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [is_clock_net [$iterm getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The timer's cell of a database instance. Brackets in the name are
+# escaped, since get_cells reads a pattern.
+proc timer_cell {inst} {
+  get_cells [string map {[ \\[ ] \\]} [$inst getName]]
+}
+
+# Cells on the data paths of the endpoints under the margin, worst first
+proc failing_cells {} {
+  set cells [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $::setup_margin] {
+    foreach point [get_property $path points] {
+      set inst [db_inst [get_property $point pin]]
+      if {$inst ne "NULL" && [is_logic $inst]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+# Hold slack at the fast corner through a cell's output
+proc output_hold {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [timer_cell $inst] -filter "direction == output"] {
+    set worst [expr {min($worst, [get_property $pin slack_min])}]
+  }
+  return $worst
+}
+
+# Same cell at SLVT, or nothing when it is there already
+proc faster_cell {master} {
+  if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
+    return {}
+  }
+  return [lindex [get_lib_cells -quiet */$faster] 0]
+}
+
+# Next larger drive of the same function and Vt
+proc larger_cell {master} {
+  if {![regexp {^(.*x)(\d+(?:p\d+)?)(f?)_ASAP7_75t_(L|R|SL)$} $master -> stem drive suffix vt]} {
+    return {}
+  }
+  set current [string map {p .} $drive]
+  set best {}
+  set best_drive 1e9
+  foreach cell [get_lib_cells */${stem}*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $stem](\\d+(?:p\\d+)?)${suffix}_ASAP7_75t_$vt\$" $name -> other]} {
+      continue
+    }
+    if {[string match *p* $other]} {
+      continue
+    }
+    set value [string map {p .} $other]
+    if {$value > $current && $value < $best_drive} {
+      set best $cell
+      set best_drive $value
+    }
+  }
+  return $best
+}
+
+report_slack "Routed"
+
+# SETUP BY VT
+# The cells of failing paths change to SLVT. A swap keeps the footprint,
+# the pins and every wire, so the extraction stays exact and nothing is
+# routed again. A cell whose output has less than 10 ps of hold slack at the
+# fast corner keeps its Vt. The swaps run inside an incremental global
+# route, because a swap outside one crashes in the router's callback, and
+# that route is never closed, since closing it takes the wires off every
+# net that it saw change.
+remove_fillers
+global_route -start_incremental
+set swapped 0
+for {set round 1} {$round <= 20} {incr round} {
+  set count 0
+  foreach inst [failing_cells] {
+    set cell [faster_cell [[$inst getMaster] getName]]
+    if {$cell eq {} || [output_hold $inst] < 10} {
+      continue
+    }
+    replace_cell [timer_cell $inst] $cell
+    incr count
+  }
+  incr swapped $count
+  report_slack "Vt round $round, $count cells"
+  if {$count == 0 || [path_slack max] >= $setup_margin} {
+    break
+  }
+}
+puts "ECO: $swapped cells to SLVT for setup"
+
+# SETUP BY SIZE
+# On each path that still fails, the cell whose output carries the largest
+# delay takes the next larger drive. Its nets are routed again. A larger
+# cell also loads its driver more, so a round that leaves the worst slack
+# lower is undone and ends the sizing.
+set resized [dict create]
+for {set round 1} {$round <= 6 && [path_slack max] < $setup_margin} {incr round} {
+  set count 0
+  set seen [dict create]
+  set before [path_slack max]
+  set changes {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin] {
+    set worst_inst NULL
+    set worst_delay 0
+    set previous 0
+    foreach point [get_property $path points] {
+      set arrival [get_property $point arrival]
+      set pin [sta::sta_to_db_pin [get_property $point pin]]
+      if {$pin ne "NULL" && [$pin isOutputSignal]} {
+        set inst [$pin getInst]
+        if {[is_logic $inst] && $arrival - $previous > $worst_delay
+            && [llength [larger_cell [[$inst getMaster] getName]]] > 0} {
+          set worst_inst $inst
+          set worst_delay [expr {$arrival - $previous}]
+        }
+      }
+      set previous $arrival
+    }
+    if {$worst_inst eq "NULL" || [dict exists $seen [$worst_inst getName]]} {
+      continue
+    }
+    dict set seen [$worst_inst getName] 1
+    set master [[$worst_inst getMaster] getName]
+    replace_cell [timer_cell $worst_inst] [larger_cell $master]
+    lappend changes $worst_inst $master
+    incr count
+  }
+  if {[path_slack max] < $before} {
+    foreach {inst master} $changes {
+      replace_cell [timer_cell $inst] [lindex [get_lib_cells */$master] 0]
+    }
+    report_slack "Size round $round, $count cells undone"
+    break
+  }
+  foreach {inst master} $changes {
+    dict set resized [$inst getName] 1
+  }
+  report_slack "Size round $round, $count cells"
+  if {$count == 0} {
+    break
+  }
+}
+puts "ECO: [dict size $resized] cells to a larger drive for setup"
+
+# SLEW
+# The driver of each pin over the target changes first to SLVT and then to
+# a larger drive. A net driven by a partition pin has no cell to change.
+set slew_swapped 0
+set slew_resized 0
+for {set round 1} {$round <= 4} {incr round} {
+  set count 0
+  set seen [dict create]
+  foreach pin [dict keys [slew_pins]] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]]
+    if {[llength $net] == 0} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 0} {
+      continue
+    }
+    set inst [db_inst [lindex $driver 0]]
+    if {$inst eq "NULL" || ![is_logic $inst] || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    set master [[$inst getMaster] getName]
+    set cell [faster_cell $master]
+    if {$cell ne {}} {
+      replace_cell [timer_cell $inst] $cell
+      incr slew_swapped
+      incr count
+      continue
+    }
+    set cell [larger_cell $master]
+    if {$cell ne {}} {
+      replace_cell [timer_cell $inst] $cell
+      dict set resized [$inst getName] 1
+      incr slew_resized
+      incr count
+    }
+  }
+  report_slack "Slew round $round, $count cells"
+  if {$count == 0} {
+    break
+  }
+}
+puts "ECO: $slew_swapped cells to SLVT and $slew_resized to a larger drive for slew"
+
+# HOLD
+# A delay cell goes in ahead of each endpoint that still misses at the fast
+# corner, while the endpoint keeps its setup margin. BUFx2 at RVT is the
+# slowest cell that the flow allows.
+set hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+set hold_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set count 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint slack_max] < 30} {
+      puts "Hold: [get_full_name $endpoint] left, its setup slack is [get_property $endpoint slack_max] ps"
+      continue
+    }
+    insert_buffer -buffer_cell $hold_cell -load_pins $endpoint -buffer_name repair_hold -net_name repair_hold_net
+    incr count
+  }
+  incr hold_buffers $count
+  report_slack "Hold round $round, $count cells"
+  if {$count == 0} {
+    break
+  }
+}
+puts "ECO: $hold_buffers delay cells for hold"
+report_slack "Repaired"
+foreach delay {max min} {
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -slack_max 10] {
+    puts [format "Left %s: %.1f ps at %s" $delay [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+}
+dict for {pin slew} [slew_pins] {
+  puts "Left slew: $slew ps at $pin"
+}
+
+# LEGALIZE
+# Only resized and new cells move. Every other cell is locked around the
+# legalizer.
+set moving $resized
+foreach inst [$block getInsts] {
+  if {[string match repair_hold* [$inst getName]]} {
+    dict set moving [$inst getName] 1
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES TO ROUTE AGAIN
+# The signal nets of resized and new cells lose their wires, and so do the
+# nets of the routed database's own violations, so that the router takes
+# them afresh. Clock nets keep theirs. The routing step takes them in a
+# session of its own.
+set names [dict create]
+foreach name [dict keys $moving] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![is_clock_net $net]} {
+      dict set names [$net getName] 1
+    }
+  }
+}
+set violation_nets 0
+set channel [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach line [split [read $channel] "\n"] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && ![is_clock_net $net] && ![dict exists $names $name]} {
+      dict set names $name 1
+      incr violation_nets
+    }
+  }
+}
+close $channel
+set nets [open $::env(REPAIR_NETS) w]
+foreach name [dict keys $names] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $nets $name
+}
+close $nets
+puts "ECO: [dict size $moving] cells moved or new, [dict size $names] nets to route again ($violation_nets from router violations)"
+
+write_db $::env(RESULTS_DIR)/5_4_repair.odb

@@ -1,0 +1,143 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_4_repair.odb
+set block [ord::get_db_block]
+set_thread_count $::env(NUM_CORES)
+
+proc is_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# M8 guides move down to M7, as after the flow's global route (grt_post.tcl)
+proc move_upper_guides {} {
+  set tech [ord::get_db_tech]
+  set upper [$tech findLayer M8]
+  set lower [$tech findLayer M7]
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] ne $upper} {
+        continue
+      }
+      set via [$guide getViaLayer]
+      if {$via eq $upper} {
+        set via $lower
+      }
+      odb::dbGuide_create $net $lower $via [$guide getBox] [$guide isCongested]
+      odb::dbGuide_destroy $guide
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Signal nets named in a router violation report
+proc violation_nets {report} {
+  set found [dict create]
+  if {![file exists $report]} {
+    return {}
+  }
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set found $name 1
+    }
+  }
+  close $channel
+  return [dict keys $found]
+}
+
+set channel [open $::env(REPAIR_NETS)]
+set nets [lsearch -all -inline -not [split [read $channel] "\n"] ""]
+close $channel
+puts "ECO: [llength $nets] nets to route again"
+
+# GUIDES
+# The flow's layer settings, then a global route that gives guides to the
+# nets without wires.
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/repair_congestion.rpt -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
+puts "M8 guides moved to M7: [move_upper_guides]"
+source flow/lrm_top/drt_pre.tcl
+
+# DETAILED ROUTING
+# Nets that keep their wires are left alone in the router's first passes,
+# which route only the nets without wires. The nets of violations that
+# outlast a round are held up by old wires, so those signal nets lose their
+# wires and the router takes them again, for two more rounds. A pin that
+# loses its access point stops the router (DRT-1231), also on a net that the
+# change did not touch, and the nets of the cells around that pin are taken
+# again in the same way. Clock nets keep their wires.
+set drc $::env(REPORTS_DIR)/repair_route_drc.rpt
+for {set round 1} {1} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc -droute_end_iter 10 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  set stuck {}
+  if {$failed} {
+    if {$round > 2 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> pin_inst pin_name]} {
+      error $message
+    }
+    set box [[$block findInst $pin_inst] getBBox]
+    set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
+          || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![is_clock_net $net]} {
+          lappend stuck $net
+        }
+      }
+    }
+  } else {
+    foreach name [violation_nets $drc] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && ![is_clock_net $net]} {
+        lappend stuck $net
+      }
+    }
+  }
+  if {[llength $stuck] == 0 || $round > 2} {
+    break
+  }
+  puts "ECO: round $round leaves [llength $stuck] nets in violations, routing them again"
+  foreach net $stuck {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_report_file $::env(REPORTS_DIR)/repair_congestion_$round.rpt -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
+  move_upper_guides
+  source flow/lrm_top/drt_pre.tcl
+}
+puts "ECO: [llength [violation_nets $drc]] nets in router violations after round $round"
+
+# ANTENNAS
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/repair_route_drc_antenna.rpt -droute_end_iter 10 -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/repair_antenna.log
+if {![design_is_routed]} {
+  error "repair leaves unrouted nets"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/5_5_repair.odb
