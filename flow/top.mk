@@ -134,7 +134,10 @@ TOP_REPAIR_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_REPAIR_NETS := $(TOP_REPORTS)/repair_nets.txt
 TOP_REPAIR_LOGS := $(TOP_BUILD)/logs/asap7/lrm_top/base
 
-$(TOP_RESULTS)/5_4_repair.odb: $(TOP_RESULTS)/5_route.odb flow/lrm_top/repair.tcl
+$(TOP_RESULTS)/5_4_repair.spef: $(TOP_RESULTS)/5_route.odb flow/lrm_top/repair_extract.tcl
+	$(TOP_REPAIR_RUN) run RUN_SCRIPT=$(CURDIR)/flow/lrm_top/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_repair_extract > /dev/null
+
+$(TOP_RESULTS)/5_4_repair.odb: $(TOP_RESULTS)/5_4_repair.spef flow/lrm_top/repair.tcl
 	@mkdir -p $(TOP_REPORTS)
 	REPAIR_NETS=$(CURDIR)/$(TOP_REPAIR_NETS) $(TOP_REPAIR_RUN) run \
 		RUN_SCRIPT=$(CURDIR)/flow/lrm_top/repair.tcl RUN_LOG_NAME_STEM=5_4_repair > /dev/null

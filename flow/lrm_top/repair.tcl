@@ -4,12 +4,9 @@ read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
-# The routed database is extracted with the flow's own rules, as the final
-# report does, and the SPEF is read once for each corner. Read once for all
-# corners, the fast corner's hold came out a few ps off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_repair.spef
+# The extraction of the routed database (repair_extract.tcl) is read once
+# for each corner. Read once for all corners, the fast corner's hold came
+# out a few ps off.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_repair.spef
 }
@@ -59,12 +56,9 @@ proc slew_pins {} {
     if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
       continue
     }
-    set object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
-    if {[llength $object] > 0} {
-      set inst [db_inst [lindex $object 0]]
-      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-        continue
-      }
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      continue
     }
     dict set pins $pin $slew
   }

@@ -60,13 +60,28 @@ set nets [lsearch -all -inline -not [split [read $channel] "\n"] ""]
 close $channel
 puts "ECO: [llength $nets] nets to route again"
 
+# Only nets without wires keep guides. The routed database still holds the
+# flow's guides of every net, and the detailed router's track assignment
+# then laid new wires over all of them, beside the old ones (643,244
+# violations in the first pass of the first run).
+proc clear_routed_guides {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
 # GUIDES
 # The flow's layer settings, then a global route that gives guides to the
 # nets without wires.
 source $::env(FASTROUTE_TCL)
-pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/repair_congestion.rpt -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
 puts "M8 guides moved to M7: [move_upper_guides]"
+puts "ECO: guides cleared on [clear_routed_guides] routed nets"
 source flow/lrm_top/drt_pre.tcl
 
 # DETAILED ROUTING
@@ -122,6 +137,7 @@ for {set round 1} {1} {incr round} {
   source $::env(FASTROUTE_TCL)
   global_route -congestion_report_file $::env(REPORTS_DIR)/repair_congestion_$round.rpt -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
   move_upper_guides
+  clear_routed_guides
   source flow/lrm_top/drt_pre.tcl
 }
 puts "ECO: [llength [violation_nets $drc]] nets in router violations after round $round"
