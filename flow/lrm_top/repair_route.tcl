@@ -62,8 +62,8 @@ puts "ECO: [llength $nets] nets to route again"
 
 # Only nets without wires keep guides. The routed database still holds the
 # flow's guides of every net, and the detailed router's track assignment
-# then laid new wires over all of them, beside the old ones (643,244
-# violations in the first pass of the first run).
+# then laid new wires along all of them, beside the old ones (58,873
+# vertical and 45,747 horizontal wires in the first run).
 proc clear_routed_guides {} {
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {
@@ -75,6 +75,7 @@ proc clear_routed_guides {} {
   return $cleared
 }
 
+if {[llength $nets] > 0} {
 # GUIDES
 # The flow's layer settings, then a global route that gives guides to the
 # nets without wires.
@@ -85,17 +86,28 @@ puts "ECO: guides cleared on [clear_routed_guides] routed nets"
 source flow/lrm_top/drt_pre.tcl
 
 # DETAILED ROUTING
-# Nets that keep their wires are left alone in the router's first passes,
-# which route only the nets without wires. The nets of violations that
-# outlast a round are held up by old wires, so those signal nets lose their
-# wires and the router takes them again, for two more rounds. A pin that
-# loses its access point stops the router (DRT-1231), also on a net that the
-# change did not touch, and the nets of the cells around that pin are taken
-# again in the same way. Clock nets keep their wires.
+# Nets that keep their wires are left alone in the router's first three
+# passes, which route only the nets without wires, and those passes are all
+# that run. A pass takes about 13 minutes at 4 threads however few nets
+# change, since the router visits every region.
+#
+# Only violations on the nets that this stage routes are taken again, with
+# their wires removed, for up to two more rounds. The router also reads
+# markers between untouched nets and the supply straps that the flow's own
+# route did not report (229 between clock root nets and VDD or VSS in the
+# release build, in every pass), and the stage leaves those to sign-off's
+# routing check. A pin that loses its access point stops the router
+# (DRT-1231), also on a net that the change did not touch, and the nets of
+# the cells around that pin are taken again in the same way. Clock nets
+# keep their wires.
+set owned [dict create]
+foreach name $nets {
+  dict set owned $name 1
+}
 set drc $::env(REPORTS_DIR)/repair_route_drc.rpt
 for {set round 1} {1} {incr round} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc -droute_end_iter 10 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $drc -droute_end_iter 2 -verbose 1} message]
   set output [utl::teeStringEnd]
   set stuck {}
   if {$failed} {
@@ -120,7 +132,7 @@ for {set round 1} {1} {incr round} {
   } else {
     foreach name [violation_nets $drc] {
       set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && ![is_clock_net $net]} {
+      if {$net ne "NULL" && [dict exists $owned $name] && ![$net isSpecial] && ![is_clock_net $net]} {
         lappend stuck $net
       }
     }
@@ -128,8 +140,9 @@ for {set round 1} {1} {incr round} {
   if {[llength $stuck] == 0 || $round > 2} {
     break
   }
-  puts "ECO: round $round leaves [llength $stuck] nets in violations, routing them again"
+  puts "ECO: round $round leaves [llength $stuck] routed nets in violations, routing them again"
   foreach net $stuck {
+    dict set owned [$net getName] 1
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -140,13 +153,24 @@ for {set round 1} {1} {incr round} {
   clear_routed_guides
   source flow/lrm_top/drt_pre.tcl
 }
-puts "ECO: [llength [violation_nets $drc]] nets in router violations after round $round"
+set markers 0
+if {[file exists $drc]} {
+  set channel [open $drc]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $channel
+}
+puts "ECO: [llength $stuck] routed nets in violations after round $round, $markers router markers in all"
 
 # ANTENNAS
 if {[repair_antennas]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/repair_route_drc_antenna.rpt -droute_end_iter 10 -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/repair_antenna.log
+}
 if {![design_is_routed]} {
   error "repair leaves unrouted nets"
 }
