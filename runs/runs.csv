@@ -151,3 +151,6 @@ lrm_top,release_1_0,signoff,-71.6,-519.2,-2.9,0,1,1854.7,a9f0c8b,"make signoff S
 lrm_top,lrm_top_crossings,signoff,,,,,,,20f29e9,"signoff run --only crossings on the release_1_0 build with the scan-chain-end entry taking any AHB register: pass for lrm_top and lrm_top_eco (release_1_0)"
 lrm_top,idle_power_b0,final,,,,,,,50dcc20,"check-idle-power-eco with the patched tree's bench on the release_1_0 netlists: 9.6% of the sustained run, pass (release_1_0)"
 lrm_top,handoff_1_0,final,,,,,,,a9f0c8b,"make handoff on the release_1_0 build: 66 files for both revisions and all three levels in build/handoff with MANIFEST.txt; verdicts listed: base and B0 banks and hub OPEN, both tops FAIL (release_1_0)"
+lrm_top,top_repair_a,route,,,,,643244,,4bfe25c,"repair stage on the release_1_0 build: repair estimate setup -71.6 to +1.9 ps, hold -2.9 to +2.2 ps (55 cells to SLVT, 7 port buffers sized, 4 delay cells); the session that extracted also wrote the database, whose reordered wires the router read as broken, and track assignment ran on every net's old guides; 643244 markers in the first pass, crash (exit 139) (lrm_top_repair)"
+lrm_top,top_repair_b,route,,,,,229,,4ec5990,"extraction in its own session, routed nets without guides: 275 markers in the first pass, 229 from the third on, all between untouched nets (mostly clock roots) and VDD or VSS; stopped in the second round, which took 30 untouched nets again (lrm_top_repair)"
+lrm_top,so_top_repair,signoff,13.5,0,2.2,,0,,e7d6d8f,"make top-gds TOP_NUM_CORES=4 on the release_1_0 build with the repair stage, then signoff run --only timing,electrical,routing: setup +13.5 ps (ret_lpm_upd1_data[0]), hold +2.2 ps at FF, 0 slew pins, 0 router violations; fails only on the three lrm_top pending rows that no longer apply (lrm_top_repair)"
