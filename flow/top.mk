@@ -121,11 +121,12 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/lrm_top/drt_pre.tcl
 
 # REPAIR ON THE ROUTED DATABASE
 # Setup, hold and slew misses left by the route are mended against its own
-# extraction: cells of failing paths change Vt, then drive, delay cells go
-# in ahead of hold endpoints, and only the nets of resized and new cells and
-# of the route's violations are routed again, in a session of their own.
-# The result takes the place of the fill step's database, since ASAP7 has no
-# metal fill, and the stock finishing steps follow. The stage keeps its own
+# extraction, which a session of its own writes. Cells of failing paths
+# change Vt, then drive, delay cells go in ahead of hold endpoints, and only
+# the nets of resized and new cells and of the route's violations are routed
+# again, in a third session. The result takes the place of the fill step's
+# database, since that step only copies the routed database on this
+# platform, and the stock finishing steps follow. The stage keeps its own
 # pinned thread count.
 TOP_REPAIR_NUM_CORES := 4
 TOP_REPAIR_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
