@@ -7,7 +7,8 @@ over the 320 ps slew limit and 1 router violation. Setup repair inside the
 global-route hook had been undone by the incremental reroute of the long
 record nets (top_setup_hook_grt). We added a stage between the routed
 database and the final step, so that ``make top-gds`` runs it, and ran it
-on a copy of the release build (run top_repair).
+on a copy of the release build (runs top_repair_a, top_repair_b and
+so_top_repair).
 
 The stage
 ---------
@@ -27,8 +28,8 @@ router reports, so it serves a top built on new partition views.
   larger drive. A BUFx2 at RVT goes in ahead of each hold endpoint under
   2 ps that keeps 30 ps of setup. Only resized and new cells move in
   legalization, and only their signal nets and those of the routed
-  database's own router violations lose their wires. Clock nets and tree
-  cells are never touched.
+  database's own router violations lose their wires. The repair changes no
+  clock net or tree cell.
 * ``repair_route.tcl`` gives guides to the nets without wires, clears the
   guides of the routed nets and runs the router's first three passes,
   which route only the nets without wires. Violations on those nets would
@@ -59,7 +60,8 @@ change, and from there the return ports set the worst slack. Sizing took
 the BUFx2 port buffers of ``ret_lpm_*`` and ``ret_tcam_*``, each of which
 drives a long M7 wire over bank 0 or bank 1 to the hub. A fourth sizing
 round loaded the port's own driver more than it gained and was undone, so
-setup stops at +1.9 ps on ``u_hub/ret_lpm_valid``, inside the 10 ps margin.
+setup stops at +1.9 ps on ``u_hub/ret_lpm_valid``, short of the 10 ps
+margin.
 
 The corner violation
 --------------------
@@ -74,7 +76,8 @@ turns west on M2 at y = 76.023 um. The M3 wire keeps its 18 nm spacing,
 but the via's M2 enclosure reaches 14 nm to each side and ends 13 nm from
 the hub's M2 obstruction, which covers the whole outline. That track can
 carry M3 past the hub but no via to M2. The stage routes the net afresh
-with the changed nets.
+with the changed nets. It now runs round the corner further south, down to
+y = 61.7 um, and sign-off finds no violation on it.
 
 Router attempts
 ---------------
@@ -96,7 +99,7 @@ Two routing sessions failed before this one:
   routed nets lose their guides ahead of the router (98 and 78 wires in
   track assignment).
 * top_repair_b (commit 4ec5990). The first pass read 275 markers, the
-  third 229, and passes 3 to 10 stayed at 229. All 229 are metal spacing
+  second 230, and the third and the eight after it 229. All 229 are metal spacing
   between untouched nets and the supply straps, mostly clock root nets
   (``clknet_0_hclk``, ``delaynet_23_clk``) against VDD or VSS, and none
   involves a net that the stage routed. The flow's own route reported none
@@ -104,8 +107,9 @@ Two routing sessions failed before this one:
   round, which would have taken another 45 minutes, and we stopped it.
   Further rounds now take only the stage's own nets.
 
-A pass over the whole top takes about 13 minutes at 4 threads however few
-nets change, because the router visits every region.
+The router's first two passes take about 13 minutes each at 4 threads
+however few nets change, because they visit every region of the top, and
+each later pass about 4 minutes.
 
 Results
 -------
@@ -181,6 +185,9 @@ Not done or unchecked
   edges sit at least 32 nm from the nearest M3 track would remove it.
 * The routing rounds after the first were not exercised, because the
   first round left no violation on the stage's own nets.
+* After the run the routing script was reindented and its comments and
+  those of ``flow/top.mk`` edited (commit 40b3f67), with no change in
+  behaviour. That version was not run.
 
 Pending rows
 ------------
