@@ -155,3 +155,6 @@ lrm_bank,eco_b0_read_copy,final,-80.0,,2.1,5,0,,f2c2b59*,"old base; tie term fro
 lrm_bank,eco_b0_join_after,final,-7.9,,3.7,1,0,,d93cc03,"old base; fields 0 and 1 joined after the old AO21, OA21 ahead of the inverter for fields 2 and 3, BUFx4 taps: 78 cells, 36 nets routed again; routed extraction -62.6 ps, -7.9 ps after 68 Vt swaps on inj_armed through the field 1 read, scoreboard fields +32.4 ps; 27 clock nets changed; not signed off (lrm_bank_eco_join_after)"
 lrm_bank,eco_b0_held_clocks_rect,route,,,,,255,,d93cc03*,"old base, eco_b0_join_after's global route; 734 clock nets held as special rectangles, pin access found again: 1282 violations after the first iteration, 255 after eight, stopped (lrm_bank_eco_join_after)"
 lrm_bank,eco_b0_held_clocks_cut,route,,,,,130,,d93cc03*,"as eco_b0_held_clocks_rect with the held segments cut back by half their width: 147 markers on 84 nets after 6 iterations, then DRT-1231 on scoreboard_field_valid[13] SI; released round 3850 to 130 violations, then DRT-1231 on scoreboard_field_priority[383] SE; no database (lrm_bank_eco_join_after)"
+lrm_top,top_repair_a,route,,,,,643244,,4bfe25c,"repair stage on the release_1_0 build: repair estimate setup -71.6 to +1.9 ps, hold -2.9 to +2.2 ps (55 cells to SLVT, 7 port buffers sized, 4 delay cells); the session that extracted also wrote the database, whose reordered wires the router read as broken, and track assignment ran on every net's old guides; 643244 markers in the first pass, crash (exit 139) (lrm_top_repair)"
+lrm_top,top_repair_b,route,,,,,229,,4ec5990,"extraction in its own session, routed nets without guides: 275 markers in the first pass, 229 from the third on, all between untouched nets (mostly clock roots) and VDD or VSS; stopped in the second round, which took 30 untouched nets again (lrm_top_repair)"
+lrm_top,so_top_repair,signoff,13.5,0,2.2,,0,,e7d6d8f,"make top-gds TOP_NUM_CORES=4 on the release_1_0 build with the repair stage, then signoff run --only timing,electrical,routing: setup +13.5 ps (ret_lpm_upd1_data[0]), hold +2.2 ps at FF, 0 slew pins, 0 router violations; fails only on the three lrm_top pending rows that no longer apply (lrm_top_repair)"

@@ -13,6 +13,11 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 
+# The B0 tie term also reaches the injection's armed flag through the
+# result write, which the flow's merge margin leaves out. The stage holds
+# that endpoint to the same margin on the routed base.
+set_max_delay [expr {[get_property [get_clocks clk] period] - 60}] -to [get_pins inj_armed*/D]
+
 # The flow bounds test_mode to one cycle from the mean clock arrival so that
 # design repair buffers its net. Every gate's test enable is clocked 80 to
 # 370 ps ahead of that arrival, and in the routed bank 95 of those bounds
@@ -20,11 +25,13 @@ read_sdc $::env(PARTITION_SDC)
 # get 1400 ps, so that the repair leaves them alone.
 set_max_delay 1400 -from [get_ports test_mode] -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == SE"]
 
-# Vt swaps work to 2 ps of setup slack. Sign-off extracts afresh and counts
+# Vt swaps work to 5 ps of setup slack. Sign-off extracts afresh and counts
 # the port budgets from its own mean clock arrival, and it read the record
-# output rec_data[317] at -0.14 ps where the flow read +0.6 ps. Sizing, which
-# needs new wires, takes only what still fails.
-set setup_margin 2.0
+# output rec_data[317] at -0.14 ps where the flow read +0.6 ps. The routing
+# of this stage also moves neighbouring wires, and a gate enable read 4.6 ps
+# worse after the clock leaves were routed again. Sizing, which needs new
+# wires, takes only what still fails.
+set setup_margin 5.0
 
 # Worst slack from the worst path itself. After a cell swap, worst_slack
 # read -1360 ps where no path was below -33 ps.
@@ -43,6 +50,58 @@ proc report_slack {label} {
     $label [path_slack max] [failing_count] [path_slack min] [sta::max_slew_violation_count]]
 }
 report_slack "Routed"
+
+# The timer's cell of a database instance. Brackets in the name are
+# escaped, since get_cells reads a pattern.
+proc timer_cell {inst} {
+  get_cells [string map {[ \\[ ] \\]} [$inst getName]]
+}
+
+# SLEW
+# The drivers of pins over the slew limit change to SLVT first, which keeps
+# every wire. Design repair on the extracted block takes what is left, and
+# its new and resized cells move and have their nets routed again.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_drivers [dict create]
+foreach {- name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] == 0} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    dict set slew_drivers [$inst getName] $inst
+  }
+}
+set slew_swaps 0
+foreach inst [dict values $slew_drivers] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|ICG)} $master] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster] && [llength [get_lib_cells -quiet */$faster]] > 0} {
+    replace_cell [timer_cell $inst] [lindex [get_lib_cells */$faster] 0]
+    incr slew_swaps
+  }
+}
+report_slack "Slew drivers to SLVT, $slew_swaps cells"
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 0 -cap_margin 0
+set slew_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend slew_cells $name
+  }
+}
+report_slack "Slew repair, [llength $slew_cells] cells"
 
 # Cells on the data paths of the endpoints under the margin, worst first,
 # with the clock tree and the registers left out
@@ -65,11 +124,6 @@ proc failing_cells {} {
   return [dict values $cells]
 }
 
-# The timer's cell of a database instance. Brackets in the name are
-# escaped, since get_cells reads a pattern.
-proc timer_cell {inst} {
-  get_cells [string map {[ \\[ ] \\]} [$inst getName]]
-}
 
 # Hold slack at the fast corner through a cell's output
 proc output_hold {inst} {
@@ -91,7 +145,7 @@ proc output_hold {inst} {
 remove_fillers
 global_route -start_incremental
 set swapped {}
-for {set round 1} {$round <= 20} {incr round} {
+for {set round 1} {$round <= 40} {incr round} {
   set count 0
   foreach inst [failing_cells] {
     set master [[$inst getMaster] getName]
@@ -203,6 +257,9 @@ foreach inst [$block getInsts] {
     dict set moving [$inst getName] 1
   }
 }
+foreach name $slew_cells {
+  dict set moving $name 1
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
@@ -210,7 +267,17 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# A new or moved cell that abuts a scan flop can take the access to its SE
+# or SI pin, and the router then stops on that pin (DRT-1231) in whatever
+# region it rips up. Moving cells keep a site free on each side.
+set padded {}
+foreach name [dict keys $moving] {
+  lappend padded [timer_cell [$block findInst $name]]
+}
+set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
