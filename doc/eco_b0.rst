@@ -130,29 +130,28 @@ Cells
 Per bank, against the requirements' limit of 300 cells added or moved. We
 count the Vt swaps against the same limit. The first column is the sign-off
 run ``so_bank_eco5`` (frozen-design check) with the scripts' reports. The
-second is the build of the present scripts on the same base
-(``eco_b0_join_after``), which joins fields 0 and 1 after the old driver
-and has not been signed off.
+second is the build of the present scripts, which join fields 0 and 1
+after the old driver, on the new base bank (partial sign-off
+``so_bank_eco6_part``, frozen-design check).
 
 ================================ ============ ============ =======================================
-Figure                           so_bank_eco5 Present      Cells or nets
-                                              scripts
+Figure                           so_bank_eco5 New base     Cells or nets
 ================================ ============ ============ =======================================
 Cells added                      78           78           3 scan flops, 52 tie-term cells (16
                                                            NOR2, 10 AOI22, 2 AO22, 2 AO21, 2 OA21,
                                                            4 INV, 16 read taps), 8 lane gates and
                                                            buffers, 15 hold buffers
-Cells resized                    49           68           Vt swaps to SLVT on the change's paths
+Cells resized                    49           48           Vt swaps to SLVT on the change's paths
 Cells moved or removed           0 / 0        0 / 0        every old cell is locked while the new
                                                            ones are legalized
-Added, resized or moved          127 of 300   146 of 300
+Added, resized or moved          127 of 300   126 of 300
 Nets whose pins changed          36           36           16 reads, the return-register outputs,
                                                            the four old drivers' nets, two clock
                                                            leaves, the lane's inputs and scan hops
-Nets routed                      400          415          those above, the change's 78 new nets,
+Nets routed                      400          345          those above, the change's 78 new nets,
                                                            and the other nets whose wires the
-                                                           detailed router changed (286 and 301)
-Clock nets among them            22           27           besides the two grown leaves
+                                                           detailed router changed (286 and 231)
+Clock nets among them            22           22           besides the two grown leaves
 ================================ ============ ============ =======================================
 
 Changed endpoints are 123: 120 write-mask pins, 2 write enables and the
@@ -202,12 +201,11 @@ that the patched netlist runs the workload.
 Open
 ----
 
-* Setup: ``so_bank_eco5`` misses at ``inj_armed`` by 38.8 ps. The base
-  closes that register at +4.8 ps, outside the flow-only merge margin.
-  With fields 0 and 1 joined after the old driver, the same base gives
-  -7.9 ps at the flow's extraction after the Vt step. The new base bank
-  puts ``inj_armed`` in the 60 ps margin, and the change has not yet been
-  built or signed off on it (run ``so_bank_eco6``).
+* Setup: ``inj_armed`` misses by 8.2 ps on the new base (partial sign-off
+  ``so_bank_eco6_part``), with fields 0 and 1 joined after the old driver
+  (7.9 ps on the old base, 38.8 ps in ``so_bank_eco5``). The path is the
+  tie term's own read of field 1, an AND4x1 with 22 fF, which the base's
+  margin does not cover. The full sign-off ``so_bank_eco6`` has not run.
 * The detailed router changes the wires of 22 to 27 clock nets besides the
   two grown leaves, in its repair windows where the rerouted reads cross
   the scoreboard's clock gates. Holding the clock nets as special wires

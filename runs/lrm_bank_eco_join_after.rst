@@ -3,13 +3,12 @@ Bank B0 change: the join after the old driver, the held clock wires
 
 The B0 bank of ``so_bank_eco5`` missed setup by 38.8 ps at SS on
 ``inj_armed`` alone. Its base held that register to +4.8 ps, because the
-flow's 60 ps merge margin left it out. A new base bank is being
-built with ``inj_armed`` in that margin and with its clock-pin slew
-repaired. This round took the two open items of ``lrm_bank_eco_late_join``
-on the old base (the repair variant of ``so_bank4b``): the tie term of
-fields 0 and 1, and the clock nets that the ECO route changes. The new
-base was not ready in time for a build and a sign-off, so no B0 bank of
-this round is signed off. Figures below are the flow's extraction of each
+flow's 60 ps merge margin left it out. The new base bank is built with
+``inj_armed`` in that margin, a clock-leaf stage and the repair stage. This
+round took the two open items of ``lrm_bank_eco_late_join`` on the old base
+(the repair variant of ``so_bank4b``): the tie term of fields 0 and 1, and
+the clock nets that the ECO route changes. The new base came late, and only a
+build and a partial sign-off of it fitted in this round. Figures below are the flow's extraction of each
 routed database under ``func.sdc`` (``eco/eco_timing.tcl``), before and
 after its Vt step.
 
@@ -118,18 +117,61 @@ The ``so_bank_eco5`` setup and hold figures are its sign-off's, and the
 flow's extraction gave the same there. The worst hold of the last column is
 a base path (``adm_code[208]``), and the worst mask hold is +3.8 ps at FF.
 
-On the new base ``inj_armed`` has the 60 ps margin that the base gave the
-other merge endpoints, so the -7.9 ps of the old base is expected to
-close there. That is an expectation and has not been built.
+A partial sign-off of the last column (``so_bank_eco_joinafter_part``,
+``--only equiv,frozen,goals,slack,routing``) proves the join after the old
+driver equal to the patched synthesis and agrees with the flow's timing::
+
+    PASS  frozen       7 of 7 items passed, 40 s
+    PASS  equiv        6 of 6 items passed, 100 s
+    PASS  routing      6 of 6 items passed, 126 s
+    OPEN  slack        35 of 36 items passed, 132 s
+            fail setup/func/SS: -0.007929 ns (at least 0), ret_field_select[4]$_SDFFE_PN0P_/QN to inj_armed$_SDFF_PN0_/D; 1 of 7087 endpoints miss
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: wire_length_um=2.4325e+05 period_ns=1 setup_slack_ns=-0.007929 hold_slack_ns=0.003184
+
+The new base
+------------
+
+``make bank-eco`` on the new base (the repair variant after the clock-leaf
+stage, main's commit "Merge branch 'wt-topeco'") and a partial sign-off
+``so_bank_eco6_part`` (``--only equiv,frozen,goals,slack,routing``):
+
+================================== ================ ================
+Figure                             old base         new base
+================================== ================ ================
+Cells added (hold buffers)         78 (15)          78 (15)
+Cells resized (Vt)                 68               48
+Added, resized or moved            146 of 300       126 of 300
+Nets whose pins changed            36               36
+Other nets that the router changed 301              231
+Clock nets among them              27               22
+Setup at SS, before the Vt step    -62.6 ps         -50.1 ps
+Setup at SS, sign-off              -7.9 ps          -8.2 ps
+Hold at FF, sign-off               +3.2 ps          +3.9 ps
+Frozen, equivalence, routing       pass             pass
+================================== ================ ================
+
+The margin that the new base gives ``inj_armed`` did not carry over,
+because the miss is the tie term's own path, which the base never timed.
+It is the same path as on the old base, the priority read of field 1::
+
+     4   22.1154    0.2508    0.1417    1.0043 ^ _18807_/Y (AND4x1_ASAP7_75t_SL)
+     2   17.2074    0.0639    0.0632    1.0675 ^ eco_b0_cell_56/Y (BUFx4_ASAP7_75t_SL)
+     1    1.3574    0.0413    0.0445    1.1119 v eco_b0_cell_62/Y (AOI22x1_ASAP7_75t_SL)
+     1    0.9656    0.0289    0.0197    1.1316 ^ eco_b0_cell_66/Y (AOI22x1_ASAP7_75t_SL)
+     2   12.6613    0.0785    0.0432    1.1748 ^ eco_b0_cell_71/Y (AO21x2_ASAP7_75t_SL)
+    -0.0082   slack (VIOLATED)
+
+The Vt step stopped with no cell left to swap on it. The read's last gate
+(an AND4x1 with 22 fF and a 251 ps edge) is the cause to take on next.
 
 Not checked or not met
 ----------------------
 
-* Nothing of this round is signed off. The new base was not ready when
-  the last run had to start to end in time, so ``make bank-eco``,
-  ``make bank-eco-views``, the sign-off run ``so_bank_eco6`` and
-  ``make eco-scan-shift-bank`` on it are the next step. ``eco/eco.mk``
-  names ``build/so_bank_eco6`` as the run folder.
+* No B0 bank of this round has a full sign-off. The old-base build of
+  the present scripts, on both bases, passed the partial runs above only.
+  ``make bank-eco-views``, the full sign-off ``so_bank_eco6`` and
+  ``make eco-scan-shift-bank`` were not run on the new base.
 * The held clock route did not converge in either form, and the route of
   record still changes clock wires (27 nets on the old base). The held
   script is not in the repository. What is left to try is a route that
@@ -146,5 +188,5 @@ Not checked or not met
 Pending lines for ``signoff/pending``, to replace the two ``lrm_bank_eco``
 lines until the new base is signed off::
 
-    lrm_bank_eco:slack         setup -38.8 ps at SS in func, 1 endpoint (so_bank_eco5): inj_armed, whose base slack is +4.8 ps because the flow-only 60 ps merge margin leaves it out. Attempts: (1) the tie term behind the base's OR4 read, -265.8 ps (so_bank_eco3); (2) the tie term as one gate level beside the compare, -48.7 ps (so_bank_eco4, lrm_bank_eco_tie_select); (3) the join behind the late input with hold buffers by path and a Vt step, -38.8 ps (so_bank_eco5, lrm_bank_eco_late_join); the join after the old driver gives -7.9 ps at the flow's extraction of the old base (eco_b0_join_after, lrm_bank_eco_join_after) and waits for the new base, whose margin covers inj_armed
-    lrm_bank_eco:clocks        clock-pin slew 70.886 ps at TT against 60 on the base's 4 scoreboard_field_priority registers (so_bank_eco5), as in the base bank (lrm_bank:clocks); the B0 route changes the wires of 22 to 27 other clock nets in the detailed router's repair windows without a new slew pin, and a route with the clock nets held as special wires did not converge in three forms (eco_b0_held_clocks, eco_b0_held_clocks_rect, eco_b0_held_clocks_cut)
+    lrm_bank_eco:slack         setup -8.2 ps at SS in func, 1 endpoint (so_bank_eco6_part, new base): inj_armed through the tie term's own read of field 1 (an AND4x1 with 22 fF and a 251 ps edge), its tap, two selects and the join after the old AO21; 48 Vt swaps, none left on the path; hold met (+3.9 ps at FF). Attempts: (1) the tie term behind the base's OR4 read, -265.8 ps (so_bank_eco3); (2) the tie term as one gate level beside the compare, -48.7 ps (so_bank_eco4, lrm_bank_eco_tie_select); (3) the join behind the late input, -38.8 ps (so_bank_eco5, lrm_bank_eco_late_join); (4) the join after the old driver, -7.9 ps on the old base and -8.2 ps on the new one (lrm_bank_eco_join_after)
+    lrm_bank_eco:clocks        the B0 route changes the wires of 22 clock nets besides the two grown leaves on the new base (27 on the old one) in the detailed router's repair windows; a route with the clock nets held as special wires did not converge in three forms (eco_b0_held_clocks, eco_b0_held_clocks_rect, eco_b0_held_clocks_cut); the clocks check was not run on the new base

@@ -158,3 +158,5 @@ lrm_bank,eco_b0_held_clocks_cut,route,,,,,130,,d93cc03*,"as eco_b0_held_clocks_r
 lrm_top,top_repair_a,route,,,,,643244,,4bfe25c,"repair stage on the release_1_0 build: repair estimate setup -71.6 to +1.9 ps, hold -2.9 to +2.2 ps (55 cells to SLVT, 7 port buffers sized, 4 delay cells); the session that extracted also wrote the database, whose reordered wires the router read as broken, and track assignment ran on every net's old guides; 643244 markers in the first pass, crash (exit 139) (lrm_top_repair)"
 lrm_top,top_repair_b,route,,,,,229,,4ec5990,"extraction in its own session, routed nets without guides: 275 markers in the first pass, 229 from the third on, all between untouched nets (mostly clock roots) and VDD or VSS; stopped in the second round, which took 30 untouched nets again (lrm_top_repair)"
 lrm_top,so_top_repair,signoff,13.5,0,2.2,,0,,e7d6d8f,"make top-gds TOP_NUM_CORES=4 on the release_1_0 build with the repair stage, then signoff run --only timing,electrical,routing: setup +13.5 ps (ret_lpm_upd1_data[0]), hold +2.2 ps at FF, 0 slew pins, 0 router violations; fails only on the three lrm_top pending rows that no longer apply (lrm_top_repair)"
+lrm_bank,eco_b0_join_after_part,signoff,-7.9,,3.2,,,,974d34d,"signoff run so_bank_eco_joinafter_part --only equiv,frozen,goals,slack,routing on eco_b0_join_after (old base): equiv, frozen, routing and goals pass; setup -7.9 ps at SS on inj_armed, hold +3.2 ps (lrm_bank_eco_join_after)"
+lrm_bank,eco_b0_new_base,signoff,-8.2,,3.9,2,0,,18c3a4d,"B0 change (join after the old driver) on the new base: 78 cells, 48 Vt swaps, 36 nets routed again, 231 more changed by the router (22 clock nets); routed extraction -50.1 ps before the Vt step; signoff run so_bank_eco6_part --only equiv,frozen,goals,slack,routing: equiv, frozen, routing, goals pass, setup -8.2 ps at SS on inj_armed through the field 1 read, hold +3.9 ps; full sign-off, views and scan shift not run (lrm_bank_eco_join_after)"
