@@ -131,8 +131,8 @@ Per bank, against the requirements' limit of 300 cells added or moved. We
 count the Vt swaps against the same limit. The first column is the sign-off
 run ``so_bank_eco5`` (frozen-design check) with the scripts' reports. The
 second is the build of the present scripts, which join fields 0 and 1
-after the old driver, on the new base bank (partial sign-off
-``so_bank_eco6_part``, frozen-design check).
+after the old driver, on the base bank of ``so_bank7b`` (sign-off
+``so_bank_eco6``, frozen-design check).
 
 ================================ ============ ============ =======================================
 Figure                           so_bank_eco5 New base     Cells or nets
@@ -201,11 +201,14 @@ that the patched netlist runs the workload.
 Open
 ----
 
-* Setup: ``inj_armed`` misses by 8.2 ps on the new base (partial sign-off
-  ``so_bank_eco6_part``), with fields 0 and 1 joined after the old driver
-  (7.9 ps on the old base, 38.8 ps in ``so_bank_eco5``). The path is the
-  tie term's own read of field 1, an AND4x1 with 22 fF, which the base's
-  margin does not cover. The full sign-off ``so_bank_eco6`` has not run.
+* Setup: ``inj_armed`` misses by 8.2 ps on the base of ``so_bank7b``
+  (sign-off ``so_bank_eco6``, SIGNOFF OPEN), with fields 0 and 1 joined
+  after the old driver (7.9 ps on the released base, 38.8 ps in
+  ``so_bank_eco5``). The path is the tie term's own read of field 1, an
+  AND4x1 with 22 fF, which the base's margin does not cover.
+* Clock-pin slew: 60.07 ps at TT on ``scoreboard_field_valid[1]``
+  (``so_bank_eco6``), 0.07 ps over the limit, where the base reads 59.7 ps.
+  Its leaf is one of the clock nets that the B0 route changes.
 * The detailed router changes the wires of 22 to 27 clock nets besides the
   two grown leaves, in its repair windows where the rerouted reads cross
   the scoreboard's clock gates. Holding the clock nets as special wires

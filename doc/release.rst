@@ -80,7 +80,11 @@ Open items
 ----------
 
 Every check that fails stands in the pending list with its figure, its
-cause and the attempts made on it. The list as released:
+cause and the attempts made on it. The list below is the tree's present
+one. The list as released is ``signoff/pending`` at the tag
+``release-1.0``. Since then the bank's clock row and the top's slack,
+electrical and routing rows (and their B0 top copies) have gone, and the
+B0 bank's rows carry new figures:
 
 .. literalinclude:: ../signoff/pending
    :language: none

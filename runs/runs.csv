@@ -160,3 +160,12 @@ lrm_top,top_repair_b,route,,,,,229,,4ec5990,"extraction in its own session, rout
 lrm_top,so_top_repair,signoff,13.5,0,2.2,,0,,e7d6d8f,"make top-gds TOP_NUM_CORES=4 on the release_1_0 build with the repair stage, then signoff run --only timing,electrical,routing: setup +13.5 ps (ret_lpm_upd1_data[0]), hold +2.2 ps at FF, 0 slew pins, 0 router violations; fails only on the three lrm_top pending rows that no longer apply (lrm_top_repair)"
 lrm_bank,eco_b0_join_after_part,signoff,-7.9,,3.2,,,,974d34d,"signoff run so_bank_eco_joinafter_part --only equiv,frozen,goals,slack,routing on eco_b0_join_after (old base): equiv, frozen, routing and goals pass; setup -7.9 ps at SS on inj_armed, hold +3.2 ps (lrm_bank_eco_join_after)"
 lrm_bank,eco_b0_new_base,signoff,-8.2,,3.9,2,0,,18c3a4d,"B0 change (join after the old driver) on the new base: 78 cells, 48 Vt swaps, 36 nets routed again, 231 more changed by the router (22 clock nets); routed extraction -50.1 ps before the Vt step; signoff run so_bank_eco6_part --only equiv,frozen,goals,slack,routing: equiv, frozen, routing, goals pass, setup -8.2 ps at SS on inj_armed through the field 1 read, hold +3.9 ps; full sign-off, views and scan shift not run (lrm_bank_eco_join_after)"
+lrm_bank,bankfix_timing,signoff,-1.9,,2.7,,,,334caa0*,"release_1_0 base; registers over 50 ps of clock slew at SS split from their leaves inside the repair session (6 BUFx6f), 12 clock nets routed again clean; signoff --only clocks,slack,electrical: clock-pin slew 54.6 ps at TT (was 70.9), port skew 47.5 ps on the split head_wait (was 26.8), output setup -1.6 ps at head_wait, setup -1.9 ps at a gate enable (lrm_bank_clock_leaves)"
+lrm_bank,bank_inj_margin,route,-67.2,-18383.7,4.6,,,,a73fb3b,"base rebuilt with inj_armed in flow.sdc's merge margin: routed -67.2 ps against the margins (released base -53.0), 27 pins over 320 ps at SS on 5 flop-driven nets; the repair stage's route stopped on DRT-1231 (scoreboard SE and SI pins) in every round, 374/214/72 nets freed; stopped, base not kept (lrm_bank_clock_leaves)"
+lrm_bank,so_bank7a,signoff,-43.4,,-7.7,,,,b8e7042*,"release_1_0 base; split at 57 ps and timing repair in one session (4 clock buffers, 1 slew buffer), routed clean; signoff: setup -43.4 ps into ret_select[123] behind the slew buffer on the rl_valid fan-out, hold -7.7 ps at FF on split register [821]'s scan input; stopped before clocks ended (lrm_bank_clock_leaves)"
+lrm_bank,bank_leaves_repair,final,6.3,0.0,4.2,,0,,b8e7042,"release_1_0 base; leaves stage: 4 BUFx6f for 4 leaves, 8 nets routed clean in one round; repair stage on its extraction: 380 cells to SLVT, 4 sized, 0 hold buffers, 17 nets routed clean; inj_armed under the 60 ps margin, stage estimate -24.3 ps against the margins on 9 ends; flow func +6.3 ps, hold +4.2 ps at FF (lrm_bank_clock_leaves)"
+lrm_bank,so_bank7,signoff,5.8,,3.5,,0,3236,b8e7042,"signoff run --record on bank_leaves_repair: every item of every check passes; FAIL only on the stale pending row lrm_bank:clocks (clock-pin slew 59.7 ps at TT, port skew 26.8 ps); the row was removed (lrm_bank_clock_leaves)"
+lrm_bank,so_bank7b,signoff,5.8,,3.5,,0,3236,b8e7042,"signoff run --record repeated on the same database without that row: SIGNOFF PASS lrm_bank (27 checks pass, 7 not applicable) (lrm_bank_clock_leaves)"
+lrm_top,top_repair_main,final,,,,,,,4fac44c,"make top-gds with the partitions' views and 5_route.odb held (-o) on the release_1_0 top in the main build: the repair stage as in so_top_repair (55 SLVT swaps, 7 sized, 4 delay cells, 23 nets routed again), final step at TOP_NUM_CORES=8 (lrm_top_repair)"
+lrm_bank_eco,so_bank_eco6,signoff,-8.2,-8.2,3.9,,0,3244.1,b8e7042,"make bank-eco bank-eco-views on the base of so_bank7b (NUM_CORES=4), then signoff run --record: SIGNOFF OPEN lrm_bank_eco, 27 checks pass; open slack (-8.2 ps at SS on inj_armed through the tie term's read of field 1) and clocks (clock-pin slew 60.07 ps at TT on scoreboard_field_valid[1], whose leaf the B0 route changed; 22 clock nets changed); 78 cells added, 48 Vt swaps, 0 moved (lrm_bank_eco_join_after)"
+lrm_top,own_checks_s6,final,-150.6,,-18.9,,,,b8e7042,"make -k of the own checks and their bad inputs on this tree's build (the bank of so_bank7b, the release top with its repair stage, the B0 bank of so_bank_eco6): reset X, scan shift at every level and both tops (17936 flops), Vt share (chip 15.5% SLVT), utilization (52.5% and 50.2%), release latency 9 cycles, idle power 9.6% for the base and for B0 pass; clock tree means spread 39.6 ps at SS and 36.1 ps at FF; flat timing fails: -150.6 ps setup inside the hub, -89.4 ps across an edge, hold -18.9 ps at FF from hub lane 1 into bank 1; every bad input fails as it must"

@@ -11,18 +11,18 @@ lrm_bank,bench_release_latency,9
 lrm_bank,bench_release_per_cycle,1
 lrm_bank,bench_window_end_ns,2736
 lrm_bank,bench_window_start_ns,736
-lrm_bank,cell_area_um2,3235.36
+lrm_bank,cell_area_um2,3236
 lrm_bank,core_area_um2,9111.92
 lrm_bank,die_area_um2,9586.18
 lrm_bank,excepted_endpoints,0
 lrm_bank,exceptions,4
-lrm_bank,hold_slack_ns,0.00318
+lrm_bank,hold_slack_ns,0.003488
 lrm_bank,period_ns,1
-lrm_bank,power_mw,39.7829
-lrm_bank,setup_slack_ns,0.002673
+lrm_bank,power_mw,39.785
+lrm_bank,setup_slack_ns,0.005801
 lrm_bank,synth_cells,17858
 lrm_bank,timed_endpoints,14858
-lrm_bank,wire_length_um,241890
+lrm_bank,wire_length_um,241872
 lrm_bank_eco,bench_admit_per_cycle,1
 lrm_bank_eco,bench_cycles,3482
 lrm_bank_eco,bench_idle_end_ns,3069
@@ -35,18 +35,18 @@ lrm_bank_eco,bench_release_latency,9
 lrm_bank_eco,bench_release_per_cycle,1
 lrm_bank_eco,bench_window_end_ns,2736
 lrm_bank_eco,bench_window_start_ns,736
-lrm_bank_eco,cell_area_um2,3241.76
+lrm_bank_eco,cell_area_um2,3244.14
 lrm_bank_eco,core_area_um2,9111.92
 lrm_bank_eco,die_area_um2,9586.18
 lrm_bank_eco,excepted_endpoints,0
 lrm_bank_eco,exceptions,4
-lrm_bank_eco,hold_slack_ns,0.003176
+lrm_bank_eco,hold_slack_ns,0.003879
 lrm_bank_eco,period_ns,1
-lrm_bank_eco,power_mw,39.8033
-lrm_bank_eco,setup_slack_ns,-0.038836
+lrm_bank_eco,power_mw,39.821
+lrm_bank_eco,setup_slack_ns,-0.00822
 lrm_bank_eco,synth_cells,17428
 lrm_bank_eco,timed_endpoints,14870
-lrm_bank_eco,wire_length_um,242549
+lrm_bank_eco,wire_length_um,243195
 lrm_hub,bench_admit_per_cycle,1
 lrm_hub,bench_cycles,3482
 lrm_hub,bench_idle_end_ns,3069
@@ -83,19 +83,19 @@ lrm_top,bench_release_latency,9
 lrm_top,bench_release_per_cycle,1
 lrm_top,bench_window_end_ns,2736
 lrm_top,bench_window_start_ns,736
-lrm_top,cell_area_um2,1854.68
+lrm_top,cell_area_um2,1855.23
 lrm_top,core_area_um2,62551.7
 lrm_top,die_area_um2,63126.2
 lrm_top,excepted_endpoints,922
 lrm_top,exceptions,22
-lrm_top,hold_slack_ns,-0.002896
+lrm_top,hold_slack_ns,0.002201
 lrm_top,max_delays_ns,1
 lrm_top,period_ns,1
-lrm_top,power_mw,180.014
-lrm_top,setup_slack_ns,-0.07158
+lrm_top,power_mw,20.8771
+lrm_top,setup_slack_ns,0.013457
 lrm_top,synth_cells,7633
 lrm_top,timed_endpoints,15321
-lrm_top,wire_length_um,247531
+lrm_top,wire_length_um,247179
 lrm_top_eco,bench_admit_per_cycle,1
 lrm_top_eco,bench_cycles,3482
 lrm_top_eco,bench_idle_end_ns,3069
