@@ -162,7 +162,7 @@ placed cells and taps take 2,807.1 um2, 50.5% of the core
 (``scripts/utilization.py`` on ``3_place.odb``, 49.0 to 51.0% allowed).
 Global routing read -16.1 ps on 5 return inputs (against the scaled
 estimate) and +5.4 ps of hold at FF with no overflow. The congestion map
-(``runs/img/lrm_hub_congestion.png``) reads 88.0% between x = 40 and
+(``runs/img/lrm_hub_congestion.png`` on the hub branch) reads 88.0% between x = 40 and
 120 um and 89.1% at its peak between x = 40 and 60 um, against 88.3% and
 91.7% in hub_gather_e. The detailed route ended clean after 22 iterations
 and 34 minutes on 4 threads, 265,668 um and 318,835 vias. In the flow's

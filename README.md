@@ -4,49 +4,46 @@ Tuamotu-LRM is the lookup-result merge and reorder buffer of one ingress pipelin
 
 ![Routed top level of release 1.0](runs/img/lrm_top.png)
 
-This is **release 1.0** (tag `release-1.0`), with both revisions: the base, and the B0 stepping in which a TCAM-replacement return wins an equal-priority tie. **Neither revision is signed off at any level.** The bank, the hub and the B0 bank are SIGNOFF OPEN, every miss standing in `signoff/pending`, and the top and the B0 top are SIGNOFF FAIL in the release run. `doc/release.rst` describes the release and `doc/integration.rst` holds the integration notes.
+Release 1.0 (tag `release-1.0`) holds both revisions: the base, and the B0 stepping in which a TCAM-replacement return wins an equal-priority tie. Since the release, **the bank is signed off: SIGNOFF PASS in run `so_bank7b`**. The hub, the B0 bank and the two tops are not signed off. The hub and the B0 bank are SIGNOFF OPEN, and both tops are OPEN only on their levels, every miss standing in `signoff/pending`. `doc/release.rst` describes the release and `doc/integration.rst` holds the integration notes, both as of release 1.0.
 
 ## Targets and measured results
 
-Every figure below comes from one `make signoff SIGNOFF_RECORD=--record` on a clean checkout of commit a9f0c8b (run `release_1_0`, 2 h 50 min, record `runs/release_1_0.rst`), except the two lines marked with the runs that were made on its build afterwards.
+The figures come from `signoff run` of each level on this tree's build and from its own checks, at the commit that added the runs to `runs/runs.csv`: the bank `so_bank7b`, the B0 bank `so_bank_eco6`, the top `so_top7b`, the B0 top `so_top_eco7b`, the own checks `own_checks_s6`. That build is the release_1_0 build with the stages whose inputs changed redone: the bank's two stages on its routed database, the B0 change, and the top's repair stage on its routed database. The top was not placed and routed again on the new bank views. The hub is the released one, and its figures are those of release_1_0. No clean `make signoff` has been run on this tree.
 
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank +2.7 ps, hub -150.6 ps (lane select), top -71.6 ps (its west record multiplexer), B0 bank -48.7 ps (`inj_armed`); flat -150.6 ps | met for the bank only |
-| Hold at FF, 8 ps uncertainty | >= 0 | bank +3.2 ps, hub -12.1 ps, top -2.9 ps, B0 bank -1.0 ps; flat -16.0 ps (hub lanes into bank 1) | met for the bank only |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank +5.8 ps, top +13.5 ps, hub -150.6 ps (lane select), B0 bank -8.2 ps (`inj_armed`); flat -150.6 ps inside the hub, -89.4 ps across an edge | met for the bank and the top |
+| Hold at FF, 8 ps uncertainty | >= 0 | bank +3.5 ps, top +2.2 ps, B0 bank +3.9 ps, hub -12.1 ps; flat -18.9 ps (hub lanes into bank 1) | missed in the hub and flat |
 | Scan shift at 100 MHz | setup and hold >= 0 | met at every level; flat shift passes at SS, TT and FF | met |
-| Merge endpoints with the 60 ps margin for the B0 change | >= 0 against the margin | +0.2 ps | met |
+| Merge endpoints with the 60 ps margin for the B0 change | >= 0 against the margin | 9 endpoints under it by up to 24.3 ps by the repair stage's estimate, now that `inj_armed` is among them | missed |
 | Admissions and releases per cycle, sustained, lookups answered 470 to 500 cycles after admission | >= 1.0 | 1.0 and 1.0, 508 to 509 of 512 tags in flight | met |
 | Longest lookup latency at full rate | 384 to 512 cycles tolerated | 503 cycles at 128 entries (derived in `doc/interface.rst`, swept in the bench) | met |
 | Release latency, three same-cycle returns | <= 10 cycles | 9 | met |
 | Bank and hub utilization, placed | 52% and 50%, each within one point | 52.5% and 50.2% | met |
 | Die | <= 63,127 um2 | 355.32 x 177.66 um (63,126.2 um2) | met |
-| SLVT share | <= 35% | bank 18.0%, hub 12.0%, top cells 3.3%, chip 15.2% (126,886 cells) | met |
+| SLVT share | <= 35% | bank 18.3%, hub 12.0%, top cells 3.7%, chip 15.5% | met |
 | Plain channels | <= 12 um | 11.664 to 11.976 um | met |
 | Static IR drop per rail | <= 0.5% partition, 2.5% top | bank 0.46%, hub 0.23%, top 1.87% | met |
-| Clock-pin slew at TT | <= 60 ps | bank 70.9 ps on 4 pins, hub 46.1 ps, top 47.7 ps | missed in the bank |
+| Clock-pin slew at TT | <= 60 ps | bank 59.7 ps, B0 bank 60.07 ps on one pin, hub 46.1 ps, top 47.7 ps | missed in the B0 bank |
 | Port-register skew | <= 50 ps | bank 26.8 ps, hub 59.8 ps, top 31.7 ps | missed in the hub |
-| Slew on data pins at SS | <= 320 ps | bank 0 pins, hub 316, top 4 | missed in the hub and top |
-| Routing and DRC | clean | bank and hub clean; top 1 router violation, DRC clean | missed in the top |
-| Idle standard-cell power | <= 15% of full load | 9.6% for the base; 9.6% for B0 (run idle_power_b0 on the release netlists, after the check took the B0 bench); estimates at the typical corner with typical-only memory models | met |
-| B0 change | <= 300 cells added or moved, equivalent to the patched RTL | 61 added, 0 moved; equivalence, frozen, DRC and LVS pass | met |
-| Scan-chain-end crossing of the tops | listed | failed in the run on a stale entry; passes with the mended entry (run lrm_top_crossings) | met after the run |
+| Slew on data pins at SS | <= 320 ps | bank 0 pins, top 0, hub 316 | missed in the hub |
+| Routing and DRC | clean | clean at every level | met |
+| Idle standard-cell power | <= 15% of full load | 9.6% for the base and 9.6% for B0 (own checks on this tree's netlists); estimates at the typical corner with typical-only memory models | met |
+| B0 change | <= 300 cells added or moved, equivalent to the patched RTL | 78 added, 48 Vt swaps, 0 moved; equivalence, frozen, DRC and LVS pass | met |
 | Coverage, lines and branches | >= 90% | 100% at every level, three written exclusions at the top | met |
 
 ## Status
 
-Closed in this release:
-- All three levels of both revisions are built from a clean checkout by one command, and the bank and hub repeat earlier builds exactly.
-- Bank: setup, hold, the B0 margin, IR, DRC, LVS and every other check but the clock-pin slew on one leaf.
-- Top: the 25 router violations at the hub's east edge are gone (the top's straps end 2 um short of the hub), the clocks route on M4 to M7, DRC, LVS and IR pass, and setup improved from -85.2 to -71.6 ps.
-- B0: the change is 61 cells on the routed bank, equivalent to the patched RTL, with the base's abstract. Scan shifts through the B0 bank and the B0 top, and idle power is 9.6%.
-- `make handoff` collects GDS, LEF, Liberty at three corners, netlist, SPEF per corner and the SDC of each mode with each level's sign-off report for both revisions.
+Closed:
+- Bank: every check passes (`so_bank7b`). The registers at the far end of long clock leaves get a buffer of their own in an ECO stage on the routed database, which took the clock-pin slew from 70.9 to 59.7 ps (record `lrm_bank_clock_leaves`).
+- Top: setup, hold, slew and routing pass after a repair stage on its routed database: -71.6 to +13.5 ps setup, -2.9 to +2.2 ps hold, 4 slew pins and 1 router violation to none (record `lrm_top_repair`). The top is OPEN only because the hub's run is.
+- B0: the change is 78 cells on the routed bank, equivalent to the patched RTL, with the base's abstract. Scan shifts through the B0 bank and the B0 top.
+- `make handoff` collects GDS, LEF, Liberty at three corners, netlist, SPEF per corner and the SDC of each mode with each level's sign-off report for both revisions (run at release 1.0, not repeated on this tree).
 
 Open (each stands in `signoff/pending` with its figure, cause and attempts):
-- Bank: clock-pin slew 70.9 ps at TT on four registers of one 56 um leaf.
-- Hub: setup -150.6 ps on the lane select, hold -12.9 ps, port-register skew 59.8 ps, 316 slew pins. A later hub with local reset registers and lane sums by port routes clean at -89.6 ps with hold and port skew met, but places at 43.8% on the frozen outline and is not in this release (record `lrm_hub_local_reset`).
-- Top: setup -71.6 ps on its west record multiplexer, hold -2.9 ps on two endpoints, 4 slew pins, 1 router violation at the hub's south-west corner. Flat timing misses by 150.6 ps setup and 16.0 ps hold.
-- B0: setup -48.7 ps at `inj_armed`, hold -1.0 ps. A later join behind the late input reaches -38.8 ps with hold met and is not in this release (record `lrm_bank_eco_late_join`).
+- Hub: setup -150.6 ps on the lane select, hold -12.9 ps, port-register skew 59.8 ps, 316 slew pins. A later hub on the hub development branch routes at -25.8 ps on 8 return inputs with hold, slew and clock-pin slew met and port skew at 56.0 ps, placed at 50.5% on a shorter outline (record `lrm_hub_acceptance`, run `so_hub7`). The top has not been built on it.
+- B0 bank: setup -8.2 ps at `inj_armed` through the tie term's own read of field 1, and clock-pin slew 60.07 ps on one register whose leaf the B0 route changed (record `lrm_bank_eco_join_after`).
+- Flat timing: -150.6 ps setup inside the hub, -89.4 ps across an edge, and hold -18.9 ps at FF from the hub's lanes into bank 1, whose registers are clocked 36 ps after the hub's.
 
 RTL freeze is declared at commit 21be8a5. Every later RTL change needs a reason from a report, a review or a failing test, and the B0 change is a patch in `eco/`, applied to a copy.
 
