@@ -176,3 +176,6 @@ lrm_hub,hub_accept_b,route,-22.9,-60.0,5.3,0,0,3079.1,2d94f21,"detailed route 22
 lrm_hub,so_hub7,signoff,-25.8,,5.3,,0,3061.9,2d94f21,"signoff run on hub_accept_b (--record): SIGNOFF FAIL only on the electrical pending row, which has nothing left to cover (0 slew pins, worst 246.8 ps); open slack (8 return inputs into arrive_data -25.8 ps through five hold buffers; hold and output setup pass) and clocks (port skew 56.0 ps SS and 53.2 ps TT on 3 ungated free-running registers; clock slew 34.1 ps TT passes); DRC, LVS, equivalence, RTL, bench, gate-level, mutants, IR pass (lrm_hub_acceptance)"
 lrm_hub,hub_accept_c,global_route,-5.8,-5.8,5.6,0,,,925af12,"free-running branches 20 ps after the mean: one return input -5.8 ps, hold +5.6 ps FF, skew 55.4 ps SS; 299,546 um (lrm_hub_acceptance)"
 lrm_hub,hub_accept_c,route,,,,0,1,,925af12,"detailed route stopped after 28 iterations and 49 min at one violation, held since the 22nd iteration, for the time left; the build and the branch went back to hub_accept_b (lrm_hub_acceptance)"
+lrm_top,so_top7,signoff,13.5,0,2.2,,0,,4fac44c,"signoff run --record on top_repair_main with the bank views of so_bank7: every item passes; FAIL on the pending rows of slack, electrical and routing, which had nothing left under them, and its power and IR read the bank's sign-off folder while so_bank7b was emptying it (macro power 10.9 mW); rerun as so_top7b (lrm_top_repair)"
+lrm_top,so_top7b,signoff,13.5,0,2.2,,0,,4fac44c,"signoff run --record repeated without those rows: SIGNOFF OPEN lrm_top, 28 checks pass, open only levels (the hub's run); setup +13.5 ps, hold +2.2 ps, clock-pin slew 47.7 ps, port skew 31.7 ps, IR 1.87%, power 180.0 mW (lrm_top_repair)"
+lrm_top_eco,so_top_eco7b,signoff,13.5,,2.2,,0,,4fac44c,"make top-eco-gds (the repaired top with the B0 bank of so_bank_eco6), then signoff run --record after so_bank_eco6 had ended: SIGNOFF OPEN lrm_top_eco, 29 checks pass, open only levels (the B0 bank's and the hub's runs); a first run started while so_bank_eco6 was writing its folder was stopped (lrm_top_repair)"

@@ -91,7 +91,7 @@ lrm_top,exceptions,22
 lrm_top,hold_slack_ns,0.002201
 lrm_top,max_delays_ns,1
 lrm_top,period_ns,1
-lrm_top,power_mw,20.8771
+lrm_top,power_mw,180.017
 lrm_top,setup_slack_ns,0.013457
 lrm_top,synth_cells,7633
 lrm_top,timed_endpoints,15321
@@ -108,16 +108,16 @@ lrm_top_eco,bench_release_latency,9
 lrm_top_eco,bench_release_per_cycle,1
 lrm_top_eco,bench_window_end_ns,2736
 lrm_top_eco,bench_window_start_ns,736
-lrm_top_eco,cell_area_um2,1854.68
+lrm_top_eco,cell_area_um2,1855.23
 lrm_top_eco,core_area_um2,62551.7
 lrm_top_eco,die_area_um2,63126.2
 lrm_top_eco,excepted_endpoints,922
 lrm_top_eco,exceptions,22
-lrm_top_eco,hold_slack_ns,-0.002896
+lrm_top_eco,hold_slack_ns,0.002201
 lrm_top_eco,max_delays_ns,1
 lrm_top_eco,period_ns,1
-lrm_top_eco,power_mw,180.096
-lrm_top_eco,setup_slack_ns,-0.07158
+lrm_top_eco,power_mw,180.161
+lrm_top_eco,setup_slack_ns,0.013457
 lrm_top_eco,synth_cells,7633
 lrm_top_eco,timed_endpoints,15321
-lrm_top_eco,wire_length_um,247531
+lrm_top_eco,wire_length_um,247179
