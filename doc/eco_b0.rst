@@ -215,6 +215,6 @@ Open
   during the route did not converge in three forms (runs
   ``eco_b0_held_clocks``, ``eco_b0_held_clocks_rect`` and
   ``eco_b0_held_clocks_cut``), so that route is not used.
-* The top of the B0 revision (``signoff/lrm_top_eco.toml``) has not been
-  signed off on this bank. Its frozen check passed on the previous B0 bank
-  (``so_top_eco4_frozen``). The new B0 bank's LEF equals the base's again.
+* The top of the B0 revision (``signoff/lrm_top_eco.toml``) with this B0
+  bank is SIGNOFF OPEN only on its levels (``so_top_eco7b``), since the B0
+  bank's run and the hub's are OPEN. The B0 bank's LEF equals the base's.
