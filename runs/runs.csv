@@ -179,3 +179,4 @@ lrm_hub,hub_accept_c,route,,,,0,1,,925af12,"detailed route stopped after 28 iter
 lrm_top,so_top7,signoff,13.5,0,2.2,,0,,4fac44c,"signoff run --record on top_repair_main with the bank views of so_bank7: every item passes; FAIL on the pending rows of slack, electrical and routing, which had nothing left under them, and its power and IR read the bank's sign-off folder while so_bank7b was emptying it (macro power 10.9 mW); rerun as so_top7b (lrm_top_repair)"
 lrm_top,so_top7b,signoff,13.5,0,2.2,,0,,4fac44c,"signoff run --record repeated without those rows: SIGNOFF OPEN lrm_top, 28 checks pass, open only levels (the hub's run); setup +13.5 ps, hold +2.2 ps, clock-pin slew 47.7 ps, port skew 31.7 ps, IR 1.87%, power 180.0 mW (lrm_top_repair)"
 lrm_top_eco,so_top_eco7b,signoff,13.5,,2.2,,0,,4fac44c,"make top-eco-gds (the repaired top with the B0 bank of so_bank_eco6), then signoff run --record after so_bank_eco6 had ended: SIGNOFF OPEN lrm_top_eco, 29 checks pass, open only levels (the B0 bank's and the hub's runs); a first run started while so_bank_eco6 was writing its folder was stopped (lrm_top_repair)"
+lrm_top,handoff_s6,final,,,,,,,104a441,"make handoff with the partitions' views and the top's 5_route.odb held (-o) on this tree's build: shift-mode SDC views written again, 0 of 64 files missing, 66 files in build/handoff/MANIFEST.txt; verdicts listed: base bank PASS, hub OPEN, base top OPEN, B0 bank OPEN, B0 top OPEN"

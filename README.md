@@ -38,7 +38,7 @@ Closed:
 - Bank: every check passes (`so_bank7b`). The registers at the far end of long clock leaves get a buffer of their own in an ECO stage on the routed database, which took the clock-pin slew from 70.9 to 59.7 ps (record `lrm_bank_clock_leaves`).
 - Top: setup, hold, slew and routing pass after a repair stage on its routed database: -71.6 to +13.5 ps setup, -2.9 to +2.2 ps hold, 4 slew pins and 1 router violation to none (record `lrm_top_repair`). The top is OPEN only because the hub's run is.
 - B0: the change is 78 cells on the routed bank, equivalent to the patched RTL, with the base's abstract. Scan shifts through the B0 bank and the B0 top.
-- `make handoff` collects GDS, LEF, Liberty at three corners, netlist, SPEF per corner and the SDC of each mode with each level's sign-off report for both revisions (run at release 1.0, not repeated on this tree).
+- `make handoff` collects GDS, LEF, Liberty at three corners, netlist, SPEF per corner and the SDC of each mode with each level's sign-off report for both revisions (run handoff_s6 on this tree's build: 66 files, the bank PASS and every other level OPEN).
 
 Open (each stands in `signoff/pending` with its figure, cause and attempts):
 - Hub: setup -150.6 ps on the lane select, hold -12.9 ps, port-register skew 59.8 ps, 316 slew pins. A later hub on the hub development branch routes at -25.8 ps on 8 return inputs with hold, slew and clock-pin slew met and port skew at 56.0 ps, placed at 50.5% on a shorter outline (record `lrm_hub_acceptance`, run `so_hub7`). The top has not been built on it.
