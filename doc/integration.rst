@@ -5,6 +5,8 @@ Tuamotu-LRM is delivered as one hard block, ``lrm_top``, which chip integration 
 
 The block is not signed off, in either revision. The figures under Measured figures come from one release run of the whole build, and closure will move them.
 
+Since that run the bank has two ECO stages on its routed database, and it is signed off (SIGNOFF PASS, run ``so_bank7b``). The first gives the registers at the far end of long clock leaves a BUFx6f of their own (four in each bank), and the second swaps cells to SLVT and sizes four. The bank's pins, abstract, clock arrival (457 ps mean at SS) and port skew (26.8 ps) are those of the release, and its views are written again from the new database. The top keeps its released placement and clock tree and gains a repair stage on its routed database (55 cells to SLVT, 7 sized, 4 delay cells), after which only its levels stay open (runs ``so_top7b`` and ``so_top_eco7b``). The B0 bank changes 78 cells and swaps 48 on that base, and misses setup by 8.2 ps at ``inj_armed`` (``so_bank_eco6``). The hub is the released one.
+
 Hand-off set
 ------------
 
