@@ -1,6 +1,41 @@
 Tuamotu-LRM release 1.0
 =======================
 
+Release candidate 1.1
+---------------------
+
+The tree after release 1.0 was built once more from a clean checkout of
+commit bec7119 with an empty build folder: ``make signoff
+SIGNOFF_RECORD=--record``, both revisions, run ``release_1_1`` (record
+``runs/release_1_1.rst``). It is not tagged, since its tops are not signed
+off:
+
+=============== ======== =======================================================
+Configuration   Verdict  Not passed in release_1_1
+=============== ======== =======================================================
+lrm_bank        PASS
+lrm_hub         PASS
+lrm_bank_eco    PASS
+lrm_top         @TOPV@   routing, 13 router violations left by the top's repair
+                         stage at the hub's south-west corner; electrical failed
+                         only on the pending row of a slew pin that is met in
+                         this build (the row is gone since)
+lrm_top_eco     @ECOV@   the same
+=============== ======== =======================================================
+
+Own checks: flat timing fails in the functional mode (setup -93.6 ps at
+SS into the hub's ``ret_tcam_*`` return registers, hold -5.7 ps at FF from
+bank 0 into the top) and passes in the shift mode; the reset X check on
+the RTL does not compile under Icarus, and passes on the placed netlists.
+Idle power is 9.9% of the sustained run for both revisions, the release
+latency 9 cycles, the SLVT share 16.9% of the chip, and the placed
+utilization 52.5% for the bank and 50.5% for the hub. Every open item
+stands in ``signoff/pending``, below. ``make handoff`` and ``signoff run
+--release`` were not run on this build.
+
+Release 1.0
+-----------
+
 Release 1.0 holds both revisions of Tuamotu-LRM, the base revision and the
 B0 stepping, built from one tree. The base keeps first-write-wins on every
 equal-priority tie. In B0 a return from the TCAM-replacement port wins such
@@ -84,16 +119,15 @@ cause and the attempts made on it. The list below is the tree's present
 one. The list as released is ``signoff/pending`` at the tag
 ``release-1.0``. Since then the rows of the bank, the hub and the B0 bank
 have gone, since they pass whole sign-off runs on the tree's build
-(README). Both tops keep one slew row, on the port buffer of the hub's
-``ret_tcam_credit``. Two rows of the own checks stand: flat timing, and the
-reset X check on the RTL, which Icarus cannot compile since the hub's lane
-arrivals are registered:
+(README), and so have the tops' slew rows, met in run release_1_1. Both
+tops keep a routing row. Two rows of the own checks stand: flat timing, and
+the reset X check on the RTL, which Icarus cannot compile since the hub's
+lane arrivals are registered:
 
 .. literalinclude:: ../signoff/pending
    :language: none
 
-None of these changes is in a release yet: the next one needs a clean
-``make signoff`` of the tree.
+The list as it stands after run ``release_1_1``.
 
 Rebuilding
 ----------

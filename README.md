@@ -4,16 +4,16 @@ Tuamotu-LRM is the lookup-result merge and reorder buffer of one ingress pipelin
 
 ![Routed top level on this tree's build, with the hub on its shorter outline (run so_top9)](runs/img/lrm_top.png)
 
-Release 1.0 (tag `release-1.0`) holds both revisions: the base, and the B0 stepping in which a TCAM-replacement return wins an equal-priority tie. Since the release, **the bank (`so_bank8`), the hub (`so_hub9`) and the B0 bank (`so_bank_eco7b`) are signed off on this tree's build: SIGNOFF PASS**. The top (`so_top9`) and the B0 top (`so_top_eco8`) are not: each misses one slew pin, the port buffer of the hub's `ret_tcam_credit` at the north edge, and passes every other check. Two of the project's own checks also fail: flat timing, where the partitions are read as netlists with their parasitics rather than as their views, and the reset X check on the RTL, which Icarus can no longer compile. Both stand in `signoff/pending` and below. No clean `make signoff` has been run on this tree, so these are not yet release figures. `doc/release.rst` describes release 1.0, and `doc/integration.rst` holds the integration notes, with a paragraph on what changed since.
+Release 1.0 (tag `release-1.0`) holds both revisions: the base, and the B0 stepping in which a TCAM-replacement return wins an equal-priority tie. This tree is release candidate 1.1, and its figures come from one clean `make signoff SIGNOFF_RECORD=--record` of commit bec7119 on an empty build folder (run `release_1_1`, record `runs/release_1_1.rst`; later commits change only records, docs and the pending list). In that run **the bank, the hub and the B0 bank are signed off: SIGNOFF PASS**. The top and the B0 top are not: each has 13 router violations left by the top's repair stage at the hub's south-west corner, and each read FAIL in the run because the pending row of a slew pin that this build no longer misses still stood; that row is gone and the routing rows are in. Two of the project's own checks also fail: flat timing, where the partitions are read as netlists with their parasitics rather than as their views, and the reset X check on the RTL, which Icarus cannot compile. Each open item stands in `signoff/pending` and below. `doc/release.rst` describes the releases, and `doc/integration.rst` holds the integration notes.
 
 ## Targets and measured results
 
-The figures come from `signoff run` of each level on this tree's build and from its own checks, at the commit that added the runs to `runs/runs.csv`: the bank `so_bank8`, the hub `so_hub9`, the top `so_top9`, the B0 bank `so_bank_eco7b`, the B0 top `so_top_eco8`, the own checks `own_checks_s7`. That build is the release_1_0 build with the stages whose inputs changed redone: the bank's two stages on its routed database, the hub built again on its new outline with a repair stage on its routed database, the top placed and routed again on the hub's outline with its repair stage, and the B0 change. No clean `make signoff` has been run on this tree.
+The figures come from run `release_1_1`: `make signoff SIGNOFF_RECORD=--record` on a clean clone of commit bec7119 with an empty build folder, @WALL@ on 15 cores, which built every level of both revisions from the RTL, ran `signoff run` on the five configurations and ran the own checks. The bank, the hub and the B0 bank came out equal in every recorded figure to the earlier runs of the same scripts (so_bank8, so_hub9, so_bank_eco7b); the top was placed on the hub's final views, where the earlier top (so_top9) was placed on an earlier hub run's views, so its figures differ.
 
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank +5.8 ps, hub +6.9 ps, top +17.7 ps, B0 bank +6.4 ps; flat -82.8 ps on chip inputs into the hub (`ret_tcam_*`) | met at every level, missed flat |
-| Hold at FF, 8 ps uncertainty | >= 0 | bank +3.5 ps, hub +2.4 ps, top +2.1 ps, B0 bank +3.9 ps; flat -7.1 ps (`rel_receiver_up` into the hub) | met at every level, missed flat |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank +5.8 ps, hub +6.9 ps, top +7.7 ps, B0 bank +6.4 ps; flat -93.6 ps on chip inputs into the hub (`ret_tcam_*`) | met at every level, missed flat |
+| Hold at FF, 8 ps uncertainty | >= 0 | bank +3.5 ps, hub +2.4 ps, top +1.9 ps, B0 bank +3.9 ps; flat -5.7 ps (bank 0's `busy` into the top's `hub_cg_en`) | met at every level, missed flat |
 | Scan shift at 100 MHz | setup and hold >= 0 | met at every level; flat shift passes at SS, TT and FF | met |
 | Merge endpoints with the 60 ps margin for the B0 change | >= 0 against the margin | 9 endpoints under it by up to 24.3 ps by the bank repair stage's estimate; the B0 bank then closed at +6.4 ps | missed on the base, not needed by B0 |
 | Admissions and releases per cycle, sustained, lookups answered 470 to 500 cycles after admission | >= 1.0 | 1.0 and 1.0, 508 to 509 of 512 tags in flight | met |
@@ -24,27 +24,27 @@ The figures come from `signoff run` of each level on this tree's build and from 
 | SLVT share | <= 35% | bank 18.3%, hub 18.7%, top cells 3.5%, chip 16.9% | met |
 | Plain channels | <= 12 um | 11.664 to 11.976 um | met |
 | Static IR drop per rail | <= 0.5% partition, 2.5% top | bank 0.46%, hub 0.18%, top 1.86% | met |
-| Clock-pin slew at TT | <= 60 ps | bank 59.7 ps, B0 bank 59.68 ps, hub 30.6 ps, top 32.8 ps | met |
-| Port-register skew | <= 50 ps | bank 26.8 ps, hub 30.4 ps, top 38.7 ps (functional clock) | met |
-| Slew on data pins at SS | <= 320 ps | 0 pins in the partitions (hub worst 272.5 ps); 1 pin at the top, 342.6 ps on `output928/A` | missed at the top |
-| Routing and DRC | clean | clean at every level | met |
-| Idle standard-cell power | <= 15% of full load | 10.0% for the base and 10.0% for B0 (own checks on this tree's netlists); estimates at the typical corner with typical-only memory models | met |
+| Clock-pin slew at TT | <= 60 ps | bank 59.7 ps, B0 bank 59.68 ps, hub 30.6 ps, top 39.2 ps | met |
+| Port-register skew | <= 50 ps | bank 26.8 ps, hub 30.4 ps, top 35.4 ps (functional clock) | met |
+| Slew on data pins at SS | <= 320 ps | 0 pins at every level (run so_top_rows for the tops, on the release build without the old pending row) | met |
+| Routing and DRC | clean | clean in the partitions; 13 router violations at each top, left by the top's repair stage at the hub's south-west corner; DRC 1 marker at each top (V5 spacing on the same net) | missed at the top |
+| Idle standard-cell power | <= 15% of full load | 9.9% for the base and 9.9% for B0 (own checks of release_1_1); estimates at the typical corner with typical-only memory models | met |
 | B0 change | <= 300 cells added or moved, equivalent to the patched RTL | 84 added, 5 Vt swaps, 0 moved (89 of 300); equivalence, frozen, DRC and LVS pass | met |
 | Coverage, lines and branches | >= 90% | 100% at every level, three written exclusions at the top | met |
 
 ## Status
 
-Closed:
-- Bank: every check passes (`so_bank8`, the same databases as `so_bank7b`, run again because the top's bench, through which the bank is tested, now holds the new hub RTL). Registers at the far end of long clock leaves get a buffer of their own in an ECO stage on the routed database (record `lrm_bank_clock_leaves`).
-- Hub: every check passes (`so_hub9`). Lane arrivals come from registers, the outline is 196.34 x 30.78 um placed at 50.5%, the free-running clock branches stand 20 ps after the mean, and a repair stage on the routed hub swaps 11 data cells and lane 0's clock gate to SLVT (record `lrm_hub_acceptance`).
-- Top: placed and routed again on the hub's new outline, then repaired on its routed database (`so_top9`, record `lrm_top_rebuild`). Every check passes but one slew pin (below).
-- B0: the change is 84 cells and 5 Vt swaps on the routed bank, equivalent to the patched RTL, with the base's abstract and no clock net changed besides the two leaves that take the new flops (`so_bank_eco7b`, record `lrm_bank_eco_read_taps`). Scan shifts through the B0 bank and the B0 top.
-- `make handoff` collects GDS, LEF, Liberty at three corners, netlist, SPEF per corner and the SDC of each mode with each level's sign-off report for both revisions. It was last run on last session's build (run `handoff_s6`), not on this one.
+Closed in run `release_1_1` (a clean `make signoff` of bec7119):
+- Bank: SIGNOFF PASS, 27 checks. Registers at the far end of long clock leaves get a buffer of their own in an ECO stage on the routed database (record `lrm_bank_clock_leaves`), and a repair stage swaps cells to SLVT.
+- Hub: SIGNOFF PASS, 26 checks. Lane arrivals come from registers, the outline is 196.34 x 30.78 um placed at 50.5%, the free-running clock branches stand 20 ps after the mean, and a repair stage on the routed hub swaps 11 data cells and lane 0's clock gate to SLVT (record `lrm_hub_acceptance`).
+- B0 bank: SIGNOFF PASS, 29 checks. The change is 84 cells and 5 Vt swaps on the routed bank, equivalent to the patched RTL, with the base's abstract and no clock net changed besides the two leaves that take the new flops (record `lrm_bank_eco_read_taps`). Scan shifts through the B0 bank and the B0 top.
+- The slew pin that held both tops open before (`output928/A`, 342.6 ps in so_top9) is met in this build: the port buffer is now driven by a repeater of the top's, not by the hub's pin.
 
 Open (each stands in `signoff/pending` with its figure and cause):
-- Top and B0 top, electrical: slew 342.6 ps at SS against 320 ps on `output928/A`, the port buffer of the hub's `ret_tcam_credit` at the north edge, whose net runs straight from the hub's pin across bank 1. A buffer beside the hub's pin left an M2 short with a neighbour through two routing rounds and was taken out of the flow (record `lrm_top_rebuild`).
-- Flat timing, own check: setup -82.8 ps at SS on 20 chip inputs (`ret_tcam_*`) into the hub's return registers, and hold -7.1 ps at FF on `rel_receiver_up` into the hub. The top's timing reads the hub through its views, and those paths pass there. The top's input buffer drives 30.6 fF to the hub's pin with a 206 ps edge, and the hub still has six hold buffers on those inputs although their hold slack is now large. The hub-to-bank hold of release 1.0 (-18.9 ps) is gone (+3.4 ps at FF).
-- Reset X check on the RTL, own check: Icarus stops on the hub's registered lane arrival (`rtl/lrm_hub.sv`, a variable index into the outer dimension of a packed array). The check on the placed netlists passes. A form that Icarus reads synthesizes to a different netlist, so it waits for the hub's next build.
+- Top and B0 top, routing: 13 router violations, 12 of them at the hub's south-west corner on M2, M3 and V5 (nets `_04546_`, `_05355_`, `net3165`, `net3289`, `net5762`, `net3207`). The flow's own route of the top was clean; the top's repair stage changed 21 cells, took 42 nets again and then 428 and 17 routed neighbours in two more rounds, and 18 nets were still in violation after its last round. The earlier top of so_top9, placed on an earlier hub run's views, went through the same stage clean. No attempt has been made on this yet.
+- Flat timing, own check: setup -93.6 ps at SS on 20 chip inputs (`ret_tcam_*`) into the hub's return registers, and hold -5.7 ps at FF from bank 0's `busy` into the top's `hub_cg_en`. The top's timing reads the partitions through their views, and those paths pass there. The `ret_tcam_*` port buffers at the north edge drive 73.6 um of wire across bank 1 to the hub's pins: 85 ps of wire with a 261 ps edge at the pin. Sizing the top's cells by flat timing took the setup only to -65.5 ps and its route did not converge (record `lrm_top_flat_repair`); a repeater beside the hub's pins or fewer delay cells at the hub's inputs is the next step.
+- Reset X check on the RTL, own check: Icarus stops on the hub's registered lane arrival (`rtl/lrm_hub.sv`, a variable index into the outer dimension of a packed array). The check on the placed netlists passes. A generate-loop form that Icarus compiles passes the check (run `reset_x_generate`) but synthesizes to a different hub netlist, so it waits for the hub's next build.
+- `make handoff` was not run on this build; the last hand-off is `handoff_s6`, on an earlier build. `signoff run --release` was not run, since the tops do not pass.
 
 RTL freeze is declared at commit 21be8a5. Every later RTL change needs a reason from a report, a review or a failing test, and the B0 change is a patch in `eco/`, applied to a copy.
 
