@@ -5,7 +5,7 @@ Tuamotu-LRM is delivered as one hard block, ``lrm_top``, which chip integration 
 
 The block is not signed off, in either revision. The figures under Measured figures come from one release run of the whole build, and closure will move them.
 
-Since that run every level has changed. On this tree's build the bank, the hub and the B0 bank pass whole sign-off runs, and both tops miss only one slew pin (README). The bank has two ECO stages on its routed database: the registers at the far end of long clock leaves get a BUFx6f of their own (four in each bank), and a repair stage swaps cells to SLVT and sizes four (run ``so_bank8``). Its pins, abstract, clock arrival (457 ps mean at SS) and port skew (26.8 ps) are those of the release. The hub registers its lane arrivals, is 196.344 x 30.78 um (27.65 um shorter at its west end, with its return and configuration pins moved west of the bank pins), balances its free-running clock branches 20 ps after the mean, and has a repair stage on its routed database that swaps 11 data cells and lane 0's clock gate to SLVT (run ``so_hub9``). Its port budgets are unchanged. The top was placed, routed and repaired again on the hub's outline. It passes every check but one slew pin, the port buffer of the hub's ``ret_tcam_credit`` at the north edge at 342.6 ps against 320 ps, on a net driven straight from the hub's pin (run ``so_top9``, record ``lrm_top_rebuild``). The B0 bank adds 84 cells and swaps 5 on that bank, with the base's abstract (run ``so_bank_eco7b``). Flat timing, with the partitions read as netlists and parasitics, still misses on chip inputs into the hub (setup -82.8 ps at SS on ``ret_tcam_*``, hold -7.1 ps at FF on ``rel_receiver_up``), which the top's timing by the hub's views passes (run ``own_checks_s7``). Figures elsewhere in these notes are still those of ``release_1_0`` unless they name another run.
+Since that run every level has changed. In run ``release_1_1``, a clean ``make signoff`` of the tree, the bank, the hub and the B0 bank pass whole sign-off runs, and both tops fail only on 13 router violations and 1 DRC marker that the top's repair stage left at the hub's south-west corner, and on a stale pending row (README). The bank has two ECO stages on its routed database: the registers at the far end of long clock leaves get a BUFx6f of their own (four in each bank), and a repair stage swaps cells to SLVT and sizes four. Its pins, abstract, clock arrival (457 ps mean at SS) and port skew (26.8 ps) are those of release 1.0. The hub registers its lane arrivals, is 196.344 x 30.78 um (27.65 um shorter at its west end, with its return and configuration pins moved west of the bank pins), balances its free-running clock branches 20 ps after the mean, and has a repair stage on its routed database that swaps 11 data cells and lane 0's clock gate to SLVT. Its port budgets are unchanged. The top was placed, routed and repaired again on the hub's outline: setup +7.7 ps, hold +1.9 ps, no pin over the slew limit, port skew 35.4 ps, static drop 1.86% (run ``release_1_1``). The B0 bank adds 84 cells and swaps 5 on that bank, with the base's abstract. Flat timing, with the partitions read as netlists and parasitics, still misses on chip inputs into the hub (setup -93.6 ps at SS on ``ret_tcam_*``, whose port buffers at the north edge drive 73.6 um across bank 1 to the hub's pins) and on one hold path from bank 0 into the top (-5.7 ps at FF), which the top's timing by the views passes (run ``release_1_1``). Figures elsewhere in these notes are still those of ``release_1_0`` unless they name another run.
 
 Hand-off set
 ------------

@@ -6,7 +6,7 @@ clone of commit bec7119 with an empty build folder, on a machine that held
 no earlier build. It built both revisions of every level from the RTL, ran
 ``signoff run`` on the five configurations, recorded their figures in
 ``runs/signoff.csv`` and ran the own checks with their bad inputs. It
-started at 15:11 and ended at @END@, @WALL@ on the machine's 15 cores, with
+started at 15:11 and ended at 20:48, 5 h 37 min on the machine's 15 cores, with
 the partitions on 4 threads each, the top on 8 and the top's repair stage
 on 4.
 
@@ -15,7 +15,27 @@ Steps
 
 Minutes from the start (``build/signoff_logs/summary.txt``):
 
-@STEPS@
+===================== ======= ======= ======= ==========================
+Step                  Start   End     Took    Result
+===================== ======= ======= ======= ==========================
+build_lrm_hub         0.0     91.6    91.6    built
+build_lrm_bank        0.0     126.3   126.3   built
+signoff_lrm_hub       126.3   140.4   14.1    PASS
+signoff_lrm_bank      126.3   149.6   23.2    PASS
+build_lrm_bank_eco    149.6   170.4   20.8    built
+signoff_lrm_bank_eco  170.4   189.7   19.2    PASS
+build_lrm_top         126.3   292.9   166.6   built, 13 router violations
+build_lrm_top_eco     292.9   293.1   0.2     GDS merged
+own_power             292.9   316.5   23.6    pass
+signoff_lrm_top       292.9   333.2   40.3    FAIL
+signoff_lrm_top_eco   293.1   334.1   41.0    FAIL
+own_checks            292.9   337.1   44.2    flat timing and reset X RTL fail
+===================== ======= ======= ======= ==========================
+
+The run took 5 h 37 min against 2 h 50 min for release_1_0: the bank now
+has its two stages on the routed database, the hub a repair stage, and the
+top's repair stage took three routing rounds of 13 to 20 minutes each
+(about 100 minutes of the top's 167).
 
 The partitions came out equal to the runs of the earlier build from the
 same scripts in every recorded figure: the bank to so_bank8 (setup +5.8 ps,
@@ -118,10 +138,13 @@ Flat timing, func               fail: setup -93.6 ps at SS on 20 ret_tcam_* inpu
                                 busy into the top's hub_cg_en; TT passes
 Flat timing, shift              pass at SS, TT and FF
 Idle power                      pass: 9.9% of the sustained run, base and B0
-Bad inputs                      @BAD@
+Bad inputs                      every one fails as it must (11)
 =============================== ======================================================
 
 Not run
 -------
 
 ``signoff run --release`` was not run, since the tops do not pass.
+
+The top's layout picture and congestion map in ``runs/img`` are those of
+this run (``make top-images`` on its build).

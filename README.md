@@ -2,13 +2,13 @@
 
 Tuamotu-LRM is the lookup-result merge and reorder buffer of one ingress pipeline of a 51.2 Tb/s switch. It admits each packet's 224-bit parser metadata, merges up to three lookup results per packet from the exact-match, LPM and TCAM-replacement engines in any order, and releases one 320-bit record per packet in admission order, one admission and one release per cycle at 1.0 GHz in ASAP7. It is built as four copies of one hardened bank (`lrm_bank`, 128 entries and six SRAM macros each), a hub (`lrm_hub`) and the top (`lrm_top`).
 
-![Routed top level on this tree's build, with the hub on its shorter outline (run so_top9)](runs/img/lrm_top.png)
+![Routed top level of run release_1_1, the clean make signoff of bec7119](runs/img/lrm_top.png)
 
 Release 1.0 (tag `release-1.0`) holds both revisions: the base, and the B0 stepping in which a TCAM-replacement return wins an equal-priority tie. This tree is release candidate 1.1, and its figures come from one clean `make signoff SIGNOFF_RECORD=--record` of commit bec7119 on an empty build folder (run `release_1_1`, record `runs/release_1_1.rst`; later commits change only records, docs and the pending list). In that run **the bank, the hub and the B0 bank are signed off: SIGNOFF PASS**. The top and the B0 top are not: each has 13 router violations left by the top's repair stage at the hub's south-west corner, and each read FAIL in the run because the pending row of a slew pin that this build no longer misses still stood; that row is gone and the routing rows are in. Two of the project's own checks also fail: flat timing, where the partitions are read as netlists with their parasitics rather than as their views, and the reset X check on the RTL, which Icarus cannot compile. Each open item stands in `signoff/pending` and below. `doc/release.rst` describes the releases, and `doc/integration.rst` holds the integration notes.
 
 ## Targets and measured results
 
-The figures come from run `release_1_1`: `make signoff SIGNOFF_RECORD=--record` on a clean clone of commit bec7119 with an empty build folder, @WALL@ on 15 cores, which built every level of both revisions from the RTL, ran `signoff run` on the five configurations and ran the own checks. The bank, the hub and the B0 bank came out equal in every recorded figure to the earlier runs of the same scripts (so_bank8, so_hub9, so_bank_eco7b); the top was placed on the hub's final views, where the earlier top (so_top9) was placed on an earlier hub run's views, so its figures differ.
+The figures come from run `release_1_1`: `make signoff SIGNOFF_RECORD=--record` on a clean clone of commit bec7119 with an empty build folder, 5 h 37 min on 15 cores, which built every level of both revisions from the RTL, ran `signoff run` on the five configurations and ran the own checks. The bank, the hub and the B0 bank came out equal in every recorded figure to the earlier runs of the same scripts (so_bank8, so_hub9, so_bank_eco7b); the top was placed on the hub's final views, where the earlier top (so_top9) was placed on an earlier hub run's views, so its figures differ.
 
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
