@@ -41,7 +41,7 @@ Closed in run `release_1_1` (a clean `make signoff` of bec7119):
 - The slew pin that held both tops open before (`output928/A`, 342.6 ps in so_top9) is met in this build: the port buffer is now driven by a repeater of the top's, not by the hub's pin.
 
 Open (each stands in `signoff/pending` with its figure and cause):
-- Top and B0 top, routing: 13 router violations, 12 of them at the hub's south-west corner on M2, M3 and V5 (nets `_04546_`, `_05355_`, `net3165`, `net3289`, `net5762`, `net3207`). The flow's own route of the top was clean; the top's repair stage changed 21 cells, took 42 nets again and then 428 and 17 routed neighbours in two more rounds, and 18 nets were still in violation after its last round. The earlier top of so_top9, placed on an earlier hub run's views, went through the same stage clean. No attempt has been made on this yet.
+- Top and B0 top, routing and DRC: 13 router violations, 12 of them on M2 and M3 at the hub's south-west corner (nets `_04546_`, `_05355_`, `net3165`, `net3289`, `net5762`) and 1 V5 cut spacing on `net3207` at (184.8, 105.0) um, which is also the one DRC marker. The flow's own route of the top was clean; the top's repair stage changed 21 cells, took 42 nets again and then 428 and 17 routed neighbours in two more rounds, and 18 nets were still in violation after its last round. The earlier top of so_top9, placed on an earlier hub run's views, went through the same stage clean. No attempt has been made on this yet.
 - Flat timing, own check: setup -93.6 ps at SS on 20 chip inputs (`ret_tcam_*`) into the hub's return registers, and hold -5.7 ps at FF from bank 0's `busy` into the top's `hub_cg_en`. The top's timing reads the partitions through their views, and those paths pass there. The `ret_tcam_*` port buffers at the north edge drive 73.6 um of wire across bank 1 to the hub's pins: 85 ps of wire with a 261 ps edge at the pin. Sizing the top's cells by flat timing took the setup only to -65.5 ps and its route did not converge (record `lrm_top_flat_repair`); a repeater beside the hub's pins or fewer delay cells at the hub's inputs is the next step.
 - Reset X check on the RTL, own check: Icarus stops on the hub's registered lane arrival (`rtl/lrm_hub.sv`, a variable index into the outer dimension of a packed array). The check on the placed netlists passes. A generate-loop form that Icarus compiles passes the check (run `reset_x_generate`) but synthesizes to a different hub netlist, so it waits for the hub's next build.
 - `make handoff` was not run on this build; the last hand-off is `handoff_s6`, on an earlier build. `signoff run --release` was not run, since the tops do not pass.
