@@ -241,13 +241,17 @@ module lrm_hub
   // that a lane's arrival is one gate behind registers. Decoded from the tag
   // register, the arrival fed the bypass through 10 gate levels and missed
   // setup by 89.6 ps. Each bit resets with both valid and link-up registers.
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++)
-      for (int b = 0; b < BANKS; b++)
+  // One process a bit, so that a 4-state simulator that takes no variable
+  // index on the left of a packed array's outer dimension elaborates it.
+  for (genvar p = 0; p < PORTS; p++) begin : g_arrive_port
+    for (genvar b = 0; b < BANKS; b++) begin : g_arrive_bank
+      always_ff @(posedge clk) begin
         if (!rst_n || !input_rst_n)
           ret_arrive_q[p][b] <= 1'b0;
         else
           ret_arrive_q[p][b] <= pin_valid[p] && pin_engine_up[p] && pin_tag[p][1:0] == 2'(b);
+      end
+    end
   end
 
   // ROOT CLOCK GATE
