@@ -104,7 +104,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/lrm_top/cts_pre.tcl fl
 
 # GLOBAL ROUTE
 # The congestion map of the flow's own global route is the one committed.
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/lrm_top/grt_post.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/lrm_top/grt_post.tcl flow/lrm_top/crossing.tcl
 	$(TOP_RUN) do-5_1_grt
 
 $(TOP_REPORTS)/grt_congestion.png: $(TOP_RESULTS)/5_1_grt.odb flow/lrm_top/congestion.tcl flow/lrm_top/congestion_figures.py
@@ -128,7 +128,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/lrm_top/drt_pre.tcl
 # database, since that step only copies the routed database on this
 # platform, and the stock finishing steps follow. The stage keeps its own
 # pinned thread count.
-TOP_REPAIR_NUM_CORES := 4
+TOP_REPAIR_NUM_CORES := 8
 TOP_REPAIR_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/lrm_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
 	NUM_CORES=$(TOP_REPAIR_NUM_CORES) DONT_USE_CELLS='$(TOP_CELLS_DONT_USE)'

@@ -39,3 +39,9 @@ foreach net [$block getNets] {
 }
 puts "M8 guides moved to M7: $moved"
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# CROSSING NETS
+# Nets that the global router took round a bank get guides straight across
+# it on M7 (crossing.tcl). The guide file above is the router's own.
+source flow/lrm_top/crossing.tcl
+puts "Crossing nets in an M7 column: [crossing_nets]"

@@ -296,14 +296,43 @@ puts "ECO: $slew_swapped cells to SLVT and $slew_resized to a larger drive for s
 # corner, while the endpoint keeps its setup margin. BUFx2 at RVT is the
 # slowest cell that the flow allows.
 set hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+# Flat timing reads hold on two kinds of path below what the top reads on
+# the views (run release_1_1, fast corner): from a partition's register into
+# a top register (bank 0's busy into u_clock_control.hub_cg_en, -5.7 ps flat
+# and over +9.8 ps here), and from a chip input into a top register
+# (adm_valid into u_encoder.admitted, -0.4 ps flat and about +2 ps here,
+# since flat timing takes the input delays from the mean clock arrival of
+# all the levels' registers). A top register's endpoint on such a path is
+# held to a wider margin.
+set partition_hold_margin 20.0
+set port_hold_margin 8.0
+proc path_hold_margin {path} {
+  set endpoint [get_property $path endpoint]
+  set end_inst [db_inst $endpoint]
+  if {$end_inst eq "NULL" || [[$end_inst getMaster] isBlock]} {
+    return $::hold_margin
+  }
+  set start [get_property $path startpoint]
+  set name [get_full_name $start]
+  if {[llength [get_ports -quiet [string map {[ \\[ ] \\]} $name]]] > 0} {
+    return $::port_hold_margin
+  }
+  set start_inst [db_inst $start]
+  if {$start_inst ne "NULL" && [[$start_inst getMaster] isBlock]} {
+    return $::partition_hold_margin
+  }
+  return $::hold_margin
+}
 set hold_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
   set count 0
   # The endpoints are taken before any cell goes in, since a path end of
   # the timer does not outlive a change to the netlist.
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
-    lappend endpoints [get_property $path endpoint]
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $partition_hold_margin] {
+    if {[get_property $path slack] < [path_hold_margin $path]} {
+      lappend endpoints [get_property $path endpoint]
+    }
   }
   foreach endpoint $endpoints {
     if {[get_property $endpoint slack_max] < 30} {
@@ -345,6 +374,17 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+# A free site on each side of a new or resized cell. Abutting a register,
+# a delay cell's output pin took the M2 access of a clock leaf's wire, and
+# that short stood through every pass of the route, with both nets routed
+# again (run top_repair_route_e).
+set padded {}
+foreach name [dict keys $moving] {
+  lappend padded [timer_cell [$block findInst $name]]
+}
+if {[llength $padded] > 0} {
+  set_placement_padding -instances $padded -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {

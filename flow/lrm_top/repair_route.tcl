@@ -54,26 +54,6 @@ proc clear_routed_guides {} {
   return $cleared
 }
 
-# The nets of each violation in a router violation report
-proc violation_groups {report} {
-  set groups {}
-  if {![file exists $report]} {
-    return {}
-  }
-  set channel [open $report]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*srcs:} $line]} {
-      set names {}
-      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-        lappend names $name
-      }
-      lappend groups $names
-    }
-  }
-  close $channel
-  return $groups
-}
-
 set channel [open $::env(REPAIR_NETS)]
 set nets [lsearch -all -inline -not [split [read $channel] "\n"] ""]
 close $channel
@@ -89,103 +69,123 @@ if {[llength $nets] > 0} {
   puts "ECO: guides cleared on [clear_routed_guides] routed nets"
   source flow/lrm_top/drt_pre.tcl
 
+  # DOUBLE-SPACING RULE OF THE ROUTED CLOCK NETS
+  # The tree's clock nets were routed under a double-spacing rule, with
+  # their pin segments tapered to the LEF's spacing. Read back from the
+  # database, the router holds those tapers to the rule again and marks
+  # them against the supply rails on M1 and M2 (631 of the 684 markers of
+  # the release build's repair route, run release_1_1), and every pass then
+  # visits all their regions. Sign-off holds every net to the LEF's spacing.
+  # The rule is taken off the routed clock nets, whose wires stay as they
+  # are, so that the router's markers are the change's own.
+  set ruled 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ruled
+    }
+  }
+  puts "ECO: double-spacing rule taken off $ruled routed clock nets"
+
   # DETAILED ROUTING
-  # Nets that keep their wires are left alone in the router's first three
-  # passes, which route only the nets without wires, and those passes are all
-  # that run. A pass takes about 13 minutes at 4 threads however few nets
-  # change, since the router visits every region.
-  #
-  # Only violations on the nets that this stage routes are taken again, with
-  # the wires of all their signal nets removed, for up to two more rounds. A
-  # short between a net of the stage and a neighbour that kept its wires
-  # stood through all three rounds when only the stage's net was taken again
-  # (the hub's ret_tcam_credit beside its new buffer, run top_repair_s7c). The router also reads
-  # markers between untouched nets and the supply straps that the flow's own
-  # route did not report (229 in the release build, in every pass). They lie
-  # on clock nets of the tree's double-spacing rule, whose pin segments the
-  # flow's route had marked as tapers, and the stage leaves them to
-  # sign-off's routing check, which holds those nets to the LEF's spacing.
+  # The router's own passes take the change's violations, with the nets
+  # around each marker, until none is left. After the first pass, a pass
+  # visits only the regions that hold markers.
   #
   # A pin that loses its access point stops the router (DRT-1231), also on a
-  # net that the change did not touch, and the nets of the cells around that
-  # pin are taken again in the same way. Clock nets keep their wires.
-  set owned [dict create]
-  foreach name $nets {
-    dict set owned $name 1
-  }
+  # net that the change did not touch. The signal nets of that pin's cell
+  # then lose their wires, and the route runs again. Taking every net of the
+  # cells within 2 um instead routed 880 nets again at the broadcast
+  # registers, and left 27 violations (run top_repair_route_c).
+  #
+  # Markers that the passes leave are taken once more with the wires of all
+  # their nets removed, clock nets among them: a delay cell put in beside
+  # u_clock_control.hub_cg_en stood in a clock leaf's M2 wire, and that
+  # short stood through 17 passes while the leaf kept its wire (run
+  # top_repair_route_d).
   set drc $::env(REPORTS_DIR)/repair_route_drc.rpt
-  for {set round 1} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc -droute_end_iter 2 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    set stuck {}
-    if {$failed} {
-      if {$round > 2 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> pin_inst pin_name]} {
-        error $message
-      }
-      set box [[$block findInst $pin_inst] getBBox]
-      set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-      foreach inst [$block getInsts] {
-        set other [$inst getBBox]
-        if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
-            || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && ![is_clock_net $net]} {
-            lappend stuck $net
-          }
-        }
-      }
-    } else {
-      set seen [dict create]
-      foreach names [violation_groups $drc] {
-        set touched 0
-        foreach name $names {
-          if {[dict exists $owned $name]} {
-            set touched 1
-          }
-        }
-        if {!$touched} {
-          continue
-        }
-        foreach name $names {
-          set net [$block findNet $name]
-          if {$net ne "NULL" && ![dict exists $seen $name] && ![$net isSpecial] && ![is_clock_net $net]} {
-            dict set seen $name 1
-            lappend stuck $net
-          }
-        }
-      }
-    }
-    if {[llength $stuck] == 0 || $round > 2} {
-      break
-    }
-    puts "ECO: round $round leaves [llength $stuck] routed nets in violations, routing them again"
-    foreach net $stuck {
-      dict set owned [$net getName] 1
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+  proc new_guides {round} {
     source $::env(FASTROUTE_TCL)
     global_route -congestion_report_file $::env(REPORTS_DIR)/repair_congestion_$round.rpt -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
     move_upper_guides
     clear_routed_guides
     source flow/lrm_top/drt_pre.tcl
   }
-  set markers 0
-  if {[file exists $drc]} {
+  proc take_again {nets label} {
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO: $label, [llength $nets] nets routed again"
+  }
+  proc marker_count {drc} {
+    set markers 0
+    if {[file exists $drc]} {
+      set channel [open $drc]
+      foreach line [split [read $channel] "\n"] {
+        if {[string match "violation type:*" $line]} {
+          incr markers
+        }
+      }
+      close $channel
+    }
+    return $markers
+  }
+  set round 1
+  set access_retries 0
+  set marker_retries 0
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc -droute_end_iter 20 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    incr round
+    if {$failed} {
+      if {$access_retries >= 2 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> pin_inst pin_name]} {
+        error $message
+      }
+      incr access_retries
+      set cell [$block findInst $pin_inst]
+      if {$cell eq "NULL"} {
+        set cell [$block findInst [string map {\\ {}} $pin_inst]]
+      }
+      if {$cell eq "NULL"} {
+        error "DRT-1231 names $pin_inst, which the database does not hold"
+      }
+      set stuck {}
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![is_clock_net $net] && [lsearch -exact $stuck $net] < 0} {
+          lappend stuck $net
+        }
+      }
+      take_again $stuck "pin $pin_inst/$pin_name without access, the signal nets of its cell"
+      new_guides $round
+      continue
+    }
+    set markers [marker_count $drc]
+    puts "ECO: $markers router markers after route $round"
+    if {$markers == 0 || $marker_retries >= 1} {
+      break
+    }
+    incr marker_retries
+    set stuck {}
     set channel [open $drc]
     foreach line [split [read $channel] "\n"] {
-      if {[string match "violation type:*" $line]} {
-        incr markers
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $stuck $net] < 0} {
+          lappend stuck $net
+        }
       }
     }
     close $channel
+    take_again $stuck "$markers markers left"
+    new_guides $round
   }
-  puts "ECO: [llength $stuck] routed nets in violations after round $round, $markers router markers in all"
 
   # ANTENNAS
   if {[repair_antennas]} {
