@@ -248,7 +248,10 @@ puts "ECO: [dict size $resized] cells to a larger drive for setup"
 
 # SLEW
 # The driver of each pin over the target changes first to SLVT and then to
-# a larger drive. A net driven by a partition pin has no cell to change.
+# a larger drive. A net driven by a partition pin has no cell to change. A
+# chip output's port is a pin of the design and no instance pin, so its
+# driver is taken from the database (scan_out[18], 333 ps at the west edge
+# after the route of run signoff_s10a, was left over the target).
 set slew_swapped 0
 set slew_resized 0
 for {set round 1} {$round <= 4} {incr round} {
@@ -256,14 +259,25 @@ for {set round 1} {$round <= 4} {incr round} {
   set seen [dict create]
   foreach pin [dict keys [slew_pins]] {
     set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]]
-    if {[llength $net] == 0} {
-      continue
+    if {[llength $net] > 0} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] == 0} {
+        continue
+      }
+      set inst [db_inst [lindex $driver 0]]
+    } else {
+      # A chip output: its port buffer drives the wire to the die's edge.
+      set port [[ord::get_db_block] findBTerm $pin]
+      if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        continue
+      }
+      set inst NULL
+      foreach iterm [[$port getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [$iterm getInst]
+        }
+      }
     }
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] == 0} {
-      continue
-    }
-    set inst [db_inst [lindex $driver 0]]
     if {$inst eq "NULL" || ![is_logic $inst] || [dict exists $seen [$inst getName]]} {
       continue
     }
