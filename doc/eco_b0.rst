@@ -175,6 +175,16 @@ need no cell of their own: with the tie term joined into the four old
 Results
 -------
 
+Run ``release_1_2``, the clean ``make signoff`` of commit 36594f9, built
+the same B0 bank again on its own rebuilt base: its ECO script reported 84
+new cells and 36 nets of the database that lose their wires, and
+``signoff run signoff/lrm_bank_eco.toml`` gave SIGNOFF PASS with 29 checks,
+the frozen-design check reading 0 changes of ports, pins, pin order,
+outline, placement and clock tree, setup +6.4 ps at SS, hold +3.9 ps at FF
+and a clock-pin slew of 59.7 ps (``signoff run --release`` on the same
+build: PASS, 30 checks with the record). Those figures equal the ones
+below.
+
 The B0 bank on the base bank of ``so_bank7b``, sign-off run ``so_bank_eco7``
 (commit b5fa3fd), against the base's own run ``so_bank7b``. Every item of
 every check passes. The run ends in FAIL only on the two pending rows of the

@@ -3,9 +3,9 @@ Tuamotu-LRM integration notes
 
 Tuamotu-LRM is delivered as one hard block, ``lrm_top``, which chip integration places once for each ingress pipeline. It holds four placed copies of the hardened bank ``lrm_bank`` and one hardened hub ``lrm_hub``, and routes its logic on M1 to M7 with M8 and M9 for power. Both revisions come from one tree. The base revision keeps first-write-wins on every equal-priority tie, and the B0 stepping lets a TCAM-replacement return win such a tie. The ports, registers and cycle behaviour are specified in the Tuamotu-LRM interface, and the sizes and margins are derived in the Tuamotu-LRM plan and the two floorplan notes.
 
-The block is not signed off, in either revision. The figures under Measured figures come from one release run of the whole build, and closure will move them.
+Both revisions of every level are signed off by the project's sign-off: in run ``release_1_2``, a clean ``make signoff`` of commit 36594f9, ``signoff run`` gives SIGNOFF PASS for the bank, the hub, the B0 bank, the top and the B0 top. The figures under Measured figures come from that run. Two items of the project's own terms stay open: flat timing, and the 60 ps setup margin on the base bank's merge endpoints that the plan keeps for the B0 change (Open points).
 
-Since that run every level has changed. In run ``release_1_1``, a clean ``make signoff`` of the tree, the bank, the hub and the B0 bank pass whole sign-off runs, and both tops fail only on 13 router violations and 1 DRC marker that the top's repair stage left at the hub's south-west corner, and on a stale pending row (README). The bank has two ECO stages on its routed database: the registers at the far end of long clock leaves get a BUFx6f of their own (four in each bank), and a repair stage swaps cells to SLVT and sizes four. Its pins, abstract, clock arrival (457 ps mean at SS) and port skew (26.8 ps) are those of release 1.0. The hub registers its lane arrivals, is 196.344 x 30.78 um (27.65 um shorter at its west end, with its return and configuration pins moved west of the bank pins), balances its free-running clock branches 20 ps after the mean, and has a repair stage on its routed database that swaps 11 data cells and lane 0's clock gate to SLVT. Its port budgets are unchanged. The top was placed, routed and repaired again on the hub's outline: setup +7.7 ps, hold +1.9 ps, no pin over the slew limit, port skew 35.4 ps, static drop 1.86% (run ``release_1_1``). The B0 bank adds 84 cells and swaps 5 on that bank, with the base's abstract. Flat timing, with the partitions read as netlists and parasitics, still misses on chip inputs into the hub (setup -93.6 ps at SS on ``ret_tcam_*``, whose port buffers at the north edge drive 73.6 um across bank 1 to the hub's pins) and on one hold path from bank 0 into the top (-5.7 ps at FF), which the top's timing by the views passes (run ``release_1_1``). Figures elsewhere in these notes are still those of ``release_1_0`` unless they name another run.
+The bank has two ECO stages on its routed database: the registers at the far end of long clock leaves get a BUFx6f of their own (four in each bank), and a repair stage swaps cells to SLVT and sizes four. The hub registers its lane arrivals, is 196.344 x 30.78 um, balances its free-running clock branches 20 ps after the mean, and has a repair stage on its routed database that swaps cells to SLVT. The top routes the nets from the chip's return inputs straight over bank 1 on M7, and its repair stage on the routed database changes 23 cells and routes 40 nets again. The B0 bank adds 84 cells and swaps 5 on the base bank, with the base's abstract.
 
 Hand-off set
 ------------
@@ -188,7 +188,8 @@ To shift, ``test_mode`` and ``scan_en`` are held high and both clocks run at 100
 =========================== =========================== ====== =========== =========== ==========
 bits 4b to 4b+3             bank b (``u_bank0`` to 3)   clk    4 a bank    798, 798,   true
                                                                            798, 796
-bits 16 to 19               hub                         clk    4           737 each    inverted
+bits 16 to 19               hub                         clk    4           766, 766,   true
+                                                                           766, 764
 bits 20 and 21              top                         clk    2           631 each    inverted
 bit 22                      top                         clk    1           630         true
 bit 23                      top                         hclk   1           324         true
@@ -196,7 +197,7 @@ bit 23                      top                         hclk   1           324  
 
 In the B0 revision the first chain of each bank (bits 0, 4, 8 and 12) also holds the three new flops. It is 801 flops long and delivers its pattern inverted, and the other chains are as in the base.
 
-The lengths and polarities are from ``make check-scan-shift`` and ``make eco-scan-shift`` in run ``release_1_0``, which shifted all 24 chains from the top's pins, 17,924 flops in the base revision and 17,936 in the B0 revision. They change whenever a level is routed again, so the patterns must come from the handed-off netlists.
+The lengths and polarities are from ``make check-scan-shift`` and ``make eco-scan-shift`` in run ``release_1_2``, which shifted all 24 chains from the top's pins, 18,038 flops in the base revision and 18,050 in the B0 revision. They change whenever a level is routed again, so the patterns must come from the handed-off netlists.
 
 Idle behaviour and ``cg_en``
 ----------------------------
@@ -274,9 +275,9 @@ All views are rebuilt by make from a clean checkout with the installed tools. A 
 Measured figures
 ----------------
 
-Every figure in this section comes from run ``release_1_0``, a full ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of commit a9f0c8b. Each level's sign-off run wrote its report to ``build/signoff/<level>/report.json``, each step wrote its log to ``build/signoff_logs``, and the own checks wrote under ``build/checks``. Timing through the memories at SS and FF, the power and the static drop rest on the memories' typical-only views, so they are estimates.
+Every figure in this section comes from run ``release_1_2``, a full ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of commit 36594f9. Each level's sign-off run wrote its report to ``build/signoff/<level>/report.json``, each step wrote its log to ``build/signoff_logs``, and the own checks wrote under ``build/checks``. Timing through the memories at SS and FF, the power and the static drop rest on the memories' typical-only views, so they are estimates.
 
-The run gives the verdicts below. A level is signed off only with a PASS verdict, so neither revision is signed off.
+The run gives the verdicts below. ``signoff run --release`` on the same build gave the same verdicts (runs rel_lrm_bank to rel_lrm_top_eco, record ``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -290,35 +291,35 @@ The run gives the verdicts below. A level is signed off only with a PASS verdict
    * - ``lrm_bank``
      - base
      - ``build/signoff/lrm_bank``
-     - OPEN
-     - clocks
+     - PASS
+     - none (27 pass)
    * - ``lrm_hub``
      - base and B0
      - ``build/signoff/lrm_hub``
-     - OPEN
-     - slack, clocks, electrical
+     - PASS
+     - none (26 pass)
    * - ``lrm_bank``
      - B0
      - ``build/signoff/lrm_bank_eco``
-     - OPEN
-     - slack, clocks
+     - PASS
+     - none (29 pass)
    * - ``lrm_top``
      - base
      - ``build/signoff/lrm_top``
-     - FAIL
-     - crossings and drc (FAIL), routing, slack, electrical and levels (OPEN)
+     - PASS
+     - none (29 pass)
    * - ``lrm_top``
      - B0
      - ``build/signoff/lrm_top_eco``
-     - FAIL
-     - crossings, routing, slack and electrical (FAIL), levels (OPEN)
+     - PASS
+     - none (30 pass)
 
-Every other check passes or does not apply to the level. A miss that stands in the project's pending list is judged OPEN, and one that does not is judged FAIL. The pending list of commit a9f0c8b held no rows for the B0 top, so its routing, slack and electrical misses failed where the base top's same misses were open. The base top's drc check failed only because the DRC deck found nothing under the stale row ``lrm_top:drc``.
+The checks that were not counted do not apply to the level, each with its reason in the report (the kit has no antenna rules, for one).
 
 Top
 ~~~
 
-The top's timing at its pins and clocks is given below, with the partitions timed by their Liberty views. The B0 top's run gives the same figures, because its own layout, netlist and constraints are the base's.
+The top's timing at its pins and clocks is given below, with the partitions timed by their Liberty views. The B0 top's run gives the same timing figures, because its own layout, netlist and constraints are the base's.
 
 .. list-table::
    :header-rows: 1
@@ -327,31 +328,31 @@ The top's timing at its pins and clocks is given below, with the partitions time
    * - Figure
      - ``lrm_top``, both revisions
    * - Setup at SS, functional mode
-     - -71.6 ps on 19 endpoints, from ``u_hub/west_sel`` into ``u_hub/west_rec_data`` through the top's west record multiplexer
+     - +23.7 ps, from ``ret_tcam_engine_up`` into ``u_allocator.adm_ready``
    * - Output setup at SS, functional mode
-     - +4.3 ps (``ret_tcam_block_up``)
+     - +34.1 ps (``ret_tcam_block_up``, from the hub)
    * - Hold, functional mode
-     - +20.2 ps at SS, +10.9 ps at TT, -2.9 ps at FF on 2 endpoints (``u_encoder.bc_valid[0]``)
+     - +19.1 ps at SS, +13.6 ps at TT, +2.3 ps at FF (into ``u_counters.corrected_q[1]``, scan input)
    * - Output hold at SS and FF, functional mode
-     - +113.4 ps and +46.2 ps (``adm_tag``)
+     - +129.3 ps (``ahb_hresp``) and +56.8 ps (``adm_tag[2]``)
    * - Setup at SS, shift mode
-     - +161.4 ps (``hresetn`` into the AHB reset register)
+     - +189.4 ps (``hresetn`` into the AHB reset register)
    * - Hold, shift mode
      - as in the functional mode at each corner
    * - Mean ``clk`` arrival at the top's port registers, SS / TT / FF
-     - 711.1 / 542.3 / 448.2 ps
+     - 706.2 / 538.4 / 445.0 ps
    * - Mean ``hclk`` arrival at the top's port registers, SS / TT / FF
-     - 254.2 / 189.8 / 155.2 ps
-   * - Port-register skew at SS
-     - ``clk`` 31.7 ps (limit 50), ``hclk`` 8.3 ps (limit 100)
+     - 237.3 / 176.8 / 144.4 ps
+   * - Port-register skew, worst corner
+     - ``clk`` 47.6 ps at SS (limit 50, ``u_clock_control.pin_event_q``), ``hclk`` 17.6 ps (limit 100)
    * - Clock-pin slew at TT (limit 60 ps)
-     - 47.7 ps
+     - 33.1 ps
    * - Signal slew at SS (limit 320 ps)
-     - 334.7 ps, 4 pins over
-   * - Router violations
-     - 1, an M2 spacing marker between net ``_03813_`` and ``u_hub`` at (122.249, 76.023) um, on the hub's west edge
+     - 294.7 ps, none over
+   * - Router violations and DRC markers
+     - 0 and 0
 
-``make check-flat-timing`` times the three levels as one netlist with their extraction, from the top's pins, and fails in the functional mode. The worst setup path lies inside the hub, and the worst path across a partition edge runs through ``u_hub``. The figures are the worst slack in ps, base revision only.
+``make check-flat-timing`` times the three levels as one netlist with their extraction, from the top's pins, and fails in the functional mode at SS on setup and at FF on hold. The figures are the worst slack in ps, base revision only.
 
 .. list-table::
    :header-rows: 1
@@ -362,36 +363,38 @@ The top's timing at its pins and clocks is given below, with the partitions time
      - Setup across an edge
      - Hold, all paths / across an edge
    * - Functional, SS
-     - -150.6
-     - -130.9
-     - -13.0 / +22.6
+     - -34.3 (through ``u_hub``)
+     - -34.3
+     - +16.7 / +33.7
    * - Functional, TT
-     - +17.6
-     - +17.6
-     - -7.5 / +9.8
+     - +96.4
+     - +96.4
+     - +11.4 / +22.3
    * - Functional, FF
-     - +96.0
-     - +96.0
-     - -16.0 / -16.0 (``u_bank1`` and ``u_hub``)
+     - +164.7
+     - +164.7
+     - -1.5 (``u_allocator.adm_ready``) / +4.0
    * - Shift, SS
-     - +172.3
-     - +7,522.7
-     - +34.9 / +76.9
+     - +206.0
+     - +7,508.0
+     - +34.3 / +67.8
    * - Shift, TT
-     - +283.6
-     - +7,643.0
-     - +19.0 / +58.7
+     - +300.1
+     - +7,631.2
+     - +18.4 / +41.5
    * - Shift, FF
-     - +342.6
-     - +7,707.6
-     - +11.1 / +41.4
+     - +350.6
+     - +7,698.8
+     - +9.6 / +29.0
 
-``make check-clock-tree`` reports the ``clk`` arrival at the registers of each level from the top's pin, with no limit to meet. The top's own registers have a mean of 711.1 ps at SS and 448.2 ps at FF. The register means of the five partitions and the top lie within 39.6 ps of each other at SS (711.1 to 750.6 ps) and 36.1 ps at FF (432.1 to 468.2 ps).
+The setup miss is on chip return inputs into the hub's return registers (9 endpoints, ``ret_lpm_engine_up`` into ``ret_arrive_q[5]`` the worst). The input delay counts from the clock reference register's late arrival (763.0 ps) and the hub's register captures at its early arrival (659.7 ps). The hold miss is from ``adm_valid`` into the top's ``u_allocator.adm_ready``, the last of the top's registers on its tree. Both pass in the top's own timing on the partitions' views. A chip timer that reads the block by its flat netlist and extraction sees these misses.
+
+``make check-clock-tree`` reports the ``clk`` arrival at the registers of each level from the top's pin, with no limit to meet. The top's own registers have a mean of 706.2 ps at SS and 445.0 ps at FF. The register means of the five partitions and the top lie within 18.9 ps of each other at SS (704.0 to 722.8 ps) and 22.9 ps at FF (427.0 to 449.9 ps).
 
 Partitions
 ~~~~~~~~~~
 
-The partitions' timing at their own pins is given below. In the shift mode all three keep more than 8.8 ns of setup slack, and their hold slack at each corner is the functional mode's.
+The partitions' timing at their own pins is given below. In the shift mode all three keep more than 9.0 ns of setup slack, and their hold slack at each corner is the functional mode's.
 
 .. list-table::
    :header-rows: 1
@@ -402,37 +405,35 @@ The partitions' timing at their own pins is given below. In the shift mode all t
      - ``lrm_hub``
      - B0 ``lrm_bank``
    * - Setup at SS
-     - +2.7 ps
-     - -150.6 ps on 255 endpoints (lane select)
-     - -48.7 ps on 3 endpoints (``inj_armed``)
+     - +12.3 ps (``bc_valid`` into a clock gate's enable)
+     - +8.6 ps (``west_rec_status[7]`` into ``u_release.rel_status[16]``)
+     - +11.6 ps
    * - Output setup at SS
-     - +5.6 ps (``inj_armed``)
-     - -40.8 ps on 71 of 660 outputs (``bank0_rl_upd0_data[0]``)
-     - +5.6 ps (``inj_armed``)
+     - +5.8 ps (``inj_armed``)
+     - +4.4 ps (``bank0_rl_upd0_data[21]``)
+     - +6.4 ps (``inj_armed``)
    * - Hold, worst corner
-     - +3.2 ps at FF
-     - -12.9 ps at SS, -12.1 ps at FF
-     - -1.0 ps at FF
-   * - Port-register skew at SS (limit 50 ps)
-     - 26.8 ps
-     - 59.8 ps, 224 of 979 registers over
-     - 26.8 ps
+     - +3.5 ps at FF
+     - +6.8 ps at FF
+     - +3.9 ps at FF
+   * - Port-register skew, worst corner (limit 50 ps)
+     - 26.8 ps at SS
+     - 28.5 ps at FF
+     - 26.8 ps at SS
    * - Clock-pin slew at TT (limit 60 ps)
-     - 70.9 ps on 4 of 3,190 pins
-     - 46.1 ps
-     - 70.9 ps on 4 of 3,193 pins
+     - 59.7 ps, none of 3,190 pins over
+     - 26.6 ps
+     - 59.7 ps, none of 3,193 pins over
    * - Signal slew at SS (limit 320 ps)
-     - 312.2 ps, none over
-     - 419.6 ps, 316 pins over
-     - 312.1 ps, none over
+     - 312.4 ps, none over
+     - 268.8 ps, none over
+     - 312.4 ps, none over
    * - Mean ``clk`` arrival at the port registers, SS / TT / FF
      - 457.0 / 334.4 / 266.1 ps
-     - 513.4 / 368.9 / 290.3 ps
-     - 457.0 / 334.4 / 266.1 ps
+     - 466.6 / 334.1 / 262.5 ps
+     - 457.0 / 334.5 / 266.1 ps
 
-In the bank's build, the repair stage swapped 305 cells to SLVT and moved none, and the merge endpoints keep +0.2 ps against the 60 ps margin held for the B0 change (``build/signoff_logs/build_lrm_bank.log``). The B0 bank adds 61 cells (limit 300) and moves none, routes 261 nets again and passes its frozen-design check on ports, pins, pin order, outline, placement and clock tree. Its three setup misses are ``inj_armed``, which the margin does not cover, and the D pins of ``ret_tcam_above[0]`` and ``[2]`` (-27.5 and -22.8 ps). Its hold miss is from ``ret_tcam_above[0]`` into the write mask of ``u_result1``.
-
-The top's tree balances each partition against the mean arrival at all its registers, which the top's flow read from the release views as 422.6 ps at SS and 252.8 ps at FF for the bank and 475.6 ps and 276.6 ps for the hub (``build/lrm_top/insertion.tcl``).
+In the bank's build, the repair stage on the routed database left 9 merge endpoints under the 60 ps margin held for the B0 change, by up to 24.3 ps by its own estimate (``build/signoff_logs/build_lrm_bank.log``). The B0 bank adds 84 cells and swaps 5 to another threshold voltage (89 of the limit of 300), moves none, and passes its frozen-design check on ports, pins, pin order, outline, placement and clock tree.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -455,8 +456,8 @@ Power is taken at TT in the functional mode on the bench's workload run. The dro
      - 0.5%
    * - ``lrm_hub``
      - base and B0
-     - 10.9 mW
-     - 0.23% / 0.18%
+     - 10.2 mW
+     - 0.18% / 0.20%
      - 0.5%
    * - ``lrm_bank``
      - B0
@@ -465,23 +466,21 @@ Power is taken at TT in the functional mode on the bench's workload run. The dro
      - 0.5%
    * - ``lrm_top``
      - base
-     - 180.0 mW
-     - 1.77% / 1.87%
+     - 179.1 mW
+     - 1.79% / 1.86%
      - 2.5%
    * - ``lrm_top``
      - B0
-     - 180.1 mW
-     - 1.77% / 1.87%
+     - 179.2 mW
+     - 1.80% / 1.86%
      - 2.5%
 
-The memories account for 32.9 mW of the bank's 39.8 mW in both revisions. The hub holds no memory. The top's power counts the four banks and the hub with the power of their own runs. The top's worst nodes lie in banks (``u_bank3`` on VDD, ``u_bank1`` on VSS), and with the bank's own worst drop added they reach 2.24% on VDD and 2.31% on VSS in both revisions, within the 3% per rail.
+The memories account for 32.9 mW of the bank's 39.8 mW in both revisions. The hub holds no memory. The top's power counts the four banks and the hub with the power of their own runs. The top's worst nodes lie in banks (``u_bank3`` on VDD, ``u_bank1`` on VSS), and with the bank's own worst drop added they reach 2.26% on VDD and 2.30% on VSS, within the 3% per rail.
 
 Idle power and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Idle standard-cell power of the base revision is 9.6% of the sustained run (limit 15%), from ``make check-idle-power`` on the release netlists and their extraction. The standard cells draw 5.59 mW idle against 58.02 mW in the sustained run, which keeps at least 508 tags in flight. It is an estimate, from a simulation without cell delays at the typical corner with the memories' typical views.
-
-Idle standard-cell power of the B0 revision is also 9.6% of its own sustained run (5.59 mW against 58.12 mW), from the same check run again on the release netlists with the bench of the patched B0 tree (run ``idle_power_b0``, commit 50dcc20). Within ``release_1_0`` itself the check stopped with 20 errors (the first at cycle 751, tag 146 field 1), because at commit a9f0c8b it drove the B0 netlists with the base testbench, whose checker expects first-write-wins on every tie. The same estimate caveats apply.
+Idle standard-cell power of the base revision is 10.0% of the sustained run (limit 15%), from ``make check-idle-power`` on the release netlists and their extraction. The standard cells draw 5.64 mW idle against 56.63 mW in the sustained run, which keeps at least 508 tags in flight. Idle standard-cell power of the B0 revision is 9.9% of its own sustained run (5.64 mW against 56.74 mW), from ``make check-idle-power-eco`` with the bench of the patched B0 tree. Both are estimates, from a simulation without cell delays at the typical corner with the memories' typical views.
 
 The release latency is 9 cycles from the head packet's last return at the pins to its record at the output (limit 10), for three returns in the same cycle. The bench check of every level's run and ``make check-release-latency`` give the same figure.
 
@@ -497,47 +496,38 @@ The project's own checks ran on the release databases as below. Each check's bad
    * - Check
      - Result
      - Figure
-   * - ``check-reset-x``, placed and not
+   * - ``check-reset-x``, RTL and placed
      - pass
      - 759 cycles, no unknown control output after reset
    * - ``check-scan-shift``, ``eco-scan-shift``
      - pass
-     - 17,924 and 17,936 flops on 24 chains from the top's pins
+     - 18,038 and 18,050 flops on 24 chains from the top's pins
    * - ``check-vt-share``
      - pass
-     - SLVT bank 18.0%, hub 12.0%, top cells 3.3%, whole block 15.2% of 126,886 cells (limit 35%)
+     - SLVT bank 18.3%, hub 19.7%, top cells 3.3%, whole block 17.0% (limit 35%)
    * - ``check-utilization``
      - pass
-     - bank 52.5% and hub 50.2% placed, channels 11.664 to 11.976 um
+     - bank 52.5% and hub 50.4% placed, channels 11.664 to 11.976 um
    * - ``check-release-latency``
      - pass
      - 9 cycles (limit 10)
-   * - ``check-idle-power``
+   * - ``check-idle-power``, ``check-idle-power-eco``
      - pass
-     - 9.6% (limit 15%)
-   * - ``check-idle-power-eco``
-     - error in the run, pass when run again
-     - 9.6% (limit 15%), run ``idle_power_b0``, see above
+     - 10.0% and 9.9% (limit 15%)
    * - ``check-clock-tree``
      - report
-     - register means within 39.6 ps at SS
+     - register means within 18.9 ps at SS
    * - ``check-flat-timing``
      - fail
-     - setup -150.6 ps at SS, hold -16.0 ps at FF in the functional mode
+     - setup -34.3 ps at SS and hold -1.5 ps at FF in the functional mode; the shift mode passes
 
 Open points
 -----------
 
-* No level of either revision passes sign-off in run ``release_1_0``. Every miss of the bank, the hub, the B0 bank and the base top stood in the project's pending list with its figure and cause, apart from the crossings of the tops below.
-* The bank is open on clock-pin slew alone. Four scoreboard registers on one leaf of about 56 um, mostly on M2 and M3, see 70.9 ps at TT against 60 ps.
-* The hub misses setup on the lane select (-150.6 ps at SS, where ``pop_slot`` fans out over the multiplexers of all return-buffer entries), output setup on the bank 0 lanes, hold on the ``arrive_data`` hops into the buffers and lanes, port-register skew (its free-running return input registers arrive early against the gated branches) and signal slew on the lane select nets, the inferred clock gates' enables and the scan enable at the return buffers.
-* The B0 bank misses setup at ``inj_armed`` (-48.7 ps) and at the D pins of two of its new flops, and hold by 1.0 ps at FF, and it keeps the base bank's clock-pin slew.
-* The top misses setup by 71.6 ps at SS on the west record path into the hub, hold by 2.9 ps at FF inside the top, and the slew limit on 4 pins at SS, and it keeps one M2 spacing violation at the hub's west edge. These are the same in both revisions.
-* Both tops failed the crossings check. At commit a9f0c8b the configuration's entry for the end of the ``hclk`` scan chain named ``u_ahb.default_q``, while in the release layout that chain ends at ``u_ahb.cfg_inject_command``. The path from that register to ``scan_out[23]`` then fell under the entry of the configuration handshake, which failed it. The entry now takes any AHB register that reaches ``scan_out[23]``.
-* The pending list now holds this run's figures, with rows for the B0 top's misses and without the row ``lrm_top:drc``. The changed crossing entry and pending list have not been judged by a whole sign-off run, so the tops' verdicts under them are not known.
-* The top's level check stays open while the bank's and the hub's runs are not PASS.
-* Flat timing fails in the functional mode, on setup at SS (-150.6 ps inside the hub, -130.9 ps across its edge) and on hold at every corner (-16.0 ps at FF across the edges of ``u_bank1`` and ``u_hub``). The shift mode passes at every corner.
+* Flat timing fails in the functional mode, on setup at SS (-34.3 ps on chip return inputs into the hub's return registers) and on hold at FF (-1.5 ps into the top's ``u_allocator.adm_ready`` from ``adm_valid``). The top's own timing on the partitions' views passes both paths. A chip flow that times the block flat should expect these two misses until they are closed.
+* The base bank keeps 9 merge endpoints under the 60 ps setup margin that the plan holds for the B0 change, by up to 24.3 ps. The B0 bank itself signs off at +6.4 ps setup, so the margin matters only to a further change on those paths.
+* The top's port-register skew is 47.6 ps at SS against the limit of 50 ps.
 * The memories have no layout (see Hand-off set).
 * The top has no abstract and no timing model, so a chip flow that places ``lrm_top`` as a macro has to derive them from the handed-off layout and netlist until the top's flow writes them.
 * ``make signoff`` does not run ``make top-floorplan``, so the release build has no ``build/lrm_top/power_sources.toml``. The feed points that the top's sign-off configurations hold were therefore not compared with this run's floorplan.
-* Some checks of the sign-off runs cover less than the whole level, as their notes say. The DRC deck ran on 36 of the 102 windows of each bank revision, 36 of the hub's 92 and 130 of the top's 648. The kit has no LVS deck, so the layout's wires were traced to the cells' pins and no device was extracted. Equivalence was compared with ``scan_en`` and ``test_mode`` at 0 and leaves out ``scan_out``.
+* Some checks of the sign-off runs cover less than the whole level, as their notes say. The kit has no LVS deck, so the layout's wires were traced to the cells' pins and no device was extracted. Equivalence was compared with ``scan_en`` and ``test_mode`` at 0 and leaves out ``scan_out``.

@@ -59,18 +59,18 @@ lrm_hub,bench_release_latency,9
 lrm_hub,bench_release_per_cycle,1
 lrm_hub,bench_window_end_ns,2736
 lrm_hub,bench_window_start_ns,736
-lrm_hub,cell_area_um2,3044.42
+lrm_hub,cell_area_um2,3031.12
 lrm_hub,core_area_um2,5557.55
 lrm_hub,die_area_um2,6043.47
 lrm_hub,excepted_endpoints,0
 lrm_hub,exceptions,4
-lrm_hub,hold_slack_ns,0.002354
+lrm_hub,hold_slack_ns,0.006807
 lrm_hub,period_ns,1
-lrm_hub,power_mw,10.2988
-lrm_hub,setup_slack_ns,0.00688
-lrm_hub,synth_cells,17073
+lrm_hub,power_mw,10.1934
+lrm_hub,setup_slack_ns,0.004415
+lrm_hub,synth_cells,16993
 lrm_hub,timed_endpoints,13634
-lrm_hub,wire_length_um,265097
+lrm_hub,wire_length_um,263217
 lrm_top,bench_admit_per_cycle,1
 lrm_top,bench_cycles,3482
 lrm_top,bench_idle_end_ns,3069
@@ -83,19 +83,19 @@ lrm_top,bench_release_latency,9
 lrm_top,bench_release_per_cycle,1
 lrm_top,bench_window_end_ns,2736
 lrm_top,bench_window_start_ns,736
-lrm_top,cell_area_um2,1818.72
+lrm_top,cell_area_um2,1858.89
 lrm_top,core_area_um2,62551.7
 lrm_top,die_area_um2,63126.2
 lrm_top,excepted_endpoints,922
 lrm_top,exceptions,22
-lrm_top,hold_slack_ns,0.00188
+lrm_top,hold_slack_ns,0.002287
 lrm_top,max_delays_ns,1
 lrm_top,period_ns,1
-lrm_top,power_mw,179.194
-lrm_top,setup_slack_ns,0.007662
+lrm_top,power_mw,179.09
+lrm_top,setup_slack_ns,0.023705
 lrm_top,synth_cells,7633
 lrm_top,timed_endpoints,15321
-lrm_top,wire_length_um,236073
+lrm_top,wire_length_um,234331
 lrm_top_eco,bench_admit_per_cycle,1
 lrm_top_eco,bench_cycles,3482
 lrm_top_eco,bench_idle_end_ns,3069
@@ -108,16 +108,16 @@ lrm_top_eco,bench_release_latency,9
 lrm_top_eco,bench_release_per_cycle,1
 lrm_top_eco,bench_window_end_ns,2736
 lrm_top_eco,bench_window_start_ns,736
-lrm_top_eco,cell_area_um2,1818.72
+lrm_top_eco,cell_area_um2,1858.89
 lrm_top_eco,core_area_um2,62551.7
 lrm_top_eco,die_area_um2,63126.2
 lrm_top_eco,excepted_endpoints,922
 lrm_top_eco,exceptions,22
-lrm_top_eco,hold_slack_ns,0.00188
+lrm_top_eco,hold_slack_ns,0.002287
 lrm_top_eco,max_delays_ns,1
 lrm_top_eco,period_ns,1
-lrm_top_eco,power_mw,179.28
-lrm_top_eco,setup_slack_ns,0.007662
+lrm_top_eco,power_mw,179.176
+lrm_top_eco,setup_slack_ns,0.023705
 lrm_top_eco,synth_cells,7633
 lrm_top_eco,timed_endpoints,15321
-lrm_top_eco,wire_length_um,236073
+lrm_top_eco,wire_length_um,234331

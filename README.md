@@ -2,49 +2,51 @@
 
 Tuamotu-LRM is the lookup-result merge and reorder buffer of one ingress pipeline of a 51.2 Tb/s switch. It admits each packet's 224-bit parser metadata, merges up to three lookup results per packet from the exact-match, LPM and TCAM-replacement engines in any order, and releases one 320-bit record per packet in admission order, one admission and one release per cycle at 1.0 GHz in ASAP7. It is built as four copies of one hardened bank (`lrm_bank`, 128 entries and six SRAM macros each), a hub (`lrm_hub`) and the top (`lrm_top`).
 
-![Routed top level of run release_1_1, the clean make signoff of bec7119](runs/img/lrm_top.png)
+![Routed top level of run release_1_2, the clean make signoff of 36594f9](runs/img/lrm_top.png)
 
-Release 1.0 (tag `release-1.0`) holds both revisions: the base, and the B0 stepping in which a TCAM-replacement return wins an equal-priority tie. This tree is release candidate 1.1, and its figures come from one clean `make signoff SIGNOFF_RECORD=--record` of commit bec7119 on an empty build folder (run `release_1_1`, record `runs/release_1_1.rst`; later commits change only records, docs and the pending list). In that run **the bank, the hub and the B0 bank are signed off: SIGNOFF PASS**. The top and the B0 top are not: each has 13 router violations left by the top's repair stage at the hub's south-west corner, and each read FAIL in the run because the pending row of a slew pin that this build no longer misses still stood; that row is gone and the routing rows are in. Two of the project's own checks also fail: flat timing, where the partitions are read as netlists with their parasitics rather than as their views, and the reset X check on the RTL, which Icarus cannot compile. Each open item stands in `signoff/pending` and below. `doc/release.rst` describes the releases, and `doc/integration.rst` holds the integration notes.
+This tree is release 1.2. It holds both revisions: the base, and the B0 stepping in which a TCAM-replacement return wins an equal-priority tie. Its figures come from one clean `make signoff SIGNOFF_RECORD=--record` of commit 36594f9 on an empty build folder (run `release_1_2`, record `runs/release_1_2.rst`; later commits change only records, docs and the pending list). In that run **every level of both revisions is signed off: SIGNOFF PASS for the bank, the hub, the B0 bank, the top and the B0 top**, and `signoff run --release` on the same build passed as well (runs rel_lrm_bank to rel_lrm_top_eco). Two items stay open outside the sign-off command, each in `signoff/pending`: the project's own flat timing check, which reads the three levels as one netlist and misses setup at SS by 34.3 ps and hold at FF by 1.5 ps, and the 60 ps setup margin that the plan keeps on the base bank's merge endpoints for the B0 change, which the B0 bank closed without. `doc/release.rst` describes the releases, and `doc/integration.rst` holds the integration notes.
 
 ## Targets and measured results
 
-The figures come from run `release_1_1`: `make signoff SIGNOFF_RECORD=--record` on a clean clone of commit bec7119 with an empty build folder, 5 h 37 min on 15 cores, which built every level of both revisions from the RTL, ran `signoff run` on the five configurations and ran the own checks. The bank, the hub and the B0 bank came out equal in every recorded figure to the earlier runs of the same scripts (so_bank8, so_hub9, so_bank_eco7b); the top was placed on the hub's final views, where the earlier top (so_top9) was placed on an earlier hub run's views, so its figures differ.
+The figures come from run `release_1_2`: `make signoff SIGNOFF_RECORD=--record` on a clean clone of commit 36594f9 with an empty build folder, 4 h 16 min on 15 cores, which built every level of both revisions from the RTL, ran `signoff run` on the five configurations and ran the own checks.
 
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank +5.8 ps, hub +6.9 ps, top +7.7 ps, B0 bank +6.4 ps; flat -93.6 ps on chip inputs into the hub (`ret_tcam_*`) | met at every level, missed flat |
-| Hold at FF, 8 ps uncertainty | >= 0 | bank +3.5 ps, hub +2.4 ps, top +1.9 ps, B0 bank +3.9 ps; flat -5.7 ps (bank 0's `busy` into the top's `hub_cg_en`) | met at every level, missed flat |
-| Scan shift at 100 MHz | setup and hold >= 0 | met at every level; flat shift passes at SS, TT and FF | met |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank +5.8 ps, hub +4.4 ps, top +23.7 ps, B0 bank +6.4 ps, B0 top +23.7 ps; flat -34.3 ps on 9 chip return inputs into the hub's return registers | met at every level, missed flat |
+| Hold at FF, 8 ps uncertainty | >= 0 | bank +3.5 ps, hub +6.8 ps, top +2.3 ps, B0 bank +3.9 ps; flat -1.5 ps (chip input `adm_valid` into the top's `adm_ready`) | met at every level, missed flat |
+| Scan shift at 100 MHz | setup and hold >= 0 | met at every level; flat shift passes at SS, TT and FF (hold +9.6 ps at FF the least) | met |
 | Merge endpoints with the 60 ps margin for the B0 change | >= 0 against the margin | 9 endpoints under it by up to 24.3 ps by the bank repair stage's estimate; the B0 bank then closed at +6.4 ps | missed on the base, not needed by B0 |
 | Admissions and releases per cycle, sustained, lookups answered 470 to 500 cycles after admission | >= 1.0 | 1.0 and 1.0, 508 to 509 of 512 tags in flight | met |
 | Longest lookup latency at full rate | 384 to 512 cycles tolerated | 503 cycles at 128 entries (derived in `doc/interface.rst`, swept in the bench) | met |
 | Release latency, three same-cycle returns | <= 10 cycles | 9 | met |
-| Bank and hub utilization, placed | 52% and 50%, each within one point | 52.5% and 50.5% | met |
+| Bank and hub utilization, placed | 52% and 50%, each within one point | 52.5% and 50.4% (routed 58.0% and 54.9%) | met |
 | Die | <= 63,127 um2 | 355.32 x 177.66 um (63,126.2 um2) | met |
-| SLVT share | <= 35% | bank 18.3%, hub 18.7%, top cells 3.5%, chip 16.9% | met |
+| SLVT share | <= 35% | bank 18.3%, hub 19.7%, top cells 3.3%, chip 17.0% | met |
 | Plain channels | <= 12 um | 11.664 to 11.976 um | met |
-| Static IR drop per rail | <= 0.5% partition, 2.5% top | bank 0.46%, hub 0.18%, top 1.86% | met |
-| Clock-pin slew at TT | <= 60 ps | bank 59.7 ps, B0 bank 59.68 ps, hub 30.6 ps, top 39.2 ps | met |
-| Port-register skew | <= 50 ps | bank 26.8 ps, hub 30.4 ps, top 35.4 ps (functional clock) | met |
-| Slew on data pins at SS | <= 320 ps | 0 pins at every level (run so_top_rows for the tops, on the release build without the old pending row) | met |
-| Routing and DRC | clean | clean in the partitions; 13 router violations at each top, left by the top's repair stage at the hub's south-west corner; DRC 1 marker at each top (V5 spacing on the same net) | missed at the top |
-| Idle standard-cell power | <= 15% of full load | 9.9% for the base and 9.9% for B0 (own checks of release_1_1); estimates at the typical corner with typical-only memory models | met |
+| Static IR drop per rail | <= 0.5% partition, 2.5% top | bank 0.46%, hub 0.20%, top 1.86% | met |
+| Clock-pin slew at TT | <= 60 ps | bank 59.7 ps, B0 bank 59.7 ps, hub 26.6 ps, top 33.1 ps | met |
+| Port-register skew | <= 50 ps | bank 26.8 ps, hub 28.5 ps, top 47.6 ps (functional clock, worst corner) | met |
+| Slew on data pins at SS | <= 320 ps | 0 pins over at every level (worst 312.4 ps in the bank, 294.7 ps at the top) | met |
+| Routing and DRC | clean | 0 router violations and 0 DRC markers at every level of both revisions | met |
+| Idle standard-cell power | <= 15% of full load | 10.0% for the base and 9.9% for B0 (own checks of release_1_2); estimates at the typical corner with typical-only memory models | met |
 | B0 change | <= 300 cells added or moved, equivalent to the patched RTL | 84 added, 5 Vt swaps, 0 moved (89 of 300); equivalence, frozen, DRC and LVS pass | met |
 | Coverage, lines and branches | >= 90% | 100% at every level, three written exclusions at the top | met |
 
 ## Status
 
-Closed in run `release_1_1` (a clean `make signoff` of bec7119):
-- Bank: SIGNOFF PASS, 27 checks. Registers at the far end of long clock leaves get a buffer of their own in an ECO stage on the routed database (record `lrm_bank_clock_leaves`), and a repair stage swaps cells to SLVT.
-- Hub: SIGNOFF PASS, 26 checks. Lane arrivals come from registers, the outline is 196.34 x 30.78 um placed at 50.5%, the free-running clock branches stand 20 ps after the mean, and a repair stage on the routed hub swaps 11 data cells and lane 0's clock gate to SLVT (record `lrm_hub_acceptance`).
-- B0 bank: SIGNOFF PASS, 29 checks. The change is 84 cells and 5 Vt swaps on the routed bank, equivalent to the patched RTL, with the base's abstract and no clock net changed besides the two leaves that take the new flops (record `lrm_bank_eco_read_taps`). Scan shifts through the B0 bank and the B0 top.
-- The slew pin that held both tops open before (`output928/A`, 342.6 ps in so_top9) is met in this build: the port buffer is now driven by a repeater of the top's, not by the hub's pin.
+Signed off in run `release_1_2` (a clean `make signoff` of 36594f9), each with SIGNOFF PASS from `signoff run` and again from `signoff run --release`:
+- Bank: 27 checks. Registers at the far end of long clock leaves get a buffer of their own in an ECO stage on the routed database (record `lrm_bank_clock_leaves`), and a repair stage swaps cells to SLVT.
+- Hub: 26 checks. Lane arrivals come from registers, written one process a bit; the outline is 196.34 x 30.78 um placed at 50.4%, the free-running clock branches stand 20 ps after the mean, and a repair stage on the routed hub swaps cells to SLVT (records `lrm_hub_acceptance`, `lrm_top_repair_route`).
+- B0 bank: 29 checks. The change is 84 cells and 5 Vt swaps on the routed bank, equivalent to the patched RTL, with the base's abstract and no clock net changed besides the two leaves that take the new flops (record `lrm_bank_eco_read_taps`). Scan shifts through the B0 bank and the B0 top.
+- Top and B0 top: 29 and 30 checks. The nets from the chip's return inputs over bank 1 get M7 column guides before the detailed route, and the top's repair stage on the routed database changes 23 cells and routes 40 nets again, clean (record `lrm_top_repair_route`).
 
-Open (each stands in `signoff/pending` with its figure and cause):
-- Top and B0 top, routing and DRC: 13 router violations, 12 of them on M2 and M3 at the hub's south-west corner (nets `_04546_`, `_05355_`, `net3165`, `net3289`, `net5762`) and 1 V5 cut spacing on `net3207` at (184.8, 105.0) um, which is also the one DRC marker. The flow's own route of the top was clean; the top's repair stage changed 21 cells, took 42 nets again and then 428 and 17 routed neighbours in two more rounds, and 18 nets were still in violation after its last round. The earlier top of so_top9, placed on an earlier hub run's views, went through the same stage clean. No attempt has been made on this yet.
-- Flat timing, own check: setup -93.6 ps at SS on 20 chip inputs (`ret_tcam_*`) into the hub's return registers, and hold -5.7 ps at FF from bank 0's `busy` into the top's `hub_cg_en`. The top's timing reads the partitions through their views, and those paths pass there. The `ret_tcam_*` port buffers at the north edge drive 73.6 um of wire across bank 1 to the hub's pins: 85 ps of wire with a 261 ps edge at the pin. Sizing the top's cells by flat timing took the setup only to -65.5 ps and its route did not converge (record `lrm_top_flat_repair`); a repeater beside the hub's pins or fewer delay cells at the hub's inputs is the next step.
-- Reset X check on the RTL, own check: Icarus stops on the hub's registered lane arrival (`rtl/lrm_hub.sv`, a variable index into the outer dimension of a packed array). The check on the placed netlists passes. A generate-loop form that Icarus compiles passes the check (run `reset_x_generate`) but synthesizes to a different hub netlist, so it waits for the hub's next build.
-- `make handoff` was not run on this build; the last hand-off is `handoff_s6`, on an earlier build. `signoff run --release` was not run, since the tops do not pass.
+Open (each stands in `signoff/pending` with its figure, cause and attempts):
+- Flat timing, own check: setup -34.3 ps at SS on 9 chip return inputs into the hub's return registers (from -93.6 ps in release_1_1), and hold -1.5 ps at FF from `adm_valid` into the top's `u_allocator.adm_ready`. The top's timing reads the partitions through their views, and these paths pass there. The setup miss lies in the clock: the input delay counts from the reference register's late arrival and the hub's return register captures 103 ps earlier at its early arrival. The hold miss is at the top's last-clocked register, which the repair stage did not pad because its setup slack is 14.9 ps.
+- The 60 ps setup margin on the base bank's merge endpoints that the design review record (row R12) asks for the B0 change: 9 endpoints stay under it by up to 24.3 ps. The B0 change was built as one gate level and its bank signs off at +6.4 ps setup.
+
+Thin margins and known weaknesses: the bank's clock-pin slew is 59.7 ps against 60, the top's port-register skew 47.6 ps against 50 and its hold +2.3 ps at FF. On copies of the release_1_1 top, the repair stage's route left two shorts whose cause was not found; they did not appear on this build's layout, which does not show that they cannot come back (record `lrm_top_repair_route`).
+
+`make handoff` on the release_1_2 build collected the hand-off set of both revisions into `build/handoff/`: 64 files and their manifest, with every level's sign-off report reading PASS for the GDS that goes with it.
 
 RTL freeze is declared at commit 21be8a5. Every later RTL change needs a reason from a report, a review or a failing test, and the B0 change is a patch in `eco/`, applied to a copy.
 
@@ -78,7 +80,7 @@ The landing test is `make ci` (called by `.ci/run`). It runs `signoff run --only
 | `make bank-final`, `make hub-final` | Partition flow to GDS |
 | `make bank-views`, `make hub-views` | Hand-off views of a routed partition, one corner a session |
 | `make top-gds`, `make top-views` | Top to GDS on the partitions' views; its netlist and per-corner SPEF |
-| `make signoff` | Every level of both revisions from a clean checkout to GDS, `signoff run` of each, and the own checks with their bad inputs, in side-by-side chains (about 3 hours); `SIGNOFF_RECORD=--record` records the figures, as for a release; step times in `build/signoff_logs/summary.txt` |
+| `make signoff` | Every level of both revisions from a clean checkout to GDS, `signoff run` of each, and the own checks with their bad inputs, in side-by-side chains (4 h 16 min in run release_1_2); `SIGNOFF_RECORD=--record` records the figures, as for a release; step times in `build/signoff_logs/summary.txt` |
 | `make eco-sim-all`, `make eco-bench-fails` | The B0 patch applied to a copy of the tree (`build/eco_src`): every bench run on it, and the patched bench failing on the base RTL |
 | `make bank-eco`, `make bank-eco-views`, `make top-eco-gds` | The B0 change on the routed bank as a variant of its own, its views, and the top with them; `signoff/lrm_bank_eco.toml` and `lrm_top_eco.toml` judge them |
 | `make check-flat-timing`, `check-clock-tree`, `check-utilization`, `check-idle-power`, `check-idle-power-eco`, `check-release-latency`, `eco-scan-shift` | Own checks on the final databases; `make signoff` also runs their `-fails` targets on stored bad inputs |
