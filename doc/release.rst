@@ -1,5 +1,51 @@
-Tuamotu-LRM release 1.0
-=======================
+Tuamotu-LRM releases
+====================
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 36594f9 and the records after it. Its figures come
+from one ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of that
+commit with an empty build folder (run ``release_1_2``, record
+``runs/release_1_2.rst``), which built every level of both revisions from
+the RTL to GDS and views, ran ``signoff run`` on the five configurations,
+recorded their figures in ``runs/signoff.csv`` and ran the project's own
+checks with their bad inputs. It took 4 h 16 min on 15 cores. Commits after
+36594f9 change only records, documents and the pending list, so ``make
+signoff`` on any of them rebuilds the same databases.
+
+=============== ======== =======================================================
+Configuration   Verdict  Figures (run release_1_2)
+=============== ======== =======================================================
+lrm_bank        PASS     setup +5.8 ps at SS, hold +3.5 ps at FF
+lrm_hub         PASS     setup +4.4 ps, hold +6.8 ps
+lrm_bank_eco    PASS     setup +6.4 ps, hold +3.9 ps
+lrm_top         PASS     setup +23.7 ps, hold +2.3 ps, 0 router violations,
+                         0 DRC markers
+lrm_top_eco     PASS     the base top's layout with the B0 bank's views
+=============== ======== =======================================================
+
+Every level of both revisions is signed off. ``signoff run --release`` on
+the same build gave SIGNOFF PASS on all five configurations as well (runs
+rel_lrm_bank, rel_lrm_hub, rel_lrm_bank_eco, rel_lrm_top and
+rel_lrm_top_eco).
+
+Two items stay open outside the sign-off command. The project's own flat
+timing check misses setup by 34.3 ps at SS on chip return inputs into the
+hub and hold by 1.5 ps at FF at one top register, in the functional mode;
+its shift mode passes at every corner. The base bank keeps 9 merge endpoints under
+the 60 ps margin held for the B0 change, by up to 24.3 ps, and the B0 bank
+closed without it. Both stand in the pending list below with their causes
+and attempts. Idle power is 10.0% of the sustained run for the base and
+9.9% for B0, the release latency 9 cycles, the SLVT share 17.0% of the
+chip, and the placed utilization 52.5% for the bank and 50.4% for the hub.
+
+``make handoff`` on the same build collected the hand-off set of both
+revisions (64 files and the manifest under ``build/handoff/``), with every
+level's sign-off report reading PASS.
+
+Contents are as for release 1.0 below, with the B0 change at 84 cells
+added and 5 swapped, none moved (89 of 300).
 
 Release candidate 1.1
 ---------------------
@@ -7,8 +53,8 @@ Release candidate 1.1
 The tree after release 1.0 was built once more from a clean checkout of
 commit bec7119 with an empty build folder: ``make signoff
 SIGNOFF_RECORD=--record``, both revisions, run ``release_1_1`` (record
-``runs/release_1_1.rst``). It is not tagged, since its tops are not signed
-off:
+``runs/release_1_1.rst``). It was not released, since its tops were not
+signed off:
 
 =============== ======== =======================================================
 Configuration   Verdict  Not passed in release_1_1
@@ -16,11 +62,11 @@ Configuration   Verdict  Not passed in release_1_1
 lrm_bank        PASS
 lrm_hub         PASS
 lrm_bank_eco    PASS
-lrm_top         @TOPV@   routing, 13 router violations left by the top's repair
+lrm_top         FAIL     routing, 13 router violations left by the top's repair
                          stage at the hub's south-west corner; electrical failed
                          only on the pending row of a slew pin that is met in
                          this build (the row is gone since)
-lrm_top_eco     @ECOV@   the same
+lrm_top_eco     FAIL     the same
 =============== ======== =======================================================
 
 Own checks: flat timing fails in the functional mode (setup -93.6 ps at
@@ -47,7 +93,9 @@ on the pending list, and both tops FAIL in the release run.
 Commit and build
 ----------------
 
-The release is the tree tagged ``release-1.0``. Its figures come from one
+The release is the tree that was tagged ``release-1.0`` where it was
+made; this repository holds no tags, so the release is named here by its
+run's commit. Its figures come from one
 ``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of commit
 a9f0c8b (run ``release_1_0``), which built every level of both revisions
 from the RTL to GDS and views, ran ``signoff run`` on the five
@@ -116,18 +164,18 @@ Open items
 
 Every check that fails stands in the pending list with its figure, its
 cause and the attempts made on it. The list below is the tree's present
-one. The list as released is ``signoff/pending`` at the tag
-``release-1.0``. Since then the rows of the bank, the hub and the B0 bank
-have gone, since they pass whole sign-off runs on the tree's build
-(README), and so have the tops' slew rows, met in run release_1_1. Both
-tops keep a routing row. Two rows of the own checks stand: flat timing, and
-the reset X check on the RTL, which Icarus cannot compile since the hub's
-lane arrivals are registered:
+one. Since release 1.0 the rows of the bank, the hub and the B0 bank have
+gone, since they pass whole sign-off runs, and so have the tops' slew rows
+(met in run release_1_1) and their routing and DRC rows and the reset X
+row (met in run release_1_2). Two rows of the project's own terms stand:
+flat timing, and the B0 merge margin on the base bank:
 
 .. literalinclude:: ../signoff/pending
    :language: none
 
-The list as it stands after run ``release_1_1``.
+The list as it stands after run ``release_1_2``: the rows of the tops'
+routing and DRC and of the reset X check on the RTL are gone, since each
+passes in that run, and the B0 merge margin has a row of its own.
 
 Rebuilding
 ----------
@@ -135,9 +183,9 @@ Rebuilding
 On a machine with the tools that the README names::
 
     git clone <repository> lrm && cd lrm
-    git checkout release-1.0
+    git checkout 36594f9                  # release 1.2's run
     ln -s /var/cache/lrm-build build      # any empty folder
-    make signoff                          # about 3 hours on 15 cores
+    make signoff                          # 4 h 16 min on 15 cores in release_1_2
     make handoff                          # the hand-off set in build/handoff/
 
 The builds repeat at the pinned thread counts: the bank and hub of
