@@ -156,4 +156,8 @@ against the top's mean of 445.0 ps), which the repair stage left at
 stand in the pending row ``flat_timing``.
 
 The top's layout picture and congestion map in ``runs/img`` are those of
-this run (``make top-images`` on its build).
+this run (``make top-images`` on its build), and so are the bank's and the
+hub's congestion maps (``make bank-congestion``, ``make hub-congestion``).
+The bank's and the hub's layout pictures were not made again: they come
+from earlier builds of each (the bank's from before its clock-leaf stage,
+the hub's from so_hub9, before its lane-arrival change).
