@@ -252,6 +252,15 @@ runs/img/$(1)_congestion.png: $$($(1)_RESULTS)/5_1_grt.odb flow/common/congestio
 endef
 $(foreach partition,lrm_bank lrm_hub,$(eval $(call congestion_rule,$(partition))))
 
+# LAYOUT PICTURES
+# The handed-off GDS of each partition, M2 to M5 only.
+define layout_image_rule
+runs/img/$(1).png: $$($(1)_FINAL)/6_final.gds flow/common/layout_image.py
+	klayout -zz -r flow/common/layout_image.py -rd gds=$$< -rd png=$$@ -rd width=1200 \
+		-rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+endef
+$(foreach partition,lrm_bank lrm_hub,$(eval $(call layout_image_rule,$(partition))))
+
 # TARGETS
 bank-synth: $(lrm_bank_RESULTS)/1_synth.odb
 bank-floorplan: $(lrm_bank_RESULTS)/2_floorplan.odb
@@ -270,6 +279,7 @@ hub-final: hub-route build/lrm_hub/reports/final_flow.rpt build/lrm_hub/reports/
 hub-views: build/lrm_hub/views/lrm_hub_slow.lib
 hub-congestion: runs/img/lrm_hub_congestion.png
 bank-congestion: runs/img/lrm_bank_congestion.png
+partition-images: runs/img/lrm_bank.png runs/img/lrm_hub.png runs/img/lrm_bank_congestion.png runs/img/lrm_hub_congestion.png
 
 # The bank through global placement, stopping on unconstrained endpoints,
 # constraints that match nothing, illegal macros and open supplies.
@@ -295,5 +305,5 @@ partitions:
 	$(PYTHON) flow/floorplan.py partitions
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-repair \
-	hub-synth hub-floorplan hub-place hub-cts hub-route hub-final hub-views hub-congestion bank-congestion ci-bank-place check-floorplan-fails partitions FORCE
+	hub-synth hub-floorplan hub-place hub-cts hub-route hub-final hub-views hub-congestion bank-congestion partition-images ci-bank-place check-floorplan-fails partitions FORCE
 FORCE:
