@@ -93,6 +93,31 @@ proc get_pins {args} {
   }
   return $pins
 }
+# Each port budget's clock and reference pin, as the constraints name them.
+set references {}
+proc flat_budget {command args} {
+  set clock ""
+  set reference ""
+  foreach option {-clock -reference_pin} {
+    set at [lsearch -exact $args $option]
+    if {$at >= 0} {
+      set object [lindex $args $at+1]
+      if {$option eq "-clock"} {
+        set clock [expr {[catch {get_name $object} name] ? $object : $name}]
+      } else {
+        set reference [get_full_name $object]
+      }
+    }
+  }
+  if {$reference ne ""} {
+    dict set ::references $clock $reference 1
+  }
+  flat_$command {*}$args
+}
+foreach command {set_input_delay set_output_delay} {
+  rename $command flat_$command
+  interp alias {} $command {} flat_budget $command
+}
 sta::redirect_string_begin
 read_sdc [flat_input FLAT_SDC]
 if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
@@ -101,6 +126,10 @@ if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
 set sdc_warnings [flat_warnings sdc [sta::redirect_string_end]]
 rename get_pins {}
 rename flat_get_pins get_pins
+foreach command {set_input_delay set_output_delay} {
+  interp alias {} $command {}
+  rename flat_$command $command
+}
 foreach pin [lsort -unique $module_pins] {
   puts "sdc: module pin $pin"
   incr sdc_warnings

@@ -3,6 +3,30 @@ set out $::env(FLAT_OUT)
 file mkdir $out
 set failures [expr {$link_warnings + $spef_warnings + $sdc_warnings}]
 
+# REFERENCE PINS
+# Every budget of a clock must count from the one register that the hand-off
+# constraints of this mode name, since a chip timer reads those.
+set handoff [open [flat_input FLAT_HANDOFF_SDC]]
+set named {}
+foreach {line clock pin} [regexp -all -inline -line -- \
+    {-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} [read $handoff]] {
+  dict set named $clock $pin 1
+}
+close $handoff
+if {![dict size $named]} {
+  puts "reference: no reference pin found in $::env(FLAT_HANDOFF_SDC)"
+  incr failures
+}
+foreach clock [lsort -unique [concat [dict keys $named] [dict keys $references]]] {
+  set expected [expr {[dict exists $named $clock] ? [dict keys [dict get $named $clock]] : {}}]
+  set read [expr {[dict exists $references $clock] ? [dict keys [dict get $references $clock]] : {}}]
+  puts "reference $clock: [join $read {, }] (hand-off: [join $expected {, }])"
+  if {[llength $expected] != 1 || [llength $read] != 1 || $read ne $expected} {
+    puts "reference $clock: [llength $read] reference pins read, [llength $expected] in the hand-off constraints"
+    incr failures
+  }
+}
+
 # ANNOTATION
 proc load_count {name} {
   set pin [get_pins -quiet $name]

@@ -23,14 +23,18 @@ BANK_DATABASE ?= $(or $(lrm_bank_FINAL),$(LEVELS_BANK))/6_final.odb
 HUB_DATABASE ?= $(or $(lrm_hub_FINAL),$(LEVELS_HUB))/6_final.odb
 TOP_DATABASE ?= $(LEVELS_TOP)/6_final.odb
 TOP_SDC ?= flow/lrm_top/func.sdc
+HANDOFF_SDC_func ?= build/lrm_top/views/lrm_top.sdc
+HANDOFF_SDC_shift ?= build/lrm_top/views_shift/lrm_top.sdc
 
 # One timer session on the flat design at one corner.
 # $(1) script, $(2) corner, $(3) output folder, $(4) extra constraints,
-# $(5) the top's constraints if not the functional ones
+# $(5) the top's constraints if not the functional ones, $(6) mode,
+# $(7) the bank's views folder if not the base bank's
 LEVELS_STA = env STA_SCRIPT=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_EXTRA_SDC=$(4) FLAT_SDC=$(or $(5),$(TOP_SDC)) \
-	FLAT_BANK_V=$(BANK_NETLIST) FLAT_HUB_V=$(HUB_NETLIST) FLAT_TOP_V=$(TOP_NETLIST) \
-	FLAT_BANK_SPEF=$(BANK_SPEF_$(2)) FLAT_HUB_SPEF=$(HUB_SPEF_$(2)) FLAT_TOP_SPEF=$(TOP_SPEF_$(2)) \
-	sta -no_init -no_splash -threads $(LEVELS_JOBS) -exit scripts/sta_run.tcl
+	FLAT_MODE=$(or $(6),func) FLAT_HANDOFF_SDC=$(HANDOFF_SDC_$(or $(6),func)) \
+	FLAT_BANK_V=$(if $(7),$(7)/lrm_bank.v,$(BANK_NETLIST)) FLAT_HUB_V=$(HUB_NETLIST) FLAT_TOP_V=$(TOP_NETLIST) \
+	FLAT_BANK_SPEF=$(if $(7),$(7)/lrm_bank_$(2).spef,$(BANK_SPEF_$(2))) FLAT_HUB_SPEF=$(HUB_SPEF_$(2)) \
+	FLAT_TOP_SPEF=$(TOP_SPEF_$(2)) sta -no_init -no_splash -threads $(LEVELS_JOBS) -exit scripts/sta_run.tcl
 
 # Both corners run before the verdict.
 define both_corners
@@ -41,18 +45,63 @@ define both_corners
 endef
 
 # FLAT TIMING
-# Both modes at the slow, typical and fast corners run before the verdict.
+# Both modes at the slow, typical and fast corners, for the base and the B0
+# revision, run before the verdict. Each mode reads the top's hand-off
+# constraints, so that every budget counts from the reference pin that a
+# chip timer reads. The B0 top is the base top with the B0 bank.
 FLAT_MODES := func shift
 FLAT_CORNERS := slow typical fast
-flat_timing_run = FLAT_MODE=$(1) timeout $(CHECKS_TIMEOUT) $(call LEVELS_STA,scripts/flat_timing.tcl,$(2),$(CHECKS_DIR)/flat_timing/$(1)_$(2),,flow/lrm_top/$(1).sdc) || status=1;
+FLAT_REVISIONS ?= base b0
+FLAT_BANK_VIEWS_b0 := build/lrm_bank/views_eco
+FLAT_OUT_base := $(CHECKS_DIR)/flat_timing
+FLAT_OUT_b0 := $(CHECKS_DIR)/flat_timing_b0
+flat_timing_run = timeout $(CHECKS_TIMEOUT) $(call LEVELS_STA,scripts/flat_timing.tcl,$(2),$(FLAT_OUT_$(3))/$(1)_$(2),,$(HANDOFF_SDC_$(1)),$(1),$(FLAT_BANK_VIEWS_$(3))) || status=1;
 
 check-flat-timing:
 	@status=0; \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_timing_run,$(mode),$(corner)))) \
+	$(foreach revision,$(FLAT_REVISIONS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_timing_run,$(mode),$(corner),$(revision))))) \
 	exit $$status
 
+# A partition's module pin, and a second reference pin for clk taken from
+# the flat netlist, each fail against the hand-off constraints.
 check-flat-timing-fails:
-	$(call expect_exit,1,flat_timing_module_pin,$(call LEVELS_STA,scripts/flat_timing.tcl,slow,$(CHECKS_DIR)/flat_timing_module_pin,tests/cases/flat_timing_module_pin.sdc))
+	$(call expect_exit,1,flat_timing_module_pin,$(call LEVELS_STA,scripts/flat_timing.tcl,slow,$(CHECKS_DIR)/flat_timing_module_pin,tests/cases/flat_timing_module_pin.sdc,$(HANDOFF_SDC_func)))
+	$(call expect_exit,1,flat_timing_other_reference,$(call LEVELS_STA,scripts/flat_timing.tcl,slow,$(CHECKS_DIR)/flat_timing_other_reference,tests/cases/flat_timing_other_reference.sdc,$(HANDOFF_SDC_func)))
+
+# CROSSING PATHS
+# The top's timing on the partitions' views against flat timing, pin by
+# partition pin: setup at the slow corner, hold at the fast one. The top is
+# read as its sign-off session reads it, and flat timing with the hand-off
+# constraints. A pair in which the top reads more than CROSSING_LIMIT ps
+# kinder than flat fails.
+CROSSING_DIR := $(CHECKS_DIR)/crossing
+CROSSING_COUNT ?= 20
+CROSSING_LIMIT ?= 5
+# $(1) corner, $(2) output, $(3) extra constraints for the top
+CROSSING_TOP = env CROSSING_CORNER=$(1) CROSSING_BANK_LIB=build/lrm_bank/views/lrm_bank_$(1).lib \
+	CROSSING_HUB_LIB=build/lrm_hub/views/lrm_hub_$(1).lib CROSSING_TOP_DB=$(TOP_DATABASE) \
+	CROSSING_TOP_SPEF=$(TOP_SPEF_$(1)) CROSSING_OUT=$(2) CROSSING_EXTRA_SDC=$(3) \
+	openroad -no_init -no_splash -threads 1 -exit scripts/crossing_top.tcl
+# $(1) name of the top's run, $(2) its setup and hold tables
+CROSSING_COMPARE = $(CHECKS_PYTHON) scripts/crossing_compare.py --count $(CROSSING_COUNT) --limit $(CROSSING_LIMIT) \
+	--setup $(word 1,$(2)) $(CROSSING_DIR)/flat_slow.tsv --hold $(word 2,$(2)) $(CROSSING_DIR)/flat_fast.tsv \
+	--table $(CROSSING_DIR)/$(1).txt
+
+# The views are inputs here, never rebuilt by this rule.
+$(CROSSING_DIR)/flat_%.tsv: scripts/crossing_flat.tcl scripts/crossing_slacks.tcl scripts/flat_design.tcl
+	@mkdir -p $(CROSSING_DIR)
+	timeout $(CHECKS_TIMEOUT) env CROSSING_OUT=$@.part $(call LEVELS_STA,scripts/crossing_flat.tcl,$*,$(CROSSING_DIR),,$(HANDOFF_SDC_func))
+	mv $@.part $@
+
+check-crossing-timing: $(CROSSING_DIR)/flat_slow.tsv $(CROSSING_DIR)/flat_fast.tsv
+	timeout $(CHECKS_TIMEOUT) $(call CROSSING_TOP,slow,$(CROSSING_DIR)/top_slow.tsv,)
+	timeout $(CHECKS_TIMEOUT) $(call CROSSING_TOP,fast,$(CROSSING_DIR)/top_fast.tsv,)
+	$(call CROSSING_COMPARE,top,$(CROSSING_DIR)/top_slow.tsv $(CROSSING_DIR)/top_fast.tsv)
+
+check-crossing-timing-fails: $(CROSSING_DIR)/flat_slow.tsv $(CROSSING_DIR)/flat_fast.tsv
+	$(call expect_exit,1,crossing_timing_kind,sh -c '$(call CROSSING_TOP,slow,$(CROSSING_DIR)/kind_slow.tsv,tests/cases/crossing_timing_kind.sdc) \
+	  && $(call CROSSING_TOP,fast,$(CROSSING_DIR)/kind_fast.tsv,tests/cases/crossing_timing_kind.sdc) \
+	  && $(call CROSSING_COMPARE,kind,$(CROSSING_DIR)/kind_slow.tsv $(CROSSING_DIR)/kind_fast.tsv)')
 
 # CLOCK TREE
 check-clock-tree:
@@ -91,5 +140,5 @@ check-idle-power-eco: $(BUILD)/eco_src/.patched
 check-idle-power-fails:
 	$(call expect_exit,1,idle_power_gates_open,$(IDLE_POWER) --name gates_open --idle-plusargs tests/cases/idle_power_gates_open.txt)
 
-.PHONY: check-flat-timing check-flat-timing-fails check-clock-tree check-clock-tree-fails \
+.PHONY: check-flat-timing check-flat-timing-fails check-crossing-timing check-crossing-timing-fails check-clock-tree check-clock-tree-fails \
 	check-utilization check-utilization-fails check-idle-power check-idle-power-eco check-idle-power-fails
