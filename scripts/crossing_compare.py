@@ -39,7 +39,7 @@ for check, (top_path, flat_path), column in (("setup", arguments.setup, 2), ("ho
         timed = [pin for pin in pins if flat[pin][1] is not None]
         worst = sorted(timed, key=lambda pin: flat[pin][1])[:arguments.count]
         worst += [pin for pin in sorted(timed, key=lambda pin: top[pin][1] if top[pin][1] is not None else 1e9)
-                  if pin not in worst][:arguments.count]
+                  [:arguments.count] if pin not in worst]
         if not worst:
             sys.exit(f"{check} {kind}: no timed partition pin")
         lines.append(f"{check} {kind}: {len(worst)} pins, the {arguments.count} worst flat and the {arguments.count} worst in the top")

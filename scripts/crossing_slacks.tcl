@@ -40,3 +40,22 @@ puts "crossing: $rows partition pins written to $::env(CROSSING_OUT)"
 if {!$rows} {
   exit 1
 }
+
+# WORST PATHS
+# A partition's input is an endpoint in the top, where its view holds the check.
+set worst {}
+foreach line [split [string trim [read [set table [open $::env(CROSSING_OUT)]]]] "\n"] {
+  lassign [split $line "\t"] kind name setup hold
+  foreach {side slack} [list max $setup min $hold] {
+    if {$slack ne "none" && (![dict exists $worst $side] || $slack < [lindex [dict get $worst $side] 1])} {
+      dict set worst $side [list $name $slack]
+    }
+  }
+}
+close $table
+dict for {side found} $worst {
+  set pin [get_pins [lindex $found 0]]
+  set where [expr {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input" ? "-to" : "-through"}]
+  report_checks -path_delay $side $where $pin -format full_clock_expanded -fields {slew cap} -digits 1 \
+    > [regsub {\.part$} $::env(CROSSING_OUT) {}].$side.rpt
+}

@@ -31,9 +31,6 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/$design.v
 }
-report_worst_slack -max
-report_worst_slack -min
-
 # DERATED CHECKS
 # write_timing_model sets every timing derate aside, so that its setup and
 # hold arcs hold the partition's data and clock paths underated, while the
