@@ -160,9 +160,13 @@ Not done
   that the top delivers at each partition pin closes the setup difference into
   the hub (above), but it makes the partition's views depend on the top's
   layout, and no budget for that slew is set yet.
-* The hold difference of 4 to 13 ps on every kind is not explained. The
-  single-delay clock-to-output arcs are one suspect, for paths out of a
-  partition. No fix was tried.
+* The hold difference of 4 to 13 ps on every kind is not fully explained.
+  The worst flat hold path across an edge at FF leaves the hub from
+  ``g_lane[3].u_lane.lane_data[61]`` through one inverter and the output
+  buffer (43.2 ps from the clock pin to the output buffer's pin), while the
+  view keeps one clock-to-output delay per pin, the longest path's, so the
+  single-delay arcs are the likely cause for paths out of a partition. No fix
+  was tried.
 * Setup out of a bank up to +28.2 ps (``u_bank2/rec_ready``) was not read
   path by path.
 * Only the timing groups of the top's sign-off were run on the new views, not
