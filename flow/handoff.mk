@@ -16,19 +16,21 @@ handoff_partition = $(addprefix $(1)/$(2)/,$(2).gds=$(3)/6_final.gds $(2).lef=$(
 	$(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).spef=$(4)/$(2)_$(corner).spef) \
 	$(2)_func.sdc=$(4)/$(2).sdc $(2)_shift.sdc=$(4)_shift/$(2).sdc $(2)_signoff.json=signoff/$(5)/report.json)
 
-# The top writes no abstract or timing model of its own.
-# $(1) revision, $(2) results folder, $(3) sign-off run
-handoff_top = $(addprefix $(1)/lrm_top/,lrm_top.gds=$(2)/6_final.gds lrm_top.v=lrm_top/views/lrm_top.v \
+# The top's abstract and timing models are the revision's own, and its
+# netlist, parasitics and constraints the base top's.
+# $(1) revision, $(2) results folder, $(3) sign-off run, $(4) views folder
+handoff_top = $(addprefix $(1)/lrm_top/,lrm_top.gds=$(2)/6_final.gds lrm_top.lef=$(4)/lrm_top.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),lrm_top_$(corner).lib=$(4)/lrm_top_$(corner).lib) lrm_top.v=lrm_top/views/lrm_top.v \
 	$(foreach corner,$(HANDOFF_CORNERS),lrm_top_$(corner).spef=lrm_top/views/lrm_top_$(corner).spef) \
 	lrm_top_func.sdc=lrm_top/views/lrm_top.sdc lrm_top_shift.sdc=lrm_top/views_shift/lrm_top.sdc \
 	lrm_top_signoff.json=signoff/$(3)/report.json)
 
 HANDOFF_base_lrm_bank := $(call handoff_partition,base,lrm_bank,lrm_bank/results/asap7/lrm_bank/repair,lrm_bank/views,lrm_bank)
 HANDOFF_base_lrm_hub := $(call handoff_partition,base,lrm_hub,lrm_hub/results/asap7/lrm_hub/repair,lrm_hub/views,lrm_hub)
-HANDOFF_base_lrm_top := $(call handoff_top,base,lrm_top/results/asap7/lrm_top/base,lrm_top)
+HANDOFF_base_lrm_top := $(call handoff_top,base,lrm_top/results/asap7/lrm_top/base,lrm_top,lrm_top/views)
 HANDOFF_b0_lrm_bank := $(call handoff_partition,b0,lrm_bank,lrm_bank/results/asap7/lrm_bank/eco,lrm_bank/views_eco,lrm_bank_eco)
 HANDOFF_b0_lrm_hub := $(call handoff_partition,b0,lrm_hub,lrm_hub/results/asap7/lrm_hub/repair,lrm_hub/views,lrm_hub)
-HANDOFF_b0_lrm_top := $(call handoff_top,b0,lrm_top/results/asap7/lrm_top/eco,lrm_top_eco)
+HANDOFF_b0_lrm_top := $(call handoff_top,b0,lrm_top/results/asap7/lrm_top/eco,lrm_top_eco,lrm_top/views_eco)
 
 HANDOFF_ENTRIES := $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_$(revision)_$(level))))
 
@@ -75,9 +77,90 @@ $(TOP_VIEWS_DIR)/lrm_top_typical.spef: $(TOP_VIEWS_DIR)/lrm_top_slow.spef flow/l
 		'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(call PARTITION_LIBS,typical)' run \
 		RUN_SCRIPT=$(CURDIR)/flow/lrm_top/views.tcl RUN_LOG_NAME_STEM=views_typical > /dev/null
 
+# TOP ABSTRACT
+# The abstract of each revision's final top database, written as the
+# partitions' are. The B0 database is a copy of the base's, merged with the
+# B0 bank's layout only in its GDS.
+TOP_ECO_VIEWS := $(TOP_BUILD)/views_eco
+TOP_ABSTRACT = TOP_DATABASE=$(1) ABSTRACT_LEF=$(2) openroad -exit -no_init -no_splash -threads 1 \
+	flow/lrm_top/abstract.tcl > $(dir $(2))abstract.log
+
+$(TOP_VIEWS_DIR)/lrm_top.lef: $(TOP_RESULTS)/6_final.gds flow/lrm_top/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(call TOP_ABSTRACT,$(TOP_RESULTS)/6_final.odb,$@)
+
+$(TOP_ECO_VIEWS)/lrm_top.lef: $(TOP_ECO_RESULTS)/6_final.gds flow/lrm_top/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(call TOP_ABSTRACT,$(TOP_ECO_RESULTS)/6_final.odb,$@)
+
+# TOP TIMING MODELS
+# Written from the flat design: the three levels' netlists with every
+# level's parasitics of the corner, one timer session a corner, the three
+# side by side. The constraints are the hand-off set's functional ones
+# without their input drivers, because write_timing_model adds the driver's
+# delay to every arc that it writes. The session also reports the flat
+# paths at the pins, and model_compare.py holds each model to them.
+TOP_MODEL_THREADS ?= 1
+TOP_MODEL_INPUTS := $(TOP_VIEWS_DIR)/lrm_top.sdc $(TOP_VIEWS_DIR)/lrm_top_typical.spef build/lrm_hub/views/lrm_hub_slow.lib \
+	flow/lrm_top/handoff_views.tcl flow/lrm_top/sdf_derate.py scripts/flat_design.tcl
+
+# $(1) views folder, $(2) bank views folder, $(3) corner
+top_model_session = env STA_SCRIPT=flow/lrm_top/handoff_views.tcl FLAT_CORNER=$(3) FLAT_SDC=$(1)/model/lrm_top.sdc \
+	VIEWS_DIR=$(1) MODEL_DIR=$(1)/model PYTHON=$(PYTHON) \
+	FLAT_BANK_V=$(2)/lrm_bank.v FLAT_HUB_V=$(HUB_NETLIST) FLAT_TOP_V=$(TOP_NETLIST) \
+	FLAT_BANK_SPEF=$(2)/lrm_bank_$(3).spef FLAT_HUB_SPEF=$(HUB_SPEF_$(3)) FLAT_TOP_SPEF=$(TOP_VIEWS_DIR)/lrm_top_$(3).spef \
+	sta -no_init -no_splash -threads $(TOP_MODEL_THREADS) -exit scripts/sta_run.tcl > $(1)/model/lrm_top_$(3).log 2>&1
+
+# $(1) views folder, $(2) bank views folder
+define top_models
+	@mkdir -p $(1)/model
+	grep -v '^set_driving_cell ' $(TOP_VIEWS_DIR)/lrm_top.sdc > $(1)/model/lrm_top.sdc
+	@status=0; \
+	( $(call top_model_session,$(1),$(2),slow) ) & slow=$$!; \
+	( $(call top_model_session,$(1),$(2),typical) ) & typical=$$!; \
+	( $(call top_model_session,$(1),$(2),fast) ) & fast=$$!; \
+	wait $$slow || status=1; wait $$typical || status=1; wait $$fast || status=1; \
+	grep -h '^lrm_top_' $(1)/model/lrm_top_slow.log $(1)/model/lrm_top_typical.log $(1)/model/lrm_top_fast.log; \
+	exit $$status
+endef
+
+$(TOP_VIEWS_DIR)/lrm_top_slow.lib: $(TOP_MODEL_INPUTS) build/lrm_bank/views/lrm_bank_slow.lib
+	$(call top_models,$(TOP_VIEWS_DIR),build/lrm_bank/views)
+
+$(TOP_ECO_VIEWS)/lrm_top_slow.lib: $(TOP_MODEL_INPUTS) $(ECO_VIEWS)/lrm_bank_slow.lib
+	$(call top_models,$(TOP_ECO_VIEWS),$(ECO_VIEWS))
+
+# MODEL AGAINST FLAT TIMING
+# Every corner of both revisions is compared before the verdict. The bad
+# input is a model whose admit hold arc lies 6 ps from its flat path.
+TOP_MODEL_COMPARE = $(PYTHON) flow/lrm_top/model_compare.py
+
+$(TOP_VIEWS_DIR)/model/compare.txt: $(TOP_VIEWS_DIR)/lrm_top_slow.lib flow/lrm_top/model_compare.py
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  echo "base, $$corner corner"; \
+	  $(TOP_MODEL_COMPARE) $(TOP_VIEWS_DIR)/lrm_top_$$corner.lib $(TOP_VIEWS_DIR)/model/lrm_top_$${corner}_flat.rpt || status=1; \
+	done > $@.log; cat $@.log; [ $$status = 0 ] && mv $@.log $@
+
+$(TOP_ECO_VIEWS)/model/compare.txt: $(TOP_ECO_VIEWS)/lrm_top_slow.lib flow/lrm_top/model_compare.py
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  echo "B0, $$corner corner"; \
+	  $(TOP_MODEL_COMPARE) $(TOP_ECO_VIEWS)/lrm_top_$$corner.lib $(TOP_ECO_VIEWS)/model/lrm_top_$${corner}_flat.rpt || status=1; \
+	done > $@.log; cat $@.log; [ $$status = 0 ] && mv $@.log $@
+
+TOP_MODEL_CHECKS := $(TOP_VIEWS_DIR)/model/compare.txt $(TOP_ECO_VIEWS)/model/compare.txt
+
+top-handoff-views: $(TOP_VIEWS_DIR)/lrm_top.lef $(TOP_ECO_VIEWS)/lrm_top.lef $(TOP_MODEL_CHECKS)
+
+check-top-model:
+	@rm -f $(TOP_MODEL_CHECKS)
+	@status=0; for check in $(TOP_MODEL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+check-top-model-fails:
+	$(call expect_exit,1,top_model_skewed,$(TOP_MODEL_COMPARE) tests/cases/top_model_skewed.lib tests/cases/top_model_skewed_flat.rpt)
+
 HANDOFF_VIEWS := build/lrm_bank/views_shift/lrm_bank.sdc build/lrm_hub/views_shift/lrm_hub.sdc \
 	$(ECO_VIEWS)_shift/lrm_bank.sdc $(TOP_VIEWS_DIR)/lrm_top.sdc $(TOP_BUILD)/views_shift/lrm_top.sdc \
-	$(TOP_VIEWS_DIR)/lrm_top_typical.spef
+	$(TOP_VIEWS_DIR)/lrm_top_typical.spef $(TOP_VIEWS_DIR)/lrm_top.lef $(TOP_ECO_VIEWS)/lrm_top.lef $(TOP_MODEL_CHECKS)
 
 # SIGN-OFF REPORTS
 # A report goes with the views whatever its verdict, which the collection
@@ -185,4 +268,4 @@ handoff-fails:
 	  echo "handoff_other_gds: $$named of $$levels reports rejected"; exit 1; \
 	fi
 
-.PHONY: handoff handoff-collect handoff-fails
+.PHONY: handoff handoff-collect handoff-fails top-handoff-views check-top-model check-top-model-fails
