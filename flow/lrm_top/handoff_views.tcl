@@ -72,7 +72,8 @@ puts [format "$name flat: setup %.3f ps, hold %.3f ps" $setup $hold]
 # write_timing_model sets the constraints' derates aside, so its arcs would
 # leave out the 5% on-chip variation and the memories' 10%. The session's
 # delays are written out, scaled by those derates and annotated back, and
-# the derates are then removed; the worst slacks must not move.
+# the derates are then removed; every arc must be annotated and the worst
+# slacks must not move.
 set derate_early 0.95
 set derate_late 1.05
 set memory_early 0.90
@@ -81,12 +82,9 @@ write_sdf -digits 6 -no_timestamp -no_version $work/${name}_nominal.sdf
 exec $python flow/lrm_top/sdf_derate.py $work/${name}_nominal.sdf $work/${name}_derated.sdf \
   --early $derate_early --late $derate_late \
   --cell fakeram7_128x64=$memory_early,$memory_late --cell fakeregfile_128x64=$memory_early,$memory_late
-# The reader matches none of the writer's conditional IOPATH entries
-# (Warning 191), and those arcs keep the unconditional entry of their pins,
-# so only other warnings count, and every arc must be annotated.
 sta::redirect_string_begin
 read_sdf $work/${name}_derated.sdf
-set sdf_log [regsub -all -line {^Warning 191: .* IOPATH .* not found\.$} [sta::redirect_string_end] ""]
+set sdf_log [sta::redirect_string_end]
 set sdf_warnings [flat_warnings sdf $sdf_log]
 sta::redirect_string_begin
 report_annotated_delay
