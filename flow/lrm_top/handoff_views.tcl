@@ -13,28 +13,34 @@ if {$failures} {
 # The bits of one bus share a clock and a budget, so the bit with the least
 # slack holds the bus's worst figure at the pins. Its path is reported in
 # full, outputs from a register, since the model's clock-to-output arcs
-# leave out the paths from chip inputs (hresetn into the AHB response).
-proc least_slack {ports key} {
-  set worst {}
-  set least {}
+# leave out the paths from chip inputs (hresetn into the AHB response). A
+# bit that no path reaches (ahb_haddr[1]) gives way to the next.
+proc by_slack {ports key} {
+  set ranked {}
   foreach port $ports {
     set slack [get_property $port $key]
-    if {![string is double -strict $slack] || abs($slack) > 1e6} {
-      continue
-    }
-    if {$least eq "" || $slack < $least} {
-      set least $slack
-      set worst $port
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      lappend ranked [list $slack $port]
     }
   }
-  return $worst
+  return [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
 }
 
-proc report_figure {channel figure port args} {
-  puts $channel "Figure: $figure [get_full_name $port]"
-  sta::redirect_string_begin
-  report_checks {*}$args -group_path_count 1 -format full_clock -digits 3
-  puts $channel [sta::redirect_string_end]
+proc report_figure {channel figure ports key} {
+  foreach port [lrange [by_slack $ports $key] 0 3] {
+    sta::redirect_string_begin
+    switch $figure {
+      setup {report_checks -from $port -path_delay max -group_path_count 1 -format full_clock -digits 3}
+      hold {report_checks -from $port -path_delay min -group_path_count 1 -format full_clock -digits 3}
+      output {report_checks -from $::registers -to $port -path_delay max -group_path_count 1 -format full_clock -digits 3}
+    }
+    set paths [sta::redirect_string_end]
+    if {[string match "*Startpoint:*" $paths]} {
+      puts $channel "Figure: $figure [get_full_name $port]"
+      puts $channel $paths
+      return
+    }
+  }
 }
 
 set buses {}
@@ -48,32 +54,26 @@ foreach port [all_outputs] {
 }
 dict for {bus ports} $buses {
   if {[get_property [lindex $ports 0] direction] eq "input"} {
-    set port [least_slack $ports slack_max]
-    if {$port ne ""} {
-      report_figure $report setup $port -from $port -path_delay max
-    }
-    set port [least_slack $ports slack_min]
-    if {$port ne ""} {
-      report_figure $report hold $port -from $port -path_delay min
-    }
+    report_figure $report setup $ports slack_max
+    report_figure $report hold $ports slack_min
   } else {
-    set port [least_slack $ports slack_max]
-    if {$port ne ""} {
-      report_figure $report output $port -from $registers -to $port -path_delay max
-    }
+    report_figure $report output $ports slack_max
   }
 }
 close $report
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-puts [format "$name flat: setup %.3f ps, hold %.3f ps" $setup $hold]
+puts [format "$name flat: setup %.3f ps, hold %.3f ps" [worst_slack -max] [worst_slack -min]]
 
 # DERATED DELAYS
 # write_timing_model sets the constraints' derates aside, so its arcs would
 # leave out the 5% on-chip variation and the memories' 10%. The session's
 # delays are written out, scaled by those derates and annotated back, and
 # the derates are then removed; every arc must be annotated and the worst
-# slacks must not move.
+# slacks must not move. The model also sets the output loads aside and adds
+# its own load to each output's driver, so the delays are written without
+# them, or the port drivers would carry the load twice.
+set_load 0 [all_outputs]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
 set derate_early 0.95
 set derate_late 1.05
 set memory_early 0.90

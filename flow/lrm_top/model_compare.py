@@ -10,9 +10,14 @@ INTERFACES = (
     ("admit, west", ("adm_*",)),
     ("returns, north", ("ret_*",)),
     ("release, east", ("rel_*",)),
-    ("AHB, south", ("ahb_*", "hresetn")),
+    ("AHB, south", ("ahb_*",)),
+    ("AHB reset", ("hresetn",)),
     ("scan", ("scan_in*", "scan_out*")),
 )
+# In the functional mode these ports are held only by set_max_delay
+# -ignore_clock_latency, a bound that no Liberty arc carries, so their
+# figures are printed and not judged.
+BOUNDED = ("AHB reset", "scan")
 FIGURES = ("setup", "hold", "output")
 TOKEN = re.compile(r'"[^"]*"|[A-Za-z_][\w.\[\]]*|-?[0-9.]+(?:e-?[0-9]+)?|[{}():;,]')
 
@@ -227,17 +232,22 @@ def main():
             from_flat = worst(flat, patterns, figure)
             if from_model is None and from_flat is None:
                 continue
-            if from_model is None or from_flat is None:
+            if (from_model is None or from_flat is None) and interface not in BOUNDED:
                 side = "model" if from_model is None else "flat timing"
                 print(f"{interface:16} {figure:7} no {figure} figure from the {side}")
                 failures += 1
                 continue
+            if from_model is None or from_flat is None:
+                continue
             difference = from_model[0] - from_flat[0]
             verdict = "" if abs(difference) <= args.tolerance else "  FAIL"
-            failures += bool(verdict)
+            if interface in BOUNDED:
+                verdict = "  not judged"
+            failures += verdict == "  FAIL"
             print(f"{interface:16} {figure:7} {from_model[0]:10.1f} {from_flat[0]:10.1f} {difference:+10.1f}"
                   f"  {from_model[1]}, {from_flat[1]}{verdict}")
-        if not any(worst(side, patterns, figure) for side in (model, flat) for figure in FIGURES):
+        if interface not in BOUNDED and not any(worst(side, patterns, figure) for side in (model, flat)
+                                                for figure in FIGURES):
             print(f"{interface:16} no figure at all")
             failures += 1
 
