@@ -71,6 +71,46 @@ dict for {macro pins} $pins_by_macro {
   $buffer setPlacementStatus PLACED
   puts [format "Macro clock %s on %s beside its pins, fed from %s" $macro [$buffer getName] [$parent getName]]
 }
+
+# GATED BRANCHES
+# The tree builder starts each gated branch of the bank with a BUFx24 at the
+# middle of its registers, up to 18 um from the ICGx1 that drives it. Routed,
+# that wire carried about 50% more capacitance than the clock wire estimate,
+# the gate's output slew rose from 80 to 140 ps and its branch arrived up to
+# 33 ps later than after the tree. The branch buffer stands beside its gate
+# instead, so that the long wire hangs on the BUFx24. The hub keeps its own
+# branches as built.
+if {$::env(DESIGN_NAME) eq "lrm_bank"} {
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] eq "u_root_gate.u_icg"} {
+      continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set branch [lindex $loads 0]
+    if {[llength $loads] != 1 || ![string match BUF* [[$branch getMaster] getName]]} {
+      continue
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    lassign [$branch getLocation] branch_x branch_y
+    if {abs($gate_x - $branch_x) + abs($gate_y - $branch_y) <= 5 * $dbu} {
+      continue
+    }
+    $branch setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
+    $branch setPlacementStatus PLACED
+    incr moved
+  }
+  puts "Gated branch buffers moved beside their gates: $moved"
+}
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
