@@ -13,53 +13,117 @@ remove_fillers
 # CLOCK LEAVES
 # Leaf nets take the signal layers, and a gated entry's leaf can run 100 um
 # on M2 and M3 round a memory to its farthest registers, whose clock slew
-# then reads over 60 ps at the typical corner. Registers over 57 ps at the
-# slow corner, where the flow's extraction reads 2 to 3 ps above sign-off's,
-# get a buffer of their own beside them, fed from the leaf. The leaf and the
-# buffer's net are routed again. Each such register is clocked about 15 ps
-# later, so a port register at 56 ps stays on its leaf: split, it took the
-# port skew from 27 to 47 ps.
-set split_buffers {}
-set split_nets {}
-set far_pins [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > 57.0} {
-    set db_pin [sta::sta_to_db_pin $pin]
-    dict lappend far_pins [[$db_pin getNet] getName] $pin
-  }
-}
-set existing [dict create]
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
-}
-dict for {name pins} $far_pins {
-  set leaf [$block findNet $name]
-  set x 0
-  set y 0
-  foreach pin $pins {
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins -buffer_name clock_split -net_name clock_split_net
-  foreach inst [$block getInsts] {
-    if {![dict exists $existing [$inst getName]]} {
-      dict set existing [$inst getName] 1
-      $inst setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
-      $inst setPlacementStatus PLACED
-      lappend split_buffers [$inst getName]
-      set output [[$inst findITerm Y] getNet]
-      $output setSigType CLOCK
-      lappend split_nets [$output getName]
+# then reads over 60 ps at the typical corner. A leaf with a register over
+# 50 ps at the slow corner is split in two. The registers nearer to the slow
+# ones than to the leaf's driver move to a copy of that driver, fed from the
+# same net and placed among them, so that they keep the same number of stages.
+# A buffer beside each slow register, as before, clocked it 15 ps later and
+# left the leaf as long as it was, and the leaf routed again read 63 ps on
+# registers that had read 34 ps.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  if {[$leaf getWire] ne "NULL"} {
-    odb::dbWire_destroy [$leaf getWire]
-  }
-  lappend split_nets $name
+  return NULL
 }
-puts "ECO: [llength $split_buffers] clock buffers for [dict size $far_pins] leaves"
+proc centre {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
 
+set slow_pins [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {[regexp {^(SDF|DFF)} [[[$db_pin getInst] getMaster] getName]] && [get_property $pin slew_max] > 50.0} {
+    dict lappend slow_pins [[$db_pin getNet] getName] $db_pin
+  }
+}
+
+set split_buffers {}
+set split_nets {}
+set count 0
+dict for {name pins} $slow_pins {
+  set leaf [$block findNet $name]
+  set driver [driver_of $leaf]
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL"} {
+    continue
+  }
+  set parent [$input getNet]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [centre $pin] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+  }
+  lassign [centre $driver] driver_x driver_y
+  set group {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [centre $iterm] pin_x pin_y
+    if {abs($pin_x - $x) + abs($pin_y - $y) < abs($pin_x - $driver_x) + abs($pin_y - $driver_y)} {
+      lappend group $iterm
+    }
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $group {
+    lassign [centre $iterm] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $group]}]
+    set y [expr {$y + $pin_y / [llength $group]}]
+  }
+
+  # A leaf whose registers all gather round the slow ones keeps one driver,
+  # moved among them.
+  set registers 0
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {[llength $group] == $registers} {
+    set moved [$driver getInst]
+    $moved setLocation [expr {int($x)}] [expr {int($y)}]
+    $moved setPlacementStatus PLACED
+    lappend split_buffers [$moved getName]
+    foreach routed [list $leaf $parent] {
+      if {[$routed getWire] ne "NULL"} {
+        odb::dbWire_destroy [$routed getWire]
+      }
+    }
+    lappend split_nets $name [$parent getName]
+    puts [format "Leaf %s: driver %s moved among its %d registers" $name [$moved getName] $registers]
+    continue
+  }
+
+  incr count
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] "clock_split$count"]
+  set net [odb::dbNet_create $block "clock_split_net$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend split_buffers [$buffer getName]
+  foreach routed [list $leaf $parent] {
+    if {[$routed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$routed getWire]
+    }
+  }
+  lappend split_nets [$net getName] $name [$parent getName]
+  puts [format "Leaf %s: %d of its registers on %s, fed from %s" $name [llength $group] [$buffer getName] [$parent getName]]
+}
+set split_nets [lsort -unique $split_nets]
+puts "ECO: [llength $split_buffers] leaf drivers new or moved, [llength $split_nets] nets to route again"
 
 # LEGALIZE
 # Only the new buffers move, each with a site free on either side.

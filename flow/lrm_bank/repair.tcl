@@ -29,8 +29,7 @@ set_max_delay 1400 -from [get_ports test_mode] -to [get_pins -of_objects [get_ce
 # the port budgets from its own mean clock arrival, and it read the record
 # output rec_data[317] at -0.14 ps where the flow read +0.6 ps. The routing
 # of this stage also moves neighbouring wires, and a gate enable read 4.6 ps
-# worse after the clock leaves were routed again. Sizing, which needs new
-# wires, takes only what still fails.
+# worse after the clock leaves were routed again.
 set setup_margin 5.0
 
 # Worst slack from the worst path itself. After a cell swap, worst_slack
@@ -167,71 +166,10 @@ for {set round 1} {$round <= 40} {incr round} {
 }
 puts "ECO: [expr {[llength $swapped] / 2}] cells to SLVT"
 
-# SETUP BY SIZE
-# Cells of paths that still fail, whose output carries the largest delay on
-# the path, take the next larger drive of their function. Their nets are
-# routed again in the next step.
-proc larger_cell {master} {
-  if {![regexp {^(.*x)(\d+(?:p\d+)?)(f?)_ASAP7_75t_(L|R|SL)$} $master -> stem drive suffix vt]} {
-    return {}
-  }
-  set current [string map {p .} $drive]
-  set best {}
-  set best_drive 1e9
-  foreach cell [get_lib_cells */${stem}*_ASAP7_75t_$vt] {
-    set name [get_name $cell]
-    if {![regexp "^[string map {. \\.} $stem](\\d+(?:p\\d+)?)${suffix}_ASAP7_75t_$vt\$" $name -> other]} {
-      continue
-    }
-    if {[string match *p* $other] || [string match *x1p* $name]} {
-      continue
-    }
-    set value [string map {p .} $other]
-    if {$value > $current && $value < $best_drive} {
-      set best $cell
-      set best_drive $value
-    }
-  }
-  return $best
-}
-set resized {}
-for {set round 1} {$round <= 4 && [path_slack max] < 0} {incr round} {
-  set count 0
-  set seen [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
-    set worst_inst NULL
-    set worst_delay 0
-    set previous 0
-    foreach point [get_property $path points] {
-      set arrival [get_property $point arrival]
-      set pin [sta::sta_to_db_pin [get_property $point pin]]
-      if {$pin eq "NULL"} {
-        continue
-      }
-      set inst [$pin getInst]
-      if {[$pin isOutputSignal] && ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]
-          && ![[$inst getMaster] isBlock] && ![string match clk* [$inst getName]] && $arrival - $previous > $worst_delay
-          && [llength [larger_cell [[$inst getMaster] getName]]] > 0} {
-        set worst_inst $inst
-        set worst_delay [expr {$arrival - $previous}]
-      }
-      set previous $arrival
-    }
-    if {$worst_inst eq "NULL" || [dict exists $seen [$worst_inst getName]]} {
-      continue
-    }
-    dict set seen [$worst_inst getName] 1
-    set master [[$worst_inst getMaster] getName]
-    replace_cell [timer_cell $worst_inst] [larger_cell $master]
-    lappend resized [$worst_inst getName] $master
-    incr count
-  }
-  report_slack "Size round $round, $count cells"
-  if {$count == 0} {
-    break
-  }
-}
-puts "ECO: [expr {[llength $resized] / 2}] cells to a larger drive"
+# No cell changes drive here. The block is full around the merge logic, and
+# the nets of 27 resized cells, routed again in a session of their own,
+# came back up to two and a half times as long: the stage's estimate of
+# -15.4 ps read -93.4 ps in func.sdc once extracted.
 
 # HOLD
 # Only where the fast corner misses after the swaps, a buffer goes in ahead
@@ -246,12 +184,9 @@ report_slack "Repaired"
 puts "ECO: $hold_buffers hold buffers"
 
 # LEGALIZE
-# Only resized and new cells move. Every other cell is locked around the
-# legalizer.
+# Only the resized and new cells of the slew and hold steps move. Every
+# other cell is locked around the legalizer.
 set moving [dict create]
-foreach {name master} $resized {
-  dict set moving $name 1
-}
 foreach inst [$block getInsts] {
   if {[string match repair_hold* [$inst getName]]} {
     dict set moving [$inst getName] 1
@@ -284,7 +219,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES TO ROUTE AGAIN
-# The signal nets of resized and new cells lose their wires. The routing
+# The signal nets of those cells lose their wires. The routing
 # step takes them in a session of its own.
 set nets [open $::env(REPAIR_NETS) w]
 set rerouted 0
