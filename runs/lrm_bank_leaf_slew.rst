@@ -96,4 +96,5 @@ Not run or not met
 * The stage was not run on the release_1_2 base with its route, only its
   split (``leaves_test``, six leaves, 18 nets). The figures above are from
   the new base alone.
-* The B0 bank's figure is in the B0 record of this round, if it was run.
+* The B0 bank on this hand-off reads the same 41.0 ps at TT (run
+  ``so_bank_eco_tree``, SIGNOFF PASS).

@@ -150,6 +150,16 @@ IR drop (limit 0.5%)                0.46%            0.46%
 Router violations                   0                0
 =================================== ================ ================
 
+The B0 bank, built on this hand-off (``make bank-eco bank-eco-views``) and
+signed off with ``signoff run signoff/lrm_bank_eco.toml -j 4`` (run
+``so_bank_eco_tree``, ``build/signoff/lrm_bank_eco``), passes all 30 checks:
+setup +2.4 ps at SS (release_1_2: +6.4 ps), hold +3.0 ps at FF (+3.9 ps),
+clock skew 52.4 ps, clock-pin slew 41.0 ps at TT. Its stage found nothing to
+swap::
+
+    Routed: setup 6.3 ps, hold 3.0 ps
+    ECO: 0 cells to SLVT
+
 Merge margin
 ------------
 
@@ -182,4 +192,6 @@ Not run or not met
   characterization and was not tried.
 * The hub was not rebuilt; its hook behaviour is unchanged, but its stamp
   covers ``flow/common/cts_post.tcl`` and it will rerun from the tree.
+* The B0 bank's setup at SS fell from +6.4 to +2.4 ps with the narrower
+  merge margin. It passes, but with less room than release_1_2.
 * The top, the hub and the own checks were not rerun on this bank.
