@@ -12,7 +12,8 @@
 # guides: M7 alone along a column 13 global-route cells wide, and every
 # layer from the pin's up to M7 in the cells around each end, outside the
 # partition. The detailed router then picks the column's free M7 tracks
-# among the supply straps.
+# among the supply straps. The chip return inputs' own wires to the hub
+# take the column from 1.1 times the distance.
 
 proc crossing_guide_length {net step} {
   set length 0
@@ -107,8 +108,13 @@ proc crossing_nets {} {
     if {abs($x1 - $x0) > 5 * $units || $distance < 40 * $units} {
       continue
     }
+    # A chip return input's own wire to the hub (cts_pre.tcl) takes the
+    # column once its guides run 10% over the distance, since its delay
+    # counts on M7. Through the gap between the banks on M2 and M3 it ran
+    # 1.3 times the distance, at three times M7's resistance a micron.
+    set stretch [expr {[string match return_wire_* [$net getName]] ? 1.1 : 1.4}]
     set length [crossing_guide_length $net $step]
-    if {$length <= 1.4 * $distance} {
+    if {$length <= $stretch * $distance} {
       continue
     }
     puts [format "Crossing net %s: guides of %.1f um for %.1f um, %s into %s/%s" [$net getName] \

@@ -79,8 +79,8 @@ puts "Clock sinks moved to a nearer leaf: $moved"
 # builder gave some of them no leaf of their own (bc_valid[1] 50 um and
 # bank_cg_en[1] 90 um from their drivers, 150 ps of clock slew at TT). Each
 # group of such registers on one leaf net, by placement region or else by
-# 20 um tile, gets a leaf buffer at its centre. The buffer is fed from the
-# net ahead of the old leaf buffer, so these registers keep its level.
+# 20 um tile, gets a leaf buffer at its centre. These registers keep the
+# old leaf's level through a feed buffer (see FEED BUFFERS).
 set region_of [dict create]
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
@@ -116,10 +116,43 @@ foreach net [$block getNets] {
   }
 }
 set leaf_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+
+# FEED BUFFERS
+# The local leaves of one old leaf's input net hang on a feed buffer of
+# their own, placed beside the buffer that drives that net and fed from the
+# net ahead of it. Hung on the input net itself, they loaded it with up to
+# 60 fF of channel wire, so that every leaf below it came 20 to 30 ps after
+# the other leaves of its level (u_allocator.adm_ready 469.0 ps against a
+# mean of 445.0 ps at FF, u_clock_control.pin_event_q 753.8 ps against
+# 706.2 ps at SS, run release_1_2). A net that no tree buffer drives feeds
+# its local leaves directly.
+set feeds [dict create]
+proc feed_net {source count} {
+  set block [ord::get_db_block]
+  set driver [clock_driver $source]
+  if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+    return $source
+  }
+  set upper [$driver getInst]
+  set feed [odb::dbInst_create $block [$upper getMaster] clkbuf_local_feed_$count]
+  set net [odb::dbNet_create $block clknet_local_feed_$count]
+  $net setSigType CLOCK
+  [$feed findITerm A] connect [[$upper findITerm A] getNet]
+  [$feed findITerm Y] connect $net
+  $feed setLocation {*}[$upper getLocation]
+  $feed setPlacementStatus PLACED
+  puts "Feed buffer [$feed getName] beside [$upper getName] for the local leaves of [$source getName]"
+  return $net
+}
+
 set added 0
 dict for {key iterms} $local {
   lassign $key net_name place
   set old_leaf [[clock_driver [$block findNet $net_name]] getInst]
+  set source [[$old_leaf findITerm A] getNet]
+  if {![dict exists $feeds [$source getName]]} {
+    dict set feeds [$source getName] [feed_net $source [dict size $feeds]]
+  }
   set x 0
   set y 0
   foreach iterm $iterms {
@@ -130,7 +163,7 @@ dict for {key iterms} $local {
   set leaf [odb::dbInst_create $block $leaf_master clkbuf_local_$added]
   set leaf_net [odb::dbNet_create $block clknet_local_$added]
   $leaf_net setSigType CLOCK
-  [$leaf findITerm A] connect [[$old_leaf findITerm A] getNet]
+  [$leaf findITerm A] connect [dict get $feeds [$source getName]]
   [$leaf findITerm Y] connect $leaf_net
   $leaf setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
   $leaf setPlacementStatus PLACED
