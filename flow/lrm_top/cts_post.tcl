@@ -127,6 +127,7 @@ set leaf_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 # 706.2 ps at SS, run release_1_2). A net that no tree buffer drives feeds
 # its local leaves directly.
 set feeds [dict create]
+set feed_count 0
 proc feed_net {source count} {
   set block [ord::get_db_block]
   set driver [clock_driver $source]
@@ -151,7 +152,10 @@ dict for {key iterms} $local {
   set old_leaf [[clock_driver [$block findNet $net_name]] getInst]
   set source [[$old_leaf findITerm A] getNet]
   if {![dict exists $feeds [$source getName]]} {
-    dict set feeds [$source getName] [feed_net $source [dict size $feeds]]
+    dict set feeds [$source getName] [feed_net $source $feed_count]
+    if {[dict get $feeds [$source getName]] ne $source} {
+      incr feed_count
+    }
   }
   set x 0
   set y 0
@@ -370,6 +374,81 @@ proc best_stages {offsets} {
   }
   return $best
 }
+
+# EARLY GATED BRANCHES
+# The port budgets count from the mean of all of the top's registers, and
+# the admission registers behind their own clock gate came 40 ps ahead of
+# it at SS and FF once routed (u_encoder.meta_q, run release_1_2), which
+# was the early end of the port-register skew. Each clock gate of clk whose
+# registers' mean lies ahead of the top's gets buffer stages after its
+# output, as many as bring the worse corner nearest to zero. The gates are
+# taken before the partitions, which then balance to the new mean.
+estimate_parasitics -placement
+set register_arrival [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  dict set register_arrival [string map {\\ {}} [sta::get_full_name $pin]] $corners
+}
+set top_mean [dict create]
+foreach corner $::corners {
+  dict set top_mean $corner [mean_clock_arrival clk $corner]
+}
+proc gate_registers {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[gate_registers [[$inst findITerm Y] getNet]]
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend found [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $found
+}
+set delayed_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  set registers {}
+  foreach pin [gate_registers $output] {
+    if {[dict exists $register_arrival $pin]} {
+      lappend registers $pin
+    }
+  }
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set offsets [dict create]
+  foreach corner $::corners {
+    set sum 0.0
+    foreach pin $registers {
+      set sum [expr {$sum + [dict get $register_arrival $pin $corner] * 1e12}]
+    }
+    dict set offsets $corner [expr {$sum / [llength $registers] - [dict get $top_mean $corner]}]
+  }
+  set stages [best_stages $offsets]
+  if {$stages <= 0} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  delay_chain $loads $stages clkdelay_gate_$delayed_gates
+  incr delayed_gates
+  puts [format "Clock gate %s: %d registers %+.1f ps at SS, %+.1f ps at FF from the mean, %d delay stages" \
+    [$inst getName] [llength $registers] [dict get $offsets slow] [dict get $offsets fast] $stages]
+}
+puts "Clock gates delayed: $delayed_gates"
 
 # The register tree's chain goes between the clk port and every register
 # subtree that the tree builder made, so that none of them is left early.

@@ -25,6 +25,12 @@ puts "Partition clock pins off the tree: [expr {[llength $::partition_clock_pins
 # hub's budget leaves the top about 100 ps. On M7 the repeater pitch is
 # near 1 mm, so the run has no repeater (record lrm_top_return_wire).
 # Buffers that drive nothing after the move are removed.
+#
+# The hub's pins need some delay at FF for hold, and hold repair put its
+# delay cells on the run itself, where the legalizer moved them into the
+# gap between the banks and the run went round by them (155 ps for
+# ret_em_tag[0]). The run is kept from repair, so that the delay cells go
+# in ahead of the driver, at the port.
 proc return_buffer_tree {net} {
   set buffers {}
   set queue [list $net]
@@ -72,6 +78,7 @@ foreach port [$block getBTerms] {
   [$driver findITerm A] connect $port_net
   [$driver findITerm Y] connect $wire
   $hub_pin connect $wire
+  $wire setDoNotTouch 1
   set box [[lindex [$port getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$wire_master getWidth])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $row_height)}]

@@ -353,7 +353,18 @@ for {set round 1} {$round <= 3} {incr round} {
       puts "Hold: [get_full_name $endpoint] left, its setup slack is [get_property $endpoint slack_max] ps"
       continue
     }
-    insert_buffer -buffer_cell $hold_cell -load_pins $endpoint -buffer_name repair_hold -net_name repair_hold_net
+    # A chip return input's run to the hub is kept from repair (cts_pre.tcl):
+    # its delay cell goes in ahead of the run's driver.
+    set load $endpoint
+    set net [[sta::sta_to_db_pin $endpoint] getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set load [get_pins -of_objects [timer_cell [$iterm getInst]] -filter "direction == input"]
+        }
+      }
+    }
+    insert_buffer -buffer_cell $hold_cell -load_pins $load -buffer_name repair_hold -net_name repair_hold_net
     incr count
   }
   incr hold_buffers $count
