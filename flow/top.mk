@@ -151,6 +151,23 @@ $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_4_repair.odb flow/lrm_top/repair_r
 	cp $(TOP_RESULTS)/5_5_repair.odb $@
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
 
+# The stage stops on router markers left after its last route and on any
+# short in the finished database. Its bad input is the finished repair
+# database with a short drawn in (tests/cases/repair_route_short.tcl),
+# taken through the stage again with no net to route: the stage must fail.
+TOP_SHORT_CASE := short_case
+TOP_SHORT_BASE ?= $(TOP_RESULTS)/5_5_repair.odb
+top-repair-short-case: tests/cases/repair_route_short.tcl flow/lrm_top/repair_route.tcl
+	@mkdir -p $(TOP_BUILD)/results/asap7/lrm_top/$(TOP_SHORT_CASE)
+	CASE_ODB=$(abspath $(TOP_SHORT_BASE)) CASE_OUT=$(CURDIR)/$(TOP_BUILD)/results/asap7/lrm_top/$(TOP_SHORT_CASE)/5_4_repair.odb \
+		$(TOP_OPENROAD) tests/cases/repair_route_short.tcl | grep '^Short:'
+	@: > $(TOP_BUILD)/reports/short_case_nets.txt
+	if REPAIR_NETS=$(CURDIR)/$(TOP_BUILD)/reports/short_case_nets.txt $(TOP_REPAIR_RUN) FLOW_VARIANT=$(TOP_SHORT_CASE) run \
+		RUN_SCRIPT=$(CURDIR)/flow/lrm_top/repair_route.tcl RUN_LOG_NAME_STEM=5_5_repair_route > /dev/null; then \
+	  echo "top-repair-short-case: the stage passed a short"; exit 1; fi
+	grep '^ECO:.*shorts' $(TOP_BUILD)/logs/asap7/lrm_top/$(TOP_SHORT_CASE)/5_5_repair_route.log
+	@echo "top-repair-short-case: the stage stopped on the short"
+
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb flow/lrm_top/final_pre.tcl flow/lrm_top/net_names.tcl
 	$(TOP_RUN) do-6_final.sdc do-6_report elapsed do-gds
 	$(TOP_RUN) run RUN_SCRIPT=$(CURDIR)/flow/lrm_top/net_names.tcl RUN_LOG_NAME_STEM=net_names
@@ -192,4 +209,4 @@ top-images: runs/img/lrm_top.png runs/img/lrm_top_congestion.png
 # Netlist for 'signoff run signoff/lrm_top.toml --early', partitions black-boxed.
 ci-top-synth: $(TOP_RESULTS)/1_2_yosys.v
 
-.PHONY: top-plan top-synth top-floorplan top-place top-cts top-budgets top-grt top-gds top-views top-images ci-top-synth
+.PHONY: top-plan top-synth top-floorplan top-place top-cts top-budgets top-grt top-gds top-views top-images ci-top-synth top-repair-short-case

@@ -13,11 +13,13 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
-# Setup works to 10 ps of slack, hold to 2 ps and slew to 300 ps against
+# Setup works to 25 ps of slack, hold to 2 ps and slew to 300 ps against
 # the cells' 320 ps. Sign-off extracts afresh, and the nets of resized cells
 # are routed again after the repair has timed them, so the setup margin is
-# the wider one.
-set setup_margin 10.0
+# the wider one. The top is handed off with room for the chip's extraction
+# and for the memories' typical-only models, so setup works to more than
+# the 10 ps that met sign-off.
+set setup_margin 25.0
 set hold_margin 2.0
 set slew_target 300.0
 

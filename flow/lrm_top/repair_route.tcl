@@ -165,8 +165,11 @@ if {[llength $nets] > 0} {
     }
     set markers [marker_count $drc]
     puts "ECO: $markers router markers after route $round"
-    if {$markers == 0 || $marker_retries >= 1} {
+    if {$markers == 0} {
       break
+    }
+    if {$marker_retries >= 1} {
+      error "$markers router markers left after route $round ([file tail $drc])"
     }
     incr marker_retries
     set stuck {}
@@ -189,7 +192,13 @@ if {[llength $nets] > 0} {
 
   # ANTENNAS
   if {[repair_antennas]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/repair_route_drc_antenna.rpt -droute_end_iter 10 -verbose 1
+    set drc $::env(REPORTS_DIR)/repair_route_drc_antenna.rpt
+    detailed_route -output_drc $drc -droute_end_iter 10 -verbose 1
+    set markers [marker_count $drc]
+    puts "ECO: $markers router markers after the antenna route"
+    if {$markers > 0} {
+      error "$markers router markers left after the antenna route ([file tail $drc])"
+    }
   }
   check_antennas -report_file $::env(REPORTS_DIR)/repair_antenna.log
 }
@@ -201,5 +210,30 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# SHORTS
+# The router's own check runs over the whole finished database and stops
+# the stage on any short, whichever step drew it. Its other rules read 206
+# markers on the finished top of run release_1_2, whose route reported
+# none and which sign-off's DRC passed, so those are counted and left to
+# sign-off.
+source flow/lrm_top/drt_pre.tcl
+set check $::env(REPORTS_DIR)/repair_route_check.rpt
+drt::check_drc -output_file $check
+set shorts 0
+set others 0
+set channel [open $check]
+foreach line [split [read $channel] "\n"] {
+  if {[string match "violation type: Short*" $line]} {
+    incr shorts
+  } elseif {[string match "violation type:*" $line]} {
+    incr others
+  }
+}
+close $channel
+puts "ECO: $shorts shorts and $others other markers in the check of the finished database"
+if {$shorts > 0} {
+  error "$shorts shorts in the finished database ([file tail $check])"
+}
 
 write_db $::env(RESULTS_DIR)/5_5_repair.odb
