@@ -22,8 +22,9 @@ puts "Partition clock pins off the tree: [expr {[llength $::partition_clock_pins
 # loads. Placement left the hub's pin on a BUFx2 that also drove the top's
 # logic, some with hold buffers for the top's registers in series, 80 to
 # 126 ps from the port to the hub's pin at SS (run release_1_2), where the
-# hub's budget leaves the top about 100 ps. On M7 the repeater pitch is
-# near 1 mm, so the run has no repeater (record lrm_top_return_wire).
+# hub's budget leaves the top about 100 ps. With M7's 13 ohm and 0.12 fF a
+# micron as extracted, a BUFx6f's repeater pitch is about 170 um, so the
+# run has no repeater (record lrm_top_return_wire).
 # Buffers that drive nothing after the move are removed.
 #
 # The hub's pins need some delay at FF for hold, and hold repair put its

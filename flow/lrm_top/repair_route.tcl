@@ -224,7 +224,7 @@ set shorts 0
 set others 0
 set channel [open $check]
 foreach line [split [read $channel] "\n"] {
-  if {[string match "violation type: Short*" $line]} {
+  if {[string match "violation type:*Short*" $line]} {
     incr shorts
   } elseif {[string match "violation type:*" $line]} {
     incr others
