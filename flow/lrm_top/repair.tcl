@@ -308,10 +308,37 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "ECO: $slew_swapped cells to SLVT and $slew_resized to a larger drive for slew"
 
 # HOLD
-# A delay cell goes in ahead of each endpoint that still misses at the fast
-# corner, while the endpoint keeps its setup margin. BUFx2 at RVT is the
-# slowest cell that the flow allows.
+# A delay cell goes in on each path that still misses at the fast corner,
+# at the input pin nearest its end whose setup paths keep the setup margin
+# with the cell's 30 ps at SS. BUFx2 at RVT is the slowest cell that the
+# flow allows. At the endpoint itself the cell also delays the setup paths
+# that share it: the cell at u_allocator.adm_ready for the hold path from
+# adm_valid took its setup path from ret_tcam_engine_up from 28.6 ps to
+# 6.5 ps (run top_places_c), where the path from adm_valid has a gate of its
+# own one level up. A pin on a run kept from repair (cts_pre.tcl) takes no
+# cell.
 set hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+set hold_room [expr {$setup_margin + 30.0}]
+proc setup_through {pin} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -through $pin -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc hold_pins {path} {
+  set pins {}
+  set points [get_property $path points]
+  for {set index [expr {[llength $points] - 1}]} {$index > 0} {incr index -1} {
+    set pin [get_property [lindex $points $index] pin]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || ![$db_pin isInputSignal] || [$db_pin getNet] eq "NULL" || [[$db_pin getNet] isDoNotTouch]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
 # Flat timing reads hold on two kinds of path below what the top reads on
 # the views (run release_1_1, fast corner): from a partition's register into
 # a top register (bank 0's busy into u_clock_control.hub_cg_en, -5.7 ps flat
@@ -342,30 +369,34 @@ proc path_hold_margin {path} {
 set hold_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
   set count 0
-  # The endpoints are taken before any cell goes in, since a path end of
+  # The paths' pins are taken before any cell goes in, since a path end of
   # the timer does not outlive a change to the netlist.
-  set endpoints {}
+  set failing {}
   foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $partition_hold_margin] {
     if {[get_property $path slack] < [path_hold_margin $path]} {
-      lappend endpoints [get_property $path endpoint]
+      lappend failing [get_property $path endpoint] [hold_pins $path]
     }
   }
-  foreach endpoint $endpoints {
-    if {[get_property $endpoint slack_max] < 30} {
-      puts "Hold: [get_full_name $endpoint] left, its setup slack is [get_property $endpoint slack_max] ps"
-      continue
-    }
-    # A chip return input's run to the hub is kept from repair (cts_pre.tcl):
-    # its delay cell goes in ahead of the run's driver.
-    set load $endpoint
-    set net [[sta::sta_to_db_pin $endpoint] getNet]
-    if {$net ne "NULL" && [$net isDoNotTouch]} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set load [get_pins -of_objects [timer_cell [$iterm getInst]] -filter "direction == input"]
-        }
+  set taken [dict create]
+  foreach {endpoint pins} $failing {
+    set load {}
+    foreach pin $pins {
+      if {[setup_through $pin] >= $hold_room} {
+        set load $pin
+        break
       }
     }
+    if {$load ne {} && [dict exists $taken [get_full_name $load]]} {
+      continue
+    }
+    if {$load eq {}} {
+      puts "Hold: [get_full_name $endpoint] left, no pin on its path has $hold_room ps of setup slack"
+      continue
+    }
+    if {$load ne $endpoint} {
+      puts "Hold: [get_full_name $endpoint] takes its cell at [get_full_name $load]"
+    }
+    dict set taken [get_full_name $load] 1
     insert_buffer -buffer_cell $hold_cell -load_pins $load -buffer_name repair_hold -net_name repair_hold_net
     incr count
   }
