@@ -44,6 +44,13 @@ Fix
   the stage's ``ECO:`` line and left to sign-off.
 * The check takes about 3 minutes on 2 threads.
 
+On the new top of run top_places_c (record ``lrm_top_tree_places``) the
+stage read::
+
+    ECO: 27 nets to route again
+    ECO: 0 router markers after route 2
+    ECO: 0 shorts and 235 other markers in the check of the finished database
+
 Bad input
 ---------
 
@@ -83,7 +90,8 @@ Total                                                          3,001
 =============================================== ============== ===========
 
 The first three are the resizer's hold buffers (RSZ-0032), the last the
-repair stage's BUFx2 delay cells (``ECO: 22 delay cells for hold``).
+repair stage's BUFx2 delay cells (``ECO: 22 delay cells for hold``). On
+top_places_c the same steps put in 1,612, 71, 0 and 13, 1,696 in all.
 
 Not run or not checked
 ----------------------
