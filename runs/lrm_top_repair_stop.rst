@@ -67,7 +67,12 @@ run. The stage must fail. On the release_1_2 database
     top-repair-short-case: the stage stopped on the short
 
 That run counted only the markers typed ``Short``; the report also held 9
-``Cut Short`` markers, which the check now counts as shorts too.
+``Cut Short`` markers, which the check now counts as shorts too. On
+top_places_c's own finished database (``make top-repair-short-case``, the
+target's default input)::
+
+    ECO: 21 shorts and 267 other markers in the check of the finished database
+    top-repair-short-case: the stage stopped on the short
 
 Two first forms of the bad input drew a strip of the ground net over the
 register's input pin, on M1 and then on M2. The router's check read no
