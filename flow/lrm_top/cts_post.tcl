@@ -79,8 +79,8 @@ puts "Clock sinks moved to a nearer leaf: $moved"
 # builder gave some of them no leaf of their own (bc_valid[1] 50 um and
 # bank_cg_en[1] 90 um from their drivers, 150 ps of clock slew at TT). Each
 # group of such registers on one leaf net, by placement region or else by
-# 20 um tile, gets a leaf buffer at its centre. The buffer is fed from the
-# net ahead of the old leaf buffer, so these registers keep its level.
+# 20 um tile, gets a leaf buffer at its centre. These registers keep the
+# old leaf's level through a feed buffer (see FEED BUFFERS).
 set region_of [dict create]
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
@@ -116,10 +116,47 @@ foreach net [$block getNets] {
   }
 }
 set leaf_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+
+# FEED BUFFERS
+# The local leaves of one old leaf's input net hang on a feed buffer of
+# their own, placed beside the buffer that drives that net and fed from the
+# net ahead of it. Hung on the input net itself, they loaded it with up to
+# 60 fF of channel wire, so that every leaf below it came 20 to 30 ps after
+# the other leaves of its level (u_allocator.adm_ready 469.0 ps against a
+# mean of 445.0 ps at FF, u_clock_control.pin_event_q 753.8 ps against
+# 706.2 ps at SS, run release_1_2). A net that no tree buffer drives feeds
+# its local leaves directly.
+set feeds [dict create]
+set feed_count 0
+proc feed_net {source count} {
+  set block [ord::get_db_block]
+  set driver [clock_driver $source]
+  if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+    return $source
+  }
+  set upper [$driver getInst]
+  set feed [odb::dbInst_create $block [$upper getMaster] clkbuf_local_feed_$count]
+  set net [odb::dbNet_create $block clknet_local_feed_$count]
+  $net setSigType CLOCK
+  [$feed findITerm A] connect [[$upper findITerm A] getNet]
+  [$feed findITerm Y] connect $net
+  $feed setLocation {*}[$upper getLocation]
+  $feed setPlacementStatus PLACED
+  puts "Feed buffer [$feed getName] beside [$upper getName] for the local leaves of [$source getName]"
+  return $net
+}
+
 set added 0
 dict for {key iterms} $local {
   lassign $key net_name place
   set old_leaf [[clock_driver [$block findNet $net_name]] getInst]
+  set source [[$old_leaf findITerm A] getNet]
+  if {![dict exists $feeds [$source getName]]} {
+    dict set feeds [$source getName] [feed_net $source $feed_count]
+    if {[dict get $feeds [$source getName]] ne $source} {
+      incr feed_count
+    }
+  }
   set x 0
   set y 0
   foreach iterm $iterms {
@@ -130,7 +167,7 @@ dict for {key iterms} $local {
   set leaf [odb::dbInst_create $block $leaf_master clkbuf_local_$added]
   set leaf_net [odb::dbNet_create $block clknet_local_$added]
   $leaf_net setSigType CLOCK
-  [$leaf findITerm A] connect [[$old_leaf findITerm A] getNet]
+  [$leaf findITerm A] connect [dict get $feeds [$source getName]]
   [$leaf findITerm Y] connect $leaf_net
   $leaf setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
   $leaf setPlacementStatus PLACED
@@ -337,6 +374,81 @@ proc best_stages {offsets} {
   }
   return $best
 }
+
+# EARLY GATED BRANCHES
+# The port budgets count from the mean of all of the top's registers, and
+# the admission registers behind their own clock gate came 40 ps ahead of
+# it at SS and FF once routed (u_encoder.meta_q, run release_1_2), which
+# was the early end of the port-register skew. Each clock gate of clk whose
+# registers' mean lies ahead of the top's gets buffer stages after its
+# output, as many as bring the worse corner nearest to zero. The gates are
+# taken before the partitions, which then balance to the new mean.
+estimate_parasitics -placement
+set register_arrival [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  dict set register_arrival [string map {\\ {}} [sta::get_full_name $pin]] $corners
+}
+set top_mean [dict create]
+foreach corner $::corners {
+  dict set top_mean $corner [mean_clock_arrival clk $corner]
+}
+proc gate_registers {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[gate_registers [[$inst findITerm Y] getNet]]
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend found [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $found
+}
+set delayed_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  set registers {}
+  foreach pin [gate_registers $output] {
+    if {[dict exists $register_arrival $pin]} {
+      lappend registers $pin
+    }
+  }
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set offsets [dict create]
+  foreach corner $::corners {
+    set sum 0.0
+    foreach pin $registers {
+      set sum [expr {$sum + [dict get $register_arrival $pin $corner] * 1e12}]
+    }
+    dict set offsets $corner [expr {$sum / [llength $registers] - [dict get $top_mean $corner]}]
+  }
+  set stages [best_stages $offsets]
+  if {$stages <= 0} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  delay_chain $loads $stages clkdelay_gate_$delayed_gates
+  incr delayed_gates
+  puts [format "Clock gate %s: %d registers %+.1f ps at SS, %+.1f ps at FF from the mean, %d delay stages" \
+    [$inst getName] [llength $registers] [dict get $offsets slow] [dict get $offsets fast] $stages]
+}
+puts "Clock gates delayed: $delayed_gates"
 
 # The register tree's chain goes between the clk port and every register
 # subtree that the tree builder made, so that none of them is left early.
