@@ -58,5 +58,11 @@ set_input_delay -clock clk -min 20 $root_enable
 
 # HOLD
 # The launching register's fastest clock-to-output and the shortest wire.
+# The return inputs come from the top's port buffers instead, and the
+# minimum is the top's fastest path from a chip return input, at its 0 ps
+# minimum delay, to the hub pin: 21.9 ps at FF with the early derate in the
+# top's timing of release_1_2 (ret_em_upd1_data[23], its port buffer and
+# 5.4 ps of wire; 23.2 ps on LPM and 23.0 ps on TCAM). The 20 ps below stays
+# under it.
 set_input_delay {*}$outside -min 20 [concat $return_inputs $release_inputs $west_record $east_record $partition_inputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
