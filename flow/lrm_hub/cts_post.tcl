@@ -146,13 +146,19 @@ set removed {}
 
 # A delay chain can serve several branches, so a chain is shortened only by
 # what the least late of the branches below it can give up, shared stretches
-# first.
+# first. Lateness counts from each branch's own target. Counted from the mean,
+# a free-running branch lost whole stages that the BUFx4 stages below then
+# gave back only to 22 ps: the return gates' branches, 25 to 39 ps after the
+# mean, ended 5 to 11 ps after it, 15 ps short of their target, and at
+# global routing they stood 39 ps ahead of the mean at SS (run
+# hub_return_inputs_a).
 set wanted {}
 set users {}
 dict for {branch entry} $branches {
   lassign $entry arrival count clock_pin
   set pin [expr {$branch eq "clk" ? $clock_pin : [[$block findInst $branch] findITerm CLK]}]
-  dict set wanted $branch [expr {max(0, int(round(($arrival - $mean - $tolerance) / $delay_stage + 0.5)))}]
+  set target [expr {[free_running $block $branch] ? $mean + $free_offset : $mean}]
+  dict set wanted $branch [expr {max(0, int(round(($arrival - $target - $tolerance) / $delay_stage + 0.5)))}]
   foreach buffer [delay_buffers_above $pin] {
     dict lappend users $buffer $branch
   }
