@@ -104,9 +104,11 @@ the shift constraints, which were not written.
 What was not checked
 --------------------
 
-* The B0 models were built by the same rule on the B0 bank's netlist and
-  parasitics; see the run's folder ``build/lrm_top/views_eco/model/`` for
-  whether their sessions and comparison ended.
+* The B0 models (``build/lrm_top/views_eco/``) give the same figures as
+  the base at every corner to 0.1 ps, the same two output rows failing. The
+  two abstracts are identical files (355.32 x 177.66 um, 930 pins with
+  ``VDD`` and ``VSS``), since the B0 top database is a copy of the base's.
+* ``make handoff-collect`` was not run on this build for lack of time.
 * Only the least-slack bit of each bus is reported flat, so a bit whose
   model arc is wrong while another bit holds the bus's worst slack is not
   seen.
