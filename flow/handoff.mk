@@ -160,7 +160,8 @@ check-top-model-fails:
 
 HANDOFF_VIEWS := build/lrm_bank/views_shift/lrm_bank.sdc build/lrm_hub/views_shift/lrm_hub.sdc \
 	$(ECO_VIEWS)_shift/lrm_bank.sdc $(TOP_VIEWS_DIR)/lrm_top.sdc $(TOP_BUILD)/views_shift/lrm_top.sdc \
-	$(TOP_VIEWS_DIR)/lrm_top_typical.spef $(TOP_VIEWS_DIR)/lrm_top.lef $(TOP_ECO_VIEWS)/lrm_top.lef $(TOP_MODEL_CHECKS)
+	$(TOP_VIEWS_DIR)/lrm_top_typical.spef $(TOP_VIEWS_DIR)/lrm_top.lef $(TOP_ECO_VIEWS)/lrm_top.lef \
+	$(TOP_VIEWS_DIR)/lrm_top_slow.lib $(TOP_ECO_VIEWS)/lrm_top_slow.lib
 
 # SIGN-OFF REPORTS
 # A report goes with the views whatever its verdict, which the collection
