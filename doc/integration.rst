@@ -27,11 +27,11 @@ Hand-off set
    * - Abstract
      - ``lrm_bank.lef``
      - ``lrm_hub.lef``
-     - none
+     - ``lrm_top.lef``
    * - Timing models
      - ``lrm_bank_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``lrm_hub_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - none
+     - ``lrm_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
    * - Netlist
      - ``lrm_bank.v``
      - ``lrm_hub.v``
@@ -51,9 +51,9 @@ Hand-off set
 
 ``build/handoff`` also holds ``MANIFEST.txt`` (the SHA-256 of each file, in the format that ``sha256sum -c`` reads), ``SOURCES.txt`` (the build file that each one was copied from) and ``VERDICTS.txt`` (the verdict of each sign-off report).
 
-* The top's flow writes no abstract and no timing model of the top, so its set has none. The top's GDS contains the partitions' layouts, and its netlist instantiates ``lrm_bank`` and ``lrm_hub`` as cells whose netlists and SPEF are in their own sets.
+* The top's abstract is written from each revision's final database with ``write_abstract_lef -bloat_occupied_layers``. Its timing models come from the flat design, that is the three levels' netlists with every level's extraction, one session a corner, from the functional hand-off constraints without input drivers. They carry the block's 5% on-chip variation and the memories' 10%, so a chip timer must not derate their arcs again, and they carry no clock uncertainty. ``hresetn``, ``scan_in`` and ``scan_out`` are bounded only by ``set_max_delay`` in the functional constraints, which no Liberty arc can hold, so a chip flow must apply those constraints to them. Release 1.2's set has neither view, since they were added after it. The top's GDS contains the partitions' layouts, and its netlist instantiates ``lrm_bank`` and ``lrm_hub`` as cells whose netlists and SPEF are in their own sets.
 * The 24 memories are the kit's ``fakeram7_128x64`` and ``fakeregfile_128x64``, which have an abstract and a typical timing model but no layout. The GDS files therefore hold them as empty cells of that name, and they must be replaced by real macros with the same outline and pins before tape-out.
-* The timing models are written from the routed database, one OpenROAD session per corner (slow is SS, typical TT and fast FF), from the functional constraints without input drivers. The memories have only a typical view, so arcs through them carry a 10% derate and are estimates at the slow and fast corners.
+* The timing models are written from the routed database, one OpenROAD session per corner (slow is SS, typical TT and fast FF), from the functional constraints without input drivers. ``write_timing_model`` sets the timing derates aside while it writes, so each setup and hold arc is then moved by the change that the 5% derates make to the worst slack at its input. Release 1.2's partition models were written without that step. The memories have only a typical view, so arcs through them carry a 10% derate and are estimates at the slow and fast corners.
 * The kit ships one set of extraction rules. The three SPEF files of a level therefore hold the same extraction and differ only in their header.
 * The constraints of each mode are written with ``write_sdc`` after the clock tree, from the sign-off constraints of that mode, with propagated clocks. They name no script and read no file.
 * The netlist is the routed one without physical-only cells (taps, fill).
@@ -111,7 +111,7 @@ Ports           Clock   Input     Output     Met by
 
 In the shift mode all ports are timed at 2.0 ns in and out (20% of the 10 ns period) against the clock of the chain that it reaches, and ``rst_n`` stays bounded to 1.0 ns.
 
-The partitions have separate budgets, which matter only to a user of their views. The bank's ports and the hub's ports between partitions have 500 ps in and 820 ps out. The hub's ``ret_*`` pins have 650 ps in and 600 ps out, its ``rel_*`` pins 450 ps in and 500 ps out, its west record inputs 600 ps and its east record inputs 400 ps. ``cg_en`` has 150 ps, counted from the clock at the partition's pin. The minimum input delay at a partition is 20 ps. The Partition floorplans note derives these figures.
+The partitions have separate budgets, which matter only to a user of their views. The bank's ports and the hub's ports between partitions have 500 ps in and 820 ps out. The hub's ``ret_*`` pins have 650 ps in and 600 ps out, its ``rel_*`` pins 450 ps in and 500 ps out, its west record inputs 600 ps and its east record inputs 400 ps. ``cg_en`` has 150 ps, counted from the clock at the partition's pin. The minimum input delay at a partition is 20 ps. At the hub's return pins that is the top's fastest path from a chip return input, 21.9 ps at FF with the early derate (the top's timing in release_1_2). The Partition floorplans note derives these figures.
 
 Pins and layers
 ---------------
@@ -387,6 +387,10 @@ The top's timing at its pins and clocks is given below, with the partitions time
      - +7,698.8
      - +9.6 / +29.0
 
+Since release 1.2 the check reads the top's hand-off constraints of each mode, so that every budget counts from the reference register that a chip timer reads (``u_config.inj_bit_b[4]`` for ``clk`` and ``u_ahb.default_q[89]`` for ``hclk`` in the functional mode), and it fails if a clock's budgets name another reference or more than one. It times both revisions. On the release_1_2 databases it reads setup -23.7 ps at SS and hold -2.0 ps at FF in the functional mode (run ``flat_reference``). The figures in the table above come from release 1.2, whose check took the reference as the register nearest the mean of every register of the flat netlist.
+
+``make check-crossing-timing`` compares the top's timing on the partitions' views with flat timing at each partition pin, setup at SS and hold at FF, and fails where the views read more than 5 ps kinder. ``make check-top-model`` holds the top's own models to flat timing at its pins within 5 ps. Both fail on the release_1_2 databases (runs ``partition_views_fidelity`` and ``top_handoff_views_a``, and the Open points).
+
 The setup miss is on chip return inputs into the hub's return registers (9 endpoints, ``ret_lpm_engine_up`` into ``ret_arrive_q[5]`` the worst). The input delay counts from the clock reference register's late arrival (763.0 ps) and the hub's register captures at its early arrival (659.7 ps). The hold miss is from ``adm_valid`` into the top's ``u_allocator.adm_ready``, the last of the top's registers on its tree. Both pass in the top's own timing on the partitions' views. A chip timer that reads the block by its flat netlist and extraction sees these misses.
 
 ``make check-clock-tree`` reports the ``clk`` arrival at the registers of each level from the top's pin, with no limit to meet. The top's own registers have a mean of 706.2 ps at SS and 445.0 ps at FF. The register means of the five partitions and the top lie within 18.9 ps of each other at SS (704.0 to 722.8 ps) and 22.9 ps at FF (427.0 to 449.9 ps).
@@ -528,6 +532,7 @@ Open points
 * The base bank keeps 9 merge endpoints under the 60 ps setup margin that the plan holds for the B0 change, by up to 24.3 ps. The B0 bank itself signs off at +6.4 ps setup, so the margin matters only to a further change on those paths.
 * The top's port-register skew is 47.6 ps at SS against the limit of 50 ps.
 * The memories have no layout (see Hand-off set).
-* The top has no abstract and no timing model, so a chip flow that places ``lrm_top`` as a macro has to derive them from the handed-off layout and netlist until the top's flow writes them.
+* Release 1.2 has no abstract and no timing model of the top. The tree after it writes both, and on the release_1_2 databases the models' clock-to-output arcs of the returns and release interfaces lie 13.6 and 11.6 ps above flat timing at SS, so a chip hold check on those outputs is optimistic by as much. Every input figure lies within 2.3 ps.
+* The partitions' views still read kinder than flat timing at 132 partition pins by more than 5 ps (run ``partition_views_fidelity``), setup into the hub from the input transition that the views leave out and hold by 4 to 13 ps from their single clock-to-output delay.
 * ``make signoff`` does not run ``make top-floorplan``, so the release build has no ``build/lrm_top/power_sources.toml``. The feed points that the top's sign-off configurations hold were therefore not compared with this run's floorplan.
 * Some checks of the sign-off runs cover less than the whole level, as their notes say. The kit has no LVS deck, so the layout's wires were traced to the cells' pins and no device was extracted. Equivalence was compared with ``scan_en`` and ``test_mode`` at 0 and leaves out ``scan_out``.

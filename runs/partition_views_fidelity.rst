@@ -93,8 +93,8 @@ Comparison
 ----------
 
 ``make check-crossing-timing`` times the top as its sign-off session does
-(``scripts/crossing_top.tcl``: libraries, routed database, parasitics, the
-helper, ``func.sdc`` after the tree, propagated clocks, OCV, parasitics read
+(``scripts/crossing_top.tcl``: libraries, routed database, parasitics, the sign-off
+SDC procedures, ``func.sdc`` after the tree, propagated clocks, OCV, parasitics read
 again) and the flat netlist with the hand-off constraints. For each
 partition pin it takes the worst setup slack at SS and hold slack at FF
 through that pin, read at its loads inside the partition for an input and

@@ -1,5 +1,5 @@
 # The top on the partitions' timing views, read as the top's sign-off
-# session reads it: libraries, routed database, parasitics, the helper and
+# session reads it: libraries, routed database, parasitics, the sign-off SDC procedures and
 # the functional constraints after the tree, propagated clocks, OCV, and the
 # parasitics read again once the constraints are in.
 set corner $::env(CROSSING_CORNER)
