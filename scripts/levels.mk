@@ -48,7 +48,8 @@ endef
 # Both modes at the slow, typical and fast corners, for the base and the B0
 # revision, run before the verdict. Each mode reads the top's hand-off
 # constraints, so that every budget counts from the reference pin that a
-# chip timer reads. The B0 top is the base top with the B0 bank.
+# chip timer reads, and makes them first where they are missing. The B0
+# top is the base top with the B0 bank.
 FLAT_MODES := func shift
 FLAT_CORNERS := slow typical fast
 FLAT_REVISIONS ?= base b0
@@ -57,7 +58,7 @@ FLAT_OUT_base := $(CHECKS_DIR)/flat_timing
 FLAT_OUT_b0 := $(CHECKS_DIR)/flat_timing_b0
 flat_timing_run = timeout $(CHECKS_TIMEOUT) $(call LEVELS_STA,scripts/flat_timing.tcl,$(2),$(FLAT_OUT_$(3))/$(1)_$(2),,$(HANDOFF_SDC_$(1)),$(1),$(FLAT_BANK_VIEWS_$(3))) || status=1;
 
-check-flat-timing:
+check-flat-timing: $(HANDOFF_SDC_func) $(HANDOFF_SDC_shift)
 	@status=0; \
 	$(foreach revision,$(FLAT_REVISIONS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_timing_run,$(mode),$(corner),$(revision))))) \
 	exit $$status
@@ -87,8 +88,9 @@ CROSSING_COMPARE = $(CHECKS_PYTHON) scripts/crossing_compare.py --count $(CROSSI
 	--setup $(word 1,$(2)) $(CROSSING_DIR)/flat_slow.tsv --hold $(word 2,$(2)) $(CROSSING_DIR)/flat_fast.tsv \
 	--table $(CROSSING_DIR)/$(1).txt
 
-# The views are inputs here, never rebuilt by this rule.
-$(CROSSING_DIR)/flat_%.tsv: scripts/crossing_flat.tcl scripts/crossing_slacks.tcl scripts/flat_design.tcl
+# The partitions' views are inputs here, never rebuilt by this rule. The
+# top's hand-off constraints are made first, as the flat check needs them.
+$(CROSSING_DIR)/flat_%.tsv: scripts/crossing_flat.tcl scripts/crossing_slacks.tcl scripts/flat_design.tcl $(HANDOFF_SDC_func)
 	@mkdir -p $(CROSSING_DIR)
 	timeout $(CHECKS_TIMEOUT) env CROSSING_OUT=$@.part $(call LEVELS_STA,scripts/crossing_flat.tcl,$*,$(CROSSING_DIR),,$(HANDOFF_SDC_func))
 	mv $@.part $@
