@@ -3,7 +3,7 @@ Tuamotu-LRM integration notes
 
 Tuamotu-LRM is delivered as one hard block, ``lrm_top``, which chip integration places once for each ingress pipeline. It holds four placed copies of the hardened bank ``lrm_bank`` and one hardened hub ``lrm_hub``, and routes its logic on M1 to M7 with M8 and M9 for power. Both revisions come from one tree. The base revision keeps first-write-wins on every equal-priority tie, and the B0 stepping lets a TCAM-replacement return win such a tie. The ports, registers and cycle behaviour are specified in the Tuamotu-LRM interface, and the sizes and margins are derived in the Tuamotu-LRM plan and the two floorplan notes.
 
-Both revisions of every level are signed off by the project's sign-off: in run ``release_1_2``, a clean ``make signoff`` of commit 36594f9, ``signoff run`` gives SIGNOFF PASS for the bank, the hub, the B0 bank, the top and the B0 top. The figures under Measured figures come from that run. Two items of the project's own terms stay open: flat timing, and the 60 ps setup margin on the base bank's merge endpoints that the plan keeps for the B0 change (Open points).
+Both revisions of every level are signed off by the project's sign-off: in run ``release_1_3``, a clean ``make signoff`` of commit 027de15, ``signoff run`` gives SIGNOFF PASS for the bank, the hub, the B0 bank, the top and the B0 top. The figures under Measured figures come from that run unless a paragraph names another. Items of the project's own terms stay open: flat hold at FF by 0.1 ps on one top input, the top's models' output arcs, the crossing comparison, and the 60 ps setup margin on the base bank's merge endpoints that the plan keeps for the B0 change (Open points).
 
 The bank has two ECO stages on its routed database: the registers at the far end of long clock leaves get a BUFx6f of their own (four in each bank), and a repair stage swaps cells to SLVT and sizes four. The hub registers its lane arrivals, is 196.344 x 30.78 um, balances its free-running clock branches 20 ps after the mean, and has a repair stage on its routed database that swaps cells to SLVT. The top routes the nets from the chip's return inputs straight over bank 1 on M7, and its repair stage on the routed database changes 23 cells and routes 40 nets again. The B0 bank adds 84 cells and swaps 5 on the base bank, with the base's abstract.
 
@@ -51,7 +51,7 @@ Hand-off set
 
 ``build/handoff`` also holds ``MANIFEST.txt`` (the SHA-256 of each file, in the format that ``sha256sum -c`` reads), ``SOURCES.txt`` (the build file that each one was copied from) and ``VERDICTS.txt`` (the verdict of each sign-off report).
 
-* The top's abstract is written from each revision's final database with ``write_abstract_lef -bloat_occupied_layers``. Its timing models come from the flat design, that is the three levels' netlists with every level's extraction, one session a corner, from the functional hand-off constraints without input drivers. They carry the block's 5% on-chip variation and the memories' 10%, so a chip timer must not derate their arcs again, and they carry no clock uncertainty. ``hresetn``, ``scan_in`` and ``scan_out`` are bounded only by ``set_max_delay`` in the functional constraints, which no Liberty arc can hold, so a chip flow must apply those constraints to them. Release 1.2's set has neither view, since they were added after it. The top's GDS contains the partitions' layouts, and its netlist instantiates ``lrm_bank`` and ``lrm_hub`` as cells whose netlists and SPEF are in their own sets.
+* The top's abstract is written from each revision's final database with ``write_abstract_lef -bloat_occupied_layers``. Its timing models come from the flat design, that is the three levels' netlists with every level's extraction, one session a corner, from the functional hand-off constraints without input drivers. They carry the block's 5% on-chip variation and the memories' 10%, so a chip timer must not derate their arcs again, and they carry no clock uncertainty. ``hresetn``, ``scan_in`` and ``scan_out`` are bounded only by ``set_max_delay`` in the functional constraints, which no Liberty arc can hold, so a chip flow must apply those constraints to them. Release 1.2's set has neither view; release 1.3's has both. The top's GDS contains the partitions' layouts, and its netlist instantiates ``lrm_bank`` and ``lrm_hub`` as cells whose netlists and SPEF are in their own sets.
 * The 24 memories are the kit's ``fakeram7_128x64`` and ``fakeregfile_128x64``, which have an abstract and a typical timing model but no layout. The GDS files therefore hold them as empty cells of that name, and they must be replaced by real macros with the same outline and pins before tape-out.
 * The timing models are written from the routed database, one OpenROAD session per corner (slow is SS, typical TT and fast FF), from the functional constraints without input drivers. ``write_timing_model`` sets the timing derates aside while it writes, so each setup and hold arc is then moved by the change that the 5% derates make to the worst slack at its input. Release 1.2's partition models were written without that step. The memories have only a typical view, so arcs through them carry a 10% derate and are estimates at the slow and fast corners.
 * The kit ships one set of extraction rules. The three SPEF files of a level therefore hold the same extraction and differ only in their header.
@@ -275,9 +275,9 @@ All views are rebuilt by make from a clean checkout with the installed tools. A 
 Measured figures
 ----------------
 
-Every figure in this section comes from run ``release_1_2``, a full ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of commit 36594f9. Each level's sign-off run wrote its report to ``build/signoff/<level>/report.json``, each step wrote its log to ``build/signoff_logs``, and the own checks wrote under ``build/checks``. Timing through the memories at SS and FF, the power and the static drop rest on the memories' typical-only views, so they are estimates.
+The verdicts, the top's figures and the flat timing table in this section come from run ``release_1_3``, a full ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of commit 027de15, and the other tables from run ``release_1_2`` of commit 36594f9 where they name it. Each level's sign-off run wrote its report to ``build/signoff/<level>/report.json``, each step wrote its log to ``build/signoff_logs``, and the own checks wrote under ``build/checks``. Timing through the memories at SS and FF, the power and the static drop rest on the memories' typical-only views, so they are estimates.
 
-The run gives the verdicts below. ``signoff run --release`` on the same build gave the same verdicts (runs rel_lrm_bank to rel_lrm_top_eco, record ``runs/release_1_2.rst``).
+The run gives the verdicts below. ``signoff run --release`` on the same build: SIGNOFF PASS on all five (runs rel_lrm_bank_1_3 to rel_lrm_top_eco_1_3, record ``runs/release_1_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -328,31 +328,31 @@ The top's timing at its pins and clocks is given below, with the partitions time
    * - Figure
      - ``lrm_top``, both revisions
    * - Setup at SS, functional mode
-     - +23.7 ps, from ``ret_tcam_engine_up`` into ``u_allocator.adm_ready``
+     - +23.5 ps, from ``u_hub/rel_valid`` into ``u_clock_control.bank_cg_en[2]``
    * - Output setup at SS, functional mode
-     - +34.1 ps (``ret_tcam_block_up``, from the hub)
+     - +43.3 ps (``ret_em_block_up``, from the hub)
    * - Hold, functional mode
-     - +19.1 ps at SS, +13.6 ps at TT, +2.3 ps at FF (into ``u_counters.corrected_q[1]``, scan input)
+     - +20.4 ps at SS, +13.1 ps at TT, +3.9 ps at FF (``u_encoder.tag_q[6]`` into ``u_allocator.entry_q[6]``, scan input)
    * - Output hold at SS and FF, functional mode
-     - +129.3 ps (``ahb_hresp``) and +56.8 ps (``adm_tag[2]``)
+     - +132.0 ps and +57.2 ps (``adm_tag[7]``)
    * - Setup at SS, shift mode
-     - +189.4 ps (``hresetn`` into the AHB reset register)
+     - +202.0 ps (``hresetn`` into the AHB reset register)
    * - Hold, shift mode
      - as in the functional mode at each corner
    * - Mean ``clk`` arrival at the top's port registers, SS / TT / FF
-     - 706.2 / 538.4 / 445.0 ps
+     - 696.6 / 530.2 / 437.7 ps
    * - Mean ``hclk`` arrival at the top's port registers, SS / TT / FF
-     - 237.3 / 176.8 / 144.4 ps
+     - 236.2 / 175.5 / 143.1 ps
    * - Port-register skew, worst corner
-     - ``clk`` 47.6 ps at SS (limit 50, ``u_clock_control.pin_event_q``), ``hclk`` 17.6 ps (limit 100)
+     - ``clk`` 23.2 ps at FF (limit 50, ``u_encoder.meta_q[136]``), ``hclk`` 11.9 ps at SS (limit 100)
    * - Clock-pin slew at TT (limit 60 ps)
-     - 33.1 ps
+     - 33.8 ps
    * - Signal slew at SS (limit 320 ps)
-     - 294.7 ps, none over
+     - 299.8 ps, none over
    * - Router violations and DRC markers
      - 0 and 0
 
-``make check-flat-timing`` times the three levels as one netlist with their extraction, from the top's pins, and fails in the functional mode at SS on setup and at FF on hold. The figures are the worst slack in ps, base revision only.
+``make check-flat-timing`` times the three levels as one netlist with their extraction, from the top's pins, against the top's hand-off constraints of each mode, so that every budget counts from the reference register that a chip timer reads (``u_counters.uncorrectable_count_q[1][8]`` for ``clk`` and ``u_ahb.default_q[91]`` for ``hclk`` in release 1.3). It fails if a clock's budgets name another reference or more than one, and it times both revisions, which read the same figures. The figures are the worst slack in ps (runs release_1_3 and release_1_3_flat: in the run the check came before the rule that writes the hand-off constraints and failed on the missing file, and it was run again on the same build).
 
 .. list-table::
    :header-rows: 1
@@ -363,37 +363,35 @@ The top's timing at its pins and clocks is given below, with the partitions time
      - Setup across an edge
      - Hold, all paths / across an edge
    * - Functional, SS
-     - -34.3 (through ``u_hub``)
-     - -34.3
-     - +16.7 / +33.7
+     - +11.0 (``u_clock_control.bank_cg_en[2]``)
+     - +11.1
+     - +10.3 / +45.0
    * - Functional, TT
-     - +96.4
-     - +96.4
-     - +11.4 / +22.3
+     - +134.9
+     - +134.9
+     - +10.3 / +25.9
    * - Functional, FF
-     - +164.7
-     - +164.7
-     - -1.5 (``u_allocator.adm_ready``) / +4.0
+     - +193.9
+     - +196.3
+     - -0.1 (``u_clock_control.link_pins_q[2]``) / +10.1
    * - Shift, SS
-     - +206.0
-     - +7,508.0
-     - +34.3 / +67.8
+     - +216.7
+     - +7,572.0
+     - +25.4 / +59.1
    * - Shift, TT
-     - +300.1
-     - +7,631.2
-     - +18.4 / +41.5
+     - +312.5
+     - +7,677.2
+     - +19.7 / +40.4
    * - Shift, FF
-     - +350.6
-     - +7,698.8
-     - +9.6 / +29.0
+     - +363.5
+     - +7,735.2
+     - +11.3 / +24.5
 
-Since release 1.2 the check reads the top's hand-off constraints of each mode, so that every budget counts from the reference register that a chip timer reads (``u_config.inj_bit_b[4]`` for ``clk`` and ``u_ahb.default_q[89]`` for ``hclk`` in the functional mode), and it fails if a clock's budgets name another reference or more than one. It times both revisions. On the release_1_2 databases it reads setup -23.7 ps at SS and hold -2.0 ps at FF in the functional mode (run ``flat_reference``). The figures in the table above come from release 1.2, whose check took the reference as the register nearest the mean of every register of the flat netlist.
+In release 1.2 the check read setup -34.3 ps at SS on the chip return inputs into the hub's return registers and hold -1.5 ps at FF into ``u_allocator.adm_ready``; both pass in release 1.3 (the return registers +22.3 ps at SS). The one miss left is hold at FF from the chip input ``ret_tcam_engine_up`` into the top's ``u_clock_control.link_pins_q[2]``, a path with no partition on it: the input delay counts from the reference's early arrival at FF (398.9 ps) and the register is clocked at 459.7 ps, against 72.8 ps of data path. The top's own sign-off reads its worst hold at FF as +3.9 ps on another path. A chip timer that reads the hand-off constraints sees this path 0.1 ps short of hold at FF.
 
-``make check-crossing-timing`` compares the top's timing on the partitions' views with flat timing at each partition pin, setup at SS and hold at FF, and fails where the views read more than 5 ps kinder. ``make check-top-model`` holds the top's own models to flat timing at its pins within 5 ps. Both fail on the release_1_2 databases (runs ``partition_views_fidelity`` and ``top_handoff_views_a``, and the Open points).
+``make check-crossing-timing`` compares the top's timing on the partitions' views with flat timing at each partition pin, setup at SS and hold at FF, and fails where the views read more than 5 ps kinder. ``make check-top-model`` holds the top's own models to flat timing at its pins within 5 ps. In run release_1_3_crossing the views read more than 5 ps kinder than flat timing at 116 partition pins among the 20 worst of each kind (132 on the release_1_2 databases): setup into a bank up to 44.0 ps, into the hub up to 29.1 ps, out of a bank up to 24.9 ps and out of the hub up to 16.8 ps, and hold 7 to 13 ps on every kind. The top's models read every input within 2.3 ps, and the return and release outputs 13.0 and 11.7 ps later than flat timing at SS (Open points).
 
-The setup miss is on chip return inputs into the hub's return registers (9 endpoints, ``ret_lpm_engine_up`` into ``ret_arrive_q[5]`` the worst). The input delay counts from the clock reference register's late arrival (763.0 ps) and the hub's register captures at its early arrival (659.7 ps). The hold miss is from ``adm_valid`` into the top's ``u_allocator.adm_ready``, the last of the top's registers on its tree. Both pass in the top's own timing on the partitions' views. A chip timer that reads the block by its flat netlist and extraction sees these misses.
-
-``make check-clock-tree`` reports the ``clk`` arrival at the registers of each level from the top's pin, with no limit to meet. The top's own registers have a mean of 706.2 ps at SS and 445.0 ps at FF. The register means of the five partitions and the top lie within 18.9 ps of each other at SS (704.0 to 722.8 ps) and 22.9 ps at FF (427.0 to 449.9 ps).
+``make check-clock-tree`` reports the ``clk`` arrival at the registers of each level from the top's pin, with no limit to meet. The top's own registers have a mean of 696.6 ps at SS and 437.7 ps at FF. The register means of the five partitions and the top lie within 26.9 ps of each other at SS (696.6 to 723.5 ps) and 19.8 ps at FF (427.5 to 447.3 ps).
 
 Partitions
 ~~~~~~~~~~
@@ -528,11 +526,10 @@ The project's own checks ran on the release databases as below. Each check's bad
 Open points
 -----------
 
-* Flat timing fails in the functional mode, on setup at SS (-34.3 ps on chip return inputs into the hub's return registers) and on hold at FF (-1.5 ps into the top's ``u_allocator.adm_ready`` from ``adm_valid``). The top's own timing on the partitions' views passes both paths. A chip flow that times the block flat should expect these two misses until they are closed.
-* The base bank keeps 9 merge endpoints under the 60 ps setup margin that the plan holds for the B0 change, by up to 24.3 ps. The B0 bank itself signs off at +6.4 ps setup, so the margin matters only to a further change on those paths.
-* The top's port-register skew is 47.6 ps at SS against the limit of 50 ps.
+* Flat timing fails in the functional mode on hold at FF only: -0.1 ps from the chip input ``ret_tcam_engine_up`` into the top's ``u_clock_control.link_pins_q[2]`` (run release_1_3). Setup passes at every corner. A chip flow that times the block flat with the hand-off constraints should expect this miss until it is closed.
+* The base bank keeps its merge endpoints under the 60 ps setup margin that the plan holds for the B0 change, by up to 24.0 ps. The B0 bank itself signs off at +2.4 ps setup, so the margin matters only to a further change on those paths.
 * The memories have no layout (see Hand-off set).
-* Release 1.2 has no abstract and no timing model of the top. The tree after it writes both, and on the release_1_2 databases the models' clock-to-output arcs of the returns and release interfaces lie 13.6 and 11.6 ps above flat timing at SS, so a chip hold check on those outputs is optimistic by as much. Every input figure lies within 2.3 ps.
-* The partitions' views still read kinder than flat timing at 132 partition pins by more than 5 ps (run ``partition_views_fidelity``), setup into the hub from the input transition that the views leave out and hold by 4 to 13 ps from their single clock-to-output delay.
+* Release 1.2 has no abstract and no timing model of the top. Release 1.3 has both, and its models' clock-to-output arcs of the returns and release interfaces lie 13.0 and 11.7 ps above flat timing at SS, so a chip hold check on those outputs is optimistic by as much. Every input figure lies within 2.3 ps.
+* The partitions' views still read kinder than flat timing at partition pins by more than 5 ps: 116 pins among the 20 worst of each kind in run release_1_3_crossing, setup into the hub from the input transition that the views leave out and hold by 4 to 13 ps from their single clock-to-output delay (run ``partition_views_fidelity``).
 * ``make signoff`` does not run ``make top-floorplan``, so the release build has no ``build/lrm_top/power_sources.toml``. The feed points that the top's sign-off configurations hold were therefore not compared with this run's floorplan.
 * Some checks of the sign-off runs cover less than the whole level, as their notes say. The kit has no LVS deck, so the layout's wires were traced to the cells' pins and no device was extracted. Equivalence was compared with ``scan_en`` and ``test_mode`` at 0 and leaves out ``scan_out``.

@@ -1,6 +1,56 @@
 Tuamotu-LRM releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 027de15 and the records after it. Its figures come
+from one ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of that
+commit with an empty build folder (run ``release_1_3``, record
+``runs/release_1_3.rst``). The RTL is that of release 1.2. The flow, the
+constraints, the views and the checks changed: the bank's and the top's
+clock trees, the hub's return-input hold budget, the top's return port
+buffers, the partitions' views with the 5% derates in their check arcs,
+the top's own abstract and Liberty models in the hand-off set, flat timing
+against the hand-off constraints' reference, and the crossing comparison.
+
+=============== ======== =======================================================
+Configuration   Verdict  Figures (run release_1_3)
+=============== ======== =======================================================
+lrm_bank        PASS     setup +5.8 ps at SS, hold +3.0 ps at FF, clock-pin
+                         slew 41.0 ps at TT
+lrm_hub         PASS     setup +6.8 ps, hold +5.8 ps
+lrm_bank_eco    PASS     setup +2.4 ps, hold +3.0 ps, 85 cells added, 0 moved
+lrm_top         PASS     setup +23.5 ps, hold +3.9 ps, port-register skew
+                         23.2 ps, 0 router violations
+lrm_top_eco     PASS     the base top's layout with the B0 bank's views
+=============== ======== =======================================================
+
+Every level of both revisions is signed off. ``signoff run --release`` on
+the same build: SIGNOFF PASS on all five configurations as well
+(runs rel_lrm_bank_1_3, rel_lrm_hub_1_3, rel_lrm_bank_eco_1_3,
+rel_lrm_top_1_3 and rel_lrm_top_eco_1_3).
+
+Flat timing across the three levels passes setup at every corner in both
+modes (+11.0 ps at SS) and misses hold at FF by 0.1 ps on one chip input
+into a top register (``ret_tcam_engine_up`` into
+``u_clock_control.link_pins_q[2]``). In the run the flat check and the
+crossing comparison ran before the rule that writes the hand-off
+constraints and failed on the missing file; their figures come from the
+same checks run on the same build afterwards, and the Makefile now makes
+the constraints first. The top's models read the return and release
+outputs 13.0 and 11.7 ps later than flat timing at SS, and the crossing
+comparison finds 116 partition pins at which the views read more than 5 ps kinder than flat timing. The base bank's merge endpoints stay 24.0 ps under
+the 60 ps margin held for the B0 change. Each stands in the pending list
+with its cause and attempts. Idle power is 10.0% of the sustained run for
+both revisions, the release latency 9 cycles, the SLVT share 16.5% of the
+chip, and the placed utilization 52.5% for the bank and 50.4% for the hub.
+
+``make handoff`` on the same build collected the hand-off set of both
+revisions (72 files and the manifest under ``build/handoff/``), the top's
+abstract and Liberty models at SS, TT and FF among them, with every
+level's sign-off report reading PASS.
+
 Release 1.2
 -----------
 

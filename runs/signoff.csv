@@ -11,18 +11,18 @@ lrm_bank,bench_release_latency,9
 lrm_bank,bench_release_per_cycle,1
 lrm_bank,bench_window_end_ns,2736
 lrm_bank,bench_window_start_ns,736
-lrm_bank,cell_area_um2,3236
+lrm_bank,cell_area_um2,3242.81
 lrm_bank,core_area_um2,9111.92
 lrm_bank,die_area_um2,9586.18
 lrm_bank,excepted_endpoints,0
 lrm_bank,exceptions,4
-lrm_bank,hold_slack_ns,0.003488
+lrm_bank,hold_slack_ns,0.002976
 lrm_bank,period_ns,1
-lrm_bank,power_mw,39.785
-lrm_bank,setup_slack_ns,0.005801
+lrm_bank,power_mw,39.8467
+lrm_bank,setup_slack_ns,0.005826
 lrm_bank,synth_cells,17858
 lrm_bank,timed_endpoints,14858
-lrm_bank,wire_length_um,241872
+lrm_bank,wire_length_um,241033
 lrm_bank_eco,bench_admit_per_cycle,1
 lrm_bank_eco,bench_cycles,3482
 lrm_bank_eco,bench_idle_end_ns,3069
@@ -35,18 +35,18 @@ lrm_bank_eco,bench_release_latency,9
 lrm_bank_eco,bench_release_per_cycle,1
 lrm_bank_eco,bench_window_end_ns,2736
 lrm_bank_eco,bench_window_start_ns,736
-lrm_bank_eco,cell_area_um2,3243.53
+lrm_bank_eco,cell_area_um2,3250.41
 lrm_bank_eco,core_area_um2,9111.92
 lrm_bank_eco,die_area_um2,9586.18
 lrm_bank_eco,excepted_endpoints,0
 lrm_bank_eco,exceptions,4
-lrm_bank_eco,hold_slack_ns,0.003881
+lrm_bank_eco,hold_slack_ns,0.002976
 lrm_bank_eco,period_ns,1
-lrm_bank_eco,power_mw,39.8065
-lrm_bank_eco,setup_slack_ns,0.006435
+lrm_bank_eco,power_mw,39.8685
+lrm_bank_eco,setup_slack_ns,0.002415
 lrm_bank_eco,synth_cells,17428
 lrm_bank_eco,timed_endpoints,14870
-lrm_bank_eco,wire_length_um,242353
+lrm_bank_eco,wire_length_um,241505
 lrm_hub,bench_admit_per_cycle,1
 lrm_hub,bench_cycles,3482
 lrm_hub,bench_idle_end_ns,3069
@@ -59,18 +59,18 @@ lrm_hub,bench_release_latency,9
 lrm_hub,bench_release_per_cycle,1
 lrm_hub,bench_window_end_ns,2736
 lrm_hub,bench_window_start_ns,736
-lrm_hub,cell_area_um2,3031.12
+lrm_hub,cell_area_um2,3067.82
 lrm_hub,core_area_um2,5557.55
 lrm_hub,die_area_um2,6043.47
 lrm_hub,excepted_endpoints,0
 lrm_hub,exceptions,4
-lrm_hub,hold_slack_ns,0.006807
+lrm_hub,hold_slack_ns,0.005784
 lrm_hub,period_ns,1
-lrm_hub,power_mw,10.1934
-lrm_hub,setup_slack_ns,0.004415
+lrm_hub,power_mw,10.2841
+lrm_hub,setup_slack_ns,0.006819
 lrm_hub,synth_cells,16993
 lrm_hub,timed_endpoints,13634
-lrm_hub,wire_length_um,263217
+lrm_hub,wire_length_um,265059
 lrm_top,bench_admit_per_cycle,1
 lrm_top,bench_cycles,3482
 lrm_top,bench_idle_end_ns,3069
@@ -83,19 +83,19 @@ lrm_top,bench_release_latency,9
 lrm_top,bench_release_per_cycle,1
 lrm_top,bench_window_end_ns,2736
 lrm_top,bench_window_start_ns,736
-lrm_top,cell_area_um2,1858.89
+lrm_top,cell_area_um2,1887.1
 lrm_top,core_area_um2,62551.7
 lrm_top,die_area_um2,63126.2
 lrm_top,excepted_endpoints,922
 lrm_top,exceptions,22
-lrm_top,hold_slack_ns,0.002287
+lrm_top,hold_slack_ns,0.003854
 lrm_top,max_delays_ns,1
 lrm_top,period_ns,1
-lrm_top,power_mw,179.09
-lrm_top,setup_slack_ns,0.023705
+lrm_top,power_mw,179.506
+lrm_top,setup_slack_ns,0.023483
 lrm_top,synth_cells,7633
 lrm_top,timed_endpoints,15321
-lrm_top,wire_length_um,234331
+lrm_top,wire_length_um,233392
 lrm_top_eco,bench_admit_per_cycle,1
 lrm_top_eco,bench_cycles,3482
 lrm_top_eco,bench_idle_end_ns,3069
@@ -108,16 +108,16 @@ lrm_top_eco,bench_release_latency,9
 lrm_top_eco,bench_release_per_cycle,1
 lrm_top_eco,bench_window_end_ns,2736
 lrm_top_eco,bench_window_start_ns,736
-lrm_top_eco,cell_area_um2,1858.89
+lrm_top_eco,cell_area_um2,1887.1
 lrm_top_eco,core_area_um2,62551.7
 lrm_top_eco,die_area_um2,63126.2
 lrm_top_eco,excepted_endpoints,922
 lrm_top_eco,exceptions,22
-lrm_top_eco,hold_slack_ns,0.002287
+lrm_top_eco,hold_slack_ns,0.003854
 lrm_top_eco,max_delays_ns,1
 lrm_top_eco,period_ns,1
-lrm_top_eco,power_mw,179.176
-lrm_top_eco,setup_slack_ns,0.023705
+lrm_top_eco,power_mw,179.593
+lrm_top_eco,setup_slack_ns,0.023483
 lrm_top_eco,synth_cells,7633
 lrm_top_eco,timed_endpoints,15321
-lrm_top_eco,wire_length_um,234331
+lrm_top_eco,wire_length_um,233392

@@ -2,58 +2,57 @@
 
 Tuamotu-LRM is the lookup-result merge and reorder buffer of one ingress pipeline of a 51.2 Tb/s switch. It admits each packet's 224-bit parser metadata, merges up to three lookup results per packet from the exact-match, LPM and TCAM-replacement engines in any order, and releases one 320-bit record per packet in admission order, one admission and one release per cycle at 1.0 GHz in ASAP7. It is built as four copies of one hardened bank (`lrm_bank`, 128 entries and six SRAM macros each), a hub (`lrm_hub`) and the top (`lrm_top`).
 
-![Routed top level of run release_1_2, the clean make signoff of 36594f9](runs/img/lrm_top.png)
+![Routed top level of run release_1_3, the clean make signoff of 027de15](runs/img/lrm_top.png)
 
-Release 1.2 is commit 36594f9. This tree holds both revisions: the base, and the B0 stepping in which a TCAM-replacement return wins an equal-priority tie. The figures below come from one clean `make signoff SIGNOFF_RECORD=--record` of commit 36594f9 on an empty build folder (run `release_1_2`, record `runs/release_1_2.rst`). In that run **every level of both revisions is signed off: SIGNOFF PASS for the bank, the hub, the B0 bank, the top and the B0 top**, and `signoff run --release` on the same build passed as well (runs rel_lrm_bank to rel_lrm_top_eco). Two items stay open outside the sign-off command, each in `signoff/pending`: the project's own flat timing check, which reads the three levels as one netlist and misses setup at SS by 34.3 ps and hold at FF by 1.5 ps, and the 60 ps setup margin that the plan keeps on the base bank's merge endpoints for the B0 change, which the B0 bank closed without. `doc/release.rst` describes the releases, and `doc/integration.rst` holds the integration notes. This tree also holds the flow, constraint, view and check changes made after release 1.2 toward release 1.3 (section "After release 1.2" below). Each was judged on its own against the release_1_2 databases, and no full build of this tree has finished yet, so the tables below still give release 1.2.
+Release 1.3 is commit 027de15. This tree holds both revisions: the base, and the B0 stepping in which a TCAM-replacement return wins an equal-priority tie. The figures below come from one clean `make signoff SIGNOFF_RECORD=--record` of commit 027de15 on an empty build folder (run `release_1_3`, record `runs/release_1_3.rst`). In that run **every level of both revisions is signed off: SIGNOFF PASS for the bank, the hub, the B0 bank, the top and the B0 top**, and `signoff run --release` on the same build passed as well (runs rel_lrm_bank_1_3 to rel_lrm_top_eco_1_3). Flat timing across the three levels now meets setup at every corner (+11.0 ps at SS) and misses hold at FF by 0.1 ps on one chip input into a top register; the top's Liberty models and the crossing comparison fail their own checks; and the base bank's merge endpoints stay under the 60 ps margin that the plan keeps for the B0 change. Each stands in `signoff/pending`. `doc/release.rst` describes the releases, and `doc/integration.rst` holds the integration notes.
 
 ## Targets and measured results
 
-The figures come from run `release_1_2`: `make signoff SIGNOFF_RECORD=--record` on a clean clone of commit 36594f9 with an empty build folder, 4 h 16 min on 15 cores, which built every level of both revisions from the RTL, ran `signoff run` on the five configurations and ran the own checks.
+The figures come from run `release_1_3`: `make signoff SIGNOFF_RECORD=--record` on a clean clone of commit 027de15 with an empty build folder, on the machine's 15 cores, which built every level of both revisions from the RTL, ran `signoff run` on the five configurations and ran the own checks. Flat timing and the crossing comparison were run again on the same build after it, because in the run they came before the rule that writes the hand-off constraints that they read (runs release_1_3_flat and release_1_3_crossing).
 
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank +5.8 ps, hub +4.4 ps, top +23.7 ps, B0 bank +6.4 ps, B0 top +23.7 ps; flat -34.3 ps on 9 chip return inputs into the hub's return registers | met at every level, missed flat |
-| Hold at FF, 8 ps uncertainty | >= 0 | bank +3.5 ps, hub +6.8 ps, top +2.3 ps, B0 bank +3.9 ps; flat -1.5 ps (chip input `adm_valid` into the top's `adm_ready`) | met at every level, missed flat |
-| Scan shift at 100 MHz | setup and hold >= 0 | met at every level; flat shift passes at SS, TT and FF (hold +9.6 ps at FF the least) | met |
-| Merge endpoints with the 60 ps margin for the B0 change | >= 0 against the margin | 9 endpoints under it by up to 24.3 ps by the bank repair stage's estimate; the B0 bank then closed at +6.4 ps | missed on the base, not needed by B0 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank +5.8 ps, hub +6.8 ps, top +23.5 ps, B0 bank +2.4 ps, B0 top +23.5 ps; flat +11.0 ps | met |
+| Hold at FF, 8 ps uncertainty | >= 0 | bank +3.0 ps, hub +5.8 ps, top +3.9 ps, B0 bank +3.0 ps; flat -0.1 ps (chip input `ret_tcam_engine_up` into the top's `u_clock_control.link_pins_q[2]`) | met at every level, missed flat by 0.1 ps |
+| Scan shift at 100 MHz | setup and hold >= 0 | met at every level; flat shift passes at SS, TT and FF (hold +11.3 ps at FF the least) | met |
+| Merge endpoints with the 60 ps margin for the B0 change | >= 0 against the margin | -24.0 ps by the bank repair stage's reading; the B0 bank then closed at +2.4 ps | missed on the base, not needed by B0 |
 | Admissions and releases per cycle, sustained, lookups answered 470 to 500 cycles after admission | >= 1.0 | 1.0 and 1.0, 508 to 509 of 512 tags in flight | met |
 | Longest lookup latency at full rate | 384 to 512 cycles tolerated | 503 cycles at 128 entries (derived in `doc/interface.rst`, swept in the bench) | met |
 | Release latency, three same-cycle returns | <= 10 cycles | 9 | met |
-| Bank and hub utilization, placed | 52% and 50%, each within one point | 52.5% and 50.4% (routed 58.0% and 54.9%) | met |
+| Bank and hub utilization, placed | 52% and 50%, each within one point | 52.5% and 50.4% (routed 58.0% and 55.5%) | met |
 | Die | <= 63,127 um2 | 355.32 x 177.66 um (63,126.2 um2) | met |
-| SLVT share | <= 35% | bank 18.3%, hub 19.7%, top cells 3.3%, chip 17.0% | met |
+| SLVT share | <= 35% | bank 18.1%, hub 17.9%, top cells 3.3%, chip 16.5% | met |
 | Plain channels | <= 12 um | 11.664 to 11.976 um | met |
-| Static IR drop per rail | <= 0.5% partition, 2.5% top | bank 0.46%, hub 0.20%, top 1.86% | met |
-| Clock-pin slew at TT | <= 60 ps | bank 59.7 ps, B0 bank 59.7 ps, hub 26.6 ps, top 33.1 ps | met |
-| Port-register skew | <= 50 ps | bank 26.8 ps, hub 28.5 ps, top 47.6 ps (functional clock, worst corner) | met |
-| Slew on data pins at SS | <= 320 ps | 0 pins over at every level (worst 312.4 ps in the bank, 294.7 ps at the top) | met |
-| Routing and DRC | clean | 0 router violations and 0 DRC markers at every level of both revisions | met |
-| Idle standard-cell power | <= 15% of full load | 10.0% for the base and 9.9% for B0 (own checks of release_1_2); estimates at the typical corner with typical-only memory models | met |
-| B0 change | <= 300 cells added or moved, equivalent to the patched RTL | 84 added, 5 Vt swaps, 0 moved (89 of 300); equivalence, frozen, DRC and LVS pass | met |
+| Static IR drop per rail | <= 0.5% partition, 2.5% top | bank 0.46%, hub 0.20%, top 1.87% | met |
+| Clock-pin slew at TT | <= 60 ps | bank 41.0 ps, B0 bank 41.0 ps, hub 28.5 ps, top 33.8 ps | met |
+| Port-register skew | <= 50 ps | bank 27.5 ps, hub 28.1 ps, top 23.2 ps (functional clock, worst corner) | met |
+| Slew on data pins at SS | <= 320 ps | 0 pins over at every level | met |
+| Routing and DRC | clean | 0 router violations, opens and shorts at every level of both revisions; the DRC deck's check passes at every level | met |
+| Idle standard-cell power | <= 15% of full load | 10.0% for the base and for B0 (own checks of release_1_3); estimates at the typical corner with typical-only memory models | met |
+| B0 change | <= 300 cells added or moved, equivalent to the patched RTL | 85 added, 0 moved; equivalence, frozen, DRC and LVS pass | met |
 | Coverage, lines and branches | >= 90% | 100% at every level, three written exclusions at the top | met |
 
 ## Status
 
-Signed off in run `release_1_2` (a clean `make signoff` of 36594f9), each with SIGNOFF PASS from `signoff run` and again from `signoff run --release`:
-- Bank: 27 checks. Registers at the far end of long clock leaves get a buffer of their own in an ECO stage on the routed database (record `lrm_bank_clock_leaves`), and a repair stage swaps cells to SLVT.
-- Hub: 26 checks. Lane arrivals come from registers, written one process a bit; the outline is 196.34 x 30.78 um placed at 50.4%, the free-running clock branches stand 20 ps after the mean, and a repair stage on the routed hub swaps cells to SLVT (records `lrm_hub_acceptance`, `lrm_top_repair_route`).
-- B0 bank: 29 checks. The change is 84 cells and 5 Vt swaps on the routed bank, equivalent to the patched RTL, with the base's abstract and no clock net changed besides the two leaves that take the new flops (record `lrm_bank_eco_read_taps`). Scan shifts through the B0 bank and the B0 top.
-- Top and B0 top: 29 and 30 checks. The nets from the chip's return inputs over bank 1 get M7 column guides before the detailed route, and the top's repair stage on the routed database changes 23 cells and routes 40 nets again, clean (record `lrm_top_repair_route`).
+Signed off in run `release_1_3` (a clean `make signoff` of 027de15), each with SIGNOFF PASS from `signoff run`, and from `signoff run --release` as the table in `runs/release_1_3.rst` shows:
+- Bank: 27 checks. Each gated branch's first buffer stands beside its clock gate and long leaves are split by a copy of their driver, so the routed skew at SS is 52.4 ps and the clock-pin slew 41.0 ps (records `lrm_bank_tree_routing`, `lrm_bank_leaf_slew`).
+- Hub: 26 checks. The return inputs' 20 ps hold budget comes from the top's fastest arrival, and the tree's balance counts each branch from its own target (record `lrm_hub_return_inputs`).
+- B0 bank: 29 checks. The change is 85 cells on the routed bank, equivalent to the patched RTL.
+- Top and B0 top: 29 and 30 checks. The partitions' views carry the 5% derates in their check arcs (record `partition_views_fidelity`); channel leaves hang on feed buffers and each return port has a BUFx6f on its own M7 run (records `lrm_top_tree_places`, `lrm_top_return_wire`); the repair stage ends at +22.4 ps setup by its own reading and stops on any short (record `lrm_top_repair_stop`).
 
-Open in release 1.2 (each stands in `signoff/pending` with its figure, cause and attempts, there updated with the runs after the release):
-- Flat timing, own check: setup -34.3 ps at SS on 9 chip return inputs into the hub's return registers (from -93.6 ps in release_1_1), and hold -1.5 ps at FF from `adm_valid` into the top's `u_allocator.adm_ready`. The top's timing reads the partitions through their views, and these paths pass there. The setup miss lies in the clock: the input delay counts from the reference register's late arrival and the hub's return register captures 103 ps earlier at its early arrival. The hold miss is at the top's last-clocked register, which the repair stage did not pad because its setup slack is 14.9 ps.
-- The 60 ps setup margin on the base bank's merge endpoints that the design review record (row R12) asks for the B0 change: 9 endpoints stay under it by up to 24.3 ps. The B0 change was built as one gate level and its bank signs off at +6.4 ps setup.
-- The crossing comparison and the top's models, both added after release 1.2 and both failing on the release_1_2 databases (rows `crossing_timing` and `top_model`).
+Open in release 1.3 (each stands in `signoff/pending` with its figure, cause and attempts):
+- Flat timing, own check: hold -0.1 ps at FF from the chip input `ret_tcam_engine_up` into the top's `u_clock_control.link_pins_q[2]`, a path inside the top, counted from the hand-off constraints' reference. Setup passes at every corner and in both modes.
+- The top's Liberty models, own check: the return and release outputs read 13.0 and 11.7 ps later than flat timing at SS; every input is within 2.3 ps.
+- The crossing comparison, own check: 116 partition pins read more than 5 ps kinder in the top's timing on the partitions' views than in flat timing (setup into a bank up to 44.0 ps, into the hub up to 29.1 ps; hold up to 13.1 ps), against 132 on the release_1_2 databases.
+- The 60 ps setup margin on the base bank's merge endpoints that the design review record (row R12) asks for the B0 change: -24.0 ps. The B0 bank signs off at +2.4 ps setup.
 
-Thin margins and known weaknesses of release 1.2: the bank's clock-pin slew is 59.7 ps against 60 (41.0 ps in so_bank_tree), the top's port-register skew 47.6 ps against 50 (21.4 ps in top_places_c) and its hold +2.3 ps at FF. On copies of the release_1_1 top, the repair stage's route left two shorts whose cause was not found; they did not appear on this build's layout, which does not show that they cannot come back (record `lrm_top_repair_route`); the stage now stops on any short (record `lrm_top_repair_stop`).
-
-`make handoff` on the release_1_2 build collected the hand-off set of both revisions into `build/handoff/`: 64 files and their manifest, with every level's sign-off report reading PASS for the GDS that goes with it.
+`make handoff` on the release_1_3 build collected the hand-off set of both revisions into `build/handoff/`, 72 files and their manifest, the top's abstract and Liberty models at SS, TT and FF among them, with every level's sign-off report reading PASS for the GDS that goes with it (run handoff_1_3).
 
 RTL freeze is declared at commit 21be8a5. Every later RTL change needs a reason from a report, a review or a failing test, and the B0 change is a patch in `eco/`, applied to a copy.
 
-## After release 1.2
+## Changes in release 1.3
 
-These changes are in the tree. Each figure comes from the run named, made on copies of the release_1_2 build, with the level named rebuilt and the others as released. No `make signoff` of the tree has finished.
+These changes are in release 1.3. Each was first judged on its own against the release_1_2 databases, in the run named, and run release_1_3 gives their combined figures above.
 
 | Change | Run | Figure |
 |---|---|---|
@@ -67,7 +66,7 @@ These changes are in the tree. Each figure comes from the run named, made on cop
 | Hub: clock balance counts a branch's lateness from its own target; the return inputs' 20 ps hold budget derived from the top's fastest arrival | `hub_return_inputs_c` | setup +6.3 ps, hold +5.8 ps by the flow's extraction; sign-off not run |
 | Bank and hub layout pictures made from the release_1_2 GDS (`make partition-images`) | `release_1_2` | |
 
-Records: `flat_reference`, `partition_views_fidelity`, `lrm_top_handoff_views`, `lrm_bank_tree_routing`, `lrm_bank_leaf_slew`, `lrm_top_tree_places`, `lrm_top_return_wire`, `lrm_top_repair_stop`, `lrm_hub_return_inputs`. Open from these runs: flat setup into the hub, the crossing comparison, the top models' output arcs and the B0 merge margin, each in `signoff/pending`, and the top's setup on the corrected views, which the next full build will judge.
+Records: `flat_reference`, `partition_views_fidelity`, `lrm_top_handoff_views`, `lrm_bank_tree_routing`, `lrm_bank_leaf_slew`, `lrm_top_tree_places`, `lrm_top_return_wire`, `lrm_top_repair_stop`, `lrm_hub_return_inputs`. In release_1_3 the top's setup on the corrected views is +23.5 ps, flat setup into the hub +22.3 ps and the hub's setup +6.8 ps; the top's later hub clock that top_places_c showed did not come back (flat setup +11.0 ps).
 
 ## Layout of the repository
 
@@ -99,7 +98,7 @@ The landing test is `make ci` (called by `.ci/run`). It runs `signoff run --only
 | `make bank-final`, `make hub-final` | Partition flow to GDS |
 | `make bank-views`, `make hub-views` | Hand-off views of a routed partition, one corner a session |
 | `make top-gds`, `make top-views` | Top to GDS on the partitions' views; its netlist and per-corner SPEF |
-| `make signoff` | Every level of both revisions from a clean checkout to GDS, `signoff run` of each, and the own checks with their bad inputs, in side-by-side chains (4 h 16 min in run release_1_2); `SIGNOFF_RECORD=--record` records the figures, as for a release; step times in `build/signoff_logs/summary.txt` |
+| `make signoff` | Every level of both revisions from a clean checkout to GDS, `signoff run` of each, and the own checks with their bad inputs, in side-by-side chains (4 h 16 min in run release_1_2, 4 h 55 min in run release_1_3); `SIGNOFF_RECORD=--record` records the figures, as for a release; step times in `build/signoff_logs/summary.txt` |
 | `make eco-sim-all`, `make eco-bench-fails` | The B0 patch applied to a copy of the tree (`build/eco_src`): every bench run on it, and the patched bench failing on the base RTL |
 | `make bank-eco`, `make bank-eco-views`, `make top-eco-gds` | The B0 change on the routed bank as a variant of its own, its views, and the top with them; `signoff/lrm_bank_eco.toml` and `lrm_top_eco.toml` judge them |
 | `make check-flat-timing`, `check-clock-tree`, `check-utilization`, `check-idle-power`, `check-idle-power-eco`, `check-release-latency`, `eco-scan-shift` | Own checks on the final databases; `make signoff` also runs their `-fails` targets on stored bad inputs |
