@@ -90,6 +90,22 @@ Chain   Clock   Flops   Ports
 23      hclk    324     ``scan_in[23]``, ``scan_out[23]``
 ======= ======= ======= ==================================
 
+Spare cells
+-----------
+
+The top takes the partitions' cluster mix (Spare cells in the plan and in
+the partition floorplan notes). Its run release_1_2 placed 12,870 cells,
+which gives about 190 spares at 1.5%. Ten clusters of the plain mix stand
+on a grid over the top region (x = 2.7 to 122.3 um of the band, about
+24 x 15 um pitch, no cell farther than about 14 um), and five dense clusters
+of 16 stand at the centre of the logic most likely to change: three at the
+register file (``u_config``) and two at the clock control
+(``u_clock_control``). That is 200 spares. The channels and the port
+strips hold repeaters, port buffers and the broadcast copies, whose fixes
+would be buffering, so they take no grid clusters. Spare flops at the
+register file are clocked, when a fix uses them, from the ``hclk`` or
+``clk`` leaf of their new neighbours.
+
 Clock tree
 ----------
 

@@ -164,6 +164,19 @@ Utilization
 
 Utilization is the floorplan's figure: the area of the placed standard cells (scan flops included, after the repair that ends placement and before the clock tree), taps and macros, over the core area. It is read on the placed database and must lie within one point of the target (bank 52%, hub 50%). The clock tree, the hold buffers and the repair after the tree add to the routed database, so the routed figure is reported beside it with that growth and is not held to the target.
 
+Spare cells
+~~~~~~~~~~~
+
+Every level carries spare cells in its base layout, so that a late fix of the function can be made in metal only: a change that reconnects spares with new wires and vias and leaves every cell, the floorplan, the pins and the clock tree as they are. The spares are placed with the design, before the clock tree, in clusters of one planned mix, each with tie-low cells on every spare input and every output open.
+
+* Mix of a cluster: two NAND2x1, two NOR2x1, two INVx2, one AO21x1, one OA21x2, one AO22x1, one BUFx2, one BUFx4f and one SDFHx1 scan flop, with two TIELOx1 cells that tie the 26 inputs, 13 each. The kit has no multiplexer cell, so the 2:1 multiplexer is the AO22x1 with one of the inverters on its select. AO21 and OA21 with one input left on its tie serve as two-input AND and OR gates, and the scan flop's data, scan input, scan enable and clock stay on the tie until a fix uses it.
+* Pitch: a grid of clusters over the rows of each level's standard-cell area, no cell farther than about 15 um from a cluster, so that a new wire to a spare costs a few picoseconds and fits within one leaf's reach of the clock tree.
+* Denser clusters, with four more cells each (a second SDFHx1, a NAND2x1, an AO21x1 and an INVx2), stand at the centre of the logic most likely to change: the bank's merge compare and result-memory write decode, the hub's release logic and head-of-line timer, the top's register file and clock control.
+* Count: about 1.5% of the level's placed cells (between 1 and 2%), about 330 in the bank, 310 in the hub and 200 in the top. Their area is under half a point of utilization.
+* The grid clusters are placed and fixed before global placement, so that the placer flows the logic round them; the dense clusters are placed after global placement at the centre of their logic, found by instance name, legalized and fixed there before the clock tree. Every spare is marked don't-touch, so that no repair sizes, moves or removes it. Spare instances are named ``spare_*``.
+* The spare flops are on no scan chain and no clock net: their clock pin is tied low. A fix that uses one connects its clock pin to the nearest leaf net of the clock gate that serves its new neighbours, and puts it on a chain by splicing it between two neighbouring chain flops in the shift order. The integration notes list the spare flops of each level.
+* Utilization (above) is reported without the spares and their tie cells, against the same targets, and the spares' share of the core is reported beside it.
+
 Hub floorplan
 ~~~~~~~~~~~~~
 
@@ -196,6 +209,14 @@ The routed signal wires of the band carry about 1.27 times the capacitance that 
 The port budgets count from the register nearest the mean clock arrival, and that register is chosen again each time the constraints are read, so the repair after the tree and the sign-off can count from registers some 20 ps apart. Setup repair after the tree and after global routing therefore works to a 20 ps margin, and a second repair follows the incremental route that the first one needs.
 
 The reset comes in at the west edge. It goes straight only to the 84 registers whose values reach the ports in the next cycle: the link-up count, the credits, the return valids, the lane valids and occupied flags, the take, the time-out orders and entries, the west select, ``rel_valid`` and ``rel_status``. Their next-state nets are kept, so that the reset is the last gate in front of each. The other reset registers take it one cycle later from nine local reset registers on the free-running clock, one for the input registers, one for each return buffer, one for each lane and one for the release logic, each placed among its loads. These paths then have the whole cycle. Because the reset lasts at least four cycles, the delayed registers are at their reset values before it ends, and the ports show the same cycles as with one reset. The net behind ``rst_n`` is spread over the band in 25 um stretches, each with a buffer at the centre of its loads, and its trunk takes repeaters at the 100 um pitch.
+
+Steppings
+---------
+
+The base is the first layout. Each later stepping is a change of the function made on the routed database of the stepping before it, with its RTL and bench change kept as a patch that make applies to a copy, and its own sign-off configuration with the same limits.
+
+* B0 (bank only): a TCAM-replacement return wins an equal-priority tie. It adds at most 300 cells to the routed base bank and moves none.
+* B1 (hub only, on the B0 stepping): while the release link is down, the head-of-line timer holds its count and orders no time-out release; when the link is up again it counts on from the value it held, so that a reset of the traffic manager does not time out packets whose lookups are still on their way. The release link is down in a cycle in which the hub's registered copy of ``rel_receiver_up`` (the pin's value one cycle earlier) or the block's own link-up ``rel_block_up`` is low, the same condition under which the hub takes no record. In the hub's timer this gates the count enable and the compare against ``TIMEOUT`` with that link-up: a compare that is met while the link is down neither orders a release nor marks the head as fired, so the order follows in the first cycle of link-up. B1 is a metal-only change: it uses the hub's spare cells and adds, removes and moves no cell. The top of the B1 stepping is the B0 top with the B1 hub in place of the base hub.
 
 Power
 -----
