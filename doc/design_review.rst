@@ -156,3 +156,97 @@ Second review
      - Update 1 is ignored when both are valid and name the same field, in both revisions.
      - Bench run ``ties`` on every port
      - Closed: ``ties`` passes on every port
+
+Third review: spare cells and the B1 stepping
+---------------------------------------------
+
+The spare-cell plan and the B1 stepping (plan, Spare cells and Steppings) were reviewed before either was built, by a reviewer who saw the requirements and the changed plan and hunted faults at limits, resets and mode changes. The plan and this record were then changed as the fixes below say.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 28 18 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - A B1 gate on the timer's whole enable also blocks its restart and the clearing of the fired flag: a head taken in the cycle the link drops leaves its count to the next head, which then times out early or never, and after a reset with the receiver down the timer is never reset.
+     - High
+     - Only the increment and the compare are gated with the link-up, and reset, restart and the fired clear act whatever the link state (plan, Steppings). The B1 RTL patch is written the same way, so equivalence rejects an ECO that gates the whole enable.
+     - Bench runs of the B1 bench: link drop in the cycles -2 to +2 around a take with the old head complete, incomplete and fired; receiver held low or unknown for 500 cycles after reset with traffic; four-state reset simulation of the B1 hub and top
+     - Open: not yet built
+   * - P2
+     - The B1 change may have no single net to cut in the synthesized hub, so a metal-only fix would need a 2:1 in front of every count bit, more than the clusters hold, and the new link-up wire into the timer may not meet setup.
+     - High
+     - Synthesis keeps the timer's count enable and its compare as named single nets, the dense clusters stand on the link-up side of the timer, and the B1 ECO is run dry on the base hub before the base is frozen.
+     - Dry run of the B1 ECO on a hub with spares: equivalence against the B1 RTL, setup at SS and hold at FF, spares used
+     - Open: not yet built
+   * - P3
+     - The interface's time-out bound (TIMEOUT to TIMEOUT + 12 cycles) and take condition do not say which cycles the timer counts under B1, so a bench cannot check it, and a compare met in the cycle the link drops still orders.
+     - High
+     - The B1 patch states the counted cycle (rel_block_up high and rel_receiver_up high at the pins one cycle before), the order and release bound in counted cycles and credit, that a compare met in the first cycle of the drop still orders, and that the quarantine rules and the return bound are unchanged.
+     - Bench run of the B1 bench sweeping drop and rise offsets of -3 to +3 cycles around the compare, link-down lengths of 8, 9, 100 and 5,000 cycles and the first credit 0 to 20 cycles after link-up, against the reference model; the same run fails on the B0 RTL
+     - Open: not yet built
+   * - P4
+     - Spare flops with their clock tied low and open outputs trip the project's scan rule, its unclocked and unconstrained endpoint checks, sign-off's structure check and perhaps equivalence, and a tie cell may drive too many inputs.
+     - High
+     - A named exemption for ``spare_*`` with its reason in each own check, no timing exception, at most 13 inputs a tie (three ties in a dense cluster), spares and ties inserted after the flow's tie repair and marked don't-touch, and sign-off's treatment of unobservable registers read from a trial run.
+     - CI on the tree with spares; a placed-database check of the clusters (mix, fixed, don't-touch, tied, unloaded, tie fanout) seen failing on a bad input; sign-off runs of each level with spares
+     - Open: not yet built
+   * - P5
+     - A TIMEOUT written while the link is down has no stated effect, and a partial gating could let the time-out event and the bank orders disagree, so the quarantine interval would not grow with the order and an entry could be freed too early.
+     - Medium
+     - The compare is made only in counted cycles against the TIMEOUT held in that cycle, the time-out event pulses exactly with each order, and the quarantine interval takes the value compared in the order's cycle.
+     - Bench run of the B1 bench with writes lower than the count, higher, zero, and zero then nonzero during the link-down, the configuration landing -2 to +2 cycles around link-up, and hresetn during the link-down
+     - Open: not yet built
+   * - P6
+     - Dense clusters placed after global placement in the bank's merge logic push its cells aside where the merge endpoints keep a 60 ps margin, and the memory channels have no spares.
+     - Medium
+     - One grid cluster in each memory channel; the placed setup slack with and without the spares is compared, and the dense clusters move before global placement if they cost the merge paths. B0 adds its cells in free sites as before and uses no spare.
+     - Placed bank with and without spares at SS; B0 rebuilt and signed off on the base with spares
+     - Open: not yet built
+   * - P7
+     - Using a spare flop has no written procedure, and the obvious splice inverts a scan chain, adds unheld hops, leaves the flop without reset and may clock it from a gate that is shut when the bit must change; a new crossing cannot be made from spares.
+     - Medium
+     - The integration notes give the recipe (clock branch, reset through a spare AND, a spare inverter to keep chain polarity, a spare buffer for hold) and say that a new crossing is not a metal-only fix.
+     - Integration notes; scan shift simulation and four-state reset simulation on the levels with spares
+     - Open: not yet built
+   * - P8
+     - Metal-only is stated for B1 but not proved: an ECO route whose antenna repair adds diodes, or a repair that resizes, adds cells, and the B1 top has no sign-off of its own.
+     - Medium
+     - The B1 configurations judge the hub with [frozen] on the base layers, pins, outline and clock tree against the B0 hub, antennas are repaired by layer only, and the B1 top has its own sign-off, flat timing and idle power.
+     - Sign-off of lrm_hub_b1 and lrm_top_b1; flat timing and idle power of the B1 top
+     - Open: not yet built
+   * - P9
+     - The engines' return bound of twice TIMEOUT is unsafe when TIMEOUT is lowered during a wait: the quarantine interval follows the lower value that caused the time-out, and a return inside twice the old value lands in the next packet with the tag.
+     - Medium
+     - The bound is twice the smallest nonzero TIMEOUT in force from the packet's admission to its time-out (interface, Time-out and late returns); the quarantine interval then covers it.
+     - Bench run that lowers TIMEOUT during a wait and during a link-down and sends returns at the new bound and just past it, checking where each merges and LATE_COUNT
+     - Open: not yet built
+   * - P10
+     - The cluster mix gives no two-input OR from one cell with only a low tie.
+     - Low
+     - Each cluster carries an unloaded TIEHIx1, so OA21 with its B input on the high tie is an OR.
+     - Placed-database cluster check against the mix
+     - Open: not yet built
+   * - P11
+     - Utilization without the spares changes the measured figure, the hub's grid pitch used a planned length, and the spares' threshold voltage was not named.
+     - Low
+     - Utilization stays the function's figure, without spares and ties, with the spares' share beside it (plan, Utilization and Spare cells); the hub grid uses its core of 194.18 um; spares are LVT.
+     - Own utilization check on the placed databases with spares; Vt share check
+     - Open: not yet built
+   * - P12
+     - The timer's width and saturation, and whether it counts while TIMEOUT is zero, are not stated, so a wait longer than 65,535 cycles followed by a write of a small TIMEOUT has no defined outcome.
+     - Low
+     - The interface states that the timer saturates and counts while TIMEOUT is zero, and that B1's hold keeps the saturation.
+     - Bench run with waits of 65,530 to 65,545 cycles at TIMEOUT zero, then a write of a small value
+     - Open: not yet built
+   * - P13
+     - STATUS[4] does not say which link-up it reports, so software cannot tell whether the B1 timer is held.
+     - Low
+     - STATUS[4] is defined as the release link as the core sees it, and B1 adds no register bit; the interface says how it relates to the timer's hold.
+     - STATUS reads during and after a link-down in the B1 bench
+     - Open: not yet built

@@ -197,44 +197,49 @@ Spare cells
 
 The plan (Spare cells) sets the mix of a cluster: two NAND2x1, two NOR2x1,
 two INVx2, an AO21x1, an OA21x2, an AO22x1, a BUFx2, a BUFx4f and an SDFHx1,
-with two TIELOx1 on the 26 inputs. The mix follows the fixes that this
-design has needed or is most likely to need. The B0 change took three
-registers, a compare term of two-input gates and an OR into a write mask; a
-gate on an enable or a compare (the B1 change of the hub's timer) takes an
-AND, which an AO21 or OA21 gives with one input left on its tie; a polarity
-takes an inverter; a choice between an old and a new value takes the
-AO22x1 with an inverter on its select, since the kit has no multiplexer
-cell; a new long wire or a weakened net takes a buffer of either size; and a
-new state bit takes the scan flop. One cluster is 5.0 um of row, 1.34 um2.
+all LVT, with two TIELOx1 on the 26 inputs and an unloaded TIEHIx1. The mix
+follows the fixes that this design has needed or is most likely to need.
+The B0 change took three registers, a compare term of two-input gates and
+an OR into a write mask. A gate on an enable or a compare (the B1 change of
+the hub's timer) takes an AND, which an AO21 or OA21 gives with one input
+left on the low tie, and an OR is the OA21 with its B input on the high
+tie. A polarity takes an inverter, a choice between an old and a new value
+the AO22x1 with an inverter on its select (the kit has no multiplexer
+cell), a new long wire or a weakened net a buffer of either size, and a
+new state bit the scan flop. One cluster is 5.1 um of row, 1.38 um2.
 
 The count is about 1.5% of the placed cells. The bank of run release_1_2
 placed 21,851 cells and the hub 20,704, which gives about 330 and 310
 spares. Each partition takes a grid of clusters of the plain mix and seven
-dense clusters of 16 spares:
+dense clusters of 16 spares (three low ties each):
 
 ============================ ================= =================
 Figure                       Bank              Hub
 ============================ ================= =================
-Grid                         9 x 2 clusters    8 x 2 clusters
-Pitch (um)                   18.0 x 11.5       25.2 x 14.3
-Grid spares                  216               192
+Grid                         9 x 2 clusters in 8 x 2 clusters
+                             the logic band,
+                             1 in each memory
+                             channel
+Pitch (um)                   18.0 x 11.5       24.3 x 14.3
+Grid spares                  216 + channels    192
 Dense clusters               4 at the merge    4 at the timer
                              compare, 3 at     and head, 3 at
                              the write decode  the release
                                                credit and record
 Dense spares                 112               112
-Spares, planned              328 (1.5%)        304 (1.5%)
-Farthest cell from a cluster about 10.7 um     about 14.5 um
+Farthest cell from a cluster about 10.7 um     about 14.1 um
 ============================ ================= =================
 
-The bank's grid covers the 23 um logic band under the result memories, where
-all of its standard cells stand, and the hub's grid the whole core. A new
-wire of 15 um on M2 to M4 adds about 3 fF and a few picoseconds, which a
-fix can take on any path that is not already at its limit. The grid
-clusters are placed and fixed before global placement, the dense ones after
-it at the centre of the cells of their logic (found by instance name),
-legalized and fixed, all before the clock tree and all don't-touch. The
-spare flops take no clock and no scan chain until a fix uses them.
+The bank's grid covers the 23 um logic band under the result memories,
+where most of its standard cells stand, and the channels between the
+memories, where the write-mask and address logic meets the memory pins. The
+hub's grid covers its whole core, 194.18 x 28.62 um. A new wire of 15 um on
+M2 to M4 adds about 3 fF and a few picoseconds, which a fix can take on any
+path that is not already at its limit. The grid clusters are placed and
+fixed before global placement, the dense ones after it at the centre of
+the cells of their logic (found by instance name), legalized and fixed, all
+before the clock tree and all don't-touch. The spare flops take no clock
+and no scan chain until a fix uses them.
 
 Utilization is reported without the spares and their ties, against the
 targets, with the spares' share of the core beside it (about 0.5 point).

@@ -169,13 +169,16 @@ Spare cells
 
 Every level carries spare cells in its base layout, so that a late fix of the function can be made in metal only: a change that reconnects spares with new wires and vias and leaves every cell, the floorplan, the pins and the clock tree as they are. The spares are placed with the design, before the clock tree, in clusters of one planned mix, each with tie-low cells on every spare input and every output open.
 
-* Mix of a cluster: two NAND2x1, two NOR2x1, two INVx2, one AO21x1, one OA21x2, one AO22x1, one BUFx2, one BUFx4f and one SDFHx1 scan flop, with two TIELOx1 cells that tie the 26 inputs, 13 each. The kit has no multiplexer cell, so the 2:1 multiplexer is the AO22x1 with one of the inverters on its select. AO21 and OA21 with one input left on its tie serve as two-input AND and OR gates, and the scan flop's data, scan input, scan enable and clock stay on the tie until a fix uses it.
-* Pitch: a grid of clusters over the rows of each level's standard-cell area, no cell farther than about 15 um from a cluster, so that a new wire to a spare costs a few picoseconds and fits within one leaf's reach of the clock tree.
-* Denser clusters, with four more cells each (a second SDFHx1, a NAND2x1, an AO21x1 and an INVx2), stand at the centre of the logic most likely to change: the bank's merge compare and result-memory write decode, the hub's release logic and head-of-line timer, the top's register file and clock control.
-* Count: about 1.5% of the level's placed cells (between 1 and 2%), about 330 in the bank, 310 in the hub and 200 in the top. Their area is under half a point of utilization.
-* The grid clusters are placed and fixed before global placement, so that the placer flows the logic round them; the dense clusters are placed after global placement at the centre of their logic, found by instance name, legalized and fixed there before the clock tree. Every spare is marked don't-touch, so that no repair sizes, moves or removes it. Spare instances are named ``spare_*``.
-* The spare flops are on no scan chain and no clock net: their clock pin is tied low. A fix that uses one connects its clock pin to the nearest leaf net of the clock gate that serves its new neighbours, and puts it on a chain by splicing it between two neighbouring chain flops in the shift order. The integration notes list the spare flops of each level.
-* Utilization (above) is reported without the spares and their tie cells, against the same targets, and the spares' share of the core is reported beside it.
+* Mix of a cluster: two NAND2x1, two NOR2x1, two INVx2, one AO21x1, one OA21x2, one AO22x1, one BUFx2, one BUFx4f and one SDFHx1 scan flop, all LVT, the flops' own threshold. Two TIELOx1 cells tie the 26 inputs, 13 each, and one TIEHIx1 stands unloaded for a fix to take. The kit has no multiplexer cell, so the 2:1 multiplexer is the AO22x1 with one of the inverters on its select. AO21 and OA21 with one input left on the low tie serve as two-input AND gates, and OA21 with its B input moved to the high tie as a two-input OR. The scan flop's data, scan input, scan enable and clock stay on the low tie until a fix uses it.
+* Pitch: a grid of clusters over the rows of each level's standard-cell area, the bank's channels between its memories included, no cell farther than about 15 um from a cluster, so that a new wire to a spare costs a few picoseconds.
+* Denser clusters, with four more cells each (a second SDFHx1, a NAND2x1, an AO21x1 and an INVx2) and a third low tie, stand at the centre of the logic most likely to change: the bank's merge compare and result-memory write decode, the hub's release logic and head-of-line timer (on the side of the timer that faces the link-up registers), the top's register file and clock control.
+* Count: about 1.5% of the level's placed cells (between 1 and 2%), about 330 in the bank, 310 in the hub and 200 in the top. Their area is under half a point of the core.
+* The grid clusters are placed and fixed before global placement, so that the placer flows the logic round them. The dense clusters are placed after global placement at the centre of their logic, found by instance name, and legalized and fixed there before the clock tree, and the placed setup slack is compared with and without them. The spares and their ties are inserted after the flow's tie repair, and every spare, tie cell and tie net is marked don't-touch, so that no repair sizes, moves, removes or splits it. Spare instances are named ``spare_*``.
+* Checks: the spares are the only cells exempt from the scan rule (every flip-flop but a synchronizer's first stage on a chain) and from the project's checks of unclocked and unconstrained endpoints, matched by the ``spare_*`` name with the reason written beside the exemption. No timing exception covers them. A check on the placed database counts the clusters against the mix, and holds each spare placed, fixed, don't-touch, tied and unloaded, with at most 13 inputs on a tie.
+* The spare flops are on no scan chain and no clock net: their clock pin is tied low. The SDFHx1 has no reset and only an inverted output. The integration notes list the spare flops of each level and give the recipe for using one: a clock pin on a leaf net of the gate or free-running branch whose enable suits the new bit, a reset through a spare AND on its data, a place in a chain between two neighbouring chain flops with a spare inverter to keep the chain's polarity and a spare buffer for the new hops' hold. A fix that needs a new clock-domain crossing is not made in metal only, because the synchronizer wrapper's first stage is a plain flop.
+* Utilization (above) stays the function's figure: it is reported without the spares and their tie cells against the same targets, and the spares' share of the core is reported beside it.
+* B0 adds its cells in free sites of the base as before, and uses no spare.
+* Synthesis keeps the nets of the likely fixes as single nets: the head-of-line timer's count enable and its compare against ``TIMEOUT`` in the hub. They are kept in the netlist by name, so that a fix can cut them.
 
 Hub floorplan
 ~~~~~~~~~~~~~
@@ -216,7 +219,7 @@ Steppings
 The base is the first layout. Each later stepping is a change of the function made on the routed database of the stepping before it, with its RTL and bench change kept as a patch that make applies to a copy, and its own sign-off configuration with the same limits.
 
 * B0 (bank only): a TCAM-replacement return wins an equal-priority tie. It adds at most 300 cells to the routed base bank and moves none.
-* B1 (hub only, on the B0 stepping): while the release link is down, the head-of-line timer holds its count and orders no time-out release; when the link is up again it counts on from the value it held, so that a reset of the traffic manager does not time out packets whose lookups are still on their way. The release link is down in a cycle in which the hub's registered copy of ``rel_receiver_up`` (the pin's value one cycle earlier) or the block's own link-up ``rel_block_up`` is low, the same condition under which the hub takes no record. In the hub's timer this gates the count enable and the compare against ``TIMEOUT`` with that link-up: a compare that is met while the link is down neither orders a release nor marks the head as fired, so the order follows in the first cycle of link-up. B1 is a metal-only change: it uses the hub's spare cells and adds, removes and moves no cell. The top of the B1 stepping is the B0 top with the B1 hub in place of the base hub.
+* B1 (hub only, on the B0 stepping): while the release link is down, the head-of-line timer holds its count and orders no time-out release; when the link is up again it counts on from the value it held, so that a reset of the traffic manager does not time out packets whose lookups are still on their way. A cycle N counts as link-up for the timer when ``rel_block_up`` is high and ``rel_receiver_up`` was high at the pins in cycle N - 1, which is the hub's registered link-up, under which its credit count is kept. Only the count's increment and the compare against ``TIMEOUT`` are gated with that link-up. The compare is made only in cycles of link-up, against the ``TIMEOUT`` value that the core holds in that cycle, so a compare met while the link is down neither orders a release nor marks the head as fired, and a value written while the link is down acts in the first cycle of link-up. A compare met in the first cycle in which ``rel_receiver_up`` is low at the pins still orders. The timer's reset, its restart when a packet becomes the head, and the clearing of the fired flag act whatever the link state, and the time-out event, the quarantine interval and the late returns follow each order exactly as in the base. B1 is a metal-only change: it uses the hub's spare cells, adds, removes and moves no cell, and repairs antennas by layer only. The top of the B1 stepping is the B0 top with the B1 hub in place of the base hub, and it has its own sign-off run, flat timing and idle power figure.
 
 Power
 -----
