@@ -16,16 +16,28 @@ Run             What it checks
 ``latency``     Three same-cycle returns for the head, and the other masks, no other traffic; prints ``release_latency``
 ``reset_core``  ``rst_n`` alone in mid-traffic and while idle, with an access in the first cycle after it
 ``reset_ahb``   ``hresetn`` alone, the same way, and the register values that hold after it
-``timeout``     Expiry swept around the head's completion, lost and late returns at full tag space
+``timeout``     Expiry swept around the head's completion, lost and late returns at full tag space, ``TIMEOUT`` lowered during a wait with returns at the lowered bound and past it
 ``ecc``         Single and double errors injected into every memory, memories started from random contents, admissions swept across an injection command's arrival
 ``ties``        Equal priorities from two ports with a backlog in front of the earlier one, both updates on one field, deep bank queues
-``links``       Engine and receiver resets and short link drops, idle and under traffic, credits restored
+``links``       Engine and receiver resets and short link drops, idle and under traffic, credits restored, ``STATUS[4]`` read back to back through a receiver drop
 ``protocol``    Returns for free entries and for engines that are not pending, counted, ``PROTO_COUNT`` driven to 0xFFFF
 ``mixed``       Random soak: masks, latencies, slow receiver, answers after a time-out, defaults changed under traffic
 ``quarantine``  Forced quarantine ends, ``TIMEOUT`` written to zero in quarantine, late and overdue returns
 =============== ==========================================================================================
 
 The bench's models start the memories from random contents, so an unwritten result field is never checked. The engine models discard their lookups when they see the block's link-up low.
+
+Every record is held to the time-out rules with the ``TIMEOUT`` values in force cycle by cycle, so a write during a wait is judged too. The bench finds the earliest cycle in which an order is possible (the head has waited a nonzero value in force in that cycle, counted from the earliest cycle in which it can have become the head) and the latest (it has waited every value in force, none of them zero, counted from the latest). A timed-out record must come after the earliest, and within 12 cycles plus the cycles without a release credit after the latest. A record that was complete at the pins more than 8 cycles before the earliest must not be timed out, and one that was still incomplete 4 cycles after the latest must be. A packet becomes the head when the hub takes the record before it, two cycles ahead of that record at the pins, or in the cycle before a receiver drop that held that record.
+
+``STATUS[4]`` is judged only for reads over whose wait states the release link held one value. The ``links`` run starts 64 reads through four receiver drops of 100 cycles, and 36 of them see the link up, 21 down and 7 a change (bench_links_status).
+
+One run stands outside the landing set because it takes about a million cycles (16 s, ``make sim-long``):
+
+=============== ==========================================================================================
+Run             What it checks
+=============== ==========================================================================================
+``saturation``  Heads that wait 65,530 to 65,545 cycles with ``TIMEOUT`` at zero, then a write of 200: each leaves at once, 12 or 13 cycles after the write, since the timer counted the whole wait and holds at 65,535 (bench_saturation)
+=============== ==========================================================================================
 
 Figures
 -------
@@ -77,7 +89,7 @@ The fixed rows come from run bench_bound_fixed_sweep and the random ones from be
 Reference model
 ---------------
 
-``model/lrm_ref.py`` computes the released records from a stimulus trace. ``make model-check`` runs the ``workload``, ``mixed``, ``timeout``, ``ecc``, ``links`` and ``quarantine`` runs with ``+trace``, which prints the stimulus and the records, and the model must agree with every record and counter. It must also reject the wrong trace stored in ``tests/cases/model_wrong_trace.txt``.
+``model/lrm_ref.py`` computes the released records from a stimulus trace, and holds every timed-out record to the earliest order that the ``TIMEOUT`` values in force allow, counted in the timer's cycles. ``make model-check`` runs the ``workload``, ``mixed``, ``timeout``, ``ecc``, ``links`` and ``quarantine`` runs with ``+trace``, which prints the stimulus and the records, and the model must agree with every record and counter. It must also reject the wrong trace stored in ``tests/cases/model_wrong_trace.txt``.
 
 Protocol models
 ---------------

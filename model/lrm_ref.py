@@ -142,6 +142,9 @@ class Model:
         self.records = 0
         self.returns = 0
         self.previous_release = None
+        self.links = [(0, False)]   # (cycle, release link up as the hub registers it), from that cycle on
+        self.drop_first = None
+        self.take_drop = None
 
     def error(self, cycle, text):
         self.errors.append("MISMATCH cycle %d: %s" % (cycle, text))
@@ -154,6 +157,31 @@ class Model:
 
     def epochs_in(self, first, last):
         return [e for e in self.epochs if e[0] <= last and e[1] >= first]
+
+    # TIMER CYCLES
+    def link(self, cycle, block_up, receiver_before):
+        up = bool(block_up and receiver_before)
+        if not up and self.links[-1][1] and self.drop_first is None:
+            self.drop_first = cycle - 1
+        self.links.append((cycle, up))
+
+    def timer_counts(self, cycle):
+        """The head-of-line timer counts in every cycle."""
+        return True
+
+    def earliest_expiry(self, start, last):
+        """First cycle after start in which a time-out order is possible: a counted cycle in
+        which the head has waited a nonzero TIMEOUT in force then. None if there is none."""
+        epochs = self.epochs_in(start, last)
+        waited = 0
+        for cycle in range(start + 1, last + 1):
+            if not self.timer_counts(cycle):
+                continue
+            waited += 1
+            values = [e[2] for e in epochs if e[0] <= cycle <= e[1] and e[2]]
+            if values and waited >= min(values):
+                return cycle
+        return None
 
     # STIMULUS
     def admit(self, cycle, seq, tag, mask, meta):
@@ -308,18 +336,18 @@ class Model:
         self.ecc[(bank, 1)][0] += result_corrected
         self.ecc[(bank, 1)][1] += result_uncorrectable
 
-        # a time-out comes no earlier than TIMEOUT cycles after the packet became the head
+        # A time-out comes no earlier than the earliest order. The head changes two cycles
+        # ahead of the record before, or before a receiver drop that held that record.
         head = packet.admitted
         if self.previous_release is not None:
-            head = max(head, self.previous_release - 2)
-        timeouts = {e[2] for e in self.epochs_in(head - 48, cycle)}
-        if timed_out and len(timeouts) == 1:
-            timeout = timeouts.pop()
-            if timeout == 0:
-                self.error(cycle, "tag %d timed out with TIMEOUT at 0" % tag)
-            elif cycle < head + timeout:
-                self.error(cycle, "tag %d timed out %d cycles after it became the head, TIMEOUT %d"
-                           % (tag, cycle - head, timeout))
+            take = self.previous_release - 2
+            if self.take_drop is not None:
+                take = min(take, self.take_drop - 1)
+            head = max(head, take)
+        self.take_drop, self.drop_first = self.drop_first, None
+        if timed_out and self.earliest_expiry(head, cycle) is None:
+            self.error(cycle, "tag %d timed out %d cycles after it became the head, before any TIMEOUT in force"
+                       % (tag, cycle - head))
         self.previous_release = cycle
 
         if timed_out:
@@ -370,6 +398,8 @@ def run(lines):
             elif kind == "EPOCH":
                 model.epoch(int(fields[2]), int(fields[3]), int(fields[4]),
                             [int(value, 16) for value in fields[5:9]])
+            elif kind == "LINK":
+                model.link(int(fields[2]), int(fields[3]), int(fields[4]))
             elif kind == "INJ":
                 model.inject(*(int(value) for value in fields[3:9]))
             elif kind == "RESET":

@@ -316,6 +316,18 @@ module lrm_tb;
   int rel_count;
   int no_credit_cycles;
 
+  // TIMER CYCLES
+  // tm_count holds, for each cycle, the number of cycles so far in which the head-of-line
+  // timer counts, so that a record's expiry window is found in the timer's own cycles.
+  // rel_link holds the release link as the hub's registered link-up has it.
+  localparam int TM_RING = 1 << 17;
+  int tm_total;
+  int tm_count [TM_RING];
+  bit tm_counts [TM_RING];
+  bit rel_link [TM_RING];
+  int drop_first;                // first cycle with the receiver low since the last record
+  int take_drop;                 // the same before the last record, when the hub may have held it
+
   // SCOREBOARD
   logic [223:0]     pk_meta [RING];
   logic [2:0]       pk_mask [RING];
@@ -417,6 +429,59 @@ module lrm_tb;
 
   function automatic bit epoch_in(input int e, input int from, input int to);
     return e >= ep_count - 64 && ep_start[e % 64] <= to && ep_end[e % 64] >= from;
+  endfunction
+
+  // The timer counts in every cycle.
+  function automatic bit timer_counts(input bit block_up, input bit receiver_before);
+    return 1'b1;
+  endfunction
+
+  // Earliest and latest cycle of a time-out order for a head that began between cycles
+  // `early` and `late`, scanned up to cycle `last`. An order is possible in a counted cycle
+  // once the head has waited a nonzero TIMEOUT in force then, and certain once it has
+  // waited every value in force then and none of them is zero. NONE when not reached.
+  function automatic void expiry_window(input int early, input int late, input int last, output int expiry_lo,
+                                        output int expiry_hi);
+    int ep_first;
+    int ep_last;
+    int t_lo;
+    int t_hi;
+    bit t_zero;
+    int waited;
+    expiry_lo = NONE;
+    expiry_hi = NONE;
+    if (last - early >= TM_RING - 16 || early < 0)
+      return;
+    ep_first = ep_count;
+    ep_last = -1;
+    for (int e = (ep_count > 64 ? ep_count - 64 : 0); e < ep_count; e++)
+      if (epoch_in(e, early, last)) begin
+        if (e < ep_first)
+          ep_first = e;
+        ep_last = e;
+      end
+    for (int c = early + 1; c <= last && (expiry_lo == NONE || expiry_hi == NONE); c++) begin
+      if (!tm_counts[c % TM_RING])
+        continue;
+      t_lo = 32'h7fffffff;
+      t_hi = 0;
+      t_zero = 1'b0;
+      for (int e = ep_first; e <= ep_last; e++)
+        if (ep_start[e % 64] <= c && ep_end[e % 64] >= c) begin
+          if (ep_timeout[e % 64] == 0)
+            t_zero = 1'b1;
+          else if (int'(ep_timeout[e % 64]) < t_lo)
+            t_lo = int'(ep_timeout[e % 64]);
+          if (int'(ep_timeout[e % 64]) > t_hi)
+            t_hi = int'(ep_timeout[e % 64]);
+        end
+      waited = tm_count[c % TM_RING] - tm_count[early % TM_RING];
+      if (expiry_lo == NONE && t_lo != 32'h7fffffff && waited >= t_lo)
+        expiry_lo = c;
+      waited = tm_count[c % TM_RING] - tm_count[late % TM_RING];
+      if (expiry_hi == NONE && c > late && !t_zero && t_hi > 0 && waited >= t_hi)
+        expiry_hi = c;
+    end
   endfunction
 
   // ECC CODE
@@ -759,7 +824,9 @@ module lrm_tb;
     int hhi;
     int complete_at;
     int first_unmerged;
-    bit timing_known;
+    int prev_take;
+    int expiry_lo;
+    int expiry_hi;
     int timeout_value;
     int timeout_lo;
     int timeout_hi;
@@ -884,52 +951,54 @@ module lrm_tb;
       ecc_res_unc[bank]++;
 
     // time-out window
+    // The head changes when the hub takes the record before, two cycles ahead of it at the
+    // pins, or, if the receiver dropped its link-up meanwhile, in the cycle before the drop,
+    // since a record taken then waits in the output register.
     hlo = pk_adm[slot];
     hhi = pk_adm[slot] + 6;
     if (seq > 0 && pk_rel[(seq - 1) % RING] != NONE && pk_state[(seq - 1) % RING] != P_GONE) begin
-      if (pk_rel[(seq - 1) % RING] - 2 > hlo)
-        hlo = pk_rel[(seq - 1) % RING] - 2;
+      prev_take = pk_rel[(seq - 1) % RING] - 2;
+      if (take_drop != NONE && take_drop - 1 < prev_take)
+        prev_take = take_drop - 1;
+      if (prev_take > hlo)
+        hlo = prev_take;
       if (pk_rel[(seq - 1) % RING] > hhi)
         hhi = pk_rel[(seq - 1) % RING];
     end
-    timing_known = 1'b1;
-    timeout_value = -1;
+    take_drop = drop_first;
+    drop_first = NONE;
     timeout_lo = 32'h7fffffff;
     timeout_hi = 0;
     for (int e = 0; e < ep_count; e++)
       if (epoch_in(e, hlo - 48, cycle)) begin
-        if (timeout_value >= 0 && timeout_value != int'(ep_timeout[e % 64]))
-          timing_known = 1'b0;
         timeout_value = int'(ep_timeout[e % 64]);
         if (timeout_value > 0 && timeout_value < timeout_lo)
           timeout_lo = timeout_value;
         if (timeout_value > timeout_hi)
           timeout_hi = timeout_value;
       end
-    if (timeout_value < 0)
-      timing_known = 1'b0;
     complete_at = pk_done[slot] == NONE ? 32'h7fffffff : pk_done[slot];
     first_unmerged = merged_count < pk_narr[slot] ? pk_arr_cycle[slot][merged_count] : 32'h7fffffff;
-    if (timing_known && timeout_value == 0 && status[9])
-      fail($sformatf("tag %0d timed out with TIMEOUT at 0", pk_tag[slot]));
-    if (timing_known && timeout_value > 0) begin
-      if (status[9]) begin
-        if (cycle < hlo + timeout_value)
-          fail($sformatf("tag %0d timed out %0d cycles after it became the head, TIMEOUT %0d",
-                         pk_tag[slot], cycle - hlo, timeout_value));
-        if (cycle > hhi + timeout_value + 12 + no_credit_cycles - pk_credit_base[slot])
-          fail($sformatf("tag %0d timed-out record left %0d cycles after it became the head, TIMEOUT %0d",
-                         pk_tag[slot], cycle - hhi, timeout_value));
-        if (complete_at < hlo + timeout_value - 8)
+    expiry_window(hlo, hhi, cycle, expiry_lo, expiry_hi);
+    if (status[9]) begin
+      if (expiry_lo == NONE)
+        fail($sformatf("tag %0d timed out %0d cycles after it became the head, before any TIMEOUT in force",
+                       pk_tag[slot], cycle - hlo));
+      else begin
+        if (complete_at < expiry_lo - 8)
           fail($sformatf("tag %0d timed out although complete at the pins %0d cycles before expiry",
-                         pk_tag[slot], hlo + timeout_value - complete_at));
-        if (first_unmerged < hlo + timeout_value - 8)
+                         pk_tag[slot], expiry_lo - complete_at));
+        if (first_unmerged < expiry_lo - 8)
           fail($sformatf("tag %0d dropped a return that reached the pins %0d cycles before expiry",
-                         pk_tag[slot], hlo + timeout_value - first_unmerged));
-      end else if (complete_at > hhi + timeout_value + 4)
-        fail($sformatf("tag %0d not timed out although incomplete until %0d cycles after expiry",
-                       pk_tag[slot], complete_at - hhi - timeout_value));
-    end
+                         pk_tag[slot], expiry_lo - first_unmerged));
+      end
+      if (expiry_hi != NONE && tm_count[cycle % TM_RING] - tm_count[expiry_hi % TM_RING] >
+                               12 + no_credit_cycles - pk_credit_base[slot])
+        fail($sformatf("tag %0d timed-out record left %0d timer cycles after its latest expiry", pk_tag[slot],
+                       tm_count[cycle % TM_RING] - tm_count[expiry_hi % TM_RING]));
+    end else if (expiry_hi != NONE && complete_at > expiry_hi + 4)
+      fail($sformatf("tag %0d not timed out although incomplete until %0d cycles after expiry",
+                     pk_tag[slot], complete_at - expiry_hi));
 
     // returns at the pins that were not merged are late
     // The quarantine interval is the largest TIMEOUT that caused a time-out. Around a
@@ -1056,6 +1125,14 @@ module lrm_tb;
     s_credit = ret_credit;
     s_block_up = ret_block_up;
 
+    // timer cycles, with the receiver's link-up as driven in the cycle before
+    tm_counts[cycle % TM_RING] = timer_counts(s_rel_up === 1'b1, rel_receiver_up);
+    tm_total += int'(tm_counts[cycle % TM_RING]);
+    tm_count[cycle % TM_RING] = tm_total;
+    rel_link[cycle % TM_RING] = s_rel_up === 1'b1 && rel_receiver_up;
+    if (trace && (cycle == 5 || rel_link[cycle % TM_RING] != rel_link[(cycle - 1) % TM_RING]))
+      $display("TR LINK %0d %0d %0d", cycle, s_rel_up === 1'b1, rel_receiver_up);
+
     if (settled && $isunknown({s_ready, s_rel_valid, s_rel_up, s_credit, s_block_up}))
       fail("unknown value on a control output");
 
@@ -1153,6 +1230,8 @@ module lrm_tb;
     if (receiver_down_req && rel_receiver_up) begin
       rel_receiver_up = 1'b0;
       receiver_down_cycle = cycle;
+      if (drop_first == NONE)
+        drop_first = cycle;
       note("release receiver link-up low");
       rx_granted = 0;
       rx_occ = 0;
@@ -1696,6 +1775,33 @@ module lrm_tb;
     if (status[5:0] !== 6'b011111 || int'(status[25:16]) != in_flight)
       fail($sformatf("%s: STATUS %08h, expected links up, configuration held, %0d in flight", where, status,
                      in_flight));
+  endtask
+
+  // STATUS[4] is the release link one cycle before the core took the value, somewhere in
+  // the read's wait states, so it is judged only where the link held over that span.
+  int link_reads [3];            // reads that found the link up, down, or changing
+
+  task automatic check_release_link(input string where);
+    logic [31:0] status;
+    int first;
+    bit seen_up;
+    bit seen_down;
+    first = cycle;
+    ahb_read(REG_STATUS, status);
+    seen_up = 1'b0;
+    seen_down = 1'b0;
+    for (int c = first - 1; c < cycle; c++)
+      if (rel_link[c % TM_RING])
+        seen_up = 1'b1;
+      else
+        seen_down = 1'b1;
+    if (seen_up && !seen_down && !status[4])
+      fail($sformatf("%s: STATUS[4] reads 0 with the release link up from cycle %0d to %0d", where, first - 1,
+                     cycle - 1));
+    if (seen_down && !seen_up && status[4])
+      fail($sformatf("%s: STATUS[4] reads 1 with the release link down from cycle %0d to %0d", where, first - 1,
+                     cycle - 1));
+    link_reads[seen_up && seen_down ? 2 : seen_up ? 0 : 1]++;
   endtask
 
   // Register checks also run in one service process.
@@ -2457,6 +2563,81 @@ module lrm_tb;
     wait_quiet(2000);
     check_counters("after a return in the last cycle of the bound");
     check_credits_full("after a return in the last cycle of the bound");
+
+    // TIMEOUT lowered from 1000 to 540 during the wait of tag A (EM and LPM) sets the bound
+    // to twice 540. EM comes in the last cycle of that bound and is late. LPM comes after
+    // the forced end, 8 cycles after tag A is issued again with mask LPM, well inside twice
+    // 1000, and merges into the new packet, whose own LPM return is then a protocol error.
+    // The quarantine interval is 540 from the case above, and 1000 never causes a time-out.
+    set_config(1000, rand_defaults());
+    wait_quiet(400);
+    align_bank(1);
+    admit(rand_meta(), 3'b011, 3'b000, seq_a);
+    tag_a = seq_tag(seq_a);
+    bound = pk_adm[seq_a % RING] + 2 * 540;
+    for (int i = 1; i < TAGS; i++)
+      push_packet(rand_meta(), 3'b000, 3'b000);
+    push_packet(rand_meta(), 3'b010, 3'b000);
+    seq_c = seq_a + TAGS;
+    wait_until_cycle(pk_adm[seq_a % RING] + 300);
+    ahb_write(REG_TIMEOUT, 540);
+    wait_released(seq_a, 400);
+    if (pk_rel_status[seq_a % RING][12:9] != 4'b0111 || pk_rel[seq_a % RING] > pk_adm[seq_a % RING] + 560)
+      fail($sformatf("tag %0d left %0d cycles after its admission with status %05h, TIMEOUT lowered to 540",
+                     tag_a, pk_rel[seq_a % RING] - pk_adm[seq_a % RING], pk_rel_status[seq_a % RING]));
+    send_at(0, rand_ret(9'(tag_a)), bound);
+    while (adm_seq <= seq_c) begin
+      @(step_done);
+      if (cycle > bound + 1000) begin
+        fail($sformatf("tag %0d never reissued after its quarantine", tag_a));
+        break;
+      end
+    end
+    if (seq_tag(seq_c) != tag_a)
+      fail("bench: tag reuse out of step");
+    late_at = cycle + RETURN_AFTER;
+    if (late_at > pk_adm[seq_a % RING] + 2 * 1000 || late_at <= bound)
+      fail($sformatf("bench: overdue LPM return %0d cycles after the admission", late_at - pk_adm[seq_a % RING]));
+    $display("TIMEOUT lowered to 540: tag %0d out at cycle %0d, EM return at %0d, tag issued again at %0d, LPM return at %0d (cycles from the admission)",
+             tag_a, pk_rel[seq_a % RING] - pk_adm[seq_a % RING], 2 * 540, pk_adm[seq_c % RING] - pk_adm[seq_a % RING],
+             late_at - pk_adm[seq_a % RING]);
+    stale_value = 24'(rand32());
+    send_at(1, make_ret(9'(tag_a), 2'd0, 1'b1, 2'd2, stale_value, 1'b0, 2'd0, 24'h0), late_at);
+    send_at(1, make_ret(9'(tag_a), 2'd3, 1'b1, 2'd2, ~stale_value, 1'b0, 2'd0, 24'h0), late_at + 8);
+    wait_quiet(1500);
+    if (field_of(seq_c, 2) != stale_value || pk_rel_status[seq_c % RING][12:9] != 4'b0000)
+      fail($sformatf("LPM return past the lowered bound did not complete the packet that holds its tag (status %05h)",
+                     pk_rel_status[seq_c % RING]));
+    check_counters("after returns at and past a lowered bound");
+  endtask
+
+  // TIMER SATURATION
+  // Heads wait 65,530 to 65,545 cycles with TIMEOUT at 0, and then TIMEOUT is written to
+  // 200. The timer has counted the whole wait and holds at 65,535, so the head leaves at
+  // once. A timer that stopped at TIMEOUT 0 or wrapped would keep it about 200 cycles more.
+  // This run is not one of the landing runs, because it takes a million cycles.
+  task automatic test_saturation();
+    int seq;
+    int written;
+    set_config(0, rand_defaults());
+    for (int wait_length = 65530; wait_length <= 65545; wait_length++) begin
+      wait_quiet(400);
+      admit(rand_meta(), 3'b100, 3'b000, seq);
+      wait_until_cycle(pk_adm[seq % RING] + wait_length);
+      ahb_write(REG_TIMEOUT, 200);
+      written = cycle;
+      wait_released(seq, 300);
+      $display("wait of %0d cycles: record %0d cycles after the write, status %05h", wait_length,
+               pk_rel[seq % RING] - written, pk_rel_status[seq % RING]);
+      if (pk_rel_status[seq % RING][12:9] != 4'b1001 || pk_rel[seq % RING] > written + 36 + 12)
+        fail($sformatf("head written TIMEOUT 200 after %0d cycles left %0d cycles after the write, status %05h",
+                       wait_length, pk_rel[seq % RING] - written, pk_rel_status[seq % RING]));
+      ahb_write(REG_TIMEOUT, 0);
+      wait_cycles(48);
+      send_after(2, rand_ret(9'(seq_tag(seq))), cycle + 1);
+    end
+    wait_quiet(400);
+    check_counters("after the saturation waits");
   endtask
 
   // QUARANTINE OVER EVERY ENTRY
@@ -3003,6 +3184,30 @@ module lrm_tb;
     wait_cycles(40);
     check_credits_full("after links down for a STATUS read");
 
+    // STATUS[4] read back to back through a receiver drop of 100 cycles, from before the
+    // drop to after the link is up again, with the read starts stepped by one cycle
+    for (int offset = 0; offset < 4; offset++) begin
+      wait_cycles(30);
+      receiver_down_req = 1'b1;
+      fork
+        begin
+          wait_cycles(100);
+          receiver_down_req = 1'b0;
+        end
+        begin
+          wait_cycles(offset);
+          for (int i = 0; i < 16; i++)
+            check_release_link("reads through a receiver drop");
+        end
+      join
+      wait_cycles(40);
+    end
+    $display("STATUS[4] reads: %0d with the link up, %0d down, %0d across a change", link_reads[0], link_reads[1],
+             link_reads[2]);
+    if (link_reads[0] == 0 || link_reads[1] == 0 || link_reads[2] == 0)
+      fail("bench: the STATUS[4] reads did not meet the link up, down and changing");
+    check_credits_full("after STATUS reads through a receiver drop");
+
     // drops of the shortest length while the block is idle and its gates closed
     for (int p = 0; p < 3; p++) begin
       wait_cycles(100);
@@ -3373,7 +3578,11 @@ module lrm_tb;
     rx_granted = 0;
     rx_seen_block_up = 1'b0;
     rel_count = 0;
+    link_reads = '{0, 0, 0};
     no_credit_cycles = 0;
+    tm_total = 0;
+    drop_first = NONE;
+    take_drop = NONE;
     for (int s = 0; s < RING; s++)
       pk_state[s] = P_GONE;
     for (int t = 0; t < TAGS; t++)
@@ -3416,6 +3625,8 @@ module lrm_tb;
       watchdog = 100000;
     if (test_name == "protocol")
       watchdog = 40000;
+    if (test_name == "saturation")
+      watchdog = 1200000;
     $display("test %s, clk %0.3f ns, hclk %0.3f ns", test_name, period_ns, hperiod_ns);
     bring_up();
     case (test_name)
@@ -3431,6 +3642,7 @@ module lrm_tb;
       "protocol": test_protocol();
       "mixed": test_mixed();
       "quarantine": test_quarantine();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -3,6 +3,8 @@ SIM_RTL := rtl/lrm_pkg.sv $(filter-out rtl/lrm_pkg.sv,$(sort $(wildcard rtl/*.sv
 SIM_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx2_ASAP7_75t_R.sv
 SIM_BENCH := tb/lrm_tb.sv
 SIM_TESTS := workload idle latency reset_core reset_ahb timeout ecc ties links protocol mixed quarantine
+# Runs outside the landing set, too long for it
+SIM_LONG_TESTS := saturation
 SIM_BIN := $(SIM_DIR)/Vlrm_tb
 TEST ?= workload
 SEED ?=
@@ -29,6 +31,13 @@ sim: $(SIM_BIN)
 sim-all: $(SIM_BIN)
 	@status=0; \
 	for test in $(SIM_TESTS); do \
+	  $(MAKE) --no-print-directory sim TEST=$$test || { echo "$$test FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+sim-long: $(SIM_BIN)
+	@status=0; \
+	for test in $(SIM_LONG_TESTS); do \
 	  $(MAKE) --no-print-directory sim TEST=$$test || { echo "$$test FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -61,4 +70,4 @@ check-release-latency-fails: $(SIM_BIN)
 	$(call expect_exit,1,release_latency_receiver_delay,tb/release_latency.sh $(SIM_BIN) \
 	  $(SIM_DIR)/release_latency_receiver_delay.log tests/cases/release_latency_receiver_delay.txt)
 
-.PHONY: sim sim-all model-check check-release-latency check-release-latency-fails
+.PHONY: sim sim-all sim-long model-check check-release-latency check-release-latency-fails
