@@ -16,10 +16,10 @@ Run             What it checks
 ``latency``     Three same-cycle returns for the head, and the other masks, no other traffic; prints ``release_latency``
 ``reset_core``  ``rst_n`` alone in mid-traffic and while idle, with an access in the first cycle after it
 ``reset_ahb``   ``hresetn`` alone, the same way, and the register values that hold after it
-``timeout``     Expiry swept around the head's completion, lost and late returns at full tag space, ``TIMEOUT`` lowered during a wait with returns at the lowered bound and past it
+``timeout``     Expiry swept around the head's completion, lost and late returns at full tag space
 ``ecc``         Single and double errors injected into every memory, memories started from random contents, admissions swept across an injection command's arrival
 ``ties``        Equal priorities from two ports with a backlog in front of the earlier one, both updates on one field, deep bank queues
-``links``       Engine and receiver resets and short link drops, idle and under traffic, credits restored, ``STATUS[4]`` read back to back through a receiver drop
+``links``       Engine and receiver resets and short link drops, idle and under traffic, credits restored
 ``protocol``    Returns for free entries and for engines that are not pending, counted, ``PROTO_COUNT`` driven to 0xFFFF
 ``mixed``       Random soak: masks, latencies, slow receiver, answers after a time-out, defaults changed under traffic
 ``quarantine``  Forced quarantine ends, ``TIMEOUT`` written to zero in quarantine, late and overdue returns
@@ -28,6 +28,8 @@ Run             What it checks
 The bench's models start the memories from random contents, so an unwritten result field is never checked. The engine models discard their lookups when they see the block's link-up low.
 
 Every record is held to the time-out rules with the ``TIMEOUT`` values in force cycle by cycle, so a write during a wait is judged too. The bench finds the earliest cycle in which an order is possible (the head has waited a nonzero value in force in that cycle, counted from the earliest cycle in which it can have become the head) and the latest (it has waited every value in force, none of them zero, counted from the latest). A timed-out record must come after the earliest, and within 12 cycles plus the cycles without a release credit after the latest. A record that was complete at the pins more than 8 cycles before the earliest must not be timed out, and one that was still incomplete 4 cycles after the latest must be. A packet becomes the head when the hub takes the record before it, two cycles ahead of that record at the pins, or in the cycle before a receiver drop that held that record.
+
+The ``timeout`` run also lowers ``TIMEOUT`` from 1000 to 540 during a wait. The packet's EM return comes in the last cycle of twice 540 and is counted late, and its LPM return comes after the forced end, inside twice 1000, and merges into the packet that holds the tag again (bench_timeout_lowered).
 
 ``STATUS[4]`` is judged only for reads over whose wait states the release link held one value. The ``links`` run starts 64 reads through four receiver drops of 100 cycles, and 36 of them see the link up, 21 down and 7 a change (bench_links_status).
 

@@ -345,9 +345,14 @@ class Model:
                 take = min(take, self.take_drop - 1)
             head = max(head, take)
         self.take_drop, self.drop_first = self.drop_first, None
-        if timed_out and self.earliest_expiry(head, cycle) is None:
-            self.error(cycle, "tag %d timed out %d cycles after it became the head, before any TIMEOUT in force"
-                       % (tag, cycle - head))
+        if timed_out:
+            expiry = self.earliest_expiry(head, cycle)
+            if expiry is None:
+                self.error(cycle, "tag %d timed out %d cycles after it became the head, before any TIMEOUT in force"
+                           % (tag, cycle - head))
+            elif count < len(packet.arrivals) and packet.arrivals[count][0] < expiry - 8:
+                self.error(cycle, "tag %d dropped a return that reached the pins %d cycles before the earliest order"
+                           % (tag, expiry - packet.arrivals[count][0]))
         self.previous_release = cycle
 
         if timed_out:
@@ -417,10 +422,9 @@ def main():
         return 2
     with open(sys.argv[1]) as trace:
         lines = trace.readlines()
-    if not any(line.startswith("TR END") for line in lines):
-        print("MISMATCH trace has no end line, so the run did not finish")
-        return 1
     model = run(lines)
+    if not any(line.startswith("TR END") for line in lines):
+        model.errors.append("MISMATCH trace has no end line, so the run did not finish")
     for text in model.errors[:20]:
         print(text)
     if model.errors:
