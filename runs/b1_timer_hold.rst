@@ -1,0 +1,85 @@
+B1 function: the timer holds while the release link is down
+===========================================================
+
+A reset of the traffic manager takes the release link down for as long as
+the receiver needs, and in B0 the hub's head-of-line timer counts through it.
+A head whose lookups are still on their way is then timed out during the
+link-down and released as soon as the link is up, with its late returns
+dropped. The B1 stepping holds the count and the compare while the link is
+down (plan, Steppings). The change is kept as ``eco/b1_timer_hold.patch``,
+which ``make b1-src`` applies to a copy of the B0 tree in ``build/b1_src``.
+
+Change
+------
+
+In ``lrm_hub_release`` only the two timer nets take the link-up term, which
+is the hub's registered release link-up (``link_up``, the same term under
+which the credit count is kept)::
+
+    assign due = link_up && !fired && cfg_timeout != '0 && elapsed >= {1'b0, cfg_timeout};
+    assign counting = link_up && head_wait[head_bank] && !fired && !due && !elapsed[16];
+
+Each is the B0 net with ``link_up`` at its last gate, and both stay single
+nets. The reset, the restart on a take and the clear of ``fired`` are not
+gated (design review rows P1 and P5), so the time-out event, the orders and
+the quarantine interval move together. A compare met in the first cycle of a
+drop still orders, since ``link_up`` is the pin registered once.
+
+The interface states the counted cycle, the order in counted cycles against
+the ``TIMEOUT`` held then, the release bound in counted cycles plus cycles
+without credit, and how ``STATUS[4]`` relates to the hold. The bench counts
+the same cycles, so every record of every run is held to it, and the
+``links`` run ends with the hold cases (verification notes, Bench runs). The
+reference model counts the cycles from the trace's ``LINK`` lines.
+
+Results
+-------
+
+``make b1-sim-all``, ``b1-model-check`` and ``b1-bench-fails`` on the tree of
+this commit (runs b1_sim_all, b1_model_check, b1_bench_fails)::
+
+    timer compare 44 cycles after the admission, record 6 cycles after the order
+    first credit 20 cycles after the link-up: head out 170, next head 214 cycles after admission
+    old head 2, drop 1 cycles from the take: records 72 and 114 cycles after admission
+    TIMEOUT written while the link is down, form 0: record 371 cycles after admission
+    core reset with the receiver down: next head left 46 cycles after the link-up
+
+The same bench on the B0 RTL::
+
+    ERROR cycle 9931: tag 201 timed out 124 cycles after it became the head, before any TIMEOUT in force
+    ERROR cycle 9957: drop of 100 cycles in the wait: record 124 cycles after admission, expected 150
+    MISMATCH cycle 9931: tag 201 timed out 124 cycles after it became the head, before any TIMEOUT in force
+
+================================================ ================= =================
+Case (``TIMEOUT`` 40 unless stated)              B0 RTL            B1 RTL
+================================================ ================= =================
+Drop of 100 cycles in the wait, lookup lost      out at 124        out at 150
+Drop of 8, 3 cycles before the compare           out at 50         out at 58
+Return in a drop that began before the compare   timed out         complete
+First credit 0 to 20 cycles after link-up        not reached       150 to 170, +1 each
+Next head after a drop at the take (3 forms)     not reached       +20 exactly after the take
+Lower ``TIMEOUT`` 30 written in a 300 drop        not reached       order at first counted cycle
+Core reset, receiver down 500 cycles             not reached       out at link-up + 46
+``links`` run                                    fails             passes, 1.9 s
+Landing runs passing                             not run           12 of 12, 7.5 s together
+Trace runs against the model                     links rejected    6 of 6
+================================================ ================= =================
+
+Cycles are from the admission. The B0 bench stops at its twentieth error, so
+the later cases are not reached there.
+
+Unchecked
+---------
+
+* ``rel_receiver_up`` unknown after reset is not driven: Verilator is
+  two-state and the four-state reset simulation holds the receiver up. The
+  four-state reset simulation has not been run on the B1 RTL.
+* ``STATUS[4]`` during the hold is read in the write cases only. Its relation
+  to the timer rests on the register's definition, which the base bench
+  checks on every read through receiver drops.
+* The saturation run on the B1 tree waits with the link up; the hold across a
+  saturated count is not run.
+* The quarantine interval takes the ``TIMEOUT`` held two cycles after the
+  order, not the value compared in the order's cycle as the review's fix for
+  row P5 reads. B1 does not change that top logic. A value landing in those
+  two cycles has no directed case.
