@@ -169,7 +169,34 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
        rel_credit = 1'b1;
        rx_granted++;
      end
-@@ -3335,6 +3340,359 @@
+@@ -2640,6 +2645,26 @@
+       wait_cycles(48);
+       send_after(2, rand_ret(9'(seq_tag(seq))), cycle + 1);
+     end
++
++    // The count holds through a release link-down of 5,000 cycles in the middle of the
++    // wait and still reaches 65,535 counted cycles.
++    wait_quiet(400);
++    admit(rand_meta(), 3'b100, 3'b000, seq);
++    fork
++      receiver_low(pk_adm[seq % RING] + 30000, pk_adm[seq % RING] + 35000);
++    join_none
++    wait_until_cycle(pk_adm[seq % RING] + 5000 + 65540);
++    ahb_write(REG_TIMEOUT, 200);
++    written = cycle;
++    wait_released(seq, 300);
++    $display("wait of 65540 counted cycles around a drop of 5000: record %0d cycles after the write, status %05h",
++             pk_rel[seq % RING] - written, pk_rel_status[seq % RING]);
++    if (pk_rel_status[seq % RING][12:9] != 4'b1001 || pk_rel[seq % RING] > written + 36 + 12)
++      fail($sformatf("head with a drop in its wait left %0d cycles after the write of 200, status %05h",
++                     pk_rel[seq % RING] - written, pk_rel_status[seq % RING]));
++    ahb_write(REG_TIMEOUT, 0);
++    wait_cycles(48);
++    send_after(2, rand_ret(9'(seq_tag(seq))), cycle + 1);
+     wait_quiet(400);
+     check_counters("after the saturation waits");
+   endtask
+@@ -3335,6 +3360,359 @@
      check_credits_full("after link drops");
      check_counters("after link drops");
      check_status("after link drops");
@@ -529,7 +556,7 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
    endtask
  
    // The withheld lookups of a packet come back a little after its timed-out record.
-@@ -3568,6 +3926,8 @@
+@@ -3568,6 +3946,8 @@
      pct_oldest = 50;
      rx_depth = 8;
      rx_drain_pct = 100;
@@ -538,12 +565,15 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
      if (!$value$plusargs("receiver_delay=%d", rx_delay))
        rx_delay = 0;
      if (rx_delay < 0 || rx_delay > 7) begin
-@@ -3651,6 +4011,8 @@
+@@ -3651,8 +4031,10 @@
        watchdog = 100000;
      if (test_name == "protocol")
        watchdog = 40000;
 +    if (test_name == "links")
 +      watchdog = 200000;
      if (test_name == "saturation")
-       watchdog = 1200000;
+-      watchdog = 1200000;
++      watchdog = 1300000;
      $display("test %s, clk %0.3f ns, hclk %0.3f ns", test_name, period_ns, hperiod_ns);
+     bring_up();
+     case (test_name)
