@@ -68,6 +68,22 @@ Trace runs against the model                     links rejected    6 of 6
 Cycles are from the admission. The B0 bench stops at its twentieth error, so
 the later cases are not reached there.
 
+The gate that review row P1 warns against, ``link_up`` on the timer's whole
+register enable with its reset, was applied by hand to a copy of the B1 RTL.
+The ``links`` run fails on it (run b1_whole_enable)::
+
+    ERROR cycle 9209: tag 0 timed out 11 cycles after it became the head, before any TIMEOUT in force
+    ERROR cycle 69363: head after a core reset with the receiver down: tag 0 left without time-out
+
+``signoff run --only bench,coverage,mutants`` on the B1 hub, with a
+configuration in the build folder that points at ``build/b1_src`` (run
+so_f1_hub_b1_function): bench 15 of 15, lines and branches 100%, mutants
+pass with the same 8 survivors as the base hub (so_f1_hub_function) and as
+release_1_2. The draw took ``link_up && !fired`` stuck at 0 in ``due``, which
+the ``mixed`` run catches. ``make b1-sim-long`` passes (20.9 s), with a head
+that waits 65,540 counted cycles around a drop of 5,000 cycles and leaves 13
+cycles after ``TIMEOUT`` 200 is written.
+
 Unchecked
 ---------
 
@@ -77,8 +93,8 @@ Unchecked
 * ``STATUS[4]`` during the hold is read in the write cases only. Its relation
   to the timer rests on the register's definition, which the base bench
   checks on every read through receiver drops.
-* The saturation run on the B1 tree waits with the link up; the hold across a
-  saturated count is not run.
+* The hold on a count that has already saturated is not run (the drop in
+  the saturation run comes halfway through the wait).
 * The quarantine interval takes the ``TIMEOUT`` held two cycles after the
   order, not the value compared in the order's cycle as the review's fix for
   row P5 reads. B1 does not change that top logic. A value landing in those
