@@ -87,9 +87,14 @@ cycles after ``TIMEOUT`` 200 is written.
 Unchecked
 ---------
 
-* ``rel_receiver_up`` unknown after reset is not driven: Verilator is
-  two-state and the four-state reset simulation holds the receiver up. The
-  four-state reset simulation has not been run on the B1 RTL.
+* The four-state reset simulation (``scripts/reset_xcheck.sh`` with the B0
+  and B1 RTL changes as its patch) passes on the B1 RTL, with the receiver
+  up. A copy of its bench with ``rel_receiver_up`` unknown for 500 cycles
+  after the power-on reset gives an unknown ``rel_valid`` from the block's
+  link-up on, the same on the base RTL: the unknown pin reaches the take
+  through the credit count. That copy is not kept, and the receiver's
+  link-up must be a known level for the release port to be known. The
+  bench, being two-state, holds the receiver low instead.
 * ``STATUS[4]`` during the hold is read in the write cases only. Its relation
   to the timer rests on the register's definition, which the base bench
   checks on every read through receiver drops.

@@ -67,16 +67,31 @@ LPM return past the forced end    not run            merged into the new packet
 ``STATUS[4]`` reads judged        1 (fixed wait)     57 of 64 exact, 7 either
 ================================= ================== ==========================
 
+``signoff run --only bench,coverage,mutants`` at every level on commit
+11b5a90, the hub on 5fee92a with the same bench (runs so_f1_bank_function,
+so_f1_hub_function, so_f1_top_function): bench, coverage (100% of lines and
+branches at every level, the top with its three written exclusions) and
+mutants pass, and the survivors are exactly those of release_1_2 (bank 9, hub 8,
+top 5, by number and place).
+
 The B0 tree passes all twelve runs and the model check with these changes
 (``make eco-sim-all``, ``make eco-model-check``). The base bench description
 rows that the B0 patch takes as context are left as they were, so that the
 patch applies.
 
+A copy of the RTL whose timer wraps at 16 bits instead of holding fails the
+``saturation`` run at every wait, both in the run's own check and in the
+record check (run bench_saturation_wrap, not kept)::
+
+    ERROR cycle 65867: tag 0 timed-out record left 176 timer cycles after its latest expiry
+    wait of 65530 cycles: record 213 cycles after the write, status 01200
+
 Unchecked
 ---------
 
-* The stricter record check is seen failing on the B0 RTL through the B1
-  bench (record b1_timer_hold), not on a base mutant of its own.
+* The stricter record check is seen failing on the wrapping timer above and
+  on the B0 RTL through the B1 bench (record b1_timer_hold). A timer that
+  stops at ``TIMEOUT`` zero was not tried.
 * The saturation run is not a landing run, so neither mutants nor the
   netlist simulations repeat it. The case between the order and the interval
   capture (a ``TIMEOUT`` landing one or two cycles after the order) has no
