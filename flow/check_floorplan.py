@@ -73,9 +73,12 @@ def check_utilization(report, block, target, stage):
     scale = block.getDbUnitsPerMicron()
     core = box_um(block.getCoreArea(), scale)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    # The function's figure: spare cells and their ties (spare_*) are left out.
     used = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
+        if inst.getName().startswith("spare_"):
+            continue
         if master.isBlock() or master.getType() in ("CORE", "CORE_WELLTAP"):
             used += master.getWidth() * master.getHeight() / scale / scale
     utilization = used / core_area
@@ -237,7 +240,10 @@ def pin_distance(block, port, inst):
 
 
 def check_chains(report, block, count, max_length):
-    scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    # Spare flops (spare_*) have their clock and scan pins on a low tie and
+    # join no chain until a metal-only fix uses them.
+    scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")
+                  and not inst.getName().startswith("spare_")}
     chains = []
     seen = set()
     for index in range(count):

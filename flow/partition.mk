@@ -22,7 +22,7 @@ define content_stamp
 endef
 
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/common/scan_swap.tcl flow/common/pdn.tcl
-PLACE_SCRIPTS := flow/common/scan_stitch.tcl flow/common/place_repair.tcl flow/common/parasitics.tcl
+PLACE_SCRIPTS := flow/common/scan_stitch.tcl flow/common/place_repair.tcl flow/common/parasitics.tcl flow/common/spares.tcl
 CTS_SCRIPTS := flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/parasitics.tcl
 REPORT_SCRIPTS := flow/common/report_timing.tcl flow/check_floorplan.py
 OPENROAD_PYTHON := openroad -exit -no_init -no_splash -python
@@ -79,7 +79,7 @@ $(1)_SETTINGS := flow/$(1)/config.mk flow/$(1)/sources.mk flow/common/settings.m
 # The hub's own hooks, each stage stamped on the hooks that it and the
 # stages before it run: placement and the parasitics, then the tree, then
 # routing. A change to a tree or routing hook does not place again.
-$(1)_PLACE_HOOKS := $(if $(filter lrm_hub,$(1)),$(wildcard flow/lrm_hub/global_place*.tcl flow/lrm_hub/parasitics.tcl))
+$(1)_PLACE_HOOKS := $(wildcard flow/$(1)/global_place*.tcl) $(if $(filter lrm_hub,$(1)),$(wildcard flow/lrm_hub/parasitics.tcl))
 $(1)_CTS_HOOKS := $$($(1)_PLACE_HOOKS) $(if $(filter lrm_hub,$(1)),$(wildcard flow/lrm_hub/cts_*.tcl))
 $(1)_ROUTE_HOOKS := $$($(1)_CTS_HOOKS) $(if $(filter lrm_hub,$(1)),$(wildcard flow/lrm_hub/global_route*.tcl flow/lrm_hub/detail_route*.tcl))
 

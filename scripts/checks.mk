@@ -50,5 +50,31 @@ check-vt-share-fails:
 	$(call expect_exit,1,vt_share_slvt_heavy,$(CHECKS_PYTHON) scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v)
 	$(call expect_exit,2,vt_share_unparsed,$(CHECKS_PYTHON) scripts/vt_share.py tests/cases/vt_share_unparsed.v)
 
-.PHONY: check-reset-x check-reset-x-placed check-reset-x-fails check-scan-shift check-scan-shift-fails \
+# SPARE CELLS
+# The clusters of each partition on its placed and its final database, the
+# hub's nets kept for the B1 fix also on its synthesized netlist, and the
+# spare flops of each final database as a table for the integration notes.
+SPARE_CHECK = openroad -exit -no_init -no_splash -threads 1 -python scripts/spare_check.py
+HUB_KEPT := --keep u_release.counting --keep u_release.due
+spare_check_run = timeout $(CHECKS_TIMEOUT) $(SPARE_CHECK) $(1) || status=1;
+
+check-spares:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	$(call spare_check_run,--level lrm_hub --odb build/lrm_hub/results/asap7/lrm_hub/base/1_synth.odb --nets-only $(HUB_KEPT)) \
+	$(call spare_check_run,--level lrm_hub --odb $(call PLACED,lrm_hub) $(HUB_KEPT)) \
+	$(call spare_check_run,--level lrm_hub --odb $(call FINAL,lrm_hub) $(HUB_KEPT) --flops $(CHECKS_DIR)/spare_flops_lrm_hub.rst) \
+	$(call spare_check_run,--level lrm_bank --odb $(call PLACED,lrm_bank)) \
+	$(call spare_check_run,--level lrm_bank --odb $(call FINAL,lrm_bank) --flops $(CHECKS_DIR)/spare_flops_lrm_bank.rst) \
+	exit $$status
+
+# A hub with two clusters: one short of a cell, one with a loose cell, a
+# loaded output, a flop clocked from a port and a tie with a stranger load.
+check-spares-fails:
+	$(call expect_exit,1,spares_broken,$(SPARE_CHECK) --level lrm_hub --odb tests/cases/spares_broken.def)
+	@for rule in "cluster count" "cluster mix" "spares fixed" "inputs on the cluster's low ties" "outputs open" "low ties at most 13"; do \
+	  grep -q "^FAIL $$rule" $(CHECKS_DIR)/spares_broken.log || { echo "spares_broken: rule '$$rule' did not fail"; exit 1; }; \
+	done
+
+.PHONY: check-spares check-spares-fails check-reset-x check-reset-x-placed check-reset-x-fails check-scan-shift check-scan-shift-fails \
 	check-vt-share check-vt-share-fails

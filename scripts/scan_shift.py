@@ -301,13 +301,15 @@ class Tracer:
         return result
 
 
+# Spare flops (spare_*) have their clock and scan pins on a low tie and join
+# no chain until a metal-only fix uses them, so they are not counted.
 def scan_flop_count(modules, top):
     count = 0
-    for master, number in modules[top].masters.items():
+    for master, name, _ in modules[top].instances:
         if master in modules:
-            count += number * scan_flop_count(modules, master)
-        elif master.startswith("SDF"):
-            count += number
+            count += scan_flop_count(modules, master)
+        elif master.startswith("SDF") and not name.lstrip("\\").startswith("spare_"):
+            count += 1
     return count
 
 

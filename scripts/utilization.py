@@ -39,15 +39,21 @@ def open_block(path):
 
 # UTILIZATION
 # Cells with their scan flops, taps and macros over the core, on the placed
-# database before the tree, as the floorplan sizes it.
+# database before the tree, as the floorplan sizes it. This is the function's
+# figure: the spare cells and their ties (spare_*) are summed apart and their
+# share of the core is reported beside it.
 def areas_of(block):
     scale = block.getDbUnitsPerMicron()
     areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
     cells = {}
+    spares = [0, 0.0]
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight() / scale / scale
-        if master.isBlock():
+        if inst.getName().startswith("spare_"):
+            spares[0] += 1
+            spares[1] += area
+        elif master.isBlock():
             areas["macros"] += area
         elif master.getType() == "CORE_WELLTAP":
             areas["taps"] += area
@@ -55,7 +61,7 @@ def areas_of(block):
             areas["cells"] += area
             cells[inst.getName()] = (area, inst)
     core = block.getCoreArea()
-    return core.dx() * core.dy() / scale / scale, areas, cells
+    return core.dx() * core.dy() / scale / scale, areas, cells, spares
 
 
 def growth_kind(inst):
@@ -72,7 +78,7 @@ def growth_kind(inst):
 
 def utilization(name, placed_path, routed_path):
     placed = open_block(placed_path)
-    core_area, areas, placed_cells = areas_of(placed)
+    core_area, areas, placed_cells, spares = areas_of(placed)
     if core_area <= 0 or areas["cells"] == 0:
         raise Unreadable(f"{placed_path}: no core or no cells")
     target = tomllib.loads(pathlib.Path(f"flow/{name}/floorplan.toml").read_text())["utilization"]
@@ -81,9 +87,11 @@ def utilization(name, placed_path, routed_path):
     print(f"{name:9} {100 * value:6.1f} % {100 * target:6.0f} % {100 * (target - TOLERANCE):5.1f} to "
           f"{100 * (target + TOLERANCE):4.1f} %  core {core_area:8.1f} um2, cells {areas['cells']:.1f}, "
           f"taps {areas['taps']:.1f}, macros {areas['macros']:.1f}  {'PASS' if ok else 'FAIL'}")
+    print(f"{'':9} {100 * spares[1] / core_area:6.1f} % spares and their ties ({spares[0]} cells, {spares[1]:.1f} um2), "
+          f"{100 * (value + spares[1] / core_area):.1f} % with them (reported)")
     if routed_path:
         routed = open_block(routed_path)
-        routed_core, routed_areas, routed_cells = areas_of(routed)
+        routed_core, routed_areas, routed_cells, _ = areas_of(routed)
         if routed_core <= 0 or routed_areas["cells"] == 0:
             raise Unreadable(f"{routed_path}: no core or no cells")
         grown = {"tree": [0, 0.0], "hold": [0, 0.0], "repair": [0, 0.0]}

@@ -17,6 +17,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  # A spare flop has its clock on a low tie and joins no chain until a fix
+  # uses it.
+  if {[string match spare_* $name]} {
+    continue
+  }
   if {![dict exists $clocks $name]} {
     error "scan flop $name has no clock"
   }

@@ -2,6 +2,17 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 set top $::env(DESIGN_NAME)
+
+# KEPT NETS
+# Each net of SYNTH_KEEP, named as after flattening, stays one net with one
+# driver, so that a later metal-only fix can cut it. It is kept from here on.
+set kept [env_var_or_empty SYNTH_KEEP]
+foreach name $kept {
+  set path [split $name .]
+  set wire "*\$$top.[join [lrange $path 0 end-1] .]/w:[lindex $path end]"
+  select -assert-count 1 $wire
+  setattr -set keep 1 $wire
+}
 set synth_args [env_var_or_empty SYNTH_ARGS]
 
 # GENERIC SYNTHESIS
@@ -35,7 +46,20 @@ if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
+
+# ABC rebuilds the loads of a kept net from a copy of its logic and leaves
+# the net itself without loads, so each kept net is cut into an output and
+# an input port around the mapping and joined again afterwards.
+foreach name $kept {
+  expose -cut -sep _ w:$name
+}
 log_cmd abc {*}$abc_args
+yosys cd $top
+foreach name $kept {
+  delete -port w:$name w:${name}_i
+  connect -nounset -set ${name}_i $name
+}
+yosys cd ..
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)

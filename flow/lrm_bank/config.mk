@@ -23,6 +23,18 @@ export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram7_128x64.lib \
 
 include flow/common/settings.mk
 
+# SPARE CELLS
+# A grid over the logic band under the memories and one cluster in each
+# channel between them, and dense clusters at the merge compare and at the
+# result memories' write decode. A group is its name, its cluster count, the
+# instances of its logic (a macro pin stands for the cells that drive it) and
+# the instances that it faces.
+export SPARE_GRID = 9 2
+export SPARE_DENSE = {merge 4 {ret_prio* ret_above* ret_outranks* ret_named* ret_port_bit*} {}} \
+                     {decode 3 {u_result*.u_macro/wmask_in* u_result*.u_macro/wen_in} {}}
+export PRE_GLOBAL_PLACE_TCL = flow/lrm_bank/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = flow/lrm_bank/global_place.tcl
+
 # CLOCK TREE
 # The tree's nets get no non-default rule. With the double spacing, dozens of
 # gated-branch roots crossing one gcell overflowed it tenfold, and global

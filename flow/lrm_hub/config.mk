@@ -19,6 +19,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCK_GATE_EXCLUDE = u_release.head_bank* u_release.take_tag* u_release.elapsed* u_release.rel_status* \
                             u_release.head_entry* u_release.to_entry*
 
+# The B1 stepping gates the head-of-line timer's increment and compare with
+# the release link-up in metal only, so both stay single nets to be cut.
+export SYNTH_KEEP = u_release.counting u_release.due
+
 include flow/common/settings.mk
 
 # PLACEMENT
@@ -32,6 +36,15 @@ export PRE_GLOBAL_PLACE_TCL = flow/lrm_hub/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = flow/lrm_hub/global_place.tcl
 export PRE_CTS_TCL = flow/lrm_hub/cts_pre.tcl
 export LAYER_PARASITICS_FILE = flow/lrm_hub/parasitics.tcl
+
+# SPARE CELLS
+# A grid over the whole core, and dense clusters at the head-of-line timer,
+# moved toward the link-up registers, and at the release credits and record.
+# A group is its name, its cluster count, the instances of its logic and the
+# instances that it faces.
+export SPARE_GRID = 8 2
+export SPARE_DENSE = {timer 4 {u_release.elapsed* u_release.fired*} {receiver_up_q* rel_block_up*}} \
+                     {release 3 {u_release.credits* u_release.held* u_release.rel_valid* u_release.rel_status*} {}}
 
 # Design repair keeps a fifth of the slew and capacitance limits in hand
 # for the routed wires. Without it, 316 pins of the routed hub were over

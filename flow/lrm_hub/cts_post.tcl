@@ -227,7 +227,11 @@ if {$free_early > $tolerance} {
   set groups {}
   foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [string match ICG* [[$inst getMaster] getName]] || [branch_of $inst] ne "clk"} {
+    # Spare flops have their clock pin on a low tie, outside every branch.
+    if {$clock eq "NULL" || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]] || [branch_of $inst] ne "clk"} {
       continue
     }
     dict lappend groups [[$clock getNet] getName] $clock

@@ -1,3 +1,8 @@
+# DENSE SPARES
+# Placed while the release column is still fixed, so that they avoid it.
+set spare_step dense
+source flow/common/spares.tcl
+
 # RELEASE COLUMN AND OUTPUT REGISTERS
 # Free for legalization, sizing and scan again.
 set released 0

@@ -146,3 +146,8 @@ foreach port [$block getBTerms] {
   incr fixed
 }
 puts "Output registers fixed at their pins: $fixed"
+
+# SPARE CELLS
+# The grid clusters go in after the fixed registers, which they avoid.
+set spare_step grid
+source flow/common/spares.tcl

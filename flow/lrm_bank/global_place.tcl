@@ -1,0 +1,5 @@
+# DENSE SPARES
+set spare_step dense
+source flow/common/spares.tcl
+
+source flow/common/scan_stitch.tcl

@@ -1,0 +1,3 @@
+# SPARE CELLS
+set spare_step grid
+source flow/common/spares.tcl
