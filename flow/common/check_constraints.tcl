@@ -14,9 +14,28 @@ if {!$::env(CHECK_SETUP)} {
   exit 0
 }
 
-# check_setup answers 1 when it finds nothing.
-set clean [check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock]
-if {!$clean} {
+# check_setup answers 1 when it finds nothing. Unclocked registers are
+# counted apart, because the spare flops (spare_*) have their clock pin on a
+# low tie until a metal-only fix uses them. They are the only exemption, and
+# no constraint covers them.
+set clean [check_setup -verbose -unconstrained_endpoints -loops -generated_clocks -multiple_clock]
+set unclocked {}
+set spares 0
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]] > 0} {
+    continue
+  }
+  if {[string match spare_* [get_full_name $pin]]} {
+    incr spares
+  } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "Unclocked register pins: [llength $unclocked], spare flops left out: $spares"
+foreach pin [lrange $unclocked 0 19] {
+  puts "  $pin"
+}
+if {!$clean || [llength $unclocked] > 0} {
   puts "CONSTRAINTS FAILED: check_setup found problems with $::env(CHECK_SDC)"
   exit 1
 }

@@ -29,11 +29,16 @@ set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set used 0.0
-set counts [dict create cells 0 flops 0 scan_flops 0 clock_gates 0 buffers 0 clock_buffers 0 taps 0 macros 0 LVT 0 RVT 0 SLVT 0]
+set counts [dict create cells 0 flops 0 scan_flops 0 clock_gates 0 buffers 0 clock_buffers 0 taps 0 macros 0 LVT 0 RVT 0 SLVT 0 spares 0]
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match spare_* [$inst getName]]} {
+    dict incr counts spares
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[$master isBlock]} {
     dict incr counts macros
     set used [expr {$used + $area}]
@@ -63,6 +68,7 @@ puts $report "parasitics       [expr {$parasitics eq "" ? "placement" : $parasit
 puts $report [format "core             %.2f x %.2f um" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 puts $report [format "utilization      %.1f %%" [expr {100.0 * $used / $core_area}]]
 puts $report [format "cell_area_um2    %.1f" $used]
+puts $report [format "without_spares   %.1f %%" [expr {100.0 * ($used - $spare_area) / $core_area}]]
 dict for {key value} $counts {
   puts $report [format "%-16s %d" $key $value]
 }

@@ -43,6 +43,16 @@ proc spares::add_obstacle {x1 y1 x2 y2} {
   }
 }
 
+set spares::supplies {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} && [$net isSpecial]} {
+    dict set spares::supplies [$net getSigType] $net
+  }
+}
+if {[dict size $spares::supplies] != 2} {
+  error "spares: no single power and ground net"
+}
+
 set spares::obstacles {}
 foreach inst [$block getInsts] {
   set status [$inst getPlacementStatus]
@@ -107,6 +117,7 @@ proc spares::nearest_room {x y width} {
 # on a low tie, at most 13 inputs a tie, and every output open.
 proc spares::add_cluster {name x y dense} {
   variable block
+  variable supplies
   variable plain_mix
   variable dense_mix
   variable vt
@@ -154,7 +165,15 @@ proc spares::add_cluster {name x y dense} {
 
   lassign [nearest_room $x $y $width] distance place row
   lassign $row x1 y1 x2 y2 orient
+  # global_connect passes over don't-touch cells, so the supplies are joined
+  # here, before the cells are marked.
   foreach {role inst} $created {
+    foreach iterm [$inst getITerms] {
+      set kind [$iterm getSigType]
+      if {$kind in {POWER GROUND}} {
+        $iterm connect [dict get $supplies $kind]
+      }
+    }
     $inst setOrient $orient
     $inst setLocation $place $y1
     $inst setPlacementStatus LOCKED
@@ -215,16 +234,6 @@ if {$spare_step eq "grid"} {
     incr channels
   }
   puts "Spares: $count grid clusters and $channels channel clusters fixed"
-
-  # The nets that synthesis kept for a fix stay whole: repair may size their
-  # drivers but neither buffers nor clones them.
-  foreach name [env_var_or_empty SYNTH_KEEP] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "spares: kept net $name is gone"
-    }
-    $net setDoNotTouch 1
-  }
 }
 
 # DENSE CLUSTERS
@@ -326,6 +335,3 @@ if {$spare_step eq "dense"} {
   }
   puts "Spares: $total dense clusters fixed"
 }
-
-# SUPPLIES
-global_connect

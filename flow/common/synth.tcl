@@ -48,18 +48,16 @@ opt
 setundef -zero
 
 # ABC rebuilds the loads of a kept net from a copy of its logic and leaves
-# the net itself without loads, so each kept net is cut into an output and
-# an input port around the mapping and joined again afterwards.
+# the net itself without loads, and it takes a net that it is made to keep
+# as an input arriving at zero (the timer's count enable then entered the
+# increment's carry chain, 80 ps late at placement). So the gates that each
+# kept net feeds, up to the registers, are mapped first in a run of their
+# own, in the order given, and the rest of the design after them.
+set gate_types {$_AND_,$_OR_,$_XOR_,$_XNOR_,$_NAND_,$_NOR_,$_ANDNOT_,$_ORNOT_,$_NOT_,$_MUX_,$_NMUX_,$_AOI3_,$_OAI3_,$_AOI4_,$_OAI4_,$_BUF_}
 foreach name $kept {
-  expose -cut -sep _ w:$name
+  log_cmd abc {*}$abc_args w:$name %co*:+$gate_types {t:$_*} %i
 }
 log_cmd abc {*}$abc_args
-yosys cd $top
-foreach name $kept {
-  delete -port w:$name w:${name}_i
-  connect -nounset -set ${name}_i $name
-}
-yosys cd ..
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
