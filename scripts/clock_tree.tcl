@@ -5,12 +5,10 @@ if {$link_warnings || $spef_warnings || $sdc_warnings} {
 }
 
 # UNCLOCKED REGISTERS
-sta::redirect_string_begin
-check_setup -verbose -no_clock
-set messages [split [string trim [sta::redirect_string_end]] "\n"]
+set messages [flat_unclocked]
 if {[llength $messages]} {
   foreach line [lrange $messages 0 9] {
-    puts "check_setup: $line"
+    puts "unclocked: $line"
   }
   puts "clock tree ($corner): FAIL, registers without a clock"
   exit 1

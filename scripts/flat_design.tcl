@@ -18,6 +18,20 @@ proc flat_warnings {label text} {
   return [llength $found]
 }
 
+# Register clock pins that no clock reaches. The spare flops (spare_*) have
+# their clock pin on a low tie until a metal-only fix uses them, so they are
+# left out, by name and by nothing else.
+proc flat_unclocked {} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[llength [get_property $pin clocks]] == 0 && ![regexp {(^|/)spare_[^/]*/CLK$} $name]} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
 # LIBRARIES
 # The kit's Liberty files put timing groups on some output pins.
 suppress_msg 1212

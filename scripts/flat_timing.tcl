@@ -84,14 +84,19 @@ if {[llength $missing]} {
 set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 sta::redirect_string_begin
 if {$mode eq "func"} {
-  check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks
+  check_setup -verbose -unconstrained_endpoints -loops -generated_clocks
 } else {
-  check_setup -verbose -no_clock -loops -generated_clocks
+  check_setup -verbose -loops -generated_clocks
 }
 set messages [split [string trim [sta::redirect_string_end]] "\n"]
 foreach line [lrange $messages 0 19] {
   puts "check_setup: $line"
 }
+set unclocked [flat_unclocked]
+foreach line [lrange $unclocked 0 19] {
+  puts "unclocked: $line"
+}
+lappend messages {*}$unclocked
 if {[llength $messages]} {
   incr failures
 }

@@ -9,6 +9,7 @@ database or the level's settings cannot be read.
 """
 import argparse
 import collections
+import math
 import os
 import pathlib
 import re
@@ -118,6 +119,23 @@ def check_clusters(report, block, grid_count, dense_counts):
             other = sorted(role for role in set(found) & set(mix) if found[role] != mix[role] + VT)
             mixes.append(f"{group}{index} missing {missing} extra {extra} other cell {other}")
     report.rule("cluster mix", not mixes, f"{len(mixes)} of {len(clusters)} clusters off the mix {mixes[:2]}")
+
+    scale = block.getDbUnitsPerMicron()
+    centres = []
+    for roles in clusters.values():
+        boxes = [inst.getBBox() for inst in roles.values() if inst.isPlaced()]
+        if boxes:
+            centres.append((sum(b.xMin() + b.xMax() for b in boxes) / 2 / len(boxes) / scale,
+                            sum(b.yMin() + b.yMax() for b in boxes) / 2 / len(boxes) / scale))
+    reach = 0.0
+    if centres:
+        for inst in block.getInsts():
+            if inst.getMaster().getType() != "CORE" or inst.getName().startswith("spare_") or not inst.isPlaced():
+                continue
+            box = inst.getBBox()
+            x, y = (box.xMin() + box.xMax()) / 2 / scale, (box.yMin() + box.yMax()) / 2 / scale
+            reach = max(reach, min(math.hypot(x - cx, y - cy) for cx, cy in centres))
+    print(f"reach: every placed cell within {reach:.1f} um of a cluster centre")
 
     logic = [inst for roles in clusters.values() for role, inst in roles.items() if not role.startswith("tie")]
     ties = [inst for roles in clusters.values() for role, inst in roles.items() if role.startswith("tie")]

@@ -52,10 +52,21 @@ setundef -zero
 # as an input arriving at zero (the timer's count enable then entered the
 # increment's carry chain, 80 ps late at placement). So the gates that each
 # kept net feeds, up to the registers, are mapped first in a run of their
-# own, in the order given, and the rest of the design after them.
+# own, in the order given. The gates that drive a kept net follow, for the
+# least delay, because ABC cannot see the late input ports in front of them
+# and built the TIMEOUT compare as a ripple of seven MAJ gates (34.7 ps short
+# after the tree). The rest of the design is mapped last.
 set gate_types {$_AND_,$_OR_,$_XOR_,$_XNOR_,$_NAND_,$_NOR_,$_ANDNOT_,$_ORNOT_,$_NOT_,$_MUX_,$_NMUX_,$_AOI3_,$_OAI3_,$_AOI4_,$_OAI4_,$_BUF_}
 foreach name $kept {
   log_cmd abc {*}$abc_args w:$name %co*:+$gate_types {t:$_*} %i
+}
+set fast_args $abc_args
+set target [lsearch -exact $fast_args -D]
+if {$target >= 0} {
+  lset fast_args [expr {$target + 1}] 100
+}
+foreach name $kept {
+  log_cmd abc {*}$fast_args w:$name %ci*:+$gate_types {t:$_*} %i
 }
 log_cmd abc {*}$abc_args
 splitnets
