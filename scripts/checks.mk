@@ -63,9 +63,9 @@ check-spares:
 	@status=0; \
 	$(call spare_check_run,--level lrm_hub --odb build/lrm_hub/results/asap7/lrm_hub/base/1_synth.odb --nets-only $(HUB_KEPT)) \
 	$(call spare_check_run,--level lrm_hub --odb $(call PLACED,lrm_hub) $(HUB_KEPT)) \
-	$(call spare_check_run,--level lrm_hub --odb $(call FINAL,lrm_hub) $(HUB_KEPT) --flops $(CHECKS_DIR)/spare_flops_lrm_hub.rst) \
+	$(call spare_check_run,--level lrm_hub --odb $(call FINAL,lrm_hub) --final $(HUB_KEPT) --flops $(CHECKS_DIR)/spare_flops_lrm_hub.rst) \
 	$(call spare_check_run,--level lrm_bank --odb $(call PLACED,lrm_bank)) \
-	$(call spare_check_run,--level lrm_bank --odb $(call FINAL,lrm_bank) --flops $(CHECKS_DIR)/spare_flops_lrm_bank.rst) \
+	$(call spare_check_run,--level lrm_bank --odb $(call FINAL,lrm_bank) --final --flops $(CHECKS_DIR)/spare_flops_lrm_bank.rst) \
 	exit $$status
 
 # A hub with two clusters: one short of a cell, one with a loose cell, a

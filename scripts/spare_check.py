@@ -25,7 +25,9 @@ PLAIN_MIX = {"nand2_0": "NAND2x1", "nand2_1": "NAND2x1", "nor2_0": "NOR2x1", "no
 DENSE_MIX = dict(PLAIN_MIX, flop_1="SDFHx1", nand2_2="NAND2x1", ao21_1="AO21x1", inv_2="INVx2",
                  tielo_2="TIELOx1")
 TIE_FANOUT = 13
-# The spares' count against the level's placed cells, spares included.
+# The spares' count against every cell of the final layout, spares
+# included, as sign-off counts placed cells. Before the tree and the hold
+# buffers the share reads higher, so it is only reported there.
 SHARE = (0.01, 0.02)
 NAME = re.compile(r"^spare_([a-z]+)(\d+)_([a-z]+\d*_\d+)$")
 
@@ -81,7 +83,7 @@ def kind_of(cluster):
 
 
 # CLUSTERS
-def check_clusters(report, block, grid_count, dense_counts):
+def check_clusters(report, block, grid_count, dense_counts, final):
     clusters = collections.defaultdict(dict)
     strays = []
     cells = 0
@@ -140,9 +142,12 @@ def check_clusters(report, block, grid_count, dense_counts):
     logic = [inst for roles in clusters.values() for role, inst in roles.items() if not role.startswith("tie")]
     ties = [inst for roles in clusters.values() for role, inst in roles.items() if role.startswith("tie")]
     share = len(logic) / max(1, cells + len(logic))
-    report.rule("spare share", SHARE[0] <= share <= SHARE[1],
-                f"{len(logic)} spares and {len(ties)} ties beside {cells} other cells, {100 * share:.2f}% "
-                f"(allowed {100 * SHARE[0]:.0f} to {100 * SHARE[1]:.0f}%)")
+    detail = (f"{len(logic)} spares and {len(ties)} ties beside {cells} other cells, {100 * share:.2f}% "
+              f"(allowed {100 * SHARE[0]:.0f} to {100 * SHARE[1]:.0f}% on the final layout)")
+    if final:
+        report.rule("spare share", SHARE[0] <= share <= SHARE[1], detail)
+    else:
+        print(f"share: {detail}")
     return clusters
 
 
@@ -228,6 +233,7 @@ def main():
     parser.add_argument("--odb", required=True, help="placed or final database (.odb), or a DEF")
     parser.add_argument("--keep", action="append", default=[], help="a net that must stay single")
     parser.add_argument("--nets-only", action="store_true", help="only the kept nets, as on the synthesized netlist")
+    parser.add_argument("--final", action="store_true", help="the final layout: the spares' share is held to its range")
     parser.add_argument("--flops", help="write the spare flops as a table to this file")
     args = parser.parse_args()
 
@@ -236,7 +242,7 @@ def main():
         block = open_block(args.odb)
         if not args.nets_only:
             grid_count, dense_counts = settings(args.level)
-            clusters = check_clusters(report, block, grid_count, dense_counts)
+            clusters = check_clusters(report, block, grid_count, dense_counts, args.final)
             check_spares(report, clusters)
         check_kept(report, block, args.keep)
         if args.flops:
