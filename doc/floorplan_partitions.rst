@@ -206,43 +206,67 @@ left on the low tie, and an OR is the OA21 with its B input on the high
 tie. A polarity takes an inverter, a choice between an old and a new value
 the AO22x1 with an inverter on its select (the kit has no multiplexer
 cell), a new long wire or a weakened net a buffer of either size, and a
-new state bit the scan flop. One cluster is 5.1 um of row, 1.38 um2.
+new state bit the scan flop. A plain cluster is 5.45 um of one row with its
+three ties (1.47 um2), a dense one 7.8 um.
 
-The count is about 1.5% of the placed cells. The bank of run release_1_2
-placed 21,851 cells and the hub 20,704, which gives about 330 and 310
-spares. Each partition takes a grid of clusters of the plain mix and seven
-dense clusters of 16 spares (three low ties each):
+``flow/common/spares.tcl`` builds the clusters. The hooks before global
+placement place the grid and channel clusters, and the hooks after it the
+dense ones, each from the level's ``SPARE_GRID`` and ``SPARE_DENSE``
+settings. A cluster takes the free stretch of row nearest to its point,
+past the taps, the fixed registers and the spares already placed, and is
+fixed there (``LOCKED``) with every cell, tie and tie net don't-touch, so
+that no repair sizes, moves, removes or splits it. The flow's tie repair
+runs in the floorplan stage, before any spare exists. A dense group stands
+at the centre of the cells of its logic, found by instance name (or, for
+the bank's write decode, by the result memories' ``wmask_in`` and
+``wen_in`` pins), with the cells one level before and after them. The
+hub's timer group moves from that centre toward the link-up registers.
 
-============================ ================= =================
-Figure                       Bank              Hub
-============================ ================= =================
-Grid                         9 x 2 clusters in 8 x 2 clusters
-                             the logic band,
-                             1 in each memory
-                             channel
-Pitch (um)                   18.0 x 11.5       24.3 x 14.3
-Grid spares                  216 + channels    192
-Dense clusters               4 at the merge    4 at the timer
-                             compare, 3 at     and head, 3 at
-                             the write decode  the release
-                                               credit and record
-Dense spares                 112               112
-Farthest cell from a cluster about 10.7 um     about 14.1 um
-============================ ================= =================
+================================ ======================== =========================
+Figure                           Bank (run bank_spares_a) Hub (run hub_spares_a)
+================================ ======================== =========================
+Grid                             9 x 2 over the band      8 x 2 over the core
+                                 under the memories
+Pitch (um)                       17.9 x 11.5              24.3 x 14.3
+Channel clusters                 4 (two metadata          none
+                                 channels, the logic
+                                 column, the result
+                                 channel)
+Dense clusters                   4 at the merge compare   4 at the timer
+                                 (x = 152.3 um), 3 at     (x = 122.1 um, beside
+                                 the write decode         the bottom edge), 3 at
+                                 (x = 137.0 um)           the release credits
+                                                          and record (x = 120.8 um)
+Spares and ties                  376 and 94               304 and 76
+Spare flops                      36                       30
+Area with ties (um2)             47.2                     38.4
+Share of the core                0.5 point                0.7 point
+Farthest cell from a cluster     17.5 um (placed)         14.3 um (final)
+Spares among all cells           2.03% placed             1.44% final (1.59%
+                                                          placed)
+================================ ======================== =========================
 
-The bank's grid covers the 23 um logic band under the result memories,
-where most of its standard cells stand, and the channels between the
-memories, where the write-mask and address logic meets the memory pins. The
-hub's grid covers its whole core, 194.18 x 28.62 um. A new wire of 15 um on
-M2 to M4 adds about 3 fF and a few picoseconds, which a fix can take on any
-path that is not already at its limit. The grid clusters are placed and
-fixed before global placement, the dense ones after it at the centre of
-the cells of their logic (found by instance name), legalized and fixed, all
-before the clock tree and all don't-touch. The spare flops take no clock
-and no scan chain until a fix uses them.
+The share of the final layout is the one held to 1 to 2%, because sign-off
+counts the placed cells of the final layout and the tree and the hold
+buffers add about a fifth to the count after placement. The bank was not
+routed with its spares, so its final share is open. The bank's farthest
+cells are those under the metadata memories west of the result pair, which
+lie between the grid's top row and the channel clusters.
 
-Utilization is reported without the spares and their ties, against the
-targets, with the spares' share of the core beside it (about 0.5 point).
+The placed utilization stays the function's figure. The hub reads 50.3%
+without its spares and 51.0% with them, the bank 52.5% and 53.1%.
+
+In the hub, synthesis keeps the head-of-line timer's count enable
+``u_release.counting`` and its compare ``u_release.due`` as nets of their
+own (``SYNTH_KEEP``). ABC maps the gates that each net feeds first, in a
+run of their own, then the gates that drive it for the least delay, then
+the rest of the design. With the net only marked as kept, ABC rebuilt its
+loads from a copy of its logic and left it without loads. With the net cut
+into a port pair around one mapping, ABC took it as an input arriving at
+zero and put the count enable into the increment's carry chain (80.9 ps
+short at placement), and the compare, seen alone, became a ripple of MAJ
+gates (34.7 ps short after the tree). In the routed hub each net has one
+driver, ``u_release.counting`` three loads and ``u_release.due`` two.
 
 Clock tree
 ----------

@@ -106,6 +106,13 @@ would be buffering, so they take no grid clusters. Spare flops at the
 register file are clocked, when a fix uses them, from the ``hclk`` or
 ``clk`` leaf of their new neighbours.
 
+The top's clusters are not built yet. ``flow/common/spares.tcl`` places its
+grid below the lowest macro, which at the top is a bank row, so the top
+needs the top region as its own area before its hooks can take the script.
+No top was placed with spares, so the figures above are the plan's. The
+partitions' spares sit inside their hardened views, and the top's own
+checks leave them out by name (scan shift, clock tree and flat timing).
+
 Clock tree
 ----------
 
