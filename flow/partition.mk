@@ -301,9 +301,21 @@ check-floorplan-fails:
 	@grep -q '^FAIL pin sides' build/lrm_bank/floorplan_bad.log
 	@grep -q '^13 rules failed' build/lrm_bank/floorplan_bad.log
 
+# The constraint check on the placed bank with its root gate disabled: the
+# registers behind it are unclocked and only the spare flops are left out.
+CONSTRAINTS_CASE_LOG := build/lrm_bank/logs/asap7/lrm_bank/base/check_constraints_unclocked.log
+check-constraints-fails: $(lrm_bank_RESULTS)/3_3_place_gp.odb
+	@if STAGE_ODB=$(CURDIR)/$< CHECK_SDC=tests/cases/constraints_unclocked.sdc CHECK_SETUP=1 $(call ORFS_RUN,lrm_bank) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_unclocked > /dev/null 2>&1; then \
+	  echo "check_constraints.tcl passed the bad case"; exit 1; \
+	fi
+	@grep -E '^Unclocked register pins: [1-9]' $(CONSTRAINTS_CASE_LOG)
+	@grep -q '^CONSTRAINTS FAILED' $(CONSTRAINTS_CASE_LOG)
+	@echo "constraints_unclocked: fails as it must"
+
 partitions:
 	$(PYTHON) flow/floorplan.py partitions
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-repair \
-	hub-synth hub-floorplan hub-place hub-cts hub-route hub-final hub-views hub-congestion bank-congestion partition-images ci-bank-place check-floorplan-fails partitions FORCE
+	hub-synth hub-floorplan hub-place hub-cts hub-route hub-final hub-views hub-congestion bank-congestion partition-images ci-bank-place check-floorplan-fails check-constraints-fails partitions FORCE
 FORCE:
