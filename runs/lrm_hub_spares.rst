@@ -94,5 +94,12 @@ Open
   the likely fix, and was not tried.
 * The port-register skew grew from 28.5 to 41.9 ps and the flow's skew at SS
   from 50.4 to 76.6 ps, which was not traced.
-* The scan shift simulation, the four-state reset simulation and flat timing
-  with this hub were not run.
+* The four-state reset simulation and flat timing with this hub were not
+  run, since no top was built on it.
+
+The scan shift simulation of the final hub (``scripts/scan_shift.py`` on the
+repair stage's database) shifted every chain and left the 30 spare flops
+out of the count::
+
+    3062 flops shifted on 4 chains, 3062 scan flops in the netlist
+    scan shift (lrm_hub): PASS
