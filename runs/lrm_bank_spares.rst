@@ -33,6 +33,9 @@ final layout, where the tree and the hold buffers are counted too.
 ``check_floorplan.py`` passes at global placement and at placement (the
 pin-access halo included), and the constraint check passes on both
 constraint sets with the 36 spare flops left out of the unclocked count.
+``signoff run signoff/lrm_bank.toml --early`` on the placed bank (run
+``so_bank_spares_early``) passed lock, placement, exceptions, constrained
+and sdc.
 
 Merge endpoints
 ---------------
