@@ -54,7 +54,20 @@ Setup (flow.sdc)               +0.9 ps      +0.6 ps             +4.2 ps
 Hold at FF                     +1.2 ps      +2.0 ps             +2.0 ps
 Utilization without spares     52.5%        52.5%               52.5%
 Utilization with spares        52.5%        52.9%               53.0%
+Merge slack after the tree     0.0 ps       not built           +1.2 ps
+Merge slack, global route      -1.3 ps      not built           +0.4 ps
+Setup, global route            -13.6 ps     not built           -12.7 ps
+Hold at FF, global route       +5.6 ps      not built           +10.0 ps
+Global route overflow          \-           not built           0
 ============================== ============ =================== ============
+
+After the tree and the repair that follows it, the merge figures read
+against the constraint's own margin, which the repair works to, so the two
+runs' figures there are near zero. ``bank_spares_a`` was taken on through
+global routing (``make bank-route``, stopped before the detailed route for
+lack of time), where its merge endpoints read 1.7 ps better than
+``r13_bank``'s and its global route wire length is 289,218 um against
+280,189 um.
 
 The worst merge path of both runs with spares runs from
 ``u_scoreboard.scoreboard_timed_out[62]`` at x = 8.6 um across the band's
@@ -73,7 +86,7 @@ Open
 * The placed figure says little about the routed margin: the base bank of
   release_1_2 placed with +44 ps here and ended 24 ps under the margin once
   routed (``signoff/pending``, row ``b0_merge_margin``). The bank with spares
-  was taken into the tree and global routing but not routed, and was not
+  was taken through the tree and global routing but not routed, and was not
   judged by sign-off, so ``signoff/lrm_bank.toml`` is unchanged and the
   spares' final share, the B0 bank on this base and the bank's sign-off
   items from the spares are not known.
