@@ -76,9 +76,10 @@ lrm_hub_FINAL := $(HUB_REPAIR)
 define partition_rules
 $(1)_RESULTS := $(call ORFS_RESULTS,$(1))
 $(1)_SETTINGS := flow/$(1)/config.mk flow/$(1)/sources.mk flow/common/settings.mk $(wildcard flow/$(1)/*.sdc) $(wildcard flow/$(1)/fastroute.tcl)
-# The hub's own hooks, each stage stamped on the hooks that it and the
-# stages before it run: placement and the parasitics, then the tree, then
-# routing. A change to a tree or routing hook does not place again.
+# The partitions' own hooks, each stage stamped on the hooks that it and the
+# stages before it run: placement (both partitions) and the parasitics, then
+# the tree, then routing (the hub). A change to a tree or routing hook does
+# not place again.
 $(1)_PLACE_HOOKS := $(wildcard flow/$(1)/global_place*.tcl) $(if $(filter lrm_hub,$(1)),$(wildcard flow/lrm_hub/parasitics.tcl))
 $(1)_CTS_HOOKS := $$($(1)_PLACE_HOOKS) $(if $(filter lrm_hub,$(1)),$(wildcard flow/lrm_hub/cts_*.tcl))
 $(1)_ROUTE_HOOKS := $$($(1)_CTS_HOOKS) $(if $(filter lrm_hub,$(1)),$(wildcard flow/lrm_hub/global_route*.tcl flow/lrm_hub/detail_route*.tcl))

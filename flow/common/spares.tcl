@@ -1,7 +1,6 @@
-# Spare-cell clusters for metal-only fixes. A hook sets spare_step to grid
-# before global placement, or to dense after it, and sources this file.
-# The hooks run inside a procedure, so the state that the procedures below
-# share lives in a namespace of its own.
+# The hook that sources this file sets spare_step: grid before global
+# placement, dense after it. Hooks run inside a procedure, so the state that
+# the procedures below share lives in a namespace of its own.
 namespace eval spares {}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
