@@ -2,6 +2,17 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 set top $::env(DESIGN_NAME)
+
+# KEPT NETS
+# Each net of SYNTH_KEEP, named as after flattening, stays one net with one
+# driver, so that a later metal-only fix can cut it. It is kept from here on.
+set kept [env_var_or_empty SYNTH_KEEP]
+foreach name $kept {
+  set path [split $name .]
+  set wire "*\$$top.[join [lrange $path 0 end-1] .]/w:[lindex $path end]"
+  select -assert-count 1 $wire
+  setattr -set keep 1 $wire
+}
 set synth_args [env_var_or_empty SYNTH_ARGS]
 
 # GENERIC SYNTHESIS
@@ -35,6 +46,28 @@ if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
+
+# ABC rebuilds the loads of a kept net from a copy of its logic and leaves
+# the net itself without loads, and it takes a net that it is made to keep
+# as an input arriving at zero (the timer's count enable then entered the
+# increment's carry chain, 80 ps late at placement). So the gates that each
+# kept net feeds, up to the registers, are mapped first in a run of their
+# own, in the order given. The gates that drive a kept net follow, for the
+# least delay, because ABC cannot see the late input ports in front of them
+# and built the TIMEOUT compare as a ripple of seven MAJ gates (34.7 ps short
+# after the tree). The rest of the design is mapped last.
+set gate_types {$_AND_,$_OR_,$_XOR_,$_XNOR_,$_NAND_,$_NOR_,$_ANDNOT_,$_ORNOT_,$_NOT_,$_MUX_,$_NMUX_,$_AOI3_,$_OAI3_,$_AOI4_,$_OAI4_,$_BUF_}
+foreach name $kept {
+  log_cmd abc {*}$abc_args w:$name %co*:+$gate_types {t:$_*} %i
+}
+set fast_args $abc_args
+set target [lsearch -exact $fast_args -D]
+if {$target >= 0} {
+  lset fast_args [expr {$target + 1}] 100
+}
+foreach name $kept {
+  log_cmd abc {*}$fast_args w:$name %ci*:+$gate_types {t:$_*} %i
+}
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge
