@@ -22,7 +22,7 @@ define content_stamp
 endef
 
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/common/scan_swap.tcl flow/common/pdn.tcl
-PLACE_SCRIPTS := flow/common/scan_stitch.tcl flow/common/place_repair.tcl flow/common/parasitics.tcl
+PLACE_SCRIPTS := flow/common/scan_stitch.tcl flow/common/place_repair.tcl flow/common/parasitics.tcl flow/common/spares.tcl
 CTS_SCRIPTS := flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/parasitics.tcl
 REPORT_SCRIPTS := flow/common/report_timing.tcl flow/check_floorplan.py
 OPENROAD_PYTHON := openroad -exit -no_init -no_splash -python
@@ -76,10 +76,11 @@ lrm_hub_FINAL := $(HUB_REPAIR)
 define partition_rules
 $(1)_RESULTS := $(call ORFS_RESULTS,$(1))
 $(1)_SETTINGS := flow/$(1)/config.mk flow/$(1)/sources.mk flow/common/settings.mk $(wildcard flow/$(1)/*.sdc) $(wildcard flow/$(1)/fastroute.tcl)
-# The hub's own hooks, each stage stamped on the hooks that it and the
-# stages before it run: placement and the parasitics, then the tree, then
-# routing. A change to a tree or routing hook does not place again.
-$(1)_PLACE_HOOKS := $(if $(filter lrm_hub,$(1)),$(wildcard flow/lrm_hub/global_place*.tcl flow/lrm_hub/parasitics.tcl))
+# The partitions' own hooks, each stage stamped on the hooks that it and the
+# stages before it run: placement (both partitions) and the parasitics, then
+# the tree, then routing (the hub). A change to a tree or routing hook does
+# not place again.
+$(1)_PLACE_HOOKS := $(wildcard flow/$(1)/global_place*.tcl) $(if $(filter lrm_hub,$(1)),$(wildcard flow/lrm_hub/parasitics.tcl))
 $(1)_CTS_HOOKS := $$($(1)_PLACE_HOOKS) $(if $(filter lrm_hub,$(1)),$(wildcard flow/lrm_hub/cts_*.tcl))
 $(1)_ROUTE_HOOKS := $$($(1)_CTS_HOOKS) $(if $(filter lrm_hub,$(1)),$(wildcard flow/lrm_hub/global_route*.tcl flow/lrm_hub/detail_route*.tcl))
 
@@ -301,9 +302,21 @@ check-floorplan-fails:
 	@grep -q '^FAIL pin sides' build/lrm_bank/floorplan_bad.log
 	@grep -q '^13 rules failed' build/lrm_bank/floorplan_bad.log
 
+# The constraint check on the placed bank with its root gate disabled: the
+# registers behind it are unclocked and only the spare flops are left out.
+CONSTRAINTS_CASE_LOG := build/lrm_bank/logs/asap7/lrm_bank/base/check_constraints_unclocked.log
+check-constraints-fails: $(lrm_bank_RESULTS)/3_3_place_gp.odb
+	@if STAGE_ODB=$(CURDIR)/$< CHECK_SDC=tests/cases/constraints_unclocked.sdc CHECK_SETUP=1 $(call ORFS_RUN,lrm_bank) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_unclocked > /dev/null 2>&1; then \
+	  echo "check_constraints.tcl passed the bad case"; exit 1; \
+	fi
+	@grep -E '^Unclocked register pins: [1-9]' $(CONSTRAINTS_CASE_LOG)
+	@grep -q '^CONSTRAINTS FAILED' $(CONSTRAINTS_CASE_LOG)
+	@echo "constraints_unclocked: fails as it must"
+
 partitions:
 	$(PYTHON) flow/floorplan.py partitions
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-repair \
-	hub-synth hub-floorplan hub-place hub-cts hub-route hub-final hub-views hub-congestion bank-congestion partition-images ci-bank-place check-floorplan-fails partitions FORCE
+	hub-synth hub-floorplan hub-place hub-cts hub-route hub-final hub-views hub-congestion bank-congestion partition-images ci-bank-place check-floorplan-fails check-constraints-fails partitions FORCE
 FORCE:
