@@ -177,43 +177,43 @@ The spare-cell plan and the B1 stepping (plan, Spare cells and Steppings) were r
      - High
      - Only the increment and the compare are gated with the link-up, and reset, restart and the fired clear act whatever the link state (plan, Steppings). The B1 RTL patch is written the same way, so equivalence rejects an ECO that gates the whole enable.
      - Bench runs of the B1 bench: link drop in the cycles -2 to +2 around a take with the old head complete, incomplete and fired; receiver held low or unknown for 500 cycles after reset with traffic; four-state reset simulation of the B1 hub and top
-     - Open: not yet built
+     - Closed for the function: the B1 ``links`` run drops the link from 2 cycles before to 2 after a take with the old head complete, late or timed out, and holds the receiver down for 500 cycles after a core reset under traffic; a gate on the whole enable fails it (record b1_timer_hold). The four-state reset check passes on the B1 RTL. Open for the layout: the B1 fix is not yet signed off
    * - P2
      - The B1 change may have no single net to cut in the synthesized hub, so a metal-only fix would need a 2:1 in front of every count bit, more than the clusters hold, and the new link-up wire into the timer may not meet setup.
      - High
      - Synthesis keeps the timer's count enable and its compare as named single nets, the dense clusters stand on the link-up side of the timer, and the B1 ECO is run dry on the base hub before the base is frozen.
      - Dry run of the B1 ECO on a hub with spares: equivalence against the B1 RTL, setup at SS and hold at FF, spares used
-     - Open: not yet built
+     - Open: synthesis keeps both nets, each one driver in the synthesized, placed and final hub (record lrm_hub_spares); the dry run of the B1 fix has not finished
    * - P3
      - The interface's time-out bound (TIMEOUT to TIMEOUT + 12 cycles) and take condition do not say which cycles the timer counts under B1, so a bench cannot check it, and a compare met in the cycle the link drops still orders.
      - High
      - The B1 patch states the counted cycle (rel_block_up high and rel_receiver_up high at the pins one cycle before), the order and release bound in counted cycles and credit, that a compare met in the first cycle of the drop still orders, and that the quarantine rules and the return bound are unchanged.
      - Bench run of the B1 bench sweeping drop and rise offsets of -3 to +3 cycles around the compare, link-down lengths of 8, 9, 100 and 5,000 cycles and the first credit 0 to 20 cycles after link-up, against the reference model; the same run fails on the B0 RTL
-     - Open: not yet built
+     - Closed: the B1 ``links`` run sweeps the drop and rise around the compare, drops of 8, 9, 100 and 5,000 cycles and first credits 0 to 20 cycles late against the reference model, and fails on the B0 RTL (``make b1-bench-fails``, record b1_timer_hold)
    * - P4
      - Spare flops with their clock tied low and open outputs trip the project's scan rule, its unclocked and unconstrained endpoint checks, sign-off's structure check and perhaps equivalence, and a tie cell may drive too many inputs.
      - High
      - A named exemption for ``spare_*`` with its reason in each own check, no timing exception, at most 13 inputs a tie (three ties in a dense cluster), spares and ties inserted after the flow's tie repair and marked don't-touch, and sign-off's treatment of unobservable registers read from a trial run.
      - CI on the tree with spares; a placed-database check of the clusters (mix, fixed, don't-touch, tied, unloaded, tie fanout) seen failing on a bad input; sign-off runs of each level with spares
-     - Open: not yet built
+     - Partly: exemptions by name in the own checks, ``make check-spares`` and its bad input; the hub's sign-off with spares needed no entry but fails on two slew pins 0.5 and 0.6 ps over (so_hub_spares); the bank's sign-off with spares not run
    * - P5
      - A TIMEOUT written while the link is down has no stated effect, and a partial gating could let the time-out event and the bank orders disagree, so the quarantine interval would not grow with the order and an entry could be freed too early.
      - Medium
      - The compare is made only in counted cycles against the TIMEOUT held in that cycle, the time-out event pulses exactly with each order, and the quarantine interval takes the value compared in the order's cycle.
      - Bench run of the B1 bench with writes lower than the count, higher, zero, and zero then nonzero during the link-down, the configuration landing -2 to +2 cycles around link-up, and hresetn during the link-down
-     - Open: not yet built
+     - Closed for the cases listed (record b1_timer_hold); the quarantine interval takes the TIMEOUT value two cycles after the order, as the interface now states, and a value landing in those two cycles has no directed case
    * - P6
      - Dense clusters placed after global placement in the bank's merge logic push its cells aside where the merge endpoints keep a 60 ps margin, and the memory channels have no spares.
      - Medium
      - One grid cluster in each memory channel; the placed setup slack with and without the spares is compared, and the dense clusters move before global placement if they cost the merge paths. B0 adds its cells in free sites as before and uses no spare.
      - Placed bank with and without spares at SS; B0 rebuilt and signed off on the base with spares
-     - Open: not yet built
+     - Partly: merge endpoints +38.1 ps placed with the spares against +44.0 without, +0.4 ps at global route (record lrm_bank_spares); routed bank and the B0 bank on the new base not run
    * - P7
      - Using a spare flop has no written procedure, and the obvious splice inverts a scan chain, adds unheld hops, leaves the flop without reset and may clock it from a gate that is shut when the bit must change; a new crossing cannot be made from spares.
      - Medium
      - The integration notes give the recipe (clock branch, reset through a spare AND, a spare inverter to keep chain polarity, a spare buffer for hold) and say that a new crossing is not a metal-only fix.
      - Integration notes; scan shift simulation and four-state reset simulation on the levels with spares
-     - Open: not yet built
+     - Open: recipe drafted for the integration notes; scan shift passes on the hub with spares; four-state reset simulation of the levels with spares not run
    * - P8
      - Metal-only is stated for B1 but not proved: an ECO route whose antenna repair adds diodes, or a repair that resizes, adds cells, and the B1 top has no sign-off of its own.
      - Medium
@@ -225,28 +225,28 @@ The spare-cell plan and the B1 stepping (plan, Spare cells and Steppings) were r
      - Medium
      - The bound is twice the smallest nonzero TIMEOUT in force from the packet's admission to its time-out (interface, Time-out and late returns); the quarantine interval then covers it.
      - Bench run that lowers TIMEOUT during a wait and during a link-down and sends returns at the new bound and just past it, checking where each merges and LATE_COUNT
-     - Open: not yet built
+     - Closed for the base: ``timeout`` lowers TIMEOUT from 1000 to 540 during a wait and sends returns at and past the bound (record timer_clarifications); the link-down variant not run
    * - P10
      - The cluster mix gives no two-input OR from one cell with only a low tie.
      - Low
      - Each cluster carries an unloaded TIEHIx1, so OA21 with its B input on the high tie is an OR.
      - Placed-database cluster check against the mix
-     - Open: not yet built
+     - Closed: the spare check holds each cluster's unloaded TIEHIx1 (record lrm_hub_spares)
    * - P11
      - Utilization without the spares changes the measured figure, the hub's grid pitch used a planned length, and the spares' threshold voltage was not named.
      - Low
      - Utilization stays the function's figure, without spares and ties, with the spares' share beside it (plan, Utilization and Spare cells); the hub grid uses its core of 194.18 um; spares are LVT.
      - Own utilization check on the placed databases with spares; Vt share check
-     - Open: not yet built
+     - Partly: utilization without the spares 52.5% (bank) and 50.3% (hub) placed, with the share beside it; the Vt share check with spares not run
    * - P12
      - The timer's width and saturation, and whether it counts while TIMEOUT is zero, are not stated, so a wait longer than 65,535 cycles followed by a write of a small TIMEOUT has no defined outcome.
      - Low
      - The interface states that the timer saturates and counts while TIMEOUT is zero, and that B1's hold keeps the saturation.
      - Bench run with waits of 65,530 to 65,545 cycles at TIMEOUT zero, then a write of a small value
-     - Open: not yet built
+     - Closed: the ``saturation`` run (``make sim-long``) passes on the base and B1 and fails on a 16-bit wrapping timer (record timer_clarifications)
    * - P13
      - STATUS[4] does not say which link-up it reports, so software cannot tell whether the B1 timer is held.
      - Low
      - STATUS[4] is defined as the release link as the core sees it, and B1 adds no register bit; the interface says how it relates to the timer's hold.
      - STATUS reads during and after a link-down in the B1 bench
-     - Open: not yet built
+     - Closed: ``links`` checks every STATUS[4] read against the link, and the B1 write cases read it during and after a link-down

@@ -238,6 +238,23 @@ Note that ``ID`` reads 0x4C524D10 in both revisions, so software cannot tell the
 
 The B0 levels have sign-off configurations of their own. The B0 bank is judged against the routed base bank as its frozen start. The B0 top is judged on the copy of the base top's layout that ``make top-eco-gds`` puts in the ``eco`` variant, with the base top's DEF as its frozen start, and it reads the B0 bank's report from ``build/signoff/lrm_bank_eco``, where ``make signoff`` writes it.
 
+Spare cells
+-----------
+
+The bank and the hub of this tree carry spare clusters in their base layout for fixes in metal only; release 1.3 has none. Their instances are named ``spare_<cluster>_<role>``, each with its inputs on its cluster's TIELOx1 cells and its outputs open, fixed and don't-touch. ``make check-spares`` writes each level's spare flops to ``build/checks/spare_flops_<level>.rst`` (name, place, cluster), from ``scripts/spare_check.py --flops``. In the hub, ``u_release.counting`` (the timer's count enable) and ``u_release.due`` (its compare against ``TIMEOUT``) are single nets for a fix to cut.
+
+A fix that uses a spare SDFHx1:
+
+* connects its clock pin to a leaf net of the branch whose enable is open in every cycle in which the new bit must change, the root-gated branch or a free-running one;
+* resets it through its data input with a spare AND (AO21 or OA21 with one input left on the low tie) of the local reset and the new next state, since the flop has no reset;
+* takes its true value through a spare INVx2, since the flop has only QN;
+* puts it on a chain between two neighbouring flops of the same clock net, with a spare INVx2 after it so that the chain's inversion count stays, and ``scan_en`` on its SE pin;
+* gives the new scan hop and data path a spare BUFx2 where hold at FF needs it.
+
+A new clock-domain crossing cannot be made in metal only, because the synchronizer's first stage is a plain flop.
+
+The release receiver's link-up must be a known level from the block's reset on: an unknown level reaches the take through the credit count, and ``rel_valid`` is then unknown in a four-state simulation.
+
 Rebuilding the views
 --------------------
 

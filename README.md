@@ -68,6 +68,18 @@ These changes are in release 1.3. Each was first judged on its own against the r
 
 Records: `flat_reference`, `partition_views_fidelity`, `lrm_top_handoff_views`, `lrm_bank_tree_routing`, `lrm_bank_leaf_slew`, `lrm_top_tree_places`, `lrm_top_return_wire`, `lrm_top_repair_stop`, `lrm_hub_return_inputs`. In release_1_3 the top's setup on the corrected views is +23.5 ps, flat setup into the hub +22.3 ps and the hub's setup +6.8 ps; the top's later hub clock that top_places_c showed did not come back (flat setup +11.0 ps).
 
+## After release 1.3
+
+This tree also holds the start of the next stepping work: spare cells in the base layout of every level and the B1 stepping of the hub, in which the head-of-line timer holds its count while the release link is down, to be made in metal only on the hub's spares (plan, Spare cells and Steppings; design review record, third review). None of it is in a full build yet, and release 1.3 is built from its own commit.
+
+| Change | Run | Figure |
+|---|---|---|
+| Spare clusters placed before the tree in the hub and the bank (`flow/common/spares.tcl`), exempt by name from the scan and endpoint checks, with `make check-spares` and its bad input; the hub's timer count enable and compare kept as single nets in synthesis | `hub_spares_a`, `so_hub_spares`, `bank_spares_a` | hub: 304 spares (1.44% of cells), placed utilization 50.3% without them; sign-off FAIL on two slew pins 0.5 and 0.6 ps over 320 ps on a repair buffer's net, setup +1.8 ps, hold +1.9 ps; bank: 376 spares, merge endpoints +38.1 ps placed, through global route only; top: no spares yet |
+| The B1 change as `eco/b1_timer_hold.patch` on the B0 tree, with its bench runs and reference model; all twelve runs pass on B1, and the B1 bench and model fail on the B0 RTL | `b1_timer_hold` | `make b1-sim-all`, `make b1-bench-fails` |
+| Interface: the engines' return bound is twice the smallest nonzero TIMEOUT in force, the timer saturates and counts at TIMEOUT zero, STATUS[4] is the hub's registered release link; bench runs for each, and `make sim-long` for the saturation | `timer_clarifications` | pass on the base, B0 and B1 |
+
+Records: `lrm_hub_spares`, `lrm_bank_spares`, `b1_timer_hold`, `timer_clarifications`. Open: the hub's slew pins with spares and its skew growth (port-register skew 28.5 to 41.9 ps), the bank's routing and sign-off with spares, the top's spares, the B1 fix on the routed hub, and the B0 bank and every sign-off on the new base. A `make signoff` of this tree builds the partitions with spares, so its hub reads SIGNOFF FAIL until the slew pins are mended.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -104,6 +116,9 @@ The landing test is `make ci` (called by `.ci/run`). It runs `signoff run --only
 | `make check-flat-timing`, `check-clock-tree`, `check-utilization`, `check-idle-power`, `check-idle-power-eco`, `check-release-latency`, `eco-scan-shift` | Own checks on the final databases; `make signoff` also runs their `-fails` targets on stored bad inputs |
 | `make bank-repair`, `make bank-congestion`, `make hub-congestion`, `make top-budgets` | The bank's two stages on its routed database (clock leaves, then repair), the partitions' congestion maps, the partitions' port budgets read from their views |
 | `make handoff` | The hand-off set of both revisions under `build/handoff/`, with a manifest (`make handoff-fails` shows it failing on a missing file) |
+| `make sim-long` | The `saturation` run, outside the landing set |
+| `make b1-src`, `make b1-sim-all`, `make b1-sim-long`, `make b1-model-check`, `make b1-bench-fails` | The B1 patch applied to a copy of the B0 tree (`build/b1_src`): every bench run on it, the model check, and the B1 bench and model failing on the B0 RTL |
+| `make check-spares`, `make check-spares-fails`, `make check-constraints-fails` | The spare clusters on the placed and final partitions and their bad input; the constraint check failing on a disabled root gate |
 | `make check-crossing-timing`, `make check-top-model`, `make top-handoff-views`, `make top-repair-short-case`, `make partition-images` | The top on the partitions' views against flat timing, the top's models against flat timing, the top's abstract and models, the repair route stage on a drawn short, the partitions' layout pictures |
 
 ## Sign-off status
