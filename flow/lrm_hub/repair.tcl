@@ -113,6 +113,37 @@ proc faster_cell {master} {
 
 report_slack "Routed"
 
+# SLEW
+# Sign-off extracts afresh: in so_hub_spares it read two select inputs on a
+# repair buffer's 148 um net 0.6 ps over the 320 ps limit at SS, where design
+# repair at placement had kept a fifth in hand. Here every pin over 95% of
+# the limit by the flow's own extraction has its driver taken to SLVT, which
+# keeps every wire, and a driver still over to its next larger drive, which
+# moves it and routes its nets again. Clock tree cells, registers and clock
+# gates are not touched.
+set slew_limit 320.0
+set slew_target [expr {0.95 * $slew_limit}]
+set_max_transition $slew_target [current_design]
+proc slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach {- name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set db_pin [sta::sta_to_db_pin $driver]
+      if {$db_pin ne "NULL" && [is_logic [$db_pin getInst]]} {
+        dict set drivers [[$db_pin getInst] getName] [$db_pin getInst]
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
 # SETUP BY VT
 # The cells of failing paths change to SLVT, except where their output has
 # less than 10 ps of hold slack at the fast corner. The swaps run inside an
@@ -121,6 +152,15 @@ report_slack "Routed"
 # the wires off every net that it saw change.
 remove_fillers
 global_route -start_incremental
+set slew_vt 0
+foreach inst [slew_drivers] {
+  set cell [faster_cell [[$inst getMaster] getName]]
+  if {$cell ne {}} {
+    replace_cell [timer_cell $inst] $cell
+    incr slew_vt
+  }
+}
+puts "ECO: $slew_vt slew drivers to SLVT, [sta::max_slew_violation_count] pins over [format %.0f $slew_target] ps left"
 set swapped 0
 for {set round 1} {$round <= 20} {incr round} {
   set count 0
@@ -291,6 +331,23 @@ for {set round 1} {$round <= 10} {incr round} {
   report_slack "Size round $round, [$best_inst getName] to [[$best_inst getMaster] getName]"
 }
 puts "ECO: [dict size $resized] cells to a larger drive for setup"
+set slew_sized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set count 0
+  foreach inst [slew_drivers] {
+    set cell [larger_cell [[$inst getMaster] getName]]
+    if {$cell ne {}} {
+      replace_cell [timer_cell $inst] $cell
+      dict set resized [$inst getName] 1
+      incr count
+    }
+  }
+  incr slew_sized $count
+  if {$count == 0} {
+    break
+  }
+}
+puts "ECO: $slew_sized slew drivers to a larger drive, [sta::max_slew_violation_count] pins over [format %.0f $slew_target] ps left"
 report_slack "Repaired"
 set left {}
 foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -slack_max $setup_margin] {
