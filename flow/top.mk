@@ -47,7 +47,8 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_RESULTS)/2_floorplan.odb flow/lrm_top/fee
 	ODB=$< OUT=$@ $(TOP_OPENROAD) flow/lrm_top/feed_points.tcl
 
 # PLACEMENT
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/lrm_top/scan_stitch.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/lrm_top/scan_stitch.tcl flow/lrm_top/global_place_pre.tcl \
+		flow/lrm_top/global_place.tcl flow/common/spares.tcl
 	$(TOP_RUN) do-place
 
 $(TOP_REPORTS)/place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/lrm_top/report_place.tcl

@@ -51,7 +51,7 @@ check-vt-share-fails:
 	$(call expect_exit,2,vt_share_unparsed,$(CHECKS_PYTHON) scripts/vt_share.py tests/cases/vt_share_unparsed.v)
 
 # SPARE CELLS
-# The clusters of each partition on its placed and its final database, the
+# The clusters of each level on its placed and its final database, the
 # hub's nets kept for the B1 fix also on its synthesized netlist, and the
 # spare flops of each final database as a table for the integration notes.
 SPARE_CHECK = openroad -exit -no_init -no_splash -threads 1 -python scripts/spare_check.py
@@ -66,6 +66,8 @@ check-spares:
 	$(call spare_check_run,--level lrm_hub --odb $(call FINAL,lrm_hub) --final $(HUB_KEPT) --flops $(CHECKS_DIR)/spare_flops_lrm_hub.rst) \
 	$(call spare_check_run,--level lrm_bank --odb $(call PLACED,lrm_bank)) \
 	$(call spare_check_run,--level lrm_bank --odb $(call FINAL,lrm_bank) --final --flops $(CHECKS_DIR)/spare_flops_lrm_bank.rst) \
+	$(call spare_check_run,--level lrm_top --odb $(call PLACED,lrm_top)) \
+	$(call spare_check_run,--level lrm_top --odb $(call FINAL,lrm_top) --final --flops $(CHECKS_DIR)/spare_flops_lrm_top.rst) \
 	exit $$status
 
 # A hub with two clusters: one short of a cell, one with a loose cell, a

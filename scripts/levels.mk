@@ -29,11 +29,11 @@ HANDOFF_SDC_shift ?= build/lrm_top/views_shift/lrm_top.sdc
 # One timer session on the flat design at one corner.
 # $(1) script, $(2) corner, $(3) output folder, $(4) extra constraints,
 # $(5) the top's constraints if not the functional ones, $(6) mode,
-# $(7) the bank's views folder if not the base bank's
+# $(7) the bank's views folder if not the base bank's, $(8) the hub's
 LEVELS_STA = env STA_SCRIPT=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_EXTRA_SDC=$(4) FLAT_SDC=$(or $(5),$(TOP_SDC)) \
 	FLAT_MODE=$(or $(6),func) FLAT_HANDOFF_SDC=$(HANDOFF_SDC_$(or $(6),func)) \
-	FLAT_BANK_V=$(if $(7),$(7)/lrm_bank.v,$(BANK_NETLIST)) FLAT_HUB_V=$(HUB_NETLIST) FLAT_TOP_V=$(TOP_NETLIST) \
-	FLAT_BANK_SPEF=$(if $(7),$(7)/lrm_bank_$(2).spef,$(BANK_SPEF_$(2))) FLAT_HUB_SPEF=$(HUB_SPEF_$(2)) \
+	FLAT_BANK_V=$(if $(7),$(7)/lrm_bank.v,$(BANK_NETLIST)) FLAT_HUB_V=$(if $(8),$(8)/lrm_hub.v,$(HUB_NETLIST)) FLAT_TOP_V=$(TOP_NETLIST) \
+	FLAT_BANK_SPEF=$(if $(7),$(7)/lrm_bank_$(2).spef,$(BANK_SPEF_$(2))) FLAT_HUB_SPEF=$(if $(8),$(8)/lrm_hub_$(2).spef,$(HUB_SPEF_$(2))) \
 	FLAT_TOP_SPEF=$(TOP_SPEF_$(2)) sta -no_init -no_splash -threads $(LEVELS_JOBS) -exit scripts/sta_run.tcl
 
 # Both corners run before the verdict.
@@ -45,18 +45,23 @@ define both_corners
 endef
 
 # FLAT TIMING
-# Both modes at the slow, typical and fast corners, for the base and the B0
-# revision, run before the verdict. Each mode reads the top's hand-off
+# Both modes at the slow, typical and fast corners, for the base, B0 and B1
+# revisions, run before the verdict. Each mode reads the top's hand-off
 # constraints, so that every budget counts from the reference pin that a
 # chip timer reads, and makes them first where they are missing. The B0
-# top is the base top with the B0 bank.
+# top is the base top with the B0 bank, and the B1 top the B0 top with the
+# B1 hub.
 FLAT_MODES := func shift
 FLAT_CORNERS := slow typical fast
-FLAT_REVISIONS ?= base b0
+FLAT_REVISIONS ?= base b0 b1
+HUB_B1_VIEWS ?= build/lrm_hub/views_b1
 FLAT_BANK_VIEWS_b0 := build/lrm_bank/views_eco
+FLAT_BANK_VIEWS_b1 := build/lrm_bank/views_eco
+FLAT_HUB_VIEWS_b1 := $(HUB_B1_VIEWS)
 FLAT_OUT_base := $(CHECKS_DIR)/flat_timing
 FLAT_OUT_b0 := $(CHECKS_DIR)/flat_timing_b0
-flat_timing_run = timeout $(CHECKS_TIMEOUT) $(call LEVELS_STA,scripts/flat_timing.tcl,$(2),$(FLAT_OUT_$(3))/$(1)_$(2),,$(HANDOFF_SDC_$(1)),$(1),$(FLAT_BANK_VIEWS_$(3))) || status=1;
+FLAT_OUT_b1 := $(CHECKS_DIR)/flat_timing_b1
+flat_timing_run = timeout $(CHECKS_TIMEOUT) $(call LEVELS_STA,scripts/flat_timing.tcl,$(2),$(FLAT_OUT_$(3))/$(1)_$(2),,$(HANDOFF_SDC_$(1)),$(1),$(FLAT_BANK_VIEWS_$(3)),$(FLAT_HUB_VIEWS_$(3))) || status=1;
 
 check-flat-timing: $(HANDOFF_SDC_func) $(HANDOFF_SDC_shift)
 	@status=0; \
@@ -139,8 +144,15 @@ check-idle-power-eco: $(BUILD)/eco_src/.patched
 	  --sub lrm_hub=$(HUB_NETLIST) --spef lrm_bank=$(ECO_VIEWS)/lrm_bank_slow.spef --spef lrm_hub=$(HUB_SPEF_slow) \
 	  --spef lrm_top=$(TOP_SPEF_slow) --jobs $(LEVELS_JOBS) --name eco --work build/checks/idle_power_eco --bench-root $(ECO_SRC)
 
+# The B1 revision: the B0 bank and the B1 hub, with the bench of the B1
+# tree, whose timer holds while the release link is down.
+check-idle-power-b1: $(BUILD)/b1_src/.patched
+	timeout 7200 $(CHECKS_PYTHON) scripts/idle_power.py $(TOP_NETLIST) --sub lrm_bank=$(ECO_VIEWS)/lrm_bank.v \
+	  --sub lrm_hub=$(HUB_B1_VIEWS)/lrm_hub.v --spef lrm_bank=$(ECO_VIEWS)/lrm_bank_slow.spef --spef lrm_hub=$(HUB_B1_VIEWS)/lrm_hub_slow.spef \
+	  --spef lrm_top=$(TOP_SPEF_slow) --jobs $(LEVELS_JOBS) --name b1 --work build/checks/idle_power_b1 --bench-root $(B1_SRC)
+
 check-idle-power-fails:
 	$(call expect_exit,1,idle_power_gates_open,$(IDLE_POWER) --name gates_open --idle-plusargs tests/cases/idle_power_gates_open.txt)
 
 .PHONY: check-flat-timing check-flat-timing-fails check-crossing-timing check-crossing-timing-fails check-clock-tree check-clock-tree-fails \
-	check-utilization check-utilization-fails check-idle-power check-idle-power-eco check-idle-power-fails
+	check-utilization check-utilization-fails check-idle-power check-idle-power-eco check-idle-power-b1 check-idle-power-fails

@@ -52,6 +52,13 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = flow/lrm_top/fastroute.tcl
 
+# SPARE CELLS
+# A grid over the top region and dense clusters at the register file and
+# the clock control. A group is its name, its cluster count, the instances
+# of its logic and the instances that it faces.
+export SPARE_GRID = 5 2
+export SPARE_DENSE = {config 3 {u_config.*} {}} {clock 2 {u_clock_control.*} {}}
+
 # SCAN
 # The top's own chains, as clock and scan ports: 20 to 22 on clk, 23 on
 # hclk. Chains 0 to 19 are the partitions' own.
@@ -60,7 +67,8 @@ export SCAN_TOP_CHAINS = clk {20 21 22} hclk {23}
 # PLACEMENT
 # The top's own cells fill a few percent of the free area: spread at 0.6
 # they stay beside the partition pins they serve.
-export POST_GLOBAL_PLACE_TCL = flow/lrm_top/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/lrm_top/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = flow/lrm_top/global_place.tcl
 export PLACE_DENSITY = 0.60
 
 # The global route demand that routability-driven placement sees is mostly

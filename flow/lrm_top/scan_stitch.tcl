@@ -18,6 +18,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  if {[string match spare_* $name]} {
+    continue
+  }
   if {![dict exists $clocks $name]} {
     error "scan flop $name has no clock"
   }
