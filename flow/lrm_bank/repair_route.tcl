@@ -36,7 +36,11 @@ if {[llength $nets] > 0} {
   # lose their wires and the router takes them again.
   # Clock nets keep their wires. A pass takes about 3 minutes however few
   # nets change, and in the first run 43 violations stood from the fourth
-  # pass on, so a round ends after ten passes. Up to five rounds are run.
+  # pass on, so the first round ends after ten passes. Later rounds take the
+  # router's whole schedule: on the bank with spares, 264 nets routed again
+  # beside a cluster of clock gates stood at 1,021 violations from the fifth
+  # pass to the tenth, which the later passes' wider rip-up is there to
+  # clear. Up to five rounds are run.
   set_thread_count $::env(NUM_CORES)
   proc violation_nets {report} {
     set found [dict create]
@@ -56,7 +60,8 @@ if {[llength $nets] > 0} {
   set drc $::env(REPORTS_DIR)/repair_route_drc.rpt
   for {set round 1} {1} {incr round} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc -droute_end_iter 10 -verbose 1} message]
+    set passes [expr {$round == 1 ? {-droute_end_iter 10} : {}}]
+    set failed [catch {detailed_route -output_drc $drc {*}$passes -verbose 1} message]
     set output [utl::teeStringEnd]
     set stuck {}
     if {$failed} {
