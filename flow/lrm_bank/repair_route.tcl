@@ -36,11 +36,13 @@ if {[llength $nets] > 0} {
   # lose their wires and the router takes them again.
   # Clock nets keep their wires. A pass takes about 3 minutes however few
   # nets change, and in the first run 43 violations stood from the fourth
-  # pass on, so the first round ends after ten passes. Later rounds take the
-  # router's whole schedule: on the bank with spares, 264 nets routed again
-  # beside a cluster of clock gates stood at 1,021 violations from the fifth
-  # pass to the tenth, which the later passes' wider rip-up is there to
-  # clear. Up to five rounds are run.
+  # pass on, so the first round ends after ten passes. On the bank with
+  # spares the leaf stage's first round stopped at DRT-1231 next to a cluster
+  # of clock gates, and routing ever more nets round the pin again left
+  # 1,021 violations that the router's last passes did not clear. A first
+  # round that fails therefore routes every signal net again, as the base
+  # route did, and later rounds work on what that leaves. Up to five rounds
+  # are run.
   set_thread_count $::env(NUM_CORES)
   proc violation_nets {report} {
     set found [dict create]
@@ -60,8 +62,8 @@ if {[llength $nets] > 0} {
   set drc $::env(REPORTS_DIR)/repair_route_drc.rpt
   for {set round 1} {1} {incr round} {
     utl::teeStringBegin
-    set passes [expr {$round == 1 ? {-droute_end_iter 10} : {}}]
-    set failed [catch {detailed_route -output_drc $drc {*}$passes -verbose 1} message]
+    set passes [expr {$round == 1 ? 10 : 64}]
+    set failed [catch {detailed_route -output_drc $drc -droute_end_iter $passes -verbose 1} message]
     set output [utl::teeStringEnd]
     set stuck {}
     if {$failed} {
@@ -94,7 +96,15 @@ if {[llength $nets] > 0} {
     if {[llength $stuck] == 0 || $round > 4} {
       break
     }
-    puts "ECO: round $round leaves [llength $stuck] nets in violations, routing them again"
+    if {$round == 1} {
+      set stuck {}
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![is_clock_net $net]} {
+          lappend stuck $net
+        }
+      }
+    }
+    puts "ECO: round $round leaves [llength $stuck] nets to route again"
     foreach net $stuck {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
