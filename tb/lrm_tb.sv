@@ -17,6 +17,8 @@ module lrm_tb;
   localparam int FREE_SLACK = 16;           // entry freed by a release to adm_ready
   localparam int LATE_FREE_SLACK = 40;      // entry freed by a late return to adm_ready
   localparam int RETURN_AFTER = 8;          // earliest return after the admission cycle
+  localparam int CAPTURE_LEAD = 30;         // hclk cycles from the aligned edge to the TIMEOUT write
+  localparam int CAPTURE_FIRST = 14;        // first head offset from that edge
   localparam int ALT_OFFSETS = 16;          // admission offsets swept around an injection command
   localparam int MERGE_BOUND = TAGS - 7;    // last merge turn after admission, one admission per cycle
   localparam int WORKLOAD_LATENCY = 500;    // longest lookup latency of the workload
@@ -195,6 +197,8 @@ module lrm_tb;
   real   hdrive_ns;
   real   hsample_ns;
   int    cycle;
+  int    hcycle;
+  real   clk_rise_ns;              // time of the last clk rising edge
   int    errors;
   int    watchdog;
   event  step_done;
@@ -1393,6 +1397,7 @@ module lrm_tb;
   initial begin
     forever begin
       @(posedge clk);
+      clk_rise_ns = $realtime;
       #(drive_ns);
       clk_step();
       -> step_done;
@@ -1402,6 +1407,7 @@ module lrm_tb;
   initial begin
     forever begin
       @(posedge hclk);
+      hcycle++;
       -> hstep_done;
     end
   end
@@ -2660,6 +2666,9 @@ module lrm_tb;
   endtask
 
   task automatic test_quarantine();
+    int boundary;
+    bit timed_out;
+    int wait_length;
     int seq;
     int first;
     int base;
@@ -2759,6 +2768,82 @@ module lrm_tb;
       send_after(t % 3, rand_ret(9'((first + t) % TAGS)), cycle + 1);
     wait_quiet(1000);
     check_counters("after returns for entries quarantined before a core reset");
+
+    // The interval takes the TIMEOUT held two cycles after the order. A write of 1000 lands
+    // in a fixed cycle counted from an aligned hclk edge, and the head's admission moves its
+    // order at 40 against that cycle. The first offset at which the head is not timed out
+    // puts the order in the landing cycle, so exactly the two offsets before it must give
+    // an interval of 1000 and the ones before those an interval of 40.
+    boundary = NONE;
+    for (int k = CAPTURE_FIRST; k <= CAPTURE_FIRST + 30 && boundary == NONE; k++) begin
+      capture_case(k, 1'b0, timed_out, wait_length);
+      if (!timed_out)
+        boundary = k;
+    end
+    if (boundary == NONE || boundary < CAPTURE_FIRST + 5) begin
+      fail($sformatf("bench: TIMEOUT 1000 landed at offset %0d, outside the sweep", boundary));
+      boundary = CAPTURE_FIRST + 5;
+    end
+    $display("TIMEOUT 1000 lands before the order of a head admitted %0d cycles after the edge", boundary);
+    for (int k = boundary - 5; k < boundary; k++) begin
+      capture_case(k, 1'b1, timed_out, wait_length);
+      $display("TIMEOUT 1000 landing %0d cycles after the order at 40: quarantine wait %0d cycles", boundary - k,
+               wait_length);
+      if (!timed_out)
+        fail($sformatf("head admitted %0d cycles before the landing offset not timed out", boundary - k));
+      else if ((wait_length > 500) != (k >= boundary - 2))
+        fail($sformatf("TIMEOUT 1000 landing %0d cycles after the order: quarantine wait %0d cycles", boundary - k,
+                       wait_length));
+    end
+    check_counters("after TIMEOUT landing around an order");
+  endtask
+
+  // One head with a lost TCAM lookup alone after a core reset, TIMEOUT 40, and a write of
+  // 1000 started CAPTURE_LEAD hclk cycles after an hclk edge that comes 0.3 to 0.4 clk
+  // periods after a clk edge. The write then meets the synchronizers at the same phase in
+  // every trial and lands in the same cycle counted from that edge. The head is admitted
+  // `offset` cycles after the edge. With `wrap` set the lookup stays lost and 511 packets
+  // follow, so that the allocator waits on the head's entry, and `wait_length` is that wait.
+  task automatic capture_case(input int offset, input bit wrap, output bit timed_out, output int wait_length);
+    int seq;
+    int seq_next;
+    int edge_cycle;
+    int edge_hcycle;
+    int start;
+    set_config(40, rand_defaults());
+    core_reset_pulse(4);
+    wait_quiet(400);
+    start = cycle;
+    while (!adm_ready && cycle < start + 300)
+      @(step_done);
+    do
+      @(hstep_done);
+    while ($realtime - clk_rise_ns < 0.3 * period_ns || $realtime - clk_rise_ns > 0.4 * period_ns);
+    edge_cycle = cycle;
+    edge_hcycle = hcycle;
+    wait_until_cycle(edge_cycle + offset - 1);
+    admit(rand_meta(), 3'b100, 3'b000, seq);
+    if (pk_adm[seq % RING] != edge_cycle + offset || hcycle >= edge_hcycle + CAPTURE_LEAD - 1)
+      fail($sformatf("bench: head planned %0d cycles after the edge came after %0d", offset,
+                     pk_adm[seq % RING] - edge_cycle));
+    while (hcycle < edge_hcycle + CAPTURE_LEAD - 1)
+      @(hstep_done);
+    ahb_write(REG_TIMEOUT, 1000);
+    wait_until_cycle(pk_adm[seq % RING] + 100);
+    timed_out = rel_seq > seq;
+    wait_length = NONE;
+    if (!timed_out) begin
+      send_after(2, rand_ret(9'(seq_tag(seq))), cycle + 1);
+      wait_released(seq, 200);
+    end else if (!wrap)
+      send_after(2, rand_ret(9'(seq_tag(seq))), cycle + 1);
+    else begin
+      for (int i = 0; i < TAGS - 1; i++)
+        push_packet(rand_meta(), 3'b000, 3'b000);
+      admit(rand_meta(), 3'b000, 3'b000, seq_next);
+      wait_length = pk_adm[seq_next % RING] - pk_adm[(seq_next - 1) % RING];
+    end
+    wait_quiet(400);
   endtask
 
   // ECC
