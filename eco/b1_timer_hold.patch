@@ -135,7 +135,7 @@ diff -ruN a/rtl/lrm_hub_release.sv b/rtl/lrm_hub_release.sv
 diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
 --- a/tb/lrm_tb.sv
 +++ b/tb/lrm_tb.sv
-@@ -270,6 +270,8 @@
+@@ -274,6 +274,8 @@
    int rx_depth;
    int rx_drain_pct;
    int rx_delay;                  // output model stages in front of the receiver, a bad case only
@@ -144,7 +144,7 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
    bit slot_mode;
    int slot_block;                // packets per engine permutation in slot mode
    int perm [3][256];
-@@ -431,9 +433,10 @@
+@@ -435,9 +437,10 @@
      return e >= ep_count - 64 && ep_start[e % 64] <= to && ep_end[e % 64] >= from;
    endfunction
  
@@ -157,7 +157,7 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
    endfunction
  
    // Earliest and latest cycle of a time-out order for a head that began between cycles
-@@ -1241,8 +1244,10 @@
+@@ -1245,8 +1248,10 @@
        rx_occ = 0;
      end else if (!receiver_down_req && !rel_receiver_up && cycle >= receiver_down_cycle + LINK_LOW_MIN) begin
        rel_receiver_up = 1'b1;
@@ -169,7 +169,7 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
        rel_credit = 1'b1;
        rx_granted++;
      end
-@@ -2640,6 +2645,26 @@
+@@ -2646,6 +2651,26 @@
        wait_cycles(48);
        send_after(2, rand_ret(9'(seq_tag(seq))), cycle + 1);
      end
@@ -196,7 +196,7 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
      wait_quiet(400);
      check_counters("after the saturation waits");
    endtask
-@@ -3335,6 +3360,359 @@
+@@ -3420,6 +3445,359 @@
      check_credits_full("after link drops");
      check_counters("after link drops");
      check_status("after link drops");
@@ -556,7 +556,7 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
    endtask
  
    // The withheld lookups of a packet come back a little after its timed-out record.
-@@ -3568,6 +3946,8 @@
+@@ -3653,6 +4031,8 @@
      pct_oldest = 50;
      rx_depth = 8;
      rx_drain_pct = 100;
@@ -565,7 +565,7 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
      if (!$value$plusargs("receiver_delay=%d", rx_delay))
        rx_delay = 0;
      if (rx_delay < 0 || rx_delay > 7) begin
-@@ -3651,8 +4031,10 @@
+@@ -3736,8 +4116,10 @@
        watchdog = 100000;
      if (test_name == "protocol")
        watchdog = 40000;
