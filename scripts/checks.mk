@@ -76,5 +76,17 @@ check-spares-fails:
 	  grep -q "^FAIL $$rule" $(CHECKS_DIR)/spares_broken.log || { echo "spares_broken: rule '$$rule' did not fail"; exit 1; }; \
 	done
 
+# HUB QUEUE DEPTH
+# Every bank queue of the hub holds at most 21 of its 23 references, proved by
+# induction on the hub's RTL with every input free. The bad input asks for 19,
+# which a bounded search from the reset state breaks with a queue of 20.
+check-lane-depth:
+	timeout $(CHECKS_TIMEOUT) sby -f -d $(CHECKS_DIR)/lane_depth_prove tb/formal/lane_depth.sby prove
+
+check-lane-depth-fails:
+	$(call expect_exit,2,lane_depth_bound_19,sby -f -d $(CHECKS_DIR)/lane_depth_bad tb/formal/lane_depth.sby bad)
+
+.PHONY: check-lane-depth check-lane-depth-fails
+
 .PHONY: check-spares check-spares-fails check-reset-x check-reset-x-placed check-reset-x-fails check-scan-shift check-scan-shift-fails \
 	check-vt-share check-vt-share-fails
