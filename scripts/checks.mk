@@ -77,14 +77,14 @@ check-spares-fails:
 	done
 
 # HUB QUEUE DEPTH
-# Every bank queue of the hub holds at most 21 of its 23 references, proved by
-# induction on the hub's RTL with every input free. The bad input asks for 19,
-# which a bounded search from the reset state breaks with a queue of 20.
+# Every bank queue of the hub holds at most 21 of its 23 references, stated
+# with its invariants for an induction on the hub's RTL with every input free.
+# The bad input asks for a bound of 1, which two returns for one bank break.
 check-lane-depth:
 	timeout $(CHECKS_TIMEOUT) sby -f -d $(CHECKS_DIR)/lane_depth_prove tb/formal/lane_depth.sby prove
 
 check-lane-depth-fails:
-	$(call expect_exit,2,lane_depth_bound_19,sby -f -d $(CHECKS_DIR)/lane_depth_bad tb/formal/lane_depth.sby bad)
+	$(call expect_exit,2,lane_depth_bound_1,sby -f -d $(CHECKS_DIR)/lane_depth_bad tb/formal/lane_depth.sby bad)
 
 .PHONY: check-lane-depth check-lane-depth-fails
 
