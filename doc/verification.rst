@@ -22,7 +22,7 @@ Run             What it checks
 ``links``       Engine and receiver resets and short link drops, idle and under traffic, credits restored
 ``protocol``    Returns for free entries and for engines that are not pending, counted, ``PROTO_COUNT`` driven to 0xFFFF
 ``mixed``       Random soak: masks, latencies, slow receiver, answers after a time-out, defaults changed under traffic
-``quarantine``  Forced quarantine ends, ``TIMEOUT`` written to zero in quarantine, late and overdue returns
+``quarantine``  Forced quarantine ends, ``TIMEOUT`` written to zero in quarantine, late and overdue returns, a raised ``TIMEOUT`` landing 1 to 5 cycles after an order
 =============== ==========================================================================================
 
 The bench's models start the memories from random contents, so an unwritten result field is never checked. The engine models discard their lookups when they see the block's link-up low.
@@ -30,6 +30,8 @@ The bench's models start the memories from random contents, so an unwritten resu
 Every record is held to the time-out rules with the ``TIMEOUT`` values in force cycle by cycle, so a write during a wait is judged too. The bench finds the earliest cycle in which an order is possible (the head has waited a nonzero value in force in that cycle, counted from the earliest cycle in which it can have become the head) and the latest (it has waited every value in force, none of them zero, counted from the latest). A timed-out record must come after the earliest, and within 12 cycles plus the cycles without a release credit after the latest. A record that was complete at the pins more than 8 cycles before the earliest must not be timed out, and one that was still incomplete 4 cycles after the latest must be. A packet becomes the head when the hub takes the record before it, two cycles ahead of that record at the pins, or in the cycle before a receiver drop that held that record.
 
 The ``timeout`` run also lowers ``TIMEOUT`` from 1000 to 540 during a wait. The packet's EM return comes in the last cycle of twice 540 and is counted late, and its LPM return comes after the forced end, inside twice 1000, and merges into the packet that holds the tag again (bench_timeout_lowered).
+
+The ``quarantine`` run ends with the cycle in which the interval takes ``TIMEOUT``. Each trial starts with a core reset, so that the interval is zero, and ``TIMEOUT`` = 40. One head waits with its TCAM lookup lost, and a write of 1000 starts 30 ``hclk`` cycles after an ``hclk`` edge that comes 0.3 to 0.4 clock periods after a ``clk`` edge. The write therefore reaches the core's synchronizer at the same phase in every trial and lands in the same cycle. The head is admitted one cycle later in each trial, from 14 cycles after that edge, until it is no longer timed out at 40, which puts its order in the landing cycle. In the five trials before that one the lookup stays lost and 511 packets follow, so that the allocator waits on the head's entry. Since the interval is the value held two cycles after the order, the writes that land 1 and 2 cycles after the order must give a wait of 1000 plus 32 cycles or more, and those that land 3 to 5 cycles after it a wait of 40 plus 32 to 56 cycles. The run measures 1,038 and 78 cycles (bench_quarantine_capture). The check rests on a transfer taking the same number of cycles at one phase, which the interface does not state, since it gives only the latest cycle.
 
 ``STATUS[4]`` is judged only for reads over whose wait states the release link held one value. The ``links`` run starts 64 reads through four receiver drops of 100 cycles, and 36 of them see the link up, 21 down and 7 a change (bench_links_status).
 
@@ -141,14 +143,28 @@ The top's configuration excludes three places, each with its reason in ``signoff
 Known weaknesses
 ----------------
 
-These mutants survive the landing draw and are not shown at the pins. They are listed rather than hidden, and each would need a rule in the interface that makes it visible.
+These mutants survive the landing draw and are not shown at the pins. They are listed rather than hidden. Three of the hub's are equivalent, and each of the others would need a rule in the interface that makes it visible.
 
 * Top, configuration capture inverted: the core takes a new ``TIMEOUT`` or default set about two cycles early, straight from the AHB side's held copy. The interface gives only a latest cycle for the transfer, so no pin shows it. Taking held data before the handshake is a clock-domain hazard, which simulation does not model.
 * Top, the gate-control hold counter inverted, and bank, the root gate's test enable stuck at 1: the gates open while the block is idle and close earlier after activity, which each partition's own enable terms cover. Only the idle-power figure shows it.
 * Bank, a lost reset on ``ev_meta_corr``: the event register and the top's counters leave reset at the same edge, so a pulse held through the reset is never counted.
 * Bank, ``reset_wake`` stuck at 0: the top holds every ``cg_en`` high through a core reset, so the bank's own reset term never decides the gate inside this top.
-* Hub, the timer's order-sent flag never set: the hub repeats the order for one head in the few cycles until ``head_wait`` falls, and the bank ignores an order for an entry already timed out. The rule that the hub sends at most one order per head is stated at the hub's ports only.
-* Hub, slot 7 of the TCAM buffer freed when bank 0's queue takes slot 5: one credit is granted early until slot 7's return leaves. A lost return needs that buffer full, slot 7's return still queued, and two more TCAM returns written before it leaves. The deep-queue rounds of the ``ties`` run reach the early release many times and the overwrite on one seed in forty (``+seed=18``), so the landing runs do not catch it. The interface gives no grant latency.
+* Hub, bank 0's queue entry 20 taking the port bit 0 of entry 21 as 1 when the queue moves up. The mutant changes a queued reference only when the queue holds 22 or more, and that count cannot be reached. A slot freed by a pop is granted, counted and written again no sooner than three edges later, so while a queue pops at every edge three of the 24 buffer slots are always free, and a queue that was empty within the last three edges holds at most 6. The mutant is therefore equivalent (proof below).
+* Hub, the EM buffer's slot 3 written in every cycle in which it is the free slot. A free slot is never read, because a bypassed return goes to its lane from the pin register and a queued one is read only through its reference, and the write that makes the slot used again carries the same data in both designs. The mutant is equivalent.
+* Hub, bank 2's queue moving up while it is empty. Only references at or above the count change, and each of those is written by a push before it is read. The mutant is equivalent.
+* Hub, the release's busy term inverted, and the lanes' valid term with its pop term inverted. Both are wake terms of the hub's root gate. Inside this top the hub's ``cg_en`` is high while any packet is in flight and for the activity hold after every lane or release pulse, so only the idle-power figure shows them.
+* Hub, ``west_sel`` kept through the partition reset. It follows the head bank, which the local reset clears a cycle later, and no record is taken during a reset, so no pin shows it.
+* Hub, a release credit that arrived at the last edge not spent at once. A record that waits only for a credit then leaves one cycle later. The interface gives no latency from a credit to the record, and a receiver with 8 entries that returns each credit within 2 cycles still gets one record per cycle.
+
+The hub's queue depth is bounded as follows. A slot freed at edge e is granted at e + 1, counted by the credit receiver at e + 2 and written again at e + 3 at the soonest, and for each port the slots in use, the credit pulse, the pulse being counted and the credits the engine holds add up to at most 8. So the slots freed at the last three edges are never in use, and a queue that popped at each of those edges holds at most 24 - 3 = 21 references, because each names a slot of its own. A queue that was empty in one of the last three cycles holds at most 6, because it grows by at most 2 an edge. ``tb/formal/lane_depth.sv`` states the bound of 21 together with the invariants that make it inductive:
+
+* per port, the credit sums above, and ``ready`` set only with a credit held or being counted,
+* every queued reference names a slot in use, no two name the same slot, the queues hold as many references as slots are in use, and each head select decodes its queue's first reference,
+* for each queue, the free units, credit pulses and counted pulses cover its pops at the last one, two and three edges, and an empty cycle among the last three limits it to 2, 4 or 6.
+
+The property is checked from the first cycle in which the hub is in its reset state until the next partition reset. Compiled into a simulation of the bench, it held in every cycle of eight landing runs (``ties``, ``workload``, ``links``, ``timeout``, ``mixed``, ``reset_core``, ``quarantine`` and ``protocol``), and with the bound set to 19 the ``ties`` run's deep queues break it. ``make check-lane-depth`` runs its induction in SymbiYosys with yices, the root gate as a wire and every input free, and ``make check-lane-depth-fails`` asks for a bound of 1, which fails at the fourth step. The induction did not finish: yices worked on its one step for more than 20 minutes, and ``abc pdr`` ran 25 minutes on the same invariants without a result (run hub_lane_depth_proof). The bound therefore rests on the argument above and on the simulated runs, and the mutant is listed rather than set aside by a proof.
+
+The ``quarantine`` run's landing sweep answers the former hub survivor in which the timer's order-sent flag is never set. The hub then repeats the order for one head until ``head_wait`` falls, two more cycles, and the top takes the interval in each of those cycles, so a raised ``TIMEOUT`` that lands 3 or 4 cycles after the order counts as well. With that mutant applied by hand to a copy of the RTL, the run waits 1,038 cycles at those two landings and fails.
 
 The ``ecc`` run's sweep of admissions across an injection command answers the former top survivor in which bank 3 kept stale injection settings when its gate was closed in the cycle between the command and ``inj_valid``. The mutant was applied by hand to a copy of the RTL and fails that run.
 
