@@ -58,8 +58,8 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
 +``links``       Engine and receiver resets and short link drops, idle and under traffic, credits restored, the head-of-line timer across release link-downs (below)
  ``protocol``    Returns for free entries and for engines that are not pending, counted, ``PROTO_COUNT`` driven to 0xFFFF
  ``mixed``       Random soak: masks, latencies, slow receiver, answers after a time-out, defaults changed under traffic
- ``quarantine``  Forced quarantine ends, ``TIMEOUT`` written to zero in quarantine, late and overdue returns
-@@ -33,6 +33,18 @@
+ ``quarantine``  Forced quarantine ends, ``TIMEOUT`` written to zero in quarantine, late and overdue returns, a raised ``TIMEOUT`` landing 1 to 5 cycles after an order
+@@ -35,6 +35,18 @@
  
  ``STATUS[4]`` is judged only for reads over whose wait states the release link held one value. The ``links`` run starts 64 reads through four receiver drops of 100 cycles, and 36 of them see the link up, 21 down and 7 a change (bench_links_status).
  
