@@ -134,7 +134,9 @@ both hub levels::
 ``make sim-all`` and ``make model-check`` on the base, and ``make
 b1-sim-all``, ``make b1-model-check`` and ``make b1-bench-fails`` with the
 patch taken again, pass (runs sim_all_b, model_check_b, b1_sim_all_b,
-b1_model_check_b, b1_bench_fails_b). On the B0 RTL the B1 bench stops on the
+b1_model_check_b, b1_bench_fails_b), and so do ``make eco-sim-all`` on the B0
+tree (eco_sim_all_b) and the bank's function checks with its nine survivors
+(so_bank_mut_b). On the B0 RTL the B1 bench stops on the
 same lines as before::
 
     ERROR cycle 9931: tag 201 timed out 124 cycles after it became the head, before any TIMEOUT in force
