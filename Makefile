@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 4
 LEVELS := lrm_bank lrm_hub lrm_top
 
 include $(wildcard tb/sim.mk model/model.mk flow/partition.mk flow/top.mk scripts/checks.mk scripts/levels.mk)
-include $(wildcard eco/eco.mk eco/b1.mk flow/handoff.mk)
+include $(wildcard eco/eco.mk eco/b1.mk eco/b1_layout.mk flow/handoff.mk)
 
 help:
 	@echo "make ci                  landing checks (bench, coverage, mutants, flow to global placement, early sign-off)"

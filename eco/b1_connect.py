@@ -1,0 +1,343 @@
+import argparse
+import gzip
+import itertools
+import json
+import re
+
+import odb
+
+# SPARES OF THE CHANGE
+# Each kept net of the timer is cut at its driver and takes its old loads
+# through a spare AND gate whose other input is the registered release
+# link-up. The compare's loads stand at the west end of the timer, next to
+# the grid cluster g04, and the count enable's beside the dense timer
+# clusters. Both take the OA21x2, the stronger of the cluster's AND gates.
+# A net given several gates hands each load to the nearest of them.
+PLAN = {
+    "u_release.due": ["spare_g04_oa21_0"],
+    "u_release.counting": ["spare_timer0_oa21_0"],
+}
+
+# An AO21 with B on its low tie and an OA21 with A2 on its low tie are
+# two-input AND gates. Pins: the kept net, the link-up, the pin left on the tie.
+AND_PINS = {
+    "AO21x1": ("A2", "A1", "B"),
+    "OA21x2": ("B", "A1", "A2"),
+}
+
+LINK_REGISTERS = ("receiver_up_q", "rel_block_up")
+
+
+# LIBERTY FUNCTIONS
+def read_liberty(paths):
+    """Output functions of every cell, and the cells with a flip-flop."""
+    functions = {}
+    sequential = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as text:
+            for line in text:
+                found = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if found:
+                    cell = found.group(1)
+                    functions.setdefault(cell, {})
+                    continue
+                found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if found:
+                    pin = found.group(1)
+                    continue
+                found = re.match(r"\s*function\s*:\s*\"(.*)\"", line)
+                if found and cell and pin:
+                    functions[cell][pin] = found.group(1)
+                    continue
+                found = re.match(r"\s*next_state\s*:\s*\"(.*)\"", line)
+                if found and cell:
+                    sequential[cell] = found.group(1)
+    return functions, sequential
+
+
+def evaluate(expression, values):
+    if "^" in expression:
+        raise SystemExit(f"B1: exclusive or in '{expression}' is not read")
+    text = expression.replace("!", " not ").replace("*", " and ").replace("+", " or ")
+    return bool(eval(text, {"__builtins__": {}}, dict(values)))
+
+
+class Logic:
+    """Combinational function of a net over register outputs and ports."""
+
+    def __init__(self, functions, sequential):
+        self.functions = functions
+        self.sequential = sequential
+
+    def driver(self, net):
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                return iterm
+        return None
+
+    def source(self, net, depth):
+        """The driver pin of a net, and its cell's input nets when it is a gate."""
+        iterm = self.driver(net)
+        if iterm is None:
+            return ("port", net.getName()), None
+        master = iterm.getInst().getMaster().getName()
+        if master in self.sequential or depth == 0:
+            return ("pin", f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"), None
+        function = self.functions.get(master, {}).get(iterm.getMTerm().getName())
+        if function is None:
+            raise SystemExit(f"B1: no Liberty function for {master}/{iterm.getMTerm().getName()}")
+        inputs = {}
+        for other in iterm.getInst().getITerms():
+            if other.isInputSignal() and other.getNet() is not None:
+                inputs[other.getMTerm().getName()] = other.getNet()
+        return (master, function), inputs
+
+    def support(self, net, depth=4):
+        head, inputs = self.source(net, depth)
+        if inputs is None:
+            return {head[1]}
+        found = set()
+        for other in inputs.values():
+            found |= self.support(other, depth - 1)
+        return found
+
+    def value(self, net, values, depth=4):
+        head, inputs = self.source(net, depth)
+        if inputs is None:
+            return values[head[1]]
+        pins = {pin: self.value(other, values, depth - 1) for pin, other in inputs.items()}
+        return evaluate(head[1], pins)
+
+
+# LINK-UP SOURCE
+def link_registers(block, sequential):
+    """The two registers of the link-up and the Liberty reading of their QN pin."""
+    found = {}
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        for name in LINK_REGISTERS:
+            if inst.getName().startswith(name + "$") and master in sequential:
+                found.setdefault(name, []).append(inst)
+    registers = {}
+    for name in LINK_REGISTERS:
+        if len(found.get(name, [])) != 1:
+            raise SystemExit(f"B1: expected one register {name}, found {len(found.get(name, []))}")
+        registers[name] = found[name][0]
+    return registers
+
+
+def inverts_data(next_state):
+    """The flop stores !D while scan is off (SE low), for every other input."""
+    names = sorted(set(re.findall(r"[A-Za-z_]\w*", next_state)) - {"D", "SE"})
+    for bits in itertools.product((False, True), repeat=len(names) + 1):
+        values = dict(zip(names + ["D"], bits), SE=False)
+        if evaluate(next_state, values) != (not values["D"]):
+            return False
+    return True
+
+
+def find_link(block, logic, registers, near):
+    """Every net within three gates of the two registers whose function is
+    receiver_up_q && rel_block_up, nearest to the point first."""
+    state = {}
+    for name, inst in registers.items():
+        master = inst.getMaster().getName()
+        qn = inst.findITerm("QN")
+        if qn is None or logic.functions[master].get("QN") != "IQN" or not inverts_data(logic.sequential[master]):
+            raise SystemExit(f"B1: {inst.getName()} is not a flop whose QN is the inverted state")
+        state[name] = f"{inst.getName()}/QN"
+    frontier = [registers[name].findITerm("QN").getNet() for name in LINK_REGISTERS]
+    seen = set()
+    candidates = []
+    for _ in range(3):
+        following = []
+        for net in frontier:
+            if net is None or net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            support = logic.support(net)
+            if support == set(state.values()):
+                proof = []
+                for bits in itertools.product((False, True), repeat=2):
+                    values = dict(zip([state[name] for name in LINK_REGISTERS], bits))
+                    link_up = (not bits[0]) and (not bits[1])
+                    if logic.value(net, values) != link_up:
+                        break
+                    proof.append(bits)
+                else:
+                    candidates.append(net)
+            for iterm in net.getITerms():
+                master = iterm.getInst().getMaster().getName()
+                if iterm.isInputSignal() and master not in logic.sequential:
+                    for other in iterm.getInst().getITerms():
+                        if other.isOutputSignal() and other.getNet() is not None:
+                            following.append(other.getNet())
+        frontier = following
+    if not candidates:
+        raise SystemExit("B1: no net of the database carries receiver_up_q && rel_block_up")
+    candidates.sort(key=lambda net: distance(centre(logic.driver(net).getInst()), near))
+    return candidates, state
+
+
+# GEOMETRY
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def distance(one, other):
+    return abs(one[0] - other[0]) + abs(one[1] - other[1])
+
+
+# SPARE STATE
+def check_spare(block, name):
+    """A free spare: placed and locked, don't-touch, output open and every
+    input on a low tie of its own cluster."""
+    inst = block.findInst(name)
+    if inst is None:
+        raise SystemExit(f"B1: no spare {name}")
+    cell = re.sub(r"_ASAP7_75t_\w+$", "", inst.getMaster().getName())
+    if cell not in AND_PINS:
+        raise SystemExit(f"B1: spare {name} is a {cell}, not an AO21x1 or OA21x2")
+    if inst.getPlacementStatus() != "LOCKED" or not inst.isDoNotTouch():
+        raise SystemExit(f"B1: spare {name} is {inst.getPlacementStatus()}, don't-touch {inst.isDoNotTouch()}")
+    cluster = name.rsplit("_", 2)[0]
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.isOutputSignal() and net is not None:
+            raise SystemExit(f"B1: spare {name} is taken, its output drives {net.getName()}")
+        if iterm.isInputSignal():
+            if net is None or not re.fullmatch(re.escape(cluster) + r"_tielo_\d+_net", net.getName()):
+                held = net.getName() if net is not None else "nothing"
+                raise SystemExit(f"B1: spare {name} is taken, its {iterm.getMTerm().getName()} is on {held}")
+    return inst, cell
+
+
+def reconnect(iterm, net):
+    """Moves a pin to a net, with the don't-touch marks held off meanwhile."""
+    inst = iterm.getInst()
+    old = iterm.getNet()
+    marks = [(inst, inst.isDoNotTouch())]
+    if old is not None:
+        marks.append((old, old.isDoNotTouch()))
+    marks.append((net, net.isDoNotTouch()))
+    for item, _ in marks:
+        item.setDoNotTouch(False)
+    iterm.disconnect()
+    iterm.connect(net)
+    for item, mark in marks:
+        item.setDoNotTouch(mark)
+    return old
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--nets", required=True)
+    parser.add_argument("--through", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    args = parser.parse_args()
+
+    database = odb.dbDatabase.create()
+    odb.read_db(database, args.odb)
+    block = database.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    functions, sequential = read_liberty(args.liberty)
+    logic = Logic(functions, sequential)
+
+    # CHECKS BEFORE ANY EDIT
+    spares = {}
+    for kept, names in PLAN.items():
+        net = block.findNet(kept)
+        if net is None:
+            raise SystemExit(f"B1: no net {kept}")
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if len(drivers) != 1 or not loads or net.getBTerms():
+            raise SystemExit(f"B1: {kept} has {len(drivers)} drivers, {len(loads)} loads and "
+                             f"{len(net.getBTerms())} ports")
+        for name in names:
+            if name in spares:
+                raise SystemExit(f"B1: spare {name} planned twice")
+            spares[name] = check_spare(block, name)
+
+    registers = link_registers(block, sequential)
+    every_spare = [spares[name][0] for name in spares]
+    middle = (sum(centre(inst)[0] for inst in every_spare) / len(every_spare),
+              sum(centre(inst)[1] for inst in every_spare) / len(every_spare))
+    candidates, state = find_link(block, logic, registers, middle)
+    link = candidates[0]
+
+    # RECONNECTION
+    changed = {link.getName()}
+    gates = []
+    for kept, names in PLAN.items():
+        net = block.findNet(kept)
+        loads = sorted((iterm for iterm in net.getITerms() if iterm.isInputSignal()),
+                       key=lambda iterm: iterm.getInst().getName())
+        changed.add(kept)
+        for index, name in enumerate(names):
+            inst, cell = spares[name]
+            kept_pin, link_pin, tie_pin = AND_PINS[cell]
+            gated = odb.dbNet_create(block, f"{kept}_linked_{index}")
+            if gated is None:
+                raise SystemExit(f"B1: net {kept}_linked_{index} exists already")
+            changed.add(gated.getName())
+            changed.add(reconnect(inst.findITerm(kept_pin), net).getName())
+            changed.add(reconnect(inst.findITerm(link_pin), link).getName())
+            reconnect(inst.findITerm("Y"), gated)
+            gates.append({"spare": name, "cell": inst.getMaster().getName(), "net": kept,
+                          "gated": gated.getName(), "pins": {kept_pin: kept, link_pin: link.getName(),
+                                                             tie_pin: inst.findITerm(tie_pin).getNet().getName()},
+                          "at_um": [round(centre(inst)[0] / dbu, 2), round(centre(inst)[1] / dbu, 2)],
+                          "loads": []})
+        own = gates[-len(names):]
+        for iterm in loads:
+            place = centre(iterm.getInst())
+            gate = min(own, key=lambda entry: distance(place, centre(block.findInst(entry["spare"]))))
+            reconnect(iterm, block.findNet(gate["gated"]))
+            gate["loads"].append(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
+        for gate in own:
+            if not gate["loads"]:
+                raise SystemExit(f"B1: spare {gate['spare']} gets no load of {kept}")
+
+    # Every net whose pins changed loses its wires and is routed again.
+    stripped = []
+    for name in sorted(changed):
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+            stripped.append(name)
+
+    report = {
+        "link_up": {"net": link.getName(), "driver": f"{logic.driver(link).getInst().getName()} "
+                    f"({logic.driver(link).getInst().getMaster().getName()})",
+                    "registers": state, "other_nets": [net.getName() for net in candidates[1:]]},
+        "gates": gates,
+        "nets_changed": sorted(changed),
+        "nets_stripped": stripped,
+    }
+    with open(args.report, "w") as out:
+        json.dump(report, out, indent=2)
+    with open(args.nets, "w") as out:
+        out.write("\n".join(sorted(changed)) + "\n")
+    # Nets to time before and after the change, by what they carry
+    with open(args.through, "w") as out:
+        out.write(f"link {link.getName()} both\n")
+        for gate in gates:
+            label = gate["net"].split(".")[-1]
+            out.write(f"{label} {gate['net']} both\n{label} {gate['gated']} b1\n")
+    print(f"B1: link-up from {link.getName()}, driven by {report['link_up']['driver']}, "
+          f"which is !{state['receiver_up_q']} && !{state['rel_block_up']} for every value of the two")
+    for gate in gates:
+        print(f"B1: {gate['spare']} at {gate['at_um'][0]:.2f} {gate['at_um'][1]:.2f} um gates {gate['net']} "
+              f"into {gate['gated']} for {len(gate['loads'])} loads: {' '.join(gate['loads'])}")
+    print(f"B1: {len(changed)} nets changed, {len(stripped)} of them lose their wires")
+    odb.write_db(database, args.out)
+
+
+main()
