@@ -7,19 +7,24 @@ import re
 import odb
 
 # SPARES OF THE CHANGE
-# Each kept net of the timer is cut at its driver and takes its old loads
-# through a spare AND gate whose other input is the registered release
-# link-up. The compare's loads stand at the west end of the timer, next to
-# the grid cluster g04, and the count enable's beside the dense timer
-# clusters. Both take the OA21x2, the stronger of the cluster's AND gates.
-# A net given several gates hands each load to the nearest of them.
+# The change is link_up && at the last gate of each kept net of the timer.
+# Where that gate has an input that is ANDed with the rest of its function
+# (the count enable's AND3), the spare gates that input, so the late compare
+# behind it gains no stage. Where it has none (the compare's OAI21), each
+# gate that the kept net reaches through buffers gets the link-up on an
+# input ANDed with the net instead, and the kept net itself keeps its
+# wires' timing. The count enable's own gate needs no such input from the
+# compare, because the count enable takes the link-up anyway. Each spare
+# serves the nearest gate, and the plan must give exactly one spare a gate.
 PLAN = {
-    "u_release.due": ["spare_g04_oa21_0"],
-    "u_release.counting": ["spare_timer0_oa21_0"],
+    "u_release.due": ["spare_g04_ao21_0", "spare_g04_oa21_0", "spare_timer0_ao21_0",
+                      "spare_timer1_ao21_0", "spare_timer2_ao21_0"],
+    "u_release.counting": ["spare_timer3_ao21_0"],
 }
 
 # An AO21 with B on its low tie and an OA21 with A2 on its low tie are
-# two-input AND gates. Pins: the kept net, the link-up, the pin left on the tie.
+# two-input AND gates. Pins: the gated signal, the link-up, the pin left on
+# the tie.
 AND_PINS = {
     "AO21x1": ("A2", "A1", "B"),
     "OA21x2": ("B", "A1", "A2"),
@@ -232,6 +237,108 @@ def reconnect(iterm, net):
     return old
 
 
+# GATED INPUTS
+def cell_function(logic, inst):
+    """Output pin, function and input pin names of a one-output gate, or None."""
+    master = inst.getMaster().getName()
+    outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    if master in logic.sequential or len(outputs) != 1:
+        return None
+    function = logic.functions.get(master, {}).get(outputs[0].getMTerm().getName())
+    if function is None:
+        return None
+    inputs = sorted(iterm.getMTerm().getName() for iterm in inst.getITerms() if iterm.isInputSignal())
+    return outputs[0], function, inputs
+
+
+def always(inputs, test):
+    """A test that holds for every value of the inputs and of the link-up L."""
+    for bits in itertools.product((False, True), repeat=len(inputs) + 1):
+        if not test(dict(zip(inputs + ["L"], bits))):
+            return False
+    return True
+
+
+def with_pin(values, pin, value):
+    changed = dict(values)
+    changed[pin] = value
+    changed.pop("L")
+    return changed
+
+
+def source_depth(logic, net, limit=6):
+    """Gates between a net and the registers behind it. Every input port of
+    the hub arrives late in its cycle, so a port counts as deep."""
+    iterm = logic.driver(net)
+    if iterm is None:
+        return 100
+    if iterm.getInst().getMaster().getName() in logic.sequential:
+        return 0
+    if limit == 0:
+        return 50
+    depths = [source_depth(logic, other.getNet(), limit - 1) for other in iterm.getInst().getITerms()
+              if other.isInputSignal() and other.getNet() is not None]
+    return 1 + max(depths, default=0)
+
+
+def earliest(logic, inst, pins):
+    return min(pins, key=lambda pin: (source_depth(logic, inst.findITerm(pin).getNet()), pin))
+
+
+def consumers(logic, net, covered, polarity=True, depth=0):
+    """The gates that a net reaches through buffers and inverters, each with
+    the pin that it reaches and whether the value there is the net's own."""
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        cell = cell_function(logic, inst)
+        if cell is None:
+            raise SystemExit(f"B1: {net.getName()} reaches {inst.getName()}, which is not a gate")
+        if inst.getName() in covered:
+            continue
+        output, function, inputs = cell
+        if len(inputs) == 1 and depth < 6:
+            follows = evaluate(function, {inputs[0]: True}) and not evaluate(function, {inputs[0]: False})
+            inverts = not evaluate(function, {inputs[0]: True}) and evaluate(function, {inputs[0]: False})
+            if follows or inverts:
+                found += consumers(logic, output.getNet(), covered, polarity == follows, depth + 1)
+                continue
+        found.append((iterm, polarity))
+    return found
+
+
+def gated_inputs(logic, net, covered):
+    """Where the link-up goes for one kept net: an input of its driver that
+    is ANDed with the driver's whole function, or else on each gate that the
+    net reaches, an input whose AND with the link-up has the effect of the
+    net's."""
+    driver = logic.driver(net).getInst()
+    output, function, inputs = cell_function(logic, driver)
+    pins = [pin for pin in inputs if always(
+        inputs, lambda v, pin=pin: evaluate(function, with_pin(v, pin, v[pin] and v["L"]))
+        == (v["L"] and evaluate(function, with_pin(v, pin, v[pin]))))]
+    if pins:
+        return [(driver, earliest(logic, driver, pins), None)]
+    targets = []
+    for iterm, polarity in consumers(logic, net, covered):
+        inst = iterm.getInst()
+        output, function, inputs = cell_function(logic, inst)
+        reached = iterm.getMTerm().getName()
+
+        def new_value(v):
+            return (v[reached] and v["L"]) if polarity else (v[reached] or not v["L"])
+        pins = [pin for pin in inputs if pin != reached and always(
+            inputs, lambda v, pin=pin: evaluate(function, with_pin(v, reached, new_value(v)))
+            == evaluate(function, with_pin(v, pin, v[pin] and v["L"])))]
+        if not pins:
+            raise SystemExit(f"B1: {inst.getName()} ({inst.getMaster().getName()}) has no input that "
+                             f"can take the link-up for {net.getName()} on {reached}")
+        targets.append((inst, earliest(logic, inst, pins), reached))
+    return targets
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
@@ -273,37 +380,44 @@ def main():
     link = candidates[0]
 
     # RECONNECTION
+    # The count enable's driver is covered by its own gate, and the compare's
+    # path into it needs none.
+    covered = {logic.driver(block.findNet(kept)).getInst().getName() for kept in PLAN}
     changed = {link.getName()}
     gates = []
     for kept, names in PLAN.items():
         net = block.findNet(kept)
-        loads = sorted((iterm for iterm in net.getITerms() if iterm.isInputSignal()),
-                       key=lambda iterm: iterm.getInst().getName())
-        changed.add(kept)
-        for index, name in enumerate(names):
-            inst, cell = spares[name]
-            kept_pin, link_pin, tie_pin = AND_PINS[cell]
-            gated = odb.dbNet_create(block, f"{kept}_linked_{index}")
+        targets = gated_inputs(logic, net, covered)
+        if len(targets) != len(names):
+            raise SystemExit(f"B1: {kept} needs {len(targets)} spare gates, the plan gives {len(names)}")
+        pairs = sorted((distance(centre(inst), centre(spares[name][0])), inst.getName(), name)
+                       for inst, pin, reached in targets for name in names)
+        chosen = {}
+        for _, inst_name, name in pairs:
+            if inst_name not in chosen and name not in chosen.values():
+                chosen[inst_name] = name
+        for inst, pin, reached in targets:
+            name = chosen[inst.getName()]
+            spare, cell = spares[name]
+            side_pin, link_pin, tie_pin = AND_PINS[cell]
+            target = inst.findITerm(pin)
+            side = target.getNet()
+            gated = odb.dbNet_create(block, f"b1_linked_{len(gates)}")
             if gated is None:
-                raise SystemExit(f"B1: net {kept}_linked_{index} exists already")
-            changed.add(gated.getName())
-            changed.add(reconnect(inst.findITerm(kept_pin), net).getName())
-            changed.add(reconnect(inst.findITerm(link_pin), link).getName())
-            reconnect(inst.findITerm("Y"), gated)
-            gates.append({"spare": name, "cell": inst.getMaster().getName(), "net": kept,
-                          "gated": gated.getName(), "pins": {kept_pin: kept, link_pin: link.getName(),
-                                                             tie_pin: inst.findITerm(tie_pin).getNet().getName()},
-                          "at_um": [round(centre(inst)[0] / dbu, 2), round(centre(inst)[1] / dbu, 2)],
-                          "loads": []})
-        own = gates[-len(names):]
-        for iterm in loads:
-            place = centre(iterm.getInst())
-            gate = min(own, key=lambda entry: distance(place, centre(block.findInst(entry["spare"]))))
-            reconnect(iterm, block.findNet(gate["gated"]))
-            gate["loads"].append(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
-        for gate in own:
-            if not gate["loads"]:
-                raise SystemExit(f"B1: spare {gate['spare']} gets no load of {kept}")
+                raise SystemExit(f"B1: net b1_linked_{len(gates)} exists already")
+            changed.update({gated.getName(), side.getName()})
+            changed.add(reconnect(spare.findITerm(side_pin), side).getName())
+            changed.add(reconnect(spare.findITerm(link_pin), link).getName())
+            reconnect(spare.findITerm("Y"), gated)
+            reconnect(target, gated)
+            gates.append({"spare": name, "cell": spare.getMaster().getName(), "net": kept,
+                          "gate": f"{inst.getName()} ({inst.getMaster().getName()})",
+                          "kept_pin": reached, "gated_pin": pin, "side": side.getName(),
+                          "gated": gated.getName(),
+                          "pins": {side_pin: side.getName(), link_pin: link.getName(),
+                                   tie_pin: spare.findITerm(tie_pin).getNet().getName()},
+                          "at_um": [round(centre(spare)[0] / dbu, 2), round(centre(spare)[1] / dbu, 2)],
+                          "gate_at_um": [round(centre(inst)[0] / dbu, 2), round(centre(inst)[1] / dbu, 2)]})
 
     # Every net whose pins changed loses its wires and is routed again.
     stripped = []
@@ -328,14 +442,17 @@ def main():
     # Nets to time before and after the change, by what they carry
     with open(args.through, "w") as out:
         out.write(f"link {link.getName()} both\n")
+        for kept in PLAN:
+            out.write(f"{kept.split('.')[-1]} {kept} both\n")
         for gate in gates:
-            label = gate["net"].split(".")[-1]
-            out.write(f"{label} {gate['net']} both\n{label} {gate['gated']} b1\n")
+            out.write(f"{gate['net'].split('.')[-1]}_gate {gate['gated']} b1\n")
     print(f"B1: link-up from {link.getName()}, driven by {report['link_up']['driver']}, "
           f"which is !{state['receiver_up_q']} && !{state['rel_block_up']} for every value of the two")
     for gate in gates:
-        print(f"B1: {gate['spare']} at {gate['at_um'][0]:.2f} {gate['at_um'][1]:.2f} um gates {gate['net']} "
-              f"into {gate['gated']} for {len(gate['loads'])} loads: {' '.join(gate['loads'])}")
+        print(f"B1: {gate['spare']} at {gate['at_um'][0]:.2f} {gate['at_um'][1]:.2f} um ANDs {gate['side']} "
+              f"with the link-up into {gate['gate']}/{gate['gated_pin']} at {gate['gate_at_um'][0]:.2f} "
+              f"{gate['gate_at_um'][1]:.2f} um, for {gate['net']}"
+              + (f" on {gate['kept_pin']}" if gate['kept_pin'] else " at its driver"))
     print(f"B1: {len(changed)} nets changed, {len(stripped)} of them lose their wires")
     odb.write_db(database, args.out)
 

@@ -82,24 +82,27 @@ for {set round 1} {1} {incr round} {
   set output [utl::teeStringEnd]
   set stuck {}
   if {$failed} {
-    if {$round > 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> pin_inst pin_name]} {
+    set pins [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $output]
+    if {$round > 4 || [llength $pins] == 0} {
       error $message
     }
-    set box [[$block findInst $pin_inst] getBBox]
     set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
-          || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        if {[signal_net [$iterm getNet]]} {
-          lappend stuck [$iterm getNet]
+    foreach {- pin_inst} $pins {
+      set box [[$block findInst $pin_inst] getBBox]
+      foreach inst [$block getInsts] {
+        set other [$inst getBBox]
+        if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
+            || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if {[signal_net [$iterm getNet]]} {
+            lappend stuck [$iterm getNet]
+          }
         }
       }
     }
-    puts "B1: round $round stops on the access of $pin_inst/$pin_name"
+    puts "B1: round $round stops on the access of [expr {[llength $pins] / 2}] pins: [lmap {- name} $pins { set name }]"
   } else {
     foreach name [violation_nets $drc] {
       set net [$block findNet $name]
@@ -131,11 +134,19 @@ if {[llength $stuck] > 0} {
 # global router moves the long stretch up a layer with a jumper. No diode
 # goes in, since the change adds no cell.
 set antenna_report $::env(REPORTS_DIR)/b1_antenna.log
-for {set round 1} {$round <= 3} {incr round} {
-  check_antennas -report_file $antenna_report
+proc antenna_count {report} {
+  utl::teeStringBegin
+  check_antennas -report_file $report
+  set output [utl::teeStringEnd]
+  if {![regexp {Found (\d+) net violations} $output -> count]} {
+    error "B1: no count of antenna violations in the checker's output"
+  }
+  return $count
+}
+for {set round 1} {[antenna_count $antenna_report] > 0} {incr round} {
   set failing [antenna_nets $antenna_report]
-  if {[llength $failing] == 0} {
-    break
+  if {$round > 3 || [llength $failing] == 0} {
+    error "B1: antenna violations remain, see $antenna_report"
   }
   puts "B1: antenna round $round on [llength $failing] nets: $failing"
   foreach name $failing {
@@ -149,16 +160,19 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_antennas -jumper_only
   detailed_route -output_drc $::env(REPORTS_DIR)/b1_route_drc_antenna_$round.rpt -droute_end_iter 10 -verbose 1
 }
-if {[llength [antenna_nets $antenna_report]] > 0} {
-  error "B1: antenna violations remain, see $antenna_report"
-}
 if {![design_is_routed]} {
   error "B1: unrouted nets remain"
 }
 
+set others {}
+foreach name [lsort -unique $taken_up] {
+  if {$name ni $changed} {
+    lappend others $name
+  }
+}
 set listing [open $::env(REPORTS_DIR)/b1_taken_up.txt w]
-puts $listing [join [lsort -unique $taken_up] "\n"]
+puts $listing [join $others "\n"]
 close $listing
-puts "B1: [llength [lsort -unique $taken_up]] nets that the change did not touch were routed again"
+puts "B1: [llength $others] nets that the change did not touch were routed again"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
