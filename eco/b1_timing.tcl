@@ -29,7 +29,7 @@ proc worst {delay corner net} {
 }
 
 set report [open $::env(TIMING_REPORT) w]
-puts $report [format "%-8s %-28s %-6s %-5s %8s  %s" signal net corner check slack_ps "startpoint -> endpoint"]
+puts $report [format "%-13s %-28s %-6s %-5s %8s  %s" signal net corner check slack_ps "startpoint -> endpoint"]
 foreach line $through {
   lassign $line label net stage
   if {$stage ne "both" && $stage ne $::env(TIMING_STAGE)} {
@@ -44,7 +44,7 @@ foreach line $through {
       if {$slack eq ""} {
         error "B1: no $check path through $net at $corner"
       }
-      puts $report [format "%-8s %-28s %-6s %-5s %8s  %s -> %s" $label $net $corner $check $slack $from $to]
+      puts $report [format "%-13s %-28s %-6s %-5s %8s  %s -> %s" $label $net $corner $check $slack $from $to]
     }
   }
 }
@@ -53,7 +53,7 @@ foreach line $through {
 foreach corner $::env(CORNERS) {
   foreach {delay check} {max setup min hold} {
     set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] 0]
-    puts $report [format "%-8s %-28s %-6s %-5s %8.1f  %s -> %s" design - $corner $check [get_property $path slack] \
+    puts $report [format "%-13s %-28s %-6s %-5s %8.1f  %s -> %s" design - $corner $check [get_property $path slack] \
                     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
