@@ -17,58 +17,131 @@ The link-up
 The plan defines the timer's link-up in cycle N as ``rel_block_up`` high and
 ``rel_receiver_up`` high at the pins in cycle N - 1, which is the product of
 the registers ``receiver_up_q`` and ``rel_block_up`` (``links_now[3]`` in
-``lrm_hub``). The base hub already carries that product as one net: the
-output of a NOR2 whose inputs are the two registers' QN pins, one of them
-through a buffer. It feeds the release credit count and the link state.
+``lrm_hub``). The base hub already carries that product as one net. It is
+the output of a NOR2 whose inputs are the QN pins of the two registers, one
+of them through a buffer, and it feeds the release credit count and the
+link state. In the hub of run hub_b1_a it is ``_09784_``, driven by
+``_24674_``.
 
-The script takes that net and proves it from the Liberty functions before it
-changes anything. It traces the net back through the cells' functions to
-register pins, requires exactly the QN pins of the two registers, and
-evaluates the net for all four values of them. Both registers are SDFHx1,
-whose QN function is ``IQN`` with next state ``!D`` while SE is low, so the
-state that the RTL names is !QN and the net must be (!QN of
-``receiver_up_q``) and (!QN of ``rel_block_up``). The sign-off equivalence
-check against the patched RTL then proves the whole change.
+The script proves the net from the Liberty functions before it changes
+anything. It traces the net back through the cells' functions to register
+pins, requires exactly the QN pins of the two registers, and evaluates the
+net for all four values of them. Both registers are SDFHx1, whose QN function
+is ``IQN`` with next state ``!D`` while SE is low, so the state that the RTL
+names is !QN and the net must equal (!QN of ``receiver_up_q``) and (!QN of
+``rel_block_up``). The sign-off equivalence check against the patched RTL
+then proves the change as a whole.
 
 Where the link-up goes
 ----------------------
 
 Cutting each kept net at its driver and putting a spare AND2 behind it adds a
 gate and its wire to the two latest paths of the timer: the ``TIMEOUT``
-compare and, through it, the count enable into the 17 increment
-multiplexers. A dry run of that form on the first routed hub of this
-revision read -47.5 ps at SS from ``cfg_timeout[2]`` to ``elapsed[5]``, where
-the base had about +35 ps. The script therefore puts the link-up on inputs
-that arrive early and are ANDed with the kept net's function, which gives the
-same function:
+compare and, behind it, the count enable into the 17 increment
+multiplexers. A dry run of that form read -47.5 ps at SS from
+``cfg_timeout[2]`` to ``elapsed[5]`` (the spare OA21x2 on the compare added
+45.8 ps with its wire, the one on the count enable 34.3 ps). The script
+therefore puts the link-up on inputs that arrive early and are ANDed with
+the kept net, which gives the same function:
 
 * The count enable's driver is an AND3 of the compare's inverse, the head's
-  wait and !``elapsed[16]``. An AND of the link-up with any one input that is
-  ANDed with the whole function is ``link_up && counting``, so the link-up
-  goes on the input nearest to the registers, ``elapsed[16]``.
-* The compare's driver is an OAI21 with no such input. Every gate that the
+  wait and ``!elapsed[16]``. An AND of the link-up with any input that is
+  ANDed with the whole function gives ``link_up && counting``, so the link-up
+  goes on the input nearest to the registers, the QN of ``elapsed[16]``.
+* The compare's driver is an OAI21 with no such input. Each gate that the
   compare reaches through the repair buffers takes the link-up instead, on
-  an input for which ``g(due && link_up, x) = g(due, x && link_up)`` holds for
-  every value: the four order AND4s on their ``head_is`` input and the
-  ``fired`` logic's AO21 on the head's wait. The compare's path into the
-  count enable needs no gate, because ``link_up && g(due && link_up, x) =
-  link_up && g(due, x)``.
+  an input x for which ``g(due && link_up, x) = g(due, x && link_up)`` holds
+  for every value. These are the four order AND4s, on their ``head_is``
+  input, and the AO21 of the ``fired`` next state, on the head's wait. The
+  compare's path into the count enable needs no gate, because
+  ``link_up && g(due && link_up, x) = link_up && g(due, x)``.
 
 The script finds these inputs by evaluating each gate's Liberty function
-with a free link-up term, and chooses among the inputs that qualify the one
+with a free link-up term, and among the inputs that qualify it takes the one
 with the fewest gates back to a register (an input port counts as late). It
-stops if a gate that the compare reaches has no such input. Each gate then
-takes the nearest spare of the plan's list, and the plan must give exactly
-one spare a gate.
+stops if a gate that the compare reaches has no such input. The compare and
+the count enable keep their drivers, loads and wires.
 
 Spares used
 -----------
 
 An AO21x1 with its B input left on the low tie and an OA21x2 with its A2
-input left on the low tie are AND2 gates. The six spares below are all LVT,
-locked and don't-touch, and stay so.
+input left on the low tie are AND2 gates. Each gate takes the nearest spare
+of the plan's list, and the plan must give exactly one spare a gate. Every
+spare takes the link-up on A1. The six spares are LVT, locked and
+don't-touch, and stay so. Places are the cells' centres in the hub (run
+hub_b1_a).
 
-.. include-figures-here
+=================== ======== ============= =============================== ================ ===============
+Spare               Cell     Place (um)    Gate fed (place, um)            Input gated      New net
+=================== ======== ============= =============================== ================ ===============
+spare_g04_oa21_0    OA21x2   110.13, 8.23  order[0] AND4 (101.17, 8.51)    B, head_is[0]    b1_linked_2
+spare_g04_ao21_0    AO21x1   109.78, 8.23  order[1] AND4 (105.25, 8.51)    B, head_is[1]    b1_linked_0
+spare_timer0_ao21_0 AO21x1   120.37, 3.38  order[2] AND4 (101.09, 6.62)    D, head_is[2]    b1_linked_1
+spare_timer1_ao21_0 AO21x1   120.53, 3.65  order[3] AND4 (117.83, 5.00)    B, head_is[3]    b1_linked_3
+spare_timer2_ao21_0 AO21x1   120.53, 3.10  fired next state AO21           A2, head wait    b1_linked_4
+                                           (117.34, 2.56)
+spare_timer3_ao21_0 AO21x1   120.37, 3.92  count enable AND3               C, elapsed[16]   b1_linked_5
+                                           (117.99, 2.29)                  QN
+=================== ======== ============= =============================== ================ ===============
+
+Nets changed
+------------
+
+Nineteen nets change their pins. The six ``b1_linked_*`` nets are new. The
+link-up net gains six loads, the four ``head_is`` nets, the head's wait at
+the AO21 and the QN of ``elapsed[16]`` each trade the gate's pin for the
+spare's, and the six low-tie nets of the four clusters lose the pins that
+the spares now take elsewhere. The 13 existing nets lose their wires, and
+all 19 are routed again. The script writes the list to
+``reports/asap7/lrm_hub/b1/connect_nets.txt`` and the spares, gates and
+proof to ``connect.json`` beside it.
+
+Routing
+-------
+
+``eco/b1_route.tcl`` gives the nets without wires guides from a plain global
+route (476 um in hub_b1_a) and runs the detailed router on the whole hub. A
+pin that loses its access point (DRT-1231) or a violation that outlasts a
+round of ten iterations sends the signal nets around it through both routers
+again, up to five rounds, and clock nets keep their wires. The route of
+hub_b1_a closed in its first round, from 169 violations after the first
+iteration to none, and took up no other net. ``check_antennas`` then finds
+no violation. A violation there would send its nets back through the global
+router with ``repair_antennas -jumper_only`` and the detailed router, which
+adds no diode. The stock finishing steps write the database, the netlist,
+the extraction and the GDS.
+
+Timing of the changed paths
+---------------------------
+
+``make hub-b1`` reads the flow's extraction of the base hub and of the B1
+hub against ``func.sdc`` at both corners (``eco/b1_timing.tcl``,
+``reports/asap7/lrm_hub/b1/timing_base.txt`` and ``timing_b1.txt``). Worst
+slack through each net, run hub_b1_a:
+
+================================ =========== =========== =========== ===========
+Through                          Setup SS    Setup SS    Hold FF     Hold FF
+                                 base (ps)   B1 (ps)     base (ps)   B1 (ps)
+================================ =========== =========== =========== ===========
+compare ``u_release.due``        +50.0       +49.5       +53.6       +53.2
+count enable                     +43.1       +41.1       +78.2       +84.0
+link-up ``_09784_``              +558.9      +459.1      +54.6       +75.7
+spare gates on the orders        n/a         +459.1      n/a         +120.1
+spare gate on ``fired``          n/a         +83.8       n/a         +84.8
+spare gate on the count enable   n/a         +504.0      n/a         +95.7
+whole hub                        +0.8        +1.6        +2.9        +2.6
+================================ =========== =========== =========== ===========
+
+The compare's worst path runs from ``cfg_timeout[2]`` to ``timeout_event`` and
+the count enable's from ``bank0_head_wait`` to ``elapsed[5]`` in both. The
+link-up loses 100 ps of its 560 ps of setup to its six new loads, and its
+hold at FF grows because its worst hold endpoint, the credit count, now
+sees a longer wire. The spare gate on the head's wait carries the latest of
+the new paths, from the bank's head-wait pins into ``fired``.
+
+The sign-off run so_hub_b1_a reads the B1 hub at +X ps setup at SS and +X ps
+hold at FF with its own extraction.
 
 Stopping on a bad input
 -----------------------
@@ -80,4 +153,6 @@ kept net has one driver and no port, and that the link-up proof holds. Any
 failure stops it with a line that begins ``B1:`` and writes no database.
 ``make hub-b1-fails`` takes the routed base hub after an earlier fix that
 drives a net from ``spare_g04_oa21_0`` (``tests/cases/b1_spare_taken.py``)
-and requires the script to stop on it.
+and requires the script to stop on it::
+
+    B1: spare spare_g04_oa21_0 is taken, its output drives earlier_fix_net
