@@ -106,7 +106,9 @@ pin that loses its access point (DRT-1231) or a violation that outlasts a
 round of ten iterations sends the signal nets around it through both routers
 again, up to five rounds, and clock nets keep their wires. The route of
 hub_b1_a closed in its first round, from 169 violations after the first
-iteration to none, and took up no other net. ``check_antennas`` then finds
+iteration to none, and took up no other net. The router still moved the
+wires of 65 neighbours inside its windows, so the sign-off counts 84 nets
+rerouted. ``check_antennas`` then finds
 no violation. A violation there would send its nets back through the global
 router with ``repair_antennas -jumper_only`` and the detailed router, which
 adds no diode. The stock finishing steps write the database, the netlist,
@@ -140,8 +142,21 @@ hold at FF grows because its worst hold endpoint, the credit count, now
 sees a longer wire. The spare gate on the head's wait carries the latest of
 the new paths, from the bank's head-wait pins into ``fired``.
 
-The sign-off run so_hub_b1_a reads the B1 hub at +X ps setup at SS and +X ps
-hold at FF with its own extraction.
+The B1 sign-off run (so_hub_b1_a) extracts the same parasitics: read by
+the same script, its SPEF gives every figure above to 0.1 ps. Its own worst
+slacks move by hundredths of a picosecond against the base hub's sign-off
+with the same configuration and limits:
+
+============================ ============ ============
+Figure                       Base hub     B1 hub
+============================ ============ ============
+Setup at SS                  +1.871 ps    +1.873 ps
+Hold at TT (the worst)       +1.970 ps    +1.949 ps
+Hold at FF                   +2.618 ps    +2.610 ps
+Port-register skew           42.13 ps     42.13 ps
+Wire length                  267,956 um   268,142 um
+Power on the workload        10.140 mW    10.144 mW
+============================ ============ ============
 
 Stopping on a bad input
 -----------------------
