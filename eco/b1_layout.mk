@@ -117,6 +117,11 @@ hub-b1-fails: $(B1_BASE)/6_final.gds
 	@test ! -e $(B1_FAILS)/connect.odb
 	@echo "b1_spare_taken: the reconnection stops, as it must"
 
+# SCAN SHIFT
+# Every chain of the B1 hub, as in check-scan-shift
+b1-scan-shift: $(B1_RESULTS)/6_final.gds
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/scan_shift.py $(B1_RESULTS)/6_final.odb --name lrm_hub_b1
+
 # SIGN-OFF
 B1_HUB_SIGNOFF ?= $(BUILD)/signoff/lrm_hub_b1
 B1_TOP_SIGNOFF ?= $(BUILD)/signoff/lrm_top_b1
@@ -128,4 +133,4 @@ b1-top-signoff: top-b1-gds
 	signoff run signoff/lrm_top_b1.toml -j $(SIGNOFF_JOBS) -D bank_signoff=$(ECO_BANK_SIGNOFF) \
 		-D hub_signoff=$(B1_HUB_SIGNOFF) --out $(B1_TOP_SIGNOFF)
 
-.PHONY: hub-b1 hub-b1-views top-b1-gds hub-b1-fails b1-signoff b1-top-signoff
+.PHONY: hub-b1 hub-b1-views top-b1-gds hub-b1-fails b1-scan-shift b1-signoff b1-top-signoff

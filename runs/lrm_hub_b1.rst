@@ -98,5 +98,7 @@ Not run or open
   ``lrm_hub_b1``, which ``signoff run ... --record`` writes.
 * The antenna repair by jumpers is written but was not exercised, since the
   route left no antenna violation.
-* The B1 hub's scan shift, the four-state reset simulation and the spare
-  check (``make check-spares``) were not run on the B1 database.
+* ``make b1-scan-shift`` shifts all 3,062 scan flops on the four chains of
+  the B1 hub (PASS). The four-state reset simulation and the spare check
+  (``make check-spares``) were not run on the B1 database, and the spare
+  check as it stands would count the six used spares as loaded.
