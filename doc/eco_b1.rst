@@ -38,9 +38,10 @@ Where the link-up goes
 Cutting each kept net at its driver and putting a spare AND2 behind it adds a
 gate and its wire to the two latest paths of the timer: the ``TIMEOUT``
 compare and, behind it, the count enable into the 17 increment
-multiplexers. A dry run of that form read -47.5 ps at SS from
-``cfg_timeout[2]`` to ``elapsed[5]`` (the spare OA21x2 on the compare added
-45.8 ps with its wire, the one on the count enable 34.3 ps). The script
+multiplexers. That form, run on the routed hub before its repair stage
+(run hub_b1_cut), read -47.5 ps at SS from ``cfg_timeout[2]`` to
+``elapsed[5]``: the spare OA21x2 on the compare added 45.8 ps with its wire,
+the one on the count enable 34.3 ps. The script
 therefore puts the link-up on inputs that arrive early and are ANDed with
 the kept net, which gives the same function:
 
@@ -91,8 +92,9 @@ Nets changed
 Nineteen nets change their pins. The six ``b1_linked_*`` nets are new. The
 link-up net gains six loads, the four ``head_is`` nets, the head's wait at
 the AO21 and the QN of ``elapsed[16]`` each trade the gate's pin for the
-spare's, and the six low-tie nets of the four clusters lose the pins that
-the spares now take elsewhere. The 13 existing nets lose their wires, and
+spare's, and six low-tie nets of the five clusters lose the pins that the spares
+now take elsewhere. The order of bank 3 takes ``head_is[3]`` behind its
+repair buffer. The 13 existing nets lose their wires, and
 all 19 are routed again. The script writes the list to
 ``reports/asap7/lrm_hub/b1/connect_nets.txt`` and the spares, gates and
 proof to ``connect.json`` beside it.
@@ -108,10 +110,10 @@ again, up to five rounds, and clock nets keep their wires. The route of
 hub_b1_a closed in its first round, from 169 violations after the first
 iteration to none, and took up no other net. The router still moved the
 wires of 65 neighbours inside its windows, so the sign-off counts 84 nets
-rerouted. ``check_antennas`` then finds
-no violation. A violation there would send its nets back through the global
-router with ``repair_antennas -jumper_only`` and the detailed router, which
-adds no diode. The stock finishing steps write the database, the netlist,
+rerouted. ``check_antennas`` then finds no violation. A violation there
+would send its nets back through the global router with
+``repair_antennas -jumper_only`` and the detailed router, which adds no
+diode. The stock finishing steps write the database, the netlist,
 the extraction and the GDS.
 
 Timing of the changed paths
@@ -138,8 +140,7 @@ whole hub                        +0.8        +1.6        +2.9        +2.6
 The compare's worst path runs from ``cfg_timeout[2]`` to ``timeout_event`` and
 the count enable's from ``bank0_head_wait`` to ``elapsed[5]`` in both. The
 link-up loses 100 ps of its 560 ps of setup to its six new loads, and its
-hold at FF grows because its worst hold endpoint, the credit count, now
-sees a longer wire. The spare gate on the head's wait carries the latest of
+hold at FF into the credit count grows by 21 ps with its longer wire. The spare gate on the head's wait carries the latest of
 the new paths, from the bank's head-wait pins into ``fired``.
 
 The B1 sign-off run (so_hub_b1_a) extracts the same parasitics: read by
