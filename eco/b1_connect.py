@@ -7,15 +7,13 @@ import re
 import odb
 
 # SPARES OF THE CHANGE
-# The change is link_up && at the last gate of each kept net of the timer.
-# Where that gate has an input that is ANDed with the rest of its function
-# (the count enable's AND3), the spare gates that input, so the late compare
-# behind it gains no stage. Where it has none (the compare's OAI21), each
-# gate that the kept net reaches through buffers gets the link-up on an
-# input ANDed with the net instead, and the kept net itself keeps its
-# wires' timing. The count enable's own gate needs no such input from the
-# compare, because the count enable takes the link-up anyway. Each spare
-# serves the nearest gate, and the plan must give exactly one spare a gate.
+# The link-up goes on an early input that is ANDed with the kept net, never
+# behind the net's driver, where it would add a stage to the timer's latest
+# paths. That is an input of the driver itself where its function allows
+# (the count enable's AND3), else one input of each gate that the net
+# reaches (the compare's). The count enable's driver takes no gate for the
+# compare, since it takes the link-up itself. The plan gives exactly one
+# spare a gate, and gates and spares pair off nearest first.
 PLAN = {
     "u_release.due": ["spare_g04_ao21_0", "spare_g04_oa21_0", "spare_timer0_ao21_0",
                       "spare_timer1_ao21_0", "spare_timer2_ao21_0"],
@@ -118,7 +116,7 @@ class Logic:
 
 # LINK-UP SOURCE
 def link_registers(block, sequential):
-    """The two registers of the link-up and the Liberty reading of their QN pin."""
+    """The two registers whose product is the link-up."""
     found = {}
     for inst in block.getInsts():
         master = inst.getMaster().getName()
@@ -162,17 +160,11 @@ def find_link(block, logic, registers, near):
             if net is None or net.getName() in seen:
                 continue
             seen.add(net.getName())
-            support = logic.support(net)
-            if support == set(state.values()):
-                proof = []
-                for bits in itertools.product((False, True), repeat=2):
-                    values = dict(zip([state[name] for name in LINK_REGISTERS], bits))
-                    link_up = (not bits[0]) and (not bits[1])
-                    if logic.value(net, values) != link_up:
-                        break
-                    proof.append(bits)
-                else:
-                    candidates.append(net)
+            pins = [state[name] for name in LINK_REGISTERS]
+            if logic.support(net) == set(pins) and all(
+                    logic.value(net, dict(zip(pins, bits))) == (not bits[0] and not bits[1])
+                    for bits in itertools.product((False, True), repeat=2)):
+                candidates.append(net)
             for iterm in net.getITerms():
                 master = iterm.getInst().getMaster().getName()
                 if iterm.isInputSignal() and master not in logic.sequential:
