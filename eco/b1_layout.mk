@@ -1,7 +1,7 @@
-# B1 change in layout: the timer's compare and count enable of the routed
-# base hub each take the registered release link-up through a spare AND
-# gate, as a flow variant of its own (results/asap7/lrm_hub/b1). Only wires
-# and vias change.
+# B1 change in layout: spare AND gates put the registered release link-up
+# into the timer's compare and count enable of the routed base hub, as a
+# flow variant of its own (results/asap7/lrm_hub/b1). Only wires and vias
+# change.
 
 B1_BASE := $(lrm_hub_FINAL)
 B1_RESULTS := build/lrm_hub/results/asap7/lrm_hub/b1
@@ -32,7 +32,7 @@ $(B1_RESULTS)/5_1_connect.odb: build/lrm_hub/stamps/b1_connect
 	@mkdir -p $(B1_RESULTS) $(B1_REPORTS) $(B1_LOGS)
 	openroad -exit -no_init -no_splash -python eco/b1_connect.py --odb $(B1_BASE)/6_final.odb --out $@ \
 		--report $(B1_REPORTS)/connect.json --nets $(B1_REPORTS)/connect_nets.txt --through $(B1_REPORTS)/through.txt \
-		--liberty $(B1_LIBERTY_FILES) > $(B1_LOGS)/5_1_connect.log
+		--liberty $(B1_LIBERTY_FILES) > $(B1_LOGS)/5_1_connect.log 2>&1 || { cat $(B1_LOGS)/5_1_connect.log; exit 1; }
 	cat $(B1_LOGS)/5_1_connect.log
 
 # ROUTING
