@@ -24,10 +24,11 @@ in series on the timer's latest path::
     1442.3 ^ u_release.elapsed[5]$_SDFFE_PP0P_/D
                              -47.5   slack (VIOLATED)
 
-The same path had about +35 ps before the change. The compare's loads stand
-at x = 101 um and the nearest AO21 or OA21 spare 8 um away, and an LVT
-spare is slower than the SLVT gates of that path, so no choice of spare
-closes it. The detailed route of that form also stopped twice on untouched
+The worst path through the count enable had +35.0 ps in that database
+before the change. The compare's loads stand at x = 101 um and the nearest
+AO21 or OA21 spare 8 um away, and the LVT spares are slower than the SLVT
+gates of that path, so each spare in series cost 34 to 46 ps against about
+35 ps of slack. The detailed route of that form also stopped twice on untouched
 scan-enable pins (DRT-1231 on ``g_buffer[1].u_buffer.entries[248]`` and
 ``entries[4]``) and took up 354 nets around them in three rounds.
 
@@ -35,9 +36,9 @@ Fix: the link-up on early inputs
 --------------------------------
 
 The script now puts the link-up where it meets an early signal that is ANDed
-with the kept net (design note, B1 change in layout): the count enable's
-AND3 on its ``elapsed[16]`` input, and each gate that the compare reaches on
-its ``head_is`` or head-wait input. Each qualifying input is found by the
+with the kept net (B1 change in layout, Where the link-up goes): the count
+enable's AND3 on its ``elapsed[16]`` input, and each gate that the compare
+reaches on its ``head_is`` or head-wait input. Each qualifying input is found by the
 gate's Liberty function with a free link-up term. The compare and the count
 enable keep their drivers, loads and wires. Six AO21x1 and OA21x2 spares
 serve the four orders, ``fired`` and the count enable.
