@@ -100,6 +100,10 @@ Not run or open
 * The antenna repair by jumpers is written but was not exercised, since the
   route left no antenna violation.
 * ``make b1-scan-shift`` shifts all 3,062 scan flops on the four chains of
-  the B1 hub (PASS). The four-state reset simulation and the spare check
-  (``make check-spares``) were not run on the B1 database, and the spare
-  check as it stands would count the six used spares as loaded.
+  the B1 hub (PASS). The four-state reset simulation was not run on the B1
+  database.
+* ``scripts/spare_check.py --final`` on the B1 database fails on exactly the
+  six spares in use (12 inputs off their ties, 6 outputs loaded), because it
+  holds every spare free. Every other rule passes, and the kept nets still
+  have one driver each. The check has no list of spares taken by a stepping
+  yet, so it is not part of ``make hub-b1``.
