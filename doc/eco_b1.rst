@@ -67,9 +67,13 @@ Spares used
 -----------
 
 An AO21x1 with its B input left on the low tie and an OA21x2 with its A2
-input left on the low tie are AND2 gates. Each gate takes the nearest spare
-of the plan's list, and the plan must give exactly one spare a gate. Every
-spare takes the link-up on A1. The six spares are LVT, locked and
+input left on the low tie are AND2 gates. The plan lists the spares that
+each kept net may take, every one of which must be free, and gates and
+spares pair off nearest first. The lists hold three spares more than this
+hub needs (``spare_timer0_ao21_1``, ``spare_timer1_ao21_1`` and
+``spare_timer2_ao21_1``, each farther from every gate than the spare that
+it takes), for a base whose repair splits the loads once more. Every spare
+takes the link-up on A1. The six spares are LVT, locked and
 don't-touch, and stay so. Places are the cells' centres in the hub (run
 hub_b1_a).
 
@@ -166,7 +170,8 @@ Before any edit the script checks every spare of the plan: it must exist,
 be an AO21x1 or an OA21x2, be locked and don't-touch, have its output open
 and every input on a low tie of its own cluster. It also checks that each
 kept net has one driver and no port, and that the link-up proof holds. Any
-failure stops it with a line that begins ``B1:`` and writes no database.
+failure stops it with a line that begins ``B1:`` and writes no database, and
+so does a kept net that needs more gates than its list holds.
 ``make hub-b1-fails`` takes the routed base hub after an earlier fix that
 drives a net from ``spare_g04_oa21_0`` (``tests/cases/b1_spare_taken.py``)
 and requires the script to stop on it::

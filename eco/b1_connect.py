@@ -12,12 +12,15 @@ import odb
 # paths. That is an input of the driver itself where its function allows
 # (the count enable's AND3), else one input of each gate that the net
 # reaches (the compare's). The count enable's driver takes no gate for the
-# compare, since it takes the link-up itself. The plan gives exactly one
-# spare a gate, and gates and spares pair off nearest first.
+# compare, since it takes the link-up itself. Gates and spares pair off
+# nearest first. Each list holds a spare or two more than the hub of run
+# hub_b1_a needed, farther from every gate, for a base whose repair splits
+# the compare's loads once more.
 PLAN = {
     "u_release.due": ["spare_g04_ao21_0", "spare_g04_oa21_0", "spare_timer0_ao21_0",
-                      "spare_timer1_ao21_0", "spare_timer2_ao21_0"],
-    "u_release.counting": ["spare_timer3_ao21_0"],
+                      "spare_timer1_ao21_0", "spare_timer2_ao21_0", "spare_timer0_ao21_1",
+                      "spare_timer1_ao21_1"],
+    "u_release.counting": ["spare_timer3_ao21_0", "spare_timer2_ao21_1"],
 }
 
 # An AO21 with B on its low tie and an OA21 with A2 on its low tie are
@@ -380,7 +383,7 @@ def main():
     for kept, names in PLAN.items():
         net = block.findNet(kept)
         targets = gated_inputs(logic, net, covered)
-        if len(targets) != len(names):
+        if len(targets) > len(names):
             raise SystemExit(f"B1: {kept} needs {len(targets)} spare gates, the plan gives {len(names)}")
         pairs = sorted((distance(centre(inst), centre(spares[name][0])), inst.getName(), name)
                        for inst, pin, reached in targets for name in names)
