@@ -50,16 +50,17 @@ ci-flow:
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks. The bank and the hub build side by side, each level's
 # sign-off run starts once its own databases are in, the B0 bank follows the
-# bank while the top builds, and the top's run, the B0 top's and the own
-# checks run side by side at the end. A level's run goes on when another
+# bank and the B1 hub follows the hub while the top builds, and the runs of
+# the three tops and the own checks run side by side at the end. A level's run goes on when another
 # level fails, and the target fails at the end if any of them did. Each step
 # writes its log and its start, end and exit code under build/signoff_logs.
-OWN_CHECKS ?= check-reset-x check-reset-x-placed check-scan-shift check-vt-share check-utilization check-release-latency eco-scan-shift \
+OWN_CHECKS ?= check-reset-x check-reset-x-placed check-scan-shift check-vt-share check-utilization check-release-latency eco-scan-shift b1-scan-shift \
 	check-clock-tree check-flat-timing check-crossing-timing check-top-model check-spares
 OWN_BAD_INPUTS ?= check-reset-x-fails check-scan-shift-fails check-vt-share-fails check-utilization-fails check-release-latency-fails handoff-fails \
-	check-clock-tree-fails check-flat-timing-fails check-crossing-timing-fails check-top-model-fails top-repair-short-case check-spares-fails check-constraints-fails
+	check-clock-tree-fails check-flat-timing-fails check-crossing-timing-fails check-top-model-fails top-repair-short-case check-spares-fails check-constraints-fails \
+	hub-b1-fails
 # The netlist simulations for idle power run beside the other own checks.
-OWN_POWER_CHECKS ?= check-idle-power check-idle-power-eco check-idle-power-fails
+OWN_POWER_CHECKS ?= check-idle-power check-idle-power-eco check-idle-power-b1 check-idle-power-fails
 
 # The B0 revision follows on the same databases, built as its own variant.
 ECO_LEVELS := lrm_bank_eco lrm_top_eco
@@ -87,18 +88,22 @@ signoff:
 	  $(call signoff_level,lrm_bank_eco) || status=1; echo $$status > $(SIGNOFF_LOGS)/bank_eco.rc ) & bank_eco=$$!; \
 	wait $$hub; \
 	( status=0; $(call signoff_level,lrm_hub) || status=1; echo $$status > $(SIGNOFF_LOGS)/hub_signoff.rc ) & hub_signoff=$$!; \
+	( status=0; $(call signoff_step,build_lrm_hub_b1,$(SUBMAKE) hub-b1 hub-b1-views) || status=1; \
+	  $(call signoff_level,lrm_hub_b1) || status=1; echo $$status > $(SIGNOFF_LOGS)/hub_b1.rc ) & hub_b1=$$!; \
 	if [ "$$(cat $(SIGNOFF_LOGS)/bank.rc)" = 0 ] && [ "$$(cat $(SIGNOFF_LOGS)/hub.rc)" = 0 ]; then \
 	  $(call signoff_step,build_lrm_top,$(SUBMAKE) top-gds top-views); echo $$? > $(SIGNOFF_LOGS)/top.rc; \
 	else echo 1 > $(SIGNOFF_LOGS)/top.rc; echo "build_lrm_top: not started, a partition did not build"; fi; \
-	wait $$bank_eco $$hub_signoff; \
+	wait $$bank_eco $$hub_signoff $$hub_b1; \
 	( $(call signoff_level,lrm_top); echo $$? > $(SIGNOFF_LOGS)/top_signoff.rc ) & top_signoff=$$!; \
 	( status=0; $(call signoff_step,build_lrm_top_eco,$(SUBMAKE) top-eco-gds) || status=1; \
 	  $(call signoff_level,lrm_top_eco) || status=1; echo $$status > $(SIGNOFF_LOGS)/top_eco.rc ) & top_eco=$$!; \
+	( status=0; $(call signoff_step,build_lrm_top_b1,$(SUBMAKE) top-b1-gds) || status=1; \
+	  $(call signoff_level,lrm_top_b1) || status=1; echo $$status > $(SIGNOFF_LOGS)/top_b1.rc ) & top_b1=$$!; \
 	( $(call signoff_step,own_checks,$(SUBMAKE) -k $(OWN_CHECKS) $(OWN_BAD_INPUTS)); echo $$? > $(SIGNOFF_LOGS)/own.rc ) & own=$$!; \
 	( $(call signoff_step,own_power,$(SUBMAKE) -k $(OWN_POWER_CHECKS)); echo $$? > $(SIGNOFF_LOGS)/own_power.rc ) & own_power=$$!; \
-	wait $$top_signoff $$top_eco $$own $$own_power; \
+	wait $$top_signoff $$top_eco $$top_b1 $$own $$own_power; \
 	echo "end $$(date +%s)" >> $(SIGNOFF_LOGS)/summary.txt; cat $(SIGNOFF_LOGS)/summary.txt; \
-	for rc in bank hub bank_eco hub_signoff top top_signoff top_eco own own_power; do \
+	for rc in bank hub bank_eco hub_signoff hub_b1 top top_signoff top_eco top_b1 own own_power; do \
 	  [ "$$(cat $(SIGNOFF_LOGS)/$$rc.rc 2>/dev/null)" = 0 ] || { echo "signoff: $$rc failed"; status=1; }; \
 	done; \
 	grep -H "SIGNOFF" $(SIGNOFF_LOGS)/signoff_*.log; \

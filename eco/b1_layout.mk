@@ -118,9 +118,12 @@ hub-b1-fails: $(B1_BASE)/6_final.gds
 	@echo "b1_spare_taken: the reconnection stops, as it must"
 
 # SCAN SHIFT
-# Every chain of the B1 hub, as in check-scan-shift
-b1-scan-shift: $(B1_RESULTS)/6_final.gds
+# Every chain of the B1 hub, as in check-scan-shift, then every chain of the
+# frozen top with the B0 bank and the B1 hub in place
+b1-scan-shift: $(B1_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb
 	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/scan_shift.py $(B1_RESULTS)/6_final.odb --name lrm_hub_b1
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) scripts/scan_shift.py $(call FINAL,lrm_top) --name lrm_top_b1 \
+	  --sub lrm_bank=$(ECO_RESULTS)/6_final.odb --sub lrm_hub=$(B1_RESULTS)/6_final.odb
 
 # SIGN-OFF
 B1_HUB_SIGNOFF ?= $(BUILD)/signoff/lrm_hub_b1

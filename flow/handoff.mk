@@ -1,12 +1,13 @@
 # HAND-OFF SET
 # One entry a file, revision/level/name=source, with the source relative to
 # the build folder. The B0 revision changes the bank alone, so its hub is the
-# base hub. Its top has a GDS of its own, merged with the B0 bank, and keeps
-# the base top's netlist, parasitics and constraints, since the top's own
-# layout is frozen.
+# base hub, and B1 changes the hub of B0 alone, so its bank is the B0 bank.
+# Each revision's top has a GDS of its own, merged with its partitions, and
+# keeps the base top's netlist, parasitics and constraints, since the top's
+# own layout is frozen.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SOURCE ?= $(BUILD)
-HANDOFF_REVISIONS ?= base b0
+HANDOFF_REVISIONS ?= base b0 b1
 HANDOFF_LEVELS ?= lrm_bank lrm_hub lrm_top
 HANDOFF_CORNERS := slow typical fast
 
@@ -31,6 +32,9 @@ HANDOFF_base_lrm_top := $(call handoff_top,base,lrm_top/results/asap7/lrm_top/ba
 HANDOFF_b0_lrm_bank := $(call handoff_partition,b0,lrm_bank,lrm_bank/results/asap7/lrm_bank/eco,lrm_bank/views_eco,lrm_bank_eco)
 HANDOFF_b0_lrm_hub := $(call handoff_partition,b0,lrm_hub,lrm_hub/results/asap7/lrm_hub/repair,lrm_hub/views,lrm_hub)
 HANDOFF_b0_lrm_top := $(call handoff_top,b0,lrm_top/results/asap7/lrm_top/eco,lrm_top_eco,lrm_top/views_eco)
+HANDOFF_b1_lrm_bank := $(call handoff_partition,b1,lrm_bank,lrm_bank/results/asap7/lrm_bank/eco,lrm_bank/views_eco,lrm_bank_eco)
+HANDOFF_b1_lrm_hub := $(call handoff_partition,b1,lrm_hub,lrm_hub/results/asap7/lrm_hub/b1,lrm_hub/views_b1,lrm_hub_b1)
+HANDOFF_b1_lrm_top := $(call handoff_top,b1,lrm_top/results/asap7/lrm_top/b1,lrm_top_b1,lrm_top/views_b1)
 
 HANDOFF_ENTRIES := $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_$(revision)_$(level))))
 
@@ -55,6 +59,12 @@ $(ECO_VIEWS)_shift/lrm_bank.sdc: $(ECO_VIEWS)/lrm_bank_slow.lib flow/common/view
 	@mkdir -p $(dir $@)
 	ln -sf $(CURDIR)/$(ECO_VIEWS)/lrm_bank_slow.spef $(dir $@)
 	VIEWS_DIR=$(CURDIR)/$(dir $@) FUNC_SDC=flow/lrm_bank/shift.sdc $(ECO_RUN) CORNERS=slow run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_shift > /dev/null
+
+build/lrm_hub/views_b1_shift/lrm_hub.sdc: build/lrm_hub/views_b1/lrm_hub_slow.lib flow/common/views_sdc.tcl flow/lrm_hub/shift.sdc
+	@mkdir -p $(dir $@)
+	ln -sf $(CURDIR)/build/lrm_hub/views_b1/lrm_hub_slow.spef $(dir $@)
+	VIEWS_DIR=$(CURDIR)/$(dir $@) FUNC_SDC=flow/lrm_hub/shift.sdc $(call ORFS_RUN,lrm_hub) FLOW_VARIANT=b1 CORNERS=slow run \
 		RUN_SCRIPT=$(CURDIR)/flow/common/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_shift > /dev/null
 
 # TOP CONSTRAINTS AND TYPICAL PARASITICS
@@ -93,6 +103,11 @@ $(TOP_ECO_VIEWS)/lrm_top.lef: $(TOP_ECO_RESULTS)/6_final.gds flow/lrm_top/abstra
 	@mkdir -p $(dir $@)
 	$(call TOP_ABSTRACT,$(TOP_ECO_RESULTS)/6_final.odb,$@)
 
+TOP_B1_VIEWS := $(TOP_BUILD)/views_b1
+$(TOP_B1_VIEWS)/lrm_top.lef: $(BUILD)/lrm_top/results/asap7/lrm_top/b1/6_final.gds flow/lrm_top/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(call TOP_ABSTRACT,$(BUILD)/lrm_top/results/asap7/lrm_top/b1/6_final.odb,$@)
+
 # TOP TIMING MODELS
 # Written from the flat design: the three levels' netlists with every
 # level's parasitics of the corner, one timer session a corner, the three
@@ -104,31 +119,34 @@ TOP_MODEL_THREADS ?= 1
 TOP_MODEL_INPUTS := $(TOP_VIEWS_DIR)/lrm_top.sdc $(TOP_VIEWS_DIR)/lrm_top_typical.spef build/lrm_hub/views/lrm_hub_slow.lib \
 	flow/lrm_top/handoff_views.tcl flow/lrm_top/sdf_derate.py scripts/flat_design.tcl
 
-# $(1) views folder, $(2) bank views folder, $(3) corner
+# $(1) views folder, $(2) bank views folder, $(3) corner, $(4) hub views folder
 top_model_session = env STA_SCRIPT=flow/lrm_top/handoff_views.tcl FLAT_CORNER=$(3) FLAT_SDC=$(1)/model/lrm_top.sdc \
 	VIEWS_DIR=$(1) MODEL_DIR=$(1)/model PYTHON=$(PYTHON) \
-	FLAT_BANK_V=$(2)/lrm_bank.v FLAT_HUB_V=$(HUB_NETLIST) FLAT_TOP_V=$(TOP_NETLIST) \
-	FLAT_BANK_SPEF=$(2)/lrm_bank_$(3).spef FLAT_HUB_SPEF=$(HUB_SPEF_$(3)) FLAT_TOP_SPEF=$(TOP_VIEWS_DIR)/lrm_top_$(3).spef \
+	FLAT_BANK_V=$(2)/lrm_bank.v FLAT_HUB_V=$(4)/lrm_hub.v FLAT_TOP_V=$(TOP_NETLIST) \
+	FLAT_BANK_SPEF=$(2)/lrm_bank_$(3).spef FLAT_HUB_SPEF=$(4)/lrm_hub_$(3).spef FLAT_TOP_SPEF=$(TOP_VIEWS_DIR)/lrm_top_$(3).spef \
 	sta -no_init -no_splash -threads $(TOP_MODEL_THREADS) -exit scripts/sta_run.tcl > $(1)/model/lrm_top_$(3).log 2>&1
 
-# $(1) views folder, $(2) bank views folder
+# $(1) views folder, $(2) bank views folder, $(3) hub views folder
 define top_models
 	@mkdir -p $(1)/model
 	grep -v '^set_driving_cell ' $(TOP_VIEWS_DIR)/lrm_top.sdc > $(1)/model/lrm_top.sdc
 	@status=0; \
-	( $(call top_model_session,$(1),$(2),slow) ) & slow=$$!; \
-	( $(call top_model_session,$(1),$(2),typical) ) & typical=$$!; \
-	( $(call top_model_session,$(1),$(2),fast) ) & fast=$$!; \
+	( $(call top_model_session,$(1),$(2),slow,$(3)) ) & slow=$$!; \
+	( $(call top_model_session,$(1),$(2),typical,$(3)) ) & typical=$$!; \
+	( $(call top_model_session,$(1),$(2),fast,$(3)) ) & fast=$$!; \
 	wait $$slow || status=1; wait $$typical || status=1; wait $$fast || status=1; \
 	grep -h '^lrm_top_' $(1)/model/lrm_top_slow.log $(1)/model/lrm_top_typical.log $(1)/model/lrm_top_fast.log; \
 	exit $$status
 endef
 
 $(TOP_VIEWS_DIR)/lrm_top_slow.lib: $(TOP_MODEL_INPUTS) build/lrm_bank/views/lrm_bank_slow.lib
-	$(call top_models,$(TOP_VIEWS_DIR),build/lrm_bank/views)
+	$(call top_models,$(TOP_VIEWS_DIR),build/lrm_bank/views,build/lrm_hub/views)
 
 $(TOP_ECO_VIEWS)/lrm_top_slow.lib: $(TOP_MODEL_INPUTS) $(ECO_VIEWS)/lrm_bank_slow.lib
-	$(call top_models,$(TOP_ECO_VIEWS),$(ECO_VIEWS))
+	$(call top_models,$(TOP_ECO_VIEWS),$(ECO_VIEWS),build/lrm_hub/views)
+
+$(TOP_B1_VIEWS)/lrm_top_slow.lib: $(TOP_MODEL_INPUTS) $(ECO_VIEWS)/lrm_bank_slow.lib build/lrm_hub/views_b1/lrm_hub_slow.lib
+	$(call top_models,$(TOP_B1_VIEWS),$(ECO_VIEWS),build/lrm_hub/views_b1)
 
 # MODEL AGAINST FLAT TIMING
 # Every corner of both revisions is compared before the verdict. The bad
@@ -147,9 +165,15 @@ $(TOP_ECO_VIEWS)/model/compare.txt: $(TOP_ECO_VIEWS)/lrm_top_slow.lib flow/lrm_t
 	  $(TOP_MODEL_COMPARE) $(TOP_ECO_VIEWS)/lrm_top_$$corner.lib $(TOP_ECO_VIEWS)/model/lrm_top_$${corner}_flat.rpt || status=1; \
 	done > $@.log; cat $@.log; [ $$status = 0 ] && mv $@.log $@
 
-TOP_MODEL_CHECKS := $(TOP_VIEWS_DIR)/model/compare.txt $(TOP_ECO_VIEWS)/model/compare.txt
+$(TOP_B1_VIEWS)/model/compare.txt: $(TOP_B1_VIEWS)/lrm_top_slow.lib flow/lrm_top/model_compare.py
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  echo "B1, $$corner corner"; \
+	  $(TOP_MODEL_COMPARE) $(TOP_B1_VIEWS)/lrm_top_$$corner.lib $(TOP_B1_VIEWS)/model/lrm_top_$${corner}_flat.rpt || status=1; \
+	done > $@.log; cat $@.log; [ $$status = 0 ] && mv $@.log $@
 
-top-handoff-views: $(TOP_VIEWS_DIR)/lrm_top.lef $(TOP_ECO_VIEWS)/lrm_top.lef $(TOP_MODEL_CHECKS)
+TOP_MODEL_CHECKS := $(TOP_VIEWS_DIR)/model/compare.txt $(TOP_ECO_VIEWS)/model/compare.txt $(TOP_B1_VIEWS)/model/compare.txt
+
+top-handoff-views: $(TOP_VIEWS_DIR)/lrm_top.lef $(TOP_ECO_VIEWS)/lrm_top.lef $(TOP_B1_VIEWS)/lrm_top.lef $(TOP_MODEL_CHECKS)
 
 check-top-model:
 	@rm -f $(TOP_MODEL_CHECKS)
@@ -159,9 +183,10 @@ check-top-model-fails:
 	$(call expect_exit,1,top_model_skewed,$(TOP_MODEL_COMPARE) tests/cases/top_model_skewed.lib tests/cases/top_model_skewed_flat.rpt)
 
 HANDOFF_VIEWS := build/lrm_bank/views_shift/lrm_bank.sdc build/lrm_hub/views_shift/lrm_hub.sdc \
-	$(ECO_VIEWS)_shift/lrm_bank.sdc $(TOP_VIEWS_DIR)/lrm_top.sdc $(TOP_BUILD)/views_shift/lrm_top.sdc \
-	$(TOP_VIEWS_DIR)/lrm_top_typical.spef $(TOP_VIEWS_DIR)/lrm_top.lef $(TOP_ECO_VIEWS)/lrm_top.lef \
-	$(TOP_VIEWS_DIR)/lrm_top_slow.lib $(TOP_ECO_VIEWS)/lrm_top_slow.lib
+	$(ECO_VIEWS)_shift/lrm_bank.sdc build/lrm_hub/views_b1_shift/lrm_hub.sdc $(TOP_VIEWS_DIR)/lrm_top.sdc \
+	$(TOP_BUILD)/views_shift/lrm_top.sdc $(TOP_VIEWS_DIR)/lrm_top_typical.spef $(TOP_VIEWS_DIR)/lrm_top.lef \
+	$(TOP_ECO_VIEWS)/lrm_top.lef $(TOP_B1_VIEWS)/lrm_top.lef \
+	$(TOP_VIEWS_DIR)/lrm_top_slow.lib $(TOP_ECO_VIEWS)/lrm_top_slow.lib $(TOP_B1_VIEWS)/lrm_top_slow.lib
 
 # SIGN-OFF REPORTS
 # A report goes with the views whatever its verdict, which the collection
@@ -191,10 +216,18 @@ $(BUILD)/signoff/lrm_top_eco/report.json: $(TOP_ECO_RESULTS)/6_final.gds $(ECO_V
 		$(BUILD)/signoff/lrm_bank_eco/report.json $(BUILD)/signoff/lrm_hub/report.json
 	$(call handoff_signoff,lrm_top_eco)
 
-HANDOFF_REPORTS := $(foreach run,lrm_bank lrm_hub lrm_top lrm_bank_eco lrm_top_eco,$(BUILD)/signoff/$(run)/report.json)
+$(BUILD)/signoff/lrm_hub_b1/report.json: $(BUILD)/lrm_hub/results/asap7/lrm_hub/b1/6_final.gds
+	$(call handoff_signoff,lrm_hub_b1)
+
+$(BUILD)/signoff/lrm_top_b1/report.json: $(BUILD)/lrm_top/results/asap7/lrm_top/b1/6_final.gds $(ECO_VIEWS)/lrm_bank_slow.lib \
+		build/lrm_hub/views_b1/lrm_hub_slow.lib $(BUILD)/signoff/lrm_bank_eco/report.json $(BUILD)/signoff/lrm_hub_b1/report.json
+	$(call handoff_signoff,lrm_top_b1)
+
+HANDOFF_REPORTS := $(foreach run,lrm_bank lrm_hub lrm_top lrm_bank_eco lrm_top_eco lrm_hub_b1 lrm_top_b1,$(BUILD)/signoff/$(run)/report.json)
 
 # HAND-OFF
 handoff: bank-final bank-views hub-final hub-views top-gds top-views bank-eco bank-eco-views top-eco-gds \
+		hub-b1 hub-b1-views top-b1-gds \
 		$(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	$(MAKE) --no-print-directory handoff-collect
 
