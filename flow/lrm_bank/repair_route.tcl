@@ -37,12 +37,13 @@ if {[llength $nets] > 0} {
   # Clock nets keep their wires. A pass takes about 3 minutes however few
   # nets change, and in the first run 43 violations stood from the fourth
   # pass on, so the first round ends after ten passes. On the bank with
-  # spares the leaf stage's first round stopped at DRT-1231 next to a cluster
-  # of clock gates, and routing ever more nets round the pin again left
-  # 1,021 violations that the router's last passes did not clear. A first
-  # round that fails therefore routes every signal net again, as the base
-  # route did, and later rounds work on what that leaves. Up to five rounds
-  # are run.
+  # spares the leaf stage stopped at DRT-1231 next to a cluster of clock
+  # gates in its first two rounds, and a third round on the 264 nets round
+  # those pins stood at 1,021 violations. A third round that fails
+  # therefore routes every signal net again with the router's whole
+  # schedule, as the base route did. Not sooner: on the hub a full route
+  # after the repair stage's swaps read -15.3 ps at SS, where the rounds
+  # round the pins had kept the repaired wires. Up to six rounds are run.
   set_thread_count $::env(NUM_CORES)
   proc violation_nets {report} {
     set found [dict create]
@@ -62,12 +63,12 @@ if {[llength $nets] > 0} {
   set drc $::env(REPORTS_DIR)/repair_route_drc.rpt
   for {set round 1} {1} {incr round} {
     utl::teeStringBegin
-    set passes [expr {$round == 1 ? 10 : 64}]
+    set passes [expr {$round <= 3 ? 10 : 64}]
     set failed [catch {detailed_route -output_drc $drc -droute_end_iter $passes -verbose 1} message]
     set output [utl::teeStringEnd]
     set stuck {}
     if {$failed} {
-      if {$round > 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> pin_inst pin_name]} {
+      if {$round > 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> pin_inst pin_name]} {
         error $message
       }
       set box [[$block findInst $pin_inst] getBBox]
@@ -93,10 +94,10 @@ if {[llength $nets] > 0} {
         }
       }
     }
-    if {[llength $stuck] == 0 || $round > 4} {
+    if {[llength $stuck] == 0 || $round > 5} {
       break
     }
-    if {$round == 1} {
+    if {$round == 3} {
       set stuck {}
       foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![is_clock_net $net]} {
