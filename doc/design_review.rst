@@ -183,7 +183,7 @@ The spare-cell plan and the B1 stepping (plan, Spare cells and Steppings) were r
      - High
      - Synthesis keeps the timer's count enable and its compare as named single nets, the dense clusters stand on the link-up side of the timer, and the B1 ECO is run dry on the base hub before the base is frozen.
      - Dry run of the B1 ECO on a hub with spares: equivalence against the B1 RTL, setup at SS and hold at FF, spares used
-     - Open: synthesis keeps both nets, each one driver in the synthesized, placed and final hub (record lrm_hub_spares); the dry run of the B1 fix has not finished
+     - Closed for the hub of commit 8f86053: six spares take the link-up on early inputs ANDed with the kept nets, equivalence against the B1 RTL and the frozen check pass, setup +1.9 ps at SS and hold +1.9 ps, 0 cells added or moved (run so_hub_b1_a, record lrm_hub_b1); a spare in series behind each kept net read -47.5 ps and was dropped (hub_b1_cut)
    * - P3
      - The interface's time-out bound (TIMEOUT to TIMEOUT + 12 cycles) and take condition do not say which cycles the timer counts under B1, so a bench cannot check it, and a compare met in the cycle the link drops still orders.
      - High
@@ -195,7 +195,7 @@ The spare-cell plan and the B1 stepping (plan, Spare cells and Steppings) were r
      - High
      - A named exemption for ``spare_*`` with its reason in each own check, no timing exception, at most 13 inputs a tie (three ties in a dense cluster), spares and ties inserted after the flow's tie repair and marked don't-touch, and sign-off's treatment of unobservable registers read from a trial run.
      - CI on the tree with spares; a placed-database check of the clusters (mix, fixed, don't-touch, tied, unloaded, tie fanout) seen failing on a bad input; sign-off runs of each level with spares
-     - Partly: exemptions by name in the own checks, ``make check-spares`` and its bad input; the hub's sign-off with spares needed no entry but fails on two slew pins 0.5 and 0.6 ps over (so_hub_spares); the bank's sign-off with spares not run
+     - Closed for the partitions: exemptions by name in the own checks, ``make check-spares`` and its bad input; CI passes on the tree with spares; the hub's sign-off passes with a slew pass in its repair stage (so_hub_int), and the bank's and the B0 bank's pass every check but ``record``, whose recorded figures are release 1.3's (record spares_integration); the tops' sign-off with spares not run
    * - P5
      - A TIMEOUT written while the link is down has no stated effect, and a partial gating could let the time-out event and the bank orders disagree, so the quarantine interval would not grow with the order and an entry could be freed too early.
      - Medium
@@ -207,19 +207,19 @@ The spare-cell plan and the B1 stepping (plan, Spare cells and Steppings) were r
      - Medium
      - One grid cluster in each memory channel; the placed setup slack with and without the spares is compared, and the dense clusters move before global placement if they cost the merge paths. B0 adds its cells in free sites as before and uses no spare.
      - Placed bank with and without spares at SS; B0 rebuilt and signed off on the base with spares
-     - Partly: merge endpoints +38.1 ps placed with the spares against +44.0 without, +0.4 ps at global route (record lrm_bank_spares); routed bank and the B0 bank on the new base not run
+     - Partly: merge endpoints +38.1 ps placed with the spares against +44.0 without (record lrm_bank_spares); the routed bank with spares signs off at +1.3 ps setup (was +5.8) and the B0 bank on it adds 80 cells, moves none and passes every check but ``record`` (record spares_integration); the merge margin on the new base not read
    * - P7
      - Using a spare flop has no written procedure, and the obvious splice inverts a scan chain, adds unheld hops, leaves the flop without reset and may clock it from a gate that is shut when the bit must change; a new crossing cannot be made from spares.
      - Medium
      - The integration notes give the recipe (clock branch, reset through a spare AND, a spare inverter to keep chain polarity, a spare buffer for hold) and say that a new crossing is not a metal-only fix.
      - Integration notes; scan shift simulation and four-state reset simulation on the levels with spares
-     - Open: recipe drafted for the integration notes; scan shift passes on the hub with spares; four-state reset simulation of the levels with spares not run
+     - Partly: recipe, spare flops and the B1 spares in the integration notes; scan shift passes on the hub with spares and on the B1 hub (3,062 flops, record lrm_hub_b1); four-state reset simulation of the levels with spares not run
    * - P8
      - Metal-only is stated for B1 but not proved: an ECO route whose antenna repair adds diodes, or a repair that resizes, adds cells, and the B1 top has no sign-off of its own.
      - Medium
      - The B1 configurations judge the hub with [frozen] on the base layers, pins, outline and clock tree against the B0 hub, antennas are repaired by layer only, and the B1 top has its own sign-off, flat timing and idle power.
      - Sign-off of lrm_hub_b1 and lrm_top_b1; flat timing and idle power of the B1 top
-     - Open: not yet built
+     - Partly: lrm_hub_b1 passes every check but ``record``, which has no recorded figures yet (so_hub_b1_a); lrm_top_b1, flat timing and idle power of the B1 top are in ``make signoff`` and not yet run
    * - P9
      - The engines' return bound of twice TIMEOUT is unsafe when TIMEOUT is lowered during a wait: the quarantine interval follows the lower value that caused the time-out, and a return inside twice the old value lands in the next packet with the tag.
      - Medium

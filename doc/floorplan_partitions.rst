@@ -241,15 +241,15 @@ Spares and ties                  376 and 94               304 and 76
 Spare flops                      36                       30
 Area with ties (um2)             47.2                     38.4
 Share of the core                0.5 point                0.7 point
-Farthest cell from a cluster     17.5 um (placed)         14.3 um (final)
-Spares among all cells           2.03% placed             1.44% final (1.59%
-                                                          placed)
+Farthest cell from a cluster     17.9 um (final)          14.3 um (final)
+Spares among all cells           1.66% final (2.03%       1.44% final (1.59%
+                                 placed)                  placed)
 ================================ ======================== =========================
 
 The share of the final layout is the one held to 1 to 2%, because sign-off
 counts the placed cells of the final layout and the tree and the hold
-buffers add about a fifth to the count after placement. The bank was not
-routed with its spares, so its final share is open. The bank's farthest
+buffers add about a fifth to the count after placement. The bank's final
+figures are from its routed database in run int_spares. The bank's farthest
 cells are those under the metadata memories west of the result pair, which
 lie between the grid's top row and the channel clusters.
 

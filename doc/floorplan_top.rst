@@ -14,7 +14,7 @@ We size the die from the bottom up. A partition origin sits on a 0.432 um grid, 
 Item                  Size (um)         Derivation
 ===================== ================= ======================================================
 Bank outline          162.864 x 58.86   Partition plan, 52% utilization
-Hub outline           223.992 x 30.78   Partition plan, 50% utilization, height from the band
+Hub outline           196.344 x 30.78   Partition plan, 50% utilization, height from the band
 Die edge margin       2.7               Ten rows for the port buffers north and south
 Channel, row to band  11.88             44 rows, at most 12 um
 Die height            177.66            2 x 58.86 + 2 x 11.88 + 30.78 + 2 x 2.7
@@ -30,10 +30,10 @@ Instance    Origin (um)           Orientation  Faces
 ``u_bank1`` (183.6, 116.1)        R0           band below
 ``u_bank2`` (9.072, 2.7)          MX           band above
 ``u_bank3`` (183.6, 2.7)          MX           band above
-``u_hub``   (122.256, 73.44)      R0           east edge
+``u_hub``   (149.904, 73.44)      R0           east edge
 =========== ===================== ============ ===========
 
-The band runs from y = 73.44 to 104.22 um. The hub ends 0.216 um short of the east banks' east edge, so that its lanes face theirs, and leaves 9.07 um to the die edge for the release port buffers. The top region is the rest of the band, x = 2.7 to 122.3 um, about 3,680 um2.
+The band runs from y = 73.44 to 104.22 um. The hub ends 0.216 um short of the east banks' east edge, so that its lanes face theirs, and leaves 9.07 um to the die edge for the release port buffers. The top region is the rest of the band, x = 2.7 to 149.9 um, about 4,530 um2.
 
 Band height
 -----------
@@ -96,22 +96,28 @@ Spare cells
 The top takes the partitions' cluster mix (Spare cells in the plan and in
 the partition floorplan notes). Its run release_1_2 placed 12,870 cells,
 which gives about 190 spares at 1.5%. Ten clusters of the plain mix stand
-on a grid over the top region (x = 2.7 to 122.3 um of the band, about
-24 x 15 um pitch, no cell farther than about 14 um), and five dense clusters
-of 16 stand at the centre of the logic most likely to change: three at the
-register file (``u_config``) and two at the clock control
-(``u_clock_control``). That is 200 spares. The channels and the port
-strips hold repeaters, port buffers and the broadcast copies, whose fixes
-would be buffering, so they take no grid clusters. Spare flops at the
-register file are clocked, when a fix uses them, from the ``hclk`` or
-``clk`` leaf of their new neighbours.
+on a 5 by 2 grid over the top region, the band from the core's west edge to
+the hub (x = 0.5 to 149.9 um, y = 73.4 to 104.2 um, a pitch of 29.9 by
+15.4 um), and five dense clusters of 16 stand at the centre of the logic
+most likely to change: three at the register file (``u_config``) and two at
+the clock control (``u_clock_control``). That is 200 spares. The channels
+and the port strips hold repeaters, port buffers and the broadcast copies,
+whose fixes would be buffering, so they take no grid clusters. Spare flops
+at the register file are clocked, when a fix uses them, from the ``hclk``
+or ``clk`` leaf of their new neighbours.
 
-The top's clusters are not built yet. ``flow/common/spares.tcl`` places its
-grid below the lowest macro, which at the top is a bank row, so the top
-needs the top region as its own area before its hooks can take the script.
-No top was placed with spares, so the figures above are the plan's. The
-partitions' spares sit inside their hardened views, and the top's own
-checks leave them out by name (scan shift, clock tree and flat timing).
+``flow/lrm_top/global_place_pre.tcl`` places the grid before global
+placement, bounded by the hub's placed outline, and
+``flow/lrm_top/global_place.tcl`` the dense clusters after it, both with the
+procedures of ``flow/common/spares.tcl``. Each cluster takes the free row
+nearest to its point. The register file's cells spread across the whole
+band and the south channel, so its centre, and with it the three dense
+clusters, falls in the south channel at x = 174.7 um, below the hub's west
+end. The clock control's stand at x = 141.1 um, beside the hub's west edge.
+The top's scan stitch passes over the spare flops by name. On the top placed
+in run int_spares the spare check reads every rule met, with 200 spares and
+50 ties beside 9,144 other cells at placement (2.1%, before the tree and
+the hold buffers).
 
 Clock tree
 ----------

@@ -10,7 +10,7 @@ The bank has two ECO stages on its routed database: the registers at the far end
 Hand-off set
 ------------
 
-``make handoff`` builds all three levels of both revisions to GDS with their views and sign-off runs, then collects the set into ``build/handoff/<revision>/<level>/``, where the revision is ``base`` or ``b0``. Each level's folder holds the files below.
+``make handoff`` builds all three levels of both revisions to GDS with their views and sign-off runs, then collects the set into ``build/handoff/<revision>/<level>/``, where the revision is ``base`` or ``b0``, and in this tree also ``b1``. Each level's folder holds the files below.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +60,8 @@ Hand-off set
 * The sign-off report is ``report.json`` of the ``signoff run`` that judged the level. The collection fails unless the report lists the SHA-256 of exactly the GDS that is handed off with it. A report is handed off whatever its verdict.
 
 The B0 revision changes the bank alone. Its bank set comes from the ECO variant of the routed bank. Its hub set is the base hub's. Its top set has a GDS of its own, merged again with the B0 bank's layout, and takes the base top's netlist, parasitics and constraints, because the top's own layout is frozen.
+
+The B1 revision of this tree changes the hub of B0 alone, in metal only. Its bank set is the B0 bank's, and its hub set comes from the ``b1`` variant of the routed hub, with its own timing models, netlist, parasitics and shift constraints. Its top set has a GDS of its own, merged with the B0 bank's and the B1 hub's layouts, an abstract written from that variant's database, and timing models from the flat design with the B0 bank and the B1 hub. It takes the base top's netlist, parasitics and constraints.
 
 Clocks
 ------
@@ -238,6 +240,36 @@ Note that ``ID`` reads 0x4C524D10 in both revisions, so software cannot tell the
 
 The B0 levels have sign-off configurations of their own. The B0 bank is judged against the routed base bank as its frozen start. The B0 top is judged on the copy of the base top's layout that ``make top-eco-gds`` puts in the ``eco`` variant, with the base top's DEF as its frozen start, and it reads the B0 bank's report from ``build/signoff/lrm_bank_eco``, where ``make signoff`` writes it.
 
+B1 revision
+-----------
+
+In the B1 revision of this tree the hub's head-of-line timer counts only the cycles in which the release link is up (``rel_block_up`` high and ``rel_receiver_up`` high at the pins in the cycle before), and it orders a time-out only in such a cycle. It holds its count through a link-down and counts on from it. Everything else behaves as in B0. The B1 tree's Tuamotu-LRM interface (section Time-out and late returns) states the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - B1 against B0
+   * - Top ports, pin positions and layers
+     - Unchanged
+   * - Hub ports, pins, pin order, outline and abstract
+     - Unchanged, held by the frozen-design check of the B1 sign-off
+   * - Top netlist, parasitics and constraints
+     - The base top's files
+   * - Bank
+     - The B0 bank
+   * - AHB registers and their reset values
+     - Unchanged, ``ID`` included. ``STATUS[4]`` read as 1 now also means that the timer counted in the cycle before
+   * - Hub registers and scan chains
+     - Unchanged. The timer's count (``u_release.elapsed``) and fired flag take the link-up through six spare gates, and no flop is added, so the B0 scan patterns apply
+   * - Hub cells and placement
+     - Unchanged. Only the wires and vias of 19 nets change (note B1 change in layout)
+   * - Hub timing models
+     - Rewritten from the B1 database. The changed paths end inside the hub, so the arcs at its pins move only with the rerouted neighbours
+
+The B1 hub is judged against the routed base hub as its frozen start, on the base layers, pins, outline, placement and clock tree, with equivalence against the B1 RTL (``signoff/lrm_hub_b1.toml``). The B1 top is the B0 top with the B1 hub's layout merged into a copy of the base top's (``make top-b1-gds``), and reads the B0 bank's and the B1 hub's reports (``signoff/lrm_top_b1.toml``).
+
 Spare cells
 -----------
 
@@ -252,6 +284,10 @@ A fix that uses a spare SDFHx1:
 * gives the new scan hop and data path a spare BUFx2 where hold at FF needs it.
 
 A new clock-domain crossing cannot be made in metal only, because the synchronizer's first stage is a plain flop.
+
+The top of this tree carries ten plain clusters on a grid over its own region of the band and five dense ones, three at the register file and two at the clock control (Top-level floorplan, Spare cells), and its spare flops are listed in ``build/checks/spare_flops_lrm_top.rst`` like the partitions'.
+
+The B1 stepping takes six of the hub's spares as AND gates: ``spare_g04_ao21_0``, ``spare_g04_oa21_0`` and ``spare_timer0_ao21_0`` to ``spare_timer3_ao21_0``. Its plan also holds ``spare_timer0_ao21_1`` to ``spare_timer2_ao21_1`` in reserve for a rebuilt base, so a later fix must take neither. ``make check-spares`` judges the base databases only, and on the B1 hub it would report those six as loaded. The note B1 change in layout gives the gates that they feed.
 
 The release receiver's link-up must be a known level from the block's reset on: an unknown level reaches the take through the credit count, and ``rel_valid`` is then unknown in a four-state simulation.
 
@@ -278,8 +314,10 @@ All views are rebuilt by make from a clean checkout with the installed tools. A 
      - B0 bank as the ECO variant of the routed bank, and its views (``build/lrm_bank/views_eco``)
    * - ``make top-eco-gds``
      - B0 top GDS with the B0 bank's layout
+   * - ``make hub-b1``, ``make hub-b1-views``, ``make top-b1-gds``
+     - B1 hub as the ``b1`` variant of the routed hub, reconnected on its spares (``build/lrm_hub/results/asap7/lrm_hub/b1``), its views (``build/lrm_hub/views_b1``), and the B1 top GDS with the B0 bank's and the B1 hub's layouts
    * - ``make signoff``
-     - All levels of both revisions, their sign-off runs (reports under ``build/signoff/<level>``, with ``lrm_bank_eco`` and ``lrm_top_eco`` for B0) and the project's own checks, with each step's log and a step summary in ``build/signoff_logs``
+     - All levels of every revision, their sign-off runs (reports under ``build/signoff/<level>``, with ``lrm_bank_eco`` and ``lrm_top_eco`` for B0 and ``lrm_hub_b1`` and ``lrm_top_b1`` for B1) and the project's own checks, with each step's log and a step summary in ``build/signoff_logs``
    * - ``make handoff``
      - Whatever of the above is missing, the shift constraints of all levels, the top's functional constraints and typical SPEF, the sign-off runs whose reports are missing or older than their GDS, then the collection
    * - ``make handoff-collect``

@@ -70,15 +70,20 @@ Records: `flat_reference`, `partition_views_fidelity`, `lrm_top_handoff_views`, 
 
 ## After release 1.3
 
-This tree also holds the start of the next stepping work: spare cells in the base layout of every level and the B1 stepping of the hub, in which the head-of-line timer holds its count while the release link is down, to be made in metal only on the hub's spares (plan, Spare cells and Steppings; design review record, third review). None of it is in a full build yet, and release 1.3 is built from its own commit.
+This tree also holds the next stepping work: spare cells in the base layout of every level and the B1 stepping of the hub, in which the head-of-line timer holds its count while the release link is down, made in metal only on the hub's spares (plan, Spare cells and Steppings; design review record, third review). Its base layout is a new one, with spares, so its figures differ from release 1.3's, and release 1.3 is built from its own commit. `make signoff` of this tree builds and judges three revisions (base, B0 and B1), and `make handoff` collects all three. No clean `make signoff` of it has run yet.
 
 | Change | Run | Figure |
 |---|---|---|
-| Spare clusters placed before the tree in the hub and the bank (`flow/common/spares.tcl`), exempt by name from the scan and endpoint checks, with `make check-spares` and its bad input; the hub's timer count enable and compare kept as single nets in synthesis | `hub_spares_a`, `so_hub_spares`, `bank_spares_a` | hub: 304 spares (1.44% of cells), placed utilization 50.3% without them; sign-off FAIL on two slew pins 0.5 and 0.6 ps over 320 ps on a repair buffer's net, setup +1.8 ps, hold +1.9 ps; bank: 376 spares, merge endpoints +38.1 ps placed, through global route only; top: no spares yet |
-| The B1 change as `eco/b1_timer_hold.patch` on the B0 tree, with its bench runs and reference model; all twelve runs pass on B1, and the B1 bench and model fail on the B0 RTL | `b1_timer_hold` | `make b1-sim-all`, `make b1-bench-fails` |
+| Spare clusters placed before the tree at every level (`flow/common/spares.tcl`; the top's grid over its region of the band, `flow/lrm_top/global_place_pre.tcl`), exempt by name from the scan and endpoint checks, with `make check-spares` and its bad input; the hub's timer count enable and compare kept as single nets in synthesis | `hub_spares_a`, `bank_spares_a`, `int_spares` | hub 380 spares and ties, bank 470, top 200 spares and 50 ties beside 9,144 cells at placement |
+| The hub's repair stage takes the drivers of pins over 95% of the slew limit to SLVT, then to a larger drive | `so_hub_int` | SIGNOFF PASS, 27 checks; setup +1.9 ps, hold +2.0 ps, port-register skew 42.1 ps |
+| The repair route routes every signal net again after three failed rounds; the bank's leaf stage had stopped at DRT-1231 beside its clock gates | `int_spares` | bank 27 checks pass and `record` fails on the spares' area and wire; setup +1.3 ps, hold +2.8 ps, clock-pin slew 43.4 ps |
+| The B0 bank on the new base | `int_spares` | 80 cells added, 0 moved; 29 checks pass and `record` fails as for the bank |
+| The B1 change as `eco/b1_timer_hold.patch` on the B0 tree, with its bench runs and reference model; the B1 bench and model fail on the B0 RTL | `b1_timer_hold`, `b1_sim_all_b` | `make b1-sim-all` 12 of 12, `make b1-bench-fails` |
+| The B1 change on six hub spares in metal only (`make hub-b1`), the link-up proved from the cells' Liberty functions and put on early inputs ANDed with the kept nets | `hub_b1_a`, `so_hub_b1_a` | 28 checks pass, frozen and equivalence among them; `record` has no B1 figures yet; setup +1.9 ps, hold +1.9 ps, 0 cells added or moved, 84 nets routed again |
+| The `quarantine` run's landing sweep catches the hub's order-sent mutant; the hub's other survivors are listed with their reasons | `so_hub_mut_b` | hub and B1 hub mutants 29 of 30 and 14 of 20 |
 | Interface: the engines' return bound is twice the smallest nonzero TIMEOUT in force, the timer saturates and counts at TIMEOUT zero, STATUS[4] is the hub's registered release link; bench runs for each, and `make sim-long` for the saturation | `timer_clarifications` | pass on the base, B0 and B1 |
 
-Records: `lrm_hub_spares`, `lrm_bank_spares`, `b1_timer_hold`, `timer_clarifications`. Open: the hub's slew pins with spares and its skew growth (port-register skew 28.5 to 41.9 ps), the bank's routing and sign-off with spares, the top's spares, the B1 fix on the routed hub, and the B0 bank and every sign-off on the new base. A `make signoff` of this tree builds the partitions with spares, so its hub reads SIGNOFF FAIL until the slew pins are mended.
+Records: `lrm_hub_spares`, `lrm_bank_spares`, `spares_integration`, `lrm_hub_b1`, `b1_bench_mutants`, `b1_timer_hold`, `timer_clarifications`, and the note `doc/eco_b1.rst`. Open: a clean `make signoff` of this tree, which would state release 1.4; the tops with spares, the B1 top, flat timing, idle power and the hand-off of the three revisions, none of them run yet on the new base; the bank's and the hub's setup margins, down to +1.3 and +1.9 ps from +5.8 and +6.8 ps in release 1.3; the four-state reset simulation of the levels with spares; and the induction of the hub's queue bound (`make check-lane-depth`, row `lane_depth` in `signoff/pending`), which did not finish. The `record` check of every configuration compares with release 1.3's figures and fails on the new base until a recorded run sets new ones.
 
 ## Layout of the repository
 
@@ -110,15 +115,17 @@ The landing test is `make ci` (called by `.ci/run`). It runs `signoff run --only
 | `make bank-final`, `make hub-final` | Partition flow to GDS |
 | `make bank-views`, `make hub-views` | Hand-off views of a routed partition, one corner a session |
 | `make top-gds`, `make top-views` | Top to GDS on the partitions' views; its netlist and per-corner SPEF |
-| `make signoff` | Every level of both revisions from a clean checkout to GDS, `signoff run` of each, and the own checks with their bad inputs, in side-by-side chains (4 h 16 min in run release_1_2, 4 h 55 min in run release_1_3); `SIGNOFF_RECORD=--record` records the figures, as for a release; step times in `build/signoff_logs/summary.txt` |
+| `make signoff` | Every level of every revision (base, B0 and B1 in this tree) from a clean checkout to GDS, `signoff run` of each, and the own checks with their bad inputs, in side-by-side chains (4 h 16 min in run release_1_2, 4 h 55 min in run release_1_3); `SIGNOFF_RECORD=--record` records the figures, as for a release; step times in `build/signoff_logs/summary.txt` |
 | `make eco-sim-all`, `make eco-bench-fails` | The B0 patch applied to a copy of the tree (`build/eco_src`): every bench run on it, and the patched bench failing on the base RTL |
 | `make bank-eco`, `make bank-eco-views`, `make top-eco-gds` | The B0 change on the routed bank as a variant of its own, its views, and the top with them; `signoff/lrm_bank_eco.toml` and `lrm_top_eco.toml` judge them |
 | `make check-flat-timing`, `check-clock-tree`, `check-utilization`, `check-idle-power`, `check-idle-power-eco`, `check-release-latency`, `eco-scan-shift` | Own checks on the final databases; `make signoff` also runs their `-fails` targets on stored bad inputs |
 | `make bank-repair`, `make bank-congestion`, `make hub-congestion`, `make top-budgets` | The bank's two stages on its routed database (clock leaves, then repair), the partitions' congestion maps, the partitions' port budgets read from their views |
-| `make handoff` | The hand-off set of both revisions under `build/handoff/`, with a manifest (`make handoff-fails` shows it failing on a missing file) |
+| `make handoff` | The hand-off set of every revision under `build/handoff/`, with a manifest (`make handoff-fails` shows it failing on a missing file) |
 | `make sim-long` | The `saturation` run, outside the landing set |
 | `make b1-src`, `make b1-sim-all`, `make b1-sim-long`, `make b1-model-check`, `make b1-bench-fails` | The B1 patch applied to a copy of the B0 tree (`build/b1_src`): every bench run on it, the model check, and the B1 bench and model failing on the B0 RTL |
-| `make check-spares`, `make check-spares-fails`, `make check-constraints-fails` | The spare clusters on the placed and final partitions and their bad input; the constraint check failing on a disabled root gate |
+| `make check-spares`, `make check-spares-fails`, `make check-constraints-fails` | The spare clusters on the placed and final levels and their bad input; the constraint check failing on a disabled root gate |
+| `make hub-b1`, `make hub-b1-views`, `make top-b1-gds`, `make hub-b1-fails`, `make b1-scan-shift` | The B1 change on the routed hub's spares as a variant of its own, its views, the B1 top's GDS, the reconnection stopping on a taken spare, and the scan shift of the B1 hub and top; `signoff/lrm_hub_b1.toml` and `lrm_top_b1.toml` judge them |
+| `make check-lane-depth`, `make check-lane-depth-fails` | Induction of the hub's queue bound in SymbiYosys (does not finish, row `lane_depth`), and its bad input |
 | `make check-crossing-timing`, `make check-top-model`, `make top-handoff-views`, `make top-repair-short-case`, `make partition-images` | The top on the partitions' views against flat timing, the top's models against flat timing, the top's abstract and models, the repair route stage on a drawn short, the partitions' layout pictures |
 
 ## Sign-off status
