@@ -181,7 +181,7 @@ $(BANK_LEAVES)/5_4_repair.odb: build/lrm_bank/stamps/leaves
 	grep '^ECO:' build/lrm_bank/logs/asap7/lrm_bank/leaves/5_4_leaves.log
 
 $(BANK_LEAVES)/5_route.odb: $(BANK_LEAVES)/5_4_repair.odb
-	REPAIR_NETS=$(CURDIR)/$(LEAVES_NETS) REPAIR_SDC=$(CURDIR)/$(lrm_bank_RESULTS)/6_final.sdc \
+	REPAIR_NETS=$(CURDIR)/$(LEAVES_NETS) REPAIR_SDC=$(CURDIR)/$(lrm_bank_RESULTS)/6_final.sdc REPAIR_ROUTE_FULL_ROUND=1 \
 		$(call ORFS_RUN,lrm_bank) FLOW_VARIANT=leaves run \
 		RUN_SCRIPT=$(CURDIR)/flow/lrm_bank/repair_route.tcl RUN_LOG_NAME_STEM=5_5_leaves_route > /dev/null
 

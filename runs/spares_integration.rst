@@ -56,9 +56,21 @@ round failed. The hub's repair route also fails its first round on DRT-1231
 a full route after the repair stage's swaps left the hub at -15.3 ps at SS
 by the flow's extraction, since the swaps had been chosen on the old wires.
 The hub of the first build, whose rounds worked only round the failing
-pins, signed off at +1.9 ps. The script now routes everything again only
-after three failed rounds (``flow/lrm_bank/repair_route.tcl``), which the
-bank reaches and, on this base, the hub does not.
+pins, signed off at +1.9 ps.
+
+A second form routed everything again only after three failed rounds
+(run ``v2_partitions``). The hub closed in its third round and its final
+DEF is the same file as the first hub's. The bank's fourth round, a full
+route with the whole schedule, went from 16,466 violations to 1,021 and
+stayed there for the remaining 60 passes: its third round had routed the
+split leaves among the pins round the clock gates, and clock nets keep their
+wires. The script now takes a limit from ``REPAIR_ROUTE_FULL_ROUND``
+(``flow/lrm_bank/repair_route.tcl``): the leaf stage, which comes before
+the repair stage, routes everything again after its first round, and the
+full route takes the stage's own nets, clock nets among them, as well. The
+repair stages keep three rounds round the pins. Both paths are the ones
+that closed above, the bank's in int_spares and the hub's in v2_partitions,
+but the script in this form has not run end to end.
 
 Results
 -------
@@ -87,6 +99,11 @@ is at most 300), and routes 139 nets again.
 The top was placed with its spares in this build: ten grid and five dense
 clusters, 200 spares and 50 ties beside 9,144 other cells, every rule of the
 spare check met on the placed database.
+Its routed database read -20.4 ps setup at SS in its repair stage, and
++12.9 ps setup and +2.8 ps hold after it (13 cells to SLVT, 3 and 1 to a
+larger drive, 9 delay cells), against +22.4 ps in release_1_3. It was built
+on the hub of the full-route form and was in its repair route at the time
+of this record, so neither its sign-off nor the B0 top's ran.
 
 Not run or not met
 ------------------
@@ -95,7 +112,9 @@ Not run or not met
   +1.3 ps, and the hub's from +6.8 to +1.9 ps.
 * The hub of ``make signoff`` in this build is the full-route form above,
   and its sign-off was stopped. The top of this build was built on it.
-* The bank and hub with the final route script were built again in a
-  separate folder (run ``v2_partitions``); see the run table for how far.
+* The route script's last form has not built a bank. The bank's figures
+  above are from the int_spares form, whose leaf route took the same path.
+* The B1 hub was made again from the merged tree on the hub of
+  v2_partitions, and had not finished at the time of this record.
 * The B1 top, flat timing, idle power and the hand-off with three
   revisions were not run in this build.

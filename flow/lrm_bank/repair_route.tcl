@@ -36,14 +36,18 @@ if {[llength $nets] > 0} {
   # lose their wires and the router takes them again.
   # Clock nets keep their wires. A pass takes about 3 minutes however few
   # nets change, and in the first run 43 violations stood from the fourth
-  # pass on, so the first round ends after ten passes. On the bank with
-  # spares the leaf stage stopped at DRT-1231 next to a cluster of clock
-  # gates in its first two rounds, and a third round on the 264 nets round
-  # those pins stood at 1,021 violations. A third round that fails
-  # therefore routes every signal net again with the router's whole
-  # schedule, as the base route did. Not sooner: on the hub a full route
-  # after the repair stage's swaps read -15.3 ps at SS, where the rounds
-  # round the pins had kept the repaired wires. Up to six rounds are run.
+  # pass on, so a round ends after ten passes. A round that fails and
+  # reaches REPAIR_ROUTE_FULL_ROUND routes every signal net again with the
+  # router's whole schedule, as the base route did, together with the nets
+  # of this change, clock nets among them. On the bank with spares the leaf
+  # stage stopped at DRT-1231 next to a cluster of clock gates, and rounds
+  # round those pins stood at 1,021 violations, also after a full route once
+  # the leaves had wires of their own there. The leaf stage comes before the
+  # repair stage and routes everything after its first round. A repair
+  # stage does so only after three, since a full route after its swaps read
+  # -15.3 ps at SS on the hub, where the rounds round the pins had kept the
+  # repaired wires. Up to six rounds are run.
+  set full_round [expr {[info exists ::env(REPAIR_ROUTE_FULL_ROUND)] ? $::env(REPAIR_ROUTE_FULL_ROUND) : 3}]
   set_thread_count $::env(NUM_CORES)
   proc violation_nets {report} {
     set found [dict create]
@@ -63,7 +67,7 @@ if {[llength $nets] > 0} {
   set drc $::env(REPORTS_DIR)/repair_route_drc.rpt
   for {set round 1} {1} {incr round} {
     utl::teeStringBegin
-    set passes [expr {$round <= 3 ? 10 : 64}]
+    set passes [expr {$round <= $full_round ? 10 : 64}]
     set failed [catch {detailed_route -output_drc $drc -droute_end_iter $passes -verbose 1} message]
     set output [utl::teeStringEnd]
     set stuck {}
@@ -97,10 +101,11 @@ if {[llength $nets] > 0} {
     if {[llength $stuck] == 0 || $round > 5} {
       break
     }
-    if {$round == 3} {
+    if {$round == $full_round} {
       set stuck {}
       foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![is_clock_net $net]} {
+        set own [expr {[$net getName] in $nets}]
+        if {![$net isSpecial] && ($own || ([$net getSigType] eq "SIGNAL" && ![is_clock_net $net]))} {
           lappend stuck $net
         }
       }

@@ -76,7 +76,7 @@ This tree also holds the next stepping work: spare cells in the base layout of e
 |---|---|---|
 | Spare clusters placed before the tree at every level (`flow/common/spares.tcl`; the top's grid over its region of the band, `flow/lrm_top/global_place_pre.tcl`), exempt by name from the scan and endpoint checks, with `make check-spares` and its bad input; the hub's timer count enable and compare kept as single nets in synthesis | `hub_spares_a`, `bank_spares_a`, `int_spares` | hub 380 spares and ties, bank 470, top 200 spares and 50 ties beside 9,144 cells at placement |
 | The hub's repair stage takes the drivers of pins over 95% of the slew limit to SLVT, then to a larger drive | `so_hub_int` | SIGNOFF PASS, 27 checks; setup +1.9 ps, hold +2.0 ps, port-register skew 42.1 ps |
-| The repair route routes every signal net again after three failed rounds; the bank's leaf stage had stopped at DRT-1231 beside its clock gates | `int_spares` | bank 27 checks pass and `record` fails on the spares' area and wire; setup +1.3 ps, hold +2.8 ps, clock-pin slew 43.4 ps |
+| The repair route routes every signal net again after three failed rounds; the bank's leaf stage had stopped at DRT-1231 beside its clock gates | `int_spares`, `v2_partitions` | bank 27 checks pass and `record` fails on the spares' area and wire; setup +1.3 ps, hold +2.8 ps, clock-pin slew 43.4 ps; the script's last form (leaf stage routes everything after its first failed round, repair stages after three) not yet run end to end |
 | The B0 bank on the new base | `int_spares` | 80 cells added, 0 moved; 29 checks pass and `record` fails as for the bank |
 | The B1 change as `eco/b1_timer_hold.patch` on the B0 tree, with its bench runs and reference model; the B1 bench and model fail on the B0 RTL | `b1_timer_hold`, `b1_sim_all_b` | `make b1-sim-all` 12 of 12, `make b1-bench-fails` |
 | The B1 change on six hub spares in metal only (`make hub-b1`), the link-up proved from the cells' Liberty functions and put on early inputs ANDed with the kept nets | `hub_b1_a`, `so_hub_b1_a` | 28 checks pass, frozen and equivalence among them; `record` has no B1 figures yet; setup +1.9 ps, hold +1.9 ps, 0 cells added or moved, 84 nets routed again |
