@@ -184,7 +184,10 @@ module lrm_hub
   // PIN REGISTERS
   // These sit on the free-running clock ahead of the root gate, so that a
   // return, a credit or a link-up change that reaches a gated hub is kept and
-  // opens the gate for the next edge.
+  // opens the gate for the next edge. A release credit pulse counts only if
+  // the link is up in its own cycle, so it is taken with the block link-up of
+  // that cycle; the receiver's link-up of that cycle is receiver_up_q, which
+  // the release sender reads with it.
   logic [PORTS-1:0]                  pin_valid;
   logic [PORTS-1:0][TAG_W-1:0]       pin_tag;
   logic [PORTS-1:0][PAYLOAD_W-1:0]   pin_payload;
@@ -197,6 +200,7 @@ module lrm_hub
   logic [PORTS-1:0]                  engine_up_q;
   logic                              receiver_up_q;
   logic                              rel_credit_q;
+  logic                              block_up;       // block link-up, on the release and return pins
 
   assign pin_valid = {ret_tcam_valid, ret_lpm_valid, ret_em_valid};
   assign pin_tag = {ret_tcam_tag, ret_lpm_tag, ret_em_tag};
@@ -225,7 +229,7 @@ module lrm_hub
     end else begin
       engine_up_q <= pin_engine_up;
       receiver_up_q <= rel_receiver_up;
-      rel_credit_q <= rel_credit;
+      rel_credit_q <= rel_credit && block_up;
     end
   end
 
@@ -271,7 +275,6 @@ module lrm_hub
 
   // BLOCK LINK-UP
   logic [2:0] up_count;
-  logic       block_up;
   logic       block_up_next;   // without the reset, which the credit receivers take locally
 
   always_ff @(posedge gated_clk) begin

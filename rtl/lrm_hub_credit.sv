@@ -43,11 +43,15 @@ module lrm_hub_credit
   assign grant = link_up && (committed < SUM_W'(RETURN_DEPTH));
 
   // ACCEPTANCE
-  // A return needs the link up in its own cycle and a credit held by the
-  // engine. The block link-up and the credit are registered a cycle ahead as
-  // ready, which equals block_up && (held != 0 || credit_last). In the first
-  // cycle of a reset ready may still be set while block_up is clear, but the
-  // return's valid register is cleared in that cycle, so accept stays exact.
+  // A return needs the link up in its own cycle and a credit that the engine
+  // counted at an earlier edge. The pulse on the wire in the return's own
+  // cycle is counted by the engine at the edge that samples the return, so it
+  // does not pay for it. The block link-up and the credits are registered a
+  // cycle ahead as ready, which equals block_up && held != 0; held counts
+  // pulses only while the link was up, so ready also holds the block link-up
+  // of the return's own cycle. In the first cycle of a reset ready may still
+  // be set while block_up is clear, but the return's valid register is
+  // cleared in that cycle, so accept stays exact.
   logic [COUNT_W-1:0] held_next;
 
   assign accept = return_valid && engine_up && ready;
@@ -70,7 +74,7 @@ module lrm_hub_credit
     end else begin
       credit_last <= credit;
       held <= held_next;
-      ready <= block_up_next && (held_next != '0 || credit);
+      ready <= block_up_next && held_next != '0;
     end
   end
 

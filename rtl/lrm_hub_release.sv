@@ -9,7 +9,7 @@ module lrm_hub_release
   input  logic                          port_rst_n,       // partition reset, for the registers seen at the ports
   input  logic                          link_up,          // receiver link-up sampled with the credit, and block link-up
   input  logic                          receiver_up_pin,  // receiver link-up at the pin, this edge
-  input  logic                          credit_in,        // credit pulse sampled at the last edge
+  input  logic                          credit_in,        // credit pulse sampled at the last edge, if the block link-up was high
   input  logic [BANKS-1:0]              rec_ready,
   input  logic [BANKS-1:0]              head_wait,
   input  logic [REC_DATA_W-1:0]         bank1_rec_data,
@@ -79,7 +79,8 @@ module lrm_hub_release
   end
 
   // RELEASE CREDITS
-  // A credit pulse counts only if the receiver's link-up was high in its cycle.
+  // A credit pulse counts only if the link was up in its cycle: credit_in is
+  // taken with the block's link-up, and link_up holds the receiver's.
   // The spend, which depends on the bank's ready pin, only selects between
   // the two sums at the end.
   logic                spend;
