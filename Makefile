@@ -10,7 +10,7 @@ include $(wildcard tb/sim.mk model/model.mk flow/partition.mk flow/top.mk script
 include $(wildcard eco/eco.mk eco/b1.mk eco/b1_layout.mk flow/handoff.mk)
 
 help:
-	@echo "make ci                  landing checks (bench, coverage, mutants, flow to global placement, early sign-off)"
+	@echo "make ci                  landing checks (bench, coverage, mutants, B0 and B1 benches, flow to global placement, early sign-off)"
 	@echo "make sim TEST=workload   one bench run; make sim-all, make model-check"
 	@echo "make model               protocol models (needs rumur)"
 	@echo "make bank-place | hub-place | top-place | bank-final | hub-final"
@@ -29,9 +29,18 @@ ci:
 	echo "function checks exit $$(cat $(BUILD)/ci_function.rc), flow exit $$flow"; \
 	[ "$$(cat $(BUILD)/ci_function.rc)" = 0 ] && [ $$flow = 0 ]
 
+# The B0 and B1 trees are made by patches on this one, so every landing
+# applies both and runs the bench checks of their configurations.
+CI_ECO_LEVELS := lrm_bank_eco lrm_top_eco lrm_hub_b1 lrm_top_b1
+CI_ECO_CHECKS ?= lock,design,bench
+
 ci-function:
 	@for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_$$level || exit 1; \
+	done
+	@$(MAKE) --no-print-directory eco-src b1-src
+	@for level in $(CI_ECO_LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_ECO_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_$$level || exit 1; \
 	done
 
 BANK_PLACED := $(BUILD)/lrm_bank/results/asap7/lrm_bank/base/3_3_place_gp.odb

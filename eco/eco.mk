@@ -21,8 +21,11 @@ ECO_RTL = $(addprefix $(ECO_SRC)/,$(lrm_bank_RTL) $(ECO_NEW_RTL))
 # PATCHED TREE
 # The tree is copied as it stands and patched, so that the base files never
 # change. The design files of the bank and the top are rewritten to point
-# into the copy, with the RTL files that the patch adds.
-$(ECO_SRC)/.patched: $(ECO_PATCH) $(lrm_bank_RTL) $(SIM_BENCH) model/lrm_ref.py designs/lrm_bank.json
+# into the copy, with the RTL files that the patch adds. Any file of the
+# copied tree makes it again, since the B1 tree takes the hub's RTL from it.
+ECO_TREE_FILES := $(shell find $(filter-out flow/%,$(ECO_TREE)) -type f 2>/dev/null) flow/lrm_bank/sources.mk
+
+$(ECO_SRC)/.patched: $(ECO_PATCH) $(ECO_TREE_FILES)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/flow/lrm_bank
 	cp -r $(filter-out flow/%,$(ECO_TREE)) $(ECO_SRC)/

@@ -102,24 +102,34 @@ if {[llength $messages]} {
 }
 
 # SLACK
+# The verdict reads the slack as the timer gives it, and only the table
+# rounds, since a slack of -0.04 ps prints as -0.0.
 proc worst {delay args} {
   set ends [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args]
   if {![llength $ends]} {
     return none
   }
-  return [format %.1f [get_property [lindex $ends 0] slack]]
+  return [get_property [lindex $ends 0] slack]
+}
+
+proc shown {slack} {
+  if {$slack eq "none"} {
+    return none
+  }
+  return [format %.1f $slack]
 }
 
 set crossing [get_pins -of_objects [get_cells $partitions]]
 set setup [worst max]
 set hold [worst min]
 puts [format "%-28s %10s %10s" "$mode, $corner corner, ps" setup hold]
-puts [format "%-28s %10s %10s" "all paths" $setup $hold]
-puts [format "%-28s %10s %10s" "across a partition edge" [worst max -through $crossing] [worst min -through $crossing]]
+puts [format "%-28s %10s %10s" "all paths" [shown $setup] [shown $hold]]
+puts [format "%-28s %10s %10s" "across a partition edge" [shown [worst max -through $crossing]] [shown [worst min -through $crossing]]]
 foreach instance $partitions {
   set pins [get_pins -of_objects [get_cells $instance]]
-  puts [format "%-28s %10s %10s" "  through $instance" [worst max -through $pins] [worst min -through $pins]]
+  puts [format "%-28s %10s %10s" "  through $instance" [shown [worst max -through $pins]] [shown [worst min -through $pins]]]
 }
+puts "worst slack as read, ps: setup $setup, hold $hold"
 foreach slack [list $setup $hold] {
   if {$slack eq "none" || $slack < 0} {
     incr failures

@@ -69,10 +69,16 @@ check-flat-timing: $(HANDOFF_SDC_func) $(HANDOFF_SDC_shift)
 	exit $$status
 
 # A partition's module pin, and a second reference pin for clk taken from
-# the flat netlist, each fail against the hand-off constraints.
+# the flat netlist, each fail against the hand-off constraints. So does a
+# worst setup slack of -0.04 ps, which the table prints as -0.0, read on
+# constraints that otherwise pass.
 check-flat-timing-fails:
 	$(call expect_exit,1,flat_timing_module_pin,$(call LEVELS_STA,scripts/flat_timing.tcl,slow,$(CHECKS_DIR)/flat_timing_module_pin,tests/cases/flat_timing_module_pin.sdc,$(HANDOFF_SDC_func)))
 	$(call expect_exit,1,flat_timing_other_reference,$(call LEVELS_STA,scripts/flat_timing.tcl,slow,$(CHECKS_DIR)/flat_timing_other_reference,tests/cases/flat_timing_other_reference.sdc,$(HANDOFF_SDC_func)))
+	$(call expect_exit,1,flat_timing_small_negative,$(call LEVELS_STA,scripts/flat_timing.tcl,slow,$(CHECKS_DIR)/flat_timing_small_negative,tests/cases/flat_timing_small_negative.sdc,$(HANDOFF_SDC_func)))
+	@grep -Eq '^all paths +-0\.0 ' $(CHECKS_DIR)/flat_timing_small_negative.log || { echo "flat_timing_small_negative: worst setup slack not printed as -0.0"; exit 1; }
+	@grep -Eq '^worst slack as read, ps: setup -0\.0[0-4]' $(CHECKS_DIR)/flat_timing_small_negative.log || { echo "flat_timing_small_negative: worst setup slack not between -0.05 and 0 ps"; exit 1; }
+	@! grep -Eq '^(sdc|check_setup|unclocked): ' $(CHECKS_DIR)/flat_timing_small_negative.log || { echo "flat_timing_small_negative: its constraints did not read cleanly"; exit 1; }
 
 # CROSSING PATHS
 # The top's timing on the partitions' views against flat timing, pin by
