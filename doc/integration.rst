@@ -111,7 +111,7 @@ Ports           Clock   Input     Output     Met by
 
 ``rst_n``, ``test_mode`` and the scan ports carry no budget in the functional mode. Each path from them is bounded to 1.0 ns from the pin with ``-ignore_clock_latency`` and has no hold check.
 
-In the shift mode all ports are timed at 2.0 ns in and out (20% of the 10 ns period) against the clock of the chain that it reaches, and ``rst_n`` stays bounded to 1.0 ns.
+In the shift mode all ports are timed at 2.0 ns in and out (20% of the 10 ns period) against the clock of the chain that it reaches. With ``test_mode`` high, ``rst_n`` bypasses its synchronizer and reaches the core's reset registers and gate control straight from the pin, so it is timed as a ``clk`` input with the same 2.0 ns window and a hold check. ``hresetn`` keeps its 400 ps ``hclk`` budget into the AHB response outputs, and into the ``hclk`` registers it is bounded to 1.0 ns without a hold check.
 
 The partitions have separate budgets, which matter only to a user of their views. The bank's ports and the hub's ports between partitions have 500 ps in and 820 ps out. The hub's ``ret_*`` pins have 650 ps in and 600 ps out, its ``rel_*`` pins 450 ps in and 500 ps out, its west record inputs 600 ps and its east record inputs 400 ps. ``cg_en`` has 150 ps, counted from the clock at the partition's pin. The minimum input delay at a partition is 20 ps. At the hub's return pins that is the top's fastest path from a chip return input, 21.9 ps at FF with the early derate (the top's timing in release_1_2). The Partition floorplans note derives these figures.
 

@@ -26,7 +26,7 @@ Port                Dir   Width Meaning
 ``adm_tag``         out   9     Tag of the packet admitted in this cycle; valid while ``adm_ready`` is high
 =================== ===== ===== =============================================================
 
-A packet is admitted in every cycle in which ``adm_valid`` and ``adm_ready`` are both high. Tags are issued in order 0, 1, 2, ... 511, 0, and each tag is issued again only after its entry has become free. ``adm_ready`` and ``adm_tag`` are registered outputs. ``adm_ready`` is low while the core is in reset, until the core holds the configuration after either reset, while any of the three return links is down, and while the next tag's entry is still in use or in quarantine. Once that entry is free, ``adm_ready`` rises within 16 cycles of the record of its previous packet, or within 40 cycles of the last late return of a quarantined entry at the pins. A mask of zero completes the packet at admission.
+A packet is admitted in every cycle in which ``adm_valid`` and ``adm_ready`` are both high. Tags are issued in order 0, 1, 2, ... 511, 0, and each tag is issued again only after its entry has become free. An entry is free once its bank has read the record, so while the release waits for a credit or the receiver's link, a tag can be issued again before the previous packet's record has left. ``adm_ready`` and ``adm_tag`` are registered outputs. ``adm_ready`` is low while the core is in reset, until the core holds the configuration after either reset, while any of the three return links is down, and while the next tag's entry is still in use or in quarantine. Once that entry is free, ``adm_ready`` rises within 16 cycles of the record of its previous packet, or within 40 cycles of the last late return of a quarantined entry at the pins. Once the other conditions hold, ``adm_ready`` rises within 3 cycles of the last return link coming up, and the core holds the configuration within 16 ``hclk`` cycles after either reset ends. A mask of zero completes the packet at admission.
 
 Returns (north)
 ~~~~~~~~~~~~~~~
@@ -100,7 +100,7 @@ Port              Dir   Width Meaning
 
 Each reset must stay low for at least 4 cycles of its own clock. ``test_mode`` is 0 in functional operation.
 
-All control outputs are known from the 4th ``clk`` cycle after ``rst_n`` falls, power-on included, and ``ahb_hreadyout`` and ``ahb_hresp`` are known while ``hresetn`` is low. The core leaves reset 3 ``clk`` cycles after ``rst_n`` rises. ``adm_ready`` and the block's link-ups are low from the 4th cycle after ``rst_n`` falls. A core-register access in the first ``hclk`` cycles after ``rst_n`` rises, or one that a core reset overtakes, ends with either ERROR or a correct OKAY, and never hangs. ``adm_ready`` falls within 5 ``clk`` cycles of ``hresetn`` falling. While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY straight from the pin, and for up to 3 ``hclk`` cycles after it rises ``ahb_hreadyout`` is low, so a transfer in the first cycle after the reset waits and is then taken.
+All control outputs are known from the 4th ``clk`` cycle after ``rst_n`` falls, power-on included, and ``ahb_hreadyout`` and ``ahb_hresp`` are known while ``hresetn`` is low. The core leaves reset 3 ``clk`` cycles after ``rst_n`` rises. ``adm_ready`` and the block's link-ups are low from the 4th cycle after ``rst_n`` falls. A core-register access in the first 8 ``hclk`` cycles after ``rst_n`` rises, or one that a core reset overtakes, ends with either ERROR or a correct OKAY, and never hangs. ``adm_ready`` falls within 5 ``clk`` cycles of ``hresetn`` falling. While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY straight from the pin, and for up to 3 ``hclk`` cycles after it rises ``ahb_hreadyout`` is low, so a transfer in the first cycle after the reset waits and is then taken.
 
 Merging returns
 ---------------
@@ -116,12 +116,12 @@ Release
 
 Records leave in tag order, one per packet, at most one per cycle. A packet is released when it is complete and the block holds a release credit, or after a time-out. ``rel_data`` carries the metadata and the four fields. A field that no return wrote carries the value of its ``DEFAULT_ACTIONn`` register, as held by the core when the hub takes the record.
 
-Latency. With no other traffic in the block and a release credit held, a packet whose last return is at the pins in cycle N has ``rel_valid`` high in cycle N + 7. When all three returns of the packet are at the pins in cycle N, ``rel_valid`` is high in cycle N + 9. The limit is 10 cycles.
+Latency. With no other traffic in the block and a release credit held, a packet whose last return is at the pins in cycle N has ``rel_valid`` high in cycle N + 7. When all three returns of the packet are at the pins in cycle N, ``rel_valid`` is high in cycle N + 9. A packet with mask zero admitted in cycle N has ``rel_valid`` high in cycle N + 8. The limit is 10 cycles.
 
 Sustained rate. The block admits one packet and releases one record in every cycle as long as each packet's last return is at the pins at most 503 cycles after the cycle of its admission, and waits behind no return of another packet for the same bank. This is the longest lookup latency that the block tolerates at full rate with ``ENTRIES`` = 128. We derive it as follows.
 
 * Tags are issued in order over 4 x ``ENTRIES`` = 512 tags, so at one admission per cycle every tag is due again exactly 512 cycles after its last issue, and its entry must be free by then.
-* The bank frees the entry when it reads the record. The allocator's flags and ``adm_ready`` follow while the record passes through the hub, so the tag is issued again at the earliest in the cycle in which the previous packet's record is at the output, one release latency after its last return.
+* The bank frees the entry when it reads the record. The allocator's flags and ``adm_ready`` follow while the record passes through the hub, so, with the release running, the tag is issued again at the earliest in the cycle in which the previous packet's record is at the output, one release latency after its last return.
 * Three returns at the pins in one cycle give the longest release latency, 9 cycles, so the bound is 512 - 9 = 503 cycles.
 
 Each bank merges one return per cycle, in the order given under Merging returns, and every cycle that the last return waits behind other returns to its bank comes off the 503 cycles. Counted instead to the last return's turn in its bank's queue, the bound is 512 - 7 = 505 cycles for any mix of returns. The bound limits admission only. A packet later than the bound holds ``adm_ready`` low when its tag comes round again, and with every packet at a fixed lookup latency L above 503 cycles the block admits 512 / (L + 9) packets per cycle.
@@ -152,7 +152,7 @@ The timer counts up to 65,535 cycles and holds that count until the next packet 
 
 When the head's last return and the expiry meet within a few cycles, the record is either complete with bit 9 clear, or flagged with bit 9 set. Either way it is consistent: each lookup of the packet is either merged into the fields or listed as pending in bits [12:10], never both and never neither. A return that is not merged is counted as late. The pending bits in the record are those that the entry had when the order took effect. A merge that completes the entry in the same cycle as the order is applied first, so the record then has bit 9 set and no pending bit, or bit 9 clear if the entry was read as complete. An order that meets the read of its entry is ignored. The hub sends at most one order per head, and no order while the head's record has been read and waits for a release credit.
 
-After a time-out the packet's entry stays in quarantine while any of its lookups is pending. Each return that still arrives for it clears its pending bit, writes nothing and is counted as late. The entry becomes free when no lookup is pending. If the allocator reaches the entry while it is in quarantine, it waits, and frees the entry no sooner than the quarantine interval plus 32 cycles after it began to wait, and no later than 24 cycles after that. The 32 cycles cover a return that reached the pins in time but still waits in the hub's queue. The quarantine interval is the largest ``TIMEOUT`` value that the core held two cycles after a time-out order since the core reset, so a later write to ``TIMEOUT`` can neither shorten nor disable it. Engines must return every lookup at the pins within twice the smallest nonzero ``TIMEOUT`` value that the core holds from the packet's admission until its timed-out record is at the pins, counted from the admission. The order comes no sooner than that value after the admission, and the interval is at least that value, so the wait of the quarantine interval plus 32 cycles covers every such return. A ``TIMEOUT`` lowered during a wait therefore shortens the bound of the packets that wait. A return that comes later than that, after its entry was freed, is handled like any other return for that tag, so it merges into a new packet that holds the tag and waits for that engine. That packet then loses its own pending bit, and its own return can in turn land in the next packet with the tag, so one overdue return can spoil a chain of packets while the engine keeps missing the bound.
+After a time-out the packet's entry stays in quarantine while any of its lookups is pending. Each return that still arrives for it clears its pending bit, writes nothing and is counted as late. The entry becomes free when no lookup is pending. If the allocator reaches the entry while it is in quarantine, it waits, and frees the entry no sooner than the quarantine interval plus 32 cycles after it began to wait, and no later than 24 cycles after that. The 32 cycles cover a return that reached the pins in time but still waits in the hub's queue. The quarantine interval is the largest ``TIMEOUT`` value that the core held two cycles after a time-out order since the core reset, so a later write to ``TIMEOUT`` can neither shorten nor disable it. An order that raises the interval during a wait lengthens that wait. Engines must return every lookup at the pins within twice the smallest nonzero ``TIMEOUT`` value that the core holds from the packet's admission until its timed-out record is at the pins, counted from the admission. The order comes no sooner than that value after the admission, and the interval is at least that value, so the wait of the quarantine interval plus 32 cycles covers every such return. A ``TIMEOUT`` lowered during a wait therefore shortens the bound of the packets that wait. A return that comes later than that, after its entry was freed, is handled like any other return for that tag, so it merges into a new packet that holds the tag and waits for that engine. That packet then loses its own pending bit, and its own return can in turn land in the next packet with the tag, so one overdue return can spoil a chain of packets while the engine keeps missing the bound.
 
 An engine reset loses the lookups that the engine holds. The packets that wait on them, including those admitted up to 4 cycles after the engine's link-up falls at the pins, complete only by time-out, so ``TIMEOUT`` must be nonzero wherever an engine can be reset while the block runs.
 
@@ -171,20 +171,20 @@ The three return ports and the release port are credit links, each with a regist
 * A return that arrives while its link is down, or while the engine holds no credit, is dropped and counted as a protocol error, and takes no buffer entry.
 * The release receiver may grant at most 255 entries. One that grants 8 or more and returns each credit within 2 cycles of the record sustains one release per cycle.
 * The hub takes a record only in a cycle in which ``rel_receiver_up`` is high, the link is up and a credit is held. ``rel_valid`` is high in cycle N + 1 only if ``rel_receiver_up`` was high in cycle N, and the receiver accepts a record in the first cycle in which its link-up is low.
-* If ``rel_receiver_up`` is low in the cycle after a take, the record is held in the output register and sent once the link is up again and a new credit is held. No other record is taken meanwhile, so no record is lost on the block's side.
+* The hub takes a record two cycles before it is at the output. If ``rel_receiver_up`` is low in the cycle after a take, the record is held in the output register and sent once the link is up again and a new credit is held. No other record is taken meanwhile, so no record is lost on the block's side and no record is sent twice.
 
 So a reset on either side of a link restarts it, and the sender ends with exactly as many credits as the receiver has free entries.
 
 Registers
 ---------
 
-All registers are 32 bits wide at word addresses. Only 32-bit transfers (``ahb_hsize`` = 2) are supported, and any other size gets an ERROR response. Addresses not in the table, and bits not named in it, read as zero and ignore writes, with an OKAY response. Writes to read-only registers are ignored.
+All registers are 32 bits wide at word addresses. Only 32-bit transfers (``ahb_hsize`` = 2) are supported, and any other size gets an ERROR response and writes nothing. Addresses not in the table, and bits not named in it, read as zero and ignore writes, with an OKAY response. Writes to read-only registers are ignored.
 
 ============ ====================== ===== ============= ==============================================================
 Address      Name                   Type  Reset         Fields
 ============ ====================== ===== ============= ==============================================================
 0x000        ``ID``                 RO    0x4C524D10    Block identifier
-0x004        ``STATUS``             RO    0             [0] core holds the configuration, [3:1] return links up (EM, LPM, TCAM), [4] release link up, [5] injection armed, [25:16] packets in flight
+0x004        ``STATUS``             RO    0             [0] core holds the configuration, [3:1] return links up (EM, LPM, TCAM), [4] release link up, [5] injection armed, [25:16] packets admitted whose records have not left (entries in quarantine are not counted)
 0x008        ``TIMEOUT``            RW    0             [15:0] head-of-line time-out in core cycles, 0 disables
 0x00C        ``ECC_INJECT``         RW    0             [0] arm (write 1, reads 0), [2:1] bank, [3] memory kind (0 metadata, 1 result), [5:4] memory number (0 to 3 for metadata, 0 or 1 for results), [13:8] bit A, [21:16] bit B, [22] flip bit B too
 0x010-0x01C  ``DEFAULT_ACTION0-3``  RW    0             [23:0] value released for an unwritten field n
@@ -199,7 +199,7 @@ The counters saturate at 0xFFFF and clear only with the core reset. Every return
 
 Configuration transfer. ``TIMEOUT`` and the default actions are copied to the core as one set through a request and acknowledge handshake. A write to either is taken with no wait state, and the core receives the new set within 16 ``hclk`` cycles. The whole set is sent again whenever either domain leaves reset.
 
-Injection. Writing ``ECC_INJECT`` with bit 0 set arms an injection in the core. It flips bit A (and bit B when bit 22 is set) of the 64-bit word of the next write to the chosen memory of the chosen bank, and then disarms. For a result memory only bits that the write's mask covers change, and a result write always covers at least one field. An injection written while the core is in reset, or less than 8 ``hclk`` cycles before a core reset, may be discarded.
+Injection. Writing ``ECC_INJECT`` with bit 0 set arms an injection in the core. It flips bit A (and bit B when bit 22 is set) of the 64-bit word of the next write to the chosen memory of the chosen bank, and then disarms. For a result memory only bits that the write's mask covers change, and a result write always covers at least one field. An injection written while the core is in reset, or less than 8 ``hclk`` cycles before a core reset, may be discarded. A core reset disarms an armed injection, and an AHB reset leaves it armed. A write while an injection is armed replaces it when it names the same bank, and arms a second one when it names another bank.
 
 Resets
 ------

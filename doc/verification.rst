@@ -119,7 +119,7 @@ Each has a ``-fails`` target that runs it on a stored bad input under ``tests/ca
 
 The release latency check runs the ``latency`` run and reads its ``FIGURE release_latency`` line. It fails with exit code 1 when the figure is over 10 cycles, and with 2 when the line is missing or unreadable, or the run fails for another reason. Its bad case (``tests/cases/release_latency_receiver_delay.txt``) gives the bench ``+receiver_delay=2``, which delays the records by two cycles in the bench's own output model and leaves the RTL as it is. The check then reads 11 cycles and fails with exit code 1 (run check_release_latency). A missing and an unreadable figure line were tried once by hand with a stand-in for the bench and gave exit code 2. They have no stored case.
 
-The idle-power check takes its sustained activity from the ``workload`` run's window, so it now measures against the full-occupancy run above. It refuses a window with fewer than 480 tags in flight at its lowest (``in_flight_min``), so that a shorter-latency workload cannot pass for full load. That guard was seen to refuse the RTL bench run with ``+latency_bound=300`` (308 tags). Neither ``make check-idle-power`` nor ``make check-idle-power-fails`` has run against the new window, because they need the routed netlists and parasitics of every level, which were not built for this change. The idle-power figure in the README (9.1%) is still the one measured against the old window, with lookup latencies of 9 to 39 cycles.
+The idle-power check takes its sustained activity from the ``workload`` run's window, so it measures against the full-occupancy run above. It refuses a window with fewer than 480 tags in flight at its lowest (``in_flight_min``), so that a shorter-latency workload cannot pass for full load. That guard was seen to refuse the RTL bench run with ``+latency_bound=300`` (308 tags). Against this window, run release_1_3 measured 10.0% of the sustained run for the base and for B0, and the check's bad input failed as it must.
 
 Coverage
 --------

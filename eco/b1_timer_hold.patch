@@ -21,8 +21,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  When the head's last return and the expiry meet within a few cycles, the record is either complete with bit 9 clear, or flagged with bit 9 set. Either way it is consistent: each lookup of the packet is either merged into the fields or listed as pending in bits [12:10], never both and never neither. A return that is not merged is counted as late. The pending bits in the record are those that the entry had when the order took effect. A merge that completes the entry in the same cycle as the order is applied first, so the record then has bit 9 set and no pending bit, or bit 9 clear if the entry was read as complete. An order that meets the read of its entry is ignored. The hub sends at most one order per head, and no order while the head's record has been read and waits for a release credit.
  
--After a time-out the packet's entry stays in quarantine while any of its lookups is pending. Each return that still arrives for it clears its pending bit, writes nothing and is counted as late. The entry becomes free when no lookup is pending. If the allocator reaches the entry while it is in quarantine, it waits, and frees the entry no sooner than the quarantine interval plus 32 cycles after it began to wait, and no later than 24 cycles after that. The 32 cycles cover a return that reached the pins in time but still waits in the hub's queue. The quarantine interval is the largest ``TIMEOUT`` value that the core held two cycles after a time-out order since the core reset, so a later write to ``TIMEOUT`` can neither shorten nor disable it. Engines must return every lookup at the pins within twice the smallest nonzero ``TIMEOUT`` value that the core holds from the packet's admission until its timed-out record is at the pins, counted from the admission. The order comes no sooner than that value after the admission, and the interval is at least that value, so the wait of the quarantine interval plus 32 cycles covers every such return. A ``TIMEOUT`` lowered during a wait therefore shortens the bound of the packets that wait. A return that comes later than that, after its entry was freed, is handled like any other return for that tag, so it merges into a new packet that holds the tag and waits for that engine. That packet then loses its own pending bit, and its own return can in turn land in the next packet with the tag, so one overdue return can spoil a chain of packets while the engine keeps missing the bound.
-+After a time-out the packet's entry stays in quarantine while any of its lookups is pending. Each return that still arrives for it clears its pending bit, writes nothing and is counted as late. The entry becomes free when no lookup is pending. If the allocator reaches the entry while it is in quarantine, it waits, and frees the entry no sooner than the quarantine interval plus 32 cycles after it began to wait, and no later than 24 cycles after that. The 32 cycles cover a return that reached the pins in time but still waits in the hub's queue. The quarantine interval is the largest ``TIMEOUT`` value that the core held two cycles after a time-out order since the core reset, so a later write to ``TIMEOUT`` can neither shorten nor disable it. Engines must return every lookup at the pins within twice the smallest nonzero ``TIMEOUT`` value that the core holds from the packet's admission until its timed-out record is at the pins, counted from the admission. The order comes no sooner than that value after the admission, and the interval is at least that value, so the wait of the quarantine interval plus 32 cycles covers every such return. A ``TIMEOUT`` lowered during a wait therefore shortens the bound of the packets that wait. The time-out event, the quarantine interval and the late returns follow each order exactly as they would without the link-up term, and the bound is the same, since the hold only makes an order later. A return that comes later than that, after its entry was freed, is handled like any other return for that tag, so it merges into a new packet that holds the tag and waits for that engine. That packet then loses its own pending bit, and its own return can in turn land in the next packet with the tag, so one overdue return can spoil a chain of packets while the engine keeps missing the bound.
+-After a time-out the packet's entry stays in quarantine while any of its lookups is pending. Each return that still arrives for it clears its pending bit, writes nothing and is counted as late. The entry becomes free when no lookup is pending. If the allocator reaches the entry while it is in quarantine, it waits, and frees the entry no sooner than the quarantine interval plus 32 cycles after it began to wait, and no later than 24 cycles after that. The 32 cycles cover a return that reached the pins in time but still waits in the hub's queue. The quarantine interval is the largest ``TIMEOUT`` value that the core held two cycles after a time-out order since the core reset, so a later write to ``TIMEOUT`` can neither shorten nor disable it. An order that raises the interval during a wait lengthens that wait. Engines must return every lookup at the pins within twice the smallest nonzero ``TIMEOUT`` value that the core holds from the packet's admission until its timed-out record is at the pins, counted from the admission. The order comes no sooner than that value after the admission, and the interval is at least that value, so the wait of the quarantine interval plus 32 cycles covers every such return. A ``TIMEOUT`` lowered during a wait therefore shortens the bound of the packets that wait. A return that comes later than that, after its entry was freed, is handled like any other return for that tag, so it merges into a new packet that holds the tag and waits for that engine. That packet then loses its own pending bit, and its own return can in turn land in the next packet with the tag, so one overdue return can spoil a chain of packets while the engine keeps missing the bound.
++After a time-out the packet's entry stays in quarantine while any of its lookups is pending. Each return that still arrives for it clears its pending bit, writes nothing and is counted as late. The entry becomes free when no lookup is pending. If the allocator reaches the entry while it is in quarantine, it waits, and frees the entry no sooner than the quarantine interval plus 32 cycles after it began to wait, and no later than 24 cycles after that. The 32 cycles cover a return that reached the pins in time but still waits in the hub's queue. The quarantine interval is the largest ``TIMEOUT`` value that the core held two cycles after a time-out order since the core reset, so a later write to ``TIMEOUT`` can neither shorten nor disable it. An order that raises the interval during a wait lengthens that wait. Engines must return every lookup at the pins within twice the smallest nonzero ``TIMEOUT`` value that the core holds from the packet's admission until its timed-out record is at the pins, counted from the admission. The order comes no sooner than that value after the admission, and the interval is at least that value, so the wait of the quarantine interval plus 32 cycles covers every such return. A ``TIMEOUT`` lowered during a wait therefore shortens the bound of the packets that wait. The time-out event, the quarantine interval and the late returns follow each order exactly as they would without the link-up term, and the bound is the same, since the hold only makes an order later. A return that comes later than that, after its entry was freed, is handled like any other return for that tag, so it merges into a new packet that holds the tag and waits for that engine. That packet then loses its own pending bit, and its own return can in turn land in the next packet with the tag, so one overdue return can spoil a chain of packets while the engine keeps missing the bound.
  
  An engine reset loses the lookups that the engine holds. The packets that wait on them, including those admitted up to 4 cycles after the engine's link-up falls at the pins, complete only by time-out, so ``TIMEOUT`` must be nonzero wherever an engine can be reset while the block runs.
  
