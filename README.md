@@ -104,7 +104,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 
 ## Commands
 
-The landing test is `make ci` (called by `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants` at every level, the bank's flow through global placement with its constraint and floorplan checks, the floorplan check on a bad input, and `signoff run --early` at every level.
+The landing test is `make ci` (called by `.ci/run`). It runs `signoff run --only lock,design,bench,coverage,mutants` at every level, applies the B0 and B1 patches to copies of the tree and runs `signoff run --only lock,design,bench` on `lrm_bank_eco`, `lrm_top_eco`, `lrm_hub_b1` and `lrm_top_b1`, the bank's flow through global placement with its constraint and floorplan checks, the floorplan check on a bad input, and `signoff run --early` at every level.
 
 | Command | What it does |
 |---|---|
