@@ -6,7 +6,7 @@ The block is verified at the top level by one self-checking testbench, ``tb/lrm_
 Bench runs
 ----------
 
-Each run is selected by ``+test=NAME``. All twelve take about three seconds together in Verilator (``make sim-all``), most of it in ``ecc``, ``quarantine`` and ``protocol``. In the sign-off bench check they take 4.3 to 4.5 seconds and the check 37 to 40 seconds with its build (table below).
+Each run is selected by ``+test=NAME``. All fourteen take about three seconds together in Verilator (``make sim-all``), most of it in ``ecc``, ``quarantine`` and ``protocol``. In the sign-off bench check they take 4.3 to 4.5 seconds and the check 37 to 40 seconds with its build (table below).
 
 =============== ==========================================================================================
 Run             What it checks
@@ -23,6 +23,8 @@ Run             What it checks
 ``protocol``    Returns for free entries and for engines that are not pending, counted, ``PROTO_COUNT`` driven to 0xFFFF
 ``mixed``       Random soak: masks, latencies, slow receiver, answers after a time-out, defaults changed under traffic
 ``quarantine``  Forced quarantine ends, ``TIMEOUT`` written to zero in quarantine, late and overdue returns, a raised ``TIMEOUT`` landing 1 to 5 cycles after an order
+return_credit   Engine resets on every port with the block's link-up high, returns without a credit from the engine's link-up through the cycle of the first credit pulse: dropped and counted, the lookup on that pulse merged, 8 credits at the end
+release_credit  Core resets of 4 to 8 cycles with a release credit pulse in the last cycle before ``rel_block_up`` rises: no record leaves until the receiver grants on the link
 =============== ==========================================================================================
 
 The bench's models start the memories from random contents, so an unwritten result field is never checked. The engine models discard their lookups when they see the block's link-up low.

@@ -309,6 +309,9 @@ module lrm_tb;
   int      eng_credit_pulses [3];
   int      credit_cycle [3];
   int      down_run;
+  bit      creditless [3];          // returns without a credit from the link-up to the first pulse
+  int      creditless_first [3];
+  int      creditless_last [3];     // the one sent with the first pulse on the wire
 
   // RELEASE RECEIVER
   int rx_occ;
@@ -319,6 +322,7 @@ module lrm_tb;
   bit rx_seen_block_up;
   int rel_count;
   int no_credit_cycles;
+  int rx_stray_cycle;            // a credit pulse in this cycle with the block's link-up low
 
   // TIMER CYCLES
   // tm_count holds, for each cycle, the number of cycles so far in which the head-of-line
@@ -1248,6 +1252,14 @@ module lrm_tb;
     end
     rx_seen_block_up = s_rel_up && rel_receiver_up;
 
+    // A stray pulse is driven only while the block's link-up is low, so it counts for
+    // nothing and rx_granted stays as it is.
+    if (cycle == rx_stray_cycle) begin
+      if (s_rel_up)
+        fail("bench: stray release credit planned with rel_block_up high");
+      rel_credit = 1'b1;
+    end
+
     // ADMISSION
     if (!offer_active && adm_q.size() > 0 && cycle >= adm_enable_cycle) begin
       offer = adm_q.pop_front();
@@ -1340,6 +1352,20 @@ module lrm_tb;
         l.ret = rand_ret(9'(rand32()));
         l.bogus = 1'b1;
         send = 1'b1;
+      end else if (creditless[p] && ret_engine_up[p] && s_block_up[p]) begin
+        // The engine counts a pulse on the wire only at the edge that samples this
+        // return, so the return in the pulse's own cycle has no credit either.
+        if (eng_credits[p] != 0)
+          fail("bench: return without a credit planned while the engine holds credits");
+        l.ret = rand_ret(9'(rand32()));
+        l.bogus = 1'b1;
+        send = 1'b1;
+        if (creditless_first[p] == NONE)
+          creditless_first[p] = cycle;
+        if (s_credit[p]) begin
+          creditless_last[p] = cycle;
+          creditless[p] = 1'b0;
+        end
       end
 
       if (send) begin
@@ -3578,6 +3604,85 @@ module lrm_tb;
     check_counters("end of protocol");
   endtask
 
+  // RETURN CREDIT AFTER AN ENGINE RESET
+  // The engine drops its link-up for 8 cycles while the block's stays high. From its
+  // link-up to the first credit pulse it sends a return in every cycle, the last one in
+  // the pulse's own cycle, and none of them has a credit. The packet's lookup follows in
+  // the next cycle on that pulse.
+  task automatic test_return_credit();
+    int seq;
+    int slot;
+    set_config(0, rand_defaults());
+    for (int p = 0; p < 3; p++) begin
+      admit(rand_meta(), 3'b001 << p, 3'b000, seq);
+      slot = seq % RING;
+      wait_cycles(20);
+      engine_down_req[p] = 1'b1;
+      wait_cycles(1);
+      engine_down_req[p] = 1'b0;
+      creditless[p] = 1'b1;
+      wait_until_cycle(engine_down_cycle[p] + LINK_LOW_MIN);
+      send_after(p, rand_ret(9'(seq_tag(seq))), cycle + 1);
+      wait_released(seq, 200);
+      $display("port %0d: link-up in cycle %0d, returns without a credit in cycles %0d to %0d, lookup in cycle %0d", p,
+               engine_down_cycle[p] + LINK_LOW_MIN, creditless_first[p], creditless_last[p], pk_arr_cycle[slot][0]);
+      if (creditless[p] || creditless_first[p] == creditless_last[p])
+        fail($sformatf("bench: no cycle without a pulse before the first credit pulse on port %0d", p));
+      else if (pk_narr[slot] != 1 || pk_arr_cycle[slot][0] != creditless_last[p] + 1)
+        fail($sformatf("bench: lookup on port %0d not returned in the cycle after the first pulse", p));
+      creditless[p] = 1'b0;
+      wait_cycles(40);
+      check_credits_full($sformatf("after a return in the first pulse's cycle on port %0d", p));
+    end
+    check_counters("after returns in the first pulse's cycle");
+
+    // traffic on every port afterwards
+    set_config(200, rand_defaults());
+    for (int i = 0; i < 100; i++)
+      push_packet(rand_meta(), 3'(rand32()), 3'b111);
+    wait_quiet(2000);
+    check_credits_full("after traffic following the engine resets");
+    check_counters("after traffic following the engine resets");
+    check_status("after traffic following the engine resets");
+  endtask
+
+  // RELEASE CREDIT BEFORE THE LINK-UP
+  // The receiver stays up through a core reset and offers no entry, yet drives one
+  // credit pulse in the last cycle before rel_block_up rises. A packet without lookups
+  // then waits for the receiver's first grant on the link.
+  task automatic test_release_credit();
+    int seq;
+    int depth;
+    set_config(0, rand_defaults());
+    depth = rx_depth;
+    for (int width = 4; width <= 8; width++) begin
+      wait_quiet(300);
+      rx_depth = 0;
+      core_reset_pulse(width);
+      rx_stray_cycle = core_release_cycle + LINK_UP_STEP - 1;
+      admit(rand_meta(), 3'b000, 3'b000, seq);
+      wait_cycles(40);
+      if (rel_seq > seq)
+        fail($sformatf("record of tag %0d released with no release credit granted since the link-up",
+                       seq_tag(seq)));
+      rx_depth = depth;
+      wait_released(seq, 100);
+      $display("reset of %0d cycles: stray credit in cycle %0d, admission in cycle %0d, record in cycle %0d", width,
+               rx_stray_cycle, pk_adm[seq % RING], pk_rel[seq % RING]);
+      wait_cycles(20);
+      check_credits_full($sformatf("after a stray release credit behind a reset of %0d cycles", width));
+    end
+
+    // traffic afterwards
+    set_config(200, rand_defaults());
+    for (int i = 0; i < 100; i++)
+      push_packet(rand_meta(), 3'(rand32()), 3'b111);
+    wait_quiet(2000);
+    check_credits_full("after traffic following the stray release credits");
+    check_counters("after traffic following the stray release credits");
+    check_status("after traffic following the stray release credits");
+  endtask
+
   // MAIN
   initial begin
     rst_n = 1'b0;
@@ -3639,6 +3744,10 @@ module lrm_tb;
     slot_block = 16;
     perm_block = -1;
     flood = '{1'b0, 1'b0, 1'b0};
+    creditless = '{1'b0, 1'b0, 1'b0};
+    creditless_first = '{NONE, NONE, NONE};
+    creditless_last = '{NONE, NONE, NONE};
+    rx_stray_cycle = NONE;
 
     core_reset_req = 1'b1;
     core_assert_cycle = 0;
@@ -3728,6 +3837,8 @@ module lrm_tb;
       "mixed": test_mixed();
       "quarantine": test_quarantine();
       "saturation": test_saturation();
+      "return_credit": test_return_credit();
+      "release_credit": test_release_credit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -2,7 +2,7 @@ SIM_DIR := $(BUILD)/sim
 SIM_RTL := rtl/lrm_pkg.sv $(filter-out rtl/lrm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx2_ASAP7_75t_R.sv
 SIM_BENCH := tb/lrm_tb.sv
-SIM_TESTS := workload idle latency reset_core reset_ahb timeout ecc ties links protocol mixed quarantine
+SIM_TESTS := workload idle latency reset_core reset_ahb timeout ecc ties links protocol mixed quarantine return_credit release_credit
 # Runs outside the landing set, too long for it
 SIM_LONG_TESTS := saturation
 SIM_BIN := $(SIM_DIR)/Vlrm_tb
