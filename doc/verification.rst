@@ -8,24 +8,24 @@ Bench runs
 
 Each run is selected by ``+test=NAME``. All fourteen take about three seconds together in Verilator (``make sim-all``), most of it in ``ecc``, ``quarantine`` and ``protocol``. In the sign-off bench check they take 4.3 to 4.5 seconds and the check 37 to 40 seconds with its build (table below).
 
-=============== ==========================================================================================
-Run             What it checks
-=============== ==========================================================================================
-``workload``    Admission every cycle, three returns per packet in random order 470 to 500 cycles after admission, so the tag space wraps nearly full; prints the rate, latency and occupancy figures
-``idle``        Reset done and no traffic, for the idle-power figure
-``latency``     Three same-cycle returns for the head, and the other masks, no other traffic; prints ``release_latency``
-``reset_core``  ``rst_n`` alone in mid-traffic and while idle, with an access in the first cycle after it
-``reset_ahb``   ``hresetn`` alone, the same way, and the register values that hold after it
-``timeout``     Expiry swept around the head's completion, lost and late returns at full tag space
-``ecc``         Single and double errors injected into every memory, memories started from random contents, admissions swept across an injection command's arrival
-``ties``        Equal priorities from two ports with a backlog in front of the earlier one, both updates on one field, deep bank queues
-``links``       Engine and receiver resets and short link drops, idle and under traffic, credits restored
-``protocol``    Returns for free entries and for engines that are not pending, counted, ``PROTO_COUNT`` driven to 0xFFFF
-``mixed``       Random soak: masks, latencies, slow receiver, answers after a time-out, defaults changed under traffic
-``quarantine``  Forced quarantine ends, ``TIMEOUT`` written to zero in quarantine, late and overdue returns, a raised ``TIMEOUT`` landing 1 to 5 cycles after an order
-return_credit   Engine resets on every port with the block's link-up high, returns without a credit from the engine's link-up through the cycle of the first credit pulse: dropped and counted, the lookup on that pulse merged, 8 credits at the end
-release_credit  Core resets of 4 to 8 cycles with a release credit pulse in the last cycle before ``rel_block_up`` rises: no record leaves until the receiver grants on the link
-=============== ==========================================================================================
+=================== ==========================================================================================
+Run                 What it checks
+=================== ==========================================================================================
+``workload``        Admission every cycle, three returns per packet in random order 470 to 500 cycles after admission, so the tag space wraps nearly full; prints the rate, latency and occupancy figures
+``idle``            Reset done and no traffic, for the idle-power figure
+``latency``         Three same-cycle returns for the head, and the other masks, no other traffic; prints ``release_latency``
+``reset_core``      ``rst_n`` alone in mid-traffic and while idle, with an access in the first cycle after it
+``reset_ahb``       ``hresetn`` alone, the same way, and the register values that hold after it
+``timeout``         Expiry swept around the head's completion, lost and late returns at full tag space
+``ecc``             Single and double errors injected into every memory, memories started from random contents, admissions swept across an injection command's arrival
+``ties``            Equal priorities from two ports with a backlog in front of the earlier one, both updates on one field, deep bank queues
+``links``           Engine and receiver resets and short link drops, idle and under traffic, credits restored
+``protocol``        Returns for free entries and for engines that are not pending, counted, ``PROTO_COUNT`` driven to 0xFFFF
+``mixed``           Random soak: masks, latencies, slow receiver, answers after a time-out, defaults changed under traffic
+``quarantine``      Forced quarantine ends, ``TIMEOUT`` written to zero in quarantine, late and overdue returns, a raised ``TIMEOUT`` landing 1 to 5 cycles after an order
+``return_credit``   Engine resets on every port with the block's link-up high, returns without a credit from the engine's link-up through the cycle of the first credit pulse: dropped and counted, the lookup on that pulse merged, 8 credits at the end
+``release_credit``  Core resets of 4 to 8 cycles with a release credit pulse in the last cycle before ``rel_block_up`` rises: no record leaves until the receiver grants on the link
+=================== ==========================================================================================
 
 The bench's models start the memories from random contents, so an unwritten result field is never checked. The engine models discard their lookups when they see the block's link-up low.
 

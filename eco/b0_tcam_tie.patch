@@ -29,14 +29,14 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -18,7 +18,7 @@
- ``reset_ahb``   ``hresetn`` alone, the same way, and the register values that hold after it
- ``timeout``     Expiry swept around the head's completion, lost and late returns at full tag space
- ``ecc``         Single and double errors injected into every memory, memories started from random contents, admissions swept across an injection command's arrival
--``ties``        Equal priorities from two ports with a backlog in front of the earlier one, both updates on one field, deep bank queues
-+``ties``        Equal priorities from two ports with a backlog in front of the earlier one and from each ordered port pair at every priority, both updates on one field, deep bank queues
- ``links``       Engine and receiver resets and short link drops, idle and under traffic, credits restored
- ``protocol``    Returns for free entries and for engines that are not pending, counted, ``PROTO_COUNT`` driven to 0xFFFF
- ``mixed``       Random soak: masks, latencies, slow receiver, answers after a time-out, defaults changed under traffic
+ ``reset_ahb``       ``hresetn`` alone, the same way, and the register values that hold after it
+ ``timeout``         Expiry swept around the head's completion, lost and late returns at full tag space
+ ``ecc``             Single and double errors injected into every memory, memories started from random contents, admissions swept across an injection command's arrival
+-``ties``            Equal priorities from two ports with a backlog in front of the earlier one, both updates on one field, deep bank queues
++``ties``            Equal priorities from two ports with a backlog in front of the earlier one and from each ordered port pair at every priority, both updates on one field, deep bank queues
+ ``links``           Engine and receiver resets and short link drops, idle and under traffic, credits restored
+ ``protocol``        Returns for free entries and for engines that are not pending, counted, ``PROTO_COUNT`` driven to 0xFFFF
+ ``mixed``           Random soak: masks, latencies, slow receiver, answers after a time-out, defaults changed under traffic
 diff -ruN a/model/lrm_ref.py b/model/lrm_ref.py
 --- a/model/lrm_ref.py
 +++ b/model/lrm_ref.py
@@ -92,7 +92,7 @@ diff -ruN a/model/lrm_ref.py b/model/lrm_ref.py
  
  
  class Model:
-@@ -194,7 +196,7 @@
+@@ -222,7 +224,7 @@
              flips, flip_memory = 0, None
              injection = self.injection
              if injection and injection["kind"] == 1 and injection["bank"] == ret["tag"] % 4:
@@ -217,7 +217,7 @@ diff -ruN a/rtl/lrm_bank_tie.sv b/rtl/lrm_bank_tie.sv
 diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
 --- a/tb/lrm_tb.sv
 +++ b/tb/lrm_tb.sv
-@@ -478,24 +478,28 @@
+@@ -567,24 +567,28 @@
    endfunction
  
    // MERGE MODEL
@@ -249,7 +249,7 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
        fv[r.u1f] = 1'b1;
        fp[2*r.u1f +: 2] = r.prio;
        fd[24*r.u1f +: 24] = r.u1d;
-@@ -514,7 +518,7 @@
+@@ -603,7 +607,7 @@
      fd = '0;
      ff = '0;
      for (int k = 0; k < count; k++) begin
@@ -258,7 +258,7 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
        if (pk_arr_flip_on[slot][k])
          for (int f = 0; f < 4; f++)
            if (written[f] && f / 2 == pk_arr_flip_mem[slot][k])
-@@ -689,8 +693,8 @@
+@@ -786,8 +790,8 @@
            fd = '0;
            ff = '0;
            for (int j = 0; j < k; j++)
@@ -269,7 +269,7 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
            if (written[2*inj_mem] || written[2*inj_mem + 1]) begin
              pk_arr_flip_on[slot][k] = 1'b1;
              pk_arr_flip[slot][k] = inj_word;
-@@ -2735,10 +2739,32 @@
+@@ -3105,10 +3109,32 @@
        send_at(second, make_ret(9'(tag), 2'd1, 1'b1, 2'd1, ~winner, 1'b0, 2'd0, 24'h0), at + 4);
        send_at(third, make_ret(9'(tag), 2'd0, 1'b1, 2'd3, 24'(rand32()), 1'b0, 2'd0, 24'h0), at + 16);
        wait_quiet(300);

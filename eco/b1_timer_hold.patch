@@ -51,15 +51,15 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -19,7 +19,7 @@
- ``timeout``     Expiry swept around the head's completion, lost and late returns at full tag space
- ``ecc``         Single and double errors injected into every memory, memories started from random contents, admissions swept across an injection command's arrival
- ``ties``        Equal priorities from two ports with a backlog in front of the earlier one and from each ordered port pair at every priority, both updates on one field, deep bank queues
--``links``       Engine and receiver resets and short link drops, idle and under traffic, credits restored
-+``links``       Engine and receiver resets and short link drops, idle and under traffic, credits restored, the head-of-line timer across release link-downs (below)
- ``protocol``    Returns for free entries and for engines that are not pending, counted, ``PROTO_COUNT`` driven to 0xFFFF
- ``mixed``       Random soak: masks, latencies, slow receiver, answers after a time-out, defaults changed under traffic
- ``quarantine``  Forced quarantine ends, ``TIMEOUT`` written to zero in quarantine, late and overdue returns, a raised ``TIMEOUT`` landing 1 to 5 cycles after an order
-@@ -35,6 +35,18 @@
+ ``timeout``         Expiry swept around the head's completion, lost and late returns at full tag space
+ ``ecc``             Single and double errors injected into every memory, memories started from random contents, admissions swept across an injection command's arrival
+ ``ties``            Equal priorities from two ports with a backlog in front of the earlier one and from each ordered port pair at every priority, both updates on one field, deep bank queues
+-``links``           Engine and receiver resets and short link drops, idle and under traffic, credits restored
++``links``           Engine and receiver resets and short link drops, idle and under traffic, credits restored, the head-of-line timer across release link-downs (below)
+ ``protocol``        Returns for free entries and for engines that are not pending, counted, ``PROTO_COUNT`` driven to 0xFFFF
+ ``mixed``           Random soak: masks, latencies, slow receiver, answers after a time-out, defaults changed under traffic
+ ``quarantine``      Forced quarantine ends, ``TIMEOUT`` written to zero in quarantine, late and overdue returns, a raised ``TIMEOUT`` landing 1 to 5 cycles after an order
+@@ -37,6 +37,18 @@
  
  ``STATUS[4]`` is judged only for reads over whose wait states the release link held one value. The ``links`` run starts 64 reads through four receiver drops of 100 cycles, and 36 of them see the link up, 21 down and 7 a change (bench_links_status).
  
@@ -116,7 +116,7 @@ diff -ruN a/model/lrm_ref.py b/model/lrm_ref.py
 diff -ruN a/rtl/lrm_hub_release.sv b/rtl/lrm_hub_release.sv
 --- a/rtl/lrm_hub_release.sv
 +++ b/rtl/lrm_hub_release.sv
-@@ -113,9 +113,13 @@
+@@ -114,9 +114,13 @@
    (* keep *) logic [BANKS-1:0] order;
    (* keep *) logic             expire;
  
@@ -144,7 +144,7 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
    bit slot_mode;
    int slot_block;                // packets per engine permutation in slot mode
    int perm [3][256];
-@@ -435,9 +437,10 @@
+@@ -439,9 +441,10 @@
      return e >= ep_count - 64 && ep_start[e % 64] <= to && ep_end[e % 64] >= from;
    endfunction
  
@@ -157,7 +157,7 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
    endfunction
  
    // Earliest and latest cycle of a time-out order for a head that began between cycles
-@@ -1245,8 +1248,10 @@
+@@ -1249,8 +1252,10 @@
        rx_occ = 0;
      end else if (!receiver_down_req && !rel_receiver_up && cycle >= receiver_down_cycle + LINK_LOW_MIN) begin
        rel_receiver_up = 1'b1;
@@ -169,7 +169,7 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
        rel_credit = 1'b1;
        rx_granted++;
      end
-@@ -2646,6 +2651,26 @@
+@@ -2672,6 +2677,26 @@
        wait_cycles(48);
        send_after(2, rand_ret(9'(seq_tag(seq))), cycle + 1);
      end
@@ -196,7 +196,7 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
      wait_quiet(400);
      check_counters("after the saturation waits");
    endtask
-@@ -3420,6 +3445,359 @@
+@@ -3446,6 +3471,359 @@
      check_credits_full("after link drops");
      check_counters("after link drops");
      check_status("after link drops");
@@ -556,7 +556,7 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
    endtask
  
    // The withheld lookups of a packet come back a little after its timed-out record.
-@@ -3653,6 +4031,8 @@
+@@ -3758,6 +4136,8 @@
      pct_oldest = 50;
      rx_depth = 8;
      rx_drain_pct = 100;
@@ -565,7 +565,7 @@ diff -ruN a/tb/lrm_tb.sv b/tb/lrm_tb.sv
      if (!$value$plusargs("receiver_delay=%d", rx_delay))
        rx_delay = 0;
      if (rx_delay < 0 || rx_delay > 7) begin
-@@ -3736,8 +4116,10 @@
+@@ -3845,8 +4225,10 @@
        watchdog = 100000;
      if (test_name == "protocol")
        watchdog = 40000;
