@@ -34,14 +34,16 @@ ci:
 CI_ECO_LEVELS := lrm_bank_eco lrm_top_eco lrm_hub_b1 lrm_top_b1
 CI_ECO_CHECKS ?= lock,design,bench
 
+# The base levels and the patched configurations run side by side.
 ci-function:
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_$$level || exit 1; \
-	done
 	@$(MAKE) --no-print-directory eco-src b1-src
-	@for level in $(CI_ECO_LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(CI_ECO_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_$$level || exit 1; \
-	done
+	@( for level in $(CI_ECO_LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_ECO_CHECKS) -j 2 --out $(BUILD)/signoff/ci_$$level || exit 1; \
+	done ) > $(BUILD)/ci_eco.log 2>&1 & eco=$$!; \
+	status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_$$level || { status=1; break; }; \
+	done; \
+	wait $$eco || status=1; cat $(BUILD)/ci_eco.log; exit $$status
 
 BANK_PLACED := $(BUILD)/lrm_bank/results/asap7/lrm_bank/base/3_3_place_gp.odb
 HUB_SYNTH := $(BUILD)/lrm_hub/results/asap7/lrm_hub/base/1_2_yosys.v
