@@ -348,6 +348,51 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 puts "ECO: $slew_sized slew drivers to a larger drive, [sta::max_slew_violation_count] pins over [format %.0f $slew_target] ps left"
+
+# HOLD
+# The tree's own hold repair works at placement. On the routed hub of the
+# release build with the mended credit RTL, the root gate drove its 32 fF
+# branch with a 258 ps slew at SS, so the buffers' entries were clocked
+# 109 ps after the return registers that feed them and 43 of them missed
+# hold by up to 14.8 ps at SS, and one lane's scan input by 1.6 ps at FF.
+# Each register pin under the hold margin at any corner takes a BUFx2 in
+# front of it, placed on its register for the legalizer, where its setup
+# slack keeps the buffer's delay (30 ps at SS) above the setup margin.
+set hold_margin 3.0
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hold_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    lappend ends [get_property $path endpoint]
+  }
+  set count 0
+  foreach pin $ends {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [get_property $pin slack_max] < $setup_margin + 40.0} {
+      continue
+    }
+    set net [$db_pin getNet]
+    set name hold_buffer_[incr hold_buffers]
+    set buffer [odb::dbInst_create $block $hold_master $name]
+    set buffered [odb::dbNet_create $block ${name}_net]
+    $db_pin disconnect
+    $db_pin connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set location [[$db_pin getInst] getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    dict set resized $name 1
+    incr count
+  }
+  report_slack "Hold round $round, $count buffers"
+  if {$count == 0 || [path_slack min] >= $hold_margin} {
+    break
+  }
+}
+global_connect
+puts "ECO: $hold_buffers hold buffers"
 report_slack "Repaired"
 set left {}
 foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -slack_max $setup_margin] {
@@ -384,6 +429,35 @@ foreach name [dict keys $resized] {
     }
   }
 }
+
+# The router's check over the whole hub with every routing layer. On the
+# routed hub of the release build it found an M4 wire end of one signal net
+# too close to the VDD stripe at the top edge, which the router's own passes
+# had not marked. Signal nets that share a marker with a supply net are
+# routed again.
+set die [$block getDieArea]
+set routing_layer [$block getMaxRoutingLayer]
+$block setMaxRoutingLayer [[ord::get_db_tech] getRoutingLayerCount]
+drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+  -output_file $::env(REPORTS_DIR)/repair_supply_check.rpt -marker_name supply_check
+$block setMaxRoutingLayer $routing_layer
+set channel [open $::env(REPORTS_DIR)/repair_supply_check.rpt]
+set supply_nets 0
+foreach {- sources} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $channel]] {
+  set found [regexp -all -inline {net:(\S+)} $sources]
+  if {[lsearch -regexp $found {^net:(VDD|VSS)$}] < 0} {
+    continue
+  }
+  foreach {- name} $found {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && ![is_clock_net $net] && ![dict exists $names $name]} {
+      dict set names $name 1
+      incr supply_nets
+    }
+  }
+}
+close $channel
+puts "ECO: $supply_nets signal nets beside a supply net to route again"
 set channel [open $::env(REPAIR_NETS) w]
 foreach name [dict keys $names] {
   set net [$block findNet $name]
