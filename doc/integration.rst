@@ -5,7 +5,7 @@ Tuamotu-LRM is delivered as one hard block, ``lrm_top``, which chip integration 
 
 Both revisions of every level are signed off by the project's sign-off: in run ``release_1_3``, a clean ``make signoff`` of commit 027de15, ``signoff run`` gives SIGNOFF PASS for the bank, the hub, the B0 bank, the top and the B0 top. The figures under Measured figures come from that run unless a paragraph names another. Items of the project's own terms stay open: flat hold at FF by 0.1 ps on one top input, the top's models' output arcs, the crossing comparison, and the 60 ps setup margin on the base bank's merge endpoints that the plan keeps for the B0 change (Open points).
 
-The bank has two ECO stages on its routed database: the registers at the far end of long clock leaves get a BUFx6f of their own (four in each bank), and a repair stage swaps cells to SLVT and sizes four. The hub registers its lane arrivals, is 196.344 x 30.78 um, balances its free-running clock branches 20 ps after the mean, and has a repair stage on its routed database that swaps cells to SLVT. The top routes the nets from the chip's return inputs straight over bank 1 on M7, and its repair stage on the routed database changes 23 cells and routes 40 nets again. The B0 bank adds 84 cells and swaps 5 on the base bank, with the base's abstract.
+The bank has two ECO stages on its routed database: the registers at the far end of long clock leaves get a BUFx6f of their own (four in each bank), and a repair stage swaps cells to SLVT and sizes four. The hub registers its lane arrivals, is 196.344 x 30.78 um, balances its free-running clock branches 20 ps after the mean, and has a repair stage on its routed database that swaps cells to SLVT and puts a buffer in front of each register pin short of hold. The top routes the nets from the chip's return inputs straight over bank 1 on M7, and its repair stage on the routed database changes 23 cells and routes 40 nets again. The B0 bank adds 84 cells and swaps 5 on the base bank, with the base's abstract.
 
 Hand-off set
 ------------

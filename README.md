@@ -70,7 +70,9 @@ Records: `flat_reference`, `partition_views_fidelity`, `lrm_top_handoff_views`, 
 
 ## After release 1.3
 
-This tree also holds the next stepping work: spare cells in the base layout of every level and the B1 stepping of the hub, in which the head-of-line timer holds its count while the release link is down, made in metal only on the hub's spares (plan, Spare cells and Steppings; design review record, third review). Its base layout is a new one, with spares, so its figures differ from release 1.3's, and release 1.3 is built from its own commit. `make signoff` of this tree builds and judges three revisions (base, B0 and B1), and `make handoff` collects all three. No clean `make signoff` of it has run yet.
+This tree also holds the next stepping work: spare cells in the base layout of every level and the B1 stepping of the hub, in which the head-of-line timer holds its count while the release link is down, made in metal only on the hub's spares (plan, Spare cells and Steppings; design review record, third review). Its base layout is a new one, with spares, so its figures differ from release 1.3's, and release 1.3 is built from its own commit. `make signoff` of this tree builds and judges three revisions (base, B0 and B1), and `make handoff` collects all three. The hub's RTL also changed after release 1.3: two credit cases at the links' edges are mended (below), so release 1.3's hub still accepts a creditless return in the cycle of its first credit pulse and counts a release credit from the cycle before `rel_block_up` rises.
+
+One `make signoff SIGNOFF_RECORD=--record` of commit 26fc3d6 on a clean clone (run `credit_build`) was stopped while the tops were building, so no top, flat, idle-power or hand-off figure of this tree exists and release 1.4 is not stated. Before it stopped it gave SIGNOFF PASS for the hub (26 checks; setup +1.6 ps and hold +3.3 ps at SS, hold +5.2 ps at FF, port-register skew 30.2 ps, clock-pin slew 26.3 ps, IR drop 0.16%), SIGNOFF FAIL for the B1 hub on slack alone (setup -14.3 ps at SS; 27 checks pass, frozen and equivalence among them), and SIGNOFF PASS for the bank (27 checks; setup +1.3 ps at SS, hold +2.8 ps at FF, port-register skew 38.6 ps, clock-pin slew 43.4 ps, IR drop 0.47%). The bank's and the hub's figures are recorded in `runs/signoff.csv`; the B1 hub's are not (record `runs/credit_build.rst`).
 
 | Change | Run | Figure |
 |---|---|---|
@@ -82,8 +84,18 @@ This tree also holds the next stepping work: spare cells in the base layout of e
 | The B1 change on six hub spares in metal only (`make hub-b1`), the link-up proved from the cells' Liberty functions and put on early inputs ANDed with the kept nets | `hub_b1_a`, `so_hub_b1_a` | 28 checks pass, frozen and equivalence among them; `record` has no B1 figures yet; setup +1.9 ps, hold +1.9 ps, 0 cells added or moved, 84 nets routed again |
 | The `quarantine` run's landing sweep catches the hub's order-sent mutant; the hub's other survivors are listed with their reasons | `so_hub_mut_b` | hub and B1 hub mutants 29 of 30 and 14 of 20 |
 | Interface: the engines' return bound is twice the smallest nonzero TIMEOUT in force, the timer saturates and counts at TIMEOUT zero, STATUS[4] is the hub's registered release link; bench runs for each, and `make sim-long` for the saturation | `timer_clarifications` | pass on the base, B0 and B1 |
+| Hub credit links: a return needs a credit that the engine counted at an earlier edge, and a release credit pulse counts only with the block's link-up of its own cycle; bench runs `return_credit` and `release_credit` in the landing set | `bench_credit_edges_old`, `bench_credit_edges` | both runs fail on the hub RTL of eb560fb (nine credits for eight entries; a record sent on an ungranted pulse) and pass on the mended RTL; 14 of 14 runs on the base, B0 and B1 |
+| The hub's repair stage puts a BUFx2 in front of each register pin under 3 ps of hold, and routes again the signal nets that the router's check over the whole hub finds beside a supply net | `hub_hold_trial`, `credit_build` | hub of credit_build from hold -14.8 ps at SS and an M4 spacing to VDD, to 109 buffers, 141 nets routed to 0 violations; SIGNOFF PASS, setup +1.6 ps, hold +3.3 ps |
+| Landing checks apply the B0 and B1 patches and run the bench checks of `lrm_bank_eco`, `lrm_top_eco`, `lrm_hub_b1` and `lrm_top_b1`; the patched tree is made again when any copied file changes | `ci_eco_benches` | 1,929 s for the whole landing with them in series on a busy machine, before they moved beside the base levels |
+| Flat timing judges the slack as the timer gives it and rounds only the table; bad input `flat_timing_small_negative` (worst setup -0.04 ps, printed -0.0) | `flat_round_case` | the case's constraints read -0.039996 ps in a small timer session; the check itself not yet run on this tree |
+| The tops' crossing entries for the handshakes, the synchronized resets and the held configuration name their destinations | | not yet judged: the tops did not build in credit_build |
+| Interface: a tag's reissue while the release waits, the take two cycles before the output, an armed injection across resets, `STATUS[25:16]`, a transfer of the wrong size, `adm_ready` after a link-up or a reset, a mask-zero packet's latency, a raised quarantine interval; integration notes on the shift timing of `rst_n` | | documents only |
 
-Records: `lrm_hub_spares`, `lrm_bank_spares`, `spares_integration`, `lrm_hub_b1`, `b1_bench_mutants`, `b1_timer_hold`, `timer_clarifications`, and the note `doc/eco_b1.rst`. Open: a clean `make signoff` of this tree, which would state release 1.4; the tops with spares, the B1 top, flat timing, idle power and the hand-off of the three revisions, none of them run yet on the new base; the bank's and the hub's setup margins, down to +1.3 and +1.9 ps from +5.8 and +6.8 ps in release 1.3; the four-state reset simulation of the levels with spares; and the induction of the hub's queue bound (`make check-lane-depth`, row `lane_depth` in `signoff/pending`), which did not finish. The `record` check of every configuration compares with release 1.3's figures and fails on the new base until a recorded run sets new ones.
+Records: `lrm_hub_spares`, `lrm_bank_spares`, `spares_integration`, `lrm_hub_b1`, `b1_bench_mutants`, `b1_timer_hold`, `timer_clarifications`, `credit_edges`, `lrm_hub_hold_repair`, `credit_build`, and the note `doc/eco_b1.rst`. Open:
+- A whole `make signoff` of this tree, which would state release 1.4: the three tops, flat timing, the crossing comparison, the top models, idle power, the scan shift of the tops and the hand-off of the three revisions have no figures on this tree. The tops' crossing entries with their new destinations are not yet judged.
+- The B1 hub of credit_build misses setup by 14.3 ps at SS on the root gate's enable, from `rel_block_up` through the link-up net, whose NOR2x1 drives 11 loads, six of them the spares that B1 connects (160 ps slew); row `lrm_hub_b1:slack:setup/func/SS` in `signoff/pending`. A spare BUFx4f in the timer clusters could take the six spare inputs off that net in metal only, which `eco/b1_connect.py` does not do yet.
+- The bank's and the hub's setup margins: +1.3 and +1.6 ps in credit_build, against +5.8 and +6.8 ps in release 1.3.
+- The four-state reset simulation of the levels with spares, and the induction of the hub's queue bound (`make check-lane-depth`, row `lane_depth` in `signoff/pending`), which did not finish.
 
 ## Layout of the repository
 
