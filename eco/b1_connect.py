@@ -33,6 +33,16 @@ AND_PINS = {
 
 LINK_REGISTERS = ("receiver_up_q", "rel_block_up")
 
+# The link-up net is a NOR2x1 of the two registers' QN that also feeds the
+# root gate's enable, the hub's tightest path at SS. On the base of run
+# credit_build, the six spare inputs and their wire on that net cost the
+# enable 45.8 ps (+31.5 ps on the base, -14.3 ps with B1). A spare buffer of
+# the timer's clusters takes the link-up once and drives the spares' inputs,
+# so the NOR2x1 sees one buffer input in their place. The free one nearest
+# the spares of the change is used.
+LINK_BUFFERS = ["spare_timer0_buf_0", "spare_timer1_buf_0", "spare_timer2_buf_0", "spare_timer3_buf_0"]
+BUFFER_CELLS = ("BUFx2",)
+
 
 # LIBERTY FUNCTIONS
 def read_liberty(paths):
@@ -215,6 +225,28 @@ def check_spare(block, name):
     return inst, cell
 
 
+def check_buffer(block, name):
+    """A free spare buffer: placed and locked, don't-touch, output open and
+    its input on a low tie of its own cluster. None when it is taken."""
+    inst = block.findInst(name)
+    if inst is None:
+        raise SystemExit(f"B1: no spare {name}")
+    cell = re.sub(r"_ASAP7_75t_\w+$", "", inst.getMaster().getName())
+    if cell not in BUFFER_CELLS:
+        raise SystemExit(f"B1: spare {name} is a {cell}, not one of {', '.join(BUFFER_CELLS)}")
+    if inst.getPlacementStatus() != "LOCKED" or not inst.isDoNotTouch():
+        raise SystemExit(f"B1: spare {name} is {inst.getPlacementStatus()}, don't-touch {inst.isDoNotTouch()}")
+    cluster = name.rsplit("_", 2)[0]
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.isOutputSignal() and net is not None:
+            return None
+        if iterm.isInputSignal():
+            if net is None or not re.fullmatch(re.escape(cluster) + r"_tielo_\d+_net", net.getName()):
+                return None
+    return inst
+
+
 def reconnect(iterm, net):
     """Moves a pin to a net, with the don't-touch marks held off meanwhile."""
     inst = iterm.getInst()
@@ -373,12 +405,22 @@ def main():
               sum(centre(inst)[1] for inst in every_spare) / len(every_spare))
     candidates, state = find_link(block, logic, registers, middle)
     link = candidates[0]
+    free = [inst for inst in (check_buffer(block, name) for name in LINK_BUFFERS) if inst is not None]
+    if not free:
+        raise SystemExit(f"B1: every spare buffer of {', '.join(LINK_BUFFERS)} is taken")
+    buffer = min(free, key=lambda inst: (distance(centre(inst), middle), inst.getName()))
 
     # RECONNECTION
     # The count enable's driver is covered by its own gate, and the compare's
     # path into it needs none.
     covered = {logic.driver(block.findNet(kept)).getInst().getName() for kept in PLAN}
     changed = {link.getName()}
+    copy = odb.dbNet_create(block, "b1_link_up")
+    if copy is None:
+        raise SystemExit("B1: net b1_link_up exists already")
+    changed.add(copy.getName())
+    changed.add(reconnect(buffer.findITerm("A"), link).getName())
+    reconnect(buffer.findITerm("Y"), copy)
     gates = []
     for kept, names in PLAN.items():
         net = block.findNet(kept)
@@ -402,14 +444,14 @@ def main():
                 raise SystemExit(f"B1: net b1_linked_{len(gates)} exists already")
             changed.update({gated.getName(), side.getName()})
             changed.add(reconnect(spare.findITerm(side_pin), side).getName())
-            changed.add(reconnect(spare.findITerm(link_pin), link).getName())
+            changed.add(reconnect(spare.findITerm(link_pin), copy).getName())
             reconnect(spare.findITerm("Y"), gated)
             reconnect(target, gated)
             gates.append({"spare": name, "cell": spare.getMaster().getName(), "net": kept,
                           "gate": f"{inst.getName()} ({inst.getMaster().getName()})",
                           "kept_pin": reached, "gated_pin": pin, "side": side.getName(),
                           "gated": gated.getName(),
-                          "pins": {side_pin: side.getName(), link_pin: link.getName(),
+                          "pins": {side_pin: side.getName(), link_pin: copy.getName(),
                                    tie_pin: spare.findITerm(tie_pin).getNet().getName()},
                           "at_um": [round(centre(spare)[0] / dbu, 2), round(centre(spare)[1] / dbu, 2)],
                           "gate_at_um": [round(centre(inst)[0] / dbu, 2), round(centre(inst)[1] / dbu, 2)]})
@@ -426,6 +468,9 @@ def main():
         "link_up": {"net": link.getName(), "driver": f"{logic.driver(link).getInst().getName()} "
                     f"({logic.driver(link).getInst().getMaster().getName()})",
                     "registers": state, "other_nets": [net.getName() for net in candidates[1:]]},
+        "link_buffer": {"spare": buffer.getName(), "cell": buffer.getMaster().getName(),
+                        "input": link.getName(), "output": copy.getName(),
+                        "at_um": [round(centre(buffer)[0] / dbu, 2), round(centre(buffer)[1] / dbu, 2)]},
         "gates": gates,
         "nets_changed": sorted(changed),
         "nets_stripped": stripped,
@@ -437,12 +482,15 @@ def main():
     # Nets to time before and after the change, by what they carry
     with open(args.through, "w") as out:
         out.write(f"link {link.getName()} both\n")
+        out.write(f"link_copy {copy.getName()} b1\n")
         for kept in PLAN:
             out.write(f"{kept.split('.')[-1]} {kept} both\n")
         for gate in gates:
             out.write(f"{gate['net'].split('.')[-1]}_gate {gate['gated']} b1\n")
     print(f"B1: link-up from {link.getName()}, driven by {report['link_up']['driver']}, "
           f"which is !{state['receiver_up_q']} && !{state['rel_block_up']} for every value of the two")
+    print(f"B1: {buffer.getName()} ({buffer.getMaster().getName()}) at {centre(buffer)[0] / dbu:.2f} "
+          f"{centre(buffer)[1] / dbu:.2f} um buffers {link.getName()} onto {copy.getName()} for the spares")
     for gate in gates:
         print(f"B1: {gate['spare']} at {gate['at_um'][0]:.2f} {gate['at_um'][1]:.2f} um ANDs {gate['side']} "
               f"with the link-up into {gate['gate']}/{gate['gated_pin']} at {gate['gate_at_um'][0]:.2f} "

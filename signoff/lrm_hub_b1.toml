@@ -15,7 +15,7 @@ gds = "build/lrm_hub/results/asap7/lrm_hub/b1/6_final.gds"
 [frozen]
 start = "build/lrm_hub/results/asap7/lrm_hub/repair/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "The B1 stepping reconnects two spare AND gates of the base hub with new wires and vias only"
+reason = "The B1 stepping reconnects six spare AND gates and a spare buffer of the base hub with new wires and vias only"
 
 [[goal]]
 figure = "cells_added"
