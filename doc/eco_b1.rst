@@ -20,8 +20,9 @@ the registers ``receiver_up_q`` and ``rel_block_up`` (``links_now[3]`` in
 ``lrm_hub``). The base hub already carries that product as one net. It is
 the output of a NOR2 whose inputs are the QN pins of the two registers, one
 of them through a buffer, and it feeds the release credit count and the
-link state. In the hub of run hub_b1_a it is ``_09784_``, driven by
-``_24674_``.
+link state, and in the hub it also feeds the root gate's enable, the hub's
+tightest path at SS. In the hub of run hub_b1_buffer it is ``_09772_``,
+driven by the NOR2x1 ``_24563_``.
 
 The script proves the net from the Liberty functions before it changes
 anything. It traces the net back through the cells' functions to register
@@ -63,6 +64,21 @@ with the fewest gates back to a register (an input port counts as late). It
 stops if a gate that the compare reaches has no such input. The compare and
 the count enable keep their drivers, loads and wires.
 
+The link-up's buffer
+--------------------
+
+On the hub of run credit_build, whose hold repair put the release credit's
+logic beside the root gate's enable, the six spare inputs and their wire on
+the link-up net took the enable from +31.5 ps to -14.3 ps at SS: a NOR2x1
+with eleven loads and a 160 ps slew. The script therefore takes one free
+spare BUFx2 of the timer's clusters (``spare_timer0_buf_0`` to
+``spare_timer3_buf_0``, the one nearest the plan's spares), puts its input
+on the link-up and gives its output, the new net ``b1_link_up``, to the six
+spare inputs. The NOR2x1 then sees one buffer input in their place, and the
+enable reads +12.1 ps (run hub_b1_buffer). The spares' paths gain the
+buffer's delay, and they have over 480 ps of setup. In hub_b1_buffer the
+buffer is ``spare_timer2_buf_0`` (LVT) at 101.01, 4.46 um.
+
 Spares used
 -----------
 
@@ -73,33 +89,38 @@ spares pair off nearest first. The lists hold three spares more than this
 hub needs (``spare_timer0_ao21_1``, ``spare_timer1_ao21_1`` and
 ``spare_timer2_ao21_1``, each farther from every gate than the spare that
 it takes), for a base whose repair splits the loads once more. Every spare
-takes the link-up on A1. The six spares are LVT, locked and
+takes the buffered link-up on A1. The six spares are LVT, locked and
 don't-touch, and stay so. Places are the cells' centres in the hub (run
-hub_b1_a).
+hub_b1_buffer). On that base the nearest-first pairing takes two of the
+reserve spares and neither spare of ``spare_g04``.
 
-=================== ======== ============= =============================== ================ ===============
-Spare               Cell     Place (um)    Gate fed (place, um)            Input gated      New net
-=================== ======== ============= =============================== ================ ===============
-spare_g04_oa21_0    OA21x2   110.13, 8.23  order[0] AND4 (101.17, 8.51)    B, head_is[0]    b1_linked_2
-spare_g04_ao21_0    AO21x1   109.78, 8.23  order[1] AND4 (105.25, 8.51)    B, head_is[1]    b1_linked_0
-spare_timer0_ao21_0 AO21x1   120.37, 3.38  order[2] AND4 (101.09, 6.62)    D, head_is[2]    b1_linked_1
-spare_timer1_ao21_0 AO21x1   120.53, 3.65  order[3] AND4 (117.83, 5.00)    B, head_is[3]    b1_linked_3
-spare_timer2_ao21_0 AO21x1   120.53, 3.10  fired next state AO21           A2, head wait    b1_linked_4
-                                           (117.34, 2.56)
-spare_timer3_ao21_0 AO21x1   120.37, 3.92  count enable AND3               C, elapsed[16]   b1_linked_5
-                                           (117.99, 2.29)                  QN
-=================== ======== ============= =============================== ================ ===============
+=================== ======== ============== ============================== ================== ===========
+Spare               Cell     Place (um)     Gate fed (place, um)           Input gated        New net
+=================== ======== ============== ============================== ================== ===========
+spare_timer0_ao21_0 AO21x1   99.85, 3.38    fired next state AO21          A2, ``_00070_``    b1_linked_0
+                                            ``_14616_`` (101.74, 3.10)
+spare_timer1_ao21_1 AO21x1   104.76, 3.92   order AND4x2 ``_14610_``       B, head_is[1]      b1_linked_1
+                                            (105.41, 5.54)
+spare_timer0_ao21_1 AO21x1   104.76, 3.38   order AND4x1 ``_14608_``       B, ``net5181``     b1_linked_2
+                                            (107.00, 4.72)                 (a repair BUFx3)
+spare_timer2_ao21_0 AO21x1   99.85, 4.46    order AND4x1 ``_14606_``       D, head_is[2]      b1_linked_3
+                                            (102.73, 5.00)
+spare_timer1_ao21_0 AO21x1   99.85, 3.92    order AND4x1 ``_14603_``       B, head_is[0]      b1_linked_4
+                                            (102.95, 5.54)
+spare_timer3_ao21_0 AO21x1   100.22, 2.29   count enable AND3x2            C, ``_00062_``     b1_linked_5
+                                            ``_14622_`` (100.68, 3.10)     (QN of elapsed[16])
+=================== ======== ============== ============================== ================== ===========
 
 Nets changed
 ------------
 
-Nineteen nets change their pins. The six ``b1_linked_*`` nets are new. The
-link-up net gains six loads, the four ``head_is`` nets, the head's wait at
-the AO21 and the QN of ``elapsed[16]`` each trade the gate's pin for the
-spare's, and six low-tie nets of the five clusters lose the pins that the spares
-now take elsewhere. The order of bank 3 takes ``head_is[3]`` behind its
-repair buffer. The 13 existing nets lose their wires, and
-all 19 are routed again. The script writes the list to
+In run hub_b1_buffer 21 nets change their pins. The six ``b1_linked_*``
+nets and ``b1_link_up`` are new. The link-up net gains the buffer's input,
+the order and ``fired`` inputs and the QN of ``elapsed[16]`` each trade the
+gate's pin for the spare's, and seven low-tie nets of the four timer
+clusters lose the pins that the spares and the buffer now take elsewhere.
+The 14 existing nets that had wires lose them, and all 21 are routed
+again. The script writes the list to
 ``reports/asap7/lrm_hub/b1/connect_nets.txt`` and the spares, gates and
 proof to ``connect.json`` beside it.
 
@@ -107,14 +128,12 @@ Routing
 -------
 
 ``eco/b1_route.tcl`` gives the nets without wires guides from a plain global
-route (476 um in hub_b1_a) and runs the detailed router on the whole hub. A
+route (311 um in hub_b1_buffer) and runs the detailed router on the whole hub. A
 pin that loses its access point (DRT-1231) or a violation that outlasts a
 round of ten iterations sends the signal nets around it through both routers
 again, up to five rounds, and clock nets keep their wires. The route of
-hub_b1_a closed in its first round, from 169 violations after the first
-iteration to none, and took up no other net. The router still moved the
-wires of 65 neighbours inside its windows, so the sign-off counts 84 nets
-rerouted. ``check_antennas`` then finds no violation. A violation there
+hub_b1_buffer closed in its first round, from 96 violations after the
+first iteration to none after the fifth, and took up no other net. ``check_antennas`` then finds no violation. A violation there
 would send its nets back through the global router with
 ``repair_antennas -jumper_only`` and the detailed router, which adds no
 diode. The stock finishing steps write the database, the netlist,
@@ -126,26 +145,29 @@ Timing of the changed paths
 ``make hub-b1`` reads the flow's extraction of the base hub and of the B1
 hub against ``func.sdc`` at both corners (``eco/b1_timing.tcl``,
 ``reports/asap7/lrm_hub/b1/timing_base.txt`` and ``timing_b1.txt``). Worst
-slack through each net, run hub_b1_a:
+slack through each net, run hub_b1_buffer:
 
 ================================ =========== =========== =========== ===========
 Through                          Setup SS    Setup SS    Hold FF     Hold FF
                                  base (ps)   B1 (ps)     base (ps)   B1 (ps)
 ================================ =========== =========== =========== ===========
-compare ``u_release.due``        +50.0       +49.5       +53.6       +53.2
-count enable                     +43.1       +41.1       +78.2       +84.0
-link-up ``_09784_``              +558.9      +459.1      +54.6       +75.7
-spare gates on the orders        n/a         +459.1      n/a         +120.1
-spare gate on ``fired``          n/a         +83.8       n/a         +84.8
-spare gate on the count enable   n/a         +504.0      n/a         +95.7
-whole hub                        +0.8        +1.6        +2.9        +2.6
+compare ``u_release.due``        +37.8       +37.7       +38.4       +38.6
+count enable                     +55.3       +55.5       +65.1       +65.4
+link-up ``_09772_``              +31.5       +12.1       +40.7       +48.1
+buffered link-up ``b1_link_up``  n/a         +486.6      n/a         +79.2
+spare gates on the orders        n/a         +486.6      n/a         +100.1
+spare gate on ``fired``          n/a         +89.8       n/a         +74.0
+spare gate on the count enable   n/a         +500.2      n/a         +79.5
+whole hub                        +4.2        +4.2        +5.2        +5.2
 ================================ =========== =========== =========== ===========
 
-The compare's worst path runs from ``cfg_timeout[2]`` to ``timeout_event`` and
-the count enable's from ``bank0_head_wait`` to ``elapsed[5]`` in both. The
-link-up loses 100 ps of its 560 ps of setup to its six new loads, and its
-hold at FF into the credit count grows by 21 ps with its longer wire. The spare gate on the head's wait carries the latest of
-the new paths, from the bank's head-wait pins into ``fired``.
+The compare's worst path runs from ``cfg_timeout[7]`` to ``to_valid[2]`` and
+the count enable's from ``cfg_timeout[7]`` to ``elapsed[0]`` in both. The
+link-up's worst setup path ends on the root gate's enable, and loses 19.4 ps
+to the buffer's input and wire; with the six spare inputs on the net in
+their place (run credit_build) it lost 45.8 ps. The spare gate on the
+head's wait carries the latest of the new paths, from the bank's head-wait
+pins into ``fired``.
 
 The B1 sign-off run (so_hub_b1_a) extracts the same parasitics: read by
 the same script, its SPEF gives every figure above to 0.1 ps. Its own worst

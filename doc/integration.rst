@@ -287,7 +287,7 @@ A new clock-domain crossing cannot be made in metal only, because the synchroniz
 
 The top of this tree carries ten plain clusters on a grid over its own region of the band and five dense ones, three at the register file and two at the clock control (Top-level floorplan, Spare cells), and its spare flops are listed in ``build/checks/spare_flops_lrm_top.rst`` like the partitions'.
 
-The B1 stepping takes six of the hub's spares as AND gates: ``spare_g04_ao21_0``, ``spare_g04_oa21_0`` and ``spare_timer0_ao21_0`` to ``spare_timer3_ao21_0``. Its plan also holds ``spare_timer0_ao21_1`` to ``spare_timer2_ao21_1`` in reserve for a rebuilt base, so a later fix must take neither. ``make check-spares`` judges the base databases only, and on the B1 hub it would report those six as loaded. The note B1 change in layout gives the gates that they feed.
+The B1 stepping takes six of the hub's spares as AND gates and one spare BUFx2 of the timer's clusters for their link-up input. Its plan lists ``spare_g04_ao21_0``, ``spare_g04_oa21_0``, ``spare_timer0_ao21_0`` to ``spare_timer3_ao21_0`` and ``spare_timer0_ao21_1`` to ``spare_timer2_ao21_1`` for the gates and ``spare_timer0_buf_0`` to ``spare_timer3_buf_0`` for the buffer, and pairs them nearest first on the base it is given; on the hub of run hub_b1_buffer it takes ``spare_timer0_ao21_0`` to ``spare_timer3_ao21_0``, ``spare_timer0_ao21_1``, ``spare_timer1_ao21_1`` and ``spare_timer2_buf_0``. A later fix must take none of the listed spares. ``make check-spares`` judges the base databases only, and on the B1 hub it would report those seven as loaded. The note B1 change in layout gives the gates that they feed.
 
 The release receiver's link-up must be a known level from the block's reset on: an unknown level reaches the take through the credit count, and ``rel_valid`` is then unknown in a four-state simulation.
 
