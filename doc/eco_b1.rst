@@ -169,21 +169,28 @@ their place (run credit_build) it lost 45.8 ps. The spare gate on the
 head's wait carries the latest of the new paths, from the bank's head-wait
 pins into ``fired``.
 
-The B1 sign-off run (so_hub_b1_a) extracts the same parasitics: read by
-the same script, its SPEF gives every figure above to 0.1 ps. Its own worst
-slacks move by hundredths of a picosecond against the base hub's sign-off
-with the same configuration and limits:
+The B1 sign-off run (so_hub_b1_buffer, SIGNOFF PASS with 28 checks) and the
+base hub's sign-off in run credit_build, with the same configuration and
+limits, read the worst slacks below. The hub's worst setup and hold paths
+are outside the change, so they stay as they are. The SPEF of the sign-off
+run was not read by the script above in this run.
 
 ============================ ============ ============
 Figure                       Base hub     B1 hub
 ============================ ============ ============
-Setup at SS                  +1.871 ps    +1.873 ps
-Hold at TT (the worst)       +1.970 ps    +1.949 ps
-Hold at FF                   +2.618 ps    +2.610 ps
-Port-register skew           42.13 ps     42.13 ps
-Wire length                  267,956 um   268,142 um
-Power on the workload        10.140 mW    10.144 mW
+Setup at SS                  +1.571 ps    +1.571 ps
+Hold at SS (the worst)       +3.269 ps    +3.269 ps
+Hold at TT                   +7.382 ps    +7.923 ps
+Hold at FF                   +5.233 ps    +5.221 ps
+Port-register skew           30.24 ps     30.24 ps
+Wire length                  254,455 um   254,523 um
+Power on the workload        10.021 mW    10.023 mW
 ============================ ============ ============
+
+An earlier form of the change, on the hub of commit 8f86053, put the six
+spare inputs straight on the link-up net (runs hub_b1_a and so_hub_b1_a).
+That hub's link-up had 560 ps of setup, so the loads cost nothing that
+sign-off saw.
 
 Stopping on a bad input
 -----------------------
