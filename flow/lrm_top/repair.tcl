@@ -366,8 +366,12 @@ proc path_hold_margin {path} {
   }
   return $::hold_margin
 }
+# A path whose delay cell can only go on one pin gets a chain there, one
+# cell a round: in the top of run release_1_4 the chip input into
+# u_clock_control.pin_event_q went from -18.9 to -8.2 and -2.1 ps in three
+# rounds and stopped there, so up to six rounds are run.
 set hold_buffers 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   set count 0
   # The paths' pins are taken before any cell goes in, since a path end of
   # the timer does not outlive a change to the netlist.
