@@ -411,6 +411,59 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 puts "ECO: $hold_buffers delay cells for hold"
+
+# HOLD BY VT
+# A path that still misses hold after the rounds above has no pin with room
+# for a delay cell. Its cells then go to RVT, from its end to its start,
+# each kept only where the setup through its output keeps 15 ps once
+# swapped. A swap keeps the footprint and every wire. In the top of run
+# release_1_4 the chip input ret_em_valid reached u_clock_control.pin_event_q
+# at -2.1 ps of hold at FF, with 35.0 ps of setup on every pin of its own
+# branch, too little for a 30 ps delay cell, and its OR4 at SLVT also
+# carries ret_tcam_valid's path at 32.6 ps, so no swap kept the 25 ps of the
+# setup rounds. The 25 ps leave room for the memories' typical-only models
+# and the chip's extraction; these paths run from chip inputs into top
+# registers, through no memory, and 15 ps keep the 10 ps that met sign-off
+# with 5 ps for the extraction.
+set hold_setup_floor 15.0
+proc slower_cell {master} {
+  if {![regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} slower]} {
+    return {}
+  }
+  return [lindex [get_lib_cells -quiet */$slower] 0]
+}
+set hold_swapped 0
+foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [get_property $path endpoint]
+  foreach point [lreverse [get_property $path points]] {
+    if {[get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack] >= $hold_margin} {
+      break
+    }
+    set pin [sta::sta_to_db_pin [get_property $point pin]]
+    if {$pin eq "NULL" || ![$pin isOutputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {![is_logic $inst] || [$inst isDoNotTouch]} {
+      puts "Hold: [$inst getName] on the path to [get_full_name $endpoint] is kept, don't-touch or no logic"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set cell [slower_cell $master]
+    if {$cell eq {}} {
+      continue
+    }
+    replace_cell [timer_cell $inst] $cell
+    if {[setup_through [get_pins -of_objects [timer_cell $inst] -filter "direction == output"]] < $hold_setup_floor} {
+      replace_cell [timer_cell $inst] [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    puts "Hold: [get_full_name $endpoint] takes [$inst getName] from $master to [get_name $cell]"
+    incr hold_swapped
+  }
+}
+report_slack "Hold by Vt, $hold_swapped cells"
+puts "ECO: $hold_swapped cells to RVT for hold"
 report_slack "Repaired"
 foreach delay {max min} {
   foreach path [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -slack_max 10] {
