@@ -35,18 +35,18 @@ lrm_bank_eco,bench_release_latency,9
 lrm_bank_eco,bench_release_per_cycle,1
 lrm_bank_eco,bench_window_end_ns,2736
 lrm_bank_eco,bench_window_start_ns,736
-lrm_bank_eco,cell_area_um2,3250.41
+lrm_bank_eco,cell_area_um2,3334.08
 lrm_bank_eco,core_area_um2,9111.92
 lrm_bank_eco,die_area_um2,9586.18
 lrm_bank_eco,excepted_endpoints,0
 lrm_bank_eco,exceptions,4
-lrm_bank_eco,hold_slack_ns,0.002976
+lrm_bank_eco,hold_slack_ns,0.002825
 lrm_bank_eco,period_ns,1
-lrm_bank_eco,power_mw,39.8685
-lrm_bank_eco,setup_slack_ns,0.002415
+lrm_bank_eco,power_mw,39.9759
+lrm_bank_eco,setup_slack_ns,0.001345
 lrm_bank_eco,synth_cells,17428
 lrm_bank_eco,timed_endpoints,14870
-lrm_bank_eco,wire_length_um,241505
+lrm_bank_eco,wire_length_um,249588
 lrm_hub,bench_admit_per_cycle,1
 lrm_hub,bench_cycles,3482
 lrm_hub,bench_idle_end_ns,3069
