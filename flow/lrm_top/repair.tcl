@@ -494,12 +494,27 @@ foreach inst [$block getInsts] {
 # a delay cell's output pin took the M2 access of a clock leaf's wire, and
 # that short stood through every pass of the route, with both nets routed
 # again (run top_repair_route_e).
+#
+# A delay cell takes two free sites on each side. With one, the delay cell
+# for u_clock_control.hub_cg_en went in among the record multiplexer's
+# AO21s, and two M2 shorts beside its pins (its input against
+# u_record_mux.west_data[245], its output against a neighbour's input)
+# stood through three routes, the last with the wires of all four nets
+# removed (top of run release_1_4).
 set padded {}
+set delay_cells {}
 foreach name [dict keys $moving] {
-  lappend padded [timer_cell [$block findInst $name]]
+  if {[string match repair_hold* $name]} {
+    lappend delay_cells [timer_cell [$block findInst $name]]
+  } else {
+    lappend padded [timer_cell [$block findInst $name]]
+  }
 }
 if {[llength $padded] > 0} {
   set_placement_padding -instances $padded -left 1 -right 1
+}
+if {[llength $delay_cells] > 0} {
+  set_placement_padding -instances $delay_cells -left 2 -right 2
 }
 detailed_placement
 foreach inst $locked {
