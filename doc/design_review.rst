@@ -183,7 +183,7 @@ The spare-cell plan and the B1 stepping (plan, Spare cells and Steppings) were r
      - High
      - Synthesis keeps the timer's count enable and its compare as named single nets, the dense clusters stand on the link-up side of the timer, and the B1 ECO is run dry on the base hub before the base is frozen.
      - Dry run of the B1 ECO on a hub with spares: equivalence against the B1 RTL, setup at SS and hold at FF, spares used
-     - Closed for the hub of commit 8f86053: six spares take the link-up on early inputs ANDed with the kept nets, equivalence against the B1 RTL and the frozen check pass, setup +1.9 ps at SS and hold +1.9 ps, 0 cells added or moved (run so_hub_b1_a, record lrm_hub_b1); a spare in series behind each kept net read -47.5 ps and was dropped (hub_b1_cut)
+     - Closed for the hub of commit 8f86053: six spares take the link-up on early inputs ANDed with the kept nets, equivalence against the B1 RTL and the frozen check pass, setup +1.9 ps at SS and hold +1.9 ps, 0 cells added or moved (run so_hub_b1_a, record lrm_hub_b1); a spare in series behind each kept net read -47.5 ps and was dropped (hub_b1_cut); on the hub with the mended credit logic the six spare inputs on the link-up net took the root gate's enable to -14.3 ps at SS (credit_build), and a spare BUFx2 now drives them from that net: SIGNOFF PASS, setup +1.6 ps, hold +3.3 ps, 0 cells added or moved (so_hub_b1_buffer, record release_1_4)
    * - P3
      - The interface's time-out bound (TIMEOUT to TIMEOUT + 12 cycles) and take condition do not say which cycles the timer counts under B1, so a bench cannot check it, and a compare met in the cycle the link drops still orders.
      - High
@@ -219,7 +219,7 @@ The spare-cell plan and the B1 stepping (plan, Spare cells and Steppings) were r
      - Medium
      - The B1 configurations judge the hub with [frozen] on the base layers, pins, outline and clock tree against the B0 hub, antennas are repaired by layer only, and the B1 top has its own sign-off, flat timing and idle power.
      - Sign-off of lrm_hub_b1 and lrm_top_b1; flat timing and idle power of the B1 top
-     - Partly: lrm_hub_b1 passes every check but ``record``, which has no recorded figures yet (so_hub_b1_a); lrm_top_b1, flat timing and idle power of the B1 top are in ``make signoff`` and not yet run
+     - Partly: lrm_hub_b1 signs off with its figures recorded, frozen and equivalence among its 28 checks, and ``signoff run --release`` passes on it (so_hub_b1_buffer, rel_lrm_hub_b1, record release_1_4); lrm_top_b1, flat timing and idle power of the B1 top are in ``make signoff`` and not yet run on this tree
    * - P9
      - The engines' return bound of twice TIMEOUT is unsafe when TIMEOUT is lowered during a wait: the quarantine interval follows the lower value that caused the time-out, and a return inside twice the old value lands in the next packet with the tag.
      - Medium

@@ -1,6 +1,32 @@
 Tuamotu-LRM releases
 ====================
 
+After release 1.3: run release_1_4, no release
+----------------------------------------------
+
+The tree after release 1.3 holds spare cells at every level, the B1
+stepping of the hub and the hub's mended credit logic. Run release_1_4
+(record ``runs/release_1_4.rst``) went on from run credit_build on the same
+build folder and signed off its four partition configurations, each with
+``signoff run --release`` passing as well:
+
+=============== ======== =======================================================
+Configuration   Verdict  Figures (runs credit_build and release_1_4)
+=============== ======== =======================================================
+lrm_bank        PASS     27 checks; setup +1.3 ps, hold +2.8 ps
+lrm_hub         PASS     26 checks; setup +1.6 ps, hold +3.3 ps
+lrm_bank_eco    PASS     29 checks; setup +1.3 ps, hold +2.8 ps; 80 cells
+                         added, 0 moved
+lrm_hub_b1      PASS     28 checks; setup +1.6 ps, hold +3.3 ps; 0 cells
+                         added or moved
+=============== ======== =======================================================
+
+The three tops did not finish building: the top's repair route stopped on
+two M2 shorts beside a delay cell, and the stage now legalizes delay cells
+with two free sites on each side. No top, flat, idle-power or hand-off
+figure of this tree exists, so release 1.4 is not stated, and release 1.3
+stays the last release.
+
 Release 1.3
 -----------
 

@@ -1,0 +1,126 @@
+Run release_1_4: the partitions of this tree signed off, the tops not yet
+========================================================================
+
+Run ``release_1_4`` went on from run ``credit_build`` (``make signoff
+SIGNOFF_RECORD=--record`` of commit 26fc3d6, stopped while the tops built)
+on the same build folder, in a clean clone brought up to each commit named
+below. The flow's stages are stamped on their inputs' content, so the bank
+and hub databases of credit_build were used again as they stood, and their
+sign-off figures recorded in credit_build stand. It is not one ``make
+signoff``: each step below ran as its own make target or ``signoff run``,
+side by side on the machine's 15 cores, with the partitions' stages on 4
+threads and the top's on 8. Release 1.4 is not stated, because the three
+tops did not finish in this run.
+
+Steps
+-----
+
+======================================== ============ ===========================================
+Step                                     Commit       Result
+======================================== ============ ===========================================
+``make bank-eco bank-eco-views``         01dbbe0      B0 bank built, 80 cells added, 0 moved
+``make hub-b1 hub-b1-views`` with the    60f607b      21 nets changed, routed to 0 violations
+link-up buffer (run hub_b1_buffer)                    in one round; flow timing below
+``signoff run lrm_hub_b1 --record``      ca51240      SIGNOFF PASS, 28 checks (so_hub_b1_buffer)
+``signoff run lrm_bank_eco --record``    51ab50a      SIGNOFF PASS, 29 checks
+``signoff run --release``, bank, hub,    51ab50a to   SIGNOFF PASS, all four (rel_lrm_bank,
+B0 bank, B1 hub                          676971e      rel_lrm_hub, rel_lrm_bank_eco,
+                                                      rel_lrm_hub_b1)
+``make top-gds top-views``               01dbbe0 to   the repair stage left hold -2.1 ps; the
+                                         1fc4e2c      repair route stopped on two M2 shorts;
+                                                      see The top
+======================================== ============ ===========================================
+
+The release runs' commits change no input of the partitions' checks:
+between them only the top's repair stage, the B1 reconnection script and
+records changed.
+
+Verdicts
+--------
+
+=================== ============================ ==================================================
+Configuration       Verdict                      Figures
+=================== ============================ ==================================================
+lrm_bank            PASS (credit_build),         setup +1.3 ps at SS, hold +2.8 ps, port-register
+                    release PASS, 28 checks      skew 38.6 ps, clock-pin slew 43.4 ps, IR 0.47%
+lrm_hub             PASS (credit_build),         setup +1.6 ps at SS, hold +3.3 ps at SS and
+                    release PASS, 27 checks      +5.2 ps at FF, skew 30.2 ps, slew 26.3 ps, IR 0.16%
+lrm_bank_eco        PASS, 29 checks; release     setup +1.3 ps, hold +2.8 ps, 80 cells added,
+                    PASS, 30 checks              0 moved, 139 nets rerouted
+lrm_hub_b1          PASS, 28 checks; release     setup +1.6 ps, hold +3.3 ps, 0 cells added or
+                    PASS, 29 checks              moved, 30 nets rerouted, frozen and equivalence
+                                                 pass
+lrm_top             not run                      the top did not finish building
+lrm_top_eco         not run                      needs the top
+lrm_top_b1          not run                      needs the top
+=================== ============================ ==================================================
+
+The B0 bank's worst setup path lies outside the change, so its setup and
+hold equal the base bank's. Its figures replace release 1.3's in
+``runs/signoff.csv``.
+
+The B1 hub
+----------
+
+On the credit_build hub the B1 reconnection had put six spare inputs on
+the link-up net, a NOR2x1 that also feeds the root gate's enable, and that
+path read -14.3 ps at SS. ``eco/b1_connect.py`` now gives the six inputs a
+spare BUFx2 of the timer's clusters (``spare_timer2_buf_0``), so the NOR2x1
+sees one buffer input in their place. The flow's timing of the changed
+paths (run hub_b1_buffer, ``reports/asap7/lrm_hub/b1/timing_b1.txt``)::
+
+    link          _09772_      slow   setup     12.1  rel_block_up$_SDFF_PN0_/QN -> u_root_gate.u_icg/ENA
+    link_copy     b1_link_up   slow   setup    486.6  rel_block_up$_SDFF_PN0_/QN -> u_release.to_valid[2]$_SDFF_PN0_/D
+    design        -            slow   setup      4.2  ret_em_tag[4] -> arrive_data[58]$_DFFE_PP_/D
+
+against +31.5 ps on the base hub and -14.3 ps without the buffer. Sign-off
+then read the hub's own worst paths, outside the change, as on the base:
+setup +1.571 ps, hold +3.269 ps. The pending row
+``lrm_hub_b1:slack:setup/func/SS`` is removed.
+
+The top
+-------
+
+The top's floorplan to global route came from credit_build. Its detailed
+route ran here. Its repair stage read::
+
+    Routed: setup 23.5 ps (1 ends under the margin), hold -18.2 ps (4 ends under the margin), 2 pins over 300 ps
+    Hold round 3, 1 cells: setup 28.2 ps (0 ends under the margin), hold -2.1 ps (1 ends under the margin), 0 pins over 300 ps
+    Repaired: setup 28.2 ps (0 ends under the margin), hold -2.1 ps (1 ends under the margin), 0 pins over 300 ps
+    Left min: -2.1 ps at u_clock_control.pin_event_q$_SDFF_PN0_/D
+
+The path runs from the chip input ``ret_em_valid`` through two of the
+flow's delay cells, its port buffer ``input380`` and the OR4 ``_10920_``
+into ``pin_event_q``, at FF, where the register's clock arrives 138.8 ps
+after the input constraints' reference. Every pin of that branch had
+35.0 ps of setup at SS (from the same input's 550 ps budget), too little
+for a 30 ps delay cell, and the OR4 also carries ``ret_tcam_valid`` at
+32.6 ps. Three more hold rounds (commit 676971e) added nothing. The repair
+stage then took a new step (commit 503f9bc): cells of a path that still
+misses hold go to RVT, end first, where the setup through them keeps
+15 ps. It took ``input380`` from LVT to RVT::
+
+    Hold by Vt, 1 cells: setup 24.8 ps (1 ends under the margin), hold 0.3 ps (1 ends under the margin), 0 pins over 300 ps
+
+The repair route then stopped on two M2 shorts beside the delay cell
+``repair_hold7223`` of ``u_clock_control.hub_cg_en``, which the
+legalizer had put among the record multiplexer's AO21s, one site from a
+neighbour::
+
+    violation type: Short  srcs: net:_02311_ net:u_record_mux.west_data\[245\]  on Layer M2
+    violation type: Short  srcs: net:_03678_ net:repair_hold_net7222            on Layer M2
+    ECO: 2 router markers after route 3
+
+Both stood through all three routes, the last with the wires of the four
+nets removed. Delay cells now legalize with two free sites on each side
+(commit 1fc4e2c); the build on that commit is recorded in the run table
+with its result.
+
+Not run in release_1_4
+----------------------
+
+The three tops' sign-off and release runs, the top's hand-off views and
+models, flat timing (with the bad input ``flat_timing_small_negative``),
+the crossing comparison with the crossing entries' new destinations, the
+top models, idle power, the tops' scan shift, the other own checks and
+``make handoff``.

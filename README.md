@@ -72,7 +72,16 @@ Records: `flat_reference`, `partition_views_fidelity`, `lrm_top_handoff_views`, 
 
 This tree also holds the next stepping work: spare cells in the base layout of every level and the B1 stepping of the hub, in which the head-of-line timer holds its count while the release link is down, made in metal only on the hub's spares (plan, Spare cells and Steppings; design review record, third review). Its base layout is a new one, with spares, so its figures differ from release 1.3's, and release 1.3 is built from its own commit. `make signoff` of this tree builds and judges three revisions (base, B0 and B1), and `make handoff` collects all three. The hub's RTL also changed after release 1.3: two credit cases at the links' edges are mended (below), so release 1.3's hub still accepts a creditless return in the cycle of its first credit pulse and counts a release credit from the cycle before `rel_block_up` rises.
 
-One `make signoff SIGNOFF_RECORD=--record` of commit 26fc3d6 on a clean clone (run `credit_build`) was stopped while the tops were building, so no top, flat, idle-power or hand-off figure of this tree exists and release 1.4 is not stated. Before it stopped it gave SIGNOFF PASS for the hub (26 checks; setup +1.6 ps and hold +3.3 ps at SS, hold +5.2 ps at FF, port-register skew 30.2 ps, clock-pin slew 26.3 ps, IR drop 0.16%), SIGNOFF FAIL for the B1 hub on slack alone (setup -14.3 ps at SS; 27 checks pass, frozen and equivalence among them), and SIGNOFF PASS for the bank (27 checks; setup +1.3 ps at SS, hold +2.8 ps at FF, port-register skew 38.6 ps, clock-pin slew 43.4 ps, IR drop 0.47%). The bank's and the hub's figures are recorded in `runs/signoff.csv`; the B1 hub's are not (record `runs/credit_build.rst`).
+One `make signoff SIGNOFF_RECORD=--record` of commit 26fc3d6 on a clean clone (run `credit_build`) was stopped while the tops were building. Run `release_1_4` went on from it on the same build folder, step by step rather than as one `make signoff` (record `runs/release_1_4.rst`). Between them, **the four partition configurations of this tree are signed off, and `signoff run --release` passes on each**:
+
+| Configuration | Sign-off | Release run | Figures |
+|---|---|---|---|
+| `lrm_bank` | PASS, 27 checks (credit_build) | PASS, 28 checks (rel_lrm_bank) | setup +1.3 ps at SS, hold +2.8 ps at FF, port-register skew 38.6 ps, clock-pin slew 43.4 ps, IR drop 0.47% |
+| `lrm_hub` | PASS, 26 checks (credit_build) | PASS, 27 checks (rel_lrm_hub) | setup +1.6 ps and hold +3.3 ps at SS, hold +5.2 ps at FF, port-register skew 30.2 ps, clock-pin slew 26.3 ps, IR drop 0.16% |
+| `lrm_bank_eco` | PASS, 29 checks (release_1_4) | PASS, 30 checks (rel_lrm_bank_eco) | setup +1.3 ps, hold +2.8 ps; 80 cells added, 0 moved |
+| `lrm_hub_b1` | PASS, 28 checks (so_hub_b1_buffer) | PASS, 29 checks (rel_lrm_hub_b1) | setup +1.6 ps, hold +3.3 ps; 0 cells added or moved, frozen and equivalence pass |
+
+Their figures are recorded in `runs/signoff.csv`. The three tops did not finish building in release_1_4: the top's repair route stopped on two M2 shorts beside a delay cell (below), so no top, flat, idle-power or hand-off figure of this tree exists yet and release 1.4 is not stated.
 
 | Change | Run | Figure |
 |---|---|---|
@@ -89,12 +98,14 @@ One `make signoff SIGNOFF_RECORD=--record` of commit 26fc3d6 on a clean clone (r
 | Landing checks apply the B0 and B1 patches and run the bench checks of `lrm_bank_eco`, `lrm_top_eco`, `lrm_hub_b1` and `lrm_top_b1`; the patched tree is made again when any copied file changes | `ci_eco_benches` | 1,929 s for the whole landing with them in series on a busy machine, before they moved beside the base levels |
 | Flat timing judges the slack as the timer gives it and rounds only the table; bad input `flat_timing_small_negative` (worst setup -0.04 ps, printed -0.0) | `flat_round_case` | the case's constraints read -0.039996 ps in a small timer session; the check itself not yet run on this tree |
 | The tops' crossing entries for the handshakes, the synchronized resets and the held configuration name their destinations | | not yet judged: the tops did not build in credit_build |
+| The B1 reconnection gives the six spare inputs a spare BUFx2 of the timer's clusters in place of the link-up net, whose NOR2x1 also feeds the hub's root gate enable | `hub_b1_buffer`, `so_hub_b1_buffer` | the enable through the link-up from -14.3 to +12.1 ps at SS by the flow's timing; B1 hub SIGNOFF PASS, 28 checks |
+| Top repair stage: up to six hold rounds; a hold path that no delay cell can take within the setup margin has its cells moved to RVT where 15 ps of setup stay; delay cells legalize with two free sites on each side | `release_1_4` | the chip input `ret_em_valid` into `u_clock_control.pin_event_q` from -2.1 to +0.3 ps of hold at FF by the stage's reading (port buffer to RVT, setup 24.8 ps); with one free site, two M2 shorts beside the delay cell of `hub_cg_en` stopped the repair route; the route with two sites not finished in this record |
 | Interface: a tag's reissue while the release waits, the take two cycles before the output, an armed injection across resets, `STATUS[25:16]`, a transfer of the wrong size, `adm_ready` after a link-up or a reset, a mask-zero packet's latency, a raised quarantine interval; integration notes on the shift timing of `rst_n` | | documents only |
 
-Records: `lrm_hub_spares`, `lrm_bank_spares`, `spares_integration`, `lrm_hub_b1`, `b1_bench_mutants`, `b1_timer_hold`, `timer_clarifications`, `credit_edges`, `lrm_hub_hold_repair`, `credit_build`, and the note `doc/eco_b1.rst`. Open:
-- A whole `make signoff` of this tree, which would state release 1.4: the three tops, flat timing, the crossing comparison, the top models, idle power, the scan shift of the tops and the hand-off of the three revisions have no figures on this tree. The tops' crossing entries with their new destinations are not yet judged.
-- The B1 hub of credit_build misses setup by 14.3 ps at SS on the root gate's enable, from `rel_block_up` through the link-up net, whose NOR2x1 drives 11 loads, six of them the spares that B1 connects (160 ps slew); row `lrm_hub_b1:slack:setup/func/SS` in `signoff/pending`. A spare BUFx4f in the timer clusters could take the six spare inputs off that net in metal only, which `eco/b1_connect.py` does not do yet.
-- The bank's and the hub's setup margins: +1.3 and +1.6 ps in credit_build, against +5.8 and +6.8 ps in release 1.3.
+Records: `lrm_hub_spares`, `lrm_bank_spares`, `spares_integration`, `lrm_hub_b1`, `b1_bench_mutants`, `b1_timer_hold`, `timer_clarifications`, `credit_edges`, `lrm_hub_hold_repair`, `credit_build`, `release_1_4`, and the note `doc/eco_b1.rst`. Open:
+- The three tops of this tree (base, B0, B1): the top's repair route with two free sites beside each delay cell, then the tops' sign-off and release runs, flat timing (with the bad input `flat_timing_small_negative`), the crossing comparison with the tops' crossing entries' new destinations, the top models, idle power, the tops' scan shift and the hand-off of the three revisions. None has a figure on this tree, and release 1.4 is not stated until they pass.
+- The top's hold at FF on the chip input `ret_em_valid` into `u_clock_control.pin_event_q`: +0.3 ps by the repair stage's reading, under its 2 ps margin; sign-off has not read it.
+- The bank's and the hub's setup margins: +1.3 and +1.6 ps, against +5.8 and +6.8 ps in release 1.3.
 - The four-state reset simulation of the levels with spares, and the induction of the hub's queue bound (`make check-lane-depth`, row `lane_depth` in `signoff/pending`), which did not finish.
 
 ## Layout of the repository
