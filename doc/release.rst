@@ -22,8 +22,8 @@ lrm_hub_b1      PASS     28 checks; setup +1.6 ps, hold +3.3 ps; 0 cells
 =============== ======== =======================================================
 
 The three tops did not finish building: the top's repair route stopped on
-two M2 shorts beside a delay cell, and the stage now legalizes delay cells
-with two free sites on each side. No top, flat, idle-power or hand-off
+two M2 shorts on the nets of one delay cell among the record
+multiplexer's rows, with one free site beside it and with two. No top, flat, idle-power or hand-off
 figure of this tree exists, so release 1.4 is not stated, and release 1.3
 stays the last release.
 

@@ -113,8 +113,21 @@ neighbour::
 
 Both stood through all three routes, the last with the wires of the four
 nets removed. Delay cells now legalize with two free sites on each side
-(commit 1fc4e2c); the build on that commit is recorded in the run table
-with its result.
+(commit 1fc4e2c). On that commit the legalizer moved the cell one site to
+the left (146.88, 93.15 um), and the repair route again left two M2 shorts
+on the same cell's nets after its second route, now against
+``u_record_mux.west_data[244]`` and ``west_data[231]``::
+
+    violation type: Short  srcs: net:_02311_ net:u_record_mux.west_data\[244\]         on Layer M2
+    violation type: Short  srcs: net:u_record_mux.west_data\[231\] net:repair_hold_net7222  on Layer M2
+
+The other eight delay cells of the stage routed clean both times. The cell
+stands two rows below ``hub_cg_en`` in the record multiplexer's AO21 rows,
+where the hub's west record nets run on M2; spacing alone does not free
+its pins' M2 access there. The third route's result is in the run table.
+A fix is still to be made: a delay cell for that endpoint placed away
+from the multiplexer's rows, or a repair route that moves a delay cell
+whose nets keep a marker to another legal site before routing again.
 
 Not run in release_1_4
 ----------------------

@@ -500,7 +500,9 @@ foreach inst [$block getInsts] {
 # AO21s, and two M2 shorts beside its pins (its input against
 # u_record_mux.west_data[245], its output against a neighbour's input)
 # stood through three routes, the last with the wires of all four nets
-# removed (top of run release_1_4).
+# removed (top of run release_1_4). With two, the legalizer moved that cell
+# one site, and two shorts on its nets against other west record nets came
+# back after the second route, so spacing alone does not clear that place.
 set padded {}
 set delay_cells {}
 foreach name [dict keys $moving] {

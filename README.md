@@ -99,11 +99,11 @@ Their figures are recorded in `runs/signoff.csv`. The three tops did not finish 
 | Flat timing judges the slack as the timer gives it and rounds only the table; bad input `flat_timing_small_negative` (worst setup -0.04 ps, printed -0.0) | `flat_round_case` | the case's constraints read -0.039996 ps in a small timer session; the check itself not yet run on this tree |
 | The tops' crossing entries for the handshakes, the synchronized resets and the held configuration name their destinations | | not yet judged: the tops did not build in credit_build |
 | The B1 reconnection gives the six spare inputs a spare BUFx2 of the timer's clusters in place of the link-up net, whose NOR2x1 also feeds the hub's root gate enable | `hub_b1_buffer`, `so_hub_b1_buffer` | the enable through the link-up from -14.3 to +12.1 ps at SS by the flow's timing; B1 hub SIGNOFF PASS, 28 checks |
-| Top repair stage: up to six hold rounds; a hold path that no delay cell can take within the setup margin has its cells moved to RVT where 15 ps of setup stay; delay cells legalize with two free sites on each side | `release_1_4` | the chip input `ret_em_valid` into `u_clock_control.pin_event_q` from -2.1 to +0.3 ps of hold at FF by the stage's reading (port buffer to RVT, setup 24.8 ps); with one free site, two M2 shorts beside the delay cell of `hub_cg_en` stopped the repair route; the route with two sites not finished in this record |
+| Top repair stage: up to six hold rounds; a hold path that no delay cell can take within the setup margin has its cells moved to RVT where 15 ps of setup stay; delay cells legalize with two free sites on each side | `release_1_4` | the chip input `ret_em_valid` into `u_clock_control.pin_event_q` from -2.1 to +0.3 ps of hold at FF by the stage's reading (port buffer to RVT, setup 24.8 ps); with one free site, two M2 shorts beside the delay cell of `hub_cg_en` stopped the repair route, and with two the legalizer moved it one site and two shorts on its nets came back against the hub's west record nets on M2 |
 | Interface: a tag's reissue while the release waits, the take two cycles before the output, an armed injection across resets, `STATUS[25:16]`, a transfer of the wrong size, `adm_ready` after a link-up or a reset, a mask-zero packet's latency, a raised quarantine interval; integration notes on the shift timing of `rst_n` | | documents only |
 
 Records: `lrm_hub_spares`, `lrm_bank_spares`, `spares_integration`, `lrm_hub_b1`, `b1_bench_mutants`, `b1_timer_hold`, `timer_clarifications`, `credit_edges`, `lrm_hub_hold_repair`, `credit_build`, `release_1_4`, and the note `doc/eco_b1.rst`. Open:
-- The three tops of this tree (base, B0, B1): the top's repair route with two free sites beside each delay cell, then the tops' sign-off and release runs, flat timing (with the bad input `flat_timing_small_negative`), the crossing comparison with the tops' crossing entries' new destinations, the top models, idle power, the tops' scan shift and the hand-off of the three revisions. None has a figure on this tree, and release 1.4 is not stated until they pass.
+- The three tops of this tree (base, B0, B1): the top's repair route, which stops on two M2 shorts on the nets of the delay cell for `u_clock_control.hub_cg_en` among the record multiplexer's rows (a place away from those rows, or a route that moves such a cell, is still to be made), then the tops' sign-off and release runs, flat timing (with the bad input `flat_timing_small_negative`), the crossing comparison with the tops' crossing entries' new destinations, the top models, idle power, the tops' scan shift and the hand-off of the three revisions. None has a figure on this tree, and release 1.4 is not stated until they pass.
 - The top's hold at FF on the chip input `ret_em_valid` into `u_clock_control.pin_event_q`: +0.3 ps by the repair stage's reading, under its 2 ps margin; sign-off has not read it.
 - The bank's and the hub's setup margins: +1.3 and +1.6 ps, against +5.8 and +6.8 ps in release 1.3.
 - The four-state reset simulation of the levels with spares, and the induction of the hub's queue bound (`make check-lane-depth`, row `lane_depth` in `signoff/pending`), which did not finish.
