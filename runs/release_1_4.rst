@@ -124,7 +124,7 @@ on the same cell's nets after its second route, now against
 The other eight delay cells of the stage routed clean both times. The cell
 stands two rows below ``hub_cg_en`` in the record multiplexer's AO21 rows,
 where the hub's west record nets run on M2; spacing alone does not free
-its pins' M2 access there. The third route's result is in the run table.
+its pins' M2 access there. The third route, with the wires of those four nets removed, left two markers as well, and the stage stopped.
 A fix is still to be made: a delay cell for that endpoint placed away
 from the multiplexer's rows, or a repair route that moves a delay cell
 whose nets keep a marker to another legal site before routing again.
