@@ -370,6 +370,35 @@ proc path_hold_margin {path} {
 # cell a round: in the top of run release_1_4 the chip input into
 # u_clock_control.pin_event_q went from -18.9 to -8.2 and -2.1 ps in three
 # rounds and stopped there, so up to six rounds are run.
+# A delay cell joins the placement group of the cell whose pin it drives,
+# so that the legalizer keeps it inside that group's region. Outside the
+# group, the delay cell for u_clock_control.hub_cg_en (whose register, its
+# driver and the free rows beside them lie in the region enable_u_hub) was
+# pushed out of the region into the record multiplexer's AO21 rows, where
+# two M2 shorts on its nets against the hub's west record nets stood
+# through three routes, with one and with two free sites beside it (top of
+# run release_1_4).
+set grouped_delay_cells 0
+proc join_load_group {load} {
+  set pin [sta::sta_to_db_pin $load]
+  set inst [$pin getInst]
+  if {[$inst getGroup] eq "NULL"} {
+    return
+  }
+  # The new delay cell drives the load pin's net now.
+  set delay_cell NULL
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set delay_cell [$iterm getInst]
+    }
+  }
+  if {$delay_cell eq "NULL" || ![string match repair_hold* [$delay_cell getName]]} {
+    error "no delay cell drives [get_full_name $load] after its insertion"
+  }
+  [$inst getGroup] addInst $delay_cell
+  incr ::grouped_delay_cells
+  puts "Hold: [$delay_cell getName] joins the group [[$inst getGroup] getName] of [$inst getName]"
+}
 set hold_buffers 0
 for {set round 1} {$round <= 6} {incr round} {
   set count 0
@@ -402,6 +431,7 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     dict set taken [get_full_name $load] 1
     insert_buffer -buffer_cell $hold_cell -load_pins $load -buffer_name repair_hold -net_name repair_hold_net
+    join_load_group $load
     incr count
   }
   incr hold_buffers $count
@@ -410,7 +440,7 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
 }
-puts "ECO: $hold_buffers delay cells for hold"
+puts "ECO: $hold_buffers delay cells for hold, $grouped_delay_cells of them in their load's placement group"
 
 # HOLD BY VT
 # A path that still misses hold after the rounds above has no pin with room
