@@ -504,6 +504,192 @@ dict for {pin slew} [slew_pins] {
   puts "Left slew: $slew ps at $pin"
 }
 
+# CLEAR SITES FOR DELAY CELLS
+# A delay cell's pins are reached on M2 inside its own row. In the top of
+# run release_1_4 the router left an M2 short on a delay cell's net
+# through three routes, the last with the crossing nets' wires removed and
+# routed again from new guides, twice: the hub_cg_en cell under the hub's
+# west record nets (six M2 runs across it), and, once that cell had joined
+# its group, the bc_valid[1] cell under six other runs, among them a 57 um
+# M2 run of net2769. A delay cell that another net's M2 wire crosses moves
+# to the free site within 5 um, in its group's region where it has one,
+# with the fewest such wires, the nearest first. On the repair database of
+# that run this took six of the nine delay cells to sites with none.
+proc m2_segments {window_list} {
+  set block [ord::get_db_block]
+  set m2 [[ord::get_db_tech] findLayer M2]
+  set segments {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set layer NULL
+    set previous {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == $::odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
+        set layer [$decoder getLayer]
+        set previous {}
+      } elseif {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
+        set layer [$decoder getLayer]
+      } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$previous ne {} && $layer eq $m2} {
+          lassign $previous x0 y0
+          lassign $point x1 y1
+          set box [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+          foreach window $window_list {
+            lassign $window wx0 wy0 wx1 wy1
+            if {[lindex $box 2] >= $wx0 && [lindex $box 0] <= $wx1 && [lindex $box 3] >= $wy0 && [lindex $box 1] <= $wy1} {
+              lappend segments [list [$net getName] {*}$box]
+              break
+            }
+          }
+        }
+        set previous $point
+      }
+    }
+  }
+  return $segments
+}
+
+# Other nets' M2 wires across a footprint, counted over the row's inner
+# tracks (the rails at the row's edges left out)
+proc m2_crossings {segments own x0 y0 x1 y1} {
+  set count 0
+  foreach segment $segments {
+    lassign $segment name sx0 sy0 sx1 sy1
+    if {$sx1 >= $x0 && $sx0 <= $x1 && $sy1 > $y0 + 20 && $sy0 < $y1 - 20 && [lsearch -exact $own $name] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Free sites for a cell of WIDTH with PAD sites on each side, in the rows
+# within RANGE of (X, Y), inside REGION boxes when given
+proc free_sites {x y width pad range regions} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMin] < $y - $range || [$rbox yMin] > $y + $range || [$rbox xMax] < $x - $range || [$rbox xMin] > $x + $range} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set height [expr {[$rbox yMax] - [$rbox yMin]}]
+    set ry [$rbox yMin]
+    # occupied spans of this row
+    set spans {}
+    foreach inst [$block getInsts] {
+      set ibox [$inst getBBox]
+      if {[$ibox yMax] <= $ry || [$ibox yMin] >= $ry + $height} {
+        continue
+      }
+      if {[$ibox xMax] < $x - $range - 2000 || [$ibox xMin] > $x + $range + 2000} {
+        continue
+      }
+      lappend spans [list [$ibox xMin] [$ibox xMax] [$inst getName]]
+    }
+    set origin [$rbox xMin]
+    set first [expr {max($origin, $origin + (($x - $range - $origin) / $site) * $site)}]
+    for {set cx $first} {$cx <= $x + $range && $cx + $width <= [$rbox xMax]} {incr cx $site} {
+      set lo [expr {$cx - $pad * $site}]
+      set hi [expr {$cx + $width + $pad * $site}]
+      set free 1
+      foreach span $spans {
+        if {[lindex $span 1] > $lo && [lindex $span 0] < $hi && [lindex $span 2] ne $::site_cell} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      if {[llength $regions] > 0} {
+        set inside 0
+        foreach r $regions {
+          lassign $r bx0 by0 bx1 by1
+          if {$cx >= $bx0 && $cx + $width <= $bx1 && $ry >= $by0 && $ry + $height <= $by1} {
+            set inside 1
+          }
+        }
+        if {!$inside} {
+          continue
+        }
+      }
+      lappend candidates [list $cx $ry [$row getOrient] $height]
+    }
+  }
+  return $candidates
+}
+
+proc clear_delay_cell_sites {delay_insts pad range} {
+  set windows {}
+  foreach inst $delay_insts {
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $range - 2000}] [expr {[$box yMin] - $range - 2000}] [expr {[$box xMax] + $range + 2000}] [expr {[$box yMax] + $range + 2000}]]
+  }
+  set segments [m2_segments $windows]
+  set moved 0
+  foreach inst $delay_insts {
+    set own {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend own [[$iterm getNet] getName]
+      }
+    }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set width [expr {[$box xMax] - $x}]
+    set crossings [m2_crossings $segments $own $x $y [$box xMax] [$box yMax]]
+    if {$crossings == 0} {
+      puts "Site: [$inst getName] stays at [expr {$x / 1000.0}] [expr {$y / 1000.0}], no other M2 wire across it"
+      continue
+    }
+    set regions {}
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+      foreach b [[$group getRegion] getBoundaries] {
+        lappend regions [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+      }
+    }
+    set ::site_cell [$inst getName]
+    set best {}
+    set best_cost 1e18
+    foreach candidate [free_sites $x $y $width $pad $range $regions] {
+      lassign $candidate cx cy orient height
+      set count [m2_crossings $segments $own $cx $cy [expr {$cx + $width}] [expr {$cy + $height}]]
+      # fewest crossings first, then the nearest
+      set cost [expr {$count * 1e9 + abs($cx - $x) + abs($cy - $y)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $cx $cy $orient $count]
+      }
+    }
+    if {$best eq {} || [lindex $best 3] >= $crossings} {
+      puts "Site: [$inst getName] stays at [expr {$x / 1000.0}] [expr {$y / 1000.0}] with $crossings M2 wires across it, no free site with fewer within [expr {$range / 1000.0}] um"
+      continue
+    }
+    lassign $best cx cy orient count
+    $inst setOrient $orient
+    $inst setLocation $cx $cy
+    incr moved
+    puts "Site: [$inst getName] from [expr {$x / 1000.0}] [expr {$y / 1000.0}] ($crossings M2 wires across it) to [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] ($count)"
+  }
+  return $moved
+}
+
 # LEGALIZE
 # Only resized and new cells move. Every other cell is locked around the
 # legalizer.
@@ -549,6 +735,13 @@ if {[llength $delay_cells] > 0} {
   set_placement_padding -instances $delay_cells -left 2 -right 2
 }
 detailed_placement
+set delay_insts {}
+foreach name [dict keys $moving] {
+  if {[string match repair_hold* $name]} {
+    lappend delay_insts [$block findInst $name]
+  }
+}
+puts "ECO: [clear_delay_cell_sites $delay_insts 2 5000] delay cells moved off other nets' M2 wires"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
