@@ -598,7 +598,12 @@ proc free_sites {x y width pad range regions} {
       if {[$ibox xMax] < $x - $range - 2000 || [$ibox xMin] > $x + $range + 2000} {
         continue
       }
-      lappend spans [list [$ibox xMin] [$ibox xMax] [$inst getName]]
+      # a new or resized cell keeps its own free sites (at most two)
+      set keep 0
+      if {[dict exists $::moving [$inst getName]]} {
+        set keep [expr {2 * $site}]
+      }
+      lappend spans [list [expr {[$ibox xMin] - $keep}] [expr {[$ibox xMax] + $keep}] [$inst getName]]
     }
     set origin [$rbox xMin]
     set first [expr {max($origin, $origin + (($x - $range - $origin) / $site) * $site)}]
