@@ -122,12 +122,59 @@ on the same cell's nets after its second route, now against
     violation type: Short  srcs: net:u_record_mux.west_data\[231\] net:repair_hold_net7222  on Layer M2
 
 The other eight delay cells of the stage routed clean both times. The cell
-stands two rows below ``hub_cg_en`` in the record multiplexer's AO21 rows,
-where the hub's west record nets run on M2; spacing alone does not free
-its pins' M2 access there. The third route, with the wires of those four nets removed, left two markers as well, and the stage stopped.
-A fix is still to be made: a delay cell for that endpoint placed away
-from the multiplexer's rows, or a repair route that moves a delay cell
-whose nets keep a marker to another legal site before routing again.
+stood two rows below ``hub_cg_en`` in the record multiplexer's AO21 rows,
+where the hub's west record nets run on M2; spacing alone did not free
+its pins' M2 access there.
+
+Two further changes to the repair stage, each run through the repair
+route on the same build folder (the stage starts from the routed database
+of the earlier steps, so its repair figures are the same each time):
+
+1. Commit c6df5a1 (run release_1_4_group): a delay cell joins the
+   placement group of the cell whose pin it drives. ``hub_cg_en``, its
+   driver and free rows beside them lie in the region ``enable_u_hub``,
+   which the legalizer had kept the ungrouped delay cell out of. Five of
+   the nine delay cells joined a group, and the ``hub_cg_en`` cell went
+   into the region beside its register and routed clean. The delay cell of
+   ``u_encoder.bc_valid[1]``, now in ``broadcast1``, then kept one M2 short
+   against ``net2769`` through three routes, the last with both nets'
+   wires removed::
+
+       violation type: Short  srcs: net:net2769 net:net7013  on Layer M2
+       ECO: 1 router markers after route 3
+
+   ``net2769`` runs 57 um on M2 (155.6 to 212.8 um at y 111.12 um) straight
+   across the cell, and five more nets' M2 runs cross the same footprint.
+
+2. Commit ccdd4fa (run release_1_4_sites), mended in commit b1f3d7d (run
+   release_1_4_top): after
+   legalization, a delay cell that other nets' M2 wires cross moves to the
+   free site within 5 um, in its group's region where it has one, with the
+   fewest such wires, the nearest first. The first run stopped at
+   ``check_placement`` (DPL-0033: a moved cell two sites from another delay
+   cell whose own padding wants two more); the mend keeps the free sites
+   of new and resized neighbours as well. Run release_1_4_top read::
+
+       Site: repair_hold7223 from 147.15 95.85 (1 M2 wires across it) to 147.312 95.85 (0)
+       Site: repair_hold7222 stays at 195.642 71.82 with 1 M2 wires across it, no free site with fewer within 5.0 um
+       Site: repair_hold7219 from 183.222 110.97 (6 M2 wires across it) to 183.222 111.51 (0)
+       ECO: 6 delay cells moved off other nets' M2 wires
+       ECO: 9 cells moved or new, 16 nets to route again (0 from router violations)
+       ECO: 0 router markers after route 2
+       ECO: 0 shorts and 304 other markers in the check of the finished database
+
+   The first route left no marker; the router's check over the whole
+   finished database found no short, and its 304 other markers are left
+   to sign-off's DRC, as in release 1.2 (206 there). The top then went on
+   to its GDS and hand-off views (``make top-gds top-views``).
+
+The repair stage's reading of the finished top, from the routed database
+before the delay cells went in (the same in all three runs)::
+
+    Routed: setup 23.5 ps (1 ends under the margin), hold -18.2 ps (4 ends under the margin), 2 pins over 300 ps
+    Hold round 3, 1 cells: setup 28.2 ps (0 ends under the margin), hold -2.1 ps (1 ends under the margin), 0 pins over 300 ps
+    Hold by Vt, 1 cells: setup 24.8 ps (1 ends under the margin), hold 0.3 ps (1 ends under the margin), 0 pins over 300 ps
+    Left min: 0.3 ps at u_clock_control.pin_event_q$_SDFF_PN0_/D
 
 Not run in release_1_4
 ----------------------
