@@ -3,7 +3,7 @@ Tuamotu-LRM integration notes
 
 Tuamotu-LRM is delivered as one hard block, ``lrm_top``, which chip integration places once for each ingress pipeline. It holds four placed copies of the hardened bank ``lrm_bank`` and one hardened hub ``lrm_hub``, and routes its logic on M1 to M7 with M8 and M9 for power. Both revisions come from one tree. The base revision keeps first-write-wins on every equal-priority tie, and the B0 stepping lets a TCAM-replacement return win such a tie. The ports, registers and cycle behaviour are specified in the Tuamotu-LRM interface, and the sizes and margins are derived in the Tuamotu-LRM plan and the two floorplan notes.
 
-Both revisions of every level are signed off by the project's sign-off: in run ``release_1_3``, a clean ``make signoff`` of commit 027de15, ``signoff run`` gives SIGNOFF PASS for the bank, the hub, the B0 bank, the top and the B0 top. The figures under Measured figures come from that run unless a paragraph names another. Items of the project's own terms stay open: flat hold at FF by 0.1 ps on one top input, the top's models' output arcs, the crossing comparison, and the 60 ps setup margin on the base bank's merge endpoints that the plan keeps for the B0 change (Open points).
+Both revisions of every level are signed off by the project's sign-off: in run ``release_1_3``, a clean ``make signoff`` of commit 027de15, ``signoff run`` gives SIGNOFF PASS for the bank, the hub, the B0 bank, the top and the B0 top. The figures under Measured figures come from that run unless a paragraph names another. The tree after release 1.3 (spares, the B1 stepping, the mended credit logic) has its four partition configurations signed off, while its three tops fail one check, the port-register skew of one register (run ``release_1_4``; ``doc/release.rst``). Items of the project's own terms stay open in release 1.3: flat hold at FF by 0.1 ps on one top input, the top's models' output arcs, the crossing comparison, and the 60 ps setup margin on the base bank's merge endpoints that the plan keeps for the B0 change (Open points).
 
 The bank has two ECO stages on its routed database: the registers at the far end of long clock leaves get a BUFx6f of their own (four in each bank), and a repair stage swaps cells to SLVT and sizes four. The hub registers its lane arrivals, is 196.344 x 30.78 um, balances its free-running clock branches 20 ps after the mean, and has a repair stage on its routed database that swaps cells to SLVT and puts a buffer in front of each register pin short of hold. The top routes the nets from the chip's return inputs straight over bank 1 on M7, and its repair stage on the routed database changes 23 cells and routes 40 nets again. The B0 bank adds 84 cells and swaps 5 on the base bank, with the base's abstract.
 

@@ -8,7 +8,8 @@ The tree after release 1.3 holds spare cells at every level, the B1
 stepping of the hub and the hub's mended credit logic. Run release_1_4
 (record ``runs/release_1_4.rst``) went on from run credit_build on the same
 build folder and signed off its four partition configurations, each with
-``signoff run --release`` passing as well:
+``signoff run --release`` passing as well, and then built and judged the
+three tops:
 
 =============== ======== =======================================================
 Configuration   Verdict  Figures (runs credit_build and release_1_4)
@@ -19,13 +20,18 @@ lrm_bank_eco    PASS     29 checks; setup +1.3 ps, hold +2.8 ps; 80 cells
                          added, 0 moved
 lrm_hub_b1      PASS     28 checks; setup +1.6 ps, hold +3.3 ps; 0 cells
                          added or moved
+lrm_top         OPEN     28 checks pass; ``clocks`` fails on the port-register
+                         skew of ``u_clock_control.pin_event_q``, 87.5 ps at
+                         SS against 50 ps; setup +20.2 ps, hold +2.6 ps
+lrm_top_eco     OPEN     29 checks pass; the same skew
+lrm_top_b1      OPEN     29 checks pass; the same skew
 =============== ======== =======================================================
 
-The three tops did not finish building: the top's repair route stopped on
-two M2 shorts on the nets of one delay cell among the record
-multiplexer's rows, with one free site beside it and with two. No top, flat, idle-power or hand-off
-figure of this tree exists, so release 1.4 is not stated, and release 1.3
-stays the last release.
+The tops are not signed off: their one failing check stands in
+``signoff/pending`` with its cause (a late local leaf of the top's tree,
+and the delay cells that the flow's hold repair put behind it), and flat
+timing misses hold at FF on the same register by 7.3 ps. Release 1.4 is
+therefore not stated, and release 1.3 stays the last release.
 
 Release 1.3
 -----------

@@ -1,5 +1,5 @@
-Run release_1_4: the partitions of this tree signed off, the tops not yet
-========================================================================
+Run release_1_4: the partitions of this tree signed off, the tops built but not
+===============================================================================
 
 Run ``release_1_4`` went on from run ``credit_build`` (``make signoff
 SIGNOFF_RECORD=--record`` of commit 26fc3d6, stopped while the tops built)
@@ -9,8 +9,12 @@ and hub databases of credit_build were used again as they stood, and their
 sign-off figures recorded in credit_build stand. It is not one ``make
 signoff``: each step below ran as its own make target or ``signoff run``,
 side by side on the machine's 15 cores, with the partitions' stages on 4
-threads and the top's on 8. Release 1.4 is not stated, because the three
-tops did not finish in this run.
+threads and the top's on 8. Its later steps ran in a fresh clone of the
+same commits on the same build folder, with the clone's files dated before
+the build's results so that the top's date-ordered rules started from the
+stage that changed. Release 1.4 is not stated: the three tops were built
+and judged, and each fails one check of ``signoff run`` (``clocks``, the
+port-register skew of one register).
 
 Steps
 -----
@@ -29,6 +33,18 @@ B0 bank, B1 hub                          676971e      rel_lrm_hub, rel_lrm_bank_
 ``make top-gds top-views``               01dbbe0 to   the repair stage left hold -2.1 ps; the
                                          1fc4e2c      repair route stopped on two M2 shorts;
                                                       see The top
+``make top-gds top-views``               c6df5a1      repair route stopped on one M2 short
+                                                      (run release_1_4_group)
+``make top-gds top-views``               ccdd4fa      repair stage stopped on DPL-0033
+                                                      (run release_1_4_sites)
+``make top-gds top-views``               b1f3d7d      top built: 0 router markers, 0 shorts;
+                                                      GDS and views (run release_1_4_top)
+``make top-eco-gds top-b1-gds``          b1f3d7d      B0 and B1 tops' GDS
+``signoff run`` on the three tops        a28c7a0      FAIL in ``clocks`` alone on each
+with ``--record``                                     (runs so_top_1_4, so_top_eco_1_4,
+                                                      so_top_b1_1_4); see The tops' sign-off
+own checks (``make -k``, in two          c6df5a1 to   see Own checks
+batches) and the idle-power checks       fe9797c
 ======================================== ============ ===========================================
 
 The release runs' commits change no input of the partitions' checks:
@@ -50,9 +66,14 @@ lrm_bank_eco        PASS, 29 checks; release     setup +1.3 ps, hold +2.8 ps, 80
 lrm_hub_b1          PASS, 28 checks; release     setup +1.6 ps, hold +3.3 ps, 0 cells added or
                     PASS, 29 checks              moved, 30 nets rerouted, frozen and equivalence
                                                  pass
-lrm_top             not run                      the top did not finish building
-lrm_top_eco         not run                      needs the top
-lrm_top_b1          not run                      needs the top
+lrm_top             FAIL in clocks alone         setup +20.2 ps at SS, hold +2.6 ps at FF;
+                    (so_top_1_4), 28 checks      port-register skew 87.5 ps at SS (limit 50);
+                    pass; OPEN with the pending  IR 1.87%, clock-pin slew 36.6 ps, DRC and
+                    row                          router 0
+lrm_top_eco         FAIL in clocks alone         the base top with the B0 bank; frozen,
+                    (so_top_eco_1_4), 29 pass    equivalence and crossings pass; same skew
+lrm_top_b1          FAIL in clocks alone         the base top with the B0 bank and the B1 hub;
+                    (so_top_b1_1_4), 29 pass     same figures
 =================== ============================ ==================================================
 
 The B0 bank's worst setup path lies outside the change, so its setup and
@@ -176,11 +197,113 @@ before the delay cells went in (the same in all three runs)::
     Hold by Vt, 1 cells: setup 24.8 ps (1 ends under the margin), hold 0.3 ps (1 ends under the margin), 0 pins over 300 ps
     Left min: 0.3 ps at u_clock_control.pin_event_q$_SDFF_PN0_/D
 
+The tops' sign-off
+------------------
+
+``signoff run --record`` ran on the three tops side by side at four jobs
+each. The first three runs, on commit b1f3d7d, were
+stopped a few minutes in: the top's ``crossings`` failed on one unlisted
+crossing, ``u_ahb.cfg_inject`` (hclk) into ``clknet_0__05549_.ENA`` (clk).
+That is the enable of the clock gate of ``u_config.inject_bank_q`` and the
+``inj_`` fields, which loads when the synchronized capture and the held
+``cfg_inject`` are both high (``rtl/lrm_top_config.sv``); without
+destinations the configuration entry had taken it. Commit a28c7a0 names
+the gate among that entry's destinations, in all three tops, and the runs
+started again (so_top_1_4, so_top_eco_1_4, so_top_b1_1_4)::
+
+    PASS  crossings    11 of 11 items passed
+    FAIL  clocks       13 of 16 items passed
+            fail port_skew/func/SS/clk: 0.087521 ns (at most 0.05), u_clock_control.pin_event_q$_SDFF_PN0_/CLK at 0.7926, mean 0.7051; 1 of 247 port registers over
+            fail port_skew/func/TT/clk: 0.079765 ns (at most 0.05), ...
+            fail port_skew/func/FF/clk: 0.074592 ns (at most 0.05), ...
+    SIGNOFF FAIL lrm_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL lrm_top_eco (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF FAIL lrm_top_b1 (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, faults, record
+
+Every other check passed on each: timing at every corner in both modes,
+DRC and LVS, IR drop, gate-level simulation, equivalence with the RTL,
+frozen and equivalence for the B0 and B1 tops. The row
+``lrm_top*:clocks:port_skew/func/*`` went into ``signoff/pending`` while
+the runs were going; ``signoff run signoff/lrm_top_eco.toml --only
+clocks`` (run try_clocks_eco) then read the check as OPEN under it, so
+the three tops stand at SIGNOFF OPEN, not signed off. No ``--release``
+run and no ``make handoff`` ran on the tops, since both need every check
+passed.
+
+The register that fails, ``u_clock_control.pin_event_q``, samples the OR
+of the return valids and the release credit, all chip inputs. Sign-off's
+path from ``ret_em_valid`` at SS shows why it is late::
+
+     6   60.8612    0.0260    0.0334    1.6270 ^ clkbuf_local_feed_3/Y (BUFx24_ASAP7_75t_L)
+     1    0.4003    0.0205    0.1149    1.7419 ^ clkbuf_local_12/Y (BUFx24_ASAP7_75t_L)
+                    0.0205    0.0000    1.7420 ^ u_clock_control.pin_event_q$_SDFF_PN0_/CLK
+    ...
+                                        0.0202   slack (MET)
+
+The tree's local leaf ``clkbuf_local_12``, made for this register alone
+in tile_9_5, hangs at the end of a long wire from its feed buffer, and its
+stage takes 114.9 ps where the others take about 25 ps. The flow's hold
+repair then put six delay cells on the path from ``ret_em_valid``
+(``hold7085``, ``hold7078``, ``hold7079``, ``hold6993``, ``hold4896``,
+``hold6994``), so that its setup (+20.2 ps) rests on the late clock. A
+step that clocks the register from a leaf near it at the mean and takes
+out the delay cells that its inputs' hold then no longer needs has not
+been written.
+
+``signoff run --record`` wrote the tops' figures into the build's
+``runs/signoff.csv`` although they failed. Those rows are not carried into
+the repository: its ``lrm_top`` rows stay release 1.3's, since no top of
+this tree is signed off. The partitions' rows are this tree's (credit_build
+and release_1_4).
+
+Own checks
+----------
+
+On the same build, in two batches (``make -k``), and the idle-power
+checks:
+
+=============================================== ==========================================================
+Check                                           Result
+=============================================== ==========================================================
+``check-reset-x``, ``check-reset-x-placed``     PASS, the RTL and the placed levels with spares
+``check-release-latency``                       PASS, 9 cycles against 10
+``check-scan-shift``, ``eco-scan-shift``,       PASS on the bank, hub and top of each revision
+``b1-scan-shift``
+``check-vt-share``                              PASS: bank 17.6%, hub 17.1%, top cells 3.0%, chip 15.9%
+``check-utilization``                           PASS: bank 52.5%, hub 50.0%, channels 11.664 to 11.976 um
+``check-idle-power`` (base, B0, B1)             PASS, 10.0% of the sustained run for each
+``check-flat-timing``                           FAIL: hold -7.3 ps (func) and -1.4 ps (shift) at FF on
+                                                ``pin_event_q`` from ``ret_em_valid``; setup +18.0 ps at
+                                                SS; row ``flat_timing``
+bad inputs: reset X (two), scan hop cut, Vt      each fails as it must
+share (two), utilization, release latency,
+spares, constraints, B1 spare taken, idle
+power with the gates open
+=============================================== ==========================================================
+
+OWNTAIL
+
+Layout pictures
+---------------
+
+Made on the release_1_4 build by ``make top-images`` and ``make
+partition-images`` and kept under names of their own, so that the records
+of earlier runs keep the pictures that they describe: the routed top
+(``img/lrm_top_1_4.png``), its global-route congestion
+(``img/lrm_top_congestion_1_4.png``), and the bank and hub of credit_build
+(``img/lrm_bank_1_4.png``, ``img/lrm_hub_1_4.png``).
+
+.. image:: img/lrm_top_1_4.png
+
+.. image:: img/lrm_top_congestion_1_4.png
+
+.. image:: img/lrm_bank_1_4.png
+
+.. image:: img/lrm_hub_1_4.png
+
 Not run in release_1_4
 ----------------------
 
-The three tops' sign-off and release runs, the top's hand-off views and
-models, flat timing (with the bad input ``flat_timing_small_negative``),
-the crossing comparison with the crossing entries' new destinations, the
-top models, idle power, the tops' scan shift, the other own checks and
-``make handoff``.
+The tops' ``--release`` runs and ``make handoff`` (both need every check
+passed), the B0 and B1 tops' own flat timing where the list above has no
+figure, and the own checks that the list above does not name.
