@@ -272,16 +272,24 @@ Check                                           Result
 ``check-vt-share``                              PASS: bank 17.6%, hub 17.1%, top cells 3.0%, chip 15.9%
 ``check-utilization``                           PASS: bank 52.5%, hub 50.0%, channels 11.664 to 11.976 um
 ``check-idle-power`` (base, B0, B1)             PASS, 10.0% of the sustained run for each
-``check-flat-timing``                           FAIL: hold -7.3 ps (func) and -1.4 ps (shift) at FF on
-                                                ``pin_event_q`` from ``ret_em_valid``; setup +18.0 ps at
-                                                SS; row ``flat_timing``
+``check-clock-tree``                            reported: the top's registers' mean 705.1 ps at SS and
+                                                444.8 ps at FF, the levels' means within 14.6 and 30.6 ps
+``check-flat-timing``                           FAIL: base and B0 hold -7.3 ps (func) and -1.4 ps (shift)
+                                                at FF on ``pin_event_q`` from ``ret_em_valid``; func
+                                                setup +18.0 ps (base), +14.4 ps (B0) and +12.1 ps (B1)
+                                                at SS; row ``flat_timing``
 bad inputs: reset X (two), scan hop cut, Vt      each fails as it must
 share (two), utilization, release latency,
 spares, constraints, B1 spare taken, idle
 power with the gates open
 =============================================== ==========================================================
 
-OWNTAIL
+When the records were written, the batch was timing the B1 revision's
+flat design past its functional mode at SS, and ``check-crossing-timing``, ``check-top-model``,
+``check-spares`` and the bad inputs of the hand-off, the clock tree, flat
+timing (``flat_timing_small_negative`` among them), the crossing
+comparison, the top models and the repair route had not run; the stop of
+the session ends them, so they have no figure on this build.
 
 Layout pictures
 ---------------

@@ -116,7 +116,7 @@ Their figures are recorded in `runs/signoff.csv`; the tops' rows there stay rele
 
 Records: `lrm_hub_spares`, `lrm_bank_spares`, `spares_integration`, `lrm_hub_b1`, `b1_bench_mutants`, `b1_timer_hold`, `timer_clarifications`, `credit_edges`, `lrm_hub_hold_repair`, `credit_build`, `release_1_4`, and the note `doc/eco_b1.rst`. Open:
 - The three tops' port-register skew: 87.5 ps at SS on `u_clock_control.pin_event_q` against 50 ps (row `lrm_top*:clocks:port_skew/func/*` in `signoff/pending`), with its hold at FF at +2.6 ps; the tops' release runs and `make handoff` wait on it, and release 1.4 is not stated until it is mended.
-- Own checks on the release_1_4 build: TBDOWN
+- Own checks on the release_1_4 build (record `release_1_4`): the reset X checks (the RTL and the placed levels with spares), release latency, scan shift of every level of the three revisions, SLVT share, utilization and idle power (10.0% for base, B0 and B1) pass; flat timing misses hold at FF by 7.3 ps on `pin_event_q` (row `flat_timing`); the crossing comparison, the top models, the spare check and the bad inputs of the hand-off, flat timing, the crossing comparison, the top models and the repair route did not run before the session's stop.
 - The bank's and the hub's setup margins: +1.3 and +1.6 ps, against +5.8 and +6.8 ps in release 1.3.
 - The induction of the hub's queue bound (`make check-lane-depth`, row `lane_depth` in `signoff/pending`), which did not finish.
 
