@@ -68,7 +68,7 @@ ci-flow:
 OWN_CHECKS ?= check-reset-x check-reset-x-placed check-scan-shift check-vt-share check-utilization check-release-latency eco-scan-shift b1-scan-shift \
 	check-clock-tree check-flat-timing check-crossing-timing check-top-model check-spares
 OWN_BAD_INPUTS ?= check-reset-x-fails check-scan-shift-fails check-vt-share-fails check-utilization-fails check-release-latency-fails handoff-fails \
-	check-clock-tree-fails check-flat-timing-fails check-crossing-timing-fails check-top-model-fails top-repair-short-case check-spares-fails check-constraints-fails \
+	check-clock-tree-fails check-flat-timing-fails check-crossing-timing-fails check-top-model-fails top-repair-short-case top-port-skew-case check-spares-fails check-constraints-fails \
 	hub-b1-fails
 # The netlist simulations for idle power run beside the other own checks.
 OWN_POWER_CHECKS ?= check-idle-power check-idle-power-eco check-idle-power-b1 check-idle-power-fails

@@ -169,6 +169,23 @@ top-repair-short-case: tests/cases/repair_route_short.tcl flow/lrm_top/repair_ro
 	grep '^ECO:.*shorts' $(TOP_BUILD)/logs/asap7/lrm_top/$(TOP_SHORT_CASE)/5_5_repair_route.log
 	@echo "top-repair-short-case: the stage stopped on the short"
 
+# The stage's port-register step stops when a port register stays over its
+# limit. Its bad input is the routed top taken through the stage with the
+# step's reach set to zero, so that no register can move to another leaf:
+# the stage must stop on the late register.
+TOP_SKEW_CASE := port_skew_case
+TOP_SKEW_CASE_RESULTS := $(TOP_BUILD)/results/asap7/lrm_top/$(TOP_SKEW_CASE)
+top-port-skew-case: flow/lrm_top/repair.tcl
+	@test -e $(TOP_RESULTS)/5_route.odb -a -e $(TOP_RESULTS)/5_4_repair.spef || \
+	  { echo "top-port-skew-case: no routed top in $(TOP_RESULTS)"; exit 1; }
+	@mkdir -p $(TOP_SKEW_CASE_RESULTS) $(TOP_BUILD)/logs/asap7/lrm_top/$(TOP_SKEW_CASE)
+	ln -sf $(CURDIR)/$(TOP_RESULTS)/5_route.odb $(CURDIR)/$(TOP_RESULTS)/5_4_repair.spef $(TOP_SKEW_CASE_RESULTS)/
+	if PORT_SKEW_REACH_UM=0 REPAIR_NETS=$(CURDIR)/$(TOP_BUILD)/reports/port_skew_case_nets.txt $(TOP_REPAIR_RUN) \
+	    FLOW_VARIANT=$(TOP_SKEW_CASE) run RUN_SCRIPT=$(CURDIR)/flow/lrm_top/repair.tcl RUN_LOG_NAME_STEM=5_4_repair > /dev/null; then \
+	  echo "top-port-skew-case: the stage passed a port register over the limit"; exit 1; fi
+	grep '^Port skew:.*left at\|port register .* stays' $(TOP_BUILD)/logs/asap7/lrm_top/$(TOP_SKEW_CASE)/5_4_repair.log
+	@echo "top-port-skew-case: the stage stopped on the port register"
+
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb flow/lrm_top/final_pre.tcl flow/lrm_top/net_names.tcl
 	$(TOP_RUN) do-6_final.sdc do-6_report elapsed do-gds
 	$(TOP_RUN) run RUN_SCRIPT=$(CURDIR)/flow/lrm_top/net_names.tcl RUN_LOG_NAME_STEM=net_names
@@ -210,4 +227,5 @@ top-images: runs/img/lrm_top.png runs/img/lrm_top_congestion.png
 # Netlist for 'signoff run signoff/lrm_top.toml --early', partitions black-boxed.
 ci-top-synth: $(TOP_RESULTS)/1_2_yosys.v
 
-.PHONY: top-plan top-synth top-floorplan top-place top-cts top-budgets top-grt top-gds top-views top-images ci-top-synth top-repair-short-case
+.PHONY: top-plan top-synth top-floorplan top-place top-cts top-budgets top-grt top-gds top-views top-images ci-top-synth top-repair-short-case \
+	top-port-skew-case

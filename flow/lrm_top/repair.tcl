@@ -165,6 +165,353 @@ proc larger_cell {master} {
 
 report_slack "Routed"
 
+# PORT REGISTER CLOCKS
+# Sign-off holds each register on a port path within 5% of the period
+# (50 ps) of the mean clock arrival of all of clk's registers, at every
+# corner. The tree step hangs registers far from their leaf on a local leaf
+# behind a feed buffer, and a long wire between the two can make such a leaf
+# late; hold repair then pads the register's input paths against the late
+# clock, so that its setup comes to rest on it.
+#
+# This stage reads each port register's clock against the mean, late at the
+# slow corner and early at the fast one. A port register is a register of
+# clk at either end of the worst setup or hold path of an endpoint whose
+# other end is a chip port timed against the tree (clocks, resets, scan and
+# test ports left out). Each port register over the target at either corner
+# moves to the leaf net of its own tree (behind the same clock gate or port)
+# within the reach whose registers' mean arrival lies nearest the mean; a
+# leaf left without registers goes, with its buffer. Once a register has
+# moved, the delay cells on its data paths that serve it alone go, from the
+# register back, as long as the hold slack at the fast corner keeps the
+# floor after their delay; the hold rounds below take what is left. The
+# target and the limit leave room for the new wires and for sign-off's own
+# extraction. The stage stops if a port register stays over the limit.
+set port_skew_target 35.0
+set port_skew_limit 45.0
+# The stage's bad input (make top-port-skew-case) sets the reach to zero.
+set port_leaf_reach_um 40
+if {[info exists ::env(PORT_SKEW_REACH_UM)]} {
+  set port_leaf_reach_um $::env(PORT_SKEW_REACH_UM)
+}
+set port_leaf_reach [expr {round($port_leaf_reach_um * [$block getDbUnitsPerMicron])}]
+set port_hold_floor 18.0
+set clock_route [dict create]
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc is_tree_buffer {inst} {
+  return [expr {[string match BUF* [[$inst getMaster] getName]] && [regexp {^(clk|delay)} [$inst getName]]}]
+}
+proc tree_root {net} {
+  for {set depth 0} {$depth < 60} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [$net getName]
+}
+proc is_register_cell {cell} {
+  return [expr {$cell ne "NULL" && [regexp {^(SDF|DFF)} [get_name $cell]]}]
+}
+# Clock pins of every standard-cell register of clk
+proc clk_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[is_register_cell [[$pin instance] liberty_cell]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc pins_mean {pins property} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin $property]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+# Port registers, by name, with their clock pins. The path ends are read
+# before any other query, since a path end does not outlive one.
+proc port_registers {} {
+  set skip {clk hclk rst_n hresetn scan_en test_mode}
+  set ends {}
+  foreach delay {max min} {
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+      lappend ends [get_property $path startpoint] [get_property $path endpoint]
+    }
+  }
+  set registers [dict create]
+  foreach {start end} $ends {
+    foreach {port pin} [list $start $end $end $start] {
+      if {![$port is_top_level_port] || [$pin is_top_level_port]} {
+        continue
+      }
+      set name [get_full_name $port]
+      if {[lsearch -exact $skip $name] >= 0 || [string match scan_* $name]} {
+        continue
+      }
+      set inst [$pin instance]
+      if {![is_register_cell [$inst liberty_cell]]} {
+        continue
+      }
+      set clock_pin [$inst find_pin CLK]
+      set clocks [get_property $clock_pin clocks]
+      if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} {
+        continue
+      }
+      dict set registers [get_full_name $inst] $clock_pin
+    }
+  }
+  return $registers
+}
+# Each port register's distance from the mean, late at the slow corner and
+# early at the fast one: name {late early}
+proc port_skews {registers} {
+  set pins [clk_register_pins]
+  set late_mean [pins_mean $pins arrival_max_rise]
+  set early_mean [pins_mean $pins arrival_min_rise]
+  set skews [dict create]
+  dict for {name pin} $registers {
+    dict set skews $name [list [expr {[get_property $pin arrival_max_rise] - $late_mean}] \
+      [expr {[get_property $pin arrival_min_rise] - $early_mean}]]
+  }
+  return $skews
+}
+proc worst_skew {skews} {
+  set worst 0.0
+  set worst_name {}
+  dict for {name pair} $skews {
+    foreach value $pair {
+      if {abs($value) > $worst} {
+        set worst [expr {abs($value)}]
+        set worst_name $name
+      }
+    }
+  }
+  return [list $worst $worst_name]
+}
+# Mean distance from the mean of a leaf net's registers: {late early count}
+proc leaf_skew {net late_mean early_mean} {
+  set late 0.0
+  set early 0.0
+  set count 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    if {[get_property $pin direction] ne "input" || ![is_register_cell [[$pin instance] liberty_cell]]} {
+      continue
+    }
+    set late [expr {$late + [get_property $pin arrival_max_rise] - $late_mean}]
+    set early [expr {$early + [get_property $pin arrival_min_rise] - $early_mean}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$late / $count}] [expr {$early / $count}] $count]
+}
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set port_regs [port_registers]
+set skews [port_skews $port_regs]
+lassign [worst_skew $skews] worst worst_name
+puts [format "Port skew: %d port registers, worst %.1f ps (%s)" [dict size $port_regs] $worst $worst_name]
+set clock_pins [clk_register_pins]
+set late_mean [pins_mean $clock_pins arrival_max_rise]
+set early_mean [pins_mean $clock_pins arrival_min_rise]
+# Leaf nets: clock nets that a tree buffer drives, by tree root
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [clock_driver $net]
+  if {$driver ne "NULL" && [is_tree_buffer [$driver getInst]]} {
+    dict lappend leaves [tree_root $net] $net
+  }
+}
+set moved_registers {}
+dict for {name pair} $skews {
+  lassign $pair late early
+  if {abs($late) <= $port_skew_target && abs($early) <= $port_skew_target} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [dict get $port_regs $name]]
+  set register [$iterm getInst]
+  set old_net [$iterm getNet]
+  set root [tree_root $old_net]
+  set best NULL
+  set best_score 1e9
+  set best_pair {}
+  if {[dict exists $leaves $root]} {
+    foreach net [dict get $leaves $root] {
+      if {$net eq $old_net} {
+        continue
+      }
+      set buffer [[clock_driver $net] getInst]
+      if {[distance $register $buffer] > $port_leaf_reach} {
+        continue
+      }
+      set leaf [leaf_skew $net $late_mean $early_mean]
+      if {$leaf eq {}} {
+        continue
+      }
+      lassign $leaf leaf_late leaf_early
+      set score [expr {max(abs($leaf_late), abs($leaf_early))}]
+      if {$score < $best_score} {
+        set best $net
+        set best_score $score
+        set best_pair $leaf
+      }
+    }
+  }
+  if {$best eq "NULL" || $best_score > $port_skew_target - 10.0} {
+    puts [format "Port skew: %s left at %+.1f / %+.1f ps, no leaf of its tree %s within %.0f um whose registers lie within %.0f ps" \
+      $name $late $early $root [expr {$port_leaf_reach / 1000.0}] [expr {$port_skew_target - 10.0}]]
+    continue
+  }
+  set old_buffer [[clock_driver $old_net] getInst]
+  # The wires of both leaves go first: the global router's incremental
+  # update reads a changed net's wires and stops on a pin that they miss.
+  foreach net [list $old_net $best] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  dict set clock_route [$best getName] 1
+  lappend moved_registers $name
+  puts [format "Port skew: %s from %s (%+.1f / %+.1f ps) to %s, %.1f um away (its %d registers at %+.1f / %+.1f ps)" \
+    $name [$old_net getName] $late $early [$best getName] [expr {[distance $register [[clock_driver $best] getInst]] / 1000.0}] \
+    [lindex $best_pair 2] [lindex $best_pair 0] [lindex $best_pair 1]]
+  # A leaf left without loads goes, with its buffer, and the net that fed
+  # the buffer is routed again.
+  if {[llength [$old_net getITerms]] == 1 && [is_tree_buffer $old_buffer]} {
+    set feed [[$old_buffer findITerm A] getNet]
+    if {[$feed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$feed getWire]
+    }
+    puts "Port skew: [$old_buffer getName] and [$old_net getName] removed, [$feed getName] routed again"
+    dict unset clock_route [$old_net getName]
+    odb::dbInst_destroy $old_buffer
+    odb::dbNet_destroy $old_net
+    dict set clock_route [$feed getName] 1
+  }
+}
+set skews [port_skews $port_regs]
+lassign [worst_skew $skews] worst worst_name
+puts [format "Port skew: worst %.1f ps after the moves (%s), before the new wires" $worst $worst_name]
+if {$worst > $port_skew_limit} {
+  error [format "port register %s stays %.1f ps from the mean clock arrival, over %.0f ps" $worst_name $worst $port_skew_limit]
+}
+
+# Delay cells on a moved register's data path that serve that register
+# alone, from the register back, as long as the hold slack at the fast
+# corner keeps the floor after their delay.
+proc hold_cell_delay {inst} {
+  set cell [timer_cell $inst]
+  set in [get_pins -of_objects $cell -filter "direction == input"]
+  set out [get_pins -of_objects $cell -filter "direction == output"]
+  return [expr {max([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise],
+                    [get_property $out arrival_min_fall] - [get_property $in arrival_min_fall])}]
+}
+set freed {}
+foreach name $moved_registers {
+  set register [[sta::sta_to_db_pin [dict get $port_regs $name]] getInst]
+  foreach data_pin [get_pins -of_objects [timer_cell $register] -filter "direction == input"] {
+    set pin_name [get_property $data_pin lib_pin_name]
+    if {$pin_name ni {D SI}} {
+      continue
+    }
+    set paths [find_timing_paths -path_delay min -to $data_pin -group_path_count 1]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    set cells {}
+    foreach point [lreverse [get_property [lindex $paths 0] points]] {
+      set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+      if {$db_pin eq "NULL" || ![$db_pin isOutputSignal]} {
+        continue
+      }
+      set inst [$db_pin getInst]
+      if {[regexp {^(repair_)?hold\d*} [$inst getName]]} {
+        lappend cells $inst
+      }
+    }
+    foreach inst $cells {
+      set reach [get_fanout -from [get_pins -of_objects [timer_cell $inst] -filter "direction == output"] -endpoints_only -flat]
+      set alone 1
+      foreach end $reach {
+        if {[get_full_name [$end instance]] ne $name} {
+          set alone 0
+        }
+      }
+      if {!$alone} {
+        continue
+      }
+      set delay [hold_cell_delay $inst]
+      if {$slack - $delay < $port_hold_floor} {
+        break
+      }
+      set slack [expr {$slack - $delay}]
+      lappend freed $inst
+      puts [format "Port skew: delay cell %s (%.1f ps at FF) off %s/%s, hold slack then about %.1f ps" \
+        [$inst getName] $delay $name $pin_name $slack]
+    }
+  }
+}
+if {[llength $freed] > 0} {
+  # The nets on both sides of each cell merge into one, which is routed
+  # again. It is found after the removal through a pin of a cell that
+  # stays: a load of the cell's output or the driver of its input.
+  set names {}
+  foreach inst $freed {
+    lappend names [$inst getName]
+  }
+  set merged {}
+  foreach inst $freed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[lsearch -exact $names [[$other getInst] getName]] < 0} {
+          lappend merged $other
+        }
+      }
+    }
+  }
+  # Their nets lose their wires first (GRT-0703 on the merged net when the
+  # wires stay).
+  foreach inst $freed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  remove_buffers {*}$names
+  foreach iterm $merged {
+    dict set clock_route [[$iterm getNet] getName] 1
+  }
+}
+puts "ECO: [llength $moved_registers] port registers to another leaf, [llength $freed] delay cells removed"
+report_slack "Port registers moved"
+
 # SETUP BY VT
 # The cells of failing paths change to SLVT. A swap keeps the footprint,
 # the pins and every wire, so the extraction stays exact and nothing is
@@ -367,9 +714,7 @@ proc path_hold_margin {path} {
   return $::hold_margin
 }
 # A path whose delay cell can only go on one pin gets a chain there, one
-# cell a round: in the top of run release_1_4 the chip input into
-# u_clock_control.pin_event_q went from -18.9 to -8.2 and -2.1 ps in three
-# rounds and stopped there, so up to six rounds are run.
+# cell a round, so up to six rounds are run.
 # A delay cell joins the placement group of the cell whose pin it drives,
 # so that the legalizer keeps it inside that group's region. Outside the
 # group, the delay cell for u_clock_control.hub_cg_en (whose register, its
@@ -446,15 +791,12 @@ puts "ECO: $hold_buffers delay cells for hold, $grouped_delay_cells of them in t
 # A path that still misses hold after the rounds above has no pin with room
 # for a delay cell. Its cells then go to RVT, from its end to its start,
 # each kept only where the setup through its output keeps 15 ps once
-# swapped. A swap keeps the footprint and every wire. In the top of run
-# release_1_4 the chip input ret_em_valid reached u_clock_control.pin_event_q
-# at -2.1 ps of hold at FF, with 35.0 ps of setup on every pin of its own
-# branch, too little for a 30 ps delay cell, and its OR4 at SLVT also
-# carries ret_tcam_valid's path at 32.6 ps, so no swap kept the 25 ps of the
-# setup rounds. The 25 ps leave room for the memories' typical-only models
-# and the chip's extraction; these paths run from chip inputs into top
-# registers, through no memory, and 15 ps keep the 10 ps that met sign-off
-# with 5 ps for the extraction.
+# swapped. A swap keeps the footprint and every wire. Such a path has too
+# little setup for a 30 ps delay cell, and a swap on it may not keep the
+# 25 ps of the setup rounds. The 25 ps leave room for the memories'
+# typical-only models and the chip's extraction; these paths run from chip
+# inputs into top registers, through no memory, and 15 ps keep the 10 ps
+# that met sign-off with 5 ps for the extraction.
 set hold_setup_floor 15.0
 proc slower_cell {master} {
   if {![regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} slower]} {
@@ -778,6 +1120,15 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
+# The leaf nets that took a port register, the nets that fed a removed leaf
+# buffer and the nets joined where a delay cell went, clock nets among them
+set port_skew_nets 0
+dict for {name -} $clock_route {
+  if {[$block findNet $name] ne "NULL" && ![dict exists $names $name]} {
+    dict set names $name 1
+    incr port_skew_nets
+  }
+}
 set nets [open $::env(REPAIR_NETS) w]
 foreach name [dict keys $names] {
   set net [$block findNet $name]
@@ -787,6 +1138,6 @@ foreach name [dict keys $names] {
   puts $nets $name
 }
 close $nets
-puts "ECO: [dict size $moving] cells moved or new, [dict size $names] nets to route again ($violation_nets from router violations)"
+puts "ECO: [dict size $moving] cells moved or new, [dict size $names] nets to route again ($violation_nets from router violations, $port_skew_nets from the port registers' clocks)"
 
 write_db $::env(RESULTS_DIR)/5_4_repair.odb
