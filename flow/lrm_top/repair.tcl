@@ -180,7 +180,7 @@ report_slack "Routed"
 # test ports left out). Each port register over the target at either corner
 # moves to the leaf net of its own tree (behind the same clock gate or port)
 # within the reach whose registers' mean arrival lies nearest the mean; a
-# leaf left without registers goes, with its buffer. Once a register has
+# leaf buffer left without registers stays as a load. Once a register has
 # moved, the delay cells on its data paths that serve it alone go, from the
 # register back, as long as the hold slack at the fast corner keeps the
 # floor after their delay; the hold rounds below take what is left. The
@@ -395,18 +395,14 @@ dict for {name pair} $skews {
   puts [format "Port skew: %s from %s (%+.1f / %+.1f ps) to %s, %.1f um away (its %d registers at %+.1f / %+.1f ps)" \
     $name [$old_net getName] $late $early [$best getName] [expr {[distance $register [[clock_driver $best] getInst]] / 1000.0}] \
     [lindex $best_pair 2] [lindex $best_pair 0] [lindex $best_pair 1]]
-  # A leaf left without loads goes, with its buffer, and the net that fed
-  # the buffer is routed again.
-  if {[llength [$old_net getITerms]] == 1 && [is_tree_buffer $old_buffer]} {
-    set feed [[$old_buffer findITerm A] getNet]
-    if {[$feed getWire] ne "NULL"} {
-      odb::dbWire_destroy [$feed getWire]
-    }
-    puts "Port skew: [$old_buffer getName] and [$old_net getName] removed, [$feed getName] routed again"
-    dict unset clock_route [$old_net getName]
-    odb::dbInst_destroy $old_buffer
-    odb::dbNet_destroy $old_net
-    dict set clock_route [$feed getName] 1
+  # A leaf buffer left without loads stays where it is, as a load of the
+  # net that feeds it, so that the other leaves on that net keep their
+  # arrival: taken out, with its net routed again, it made the feed net
+  # lighter (41.6 fF from 60.9 fF at SS) and the other local leaves on it
+  # 10 to 20 ps earlier, past the stage's reading, which keeps the feed
+  # net's extracted load (release_1_4_skew).
+  if {[llength [$old_net getITerms]] == 1} {
+    puts "Port skew: [$old_buffer getName] stays as a load of [[[$old_buffer findITerm A] getNet] getName], [$old_net getName] now empty"
   }
 }
 set skews [port_skews $port_regs]
