@@ -401,8 +401,11 @@ dict for {name pair} $skews {
   # lighter (41.6 fF from 60.9 fF at SS) and the other local leaves on it
   # 10 to 20 ps earlier, past the stage's reading, which keeps the feed
   # net's extracted load (release_1_4_skew).
+  # Its empty output net goes, since the detailed router stops on a pin
+  # that no guide visits (DRT-0222 on clkbuf_local_12/Y).
   if {[llength [$old_net getITerms]] == 1} {
-    puts "Port skew: [$old_buffer getName] stays as a load of [[[$old_buffer findITerm A] getNet] getName], [$old_net getName] now empty"
+    puts "Port skew: [$old_buffer getName] stays as a load of [[[$old_buffer findITerm A] getNet] getName], [$old_net getName] removed"
+    odb::dbNet_destroy $old_net
   }
 }
 set skews [port_skews $port_regs]
