@@ -107,19 +107,44 @@ lrm_top,bench_release_latency,9
 lrm_top,bench_release_per_cycle,1
 lrm_top,bench_window_end_ns,2736
 lrm_top,bench_window_start_ns,736
-lrm_top,cell_area_um2,1887.1
+lrm_top,cell_area_um2,1940.42
 lrm_top,core_area_um2,62551.7
 lrm_top,die_area_um2,63126.2
 lrm_top,excepted_endpoints,922
 lrm_top,exceptions,22
-lrm_top,hold_slack_ns,0.003854
+lrm_top,hold_slack_ns,0.002791
 lrm_top,max_delays_ns,1
 lrm_top,period_ns,1
-lrm_top,power_mw,179.506
-lrm_top,setup_slack_ns,0.023483
+lrm_top,power_mw,179.899
+lrm_top,setup_slack_ns,0.018081
 lrm_top,synth_cells,7633
 lrm_top,timed_endpoints,15321
-lrm_top,wire_length_um,233392
+lrm_top,wire_length_um,235039
+lrm_top_b1,bench_admit_per_cycle,1
+lrm_top_b1,bench_cycles,3482
+lrm_top_b1,bench_idle_end_ns,3069
+lrm_top_b1,bench_idle_start_ns,69
+lrm_top_b1,bench_in_flight_max,509
+lrm_top_b1,bench_in_flight_min,508
+lrm_top_b1,bench_lookup_latency_max,500
+lrm_top_b1,bench_merge_latency_max,502
+lrm_top_b1,bench_release_latency,9
+lrm_top_b1,bench_release_per_cycle,1
+lrm_top_b1,bench_window_end_ns,2736
+lrm_top_b1,bench_window_start_ns,736
+lrm_top_b1,cell_area_um2,1940.42
+lrm_top_b1,core_area_um2,62551.7
+lrm_top_b1,die_area_um2,63126.2
+lrm_top_b1,excepted_endpoints,922
+lrm_top_b1,exceptions,22
+lrm_top_b1,hold_slack_ns,0.002791
+lrm_top_b1,max_delays_ns,1
+lrm_top_b1,period_ns,1
+lrm_top_b1,power_mw,179.986
+lrm_top_b1,setup_slack_ns,0.018081
+lrm_top_b1,synth_cells,7633
+lrm_top_b1,timed_endpoints,15321
+lrm_top_b1,wire_length_um,235039
 lrm_top_eco,bench_admit_per_cycle,1
 lrm_top_eco,bench_cycles,3482
 lrm_top_eco,bench_idle_end_ns,3069
@@ -132,16 +157,16 @@ lrm_top_eco,bench_release_latency,9
 lrm_top_eco,bench_release_per_cycle,1
 lrm_top_eco,bench_window_end_ns,2736
 lrm_top_eco,bench_window_start_ns,736
-lrm_top_eco,cell_area_um2,1887.1
+lrm_top_eco,cell_area_um2,1940.42
 lrm_top_eco,core_area_um2,62551.7
 lrm_top_eco,die_area_um2,63126.2
 lrm_top_eco,excepted_endpoints,922
 lrm_top_eco,exceptions,22
-lrm_top_eco,hold_slack_ns,0.003854
+lrm_top_eco,hold_slack_ns,0.002791
 lrm_top_eco,max_delays_ns,1
 lrm_top_eco,period_ns,1
-lrm_top_eco,power_mw,179.593
-lrm_top_eco,setup_slack_ns,0.023483
+lrm_top_eco,power_mw,179.984
+lrm_top_eco,setup_slack_ns,0.018081
 lrm_top_eco,synth_cells,7633
 lrm_top_eco,timed_endpoints,15321
-lrm_top_eco,wire_length_um,233392
+lrm_top_eco,wire_length_um,235039
