@@ -219,7 +219,7 @@ The spare-cell plan and the B1 stepping (plan, Spare cells and Steppings) were r
      - Medium
      - The B1 configurations judge the hub with [frozen] on the base layers, pins, outline and clock tree against the B0 hub, antennas are repaired by layer only, and the B1 top has its own sign-off, flat timing and idle power.
      - Sign-off of lrm_hub_b1 and lrm_top_b1; flat timing and idle power of the B1 top
-     - Partly: lrm_hub_b1 signs off with its figures recorded, frozen and equivalence among its 28 checks, and ``signoff run --release`` passes on it (so_hub_b1_buffer, rel_lrm_hub_b1, record release_1_4); lrm_top_b1 passes 29 checks and fails ``clocks`` on the port-register skew that the base top fails too (so_top_b1_1_4, OPEN under its pending row), the B1 top's idle power is 10.0% of the sustained run, and its flat timing ran in the release_1_4 own checks (record release_1_4)
+     - Closed: lrm_hub_b1 signs off with its figures recorded, frozen and equivalence among its 28 checks, and ``signoff run --release`` passes on it (so_hub_b1_buffer, rel_lrm_hub_b1, record release_1_4); lrm_top_b1 signs off with 30 checks (so_top_b1_1_4_skew) and ``signoff run --release`` passes on it (rel_lrm_top_b1_1_4_skew), its idle power is 10.0% of the sustained run and its flat timing passes in both modes at every corner (record release_1_4_skew)
    * - P9
      - The engines' return bound of twice TIMEOUT is unsafe when TIMEOUT is lowered during a wait: the quarantine interval follows the lower value that caused the time-out, and a return inside twice the old value lands in the next packet with the tag.
      - Medium

@@ -3,7 +3,7 @@ Tuamotu-LRM integration notes
 
 Tuamotu-LRM is delivered as one hard block, ``lrm_top``, which chip integration places once for each ingress pipeline. It holds four placed copies of the hardened bank ``lrm_bank`` and one hardened hub ``lrm_hub``, and routes its logic on M1 to M7 with M8 and M9 for power. Both revisions come from one tree. The base revision keeps first-write-wins on every equal-priority tie, and the B0 stepping lets a TCAM-replacement return win such a tie. The ports, registers and cycle behaviour are specified in the Tuamotu-LRM interface, and the sizes and margins are derived in the Tuamotu-LRM plan and the two floorplan notes.
 
-Both revisions of every level are signed off by the project's sign-off: in run ``release_1_3``, a clean ``make signoff`` of commit 027de15, ``signoff run`` gives SIGNOFF PASS for the bank, the hub, the B0 bank, the top and the B0 top. The figures under Measured figures come from that run unless a paragraph names another. The tree after release 1.3 (spares, the B1 stepping, the mended credit logic) has its four partition configurations signed off, while its three tops fail one check, the port-register skew of one register (run ``release_1_4``; ``doc/release.rst``). Items of the project's own terms stay open in release 1.3: flat hold at FF by 0.1 ps on one top input, the top's models' output arcs, the crossing comparison, and the 60 ps setup margin on the base bank's merge endpoints that the plan keeps for the B0 change (Open points).
+Every level of the three revisions of release 1.4 (the base, the B0 stepping and the B1 stepping of the hub) is signed off by the project's sign-off, each with SIGNOFF PASS from ``signoff run`` and from ``signoff run --release``: the bank and the hub in run ``credit_build``, the B0 bank and the B1 hub in run ``release_1_4``, and the three tops in run ``release_1_4_skew`` (``doc/release.rst``). The figures under Measured figures are release 1.3's (run ``release_1_3``, a clean ``make signoff`` of commit 027de15) unless a paragraph names another run; release 1.4's are in the README and in the run records. Items of the project's own terms that stay open are listed under Open points.
 
 The bank has two ECO stages on its routed database: the registers at the far end of long clock leaves get a BUFx6f of their own (four in each bank), and a repair stage swaps cells to SLVT and sizes four. The hub registers its lane arrivals, is 196.344 x 30.78 um, balances its free-running clock branches 20 ps after the mean, and has a repair stage on its routed database that swaps cells to SLVT and puts a buffer in front of each register pin short of hold. The top routes the nets from the chip's return inputs straight over bank 1 on M7, and its repair stage on the routed database changes 23 cells and routes 40 nets again. The B0 bank adds 84 cells and swaps 5 on the base bank, with the base's abstract.
 
@@ -581,10 +581,10 @@ The project's own checks ran on the release databases as below. Each check's bad
 Open points
 -----------
 
-* Flat timing fails in the functional mode on hold at FF only: -0.1 ps from the chip input ``ret_tcam_engine_up`` into the top's ``u_clock_control.link_pins_q[2]`` (run release_1_3). Setup passes at every corner. A chip flow that times the block flat with the hand-off constraints should expect this miss until it is closed.
+* Flat timing with the hand-off constraints passes in both modes at every corner on the three revisions of release 1.4 (run release_1_4_skew; func setup +12.1 ps at SS on B1, hold +2.8 ps at FF, shift hold +9.2 ps at FF). In release 1.3 it missed hold at FF by 0.1 ps on the chip input ``ret_tcam_engine_up`` into ``u_clock_control.link_pins_q[2]``.
 * The base bank keeps its merge endpoints under the 60 ps setup margin that the plan holds for the B0 change, by up to 24.0 ps. The B0 bank itself signs off at +2.4 ps setup, so the margin matters only to a further change on those paths.
 * The memories have no layout (see Hand-off set).
 * Release 1.2 has no abstract and no timing model of the top. Release 1.3 has both, and its models' clock-to-output arcs of the returns and release interfaces lie 13.0 and 11.7 ps above flat timing at SS, so a chip hold check on those outputs is optimistic by as much. Every input figure lies within 2.3 ps.
-* The partitions' views still read kinder than flat timing at partition pins by more than 5 ps: 116 pins among the 20 worst of each kind in run release_1_3_crossing, setup into the hub from the input transition that the views leave out and hold by 4 to 13 ps from their single clock-to-output delay (run ``partition_views_fidelity``).
+* The partitions' views still read kinder than flat timing at partition pins by more than 5 ps: 123 pins among the 20 worst of each kind on the release 1.4 top (run release_1_4_skew; 116 in run release_1_3_crossing), setup into the hub from the input transition that the views leave out, out of a bank up to 52.2 ps at ``u_bank0/quar0``, and hold by 9 to 14 ps from their single clock-to-output delay (run ``partition_views_fidelity``).
 * ``make signoff`` does not run ``make top-floorplan``, so the release build has no ``build/lrm_top/power_sources.toml``. The feed points that the top's sign-off configurations hold were therefore not compared with this run's floorplan.
 * Some checks of the sign-off runs cover less than the whole level, as their notes say. The kit has no LVS deck, so the layout's wires were traced to the cells' pins and no device was extracted. Equivalence was compared with ``scan_en`` and ``test_mode`` at 0 and leaves out ``scan_out``.

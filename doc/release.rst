@@ -1,18 +1,22 @@
 Tuamotu-LRM releases
 ====================
 
-After release 1.3: run release_1_4, no release
-----------------------------------------------
+After release 1.3: the release 1.4 candidate, not yet stated
+------------------------------------------------------------
 
-The tree after release 1.3 holds spare cells at every level, the B1
-stepping of the hub and the hub's mended credit logic. Run release_1_4
-(record ``runs/release_1_4.rst``) went on from run credit_build on the same
-build folder and signed off its four partition configurations, each with
-``signoff run --release`` passing as well, and then built and judged the
-three tops:
+The release 1.4 candidate is commit d98981f. The tree after
+release 1.3 holds spare cells at every level, the B1 stepping of the hub
+(the head-of-line timer holds its count while the release link is down,
+made in metal only on the hub's spares) and the hub's mended credit logic
+at the links' edges. Its figures come from three runs on one build folder:
+credit_build (a ``make signoff SIGNOFF_RECORD=--record`` of commit 26fc3d6,
+stopped while the tops built), release_1_4 (record
+``runs/release_1_4.rst``) and release_1_4_skew (record
+``runs/release_1_4_skew.rst``), step by step rather than as one ``make
+signoff``.
 
 =============== ======== =======================================================
-Configuration   Verdict  Figures (runs credit_build and release_1_4)
+Configuration   Verdict  Figures (runs credit_build, release_1_4, release_1_4_skew)
 =============== ======== =======================================================
 lrm_bank        PASS     27 checks; setup +1.3 ps, hold +2.8 ps
 lrm_hub         PASS     26 checks; setup +1.6 ps, hold +3.3 ps
@@ -20,18 +24,41 @@ lrm_bank_eco    PASS     29 checks; setup +1.3 ps, hold +2.8 ps; 80 cells
                          added, 0 moved
 lrm_hub_b1      PASS     28 checks; setup +1.6 ps, hold +3.3 ps; 0 cells
                          added or moved
-lrm_top         OPEN     28 checks pass; ``clocks`` fails on the port-register
-                         skew of ``u_clock_control.pin_event_q``, 87.5 ps at
-                         SS against 50 ps; setup +20.2 ps, hold +2.6 ps
-lrm_top_eco     OPEN     29 checks pass; the same skew
-lrm_top_b1      OPEN     29 checks pass; the same skew
+lrm_top         PASS     29 checks; setup +18.1 ps, hold +2.8 ps, port-register
+                         skew 39.5 ps, IR drop 1.87%, DRC and router 0
+lrm_top_eco     PASS     30 checks; the base top's layout with the B0 bank
+lrm_top_b1      PASS     30 checks; the base top's layout with the B0 bank and
+                         the B1 hub
 =============== ======== =======================================================
 
-The tops are not signed off: their one failing check stands in
-``signoff/pending`` with its cause (a late local leaf of the top's tree,
-and the delay cells that the flow's hold repair put behind it), and flat
-timing misses hold at FF on the same register by 7.3 ps. Release 1.4 is
-therefore not stated, and release 1.3 stays the last release.
+Every level of the three revisions is signed off. ``signoff run
+--release``: SIGNOFF PASS on all seven
+(rel_lrm_bank, rel_lrm_hub, rel_lrm_bank_eco and rel_lrm_hub_b1 in
+release_1_4; rel_lrm_top_1_4_skew, rel_lrm_top_eco_1_4_skew and
+rel_lrm_top_b1_1_4_skew).
+
+The top's repair stage now reads each port register's clock against the
+mean clock arrival of clk's registers before it repairs anything, moves a
+register over 35 ps to a leaf of its own tree near the mean, takes out the
+delay cells that served that register alone, and stops if a port register
+stays over 45 ps. On this top it moved ``u_clock_control.pin_event_q``,
+which its local leaf at the end of a long feed wire had clocked 87.5 ps
+after the mean at SS, to 5.5 ps before it.
+
+Flat timing with the hand-off constraints passes on the three revisions in
+both modes at every corner (func setup +12.1 ps at SS on B1, hold +2.8 ps
+at FF). The crossing comparison still finds 123 partition pins at which the
+views read more than 5 ps kinder than flat timing (row ``crossing_timing``).
+Idle power is 10.0% of the sustained run for each revision, the release
+latency 9 cycles, the SLVT share 15.9% of the chip, and the placed
+utilization 52.5% for the bank and 50.0% for the hub.
+
+Release 1.4 is not stated: ``make handoff`` and ``make check-top-model``
+need the top's abstract and Liberty models at SS, TT and FF for each
+revision, and the step that writes them stopped at the slow corner of the
+base top, where the delays annotated by SDF gave setup 19.3 ps against
+24.8 ps flat; some bad inputs had not run either (record
+``runs/release_1_4_skew.rst``). Release 1.3 stays the last release.
 
 Release 1.3
 -----------

@@ -2,77 +2,40 @@
 
 Tuamotu-LRM is the lookup-result merge and reorder buffer of one ingress pipeline of a 51.2 Tb/s switch. It admits each packet's 224-bit parser metadata, merges up to three lookup results per packet from the exact-match, LPM and TCAM-replacement engines in any order, and releases one 320-bit record per packet in admission order, one admission and one release per cycle at 1.0 GHz in ASAP7. It is built as four copies of one hardened bank (`lrm_bank`, 128 entries and six SRAM macros each), a hub (`lrm_hub`) and the top (`lrm_top`).
 
-![Routed top level of run release_1_3, the clean make signoff of 027de15](runs/img/lrm_top.png)
+![Routed top level of run release_1_4_skew (commit a2c4030), signed off](runs/img/lrm_top_1_4_skew.png)
 
-Release 1.3 is commit 027de15. This tree holds both revisions: the base, and the B0 stepping in which a TCAM-replacement return wins an equal-priority tie. The figures below come from one clean `make signoff SIGNOFF_RECORD=--record` of commit 027de15 on an empty build folder (run `release_1_3`, record `runs/release_1_3.rst`). In that run **every level of both revisions is signed off: SIGNOFF PASS for the bank, the hub, the B0 bank, the top and the B0 top**, and `signoff run --release` on the same build passed as well (runs rel_lrm_bank_1_3 to rel_lrm_top_eco_1_3). Flat timing across the three levels now meets setup at every corner (+11.0 ps at SS) and misses hold at FF by 0.1 ps on one chip input into a top register; the top's Liberty models and the crossing comparison fail their own checks; and the base bank's merge endpoints stay under the 60 ps margin that the plan keeps for the B0 change. Each stands in `signoff/pending`. `doc/release.rst` describes the releases, and `doc/integration.rst` holds the integration notes.
+Release 1.4 is not stated yet, and release 1.3 stays the last release: the candidate is commit d98981f, whose levels are all signed off, but the top's hand-off views, which `make handoff` and the top-model check need, stopped at the slow corner on its build (see Open). This tree holds three revisions: the base, the B0 stepping in which a TCAM-replacement return wins an equal-priority tie, and the B1 stepping of the hub, in which the head-of-line timer holds its count while the release link is down, made in metal only on the hub's spares (plan, Spare cells and Steppings; design review record, third review). Every level's base layout holds spare cells, and the hub's credit logic at the links' edges is mended (a return needs a credit that the engine counted at an earlier edge; a release credit pulse counts only with the block's link-up of its own cycle). The figures below come from three runs on one build folder (records `runs/release_1_4.rst` and `runs/release_1_4_skew.rst`): `credit_build`, a `make signoff SIGNOFF_RECORD=--record` of commit 26fc3d6 on a clean clone, stopped while the tops were building, which built and signed off the bank and the hub; `release_1_4`, which went on step by step and signed off the B0 bank and the B1 hub and built the top; and `release_1_4_skew`, which took the top through its repair stage again with the port registers' clocks and judged the three tops and the own checks. In them **every level of the three revisions is signed off: SIGNOFF PASS for the bank, the hub, the B0 bank, the B1 hub and the three tops, and `signoff run --release` passes on all seven**, and flat timing passes on the three revisions in both modes at every corner. Release 1.3 (commit 027de15) is described in `doc/release.rst`, and `doc/integration.rst` holds the integration notes.
 
 ## Targets and measured results
 
-The figures come from run `release_1_3`: `make signoff SIGNOFF_RECORD=--record` on a clean clone of commit 027de15 with an empty build folder, on the machine's 15 cores, which built every level of both revisions from the RTL, ran `signoff run` on the five configurations and ran the own checks. Flat timing and the crossing comparison were run again on the same build after it, because in the run they came before the rule that writes the hand-off constraints that they read (runs release_1_3_flat and release_1_3_crossing).
+Each figure names its run. Runs credit_build, release_1_4 and release_1_4_skew share one build folder, and the partitions' databases of credit_build are the ones that the tops hold.
 
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank +5.8 ps, hub +6.8 ps, top +23.5 ps, B0 bank +2.4 ps, B0 top +23.5 ps; flat +11.0 ps | met |
-| Hold at FF, 8 ps uncertainty | >= 0 | bank +3.0 ps, hub +5.8 ps, top +3.9 ps, B0 bank +3.0 ps; flat -0.1 ps (chip input `ret_tcam_engine_up` into the top's `u_clock_control.link_pins_q[2]`) | met at every level, missed flat by 0.1 ps |
-| Scan shift at 100 MHz | setup and hold >= 0 | met at every level; flat shift passes at SS, TT and FF (hold +11.3 ps at FF the least) | met |
-| Merge endpoints with the 60 ps margin for the B0 change | >= 0 against the margin | -24.0 ps by the bank repair stage's reading; the B0 bank then closed at +2.4 ps | missed on the base, not needed by B0 |
-| Admissions and releases per cycle, sustained, lookups answered 470 to 500 cycles after admission | >= 1.0 | 1.0 and 1.0, 508 to 509 of 512 tags in flight | met |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | bank +1.3 ps and hub +1.6 ps (credit_build), B0 bank +1.3 ps (release_1_4), B1 hub +1.6 ps (so_hub_b1_buffer), top, B0 top and B1 top +18.1 ps (release_1_4_skew); flat +18.1 ps (base), +14.4 ps (B0), +12.1 ps (B1) at SS (own check, release_1_4_skew) | met |
+| Hold at FF, 8 ps uncertainty | >= 0 | bank +2.8 ps, hub +5.2 ps (+3.3 ps at SS), B0 bank +2.8 ps, B1 hub +3.3 ps at SS, tops +2.8 ps; flat +2.8 ps for each revision | met |
+| Scan shift at 100 MHz | setup and hold >= 0 | met at every level (sign-off's shift mode); flat shift passes at every corner on each revision (hold +9.2 ps at FF the least) | met |
+| Merge endpoints with the 60 ps margin for the B0 change | >= 0 against the margin | -19.9 ps by the repair stage's reading on the bank of credit_build (-24.0 ps in release_1_3); the B0 bank closed at +1.3 ps | missed on the base, not needed by B0 |
+| Admissions and releases per cycle, sustained, lookups answered 470 to 500 cycles after admission | >= 1.0 | 1.0 and 1.0, 508 to 509 of 512 tags in flight (the bench of the top's sign-off, release_1_4_skew) | met |
 | Longest lookup latency at full rate | 384 to 512 cycles tolerated | 503 cycles at 128 entries (derived in `doc/interface.rst`, swept in the bench) | met |
-| Release latency, three same-cycle returns | <= 10 cycles | 9 | met |
-| Bank and hub utilization, placed | 52% and 50%, each within one point | 52.5% and 50.4% (routed 58.0% and 55.5%) | met |
+| Release latency, three same-cycle returns | <= 10 cycles | 9 (own check, release_1_4_skew) | met |
+| Bank and hub utilization, placed | 52% and 50%, each within one point | 52.5% and 50.0% (own check, release_1_4_skew) | met |
 | Die | <= 63,127 um2 | 355.32 x 177.66 um (63,126.2 um2) | met |
-| SLVT share | <= 35% | bank 18.1%, hub 17.9%, top cells 3.3%, chip 16.5% | met |
+| SLVT share | <= 35% | bank 17.6%, hub 17.1%, top cells 3.0%, chip 15.9% (own check, release_1_4_skew) | met |
 | Plain channels | <= 12 um | 11.664 to 11.976 um | met |
-| Static IR drop per rail | <= 0.5% partition, 2.5% top | bank 0.46%, hub 0.20%, top 1.87% | met |
-| Clock-pin slew at TT | <= 60 ps | bank 41.0 ps, B0 bank 41.0 ps, hub 28.5 ps, top 33.8 ps | met |
-| Port-register skew | <= 50 ps | bank 27.5 ps, hub 28.1 ps, top 23.2 ps (functional clock, worst corner) | met |
+| Static IR drop per rail | <= 0.5% partition, 2.5% top | bank 0.47%, hub 0.16% (credit_build), top 1.87% (release_1_4_skew) | met |
+| Clock-pin slew at TT | <= 60 ps | bank 43.4 ps, hub 26.3 ps (credit_build), top 36.6 ps (release_1_4_skew) | met |
+| Port-register skew | <= 50 ps | bank 38.6 ps, hub 30.2 ps (credit_build), top 39.5 ps at SS, 27.4 ps at TT, 30.9 ps at FF (release_1_4_skew; functional clock, worst corner) | met |
 | Slew on data pins at SS | <= 320 ps | 0 pins over at every level | met |
-| Routing and DRC | clean | 0 router violations, opens and shorts at every level of both revisions; the DRC deck's check passes at every level | met |
-| Idle standard-cell power | <= 15% of full load | 10.0% for the base and for B0 (own checks of release_1_3); estimates at the typical corner with typical-only memory models | met |
-| B0 change | <= 300 cells added or moved, equivalent to the patched RTL | 85 added, 0 moved; equivalence, frozen, DRC and LVS pass | met |
-| Coverage, lines and branches | >= 90% | 100% at every level, three written exclusions at the top | met |
+| Routing and DRC | clean | 0 router violations, opens and shorts at every level of the three revisions; the DRC deck's check passes at every level | met |
+| Idle standard-cell power | <= 15% of full load | 10.0% for the base, B0 and B1 (own checks, release_1_4_skew); estimates at the typical corner with typical-only memory models | met |
+| B0 change | <= 300 cells added or moved, equivalent to the patched RTL | 80 added, 0 moved; equivalence, frozen, DRC and LVS pass (release_1_4) | met |
+| B1 change | metal only, on the hub's spares | 0 cells added or moved, six spares reconnected; equivalence with the patched RTL and frozen pass (so_hub_b1_buffer) | met |
+| Coverage, lines and branches | >= 90% | 100% lines and branches at the top (release_1_4_skew) | met |
 
 ## Status
 
-Signed off in run `release_1_3` (a clean `make signoff` of 027de15), each with SIGNOFF PASS from `signoff run`, and from `signoff run --release` as the table in `runs/release_1_3.rst` shows:
-- Bank: 27 checks. Each gated branch's first buffer stands beside its clock gate and long leaves are split by a copy of their driver, so the routed skew at SS is 52.4 ps and the clock-pin slew 41.0 ps (records `lrm_bank_tree_routing`, `lrm_bank_leaf_slew`).
-- Hub: 26 checks. The return inputs' 20 ps hold budget comes from the top's fastest arrival, and the tree's balance counts each branch from its own target (record `lrm_hub_return_inputs`).
-- B0 bank: 29 checks. The change is 85 cells on the routed bank, equivalent to the patched RTL.
-- Top and B0 top: 29 and 30 checks. The partitions' views carry the 5% derates in their check arcs (record `partition_views_fidelity`); channel leaves hang on feed buffers and each return port has a BUFx6f on its own M7 run (records `lrm_top_tree_places`, `lrm_top_return_wire`); the repair stage ends at +22.4 ps setup by its own reading and stops on any short (record `lrm_top_repair_stop`).
-
-Open in release 1.3 (each stands in `signoff/pending` with its figure, cause and attempts):
-- Flat timing, own check: hold -0.1 ps at FF from the chip input `ret_tcam_engine_up` into the top's `u_clock_control.link_pins_q[2]`, a path inside the top, counted from the hand-off constraints' reference. Setup passes at every corner and in both modes.
-- The top's Liberty models, own check: the return and release outputs read 13.0 and 11.7 ps later than flat timing at SS; every input is within 2.3 ps.
-- The crossing comparison, own check: 116 partition pins read more than 5 ps kinder in the top's timing on the partitions' views than in flat timing (setup into a bank up to 44.0 ps, into the hub up to 29.1 ps; hold up to 13.1 ps), against 132 on the release_1_2 databases.
-- The 60 ps setup margin on the base bank's merge endpoints that the design review record (row R12) asks for the B0 change: -24.0 ps. The B0 bank signs off at +2.4 ps setup.
-
-`make handoff` on the release_1_3 build collected the hand-off set of both revisions into `build/handoff/`, 72 files and their manifest, the top's abstract and Liberty models at SS, TT and FF among them, with every level's sign-off report reading PASS for the GDS that goes with it (run handoff_1_3).
-
-RTL freeze is declared at commit 21be8a5. Every later RTL change needs a reason from a report, a review or a failing test, and the B0 change is a patch in `eco/`, applied to a copy.
-
-## Changes in release 1.3
-
-These changes are in release 1.3. Each was first judged on its own against the release_1_2 databases, in the run named, and run release_1_3 gives their combined figures above.
-
-| Change | Run | Figure |
-|---|---|---|
-| Flat timing reads the top's hand-off constraints, so every budget counts from their reference register, and fails on a second reference (bad input `flat_timing_other_reference`); it times both revisions | `flat_reference` | func setup -23.7 ps at SS (was -34.3), hold -2.0 ps at FF |
-| The partitions' timing models carry the 5% derates in their setup and hold arcs, which `write_timing_model` sets aside | `partition_views_fidelity` | the top's own setup on the release_1_2 top reads -2.2 ps at SS where it read +23.7 ps |
-| `make check-crossing-timing` compares the top's timing on the partitions' views with flat timing at each partition pin | `partition_views_fidelity` | 132 pins over 5 ps kinder in the top (163 on the release views) |
-| The top's abstract and Liberty at SS, TT and FF for both revisions, from the flat design, in the hand-off set; `make check-top-model` holds them to flat timing | `top_handoff_views_a` | inputs within 2.3 ps, return and release outputs 13.6 and 11.6 ps high at SS |
-| Bank: each gated branch's first buffer beside its clock gate, long leaves split by a copy of their driver, repair stage by Vt swaps alone | `so_bank_tree`, `so_bank_eco_tree` | routed skew at SS 52.4 ps (was 83.4), clock-pin slew at TT 41.0 ps (was 59.7), setup +5.8 ps, hold +3.0 ps, SIGNOFF PASS; B0 bank +2.4 ps, PASS |
-| Top: channel leaves on feed buffers, delay stages after early clock gates, a BUFx6f at each return port on its own M7 run | `top_places_c` | port-register skew 21.4 ps at SS (was 47.6), flat hold into `adm_ready` +15.1 ps at FF; top setup +19.0 ps, `record` fails on cell area; flat setup -18.0 ps on `rel_receiver_up` from a later hub clock |
-| Top repair route stops on router markers and on shorts in its finished database (bad input `make top-repair-short-case`) | `top_repair_short_case` | the stage stopped on 16 drawn shorts |
-| Hub: clock balance counts a branch's lateness from its own target; the return inputs' 20 ps hold budget derived from the top's fastest arrival | `hub_return_inputs_c` | setup +6.3 ps, hold +5.8 ps by the flow's extraction; sign-off not run |
-| Bank and hub layout pictures made from the release_1_2 GDS (`make partition-images`) | `release_1_2` | |
-
-Records: `flat_reference`, `partition_views_fidelity`, `lrm_top_handoff_views`, `lrm_bank_tree_routing`, `lrm_bank_leaf_slew`, `lrm_top_tree_places`, `lrm_top_return_wire`, `lrm_top_repair_stop`, `lrm_hub_return_inputs`. In release_1_3 the top's setup on the corrected views is +23.5 ps, flat setup into the hub +22.3 ps and the hub's setup +6.8 ps; the top's later hub clock that top_places_c showed did not come back (flat setup +11.0 ps).
-
-## After release 1.3
-
-This tree also holds the next stepping work: spare cells in the base layout of every level and the B1 stepping of the hub, in which the head-of-line timer holds its count while the release link is down, made in metal only on the hub's spares (plan, Spare cells and Steppings; design review record, third review). Its base layout is a new one, with spares, so its figures differ from release 1.3's, and release 1.3 is built from its own commit. `make signoff` of this tree builds and judges three revisions (base, B0 and B1), and `make handoff` collects all three. The hub's RTL also changed after release 1.3: two credit cases at the links' edges are mended (below), so release 1.3's hub still accepts a creditless return in the cycle of its first credit pulse and counts a release credit from the cycle before `rel_block_up` rises.
-
-One `make signoff SIGNOFF_RECORD=--record` of commit 26fc3d6 on a clean clone (run `credit_build`) was stopped while the tops were building. Run `release_1_4` went on from it on the same build folder, step by step rather than as one `make signoff` (record `runs/release_1_4.rst`). Between them, **the four partition configurations of this tree are signed off, and `signoff run --release` passes on each**:
+Signed off, each with SIGNOFF PASS from `signoff run` and from `signoff run --release`:
 
 | Configuration | Sign-off | Release run | Figures |
 |---|---|---|---|
@@ -80,18 +43,28 @@ One `make signoff SIGNOFF_RECORD=--record` of commit 26fc3d6 on a clean clone (r
 | `lrm_hub` | PASS, 26 checks (credit_build) | PASS, 27 checks (rel_lrm_hub) | setup +1.6 ps and hold +3.3 ps at SS, hold +5.2 ps at FF, port-register skew 30.2 ps, clock-pin slew 26.3 ps, IR drop 0.16% |
 | `lrm_bank_eco` | PASS, 29 checks (release_1_4) | PASS, 30 checks (rel_lrm_bank_eco) | setup +1.3 ps, hold +2.8 ps; 80 cells added, 0 moved |
 | `lrm_hub_b1` | PASS, 28 checks (so_hub_b1_buffer) | PASS, 29 checks (rel_lrm_hub_b1) | setup +1.6 ps, hold +3.3 ps; 0 cells added or moved, frozen and equivalence pass |
+| `lrm_top` | PASS, 29 checks (so_top_1_4_skew) | PASS, 30 checks (rel_lrm_top_1_4_skew) | setup +18.1 ps at SS, hold +2.8 ps at FF, port-register skew 39.5 ps (`u_allocator.entry_q[1]`, SS), clock-pin slew 36.6 ps, IR drop 1.87%, DRC and router 0, crossings 11 of 11 |
+| `lrm_top_eco` | PASS, 30 checks (so_top_eco_1_4_skew) | PASS, 31 checks (rel_lrm_top_eco_1_4_skew) | the base top's layout with the B0 bank; frozen and equivalence pass |
+| `lrm_top_b1` | PASS, 30 checks (so_top_b1_1_4_skew) | PASS, 31 checks (rel_lrm_top_b1_1_4_skew) | the base top's layout with the B0 bank and the B1 hub |
 
-![Routed top level of run release_1_4_top (commit b1f3d7d), not signed off: one register's port-register skew](runs/img/lrm_top_1_4.png)
+The top's repair stage reads each port register's clock against the mean clock arrival of clk's registers before it repairs anything, and moves a register over 35 ps to a leaf of its own tree near the mean; the delay cells that only served such a register then come out while its hold keeps 18 ps, and the stage stops if a port register stays over 45 ps (bad input `make top-port-skew-case`). On this top it moved `u_clock_control.pin_event_q` off a local leaf at the end of a 45 um feed wire, from 87.5 ps after the mean at SS in sign-off to 5.5 ps before it at SS (5.2 ps at TT, 5.6 ps at FF), and took out nine delay cells (record `release_1_4_skew`).
 
-Their figures are recorded in `runs/signoff.csv`; the tops' rows there stay release 1.3's, since no top of this tree is signed off. The three tops were built in release_1_4 as well, from one top layout (commit b1f3d7d, run `release_1_4_top`) with the B0 bank and the B1 hub in the other two. **No top is signed off**: each passes every check of `signoff run` but one, `clocks`, on the port-register skew of one register (below), listed in `signoff/pending`, so release 1.4 is not stated and release 1.3 stays the last release.
+`make handoff` has not run on this build. It needs the top's abstract and Liberty models at SS, TT and FF for each revision, and the top's hand-off view step (`flow/lrm_top/handoff_views.tcl`) stopped at the slow corner of the base top: with the delays annotated by SDF the top read setup 19.3 ps against 24.8 ps flat, and the step stops where the annotated delays do not give the derated timing; the typical and fast views were written (the fast one reads hold -2.1 ps flat with the models' constraints, which leave out the driving cell). Not traced. The hand-off set of release 1.3 is the last one collected (run handoff_1_3).
 
-| Configuration | Sign-off | Figures (runs so_top_1_4, so_top_eco_1_4, so_top_b1_1_4) |
-|---|---|---|
-| `lrm_top` | 28 checks pass, `clocks` fails; OPEN under its pending row | setup +20.2 ps at SS, hold +2.6 ps at FF (both on `u_clock_control.pin_event_q` from `ret_em_valid`); port-register skew 87.5 ps at SS against 50 ps on `pin_event_q`, the other 246 port registers within it; crossings 11 of 11; IR drop 1.87%, clock-pin slew 36.6 ps, DRC and router 0 |
-| `lrm_top_eco` | 29 checks pass, `clocks` fails; OPEN under its pending row | the base top's layout with the B0 bank; crossings, frozen and equivalence pass; the same skew |
-| `lrm_top_b1` | 29 checks pass, `clocks` fails; OPEN under its pending row | the base top's layout with the B0 bank and the B1 hub; the same skew |
+Open (each of the project's own terms stands in `signoff/pending` with its figure, cause and attempts):
+- `make handoff` and `make check-top-model` on this build: the top's hand-off view step stopped at the slow corner (above); release 1.4 is stated once both pass.
+- Own checks not run on this build before these records were written: `check-spares` and the bad inputs of flat timing (`flat_timing_small_negative`), the crossing comparison, the top models, the repair route's short, the spares, the constraints and the B1 spare taken. The other own checks and bad inputs ran and pass or fail as they must (record `release_1_4_skew`).
+- The crossing comparison, own check (row `crossing_timing`): 123 partition pins read more than 5 ps kinder in the top's timing on the partitions' views than in flat timing (116 in release 1.3): setup into a bank up to 43.5 ps, into the hub up to 27.7 ps, out of a bank up to 52.2 ps (`u_bank0/quar0`, new on this tree's bank and not traced), out of the hub up to 12.5 ps; hold 9.4 to 13.5 ps (release_1_4_skew).
+- The top's Liberty models, own check (row `top_model`): not judged on this build, whose view step stopped; in release 1.3 the return and release outputs read 13.0 and 11.7 ps later than flat timing at SS, every input within 2.3 ps.
+- The 60 ps setup margin on the base bank's merge endpoints that the design review record (row R12) asks for the B0 change (row `b0_merge_margin`): -19.9 ps by the repair stage's reading on the bank of credit_build (-24.0 ps in release 1.3). The B0 bank signs off at +1.3 ps setup.
+- The bank's and the hub's setup margins: +1.3 and +1.6 ps, against +5.8 and +6.8 ps in release 1.3.
+- The induction of the hub's queue bound (`make check-lane-depth`, row `lane_depth`), which did not finish.
 
-`u_clock_control.pin_event_q` hangs alone on a local leaf of the top's tree at the end of a long wire from its feed buffer, whose stage reads 114.9 ps against about 25 ps for the others; the flow's hold repair then put six delay cells on its path from `ret_em_valid`, so its setup (+20.2 ps) now rests on the late clock. A scripted step on the routed top that clocks it from a leaf near it and takes out the delay cells that its inputs' hold no longer needs is the next step; it has not been written or run.
+RTL freeze is declared at commit 21be8a5. Every later RTL change needs a reason from a report, a review or a failing test; the B0 and B1 changes are patches in `eco/`, applied to copies.
+
+## Changes after release 1.3
+
+These changes came after release 1.3 and make up the release 1.4 candidate. Each was first judged on its own in the run named; runs credit_build, release_1_4 and release_1_4_skew give their combined figures above.
 
 | Change | Run | Figure |
 |---|---|---|
@@ -106,19 +79,16 @@ Their figures are recorded in `runs/signoff.csv`; the tops' rows there stay rele
 | Hub credit links: a return needs a credit that the engine counted at an earlier edge, and a release credit pulse counts only with the block's link-up of its own cycle; bench runs `return_credit` and `release_credit` in the landing set | `bench_credit_edges_old`, `bench_credit_edges` | both runs fail on the hub RTL of eb560fb (nine credits for eight entries; a record sent on an ungranted pulse) and pass on the mended RTL; 14 of 14 runs on the base, B0 and B1 |
 | The hub's repair stage puts a BUFx2 in front of each register pin under 3 ps of hold, and routes again the signal nets that the router's check over the whole hub finds beside a supply net | `hub_hold_trial`, `credit_build` | hub of credit_build from hold -14.8 ps at SS and an M4 spacing to VDD, to 109 buffers, 141 nets routed to 0 violations; SIGNOFF PASS, setup +1.6 ps, hold +3.3 ps |
 | Landing checks apply the B0 and B1 patches and run the bench checks of `lrm_bank_eco`, `lrm_top_eco`, `lrm_hub_b1` and `lrm_top_b1`; the patched tree is made again when any copied file changes | `ci_eco_benches` | 1,929 s for the whole landing with them in series on a busy machine, before they moved beside the base levels |
-| Flat timing judges the slack as the timer gives it and rounds only the table; bad input `flat_timing_small_negative` (worst setup -0.04 ps, printed -0.0) | `flat_round_case` | the case's constraints read -0.039996 ps in a small timer session; on the release_1_4 build the check reads func hold -7.3 ps at FF on `pin_event_q` (row `flat_timing`) and setup +18.0 ps at SS |
+| Flat timing judges the slack as the timer gives it and rounds only the table; bad input `flat_timing_small_negative` (worst setup -0.04 ps, printed -0.0) | `flat_round_case` | the case's constraints read -0.039996 ps in a small timer session; on the release_1_4_skew build the check passes in both modes at every corner (func setup +18.1 ps at SS, hold +2.8 ps at FF) |
 | The tops' crossing entries for the handshakes, the synchronized resets and the held configuration name their destinations; the configuration entry also names the injection command's clock gate, whose enable ANDs the synchronized capture with the held `cfg_inject` | `so_top_1_4`, `so_top_eco_1_4`, `so_top_b1_1_4` | with the destinations alone the top's `crossings` failed on that gate's enable as unlisted; with the gate named, `crossings` passes, 11 of 11, on all three tops |
 | The B1 reconnection gives the six spare inputs a spare BUFx2 of the timer's clusters in place of the link-up net, whose NOR2x1 also feeds the hub's root gate enable | `hub_b1_buffer`, `so_hub_b1_buffer` | the enable through the link-up from -14.3 to +12.1 ps at SS by the flow's timing; B1 hub SIGNOFF PASS, 28 checks |
 | Top repair stage: up to six hold rounds; a hold path that no delay cell can take within the setup margin has its cells moved to RVT where 15 ps of setup stay; delay cells legalize with two free sites on each side | `release_1_4` | the chip input `ret_em_valid` into `u_clock_control.pin_event_q` from -2.1 to +0.3 ps of hold at FF by the stage's reading (port buffer to RVT, setup 24.8 ps); with one free site, two M2 shorts beside the delay cell of `hub_cg_en` stopped the repair route, and with two the legalizer moved it one site and two shorts on its nets came back against the hub's west record nets on M2 |
 | Top repair stage: a delay cell joins the placement group of the cell whose pin it drives | `release_1_4_group` | the `hub_cg_en` delay cell went into `enable_u_hub` beside its register and routed clean; the `bc_valid[1]` delay cell kept one M2 short against a 57 um M2 run of `net2769` through three routes |
 | Top repair stage: a delay cell that other nets' M2 wires cross moves to the free site within 5 um with the fewest, keeping two free sites to new and resized neighbours | `release_1_4_sites`, `release_1_4_top` | six of nine delay cells moved to sites with no such wire; the repair route's first route left 0 markers and the finished database 0 shorts; the top went on to GDS and views |
 | Interface: a tag's reissue while the release waits, the take two cycles before the output, an armed injection across resets, `STATUS[25:16]`, a transfer of the wrong size, `adm_ready` after a link-up or a reset, a mask-zero packet's latency, a raised quarantine interval; integration notes on the shift timing of `rst_n` | | documents only |
+| Top repair stage: each port register over 35 ps from the mean clock arrival of clk's registers moves to a leaf of its own tree within 40 um; a leaf buffer left empty stays as a load of its feed net, its output open; the delay cells that served the moved register alone come out while its hold at FF keeps 18 ps; the stage stops on a port register over 45 ps (bad input `make top-port-skew-case`) | `release_1_4_skew` | `u_clock_control.pin_event_q` from 87.5 ps after the mean at SS to 5.5 ps before it, nine delay cells out, the stage's repair ending at setup +28.2 ps and hold +2.8 ps (+24.8 and +0.3 ps with the late clock); taken out with its feed net routed again, the empty leaf's buffer had left the feed net's other leaves 10 to 20 ps early and sign-off failed setup by 1.8 ps and hold by 13.7 ps |
 
-Records: `lrm_hub_spares`, `lrm_bank_spares`, `spares_integration`, `lrm_hub_b1`, `b1_bench_mutants`, `b1_timer_hold`, `timer_clarifications`, `credit_edges`, `lrm_hub_hold_repair`, `credit_build`, `release_1_4`, and the note `doc/eco_b1.rst`. Open:
-- The three tops' port-register skew: 87.5 ps at SS on `u_clock_control.pin_event_q` against 50 ps (row `lrm_top*:clocks:port_skew/func/*` in `signoff/pending`), with its hold at FF at +2.6 ps; the tops' release runs and `make handoff` wait on it, and release 1.4 is not stated until it is mended.
-- Own checks on the release_1_4 build (record `release_1_4`): the reset X checks (the RTL and the placed levels with spares), release latency, scan shift of every level of the three revisions, SLVT share, utilization and idle power (10.0% for base, B0 and B1) pass; flat timing misses hold at FF by 7.3 ps on `pin_event_q` (row `flat_timing`); the crossing comparison, the top models, the spare check and the bad inputs of the hand-off, flat timing, the crossing comparison, the top models and the repair route did not run before the session's stop.
-- The bank's and the hub's setup margins: +1.3 and +1.6 ps, against +5.8 and +6.8 ps in release 1.3.
-- The induction of the hub's queue bound (`make check-lane-depth`, row `lane_depth` in `signoff/pending`), which did not finish.
+Records: `lrm_hub_spares`, `lrm_bank_spares`, `spares_integration`, `lrm_hub_b1`, `b1_bench_mutants`, `b1_timer_hold`, `timer_clarifications`, `credit_edges`, `lrm_hub_hold_repair`, `credit_build`, `release_1_4`, `release_1_4_skew`, and the note `doc/eco_b1.rst`.
 
 ## Layout of the repository
 
@@ -161,7 +131,7 @@ The landing test is `make ci` (called by `.ci/run`). It runs `signoff run --only
 | `make check-spares`, `make check-spares-fails`, `make check-constraints-fails` | The spare clusters on the placed and final levels and their bad input; the constraint check failing on a disabled root gate |
 | `make hub-b1`, `make hub-b1-views`, `make top-b1-gds`, `make hub-b1-fails`, `make b1-scan-shift` | The B1 change on the routed hub's spares as a variant of its own, its views, the B1 top's GDS, the reconnection stopping on a taken spare, and the scan shift of the B1 hub and top; `signoff/lrm_hub_b1.toml` and `lrm_top_b1.toml` judge them |
 | `make check-lane-depth`, `make check-lane-depth-fails` | Induction of the hub's queue bound in SymbiYosys (does not finish, row `lane_depth`), and its bad input |
-| `make check-crossing-timing`, `make check-top-model`, `make top-handoff-views`, `make top-repair-short-case`, `make partition-images` | The top on the partitions' views against flat timing, the top's models against flat timing, the top's abstract and models, the repair route stage on a drawn short, the partitions' layout pictures |
+| `make check-crossing-timing`, `make check-top-model`, `make top-handoff-views`, `make top-repair-short-case`, `make top-port-skew-case`, `make partition-images` | The top on the partitions' views against flat timing, the top's models against flat timing, the top's abstract and models, the repair route stage on a drawn short, the repair stage on the routed top with its port-register step's reach at zero, the partitions' layout pictures |
 
 ## Sign-off status
 
